@@ -1,0 +1,521 @@
+Portalegre-UFP interface
+========================
+
+Portalegre-UFP (``ufp``) packs read data, response headers and credit returns
+into 64-byte flits for the upstream port of an OMI DDR5 memory buffer chip, and
+keeps every sent flit until the host acknowledges it. This page gives what is
+seen at the ports and in the registers, with the outcome wherever two requests
+meet on one resource. The pipeline, clocking and floorplan are in the
+specification.
+
+Ports
+-----
+
+Every input is captured in a register next to its pins and every output is
+driven from one. A transfer on a valid/ready interface completes at a rising
+clock edge where both are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - main clock, 1.0625 GHz, from the transmit PHY's PLL
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``mem_clk``
+     - in
+     - 1
+     -
+     - DDR5 controller clock, 800 MHz
+   * - ``mem_rst_n``
+     - in
+     - 1
+     - async
+     - memory domain reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring domain reset, active low
+   * - ``phy_data``
+     - out
+     - 256
+     - core_clk
+     - one beat of a flit
+   * - ``phy_valid``
+     - out
+     - 1
+     - core_clk
+     - ``phy_data`` holds a beat
+   * - ``phy_last``
+     - out
+     - 1
+     - core_clk
+     - the beat is the second (bits 511:256) of its flit
+   * - ``phy_ready``
+     - in
+     - 1
+     - core_clk
+     - the PHY takes the beat at this edge
+   * - ``rd_data``
+     - in
+     - 256
+     - mem_clk
+     - one read beat
+   * - ``rd_tag``
+     - in
+     - 8
+     - mem_clk
+     - read tag, equal on both beats of a flit
+   * - ``rd_last``
+     - in
+     - 1
+     - mem_clk
+     - second beat of the 64-byte read
+   * - ``rd_valid``
+     - in
+     - 1
+     - mem_clk
+     - a beat is offered
+   * - ``rd_ready``
+     - out
+     - 1
+     - mem_clk
+     - the block takes the beat at this edge
+   * - ``err_valid``
+     - in
+     - 1
+     - mem_clk
+     - late ECC error for ``err_tag`` (no ready)
+   * - ``err_tag``
+     - in
+     - 8
+     - mem_clk
+     - tag of the read that failed ECC
+   * - ``rsp_header``
+     - in
+     - 56
+     - core_clk
+     - response header
+   * - ``rsp_valid``
+     - in
+     - 1
+     - core_clk
+     - a header is offered
+   * - ``rsp_ready``
+     - out
+     - 1
+     - core_clk
+     - the block takes the header at this edge
+   * - ``crd_count``
+     - in
+     - 6
+     - core_clk
+     - number of credits returned (0 to 63)
+   * - ``crd_valid``
+     - in
+     - 1
+     - core_clk
+     - a credit return is offered
+   * - ``crd_ready``
+     - out
+     - 1
+     - core_clk
+     - the block takes the return at this edge
+   * - ``ack_valid``
+     - in
+     - 1
+     - core_clk
+     - an acknowledgment word is present (no ready)
+   * - ``ack_count``
+     - in
+     - 5
+     - core_clk
+     - number of oldest flits acknowledged (0 to 31)
+   * - ``ack_replay``
+     - in
+     - 1
+     - core_clk
+     - the host asks for a replay from ``ack_seq``
+   * - ``ack_seq``
+     - in
+     - 8
+     - core_clk
+     - sequence number of the first flit to resend
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - a ring packet arrives
+   * - ``ring_in_kind``
+     - in
+     - 2
+     - ring_clk
+     - packet kind (table below)
+   * - ``ring_in_addr``
+     - in
+     - 16
+     - ring_clk
+     - register byte address
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ring_clk
+     - write data or read result
+   * - ``ring_out_valid``, ``ring_out_kind``, ``ring_out_addr``, ``ring_out_data``
+     - out
+     - 1, 2, 16, 32
+     - ring_clk
+     - the packet passed on, one ring_clk cycle later
+   * - ``scan_en``
+     - in
+     - 1
+     - per chain
+     - scan shift enable; also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - per chain
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - per chain
+     - scan chain outputs; low in the RTL, driven by the chains once they are stitched
+
+``scan_en`` must be low in functional operation.
+
+Flits
+-----
+
+A flit is 512 bits and crosses the PHY port as two beats: bits 255:0 with
+``phy_last`` low, then bits 511:256 with ``phy_last`` high. The two beats of a
+flit may be separated by cycles with ``phy_valid`` low only when the PHY holds
+``phy_ready`` low; the block itself never idles inside a flit.
+
+A *data flit* is the 64 bytes of one read: ``rd_data`` of the first beat in
+bits 255:0 and of the second beat in bits 511:256, exactly as received.
+
+A *control flit* carries sixteen 28-bit slots in bits 447:0 (slot *i* in bits
+28i+27:28i) and a 64-bit link field in bits 511:448.
+
+.. list-table:: Link field (bit numbers within bits 511:448)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``run``
+     - number of data flits that follow this control flit (0 to 8)
+   * - 11:4
+     - ``bad``
+     - bit *i* set: data flit *i*\ +1 of the run that this flit closes is bad
+   * - 15:12
+     - ``headers``
+     - number of response headers carried (0 to 8)
+   * - 16
+     - ``template``
+     - 0: up to eight headers; 1: up to seven headers and the credit slot
+   * - 17
+     - ``replay``
+     - 1 in a replay start flit
+   * - 25:18
+     - ``seq``
+     - sequence number of this flit; in a replay start flit, that of the first
+       flit resent
+   * - 27:26
+     -
+     - zero
+   * - 63:28
+     - ``crc``
+     - frame CRC (36 bits)
+
+Header *k* (0 to 7) occupies slots 2k (bits 27:0 of the header) and 2k+1 (bits
+55:28). Headers fill from header 0 in the order in which they were accepted.
+In template 1, slot 14 carries the credit return in its bits 11:0 and slot 15
+is zero. Unused slots are zero.
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+Every control and data flit sent for the first time takes the next 8-bit
+sequence number, which is also its slot in the replay buffer. Numbering starts
+at 0 after a core reset and wraps from 255 to 0. Replay start flits take no
+number and are not stored.
+
+Frames
+~~~~~~
+
+Each control flit closes the frame opened by the previous control flit and
+opens a new one. A frame is therefore a control flit C\ :sub:`k-1`, the run of
+``run`` data flits that it announced, and the next control flit C\ :sub:`k`.
+The first control flit after a core reset closes an empty frame: it carries
+``bad`` = 0 and a CRC over itself alone.
+
+The ``crc`` of C\ :sub:`k` covers, in order, C\ :sub:`k-1` with its ``crc``
+field taken as zero, each data flit of the run, and C\ :sub:`k` with its ``crc``
+field taken as zero. A replay start flit carries a CRC over itself alone.
+
+The CRC uses the generator polynomial G(x) = (x + 1)(x\ :sup:`35` + x\ :sup:`33`
++ 1) = x\ :sup:`36` + x\ :sup:`35` + x\ :sup:`34` + x\ :sup:`33` + x + 1
+(0x1E00000003 with the x\ :sup:`36` term). The factor x\ :sup:`35` + x\
+:sup:`33` + 1 is the primitive feedback polynomial listed for 35 stages in
+Xilinx application note XAPP052, *Efficient Shift Registers, LFSR Counters,
+and Long Pseudo-Random Sequence Generators*, table 3; the reference model's
+tests check that it is primitive. With the factor x + 1 every error of odd
+weight is detected, so in a frame (at most ten flits, 5120 bits) all errors of
+up to three bits and all bursts of up to 36 bits are detected.
+
+The CRC is computed serially as follows, and the parallel logic must give the
+same result. The 36-bit register starts at all ones at the first bit of a
+frame. The flits are fed in order, each from bit 0 to bit 511. For each bit
+*b*, with *f* = *b* XOR register bit 35, the register shifts left by one and,
+when *f* is 1, is XORed with 0xE00000003. The register after the last bit is
+sent without inversion: register bit *i* goes to link bit 28 + *i*.
+
+Sending order
+~~~~~~~~~~~~~
+
+The block sends a flit whenever one is due and the PHY is ready. At each
+control flit boundary it decides as follows.
+
+1. A data run announced by the previous control flit is sent first, flit by
+   flit, in the order the reads were accepted.
+2. A control flit may be sent only when every data flit of the run that it
+   closes is past its error window (see `Late errors`_).
+3. A control flit is sent when it may be and any of these holds: headers are
+   queued, credits are owed, a run can open, or the last frame holds data
+   flits and is still open. It carries as many queued headers as its template
+   holds, all owed credits (template 1 whenever credits are owed), and opens
+   a run of the data flits that may open now (below).
+4. Otherwise ``phy_valid`` stays low.
+
+With the default frame policy a run opens on the *n* oldest unsent read flits,
+n being the largest number up to the run limit (default 8) for which the
+youngest of them will be past its error window when the closing control flit
+is due, that is, its remaining window is at most 2n + 2 cycles. Until then the
+block sends control flits of headers with ``run`` = 0, so the port does not
+idle while headers wait. With the early frame policy a run opens on the
+visible flits at once, and the closing control flit waits for their windows;
+that policy lowers the latency of isolated reads by about 32 ns and limits the
+read rate to about half of the port.
+
+At most 256 flits may be unacknowledged. When 256 are outstanding, new flits
+wait.
+
+Read data
+---------
+
+Two accepted beats form a data flit. A beat-phase bit, cleared only by
+``mem_rst_n``, tells the first beat from the second: the block pairs beats by
+this bit, not by ``rd_last``. ``rd_tag`` is taken from the first beat.
+``rd_last`` must be high on the second beat and low on the first; a mismatch
+is counted in ``FRAMING_ERRORS`` and changes nothing else.
+
+``rd_ready`` is low when the crossing FIFO holds 62 or more beats counted from
+acceptance, or when ``TRACKED_FLITS`` − 1 or more accepted flits are not yet
+released by their closing control flit. It is a register and may be high at
+the edge where the last free slot is taken, which the thresholds allow for.
+
+Late errors
+~~~~~~~~~~~
+
+A late ECC error for a read arrives on ``err_valid``/``err_tag`` between 2 and
+24 mem_clk cycles after the read's second beat was accepted. Every data flit
+has an error window that opens when the flit becomes visible on the core side
+and lasts ``WINDOW`` core cycles (default 36, which covers 24 mem_clk cycles
+and both synchronizer delays). An error whose tag matches a flit with an open
+window marks that flit bad; the mark reaches the ``bad`` bits of the closing
+control flit one cycle after the match. If several flits with open windows
+carry the tag, all are marked. An error that matches no open window is
+counted in ``LATE_ERRORS`` and otherwise dropped; a controller that breaks the
+24-cycle rule therefore sees its verdict lost, not misapplied. Flits whose
+verdicts arrive in time always carry them.
+
+Response headers and credits
+----------------------------
+
+Headers are sent in the order accepted. The queue holds 8 headers in flops
+and 64 more in SRAM; it accepts one header a cycle while the flop part has
+room and the SRAM part is empty, and at least one every two cycles once it
+has spilled. ``rsp_ready`` is low when the queue is full.
+
+Credit returns add ``crd_count`` to a 12-bit count. The next control flit
+carries the whole count in its credit slot and the count restarts from the
+returns accepted since. ``crd_ready`` is low when the count exceeds 4095 − 126,
+so a return accepted at the edge where it falls still fits.
+
+Acknowledgments and replay
+--------------------------
+
+``ack_valid`` qualifies one acknowledgment word a cycle. ``ack_count`` frees
+that many of the oldest unacknowledged flits. When ``ack_replay`` is also set,
+the freeing comes first, and the block then resends from ``ack_seq``.
+
+* An ``ack_count`` larger than the number of unacknowledged flits is ignored
+  whole and counted in ``IGNORED``.
+* A replay request whose ``ack_seq`` is not among the flits sent and still
+  unacknowledged is ignored and counted in ``IGNORED``.
+* A replay request accepted while a replay is in progress restarts the replay
+  from the new ``ack_seq``.
+
+On an accepted replay request the block finishes the flit it is sending, stops
+taking new flits, sends nine replay start flits, then resends every stored
+flit from ``ack_seq`` up to the newest, each exactly as first sent, and then
+goes on with new flits. A replay start flit is a control flit with no headers,
+``replay`` = 1, ``seq`` = ``ack_seq``, ``run`` = the number of data flits that
+follow ``ack_seq`` before the next stored control flit (0 if ``ack_seq`` is a
+control flit), ``bad`` = 0, and a CRC over itself alone. Nine of them, one
+more than the longest run, let a receiver that lost count of a run find a
+control flit boundary. The frame CRC state holds during the replay, so the
+new flits continue the frame that was open.
+
+Register ring
+-------------
+
+Ring packets pass through the block with one ring_clk cycle of delay. A
+request whose address has ``ring_in_addr[15:8]`` equal to the block's base
+(``RING_BASE``, default 0x30) is answered in place: the packet leaves as the
+matching response. Every other packet is passed on unchanged.
+
+.. list-table:: Packet kinds
+   :header-rows: 1
+
+   * - ``kind``
+     - Packet
+     - Answered as
+   * - 0
+     - read request
+     - 2, read response, ``data`` = register value
+   * - 1
+     - write request
+     - 3, write response, ``data`` = register value after the write
+   * - 2
+     - read response
+     - passed on
+   * - 3
+     - write response
+     - passed on
+
+Addresses are byte addresses of 32-bit registers; bits 1:0 are ignored. A
+read of an unused address in the range returns 0; a write there, or to a
+read-only register, changes nothing.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``IDENT``
+     - RO
+     - 0x00554650
+     - block identifier
+   * - 0x04
+     - ``WINDOW``
+     - RW
+     - 36
+     - 5:0 error window in core cycles (0 is taken as 1)
+   * - 0x08
+     - ``IDLE_TIMEOUT``
+     - RW
+     - 0x10101010
+     - idle cycles before a region's clock stops: 7:0 ingress, 15:8
+       replay, 23:16 assembly, 31:24 response
+   * - 0x0C
+     - ``GATE_FORCE``
+     - RW
+     - 0
+     - 3:0 keep the region's clock running (same order)
+   * - 0x10
+     - ``FRAME_POLICY``
+     - RW
+     - 0x8
+     - 3:0 run limit (1 to 8; 0 and values above 8 act as 8), 4 early
+       frame policy
+   * - 0x20
+     - ``REPLAYS``
+     - RO
+     - 0
+     - 15:0 accepted replay requests
+   * - 0x24
+     - ``IGNORED``
+     - RO
+     - 0
+     - 15:0 ignored acknowledgments and replay requests
+   * - 0x28
+     - ``LATE_ERRORS``
+     - RO
+     - 0
+     - 15:0 late errors that matched no open window
+   * - 0x2C
+     - ``POISONED``
+     - RO
+     - 0
+     - 15:0 data flits sent marked bad
+   * - 0x30
+     - ``FRAMING_ERRORS``
+     - RO
+     - 0
+     - 15:0 read beats whose ``rd_last`` disagreed with the beat phase
+
+Counters saturate at 0xFFFF and clear on a core reset. Configuration reaches
+the core logic a few cycles after the write response leaves; the order
+between a write and traffic in flight is free, and every flit sent after the
+new value arrives uses it. A changed ``WINDOW`` applies to flits that become
+visible afterwards. Counter values are copied to the ring side continuously
+and may be up to about 20 ring cycles old.
+
+Resets
+------
+
+Each domain can be reset alone. Every reset input is asserted asynchronously
+and released through a synchronizer, so a domain leaves reset two of its own
+clock edges after the pin rises. No ready output is high at an edge where the
+logic behind it is in reset.
+
+``mem_rst_n`` alone
+   ``rd_ready`` falls at once. The crossing FIFO's beats and flits that have
+   not been read are dropped, and their tracker entries freed. A run already
+   announced is completed with filler data flits (all zeros) marked bad.
+   Every tracked flit whose window is still open is marked bad, because its
+   verdict can no longer arrive. ``rd_ready`` rises again once the core side
+   has finished this, at most 60 core cycles after the default window.
+
+``core_rst_n`` alone
+   ``rsp_ready`` and ``crd_ready`` fall at once, ``phy_valid`` falls, and the
+   queue, tracker, assembler, replay buffer pointers, counters and
+   configuration copies clear (the link must retrain). On the memory side
+   ``rd_ready`` falls at the next mem_clk edge that sees the reset through its
+   synchronizer, and the crossing FIFO empties. If the reset split a read, so
+   that its first beat was accepted, the next beat offered is accepted and
+   dropped; otherwise the first read offered after the reset is kept. The
+   ring node sends the current configuration to the core again.
+
+``ring_rst_n`` alone
+   The ring node's registers return to their reset values and the packet in
+   the node is lost. Traffic and the core's configuration copies are left as
+   they were; the core keeps its copies until the next write to any
+   configuration register, which sends the whole set.
+
+An access in the first cycle after a reset ends is taken normally.

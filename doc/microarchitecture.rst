@@ -1,0 +1,241 @@
+Portalegre-UFP microarchitecture
+================================
+
+This page divides ``ufp`` into RTL modules and fixes the signals between them.
+Behaviour at the ports is defined in the interface page and takes precedence.
+Every module is in ``rtl/`` under its own name, one module a file.
+
+Conventions
+-----------
+
+* Resets: each domain has one ``ufp_reset_sync`` that turns its reset pin into
+  an active-high ``reset``, asserted asynchronously and released after two
+  edges of the domain's clock. Functional flops use it as a synchronous reset,
+  so that they map to scan flops. Only the reset synchronizers and the three
+  ready registers (``rd_ready``, ``rsp_ready``, ``crd_ready``) use it as an
+  asynchronous clear.
+* While ``core`` reset is asserted every regional clock gate is enabled, so
+  that gated flops see the reset.
+* Clock gates are ``ufp_clock_gate`` (the kit's ICG, test enable on
+  ``scan_en``); synchronizers are ``ufp_sync`` (two flops a bit); SRAMs sit
+  behind ``ufp_fifo_ram``, ``ufp_header_ram`` and ``ufp_replay_ram``.
+* Parameters and field positions live in ``ufp_pkg``.
+* The beat pipeline advances on ``advance``, which is the inverse of the skid
+  register's valid flag and therefore a register output. Every stage from the
+  FIFO read to the transmit register holds while ``advance`` is low.
+
+Clocks and regions
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net
+     - Source
+     - Holds
+   * - ``core_clk`` (ungated branch)
+     - port
+     - gate control and enable flops, idle counters, core-side synchronizers,
+       ack capture, configuration copies and status counters
+   * - ``clk_ingress``
+     - gate ``u_gate_ingress``
+     - core side of the crossing FIFO: read pointer, ingress output register,
+       FIFO macros' read clock
+   * - ``clk_assembly``
+     - gate ``u_gate_assembly``
+     - tracker, assembler, transmit stage with CRC, port output and skid
+       registers
+   * - ``clk_replay``
+     - gate ``u_gate_replay``
+     - replay control, replay twin register, side table, replay macros
+   * - ``clk_response``
+     - gate ``u_gate_response``
+     - response queue, header macros, credit counter, ``rsp_ready``,
+       ``crd_ready``
+   * - ``mem_clk``
+     - port
+     - input registers (behind a local gate on the accept enable), beat phase,
+       write pointer, occupancy, tag store, error FIFO write side, FIFO
+       macros' write clock
+   * - ``ring_clk``
+     - port
+     - ring node, register file, ring side of both handshakes
+
+Beat pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Module
+   * - issue
+     - (none; decides the beat of each advancing cycle)
+     - ``ufp_assembler``
+   * - M
+     - the FIFO macros' read register
+     - ``ufp_fifo_ram``
+   * - I
+     - ingress output register
+     - ``ufp_ingress_core``
+   * - A
+     - assembler beat register
+     - ``ufp_assembler``
+   * - T
+     - transmit registers (CRC copy and port copy)
+     - ``ufp_transmit``
+   * - O
+     - port output register, skid register, replay twin
+     - ``ufp_transmit``
+
+A beat read in an advancing cycle is in the macros' read register after that
+edge and in the ingress output register after the next advancing edge; the
+assembler loads it into A at the advancing edge after that. A control beat is
+issued in the same slot order and built when it reaches A. The first beat of a
+data flit thus reaches ``phy_data`` five cycles after its FIFO read when
+nothing stalls, within the eight that the requirements allow.
+
+The CRC is computed on T's CRC copy: two 128-bit partial trees, each giving a
+36-bit term, are XORed with the folded frame state, and the bad-data bits of a
+closing control flit enter as a separate term at the last XOR, so a late match
+never waits for a full tree. The result is merged into beat 1 of a control
+flit on its way into O. The replay twin loads the same merged beat and writes
+the replay macros one cycle later (DR-1).
+
+Module signals
+--------------
+
+Signals are listed from the driving module. Widths are bits; ``TF`` is
+``TRACKED_FLITS``.
+
+``ufp_ingress_mem`` (mem_clk)
+   Input register, beat phase, FIFO write, flit write pointer ``wr_flit_gray``
+   [5:0] (32 flits and a wrap bit), occupancy in beats and in unreleased
+   flits from acceptance, ``rd_ready``, tag store write (one entry a flit:
+   tag and framing-error bit), error capture. Reads ``rd_flit_gray`` [5:0]
+   (flits read on the core side), ``release_gray`` [6:0] (flits released by
+   the tracker) and ``core_ready`` through synchronizers. While the
+   synchronized ``core_ready`` is low the crossing state is held cleared and
+   ``rd_ready`` is low; ``rd_ready`` falls at the first edge and the state
+   clears from the next. After a core reset, if the beat phase is 1 the next
+   accepted beat is dropped (interface page, resets).
+
+``ufp_tag_store``
+   32 entries of {framing error, tag[7:0]}, written on mem_clk, read on the
+   core side only for entries between the core's allocation pointer and the
+   synchronized write pointer.
+
+``ufp_error_fifo``
+   Eight-entry two-clock FIFO of error tags with Gray pointers. Written from
+   the registered ``err_`` inputs; read side gives ``err_valid_core``,
+   ``err_tag_core`` [7:0] and takes ``err_pop``. Both sides clear with the
+   crossing (either domain's reset).
+
+``ufp_ingress_core`` (clk_ingress; synchronizers on core_clk)
+   Outputs ``alloc_valid`` and ``alloc_tag`` [7:0] (one newly visible flit a
+   cycle, in order, with ``alloc_framing``), ``beat_data`` [255:0] (the
+   ingress output register), ``mem_reset_core`` (the memory domain's reset,
+   synchronized into core_clk, assertion and release both) and
+   ``core_ready`` (to the mem side: high once the core side is out of reset,
+   no memory reset is seen, and ``tracker_empty`` has been high since the
+   last one). Takes ``read_beat`` (read the next beat of the FIFO this
+   advancing cycle), ``advance``, ``release_pulse`` (one tracker entry freed;
+   advances the Gray release counter by one) and ``tracker_empty``.
+
+``ufp_tracker`` (clk_assembly)
+   ``TF`` entries in allocation order, each with tag, bad bit, window timer.
+   Takes ``alloc_*``, ``err_*_core`` (compares every open window; pops one
+   error a cycle), ``cfg_window`` [5:0], the run open and data-issue events
+   from the assembler, ``close_done`` from the transmit stage and
+   ``mem_reset_core``. Gives the assembler the number of unsent visible
+   flits and the largest run that may open now, ``run_closable`` (every flit
+   of the run awaiting its closing flit is past its window), and per data flit
+   of the open run whether it is a filler (its data was dropped by a memory
+   reset). Gives ``close_bad`` [7:0] (bad bits of the oldest run not yet
+   closed, from registered entry bits), ``release_pulse``, ``tracker_empty``,
+   ``ev_late_error`` and ``ev_poisoned`` (one pulse per bad flit released).
+
+``ufp_assembler`` (clk_assembly)
+   Issues one beat per advancing cycle in flit order. Gives ``read_beat``,
+   stage A as ``asm_valid``, ``asm_data`` [255:0], ``asm_last``,
+   ``asm_control``, ``asm_closes`` (a control flit, whose beat 1 takes
+   ``close_bad``), ``asm_data_left`` [3:0] (0 for a control flit, L − i + 1
+   for data flit i of a run of L), ``asm_flit_issued`` (a new flit entered
+   the issue stage) and ``asm_idle`` (no flit part-issued and M, I and A
+   empty). Pops headers with ``hdr_pop`` [3:0] and takes credits with
+   ``crd_take``. Takes ``hold_new`` and ``window_full`` from replay control,
+   and ``cfg_run_limit`` [3:0], ``cfg_early``.
+
+``ufp_response_queue`` (clk_response)
+   Eight-entry flop prefetch buffer in front of a 64-entry SRAM queue
+   (``ufp_header_ram``); registered ``rsp_ready``. Gives ``hdr_count`` [3:0]
+   (headers in the prefetch buffer, 0 to 8) and ``hdr_head`` [447:0] (header
+   k in bits 56k+55:56k, oldest first); takes ``hdr_pop``.
+
+``ufp_credit_counter`` (clk_response)
+   12-bit saturating count, registered ``crd_ready``. Gives ``crd_owed``
+   [11:0]; on ``crd_take`` subtracts the value that ``crd_owed`` showed in
+   that cycle.
+
+``ufp_transmit`` (clk_assembly)
+   T and O stages, CRC, skid; drives ``phy_*`` and ``advance``. Takes
+   ``asm_*``, ``close_bad``, the replay beat stream and the marker request
+   from replay control. Gives ``close_done``, the twin beat stream
+   (``twin_valid``, ``twin_data`` [255:0], ``twin_last``, ``twin_data_left``
+   [3:0]) and ``pipe_empty`` (T, O and skid empty).
+
+``ufp_replay`` (clk_replay; ack capture on core_clk)
+   Write pointer and acknowledged pointer (9 bits each, so that 256
+   outstanding is distinct from none), the replay macros through
+   ``ufp_replay_ram``, the side table of ``data_left`` per slot, ack and
+   replay request handling and marker sequencing. Gives ``hold_new``,
+   ``window_full`` (issued but unacknowledged flits reach 256),
+   ``ev_replay``, ``ev_ignored`` and ``unacked_zero``.
+
+``ufp_gate_control`` (core_clk)
+   For each region: an idle counter against its ``IDLE_TIMEOUT`` field, the
+   enable flop beside the gate, and ``quiesce`` (the region's ready outputs
+   go low one cycle before its clock stops). A region stops after it has been
+   idle for its timeout with nothing waking it, and restarts the cycle after a
+   wake. ``GATE_FORCE`` keeps a region running. During reset all enables
+   are high.
+
+``ufp_ring_node`` (ring_clk)
+   Ring forwarding, register file, the ring side of the configuration
+   handshake (held copy, request toggle) and of the status handshake.
+
+``ufp_config_sync`` (core_clk)
+   Core side of both handshakes: configuration copies and the status
+   counters. Captures a configuration only while the held copy is marked
+   valid, so a ring reset alone leaves the copies as they are; raises
+   ``cfg_loaded`` after the first capture following a core reset, which the
+   ring side reads to send its registers again.
+
+Region idle and wake
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Idle when
+     - Woken by
+   * - ingress
+     - no visible unallocated flit, no read in M or I
+     - synchronized write pointer differs from the allocation pointer, or a
+       memory reset is seen
+   * - assembly
+     - tracker empty, no headers queued, no credits owed, no frame open with
+       data, transmit pipeline empty, no replay pending
+     - a visible flit, ``hdr_count`` or ``crd_owed`` nonzero, a replay
+       request
+   * - replay
+     - every flit acknowledged, no replay in progress, twin empty
+     - assembly running, or any acknowledgment word
+   * - response
+     - queue empty, no credits owed
+     - ``rsp_valid`` or ``crd_valid`` seen by an ungated flop
+
+A stopped region keeps its outputs, which were the idle values when it
+stopped; the wake conditions read only ungated flops or such held outputs.
