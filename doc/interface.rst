@@ -201,6 +201,11 @@ clock edge where both are high.
 
 ``scan_en`` must be low in functional operation.
 
+Outputs hold their last value between transfers: while ``phy_valid`` is low,
+``phy_data`` and ``phy_last`` keep the last beat sent (zero after a core
+reset). The ring outputs always carry the packet fields passed on from the
+inputs one cycle earlier, whether or not the packet is valid.
+
 Flits
 -----
 

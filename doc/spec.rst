@@ -1,0 +1,340 @@
+Portalegre-UFP specification
+============================
+
+Portalegre-UFP (``ufp``) is the upstream frame packer of an OMI DDR5 memory
+buffer chip. It takes 256-bit read data from the DDR5 controller, 56-bit
+response headers and credit returns from the rest of the chip, and packs them
+into 64-byte flits for the single 8-lane, 32 Gb/s upstream port. Every flit is
+kept in a replay buffer until the host acknowledges it, and a late ECC verdict
+from the controller is carried to the host as a bad-data bit in the control
+flit that closes the data's frame.
+
+The block is one flat level of about 50,000 placed instances and ten SRAM
+macros in ASAP7, clocked at 1.0625 GHz. The ports, the flit format, the
+registers and the behaviour at resets are defined in the interface page; the
+split into RTL modules is in the microarchitecture page. This page gives the
+plan behind them: pipeline, clocks, floorplan, power and the sizes and
+margins that follow from the targets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Storage
+   * - Read-data ingress
+     - mem_clk input register, two-clock crossing FIFO, tag store, error FIFO
+     - four ``fakeregfile_64x64`` (64 beats of 256 bits), flop tag store
+       (32 flits), eight-entry error FIFO
+   * - Response and credit queue
+     - header queue with flop prefetch, credit count
+     - two ``fakeram7_64x28`` (64 headers), eight headers in flops
+   * - Flit assembler
+     - chooses each flit, builds control flits, opens and closes runs
+     - beat register
+   * - Poison tracker
+     - one entry per data flit from visibility to release, error windows,
+       tag match
+     - ``TRACKED_FLITS`` entries of tag, bad bit and timer
+   * - Replay buffer, CRC and transmit
+     - frame CRC, port output with skid, replay copy, acknowledgments and
+       replay
+     - four ``fakeram_256x128`` (256 flits), side table of run counts
+   * - Register ring
+     - ring node on ring_clk, configuration and status crossings
+     - register file, held copies
+
+Pipeline and latency
+--------------------
+
+The core beat pipeline is: FIFO macro read (M), ingress output register (I),
+assembler beat register (A), transmit register (T, one copy for the CRC and
+one for the port), CRC fold into the port output register (O) with its replay
+twin. The first beat of a data flit reaches ``phy_data`` five core cycles
+after its FIFO read when nothing stalls, against a limit of eight. The opening
+control flit is sent while the data is read, so it costs no extra latency.
+
+The skid register beside O takes the one beat that is in flight when
+``phy_ready`` falls. Every earlier stage holds on the skid's valid flag, a
+register, so ``phy_ready`` reaches only the load enables of O and the skid.
+At the link rate ``phy_ready`` is low one cycle in 17.
+
+The poison tag match is registered into the bad-data bits one cycle after
+the match. The bad-data bits enter the CRC as their own linear term at the
+final XOR, so a late match adds two XOR levels to the fold, not a tree.
+
+Throughput
+----------
+
+The port carries one flit every two cycles, 531 million flits per second,
+against the link's 32 Gb/s times 8 lanes, or 500 million flits per second of
+payload. ``phy_ready`` paces the block to the link.
+
+The controller supplies at most one beat per mem_clk cycle, 800 million beats
+per second, which is 753 beats per 1000 core cycles. Runs of eight data flits
+with one control flit between them give 889 data beats per 1000 core cycles,
+so the port keeps up with the full read rate with 15% to spare, and the
+control flits between runs carry headers and credits.
+
+Sizing of the tracker
+---------------------
+
+A data flit holds its tracker entry from visibility on the core side until
+its closing control flit leaves. With the default window of 36 cycles and
+runs opened by age, a flit waits about 34 cycles before its run opens, up to
+18 cycles in the run, and 2 cycles for the closing flit, about 54 cycles in
+all. At the full read rate a flit arrives every 2.66 core cycles, so about 21
+flits are held at once, and about 24 with the synchronizer and pipeline
+delays. ``TRACKED_FLITS`` below 24 throttles the read rate; the value is set
+after the first synthesis within 24 to 48 to come nearest 50,000 placed
+instances, and the workload run reports the peak number of unreleased flits.
+
+``rd_ready`` falls at 62 beats held or at ``TRACKED_FLITS`` − 1 unreleased
+flits. It is registered, and each beat waits in the input register, so up to
+three beats are accepted after the count that lowers it. The thresholds leave
+room for exactly those.
+
+Error window
+------------
+
+A late error arrives 2 to 24 mem_clk cycles (2.5 to 30 ns) after the read's
+last beat. From that beat to the flit's visibility on the core side are the
+input register, the FIFO write and the pointer synchronizer: about two
+mem_clk and three core cycles, 5.3 ns. The error takes the same kind of path
+through the error FIFO. The window, counted from visibility, must therefore
+cover 30 ns plus the difference of the two paths and one cycle for the
+registered match, about 33 core cycles; the default of 36 leaves three
+cycles of margin. ``WINDOW`` is loaded from the ring.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in func
+     - Period in shift
+     - Relation
+   * - ``core_clk``
+     - PHY PLL, south edge
+     - 941.18 ps
+     - 10 ns
+     - main
+   * - ``mem_clk``
+     - DDR5 controller, north edge
+     - 1250 ps
+     - 10 ns
+     - asynchronous
+   * - ``ring_clk``
+     - register ring, east edge
+     - 10 ns
+     - 10 ns
+     - asynchronous
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock in both
+modes, with 5% on-chip variation on cells and nets (10% on the SRAM macros,
+whose views are typical only). In ``shift`` ``scan_en`` is held at 1, every
+clock gate is transparent through its test enable, and the three clocks stay
+asynchronous, so no scan chain crosses a clock domain.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Outside the block
+     - Inside the block
+   * - ``phy_``
+     - south
+     - 45% of 941 ps (424 ps)
+     - 517 ps
+   * - ``rd_``, ``err_``
+     - north
+     - 50% of 1250 ps (625 ps)
+     - 625 ps
+   * - ``rsp_``, ``crd_``, ``ack_``
+     - west
+     - 40% of 941 ps (376 ps)
+     - 565 ps
+   * - ``ring_``
+     - east
+     - 40% of 10 ns (4 ns)
+     - 6 ns
+
+Port delays count from the mean clock arrival at the registers. Every port is
+driven by or captured in a register next to its pins, so the inside budget
+is one register and the wire to the pin.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - FIFO write pointer, mem to core
+     - Gray code, two-flop synchronizers
+   * - FIFO read pointer and tracker release count, core to mem
+     - Gray code, two-flop synchronizers
+   * - tag store, FIFO data
+     - held data, read only between pointers
+   * - error tags, mem to core
+     - eight-entry two-clock FIFO with Gray pointers
+   * - core ready level, core to mem; memory reset, mem to core
+     - two-flop synchronizers of a level
+   * - configuration, ring to core; status, core to ring
+     - toggle handshake with held data
+
+Every crossing path is bounded by a maximum delay of one period of the faster
+clock, so that a Gray pointer's bits arrive within one capture cycle of each
+other.
+
+Clock plan
+----------
+
+core_clk enters at the south edge in the central column and runs up a planned
+trunk of placed buffers on the upper routing layers with a non-default rule.
+The trunk feeds four regional clock gates, each an integrated clock gate with
+its test enable on ``scan_en``, placed near the centroid of its region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Gate
+     - Place
+   * - ingress
+     - ``u_gate_ingress``
+     - north centre, between the FIFO macro pairs
+   * - replay
+     - ``u_gate_replay``
+     - south, in the central column between the two replay bays
+   * - assembly
+     - ``u_gate_assembly``
+     - centre of the central column
+   * - response
+     - ``u_gate_response``
+     - west of the upper band
+
+The trunk's arms are balanced so that every gate sees the clock 120 to 170
+ps after the pin, with at most 25 ps between gates. Below each gate the tree
+builder builds the region's leaf tree. A fifth, ungated branch, balanced with
+the leaves, clocks the gate-enable flops, idle counters, synchronizers, ack
+capture, configuration copies and status counters. At least 85% of the
+core_clk flops sit behind a regional gate.
+
+.. list-table:: Insertion budget at the slow corner
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - trunk, pin to gate
+     - 150 ps
+   * - gate
+     - 35 ps
+   * - leaf tree
+     - 160 ps
+   * - total, limit 350 ps
+     - 345 ps
+
+Each gate's enable flop is a leaf of the ungated branch, placed beside its
+gate and driving nothing else. Because the gate's clock arrives early, about
+190 ps before the leaves, the enable path loses that much; it is a short wire
+with about 650 ps left. A region stops only when idle for its timeout, after
+its ready outputs went low one cycle earlier, and the replay region never
+stops while a flit is unacknowledged. mem_clk and ring_clk get ordinary trees
+from their edges. The mem_clk input register has a local clock gate on its
+accept enable.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle sized from 56% utilization of the standard-cell
+area after scan and taps plus the macro area. The first estimate is 6,500
+um\ :sup:`2` of cells and 6,730 um\ :sup:`2` of macros, which gives 23,600
+um\ :sup:`2`, or 188 by 125 um. The outline is fixed at RTL freeze from the
+measured areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Place
+   * - replay macros
+     - flush with the south edge, y 0 to 84 um, in two pairs at the corners.
+       West pair: RPL0 at the west edge facing east, RPL1 about 37 um east
+       of it facing west. East pair mirrored.
+   * - replay bays
+     - the 37 um channel inside each pair: the slice's replay write and read
+       registers, hold buffers and half the CRC tree
+   * - central column
+     - about 48 um wide from the south edge to the FIFO: PHY pins and port
+       registers at the bottom, transmit and CRC fold above, then the
+       assembler and tracker
+   * - crossing FIFO
+     - four 64x64 macros flush with the north edge at the centre, as two
+       pairs that face their own pin channels, with the mem_clk input
+       register and the hold buffers in the channels
+   * - response queue
+     - the two 64x28 macros at the west edge of the upper band, beside the
+       west pins
+   * - ring node
+     - east edge of the upper band
+
+Every macro keeps the kit's pin edge vertical with pins on M4 (orientations R0
+and MY only), stands on the placement grid with a halo of at least 2 um, and
+lies flush with a core edge or at least 14 um from it so that every row keeps
+its taps. West and east pins sit above y = 84 um. Signal routing uses M1 to
+M7.
+
+Power
+-----
+
+The grid uses the M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh
+over the block. IR analysis takes 5 mW per 256x128 macro, 2 mW per 64x64
+macro and 1 mW per 64x28 macro. The static drop must stay within 2% on each
+rail, and that limit is the block's share: the chip's own grid adds its drop
+above the block's pins.
+
+Idle standard-cell power must be at most 18% of full-load power. The full
+load is the testbench's sustained workload; idle is the same clocks with no
+traffic, where every region's clock has stopped after its timeout and only
+the ungated branch, the mem_clk tree and the ring run.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - setup and hold, every mode, SS and FF, 5% OCV
+     - no negative slack
+   * - SLVT cells
+     - at most 32%
+   * - insertion delay per domain
+     - at most 350 ps
+   * - skew per domain
+     - at most 80 ps
+   * - trunk arrival at every gate
+     - 120 to 170 ps, spread at most 25 ps
+   * - core_clk flops behind a regional gate
+     - at least 85%
+   * - idle standard-cell power
+     - at most 18% of full load
+   * - static IR drop
+     - at most 2% per rail
+   * - port throughput, sustained run
+     - at least 990 beats per 1000 core cycles
+   * - read throughput, sustained run
+     - at least 990 beats per 1000 mem_clk cycles
