@@ -128,9 +128,14 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
 
 ``ufp_error_fifo``
    Eight-entry two-clock FIFO of error tags with Gray pointers. Written from
-   the registered ``err_`` inputs; read side gives ``err_valid_core``,
-   ``err_tag_core`` [7:0] and takes ``err_pop``. Both sides clear with the
-   crossing (either domain's reset).
+   the registered ``err_`` inputs; the read side runs on the ungated
+   core_clk, gives ``err_valid_core`` and ``err_tag_core`` [7:0] only in
+   cycles where the assembly clock runs, takes ``err_pop``, and shows
+   ``err_pending`` to wake the assembly region. Both sides clear with the
+   crossing (either domain's reset). An error can reach the tracker only
+   after its flit is allocated, because the error pointer and the write
+   pointer cross with the same synchronizer depth; neither path may gain a
+   stage.
 
 ``ufp_ingress_core`` (clk_ingress; synchronizers on core_clk)
    Outputs ``alloc_valid`` and ``alloc_tag`` [7:0] (one newly visible flit a
@@ -138,8 +143,10 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
    ingress output register), ``mem_reset_core`` (the memory domain's reset,
    synchronized into core_clk, assertion and release both) and
    ``core_ready`` (to the mem side: high once the core side is out of reset,
-   no memory reset is seen, and ``tracker_empty`` has been high since the
-   last one). Takes ``read_beat`` (read the next beat of the FIFO this
+   no memory reset is seen, and ``tracker_empty`` has been high for 12
+   cycles since the last one; the mem side opens after seeing it high on
+   four edges in a row). Allocations, reads and releases count only in
+   cycles that end with an assembly clock edge (``assembly_enable``). Takes ``read_beat`` (read the next beat of the FIFO this
    advancing cycle), ``advance``, ``release_pulse`` (one tracker entry freed;
    advances the Gray release counter by one) and ``tracker_empty``.
 
@@ -195,8 +202,10 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
 
 ``ufp_gate_control`` (core_clk)
    For each region: an idle counter against its ``IDLE_TIMEOUT`` field, the
-   enable flop beside the gate, and ``quiesce`` (the region's ready outputs
-   go low one cycle before its clock stops). A region stops after it has been
+   enable flop beside the gate, ``quiesce`` and its next-state value
+   ``quiesce_next``. The response region's ready registers load from
+   ``quiesce_next``, so they are low from the edge where ``quiesce`` rises,
+   one cycle before the clock stops. A region stops after it has been
    idle for its timeout with nothing waking it, and restarts the cycle after a
    wake. ``GATE_FORCE`` keeps a region running. During reset all enables
    are high.
