@@ -428,6 +428,12 @@ module ufp
   logic ev_ignored;
   logic unacked_zero;
 
+  // the replay region counts issued flits on its own clock, so a flit counts
+  // only in a cycle that ends with an assembly clock edge
+  logic flit_issued;
+
+  assign flit_issued = asm_flit_issued & region_enable[REGION_ASSEMBLY];
+
   ufp_replay u_replay (
     .clk             (clk_replay),
     .clk_free        (core_clk),
@@ -436,7 +442,7 @@ module ufp
     .ack_count       (ack_count),
     .ack_replay      (ack_replay),
     .ack_seq         (ack_seq),
-    .asm_flit_issued (asm_flit_issued),
+    .asm_flit_issued (flit_issued),
     .asm_idle        (asm_idle),
     .hold_new        (hold_new),
     .window_full     (window_full),
