@@ -151,17 +151,21 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
    advances the Gray release counter by one) and ``tracker_empty``.
 
 ``ufp_tracker`` (clk_assembly)
-   ``TF`` entries in allocation order, each with tag, bad bit, window timer.
-   Takes ``alloc_*``, ``err_*_core`` (compares every open window; pops one
-   error a cycle), ``cfg_window`` [5:0], the run open and data-issue events
-   from the assembler, ``close_done`` from the transmit stage and
-   ``mem_reset_core``. Gives the assembler the number of unsent visible
-   flits and the largest run that may open now, ``run_closable`` (every flit
-   of the run awaiting its closing flit is past its window), and per data flit
-   of the open run whether it is a filler (its data was dropped by a memory
-   reset). Gives ``close_bad`` [7:0] (bad bits of the oldest run not yet
-   closed, from registered entry bits), ``release_pulse``, ``tracker_empty``,
-   ``ev_late_error`` and ``ev_poisoned`` (one pulse per bad flit released).
+   ``TF`` entries in allocation order, each with tag, bad bit and window
+   timer. Takes ``alloc_*``, ``err_*_core`` (compares every open window and
+   pops one error a cycle with ``err_pop``), ``cfg_window`` [5:0],
+   ``cfg_run_limit`` [3:0] and ``cfg_early``, the run events from the
+   assembler (``run_open`` with ``run_length`` [3:0] on the first beat of
+   every control flit, ``flit_read`` on the second read of each data flit of
+   the open run), ``close_done`` from the transmit stage and
+   ``mem_reset_core``. Gives ``run_ready`` [3:0] (the largest run that may
+   open now, with the policy and run limit applied, registered),
+   ``run_closable`` (registered), ``run_filler`` (the rest of the open run
+   are fillers after a memory reset), ``close_bad`` [7:0] (bad bits of the
+   oldest run not yet closed, from registered entry bits),
+   ``release_pulse`` (only for entries released after their closing flit),
+   ``tracker_empty``, ``ev_late_error`` and ``ev_poisoned`` (one pulse per
+   bad flit released).
 
 ``ufp_assembler`` (clk_assembly)
    Issues one beat per advancing cycle in flit order. Gives ``read_beat``,
@@ -169,10 +173,10 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
    ``asm_control``, ``asm_closes`` (a control flit, whose beat 1 takes
    ``close_bad``), ``asm_data_left`` [3:0] (0 for a control flit, L − i + 1
    for data flit i of a run of L), ``asm_flit_issued`` (a new flit entered
-   the issue stage) and ``asm_idle`` (no flit part-issued and M, I and A
-   empty). Pops headers with ``hdr_pop`` [3:0] and takes credits with
-   ``crd_take``. Takes ``hold_new`` and ``window_full`` from replay control,
-   and ``cfg_run_limit`` [3:0], ``cfg_early``.
+   the issue stage; the top counts it only in cycles with an assembly clock
+   edge) and ``asm_idle`` (no flit part-issued and M, I and A empty). Pops
+   headers with ``hdr_pop`` [3:0] and takes credits with ``crd_take``.
+   Takes ``hold_new`` and ``window_full`` from replay control.
 
 ``ufp_response_queue`` (clk_response)
    Eight-entry flop prefetch buffer in front of a 64-entry SRAM queue
