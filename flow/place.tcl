@@ -1,0 +1,214 @@
+read_db $::env(FLOW_IN)
+source [file join [file dirname [info script]] platform.tcl]
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# first placement, for the scan order
+global_placement -density $place_density
+
+# scan chains: per clock domain, in serpentine bands of location
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+    lappend flops $inst
+  }
+}
+
+# a flop's clock domain is the port behind its clock pin, through buffers and clock gates
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq ""} {
+      break
+    }
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+set domain_flops [dict create]
+foreach inst $flops {
+  dict lappend domain_flops [clock_of $inst] $inst
+}
+
+# a synchronizer's first stage takes D from a flop of another clock, through buffers or inverters at most
+proc first_stage {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq ""} {
+      return 0
+    }
+    set master [$source getMaster]
+    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      set net [[$source findITerm A] getNet]
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      return [expr {[clock_of $source] ne $domain}]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc scan_ports {block prefix} {
+  set ports [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^${prefix}\\\\?\\\[(\[0-9\]+)\\\\?\\\]$" [$bterm getName] -> bit]} {
+      dict set ports $bit $bterm
+    }
+  }
+  return $ports
+}
+set scan_ins [scan_ports $block $scan_in_port]
+set scan_outs [scan_ports $block $scan_out_port]
+set scan_bits [lsort -integer [dict keys $scan_ins]]
+set chain_total [expr {min($scan_chain_count, [llength $scan_bits])}]
+if {[dict size $domain_flops] > $chain_total} {
+  error "[dict size $domain_flops] clock domains for $chain_total scan chains"
+}
+
+# one chain per domain, then each further chain to the domain with the longest chains
+set shares [dict create]
+dict for {domain members} $domain_flops {
+  dict set shares $domain 1
+}
+for {set given [dict size $shares]} {$given < $chain_total} {incr given} {
+  set longest ""
+  dict for {domain members} $domain_flops {
+    set length [expr {double([llength $members]) / [dict get $shares $domain]}]
+    if {$longest eq "" || $length > $longest_length} {
+      set longest $domain
+      set longest_length $length
+    }
+  }
+  dict incr shares $longest
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+set chains {}
+dict for {domain members} $domain_flops {
+  set count [dict get $shares $domain]
+  set by_x [lsort -real -index 1 [lmap inst $members {list $inst [lindex [location $inst] 0]}]]
+  set size [llength $by_x]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $size / $count}]
+    set last [expr {($chain + 1) * $size / $count - 1}]
+    set keyed {}
+    foreach entry [lrange $by_x $first $last] {
+      set inst [lindex $entry 0]
+      lassign [location $inst] x y
+      set band [expr {int($y / $scan_band_height)}]
+      lappend keyed [list $inst $band [expr {$band % 2 ? -$x : $x}]]
+    }
+    set order [lmap entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $entry 0}]
+
+    # keep a synchronizer's first stage off the chain's end
+    set end [expr {[llength $order] - 1}]
+    for {set k $end} {$k > 0 && [first_stage [lindex $order $k] $domain]} {incr k -1} {}
+    if {$k != $end} {
+      set moved [lindex $order $k]
+      set order [linsert [lreplace $order $k $k] end $moved]
+    }
+    lappend chains [list $domain $order]
+  }
+}
+
+proc port_net {block bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$inst getName]_scan]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set index 0
+set stitched 0
+foreach entry $chains {
+  lassign $entry domain order
+  set bit [lindex $scan_bits $index]
+  set net [port_net $block [dict get $scan_ins $bit]]
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [output_net $block $inst]
+    incr stitched
+  }
+
+  # the scan output port leaves its tie-off for the chain's last flop
+  set bterm [dict get $scan_outs $bit]
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  puts [format "scan chain %2d: %-10s %5d flops" $bit $domain [llength $order]]
+  incr index
+}
+puts "scan: $stitched flops on $index chains"
+
+# timing-driven placement from the first one
+global_placement -timing_driven -incremental -density $place_density
+
+# design repair and legal placement
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+check_placement
+global_connect
+
+write_db $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def
+
+source [file join [file dirname [info script]] report.tcl]

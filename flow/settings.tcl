@@ -1,0 +1,64 @@
+# platform
+set kit_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set vt_flavors {R L SL}
+set vt_repair {R L}
+set lib_corner SS
+set macro_masters {fakeram_256x128 fakeregfile_64x64 fakeram7_64x28}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set layer_rc_upper {M8 8.4e-3 M9 8.9e-3}
+set clock_wire_layer M5
+
+# floorplan
+set cell_area 6500.0
+set macro_area 6730.0
+set utilization 0.56
+set aspect_ratio [expr {3.0 / 2.0}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+set core_height [expr {$core_width / $aspect_ratio}]
+set core_margin 2.16
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set macro_halo 2.0
+set edge_clearance 14.0
+set replay_bay 37.0
+set fifo_channel 18.0
+
+# pins
+set pin_layers_hor {M4 M6}
+set pin_layers_ver {M5 M7}
+set pin_clock_span 4.0
+
+# scan
+set scan_chain_count 16
+set scan_band_height 5.4
+set scan_swap {DFFHQN SDFH DFFLQN SDFL}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# power grid
+set rail_width 0.018
+set strap_m5 {0.12 5.4 0.3}
+set strap_m6 {0.288 5.4 0.513}
+set strap_m7 {0.544 10.8 2.0}
+set mesh_m8 {1.6 10.8 4.0}
+set mesh_m9 {1.6 10.8 6.0}
+set macro_strap_m5 {0.12 5.4 1.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set repair_slew_margin 20
+set repair_cap_margin 20
+
+# report
+set derate_late 1.05
+set derate_early 0.95
+set setup_uncertainty 28
+set hold_uncertainty 8
+set slack_goal -47

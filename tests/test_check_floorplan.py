@@ -1,0 +1,28 @@
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "scripts" / "check_floorplan.py"
+
+
+def run(def_file, *options):
+    return subprocess.run([sys.executable, str(SCRIPT), str(def_file), *options],
+                          capture_output=True, text=True, cwd=ROOT)
+
+
+def test_bad_floorplan_fails():
+    result = run(ROOT / "tests" / "cases" / "floorplan_bad.def")
+    assert result.returncode == 1, result.stdout + result.stderr
+    misses = [line for line in result.stdout.splitlines() if line.startswith("MISS")]
+    for name in ("macro count", "macro orientation R0 or MY", "macro keep-outs", "pin sides by prefix",
+                 "signal pins and wires within M1 to M7", "no plain flops left", "scan flops present",
+                 "scan chains stitched"):
+        assert any(line.startswith(f"MISS {name}") for line in misses), name
+    assert "u_near by u_replay_ram.u_rpl0" in result.stdout
+    assert "rsp_valid on E" in result.stdout
+
+
+def test_missing_settings_fail():
+    result = run(ROOT / "tests" / "cases" / "floorplan_bad.def", "--settings", str(ROOT / "tests" / "cases" / "none.tcl"))
+    assert result.returncode != 0
