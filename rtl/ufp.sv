@@ -592,8 +592,16 @@ module ufp
   assign region_idle[REGION_ASSEMBLY] = tracker_empty & asm_idle & pipe_empty & ~work_for_assembly;
   assign region_wake[REGION_ASSEMBLY] = work_for_assembly;
 
+  // The replay region counts every issued flit and drives hold_new and
+  // window_full, so it must run in every cycle where the assembly region
+  // runs. Its wake is a superset of what keeps the assembly enable high at
+  // the next edge.
+  logic assembly_running_next;
+
+  assign assembly_running_next = ~region_idle[REGION_ASSEMBLY] | region_wake[REGION_ASSEMBLY] | cfg_force[REGION_ASSEMBLY] | ~region_quiesce[REGION_ASSEMBLY];
+
   assign region_idle[REGION_REPLAY] = unacked_zero & ~hold_new & ~twin_valid;
-  assign region_wake[REGION_REPLAY] = region_enable[REGION_ASSEMBLY] | ~unacked_zero;
+  assign region_wake[REGION_REPLAY] = assembly_running_next | ~unacked_zero;
 
   assign region_idle[REGION_RESPONSE] = queue_idle & credit_idle;
   assign region_wake[REGION_RESPONSE] = response_offered;

@@ -1,0 +1,2416 @@
+`timescale 1ns / 1ps
+
+module ufp_tb;
+
+  import ufp_tb_pkg::*;
+
+  localparam realtime MEM_PERIOD = 1.25;
+  localparam realtime RING_PERIOD = 10.0;
+  localparam realtime DRIVE_DELAY = 0.1;
+  localparam int READS = 4096;
+  localparam int FLIT_LOG = 8192;
+  localparam int WINDOW_COVERS = 36;
+  localparam int ERROR_FIRST = 2;
+  localparam int ERROR_LAST = 24;
+  localparam int ERROR_SURE_MISS = 60;
+  localparam int MAX_FAILURES = 30;
+
+  // verdicts and states of a read
+  localparam int GOOD = 0;
+  localparam int BAD = 1;
+  localparam int EITHER = 2;
+  localparam int QUEUED = 0;
+  localparam int SENT = 1;
+  localparam int CLOSED = 2;
+  localparam int DROPPED = 3;
+
+  // port stream modes
+  localparam int MODE_NEW = 0;
+  localparam int MODE_MARKERS = 1;
+  localparam int MODE_REPLAY = 2;
+
+  // phy_ready patterns
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_ONE_IN_17 = 2;
+  localparam int READY_RANDOM_17 = 3;
+  localparam int READY_RANDOM = 4;
+
+  // tags 0xE0 to 0xEF are for deliberate repeats, 0xF0 to 0xFF are never read
+  localparam int TAG_AUTO_LIMIT = 8'hE0;
+  localparam int TAG_REPEAT = 8'hE0;
+  localparam int TAG_UNUSED = 8'hF0;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic mem_clk = 1'b0;
+  logic mem_rst_n = 1'b1;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b1;
+  wire [255:0] phy_data;
+  wire phy_valid;
+  wire phy_last;
+  logic phy_ready = 1'b0;
+  logic [255:0] rd_data = '0;
+  logic [7:0] rd_tag = '0;
+  logic rd_last = 1'b0;
+  logic rd_valid = 1'b0;
+  wire rd_ready;
+  logic err_valid = 1'b0;
+  logic [7:0] err_tag = '0;
+  logic [55:0] rsp_header = '0;
+  logic rsp_valid = 1'b0;
+  wire rsp_ready;
+  logic [5:0] crd_count = '0;
+  logic crd_valid = 1'b0;
+  wire crd_ready;
+  logic ack_valid = 1'b0;
+  logic [4:0] ack_count = '0;
+  logic ack_replay = 1'b0;
+  logic [7:0] ack_seq = '0;
+  logic ring_in_valid = 1'b0;
+  logic [1:0] ring_in_kind = '0;
+  logic [15:0] ring_in_addr = '0;
+  logic [31:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire [1:0] ring_out_kind;
+  wire [15:0] ring_out_addr;
+  wire [31:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  ufp dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .mem_clk(mem_clk),
+    .mem_rst_n(mem_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .phy_data(phy_data),
+    .phy_valid(phy_valid),
+    .phy_last(phy_last),
+    .phy_ready(phy_ready),
+    .rd_data(rd_data),
+    .rd_tag(rd_tag),
+    .rd_last(rd_last),
+    .rd_valid(rd_valid),
+    .rd_ready(rd_ready),
+    .err_valid(err_valid),
+    .err_tag(err_tag),
+    .rsp_header(rsp_header),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .crd_count(crd_count),
+    .crd_valid(crd_valid),
+    .crd_ready(crd_ready),
+    .ack_valid(ack_valid),
+    .ack_count(ack_count),
+    .ack_replay(ack_replay),
+    .ack_seq(ack_seq),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_kind(ring_in_kind),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_kind(ring_out_kind),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name = "workload";
+  int seed = 1;
+  int failures = 0;
+  realtime watchdog_ns = 100000.0;
+  realtime core_period = 0.94118;
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= MAX_FAILURES) begin
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("note at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // random numbers, the same in every simulator
+  bit [31:0] random_state = 32'h2545_F491;
+
+  function automatic bit [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic flit_t random_flit();
+    flit_t value;
+    for (int i = 0; i < 16; i++) begin
+      value[32*i+:32] = random_word();
+    end
+    return value;
+  endfunction
+
+  function automatic int max_int(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic int min_int(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // clocks
+  initial begin : core_clock
+    real period;
+    period = 0.94118;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+    end
+    #0.13;
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin : mem_clock
+    #0.37;
+    forever begin
+      mem_clk = 1'b1;
+      #(MEM_PERIOD / 2.0);
+      mem_clk = 1'b0;
+      #(MEM_PERIOD / 2.0);
+    end
+  end
+
+  initial begin : ring_clock
+    #2.9;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  // scoreboard state
+
+  // reads, indexed by read number
+  bit [511:0] read_data [READS];
+  bit [7:0] read_tag [READS];
+  realtime read_time [READS];
+  longint read_cycle [READS];
+  int read_verdict [READS];
+  int read_state [READS];
+  bit read_droppable [READS];
+  bit read_filler [READS];
+  bit read_closed_bad [READS];
+  int read_framing [READS];
+  int read_error_cycles [READS];
+  int read_count = 0;
+  int expected_reads [$];
+  int run_reads [$];
+  int unreleased = 0;
+
+  // memory side pairing
+  int rd_phase = 0;
+  bit [255:0] rd_first_data = '0;
+  bit [7:0] rd_first_tag = '0;
+  int rd_first_framing = 0;
+  bit sb_flushing = 1'b0;
+  bit sb_drop_next = 1'b0;
+  int flush_edges = 0;
+  int flush_phase_seen [2] = '{0, 0};
+
+  // port stream
+  int sb_sent = 0;
+  int sb_acked = 0;
+  bit [35:0] sb_frame = CRC_INIT;
+  int sb_data_left = 0;
+  realtime sb_opened_time = 0.0;
+  bit sb_opened_valid = 1'b0;
+  int sb_mode = MODE_NEW;
+  int sb_awaiting = -1;
+  int sb_waited = 0;
+  int sb_markers = 0;
+  int sb_replay_next = 0;
+  int sb_replay_end = 0;
+  int replays_done = 0;
+  int replay_flits_seen = 0;
+  bit have_beat0 = 1'b0;
+  bit [255:0] beat0_data = '0;
+  realtime beat0_time = 0.0;
+  bit [511:0] store_flit [REPLAY_SLOTS];
+  int store_left [REPLAY_SLOTS];
+  bit expect_silence = 1'b0;
+
+  // log of first transmissions since the last core reset
+  int log_control [FLIT_LOG];
+  int log_run [FLIT_LOG];
+  int log_bad [FLIT_LOG];
+  int log_read [FLIT_LOG];
+
+  // headers and credits accepted and not yet sent
+  bit [55:0] header_queue [$];
+  realtime header_times [$];
+  int credit_queue [$];
+  realtime credit_times [$];
+
+  // counters expected since the last core reset
+  int exp_replays = 0;
+  int exp_ignored = 0;
+  int exp_poisoned = 0;
+  int late_low = 0;
+  int late_high = 0;
+  int framing_low = 0;
+  int framing_high = 0;
+
+  // statistics
+  int fillers_seen = 0;
+  int largest_run = 0;
+  int data_flits_seen = 0;
+  realtime last_flit_time = 0.0;
+  int control_flits_seen = 0;
+  realtime first_data_time [READS];
+
+  // figures
+  realtime figure_start = 1.0e12;
+  realtime figure_end = 1.0e12;
+  int figure_port_beats = 0;
+  int figure_read_beats = 0;
+  int peak_unreleased = 0;
+
+  // configuration as the core may see it
+  realtime cfg_time [$];
+  realtime cfg_settle [$];
+  int cfg_window [$];
+  int cfg_limit [$];
+  bit cfg_early [$];
+
+  // ring side registers
+  bit [31:0] reg_window = WINDOW_RESET;
+  bit [31:0] reg_idle_timeout = IDLE_TIMEOUT_RESET;
+  bit [31:0] reg_gate_force = GATE_FORCE_RESET;
+  bit [31:0] reg_frame_policy = FRAME_POLICY_RESET;
+
+  // reset bookkeeping
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int mem_low_edges = 0;
+  int mem_high_edges = 0;
+  int ring_low_edges = 0;
+  int ring_high_edges = 0;
+  bit core_checks = 1'b0;
+  bit mem_checks = 1'b0;
+  bit ring_checks = 1'b0;
+  realtime core_reset_start = -1.0e9;
+  realtime core_reset_end = -1.0e9;
+  realtime mem_reset_start = -1.0e9;
+  realtime mem_reset_end = -1.0e9;
+  longint core_cycle = 0;
+  longint mem_cycle = 0;
+
+  // configuration tracking
+
+  function automatic void push_config(realtime at, realtime settle);
+    cfg_time.push_back(at);
+    cfg_settle.push_back(settle);
+    cfg_window.push_back(window_of(reg_window));
+    cfg_limit.push_back(run_limit_of(reg_frame_policy));
+    cfg_early.push_back(reg_frame_policy[4]);
+  endfunction
+
+  function automatic void push_default_config(realtime at);
+    cfg_time.push_back(at);
+    cfg_settle.push_back(0.0);
+    cfg_window.push_back(int'(WINDOW_RESET));
+    cfg_limit.push_back(run_limit_of(FRAME_POLICY_RESET));
+    cfg_early.push_back(1'b0);
+  endfunction
+
+  // smallest window, largest run limit and any early policy that may apply
+  function automatic void config_range(realtime at, output int window, output int limit,
+                                       output bit early);
+    int index;
+    index = cfg_time.size() - 1;
+    while (index > 0 && cfg_time[index] > at) begin
+      index--;
+    end
+    window = cfg_window[index];
+    limit = cfg_limit[index];
+    early = cfg_early[index];
+    for (int j = index; j > 0; j--) begin
+      if (at >= cfg_time[j] + cfg_settle[j]) begin
+        break;
+      end
+      window = min_int(window, cfg_window[j-1]);
+      limit = max_int(limit, cfg_limit[j-1]);
+      early = early | cfg_early[j-1];
+    end
+  endfunction
+
+  function automatic int window_at(realtime at);
+    int window;
+    int limit;
+    bit early;
+    config_range(at, window, limit, early);
+    return window;
+  endfunction
+
+  // scoreboard, memory side
+
+  // a WINDOW write applies to flits visible after it arrives, shortly after acceptance
+  function automatic int flit_window(int index);
+    return min_int(window_at(read_time[index]), window_at(read_time[index] + 20.0));
+  endfunction
+
+  function automatic void sb_read_beat(bit [255:0] data, bit [7:0] tag, bit last);
+    int index;
+    int framing;
+    framing = (last != rd_phase[0]) ? 1 : 0;
+    framing_high += framing;
+    if (sb_flushing || sb_drop_next) begin
+      sb_drop_next = 1'b0;
+      rd_phase ^= 1;
+      return;
+    end
+    if (rd_phase == 0) begin
+      rd_first_data = data;
+      rd_first_tag = tag;
+      rd_first_framing = framing;
+      rd_phase = 1;
+      return;
+    end
+    rd_phase = 0;
+    index = read_count % READS;
+    read_data[index] = {data, rd_first_data};
+    read_tag[index] = rd_first_tag;
+    read_time[index] = $realtime;
+    read_cycle[index] = mem_cycle;
+    read_verdict[index] = GOOD;
+    read_state[index] = QUEUED;
+    read_droppable[index] = 1'b0;
+    read_filler[index] = 1'b0;
+    read_closed_bad[index] = 1'b0;
+    read_framing[index] = rd_first_framing + framing;
+    read_error_cycles[index] = -1;
+    first_data_time[index] = 0.0;
+    expected_reads.push_back(read_count);
+    read_count++;
+    unreleased++;
+  endfunction
+
+  function automatic bit near_reset(realtime at);
+    if (at >= core_reset_start - 5.0 && at <= core_reset_end + 100.0) return 1'b1;
+    if (core_reset_end < core_reset_start && at >= core_reset_start - 5.0) return 1'b1;
+    if (at >= mem_reset_start - 10.0 && at <= mem_reset_end + 100.0) return 1'b1;
+    if (mem_reset_end < mem_reset_start && at >= mem_reset_start - 10.0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void sb_error(bit [7:0] tag);
+    bit required;
+    bit either;
+    int index;
+    longint cycles;
+    required = 1'b0;
+    either = 1'b0;
+    for (int number = read_count - 1; number >= 0 && number >= read_count - 256; number--) begin
+      index = number % READS;
+      if (read_tag[index] != tag) continue;
+      cycles = mem_cycle - read_cycle[index];
+      if (cycles >= ERROR_SURE_MISS) break;
+      if (read_error_cycles[index] < 0) begin
+        read_error_cycles[index] = int'(cycles);
+      end
+      if (read_state[index] == DROPPED) begin
+        either = 1'b1;
+        continue;
+      end
+      if (cycles >= ERROR_FIRST && cycles <= ERROR_LAST && flit_window(index) >= WINDOW_COVERS) begin
+        required = 1'b1;
+        if (read_state[index] == CLOSED && !read_closed_bad[index]) begin
+          fail($sformatf("read %0d had its verdict in time (%0d cycles) but closed good",
+                         number, cycles));
+        end
+        read_verdict[index] = BAD;
+      end else begin
+        either = 1'b1;
+        if (read_verdict[index] == GOOD) begin
+          read_verdict[index] = EITHER;
+        end
+      end
+    end
+    if (!required) begin
+      late_high++;
+      if (!either && !near_reset($realtime)) begin
+        late_low++;
+      end
+    end
+  endfunction
+
+  function automatic void sb_flush_end();
+    sb_flushing = 1'b0;
+    sb_drop_next = (rd_phase == 1);
+    flush_phase_seen[rd_phase]++;
+    note($sformatf("memory side out of the crossing at beat phase %0d", rd_phase));
+  endfunction
+
+  function automatic void sb_mem_reset();
+    realtime now;
+    int index;
+    now = $realtime;
+    rd_phase = 0;
+    sb_drop_next = 1'b0;
+    foreach (expected_reads[i]) begin
+      index = expected_reads[i] % READS;
+      read_droppable[index] = 1'b1;
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      int count;
+      count = (pass == 0) ? expected_reads.size() : run_reads.size();
+      for (int i = 0; i < count; i++) begin
+        index = ((pass == 0) ? expected_reads[i] : run_reads[i]) % READS;
+        if (flit_window(index) < WINDOW_COVERS) begin
+          if (read_verdict[index] == GOOD) read_verdict[index] = EITHER;
+        end else if (now - read_time[index] < ERROR_LAST * MEM_PERIOD) begin
+          read_verdict[index] = BAD;
+        end else if (now - read_time[index] < (WINDOW_COVERS + 40) * core_period) begin
+          if (read_verdict[index] == GOOD) read_verdict[index] = EITHER;
+        end
+      end
+    end
+  endfunction
+
+  // scoreboard, core side
+
+  function automatic void sb_core_reset();
+    foreach (expected_reads[i]) begin
+      read_state[expected_reads[i] % READS] = DROPPED;
+    end
+    foreach (run_reads[i]) begin
+      read_state[run_reads[i] % READS] = DROPPED;
+    end
+    unreleased -= expected_reads.size() + run_reads.size();
+    expected_reads.delete();
+    run_reads.delete();
+    header_queue.delete();
+    header_times.delete();
+    credit_queue.delete();
+    credit_times.delete();
+    sb_sent = 0;
+    sb_acked = 0;
+    sb_frame = CRC_INIT;
+    sb_data_left = 0;
+    sb_opened_valid = 1'b0;
+    sb_mode = MODE_NEW;
+    sb_awaiting = -1;
+    sb_markers = 0;
+    have_beat0 = 1'b0;
+    exp_replays = 0;
+    exp_ignored = 0;
+    exp_poisoned = 0;
+    late_low = 0;
+    late_high = 0;
+    framing_low = 0;
+    framing_high = 0;
+    sb_flushing = 1'b1;
+    flush_edges = 0;
+    push_default_config($realtime);
+  endfunction
+
+  function automatic void sb_header(bit [55:0] value);
+    header_queue.push_back(value);
+    header_times.push_back($realtime);
+  endfunction
+
+  function automatic void sb_credit(int count);
+    credit_queue.push_back(count);
+    credit_times.push_back($realtime);
+  endfunction
+
+  function automatic void sb_ack(int count, bit replay, int seq, bit quiet);
+    int unacked;
+    int offset;
+    unacked = sb_sent - sb_acked;
+    if (count > unacked) begin
+      if (quiet || count > unacked + 8) begin
+        exp_ignored++;
+      end else begin
+        fail($sformatf("bench sent ack_count %0d with %0d unacknowledged: outcome not defined",
+                       count, unacked));
+      end
+      return;
+    end
+    sb_acked += count;
+    if (!replay) return;
+    unacked = sb_sent - sb_acked;
+    offset = (seq - sb_acked) & 255;
+    if (offset < unacked) begin
+      exp_replays++;
+      sb_awaiting = seq;
+      sb_waited = 0;
+      sb_markers = 0;
+    end else if (quiet || offset >= unacked + 8) begin
+      exp_ignored++;
+    end else begin
+      fail($sformatf("bench asked a replay from %0d next to the newest flit", seq));
+    end
+  endfunction
+
+  function automatic bit in_figure_window(realtime at);
+    return at >= figure_start && at < figure_end;
+  endfunction
+
+  function automatic void sb_data_flit(realtime start, realtime at, flit_t flit);
+    int number;
+    int index;
+    bit found;
+    sb_data_left--;
+    sb_frame = crc_flit(sb_frame, flit);
+    found = 1'b0;
+    while (expected_reads.size() > 0) begin
+      number = expected_reads[0];
+      index = number % READS;
+      if (flit == read_data[index]) begin
+        found = 1'b1;
+        break;
+      end
+      if (read_droppable[index] && flit == '0) begin
+        read_filler[index] = 1'b1;
+        read_verdict[index] = BAD;
+        fillers_seen++;
+        found = 1'b1;
+        break;
+      end
+      if (read_droppable[index]) begin
+        read_state[index] = DROPPED;
+        void'(expected_reads.pop_front());
+        unreleased--;
+        continue;
+      end
+      found = 1'b1;
+      for (int ahead = 1; ahead < 8 && ahead < expected_reads.size(); ahead++) begin
+        if (flit == read_data[expected_reads[ahead] % READS]) begin
+          fail($sformatf("data flit %0d skips %0d reads from read %0d", sb_sent & 255, ahead, number));
+          repeat (ahead) begin
+            read_state[expected_reads[0] % READS] = DROPPED;
+            void'(expected_reads.pop_front());
+            unreleased--;
+          end
+          found = 1'b0;
+          break;
+        end
+      end
+      if (!found) begin
+        found = 1'b1;
+        break;
+      end
+      if (flit[255:0] == read_data[index][511:256] || flit[511:256] == read_data[index][255:0]) begin
+        fail($sformatf("data flit %0d pairs halves of two reads near read %0d", sb_sent & 255, number));
+      end else begin
+        fail($sformatf("data flit %0d does not match read %0d", sb_sent & 255, number));
+      end
+      break;
+    end
+    if (!found) begin
+      fail($sformatf("data flit %0d with no read accepted", sb_sent & 255));
+      log_read[sb_sent % FLIT_LOG] = -1;
+      return;
+    end
+    number = expected_reads.pop_front();
+    index = number % READS;
+    read_state[index] = SENT;
+    first_data_time[index] = start;
+    framing_low += read_framing[index];
+    run_reads.push_back(number);
+    log_read[sb_sent % FLIT_LOG] = number;
+    data_flits_seen++;
+  endfunction
+
+  function automatic void sb_control_flit(realtime start, realtime at, flit_t flit);
+    string problem;
+    bit [35:0] expected_crc;
+    int window;
+    int limit;
+    bit early;
+    int bad;
+    int index;
+    int number;
+    realtime youngest;
+    bit any_real;
+    int remaining;
+    problem = control_problem(flit);
+    if (problem != "") fail($sformatf("control flit %0d: %s", sb_sent & 255, problem));
+    if (link_replay(flit)) fail($sformatf("replay bit set in new control flit %0d", sb_sent & 255));
+    if (link_seq(flit) != (sb_sent & 255)) begin
+      fail($sformatf("control flit seq %0d, expected %0d", link_seq(flit), sb_sent & 255));
+    end
+    expected_crc = crc_flit(sb_frame, without_crc(flit));
+    if (link_crc(flit) != expected_crc) begin
+      fail($sformatf("control flit %0d crc %09h, expected %09h", sb_sent & 255, link_crc(flit),
+                     expected_crc));
+    end
+    config_range(at, window, limit, early);
+    bad = link_bad(flit);
+    if ((bad >> run_reads.size()) != 0) begin
+      fail($sformatf("control flit %0d bad bits %02h beyond a run of %0d", sb_sent & 255, bad,
+                     run_reads.size()));
+    end
+    youngest = 0.0;
+    any_real = 1'b0;
+    foreach (run_reads[position]) begin
+      number = run_reads[position];
+      index = number % READS;
+      if (read_verdict[index] == BAD && !bad[position]) begin
+        fail($sformatf("read %0d closed good by flit %0d, expected bad (tag %h accepted %0.1f, verdict after %0d mem_clk cycles, window %0d, filler %0d)",
+                       number, sb_sent & 255, read_tag[index], read_time[index], read_error_cycles[index], flit_window(index), read_filler[index]));
+      end
+      if (read_verdict[index] == GOOD && bad[position]) begin
+        fail($sformatf("read %0d closed bad by flit %0d, expected good", number, sb_sent & 255));
+      end
+      if (!read_filler[index]) begin
+        if (at < read_time[index] + flit_window(index) * core_period) begin
+          fail($sformatf("read %0d closed %0.1f ns after acceptance, inside its %0d-cycle window",
+                         number, at - read_time[index], flit_window(index)));
+        end
+        if (!any_real || read_time[index] > youngest) begin
+          youngest = read_time[index];
+          window = flit_window(index);
+        end
+        any_real = 1'b1;
+      end
+      read_state[index] = CLOSED;
+      read_closed_bad[index] = bad[position];
+      unreleased--;
+    end
+    if (any_real && sb_opened_valid) begin
+      int opened_window;
+      int opened_limit;
+      bit opened_early;
+      config_range(sb_opened_time, opened_window, opened_limit, opened_early);
+      if (!opened_early
+          && sb_opened_time < youngest + (window - 2 * run_reads.size() - 3) * core_period) begin
+        fail($sformatf("run of %0d opened %0.1f ns after its youngest read, before it could close in time",
+                       run_reads.size(), sb_opened_time - youngest));
+      end
+    end
+    exp_poisoned += $countones(bad[7:0]);
+    for (int k = 0; k < link_headers(flit) && k < 8; k++) begin
+      if (header_queue.size() == 0) begin
+        fail($sformatf("control flit %0d carries a header never accepted", sb_sent & 255));
+        break;
+      end
+      if (header_of(flit, k) != header_queue[0]) begin
+        fail($sformatf("control flit %0d header %0d is %014h, expected %014h", sb_sent & 255, k,
+                       header_of(flit, k), header_queue[0]));
+      end
+      void'(header_queue.pop_front());
+      void'(header_times.pop_front());
+    end
+    if (link_template(flit)) begin
+      remaining = credit_of(flit);
+      while (remaining > 0 && credit_queue.size() > 0) begin
+        remaining -= credit_queue.pop_front();
+        void'(credit_times.pop_front());
+      end
+      if (remaining != 0) begin
+        fail($sformatf("control flit %0d returns %0d credits, no sum of whole returns", sb_sent & 255,
+                       credit_of(flit)));
+      end
+    end
+    config_range(at, window, limit, early);
+    if (link_run(flit) > limit) begin
+      fail($sformatf("control flit %0d opens a run of %0d above the limit %0d", sb_sent & 255,
+                     link_run(flit), limit));
+    end
+    largest_run = max_int(largest_run, link_run(flit));
+    log_control[sb_sent % FLIT_LOG] = 1;
+    log_run[sb_sent % FLIT_LOG] = link_run(flit);
+    log_bad[sb_sent % FLIT_LOG] = bad;
+    log_read[sb_sent % FLIT_LOG] = -1;
+    sb_frame = crc_flit(CRC_INIT, without_crc(flit));
+    sb_data_left = link_run(flit);
+    run_reads.delete();
+    sb_opened_time = at;
+    sb_opened_valid = 1'b1;
+    control_flits_seen++;
+  endfunction
+
+  function automatic void sb_new_flit(realtime start, realtime at, flit_t flit);
+    int slot;
+    bit counted;
+    if (expect_silence) fail("flit sent with nothing to send");
+    if (sb_sent - sb_acked >= REPLAY_SLOTS) begin
+      fail("new flit with 256 flits unacknowledged");
+    end
+    slot = sb_sent & 255;
+    store_flit[slot] = flit;
+    store_left[slot] = sb_data_left;
+    log_control[sb_sent % FLIT_LOG] = 0;
+    counted = 1'b0;
+    if (sb_data_left > 0) begin
+      sb_data_flit(start, at, flit);
+      counted = 1'b1;
+    end else begin
+      sb_control_flit(start, at, flit);
+      counted = link_headers(flit) > 0 || (link_template(flit) && credit_of(flit) > 0);
+    end
+    if (counted) begin
+      if (in_figure_window(start)) figure_port_beats++;
+      if (in_figure_window(at)) figure_port_beats++;
+    end
+    sb_sent++;
+  endfunction
+
+  function automatic void sb_flit(realtime start, realtime at, flit_t flit);
+    int expected_run;
+    if (sb_awaiting >= 0 && is_marker(flit)) begin
+      if (link_seq(flit) != sb_awaiting) begin
+        fail($sformatf("replay start flit for %0d, asked %0d", link_seq(flit), sb_awaiting));
+      end
+      expected_run = store_left[link_seq(flit)];
+      if (link_run(flit) != expected_run) begin
+        fail($sformatf("replay start flit for %0d has run %0d, expected %0d", link_seq(flit),
+                       link_run(flit), expected_run));
+      end
+      if (sb_markers == 0 && sb_mode == MODE_NEW) begin
+        sb_replay_end = sb_sent;
+      end
+      sb_markers++;
+      sb_mode = MODE_MARKERS;
+      return;
+    end
+    if (sb_mode == MODE_MARKERS) begin
+      if (sb_markers != MARKERS) fail($sformatf("%0d replay start flits, expected 9", sb_markers));
+      sb_mode = MODE_REPLAY;
+      sb_replay_next = sb_acked + ((sb_awaiting - sb_acked) & 255);
+      sb_awaiting = -1;
+      sb_markers = 0;
+    end else if (sb_awaiting >= 0) begin
+      sb_waited++;
+      if (sb_waited > 4) begin
+        fail($sformatf("no replay start flits within 4 flits of the request for %0d", sb_awaiting));
+        sb_awaiting = -1;
+      end
+    end
+    if (sb_mode == MODE_REPLAY) begin
+      if (flit != store_flit[sb_replay_next & 255]) begin
+        fail($sformatf("replayed flit %0d differs from its first transmission", sb_replay_next & 255));
+      end
+      replay_flits_seen++;
+      sb_replay_next++;
+      if (sb_replay_next >= sb_replay_end) begin
+        sb_mode = MODE_NEW;
+        replays_done++;
+      end
+      return;
+    end
+    if (sb_data_left == 0 && is_marker(flit)) begin
+      fail("replay start flit with no replay asked");
+      return;
+    end
+    sb_new_flit(start, at, flit);
+  endfunction
+
+  function automatic void sb_beat(bit [255:0] data, bit last);
+    if (!have_beat0) begin
+      if (last) begin
+        fail("phy_last high on the first beat of a flit");
+        return;
+      end
+      have_beat0 = 1'b1;
+      beat0_data = data;
+      beat0_time = $realtime;
+      return;
+    end
+    if (!last) begin
+      fail("phy_last low on the second beat of a flit");
+      beat0_data = data;
+      beat0_time = $realtime;
+      return;
+    end
+    have_beat0 = 1'b0;
+    last_flit_time = $realtime;
+    sb_flit(beat0_time, $realtime, {data, beat0_data});
+  endfunction
+
+  function automatic bit sb_idle();
+    return expected_reads.size() == 0 && run_reads.size() == 0 && sb_data_left == 0
+        && header_queue.size() == 0 && credit_queue.size() == 0 && sb_mode == MODE_NEW
+        && sb_awaiting < 0 && !have_beat0;
+  endfunction
+
+  // stimulus state
+
+  // reads
+  typedef struct {
+    bit [511:0] data;
+    bit [7:0] tag;
+    int error_cycles;
+    bit [1:0] last_flip;
+  } read_plan_t;
+
+  read_plan_t read_plans [$];
+  read_plan_t read_now;
+  bit read_active = 1'b0;
+  int read_beat = 0;
+  bit read_auto = 1'b0;
+  int read_rate = 100;
+  int read_gap_rate = 0;
+  int error_percent = 0;
+  int error_min = ERROR_FIRST;
+  int error_max = ERROR_LAST;
+  int next_tag = 0;
+  bit rd_taken = 1'b0;
+  int error_due_cycle [$];
+  bit [7:0] error_due_tag [$];
+  int reads_taken = 0;
+  int rd_ready_low_run = 0;
+  int read_beats_seen = 0;
+
+  // headers, credits, acknowledgments and the PHY
+  bit header_auto = 1'b0;
+  int header_requests = 0;
+  int credit_requests = 0;
+  int header_rate = 100;
+  int headers_taken = 0;
+  bit rsp_taken = 1'b0;
+  bit credit_auto = 1'b0;
+  int credit_rate = 0;
+  int credits_taken = 0;
+  bit crd_taken = 1'b0;
+  bit ack_auto = 1'b0;
+  int ack_rate = 50;
+  int ack_keep = 4;
+  int ack_request_count [$];
+  bit ack_request_replay [$];
+  int ack_request_seq [$];
+  bit ack_request_quiet [$];
+  int acks_driven = 0;
+  int acks_auto_sent = 0;
+  bit ack_quiet_now = 1'b0;
+  int ready_mode = READY_HIGH;
+  int ready_low_percent = 10;
+  bit [2:0] ready_history = '0;
+  bit idle_check = 1'b0;
+
+  // phy output holding
+  bit [255:0] hold_data = '0;
+  bit hold_last = 1'b0;
+  bit prev_stalled = 1'b0;
+  bit [255:0] prev_data = '0;
+  bit prev_last = 1'b0;
+
+  // ring
+  bit ring_request_valid [$];
+  bit [1:0] ring_request_kind [$];
+  bit [15:0] ring_request_addr [$];
+  bit [31:0] ring_request_data [$];
+  int ring_request_id [$];
+  int ring_next_id = 0;
+  int ring_done_id = -1;
+  bit [31:0] ring_result = '0;
+  int ring_in_id = -1;
+  int ring_noise = 0;
+  bit ring_first_access = 1'b0;
+  bit ring_expect_valid = 1'b0;
+  bit ring_expect_counter = 1'b0;
+  int ring_expect_id = -1;
+  bit exp_out_valid = 1'b0;
+  bit [1:0] exp_out_kind = '0;
+  bit [15:0] exp_out_addr = '0;
+  bit [31:0] exp_out_data = '0;
+
+  // core domain
+
+  task automatic core_edge();
+    bit valid;
+    bit last;
+    bit ready;
+    bit [255:0] data;
+    bit in_reset;
+    core_cycle++;
+    valid = phy_valid;
+    last = phy_last;
+    data = phy_data;
+    ready = phy_ready;
+    rsp_taken = 1'b0;
+    crd_taken = 1'b0;
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges >= 4) core_checks = 1'b1;
+    end else begin
+      core_high_edges++;
+    end
+    in_reset = !core_rst_n || core_high_edges <= 2;
+    if (!core_checks) return;
+
+    // readies in reset
+    if (in_reset) begin
+      if (rsp_ready !== 1'b0) fail("rsp_ready high at an edge in core reset");
+      if (crd_ready !== 1'b0) fail("crd_ready high at an edge in core reset");
+    end
+    if ($isunknown({rsp_ready, crd_ready})) fail("rsp_ready or crd_ready unknown");
+
+    // PHY port
+    if (!core_rst_n && core_low_edges >= 2 && phy_valid !== 1'b0) begin
+      fail("phy_valid high in core reset");
+    end
+    if (core_rst_n || core_low_edges >= 4) begin
+      if ($isunknown(phy_valid)) begin
+        fail("phy_valid unknown");
+      end else if (!phy_valid) begin
+        if (phy_data !== hold_data || phy_last !== hold_last) begin
+          fail("phy_data or phy_last changed while phy_valid low");
+        end
+        if (have_beat0 && core_rst_n && ready_history == 3'b111 && ready) begin
+          fail("phy_valid low inside a flit with phy_ready high");
+        end
+      end
+      if (prev_stalled && core_rst_n) begin
+        if (phy_valid !== 1'b1 || phy_data !== prev_data || phy_last !== prev_last) begin
+          fail("beat withdrawn or changed before the PHY took it");
+        end
+      end
+      prev_stalled = (phy_valid === 1'b1) && !ready && core_rst_n;
+      prev_data = phy_data;
+      prev_last = phy_last;
+      if (phy_valid === 1'b1 && ready && core_rst_n) begin
+        if ($isunknown({phy_data, phy_last})) fail("phy_data or phy_last unknown in a beat");
+        hold_data = data;
+        hold_last = last;
+        sb_beat(data, last);
+      end
+    end
+    ready_history = {ready_history[1:0], ready};
+
+    // port idle while headers wait
+    if (idle_check && core_rst_n && ready_history == 3'b111 && phy_valid === 1'b0
+        && sb_mode == MODE_NEW && sb_awaiting < 0 && header_times.size() > 0) begin
+      if (header_times[0] < $realtime - 12.0 * core_period) begin
+        fail("port idle while headers wait");
+      end
+    end
+    if (in_figure_window($realtime)) begin
+      peak_unreleased = max_int(peak_unreleased, unreleased);
+    end
+
+    // inputs taken at this edge
+    if (core_rst_n) begin
+      if (rsp_valid && rsp_ready === 1'b1) begin
+        sb_header(rsp_header);
+        rsp_taken = 1'b1;
+        headers_taken++;
+      end
+      if (crd_valid && crd_ready === 1'b1) begin
+        sb_credit(int'(crd_count));
+        crd_taken = 1'b1;
+        credits_taken++;
+      end
+      if (ack_valid) begin
+        sb_ack(int'(ack_count), ack_replay, int'(ack_seq), ack_quiet_now);
+      end
+    end
+  endtask
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_HIGH: return 1'b1;
+      READY_LOW: return 1'b0;
+      READY_ONE_IN_17: return (core_cycle % 17) != 0;
+      READY_RANDOM_17: return !chance(6);
+      default: begin
+        if (!phy_ready) return !chance(50);
+        return !chance(ready_low_percent);
+      end
+    endcase
+  endfunction
+
+  task automatic core_drive();
+    int unacked;
+    phy_ready = next_ready();
+
+    // headers
+    if (rsp_taken) rsp_valid = 1'b0;
+    if (!rsp_valid && (header_requests > 0 || (header_auto && chance(header_rate)))) begin
+      if (header_requests > 0) header_requests--;
+      rsp_header = {random_word(), random_word()};
+      rsp_valid = 1'b1;
+    end
+
+    // credits
+    if (crd_taken) crd_valid = 1'b0;
+    if (!crd_valid && (credit_requests > 0 || (credit_auto && chance(credit_rate)))) begin
+      if (credit_requests > 0) credit_requests--;
+      crd_count = 6'(random_range(1, 63));
+      crd_valid = 1'b1;
+    end
+
+    // acknowledgments
+    ack_valid = 1'b0;
+    ack_replay = 1'b0;
+    ack_quiet_now = 1'b0;
+    if (!core_rst_n) begin
+      ack_request_count.delete();
+      ack_request_replay.delete();
+      ack_request_seq.delete();
+      ack_request_quiet.delete();
+    end else if (ack_request_count.size() > 0) begin
+      ack_valid = 1'b1;
+      ack_count = 5'(ack_request_count.pop_front());
+      ack_replay = ack_request_replay.pop_front();
+      ack_seq = 8'(ack_request_seq.pop_front());
+      ack_quiet_now = ack_request_quiet.pop_front();
+      acks_driven++;
+    end else if (ack_auto && sb_mode == MODE_NEW && sb_awaiting < 0 && chance(ack_rate)) begin
+      unacked = sb_sent - sb_acked - ack_keep;
+      if (unacked > 0) begin
+        ack_valid = 1'b1;
+        ack_count = 5'(min_int(unacked, random_range(1, 31)));
+        ack_seq = random_word()[7:0];
+        acks_auto_sent++;
+      end
+    end
+    if (!ack_valid) begin
+      ack_count = random_word()[4:0];
+      ack_seq = random_word()[7:0];
+    end
+  endtask
+
+  initial begin : core_domain
+    forever begin
+      @(posedge core_clk);
+      core_edge();
+      #(DRIVE_DELAY);
+      core_drive();
+    end
+  end
+
+  // memory domain
+
+  task automatic mem_edge();
+    bit in_reset;
+    mem_cycle++;
+    rd_taken = 1'b0;
+    if (!mem_rst_n) begin
+      mem_low_edges++;
+      mem_high_edges = 0;
+      if (mem_low_edges >= 2) mem_checks = 1'b1;
+    end else begin
+      mem_high_edges++;
+    end
+    in_reset = !mem_rst_n || mem_high_edges <= 2;
+    if (!mem_checks) return;
+    if ($isunknown(rd_ready)) fail("rd_ready unknown");
+    if (in_reset && rd_ready !== 1'b0) fail("rd_ready high at an edge in memory reset");
+    if (rd_valid && rd_ready === 1'b1) begin
+      rd_taken = 1'b1;
+      read_beats_seen++;
+      if (in_figure_window($realtime)) figure_read_beats++;
+      sb_read_beat(rd_data, rd_tag, rd_last);
+    end
+    if (sb_flushing) begin
+      flush_edges++;
+      if (flush_edges >= 3 && rd_ready === 1'b0) begin
+        sb_flush_end();
+      end else if (flush_edges == 8) begin
+        fail("rd_ready still high 8 mem_clk edges after a core reset");
+      end
+    end
+    rd_ready_low_run = (rd_ready === 1'b0) ? rd_ready_low_run + 1 : 0;
+    if (err_valid && mem_rst_n) sb_error(err_tag);
+  endtask
+
+  function automatic int take_tag();
+    int tag;
+    tag = next_tag;
+    next_tag = (next_tag + 1) % TAG_AUTO_LIMIT;
+    return tag;
+  endfunction
+
+  function automatic read_plan_t new_read();
+    read_plan_t plan;
+    plan.data = random_flit();
+    plan.tag = 8'(take_tag());
+    plan.error_cycles = chance(error_percent) ? random_range(error_min, error_max) : -1;
+    plan.last_flip = 2'b00;
+    return plan;
+  endfunction
+
+  function automatic void plan_read(int error_cycles, int tag, bit [1:0] last_flip);
+    read_plan_t plan;
+    plan.data = random_flit();
+    plan.tag = (tag < 0) ? 8'(take_tag()) : 8'(tag);
+    plan.error_cycles = error_cycles;
+    plan.last_flip = last_flip;
+    read_plans.push_back(plan);
+  endfunction
+
+  function automatic void schedule_error(int cycle, bit [7:0] tag);
+    int position;
+    position = error_due_cycle.size();
+    while (position > 0 && error_due_cycle[position-1] > cycle) begin
+      position--;
+    end
+    error_due_cycle.insert(position, cycle);
+    error_due_tag.insert(position, tag);
+  endfunction
+
+  task automatic mem_drive();
+    if (!mem_rst_n) begin
+      rd_valid = 1'b0;
+      read_active = 1'b0;
+      read_beat = 0;
+      err_valid = 1'b0;
+      error_due_cycle.delete();
+      error_due_tag.delete();
+      return;
+    end
+
+    // reads
+    if (rd_taken) begin
+      if (read_beat == 0) begin
+        read_beat = 1;
+      end else begin
+        reads_taken++;
+        if (read_now.error_cycles >= 0) begin
+          schedule_error(int'(mem_cycle) + read_now.error_cycles, read_now.tag);
+        end
+        read_active = 1'b0;
+        read_beat = 0;
+      end
+      rd_valid = 1'b0;
+    end
+    if (!read_active) begin
+      if (read_plans.size() > 0) begin
+        read_now = read_plans.pop_front();
+        read_active = 1'b1;
+      end else if (read_auto && chance(read_rate)) begin
+        read_now = new_read();
+        read_active = 1'b1;
+      end
+    end
+    if (read_active && !rd_valid) begin
+      if (read_beat == 1 || !chance(read_gap_rate)) begin
+        rd_valid = 1'b1;
+      end
+    end
+    if (read_active) begin
+      rd_data = read_now.data[256*read_beat+:256];
+      rd_tag = read_now.tag;
+      rd_last = (read_beat == 1) ^ read_now.last_flip[read_beat];
+    end else begin
+      rd_valid = 1'b0;
+    end
+
+    // late errors
+    err_valid = 1'b0;
+    if (error_due_cycle.size() > 0 && error_due_cycle[0] <= mem_cycle + 1) begin
+      err_valid = 1'b1;
+      err_tag = error_due_tag[0];
+      void'(error_due_cycle.pop_front());
+      void'(error_due_tag.pop_front());
+    end else begin
+      err_tag = random_word()[7:0];
+    end
+  endtask
+
+  initial begin : mem_domain
+    forever begin
+      @(posedge mem_clk);
+      mem_edge();
+      #(DRIVE_DELAY);
+      mem_drive();
+    end
+  end
+
+  // ring domain
+
+  function automatic bit is_counter(bit [7:0] address);
+    case ({address[7:2], 2'b00})
+      REG_REPLAYS, REG_IGNORED, REG_LATE_ERRORS, REG_POISONED, REG_FRAMING_ERRORS: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic int counter_high(bit [7:0] address);
+    case ({address[7:2], 2'b00})
+      REG_REPLAYS: return exp_replays;
+      REG_IGNORED: return exp_ignored;
+      REG_LATE_ERRORS: return late_high;
+      REG_POISONED: return exp_poisoned;
+      default: return framing_high;
+    endcase
+  endfunction
+
+  function automatic int counter_low(bit [7:0] address);
+    case ({address[7:2], 2'b00})
+      REG_REPLAYS: return exp_replays;
+      REG_IGNORED: return exp_ignored;
+      REG_LATE_ERRORS: return late_low;
+      REG_POISONED: return exp_poisoned;
+      default: return framing_low;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] register_value(bit [7:0] address);
+    case ({address[7:2], 2'b00})
+      REG_IDENT: return IDENT_VALUE;
+      REG_WINDOW: return reg_window;
+      REG_IDLE_TIMEOUT: return reg_idle_timeout;
+      REG_GATE_FORCE: return reg_gate_force;
+      REG_FRAME_POLICY: return reg_frame_policy;
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic bit register_write(bit [7:0] address, bit [31:0] data);
+    case ({address[7:2], 2'b00})
+      REG_WINDOW: reg_window = data & 32'h3F;
+      REG_IDLE_TIMEOUT: reg_idle_timeout = data;
+      REG_GATE_FORCE: reg_gate_force = data & 32'hF;
+      REG_FRAME_POLICY: reg_frame_policy = data & 32'h1F;
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  function automatic void reset_registers();
+    reg_window = WINDOW_RESET;
+    reg_idle_timeout = IDLE_TIMEOUT_RESET;
+    reg_gate_force = GATE_FORCE_RESET;
+    reg_frame_policy = FRAME_POLICY_RESET;
+  endfunction
+
+  task automatic ring_edge();
+    bit in_reset;
+    bit valid;
+    bit [1:0] kind;
+    bit [15:0] address;
+    bit [31:0] data;
+    if (!ring_rst_n) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+      if (ring_low_edges >= 2) ring_checks = 1'b1;
+    end else begin
+      ring_high_edges++;
+    end
+    in_reset = !ring_rst_n || ring_high_edges <= 2;
+
+    // outputs from the packet of the previous edge
+    if (ring_checks && ring_expect_valid) begin
+      if (ring_out_valid !== exp_out_valid || ring_out_kind !== exp_out_kind
+          || ring_out_addr !== exp_out_addr) begin
+        fail($sformatf("ring out %b %0d %04h, expected %b %0d %04h", ring_out_valid, ring_out_kind,
+                       ring_out_addr, exp_out_valid, exp_out_kind, exp_out_addr));
+      end else if (ring_expect_counter) begin
+        if (ring_out_data[31:16] !== 16'h0 || $isunknown(ring_out_data)) begin
+          fail($sformatf("counter %02h reads %08h", exp_out_addr[7:0], ring_out_data));
+        end else if ($realtime > core_reset_end + 500.0
+                     && int'(ring_out_data) > min_int(counter_high(exp_out_addr[7:0]), 16'hFFFF)) begin
+          fail($sformatf("counter %02h reads %0d, above the %0d possible", exp_out_addr[7:0],
+                         ring_out_data, counter_high(exp_out_addr[7:0])));
+        end
+      end else if (ring_out_data !== exp_out_data) begin
+        fail($sformatf("ring out data %08h for %04h, expected %08h", ring_out_data, exp_out_addr,
+                       exp_out_data));
+      end
+      if (ring_expect_id >= 0) begin
+        ring_result = ring_out_data;
+        ring_done_id = ring_expect_id;
+      end
+    end
+
+    // expectation for the packet taken at this edge
+    ring_expect_id = -1;
+    if (in_reset) begin
+      reset_registers();
+      ring_expect_valid = 1'b0;
+      ring_in_id = -1;
+      return;
+    end
+    ring_expect_valid = ring_checks;
+    valid = ring_in_valid;
+    kind = ring_in_kind;
+    address = ring_in_addr;
+    data = ring_in_data;
+    ring_expect_id = ring_in_id;
+    ring_expect_counter = 1'b0;
+    exp_out_valid = valid;
+    exp_out_kind = kind;
+    exp_out_addr = address;
+    exp_out_data = data;
+    if (valid && kind <= WRITE_REQUEST && address[15:8] == RING_BASE) begin
+      exp_out_kind = kind + 2'd2;
+      if (kind == WRITE_REQUEST && register_write(address[7:0], data)) begin
+        push_config($realtime, 50.0);
+      end
+      exp_out_data = register_value(address[7:0]);
+      ring_expect_counter = is_counter(address[7:0]);
+    end
+  endtask
+
+  task automatic ring_drive();
+    bit [15:0] address;
+    ring_in_id = -1;
+    if (!ring_rst_n) begin
+      ring_in_valid = chance(50);
+      ring_in_kind = random_word()[1:0];
+      ring_in_addr = random_word()[15:0];
+      ring_in_data = random_word();
+      return;
+    end
+    if (ring_request_valid.size() > 0 && (!ring_first_access || ring_high_edges == 2)) begin
+      ring_in_valid = ring_request_valid.pop_front();
+      ring_in_kind = ring_request_kind.pop_front();
+      ring_in_addr = ring_request_addr.pop_front();
+      ring_in_data = ring_request_data.pop_front();
+      ring_in_id = ring_request_id.pop_front();
+      ring_first_access = 1'b0;
+      return;
+    end
+    address = random_word()[15:0];
+    if (chance(ring_noise)) begin
+      ring_in_valid = 1'b1;
+      if (chance(50)) begin
+        if (address[15:8] == RING_BASE) address[15:8] = 8'h31;
+        ring_in_kind = random_word()[1:0];
+      end else begin
+        address[15:8] = RING_BASE;
+        ring_in_kind = chance(50) ? READ_RESPONSE : WRITE_RESPONSE;
+      end
+    end else begin
+      ring_in_valid = 1'b0;
+      if (chance(50)) address[15:8] = RING_BASE;
+      ring_in_kind = random_word()[1:0];
+    end
+    ring_in_addr = address;
+    ring_in_data = random_word();
+  endtask
+
+  initial begin : ring_domain
+    forever begin
+      @(posedge ring_clk);
+      ring_edge();
+      #(DRIVE_DELAY);
+      ring_drive();
+    end
+  end
+
+  // helpers for the runs
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_mem(int cycles);
+    repeat (cycles) @(posedge mem_clk);
+  endtask
+
+  task automatic wait_ring(int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_access(bit [1:0] kind, bit [7:0] address, bit [31:0] data,
+                             output bit [31:0] result);
+    int id;
+    int waited;
+    id = ring_next_id;
+    ring_next_id++;
+    ring_request_valid.push_back(1'b1);
+    ring_request_kind.push_back(kind);
+    ring_request_addr.push_back({RING_BASE, address});
+    ring_request_data.push_back(data);
+    ring_request_id.push_back(id);
+    waited = 0;
+    while (ring_done_id < id && waited < 100) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    #(DRIVE_DELAY * 2);
+    if (ring_done_id < id) fail($sformatf("no ring response for address %02h", address));
+    result = ring_result;
+  endtask
+
+  task automatic ring_read(bit [7:0] address, output bit [31:0] result);
+    ring_access(READ_REQUEST, address, 32'h0, result);
+  endtask
+
+  task automatic ring_write(bit [7:0] address, bit [31:0] data);
+    bit [31:0] result;
+    ring_access(WRITE_REQUEST, address, data, result);
+  endtask
+
+  task automatic send_ack(int count, bit replay, int seq, bit quiet);
+    int target;
+    target = acks_driven + ack_request_count.size() + 1;
+    ack_request_count.push_back(count);
+    ack_request_replay.push_back(replay);
+    ack_request_seq.push_back(seq & 255);
+    ack_request_quiet.push_back(quiet);
+    while (acks_driven < target) @(posedge core_clk);
+    @(posedge core_clk);
+    #(DRIVE_DELAY * 2);
+  endtask
+
+  task automatic wait_replay(int done_before, int limit);
+    int waited;
+    waited = 0;
+    while ((replays_done <= done_before || sb_mode != MODE_NEW || sb_awaiting >= 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) fail("replay did not finish");
+  endtask
+
+  task automatic start_bench();
+    core_rst_n = 1'b0;
+    mem_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    push_default_config(0.0);
+    wait_ring(4);
+    #1.3;
+    mem_rst_n = 1'b1;
+    #2.1;
+    core_rst_n = 1'b1;
+    #3.7;
+    ring_rst_n = 1'b1;
+    core_reset_end = $realtime;
+    mem_reset_end = $realtime;
+    wait_ring(3);
+    wait_core(8);
+  endtask
+
+  task automatic stop_sources();
+    read_auto = 1'b0;
+    header_auto = 1'b0;
+    credit_auto = 1'b0;
+  endtask
+
+  task automatic drain(int limit);
+    int waited;
+    stop_sources();
+    ready_mode = READY_HIGH;
+    waited = 0;
+    while (waited < limit && !(sb_idle() && read_plans.size() == 0 && !read_active && !rsp_valid
+           && !crd_valid && error_due_cycle.size() == 0)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("not drained: %0d reads, %0d in run, %0d data left, %0d headers, %0d credits, mode %0d, %0d unacknowledged, last flit at %0.1f ns, readies rd %b rsp %b crd %b",
+                     expected_reads.size(), run_reads.size(), sb_data_left, header_queue.size(),
+                     credit_queue.size(), sb_mode, sb_sent - sb_acked, last_flit_time, rd_ready, rsp_ready,
+                     crd_ready));
+    end
+    expect_silence = 1'b1;
+    wait_core(120);
+    expect_silence = 1'b0;
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] value;
+    bit [7:0] addresses [5];
+    string names [5];
+    addresses = '{REG_REPLAYS, REG_IGNORED, REG_LATE_ERRORS, REG_POISONED, REG_FRAMING_ERRORS};
+    names = '{"REPLAYS", "IGNORED", "LATE_ERRORS", "POISONED", "FRAMING_ERRORS"};
+    wait_ring(30);
+    foreach (addresses[i]) begin
+      ring_read(addresses[i], value);
+      if (int'(value) < min_int(counter_low(addresses[i]), 16'hFFFF)
+          || int'(value) > min_int(counter_high(addresses[i]), 16'hFFFF)) begin
+        fail($sformatf("%s is %0d, expected %0d to %0d", names[i], value,
+                       counter_low(addresses[i]), counter_high(addresses[i])));
+      end else begin
+        note($sformatf("%s %0d", names[i], value));
+      end
+    end
+  endtask
+
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    core_reset_start = $realtime;
+    core_low_edges = 0;
+    hold_data = '0;
+    hold_last = 1'b0;
+    prev_stalled = 1'b0;
+    sb_core_reset();
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    core_reset_end = $realtime;
+    push_config($realtime, 400.0);
+  endtask
+
+  task automatic assert_mem_reset();
+    mem_rst_n = 1'b0;
+    mem_reset_start = $realtime;
+    mem_low_edges = 0;
+    sb_mem_reset();
+  endtask
+
+  task automatic release_mem_reset();
+    @(posedge mem_clk);
+    #0.3;
+    mem_rst_n = 1'b1;
+    mem_reset_end = $realtime;
+  endtask
+
+  // rd_ready must come back in bounded time after a memory reset
+  task automatic await_rd_ready(realtime limit_ns, string label);
+    realtime started;
+    started = $realtime;
+    while (rd_ready !== 1'b1 && $realtime - started < limit_ns) begin
+      @(posedge mem_clk);
+    end
+    if (rd_ready !== 1'b1) fail($sformatf("rd_ready stayed low %0.1f ns after %s", limit_ns, label));
+    else note($sformatf("rd_ready back %0.1f ns after %s", $realtime - started, label));
+  endtask
+
+  task automatic check_vectors();
+    bit [583:0] crc_rows [64];
+    bit [523:0] marker_rows [18];
+    int failed;
+    foreach (crc_rows[i]) crc_rows[i] = '1;
+    foreach (marker_rows[i]) marker_rows[i] = '1;
+    $readmemh("tests/cases/crc_vectors.hex", crc_rows);
+    $readmemh("tests/cases/marker_vectors.hex", marker_rows);
+    if (crc_rows[63] == '1 || marker_rows[17] == '1) begin
+      fail("vector files in tests/cases not read (run from the project root)");
+      return;
+    end
+    failed = 0;
+    foreach (crc_rows[i]) begin
+      if (crc_flit(crc_rows[i][583:548], crc_rows[i][547:36]) != crc_rows[i][35:0]) failed++;
+    end
+    foreach (marker_rows[i]) begin
+      if (make_marker(int'(marker_rows[i][523:516]), int'(marker_rows[i][515:512]))
+          != marker_rows[i][511:0] || !is_marker(marker_rows[i][511:0])) begin
+        failed++;
+      end
+    end
+    if (failed != 0) fail($sformatf("%0d CRC or replay start vectors disagree with the model", failed));
+  endtask
+
+  task automatic traffic(int reads, int headers, int credits);
+    read_auto = reads > 0;
+    read_rate = reads;
+    header_auto = headers > 0;
+    header_rate = headers;
+    credit_auto = credits > 0;
+    credit_rate = credits;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    realtime start;
+    realtime stop;
+    int port_figure;
+    int read_figure;
+    start_bench();
+    ack_auto = 1'b1;
+    ack_rate = 60;
+    traffic(100, 100, 3);
+    wait_core(2000);
+    start = $realtime;
+    stop = start + 10000 * core_period;
+    figure_start = start;
+    figure_end = stop;
+    wait_core(10001);
+    port_figure = int'(figure_port_beats * 1000.0 * core_period / (stop - start));
+    read_figure = int'(figure_read_beats * 1000.0 * MEM_PERIOD / (stop - start));
+    $display("FIGURE steady_start_ns %0d", int'(start));
+    $display("FIGURE steady_end_ns %0d", int'(stop));
+    $display("FIGURE port_beats_per_kcycle %0d", port_figure);
+    $display("FIGURE read_beats_per_kcycle %0d", read_figure);
+    $display("FIGURE peak_unreleased_flits %0d", peak_unreleased);
+    if (port_figure < 990) fail($sformatf("port carries %0d beats per 1000 cycles, below 990", port_figure));
+    if (read_figure < 990) fail($sformatf("reads take %0d beats per 1000 cycles, below 990", read_figure));
+    drain(3000);
+    check_counters();
+  endtask
+
+  task automatic run_idle();
+    bit [31:0] value;
+    realtime start;
+    int rd_low;
+    int headers_before;
+    start_bench();
+    wait_core(300);
+    start = $realtime;
+    rd_low = 0;
+    expect_silence = 1'b1;
+    $display("FIGURE idle_start_ns %0d", int'(start));
+    repeat (2400) begin
+      @(posedge mem_clk);
+      if (rd_ready !== 1'b1) rd_low++;
+    end
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+    expect_silence = 1'b0;
+    if (rd_low != 0) fail($sformatf("rd_ready low in %0d idle mem_clk cycles", rd_low));
+    if (phy_valid !== 1'b0 || phy_data !== '0 || phy_last !== 1'b0) fail("PHY outputs not zero at rest");
+
+    // registers at reset
+    for (int address = 0; address < 8'h40; address += 4) begin
+      ring_read(8'(address), value);
+    end
+    ring_read(8'h81, value);
+    ring_read(8'hFE, value);
+
+    // one of each after the long rest
+    headers_before = headers_taken;
+    plan_read(-1, -1, 2'b00);
+    header_requests = 1;
+    credit_requests = 1;
+    wait_core(13);
+    if (headers_taken != headers_before + 1) fail("header offered after rest not taken within 12 cycles");
+    if (credits_taken != 1) fail("credit return offered after rest not taken within 12 cycles");
+    await_rd_ready(20.0, "rest");
+    drain(400);
+    if (data_flits_seen != 1) fail("read offered after rest not sent");
+    check_counters();
+  endtask
+
+  task automatic run_paced();
+    start_bench();
+    ack_auto = 1'b1;
+    error_percent = 10;
+    traffic(100, 60, 4);
+    ready_mode = READY_ONE_IN_17;
+    wait_core(3400);
+    ready_mode = READY_RANDOM_17;
+    wait_core(3400);
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 15;
+    read_gap_rate = 20;
+    wait_core(1500);
+    drain(2000);
+    if (acks_auto_sent == 0) fail("no acknowledgments sent");
+    if (exp_replays != 0) fail("a replay was asked in the paced run");
+    check_counters();
+  endtask
+
+  // frame C(k), D(k+1) to D(k+3), C(k+4) with the error for D(k+3) in its last allowed cycle
+  function automatic int find_frame();
+    int best;
+    int number;
+    best = -1;
+    for (int k = 0; k + 4 < sb_sent && k + 4 < FLIT_LOG; k++) begin
+      if (log_control[k] != 1 || log_run[k] != 3 || log_control[k+4] != 1) continue;
+      number = log_read[k+3];
+      if (number < 0) continue;
+      if (read_error_cycles[number % READS] != ERROR_LAST) continue;
+      if (((log_bad[k+4] >> 2) & 1) != 1) continue;
+      if (best < 0 || (k - 40) * (k - 40) < (best - 40) * (best - 40)) best = k;
+    end
+    return best;
+  endfunction
+
+  task automatic run_replay();
+    int frame;
+    int done_before;
+    int target;
+    int unacked;
+    int waited;
+    start_bench();
+    ring_write(REG_FRAME_POLICY, 32'h3);
+    wait_ring(6);
+
+    // lone headers move the sequence toward 40
+    for (int i = 0; i < 34; i++) begin
+      header_requests = 1;
+      wait_core(8);
+    end
+    wait_core(20);
+    for (int i = 0; i < 36; i++) begin
+      plan_read((i % 3 == 0 || (i % 3 == 2 && chance(50))) ? ERROR_LAST : -1, -1, 2'b00);
+    end
+    wait_mem(100);
+    drain(1500);
+    frame = find_frame();
+    if (frame < 0) begin
+      fail("no frame of three data flits with the last verdict at 24 cycles");
+      return;
+    end
+    note($sformatf("frame C%0d, D%0d to D%0d, C%0d; error for D%0d at %0d mem_clk cycles", frame,
+                   frame + 1, frame + 3, frame + 4, frame + 3, ERROR_LAST));
+
+    // replay from the first data flit, then from the control flit
+    done_before = replays_done;
+    send_ack(0, 1'b1, frame + 1, 1'b0);
+    wait_replay(done_before, 2000);
+    done_before = replays_done;
+    send_ack(0, 1'b1, frame, 1'b0);
+    wait_replay(done_before, 2000);
+
+    // a request during a replay restarts it
+    done_before = replays_done;
+    target = replay_flits_seen + 5;
+    send_ack(0, 1'b1, 0, 1'b0);
+    waited = 0;
+    while (replay_flits_seen < target && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    send_ack(0, 1'b1, frame + 2, 1'b0);
+    wait_replay(done_before, 2000);
+    if (replays_done != done_before + 1) fail("restarted replay counted wrong");
+
+    // ignored requests
+    while (sb_sent - sb_acked > 6) begin
+      send_ack(min_int(31, sb_sent - sb_acked - 6), 1'b0, 0, 1'b0);
+    end
+    wait_core(20);
+    unacked = sb_sent - sb_acked;
+    send_ack(unacked + 10, 1'b0, 0, 1'b1);
+    send_ack(0, 1'b1, sb_acked - 3, 1'b0);
+    send_ack(0, 1'b1, sb_sent + 40, 1'b0);
+    send_ack(2, 1'b1, sb_acked, 1'b0);
+    if (exp_ignored != 4) fail($sformatf("bench expected 4 ignored words, counted %0d", exp_ignored));
+    wait_core(50);
+    if (sb_mode != MODE_NEW || sb_awaiting >= 0) fail("ignored request started a replay");
+
+    // new flits wait with 256 outstanding
+    ack_auto = 1'b0;
+    traffic(60, 50, 2);
+    waited = 0;
+    while (sb_sent - sb_acked < 256 && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (sb_sent - sb_acked != 256) fail($sformatf("only %0d flits outstanding", sb_sent - sb_acked));
+    done_before = sb_sent;
+    wait_core(300);
+    if (sb_sent != done_before) fail("new flits sent with 256 outstanding");
+    done_before = replays_done;
+    send_ack(0, 1'b1, sb_acked, 1'b0);
+    wait_replay(done_before, 2000);
+    ack_auto = 1'b1;
+    wait_core(600);
+    drain(3000);
+    check_counters();
+  endtask
+
+  task automatic run_poison();
+    start_bench();
+    ack_auto = 1'b1;
+    traffic(0, 30, 2);
+
+    // verdicts at both ends of the window, inside it, missing and far too late
+    for (int i = 0; i < 80; i++) begin
+      case (i % 6)
+        0: plan_read(ERROR_FIRST, -1, 2'b00);
+        1: plan_read(ERROR_LAST, -1, 2'b00);
+        2: plan_read(random_range(3, 23), -1, 2'b00);
+        3: plan_read(-1, -1, 2'b00);
+        4: plan_read(chance(50) ? 70 : -1, -1, 2'b00);
+        default: plan_read(chance(30) ? ERROR_FIRST + 1 : -1, -1, 2'b00);
+      endcase
+      if (i % 10 == 9) begin
+        while (read_plans.size() > 0) @(posedge mem_clk);
+        wait_mem(random_range(0, 40));
+      end
+    end
+    while (read_plans.size() > 0) @(posedge mem_clk);
+    wait_mem(100);
+
+    // one verdict marks both reads of a repeated tag
+    plan_read(-1, TAG_REPEAT, 2'b00);
+    plan_read(4, TAG_REPEAT, 2'b00);
+    plan_read(-1, TAG_REPEAT + 1, 2'b00);
+    plan_read(-1, -1, 2'b00);
+    plan_read(-1, TAG_REPEAT + 1, 2'b00);
+    plan_read(ERROR_LAST - 4, TAG_REPEAT + 1, 2'b00);
+    wait_mem(100);
+
+    // verdicts that match nothing
+    for (int i = 0; i < 6; i++) begin
+      schedule_error(int'(mem_cycle) + 3, 8'(TAG_UNUSED + i));
+      wait_mem(random_range(5, 30));
+    end
+
+    // at full rate with random verdicts
+    error_percent = 40;
+    error_min = ERROR_FIRST;
+    error_max = ERROR_LAST;
+    traffic(100, 50, 2);
+    wait_core(1500);
+
+    // data flits leave before their verdicts under the early frame policy
+    ring_write(REG_FRAME_POLICY, 32'h18);
+    wait_ring(6);
+    error_percent = 50;
+    traffic(60, 30, 2);
+    wait_core(1200);
+    ring_write(REG_FRAME_POLICY, 32'h8);
+    drain(2000);
+    if (exp_poisoned < 40) fail($sformatf("only %0d flits marked bad", exp_poisoned));
+    check_counters();
+  endtask
+
+  task automatic run_reset_mem();
+    int accepted;
+    start_bench();
+    ack_auto = 1'b1;
+    error_percent = 10;
+    traffic(100, 50, 3);
+    wait_core(800);
+
+    // a verdict due inside the reset, asserted just after an edge with rd_valid high
+    accepted = reads_taken + 3;
+    plan_read(20, -1, 2'b00);
+    plan_read(16, -1, 2'b00);
+    while (reads_taken < accepted) @(posedge mem_clk);
+    wait_mem(3);
+    while (!rd_valid) @(posedge mem_clk);
+    #0.2;
+    assert_mem_reset();
+    wait_mem(12);
+    release_mem_reset();
+    await_rd_ready((WINDOW_COVERS + 60 + 10) * core_period + 5 * MEM_PERIOD, "a memory reset");
+    wait_core(1500);
+
+    // reset with the FIFO full, then throughput must recover
+    ready_mode = READY_LOW;
+    while (rd_ready_low_run < 20) @(posedge mem_clk);
+    while (!rd_valid) @(posedge mem_clk);
+    #0.2;
+    assert_mem_reset();
+    wait_mem(10);
+    release_mem_reset();
+    ready_mode = READY_HIGH;
+    await_rd_ready(200 * core_period, "a memory reset with the FIFO full");
+    wait_mem(60);
+    accepted = read_beats_seen;
+    wait_mem(400);
+    accepted = read_beats_seen - accepted;
+    if (accepted < 380) fail($sformatf("reads took only %0d beats in 400 cycles after the reset", accepted));
+
+    // flits already at the port under the early frame policy, with verdicts due in the reset
+    ring_write(REG_FRAME_POLICY, 32'h18);
+    wait_ring(6);
+    accepted = reads_taken + 4;
+    plan_read(22, -1, 2'b00);
+    plan_read(-1, -1, 2'b00);
+    plan_read(18, -1, 2'b00);
+    while (reads_taken < accepted) @(posedge mem_clk);
+    wait_mem(8);
+    #0.2;
+    assert_mem_reset();
+    wait_mem(16);
+    release_mem_reset();
+    await_rd_ready((WINDOW_COVERS + 60 + 10) * core_period + 5 * MEM_PERIOD, "a memory reset");
+    ring_write(REG_FRAME_POLICY, 32'h8);
+    wait_core(600);
+
+    // resets at random points of a run
+    for (int i = 0; i < 4; i++) begin
+      wait_core(random_range(400, 900));
+      @(posedge mem_clk);
+      #(0.2 + random_range(0, 9) * 0.1);
+      assert_mem_reset();
+      wait_mem(random_range(3, 30));
+      release_mem_reset();
+      await_rd_ready((WINDOW_COVERS + 60 + 10) * core_period + 5 * MEM_PERIOD, "a memory reset");
+    end
+    wait_core(600);
+    note($sformatf("%0d filler flits seen", fillers_seen));
+    drain(3000);
+    check_counters();
+  endtask
+
+  task automatic run_reset_core();
+    int taken;
+    int resets;
+    start_bench();
+    ack_auto = 1'b1;
+
+    // a reset after a long rest, with every regional clock stopped
+    wait_core(400);
+    header_auto = 1'b1;
+    header_rate = 100;
+    credit_auto = 1'b1;
+    credit_rate = 100;
+    assert_core_reset();
+    wait_core(8);
+    release_core_reset();
+    taken = headers_taken;
+    wait_core(6);
+    if (headers_taken == taken) fail("header offered after a core reset not taken within 6 cycles");
+    header_auto = 1'b0;
+    credit_auto = 1'b0;
+    ring_write(REG_FRAME_POLICY, 32'h2);
+    error_percent = 10;
+    traffic(100, 60, 5);
+    wait_core(700);
+
+    // resets at each beat phase of a read, each just after an edge with valid high
+    resets = 0;
+    while (resets < 12 && (resets < 4 || flush_phase_seen[0] == 0 || flush_phase_seen[1] == 0)) begin
+      send_ack(0, 1'b1, sb_sent + 60, 1'b0);
+      wait_core(random_range(100, 300));
+      header_auto = 1'b1;
+      header_rate = 100;
+      credit_auto = 1'b1;
+      credit_rate = 100;
+      wait_core(2);
+      @(posedge mem_clk);
+      #0.05;
+      while (!(rd_taken && rd_phase == 1)) begin
+        @(posedge mem_clk);
+        #0.05;
+      end
+      #((resets % 6) * 0.22);
+      assert_core_reset();
+      wait_core(random_range(6, 12));
+      release_core_reset();
+      taken = headers_taken;
+      wait_core(6);
+      if (headers_taken == taken) fail("header offered after a core reset not taken within 6 cycles");
+      traffic(100, 60, 5);
+      wait_core(600);
+      largest_run = 0;
+      wait_core(400);
+      if (largest_run != 2) begin
+        fail($sformatf("largest run %0d after the configuration was sent again", largest_run));
+      end
+      resets++;
+    end
+    note($sformatf("%0d core resets, %0d split a read", resets, flush_phase_seen[1]));
+    if (flush_phase_seen[0] == 0 || flush_phase_seen[1] == 0) fail("core resets did not hit both beat phases");
+    drain(3000);
+    check_counters();
+  endtask
+
+  task automatic run_reset_ring();
+    bit [31:0] value;
+    int waited;
+    start_bench();
+    ack_auto = 1'b1;
+    ring_noise = 30;
+    ring_write(REG_FRAME_POLICY, 32'h3);
+    ring_write(REG_WINDOW, 32'd40);
+    error_percent = 10;
+    traffic(100, 50, 3);
+    wait_core(1000);
+
+    // ring reset in mid-traffic, then a read in the first cycle after it ends
+    @(posedge ring_clk);
+    #0.2;
+    ring_rst_n = 1'b0;
+    ring_low_edges = 0;
+    wait_ring(3);
+    #0.4;
+    ring_rst_n = 1'b1;
+    ring_first_access = 1'b1;
+    ring_read(REG_FRAME_POLICY, value);
+    if (value != FRAME_POLICY_RESET) fail($sformatf("FRAME_POLICY %08h after a ring reset", value));
+    ring_read(REG_WINDOW, value);
+    largest_run = 0;
+    wait_core(1500);
+    if (largest_run != 3) fail($sformatf("largest run %0d after a ring reset, expected the kept 3", largest_run));
+
+    // the next write sends the whole set
+    ring_write(REG_GATE_FORCE, 32'h0);
+    wait_ring(5);
+    largest_run = 0;
+    waited = 0;
+    while (largest_run <= 3 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (largest_run <= 3) fail("run limit of the ring reset values not applied after a write");
+    drain(3000);
+    check_counters();
+  endtask
+
+  task automatic isolated_read(output realtime latency);
+    int number;
+    int waited;
+    number = read_count;
+    plan_read(-1, -1, 2'b00);
+    waited = 0;
+    while ((read_count <= number || read_state[number % READS] == QUEUED) && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    latency = 0.0;
+    if (waited >= 300) fail("isolated read not sent in 300 cycles");
+    else latency = first_data_time[number % READS] - read_time[number % READS];
+    wait_core(80);
+  endtask
+
+  task automatic run_ring();
+    bit [31:0] value;
+    realtime early_latency;
+    realtime default_latency;
+    realtime latency;
+    int limits [7];
+    start_bench();
+    ack_auto = 1'b1;
+    ring_noise = 40;
+
+    // every register and some unused addresses
+    for (int address = 0; address < 8'h40; address += 4) ring_read(8'(address), value);
+    ring_read(8'h23, value);
+    ring_read(8'h42, value);
+    ring_read(8'hFC, value);
+    ring_access(WRITE_REQUEST, REG_IDENT, 32'hFFFF_FFFF, value);
+    ring_access(WRITE_REQUEST, REG_POISONED, 32'h1234, value);
+    ring_access(WRITE_REQUEST, 8'h18, 32'h5555_5555, value);
+    ring_access(WRITE_REQUEST, REG_WINDOW, 32'hFFFF_FFC0 | 32'd50, value);
+    ring_read(REG_WINDOW, value);
+    ring_access(WRITE_REQUEST, REG_FRAME_POLICY + 8'd3, 32'hFFFF_FFE8, value);
+    ring_read(REG_FRAME_POLICY, value);
+    ring_write(REG_FRAME_POLICY, 32'h8);
+    for (int address = 0; address < 8'h40; address += 4) ring_read(8'(address), value);
+
+    // wider window with verdicts at its end
+    error_percent = 30;
+    traffic(100, 50, 3);
+    wait_core(1000);
+    ring_write(REG_WINDOW, 32'd0);
+    error_percent = 0;
+    wait_core(600);
+    ring_write(REG_WINDOW, 32'd36);
+    error_percent = 20;
+
+    // run limits, out-of-range values included
+    limits = '{1, 2, 5, 0, 9, 15, 8};
+    foreach (limits[i]) begin
+      ring_write(REG_FRAME_POLICY, 32'(limits[i]));
+      wait_core(60);
+      largest_run = 0;
+      wait_core(600);
+      if (largest_run > run_limit_of(32'(limits[i]))
+          || largest_run < min_int(3, run_limit_of(32'(limits[i])))) begin
+        fail($sformatf("largest run %0d with FRAME_POLICY %0d", largest_run, limits[i]));
+      end
+    end
+
+    // early frame policy against the default on isolated reads
+    drain(2000);
+    header_auto = 1'b1;
+    header_rate = 5;
+    ring_write(REG_FRAME_POLICY, 32'h18);
+    wait_core(40);
+    early_latency = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      isolated_read(latency);
+      early_latency = early_latency + latency / 4.0;
+    end
+    ring_write(REG_FRAME_POLICY, 32'h8);
+    wait_core(40);
+    default_latency = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      isolated_read(latency);
+      default_latency = default_latency + latency / 4.0;
+    end
+    note($sformatf("isolated read to the port: %0.1f ns early, %0.1f ns default", early_latency,
+                   default_latency));
+    if (early_latency > default_latency - 15.0) fail("early frame policy does not shorten the latency");
+
+    // clock gates forced on, then short and long idle timeouts with gaps in the traffic
+    ring_write(REG_GATE_FORCE, 32'hF);
+    traffic(100, 50, 3);
+    wait_core(400);
+    ring_write(REG_GATE_FORCE, 32'h0);
+    ring_write(REG_IDLE_TIMEOUT, 32'h0101_0101);
+    for (int i = 0; i < 8; i++) begin
+      traffic(100, 50, 3);
+      wait_core(random_range(20, 120));
+      traffic(0, 0, 0);
+      wait_core(random_range(10, 200));
+    end
+    ring_write(REG_IDLE_TIMEOUT, 32'hFFFF_FFFF);
+    traffic(60, 30, 3);
+    wait_core(300);
+    ring_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+
+    // rd_last against the beat phase
+    plan_read(-1, -1, 2'b01);
+    plan_read(-1, -1, 2'b10);
+    plan_read(-1, -1, 2'b00);
+    plan_read(-1, -1, 2'b01);
+    wait_core(300);
+    drain(3000);
+    check_counters();
+  endtask
+
+  task automatic run_backpressure();
+    int waited;
+    int stall;
+    start_bench();
+    ack_auto = 1'b1;
+    error_percent = 10;
+    traffic(100, 30, 3);
+    for (int round = 0; round < 2; round++) begin
+      wait_core(700 + 37 * round);
+      ready_mode = READY_LOW;
+      stall = 0;
+      waited = 0;
+      while (waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+        if (read_beats_seen - 2 * data_flits_seen > 80) begin
+          fail("more beats taken than the FIFO and pipeline hold");
+        end
+        if (rd_ready_low_run == 3 && stall == 0) begin
+          stall = 1;
+          if (mem_cycle - read_cycle[(read_count - 1) % READS] <= ERROR_LAST - 4) begin
+            schedule_error(int'(mem_cycle) + 1, read_tag[(read_count - 1) % READS]);
+          end else begin
+            note("last read taken too long ago for a verdict in its window");
+          end
+        end
+      end
+      if (stall == 0) fail("rd_ready never fell with the port stopped for 200 cycles");
+      ready_mode = READY_HIGH;
+    end
+    wait_core(500);
+    drain(2000);
+    check_counters();
+  endtask
+
+  task automatic run_headers();
+    int taken;
+    int stalled;
+    start_bench();
+    ack_auto = 1'b1;
+
+    // one read behind a full header queue, and the port must not idle
+    ready_mode = READY_LOW;
+    plan_read(-1, -1, 2'b00);
+    traffic(0, 100, 0);
+    wait_core(150);
+    stalled = headers_taken;
+    if (stalled < 72) fail($sformatf("queue took %0d headers with the port stopped, expected 72", stalled));
+    if (rsp_ready !== 1'b0) fail("rsp_ready high with the queue full");
+    header_auto = 1'b0;
+    idle_check = 1'b1;
+    ready_mode = READY_HIGH;
+    wait_core(200);
+
+    // rsp_valid high for 512 cycles while the port drains
+    header_auto = 1'b1;
+    header_rate = 100;
+    taken = headers_taken;
+    plan_read(-1, -1, 2'b00);
+    wait_core(512);
+    taken = headers_taken - taken;
+    note($sformatf("%0d headers taken in 512 cycles", taken));
+    if (taken < 256) fail($sformatf("only %0d headers taken in 512 cycles", taken));
+    header_auto = 1'b0;
+    wait_core(150);
+
+    // with the queue empty, one header a cycle
+    header_auto = 1'b1;
+    taken = headers_taken;
+    wait_core(200);
+    taken = headers_taken - taken;
+    if (taken < 190) fail($sformatf("only %0d headers taken in 200 cycles from empty", taken));
+
+    // credits with headers: template 1
+    credit_auto = 1'b1;
+    credit_rate = 100;
+    wait_core(200);
+    idle_check = 1'b0;
+    drain(2000);
+    check_counters();
+  endtask
+
+  task automatic run_random();
+    bit [31:0] value;
+    start_bench();
+    ack_auto = 1'b1;
+    repeat (28) begin
+      traffic(random_below(4) * 33 + (chance(30) ? 1 : 0), random_below(101), random_below(10));
+      read_gap_rate = chance(30) ? random_below(50) : 0;
+      ready_mode = random_below(5);
+      if (ready_mode == READY_LOW) ready_mode = chance(50) ? READY_HIGH : READY_RANDOM;
+      ready_low_percent = random_range(1, 40);
+      error_percent = random_below(60);
+      error_min = chance(70) ? ERROR_FIRST : 0;
+      error_max = chance(70) ? ERROR_LAST : 70;
+      ack_rate = random_range(5, 100);
+      ack_keep = random_range(0, 30);
+      ring_noise = random_below(60);
+      note($sformatf("reads %0d%%, headers %0d%%, credits %0d%%, phy_ready pattern %0d, verdicts %0d%% at %0d to %0d",
+                     read_rate * read_auto, header_rate * header_auto, credit_rate * credit_auto, ready_mode,
+                     error_percent, error_min, error_max));
+      case (random_below(12))
+        0: begin
+          value = random_word() & 32'h1F;
+          note($sformatf("FRAME_POLICY %02h", value));
+          ring_write(REG_FRAME_POLICY, value);
+        end
+        1: begin
+          value = random_word();
+          note($sformatf("GATE_FORCE %08h", value));
+          ring_write(REG_GATE_FORCE, value);
+        end
+        2: begin
+          value = random_word() & 32'h0F0F_0F0F;
+          note($sformatf("IDLE_TIMEOUT %08h", value));
+          ring_write(REG_IDLE_TIMEOUT, value);
+        end
+        3: begin
+          if (sb_sent - sb_acked > 2 && sb_mode == MODE_NEW) begin
+            value = sb_acked + random_below(sb_sent - sb_acked);
+            note($sformatf("replay from %0d", value & 255));
+            send_ack(0, 1'b1, value, 1'b0);
+          end
+        end
+        4: begin
+          note("replay request outside the window");
+          send_ack(0, 1'b1, sb_sent + 30 + random_below(100), 1'b0);
+        end
+        5: begin
+          plan_read(-1, -1, 2'(random_range(1, 2)));
+        end
+        6: schedule_error(int'(mem_cycle) + 2, 8'(TAG_UNUSED + random_below(16)));
+        7: begin
+          if (chance(30)) begin
+            note("memory reset");
+            assert_mem_reset();
+            wait_mem(random_range(2, 20));
+            release_mem_reset();
+          end
+        end
+        8: begin
+          if (chance(30)) begin
+            note("core reset");
+            assert_core_reset();
+            wait_core(random_range(4, 12));
+            release_core_reset();
+          end
+        end
+        9: begin
+          if (chance(40)) begin
+            note("ring reset");
+            @(posedge ring_clk);
+            #0.3;
+            ring_rst_n = 1'b0;
+            ring_low_edges = 0;
+            wait_ring(random_range(1, 3));
+            #0.2;
+            ring_rst_n = 1'b1;
+          end
+        end
+        default: ;
+      endcase
+      wait_core(random_range(200, 700));
+    end
+    ready_mode = READY_HIGH;
+    drain(4000);
+    check_counters();
+  endtask
+
+  // main
+
+  initial begin : watchdog
+    #1.0;
+    while ($realtime < watchdog_ns) #1000.0;
+    fail($sformatf("watchdog: run %s did not end in %0.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 32'h1;
+    $display("run %s, seed %0d, core_clk period %0.5f ns", test_name, seed, core_period);
+    check_vectors();
+    case (test_name)
+      "workload": begin
+        watchdog_ns = 30000.0;
+        run_workload();
+      end
+      "idle": begin
+        watchdog_ns = 10000.0;
+        run_idle();
+      end
+      "paced": begin
+        watchdog_ns = 20000.0;
+        run_paced();
+      end
+      "replay": begin
+        watchdog_ns = 30000.0;
+        run_replay();
+      end
+      "poison": begin
+        watchdog_ns = 15000.0;
+        run_poison();
+      end
+      "reset_mem": begin
+        watchdog_ns = 25000.0;
+        run_reset_mem();
+      end
+      "reset_core": begin
+        watchdog_ns = 25000.0;
+        run_reset_core();
+      end
+      "reset_ring": begin
+        watchdog_ns = 20000.0;
+        run_reset_ring();
+      end
+      "ring": begin
+        watchdog_ns = 40000.0;
+        run_ring();
+      end
+      "backpressure": begin
+        watchdog_ns = 10000.0;
+        run_backpressure();
+      end
+      "headers": begin
+        watchdog_ns = 10000.0;
+        run_headers();
+      end
+      "random": begin
+        watchdog_ns = 40000.0;
+        run_random();
+      end
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    $display("run %s: %0d data flits, %0d control flits, %0d replays, %0d failures", test_name,
+             data_flits_seen, control_flits_seen, replays_done, failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+    end
+    $finish;
+  end
+
+endmodule
