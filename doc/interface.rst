@@ -357,7 +357,10 @@ verdicts arrive in time always carry them.
 Response headers and credits
 ----------------------------
 
-Headers are sent in the order accepted. The queue holds 8 headers in flops
+Headers are sent in the order accepted. ``rsp_ready`` and ``crd_ready`` are
+also low while the response logic's clock is stopped after its idle timeout;
+an offered header or credit return starts it again, and the ready rises
+within four cycles. The queue holds 8 headers in flops
 and 64 more in SRAM; it accepts one header a cycle while the flop part has
 room and the SRAM part is empty, and at least one every two cycles once it
 has spilled. ``rsp_ready`` is low when the queue is full.
@@ -380,14 +383,17 @@ the freeing comes first, and the block then resends from ``ack_seq``.
   unacknowledged is ignored and counted in ``IGNORED``.
 * A replay request accepted while a replay is in progress restarts the replay
   from the new ``ack_seq``.
+* A word that is ignored for either reason counts once. When ``ack_count``
+  fits but ``ack_seq`` does not, the flits are freed and only the replay
+  request is ignored.
 
 On an accepted replay request the block finishes the flit it is sending, stops
 taking new flits, sends nine replay start flits, then resends every stored
 flit from ``ack_seq`` up to the newest, each exactly as first sent, and then
 goes on with new flits. A replay start flit is a control flit with no headers,
-``replay`` = 1, ``seq`` = ``ack_seq``, ``run`` = the number of data flits that
-follow ``ack_seq`` before the next stored control flit (0 if ``ack_seq`` is a
-control flit), ``bad`` = 0, and a CRC over itself alone. Nine of them, one
+``replay`` = 1, ``seq`` = ``ack_seq``, ``run`` = the number of data flits from
+``ack_seq`` on, ``ack_seq`` included, before the next stored control flit (0
+if ``ack_seq`` is a control flit), ``bad`` = 0, and a CRC over itself alone. Nine of them, one
 more than the longest run, let a receiver that lost count of a run find a
 control flit boundary. The frame CRC state holds during the replay, so the
 new flits continue the frame that was open.
@@ -420,8 +426,9 @@ matching response. Every other packet is passed on unchanged.
      - passed on
 
 Addresses are byte addresses of 32-bit registers; bits 1:0 are ignored. A
-read of an unused address in the range returns 0; a write there, or to a
-read-only register, changes nothing.
+read of an unused address in the range returns 0, and unused bits of a
+register read as 0; a write there, or to a read-only register, changes
+nothing.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -485,9 +492,10 @@ read-only register, changes nothing.
      - 15:0 read beats whose ``rd_last`` disagreed with the beat phase
 
 Counters saturate at 0xFFFF and clear on a core reset. Configuration reaches
-the core logic a few cycles after the write response leaves; the order
+the core logic within 50 ns after the write response leaves; the order
 between a write and traffic in flight is free, and every flit sent after the
-new value arrives uses it. A changed ``WINDOW`` applies to flits that become
+new value arrives uses it. After a core reset the core works with the reset
+values until the ring node has sent its registers again, within 100 ns. A changed ``WINDOW`` applies to flits that become
 visible afterwards. Counter values are copied to the ring side continuously
 and may be up to about 20 ring cycles old.
 
