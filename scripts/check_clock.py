@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+"""Insertion delay and skew per clock domain, and trunk arrival at the regional gates, from the clock report."""
+
+import argparse
+import json
+import os
+import re
+
+from design_files import ROOT, Report, Unreadable, open_text, run
+
+INSERTION_LIMIT = 350.0
+SKEW_LIMIT = 80.0
+ARRIVAL_LOW = 120.0
+ARRIVAL_HIGH = 170.0
+SPREAD_LIMIT = 25.0
+REGIONS = ["ingress", "replay", "assembly", "response"]
+
+# the layout of scripts/clock_report.tcl's report
+NUMBER = r"-?\d+(?:\.\d+)?"
+TABLES = {
+    "gate": (re.compile(r"^region\s+gate\s+trunk\s+gate\s+flops\s+leaf lo\s+leaf hi\s+leaf sp\s+ENA setup\s+ENA hold"
+                        r"\s+enable um$"),
+             re.compile(rf"^(?P<region>\S+)\s+(?P<gate>\S+)\s+(?P<early>{NUMBER}):\s*(?P<late>{NUMBER})\s+{NUMBER}"
+                        rf"\s+\d+\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+\S+\s+\S+\s+\S+$")),
+    "branch": (re.compile(r"^clock\s+branch\s+flops\s+earliest\s+latest\s+mean\s+spread$"),
+               re.compile(rf"^\S+\s+\S+\s+\d+\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$")),
+    "domain": (re.compile(r"^clock\s+flops\s+insertion\s+earliest\s+skew\s+worst$"),
+               re.compile(rf"^(?P<clock>\S+)\s+(?P<flops>\d+)\s+(?P<insertion>{NUMBER})\s+{NUMBER}"
+                          rf"\s+(?P<skew>{NUMBER})\s+(?P<worst>{NUMBER})$")),
+    "macro": (re.compile(r"^macro clock pin\s+clock\s+arrival$"),
+              re.compile(rf"^(?P<pin>\S+)\s+(?P<clock>\S+)\s+"
+                         rf"(?:(?P<early>{NUMBER}):\s*(?P<late>{NUMBER})|unclocked)$")),
+}
+TITLE = re.compile(r"^clock tree of (?P<stage>\S+) at the (?P<corner>\S+) corner(?: \(\S+ scene\))?, times in ps$")
+LINES = [
+    TITLE,
+    re.compile(r"^arrival is early:late, latency midway between them$"),
+    re.compile(rf"^trunk arrival spread {NUMBER} ps$"),
+    re.compile(r"^skew is the spread of the latencies, worst is the latest late less the earliest early$"),
+    re.compile(rf"^core_clk flops behind a regional gate: \d+ of \d+, {NUMBER}%$"),
+    re.compile(r"^limits: .+$"),
+    re.compile(r"^all within the limits$"),
+    re.compile(r"^outside the limits:$"),
+]
+FAULT = re.compile(r"^  \S.*$")
+
+
+def read_report(path):
+    rows = {table: [] for table in TABLES}
+    title = None
+    section = None
+    faults = False
+    with open_text(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip():
+                section = None
+                continue
+            header = next((table for table, (pattern, _) in TABLES.items() if pattern.match(line)), None)
+            if header:
+                section = header
+                continue
+            match = TABLES[section][1].match(line) if section else None
+            if match:
+                rows[section].append(match.groupdict())
+                continue
+            section = None
+            if faults and FAULT.match(line):
+                continue
+            known = next((pattern.match(line) for pattern in LINES if pattern.match(line)), None)
+            if known is None:
+                raise Unreadable(f"{path}:{number}: line not understood: {line.strip()}")
+            faults = line == "outside the limits:"
+            if known.re is TITLE:
+                title = known
+    if title is None:
+        raise Unreadable(f"{path}: no title line")
+    return title, rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report", help="clock report of scripts/clock_report.tcl")
+    args = parser.parse_args()
+
+    title, rows = read_report(args.report)
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        clocks = [clock["port"] for clock in json.load(handle)["clocks"]]
+    domains = {row["clock"]: row for row in rows["domain"]}
+    gates = {row["region"]: row for row in rows["gate"]}
+    missing = [clock for clock in clocks if clock not in domains]
+    missing += [f"the {region} gate" for region in REGIONS if region not in gates]
+    if missing:
+        raise Unreadable(f"{args.report}: nothing on {', '.join(missing)}")
+
+    report = Report("clock check")
+    report.info("layout", f"{title['stage']}, {title['corner']} corner")
+    for clock in clocks:
+        insertion, skew = float(domains[clock]["insertion"]), float(domains[clock]["skew"])
+        report.figure(f"{clock} insertion", f"{insertion:.1f} ps", f"at most {INSERTION_LIMIT:.0f} ps",
+                      insertion <= INSERTION_LIMIT)
+        report.figure(f"{clock} skew", f"{skew:.1f} ps", f"at most {SKEW_LIMIT:.0f} ps", skew <= SKEW_LIMIT)
+        report.info(f"{clock} latest late less earliest early", f"{float(domains[clock]['worst']):.1f} ps")
+        macros = [row for row in rows["macro"] if row["clock"] == clock and row["late"] is not None]
+        if macros:
+            latest = max(macros, key=lambda row: float(row["late"]))
+            report.info(f"{clock} latest macro clock pin, not judged",
+                        f"{float(latest['late']):.1f} ps at {latest['pin']}")
+    arrivals = []
+    for region in REGIONS:
+        row = gates[region]
+        arrival = (float(row["early"]) + float(row["late"])) / 2
+        arrivals.append(arrival)
+        report.figure(f"trunk arrival at {row['gate']}", f"{arrival:.1f} ps",
+                      f"{ARRIVAL_LOW:.0f} to {ARRIVAL_HIGH:.0f} ps", ARRIVAL_LOW <= arrival <= ARRIVAL_HIGH)
+    spread = max(arrivals) - min(arrivals)
+    report.figure("trunk arrival spread", f"{spread:.1f} ps", f"at most {SPREAD_LIMIT:.0f} ps", spread <= SPREAD_LIMIT)
+    return report.finish()
+
+
+if __name__ == "__main__":
+    run("clock check", main)

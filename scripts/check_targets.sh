@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build/ufp}
+layout=${LAYOUT_DEF:-$build/6_final.def}
+start=${START_DEF:-$build/3_pdn.def}
+idle=${IDLE_POWER:-$build/power/idle.txt}
+workload=${WORKLOAD_POWER:-$build/power/workload.txt}
+clock=${CLOCK_REPORT:-$build/reports/$(basename "$layout" .def)_clock.rpt}
+python=${PYTHON:-python3}
+
+failed=()
+
+# target INPUTS COMMAND...: runs the command when every input is there
+target() {
+  local name=$1 inputs=$2
+  shift 2
+  local input missing=()
+  for input in $inputs; do
+    [[ -s $input ]] || missing+=("$input")
+  done
+  echo "== $name"
+  if ((${#missing[@]})); then
+    echo "FAIL $name: no ${missing[*]}"
+    failed+=("$name")
+  elif ! "$@"; then
+    failed+=("$name")
+  fi
+}
+
+target vt "$layout" "$python" scripts/check_vt.py "$layout"
+target size "$layout $start" "$python" scripts/check_size.py "$layout" --start "$start"
+target gating "$layout" "$python" scripts/check_gating.py "$layout"
+target power "$layout $idle $workload" "$python" scripts/check_power_ratio.py "$idle" "$workload" --layout "$layout"
+target clock "$clock" "$python" scripts/check_clock.py "$clock"
+
+if ((${#failed[@]})); then
+  echo "target checks: ${#failed[@]} of 5 failed (${failed[*]})"
+  exit 1
+fi
+echo "target checks: 5 of 5 passed"

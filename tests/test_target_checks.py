@@ -1,0 +1,215 @@
+import os
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+
+def run(script, *arguments, env=None):
+    command = [str(ROOT / "scripts" / script), *map(str, arguments)]
+    if script.endswith(".py"):
+        command.insert(0, sys.executable)
+    return subprocess.run(command, capture_output=True, text=True, cwd=ROOT, env=env)
+
+
+def misses(result):
+    return [line for line in result.stdout.splitlines() if line.startswith("MISS")]
+
+
+def assert_missed(result, *names):
+    assert result.returncode == 1, result.stdout + result.stderr
+    for name in names:
+        assert any(line.startswith(f"MISS {name}") for line in misses(result)), name
+
+
+def assert_unreadable(result):
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert result.stdout.startswith("FAIL")
+
+
+# vt
+
+def test_vt_bad_netlist_fails():
+    result = run("check_vt.py", CASES / "vt_bad.v")
+    assert_missed(result, "SLVT share 60.0%")
+
+
+def test_vt_passes_with_fewer_slvt_cells(tmp_path):
+    text = (CASES / "vt_bad.v").read_text().replace("BUFx2_ASAP7_75t_SL", "BUFx2_ASAP7_75t_R")
+    text = text.replace("NAND2xp5_ASAP7_75t_SL", "NAND2xp5_ASAP7_75t_L")
+    (tmp_path / "vt.v").write_text(text)
+    result = run("check_vt.py", tmp_path / "vt.v")
+    assert result.returncode == 0, result.stdout
+    assert "ok   SLVT share 20.0%" in result.stdout
+
+
+def test_vt_unknown_cell_fails(tmp_path):
+    text = (CASES / "vt_bad.v").read_text().replace("INVx1_ASAP7_75t_SL", "INVX1")
+    (tmp_path / "vt.v").write_text(text)
+    assert_unreadable(run("check_vt.py", tmp_path / "vt.v"))
+
+
+def test_vt_unparsed_netlist_fails(tmp_path):
+    text = (CASES / "vt_bad.v").read_text().replace("  wire [3:0] n;", "  wire [3:0] n;\n  always @(a) y = b;")
+    (tmp_path / "vt.v").write_text(text)
+    assert_unreadable(run("check_vt.py", tmp_path / "vt.v"))
+
+
+def test_vt_missing_file_fails():
+    assert_unreadable(run("check_vt.py", CASES / "none.def"))
+
+
+# size
+
+def test_size_bad_layout_fails():
+    result = run("check_size.py", CASES / "size_bad.def", "--start", CASES / "size_bad.def")
+    assert_missed(result, "placed instances 3", "unplaced instances 1", "core width/height 2.0000",
+                  "utilization before repair")
+    assert "fill cells left out 1" in result.stdout
+
+
+def test_size_cut_short_layout_fails(tmp_path):
+    text = (CASES / "size_bad.def").read_text()
+    (tmp_path / "cut.def").write_text(text[:text.index("END COMPONENTS")])
+    result = run("check_size.py", CASES / "size_bad.def", "--start", tmp_path / "cut.def")
+    assert_unreadable(result)
+
+
+def test_size_wrong_component_count_fails(tmp_path):
+    text = (CASES / "size_bad.def").read_text().replace("COMPONENTS 5 ;", "COMPONENTS 6 ;")
+    (tmp_path / "count.def").write_text(text)
+    assert_unreadable(run("check_size.py", tmp_path / "count.def", "--start", CASES / "size_bad.def"))
+
+
+def test_size_needs_the_settings():
+    result = run("check_size.py", CASES / "size_bad.def", "--start", CASES / "size_bad.def",
+                 "--settings", CASES / "none.tcl")
+    assert_unreadable(result)
+
+
+# gating
+
+def test_gating_bad_netlist_fails():
+    result = run("check_gating.py", CASES / "gating_bad.v")
+    assert_missed(result, "gate u_gate_response on core_clk 0 found", "core_clk loads that are not clock pins 1",
+                  "flops behind a regional gate 50.0% of 8")
+    assert "flops behind u_gate_assembly 2, and 0 macro clock pins" in result.stdout
+    assert "ungated flops 4" in result.stdout
+
+
+def test_gating_passes_with_every_gate(tmp_path):
+    text = (CASES / "gating_bad.v").read_text()
+    text = text.replace("  NAND2xp5_ASAP7_75t_R u_stray (.A(trunk), .B(d), .Y(n[4]));\n", "")
+    text = text.replace("  wire clk_assembly;\n", "  wire clk_assembly;\n  wire clk_response;\n")
+    flops = "".join(f"  DFFHQNx1_ASAP7_75t_R \\u_response_queue.count[{bit}]$_DFF_P_  (.CLK(clk_response), .D(d));\n"
+                    for bit in range(19))
+    gate = ("  ICGx1_ASAP7_75t_R \\u_gate_response.u_icg  (.CLK(trunk), .ENA(enable[3]), .SE(scan_en), "
+            ".GCLK(clk_response));\n")
+    text = text.replace("endmodule", gate + flops + "endmodule")
+    (tmp_path / "gating.v").write_text(text)
+    result = run("check_gating.py", tmp_path / "gating.v")
+    assert result.returncode == 0, result.stdout
+    assert "ok   flops behind a regional gate 85.2% of 27" in result.stdout
+
+
+def test_gating_without_clock_port_fails(tmp_path):
+    text = (CASES / "gating_bad.v").read_text().replace("  input core_clk;\n", "  wire core_clk;\n")
+    (tmp_path / "gating.v").write_text(text)
+    assert_unreadable(run("check_gating.py", tmp_path / "gating.v"))
+
+
+# power
+
+def test_power_bad_runs_fail():
+    result = run("check_power_ratio.py", CASES / "power_bad_idle.txt", CASES / "power_bad_workload.txt")
+    assert_missed(result, "workload pins with activity 78.4%", "idle to full standard-cell power 25.0%")
+
+
+def test_power_passes_below_the_limit(tmp_path):
+    idle = (CASES / "power_bad_idle.txt").read_text()
+    idle = idle.replace("sequential 1.60e-03", "sequential 1.00e-03").replace("total 1.19e-02", "total 1.13e-02")
+    workload = (CASES / "power_bad_workload.txt").read_text()
+    workload = workload.replace("pins_annotated 100000", "pins_annotated 127499")
+    workload = workload.replace("pins_unannotated 27499", "pins_unannotated 0")
+    (tmp_path / "idle.txt").write_text(idle)
+    (tmp_path / "workload.txt").write_text(workload)
+    result = run("check_power_ratio.py", tmp_path / "idle.txt", tmp_path / "workload.txt")
+    assert result.returncode == 0, result.stdout
+    assert "ok   idle to full standard-cell power 17.5%" in result.stdout
+
+
+def test_power_totals_that_do_not_add_up_fail(tmp_path):
+    idle = (CASES / "power_bad_idle.txt").read_text().replace("total 1.19e-02", "total 2.19e-02")
+    (tmp_path / "idle.txt").write_text(idle)
+    assert_unreadable(run("check_power_ratio.py", tmp_path / "idle.txt", CASES / "power_bad_workload.txt"))
+
+
+def test_power_missing_group_fails(tmp_path):
+    idle = (CASES / "power_bad_idle.txt").read_text().replace("clock 1.00e-04\n", "")
+    (tmp_path / "idle.txt").write_text(idle)
+    assert_unreadable(run("check_power_ratio.py", tmp_path / "idle.txt", CASES / "power_bad_workload.txt"))
+
+
+def test_power_on_another_layout_fails():
+    result = run("check_power_ratio.py", CASES / "power_bad_idle.txt", CASES / "power_bad_workload.txt",
+                 "--layout", CASES / "size_bad.def")
+    assert_unreadable(result)
+
+
+# clock
+
+def test_clock_bad_report_fails():
+    result = run("check_clock.py", CASES / "clock_bad.rpt")
+    assert_missed(result, "core_clk skew 95.5 ps", "ring_clk insertion 362.4 ps",
+                  "trunk arrival at u_gate_assembly.u_icg 112.0 ps", "trunk arrival spread 48.1 ps")
+    assert len(misses(result)) == 4
+
+
+def test_clock_passes_within_limits(tmp_path):
+    text = (CASES / "clock_bad.rpt").read_text()
+    text = text.replace("261.2     95.5", "261.2     75.5").replace("362.4", "332.4")
+    text = text.replace("105.1:119.0", "121.1:140.9").replace("150.1:170.3", "122.6:142.7")
+    (tmp_path / "clock.rpt").write_text(text)
+    result = run("check_clock.py", tmp_path / "clock.rpt")
+    assert result.returncode == 0, result.stdout
+    assert "ok   trunk arrival spread 4.2 ps" in result.stdout
+
+
+def test_clock_missing_gate_fails(tmp_path):
+    lines = (CASES / "clock_bad.rpt").read_text().splitlines(keepends=True)
+    text = "".join(line for line in lines if not line.startswith("response   u_gate_response"))
+    (tmp_path / "clock.rpt").write_text(text)
+    assert_unreadable(run("check_clock.py", tmp_path / "clock.rpt"))
+
+
+def test_clock_missing_domain_fails(tmp_path):
+    lines = (CASES / "clock_bad.rpt").read_text().splitlines(keepends=True)
+    text = "".join(line for line in lines if not line.startswith("mem_clk       753"))
+    (tmp_path / "clock.rpt").write_text(text)
+    assert_unreadable(run("check_clock.py", tmp_path / "clock.rpt"))
+
+
+def test_clock_unparsed_line_fails(tmp_path):
+    text = (CASES / "clock_bad.rpt").read_text().replace("core_clk     5038      328.3", "core_clk     5038      n/a")
+    (tmp_path / "clock.rpt").write_text(text)
+    assert_unreadable(run("check_clock.py", tmp_path / "clock.rpt"))
+
+
+# all of them
+
+def test_targets_fail_without_inputs(tmp_path):
+    env = dict(os.environ, BUILD=str(tmp_path / "none"))
+    result = run("check_targets.sh", env=env)
+    assert result.returncode == 1, result.stdout
+    assert "target checks: 5 of 5 failed" in result.stdout
+
+
+def test_targets_fail_on_bad_inputs(tmp_path):
+    env = dict(os.environ, LAYOUT_DEF=str(CASES / "size_bad.def"), START_DEF=str(CASES / "size_bad.def"),
+               IDLE_POWER=str(CASES / "power_bad_idle.txt"), WORKLOAD_POWER=str(CASES / "power_bad_workload.txt"),
+               CLOCK_REPORT=str(CASES / "clock_bad.rpt"))
+    result = run("check_targets.sh", env=env)
+    assert result.returncode == 1, result.stdout
+    assert "target checks: 5 of 5 failed" in result.stdout
