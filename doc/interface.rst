@@ -358,9 +358,11 @@ Response headers and credits
 ----------------------------
 
 Headers are sent in the order accepted. ``rsp_ready`` and ``crd_ready`` are
-also low while the response logic's clock is stopped after its idle timeout;
-an offered header or credit return starts it again, and the ready rises
-within four cycles. The queue holds 8 headers in flops
+also low while the response logic's clock is stopped. That happens once the
+response logic has been idle (nothing offered, no header queued, no credit
+owed) for T to T + 8 cycles, T being ``IDLE_TIMEOUT`` bits 31:24; the
+readies fall at that point and never earlier. An offered header or credit
+return starts the clock again, and the ready rises within four cycles. The queue holds 8 headers in flops
 and 64 more in SRAM; it accepts one header a cycle while the flop part has
 room and the SRAM part is empty, and at least one every two cycles once it
 has spilled. ``rsp_ready`` is low when the queue is full.

@@ -1,7 +1,7 @@
 module ufp
   import ufp_pkg::*;
 #(
-  parameter int TRACKED_FLITS = 32,
+  parameter int TRACKED_FLITS = 48,
   parameter logic [7:0] RING_BASE = 8'h30
 ) (
   input  logic                      core_clk,
