@@ -1,0 +1,127 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
+SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+
+# slow corner views for reading netlists, macros last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram_256x128 fakeregfile_64x64 fakeram7_64x28
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# synthesis
+$(BUILD)/synth/ufp.v: $(BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl $(@D) $(or $(TRACKED_FLITS),-) $(FLOW_SDC) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+	@grep -m1 -A0 " cells$$" $(@D)/cells.rpt
+
+# layout stages
+# Every stage reads the functional constraints with scan_en left free, so that shift paths get hold repair.
+# A constraint that matches nothing fails the stage.
+PNR_UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing|there is no clock)
+
+define layout_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	FLOW_IN=$(1) FLOW_OUT=$@ FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) FLOW_REPORTS=$(BUILD)/reports SCAN_EN_FREE=1 \
+	  $(PNR) -exit flow/$(2).tcl > $(BUILD)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
+	@! grep -E '$(PNR_UNMATCHED)' $(BUILD)/logs/$(2).log || { echo "$(2): a constraint matches nothing"; exit 1; }
+endef
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan
+	$(call layout_stage,$(BUILD)/synth/ufp.v,floorplan)
+
+$(BUILD)/2_scan.odb: $(BUILD)/stamps/scan
+	$(call layout_stage,$(BUILD)/1_floorplan.odb,scan)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/stamps/pdn
+	$(call layout_stage,$(BUILD)/2_scan.odb,pdn)
+
+$(BUILD)/4_place.odb: $(BUILD)/stamps/place
+	$(call layout_stage,$(BUILD)/3_pdn.odb,place)
+
+# placed timing, constraints, legality and supplies
+$(BUILD)/reports/placed.rpt: $(BUILD)/4_place.odb tools/hooks/placed_checks.tcl
+	@mkdir -p $(BUILD)/logs $(@D)
+	FLOW_IN=$< FLOW_OUT=$@ FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) SCAN_EN_FREE=1 \
+	  $(PNR) -exit tools/hooks/placed_checks.tcl > $(BUILD)/logs/placed_checks.log 2>&1 \
+	  || { tail -40 $(BUILD)/logs/placed_checks.log; exit 1; }
+	@! grep -E '$(PNR_UNMATCHED)' $(BUILD)/logs/placed_checks.log || { echo "placed: a constraint matches nothing"; exit 1; }
+
+# equivalence with the RTL
+# The synthesized netlist is compared as it is. The placed one holds scan, so scan_en is held low and
+# scan_out leaves both designs. The checker refuses paths through links and inputs beside its job.
+EQUIV_STAGE ?= place
+equiv: $(BUILD)/equiv/$(EQUIV_STAGE)/pass
+
+comma := ,
+space := $(subst ,, )
+EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))
+equiv_constants_synth :=
+equiv_constants_place := constants: {scan_en: 0}
+equiv_remove_synth :=
+equiv_remove_place := --remove-port scan_out
+
+$(BUILD)/equiv/synth/in/net.v: $(BUILD)/synth/ufp.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/equiv/place/in/net.v: $(BUILD)/4_place.odb tools/hooks/equiv_netlist.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	FLOW_IN=$< FLOW_OUT=$@ REMOVE_PORTS=scan_out $(PNR) -exit tools/hooks/equiv_netlist.tcl > $(BUILD)/logs/equiv_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/equiv_netlist.log; exit 1; }
+
+$(BUILD)/equiv/%/pass: $(BUILD)/stamps/equiv-%
+	@rm -f $@
+	@mkdir -p $(@D)/in
+	$(SYNTH) ref --top ufp $(addprefix --lib ,$(SLOW_LIBS)) $(if $(TRACKED_FLITS),-G TRACKED_FLITS=$(TRACKED_FLITS)) \
+	  $(equiv_remove_$*) -o $(@D)/in/ref.v --findings $(@D)/in/ref.findings $(RTL_FILES) > $(@D)/ref.log 2>&1 \
+	  || { tail -20 $(@D)/ref.log; exit 1; }
+	rm -rf $(@D)/in/stages
+	cp -r $(BUILD)/synth/stages $(@D)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'ufp'"; \
+	  echo "verilog_design2_top: 'ufp'"; \
+	  echo "liberty_files: [$(EQUIV_LIBS)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'mem_clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "$(equiv_constants_$*)"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep -h "Verdict" $(@D)/run.log
+	touch $@
+
+# testbench runs, each plusargs entry of design.json in turn, as sign-off runs them
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+$(BUILD)/bench/pass: $(BUILD)/stamps/bench
+	@rm -f $@
+	@mkdir -p $(@D)
+	printf '%s\n' $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(@D)/files.f
+	$(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(@D)/plusargs.txt
+	@test -s $(@D)/plusargs.txt || { echo "bench: design.json names no run"; exit 1; }
+	@run=0; while read -r words; do \
+	  run=$$((run + 1)); \
+	  echo "bench run $$run: $$words"; \
+	  $(SIM) sim -f $(@D)/files.f --top $(BENCH_TOP) --seed $$run $$words +period_ns=$(BENCH_PERIOD) < /dev/null > $(@D)/run$$run.log 2>&1 \
+	    || { tail -20 $(@D)/run$$run.log; exit 1; }; \
+	  tail -1 $(@D)/run$$run.log | grep -qx "BENCH PASS" || { tail -20 $(@D)/run$$run.log; exit 1; }; \
+	  ! grep -q "BENCH FAIL" $(@D)/run$$run.log || exit 1; \
+	done < $(@D)/plusargs.txt
+	touch $@
