@@ -115,11 +115,14 @@ and rows W-1 to W-4 from the work on the specification and RTL.
        about 32 ns after it arrives, although the requirements forward read
        data ahead of the verdict.
      - moderate
-     - Open. Opening runs at once and holding only the closing flit lets
-       the port idle for the window after each run: about 444 data beats
-       per 1000 core cycles against the 753 that the full read rate needs.
-       The early frame policy gives the low latency for light traffic; the
-       default keeps the throughput.
+     - Open. The early frame policy opens runs at once and holds only the
+       closing flit, but the port then idles while each close waits, since
+       every control flit closes the open frame. By estimate, not yet
+       measured, the sustained port figure falls to about 845 beats per
+       1000 cycles against the goal of 990, so the default stays with runs
+       opened by age. Control flits that carry headers inside an open frame
+       without closing it, as the case suggests, would remove the conflict
+       and are not built.
      - bench run ``ring`` (early policy), ``workload`` (default)
    * - R2-2
      - After a replay request the block resends a data flit directly after

@@ -318,9 +318,10 @@ youngest of them will be past its error window when the closing control flit
 is due, that is, its remaining window is at most 2n + 2 cycles. Until then the
 block sends control flits of headers with ``run`` = 0, so the port does not
 idle while headers wait. With the early frame policy a run opens on the
-visible flits at once, and the closing control flit waits for their windows;
-that policy lowers the latency of isolated reads by about 32 ns and limits the
-read rate to about half of the port.
+visible flits at once, and the closing control flit waits for their windows.
+That policy lowers the latency of isolated reads by about 32 ns, but the port
+idles while a closing flit waits, because every control flit closes the open
+frame and so no header flit can be sent in that time.
 
 At most 256 flits may be unacknowledged. When 256 are outstanding, new flits
 wait.
