@@ -1,0 +1,563 @@
+read_db $::env(FLOW_IN)
+source [file join [file dirname [info script]] platform.tcl]
+read_sdc $::env(FLOW_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set regions {ingress replay assembly response}
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {um} {
+  return [ord::microns_to_dbu $um]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [um $x] [um $y]]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc move_to {inst x y} {
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# gates: the four regional ones by name, local ones on other clocks
+set gates [dict create]
+set local_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[regexp {^u_gate_([a-z]+)[./]} [$inst getName] -> region] && $region in $regions} {
+    dict set gates $region $inst
+  } else {
+    lappend local_gates $inst
+  }
+}
+if {[dict size $gates] != [llength $regions]} {
+  error "found gates for [dict keys $gates], expected $regions"
+}
+
+# clock sinks as synthesis left them
+set core_net [[$block findBTerm core_clk] getNet]
+set mem_net [[$block findBTerm mem_clk] getNet]
+set ring_net [[$block findBTerm ring_clk] getNet]
+set tree_nets [list $core_net $mem_net $ring_net]
+foreach inst [concat [dict values $gates] $local_gates] {
+  lappend tree_nets [[$inst findITerm GCLK] getNet]
+}
+set macro_pins {}
+set net_flops [dict create]
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend macro_pins [list $iterm [$net getName]]
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      dict lappend net_flops [$net getName] $iterm
+    }
+  }
+}
+
+# The tree builder puts every macro on one tree of its own, far from its registers' latency, so the
+# macros' clock pins stay off until the register trees stand.
+foreach entry $macro_pins {
+  [lindex $entry 0] disconnect
+}
+
+# every gate at the centroid of its flops
+set gate_xy [dict create]
+foreach gate [concat [dict values $gates] $local_gates] {
+  set flops [dict get $net_flops [[[$gate findITerm GCLK] getNet] getName]]
+  lassign [centroid $flops] x y
+  move_to $gate $x $y
+  dict set gate_xy [$gate getName] [list $x $y]
+  puts [format "gate %-36s %5d flops, at %6.1f %6.1f" [$gate getName] [llength $flops] $x $y]
+}
+
+# enable flop west of its gate, inverters east
+dict for {region gate} $gates {
+  lassign [dict get $gate_xy [$gate getName]] x y
+  set net [[$gate findITerm ENA] getNet]
+  set east [expr {$x + [um [[$gate getMaster] getWidth]] + 0.2}]
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      move_to $inst [expr {$x - [um [$master getWidth]] - 0.2}] $y
+      puts "gate $region: enable flop [$inst getName]"
+      break
+    }
+    if {![regexp {^(BUF|INV)} [$master getName]]} {
+      error "gate $region: enable comes from [$inst getName] ([$master getName]), not from a flop"
+    }
+    move_to $inst $east $y
+    set east [expr {$east + [um [$master getWidth]] + 0.2}]
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Trunk nets run on the upper layers at double spacing. The router drops a double width on M5 to M7,
+# whose cuts cannot be as wide, so the rule leaves the width as it is.
+set trunk_layers M5-M7
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
+set trunk_cell BUFx12f_ASAP7_75t_R
+set hub_cell BUFx16f_ASAP7_75t_R
+set trunk_step 60.0
+set trunk_cells {}
+
+proc trunk_buffer {name master x y input} {
+  global block db trunk_cells
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  move_to $inst $x $y
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  assign_ndr -ndr clock_trunk -net $name
+  lappend trunk_cells $inst
+  return $output
+}
+
+# buffers spread along an L, upright first; the last at the far end, or all centred in their stretch
+proc trunk_run {name input from to master centred} {
+  global trunk_step
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil($length / $trunk_step)))}]
+  set net $input
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {$length * ($k - ($centred ? 0.5 : 0.0)) / $count}]
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
+      set y $y1
+    }
+    set net [trunk_buffer ${name}_$k $master $x $y $net]
+  }
+  return $net
+}
+
+proc pin_centre {name} {
+  global block
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set core [$block getCoreArea]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# core_clk: up the central column to a hub level with the mean of the branch roots, then one arm a branch
+set free_sinks {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend free_sinks $iterm
+  }
+}
+set free_xy [centroid $free_sinks]
+set branch_xy [list free $free_xy]
+dict for {region gate} $gates {
+  lappend branch_xy $region [dict get $gate_xy [$gate getName]]
+}
+set hub_y 0.0
+foreach {branch xy} $branch_xy {
+  set hub_y [expr {$hub_y + [lindex $xy 1] / ([llength $branch_xy] / 2)}]
+}
+lassign [pin_centre core_clk] pin_x
+set start [list $pin_x [expr {[um [$core yMin]] + $row_height}]]
+set hub_xy [list $pin_x $hub_y]
+
+foreach iterm [$core_net getITerms] {
+  $iterm disconnect
+}
+assign_ndr -ndr clock_trunk -net [$core_net getName]
+assign_ndr -ndr clock_trunk -net [$mem_net getName]
+set spine [trunk_run clk_trunk $core_net $start $hub_xy $trunk_cell 0]
+[[driver_of $spine] getInst] swapMaster [$db findMaster $hub_cell]
+
+set arms [dict create]
+dict for {region gate} $gates {
+  set net [trunk_run clk_arm_$region $spine $hub_xy [dict get $gate_xy [$gate getName]] $trunk_cell 1]
+  [$gate findITerm CLK] connect $net
+  dict set arms $region $net
+}
+set net [trunk_run clk_arm_free $spine $hub_xy $free_xy $trunk_cell 1]
+foreach iterm $free_sinks {
+  $iterm connect $net
+}
+dict set arms free $net
+
+# mem_clk: one buffer near the pin for the ungated sinks, another for each local gate, so that each
+# branch can be delayed on its own
+foreach iterm [loads_of $mem_net] {
+  $iterm disconnect
+}
+lassign [pin_centre mem_clk] x y
+set y [expr {[um [$core yMax]] - $row_height}]
+set local_count 0
+foreach gate $local_gates {
+  set net [trunk_buffer clk_mem_gate_[incr local_count] $trunk_cell $x $y $mem_net]
+  [$gate findITerm CLK] connect $net
+  dict set arms [$gate getName] $net
+}
+set net [trunk_buffer clk_mem_root $trunk_cell $x $y $mem_net]
+foreach iterm [dict get $net_flops [$mem_net getName]] {
+  $iterm connect $net
+}
+dict set arms mem $net
+
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# midway between early and late, as the port budgets count it
+proc arrival {iterm} {
+  set pin [sta::db_to_sta_pin $iterm]
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+# the size from the pad list that brings the probe nearest the aim without passing the ceiling; the
+# miss, or nothing with the cell as it was
+set pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+proc best_size {inst probe aim {ceiling 1e9} {masters ""}} {
+  global db pad_cells
+  set original [$inst getMaster]
+  set best ""
+  foreach master [expr {[llength $masters] ? $masters : $pad_cells}] {
+    $inst swapMaster [$db findMaster $master]
+    set time [arrival $probe]
+    set miss [expr {abs($time - $aim)}]
+    if {$time <= $ceiling && ($best eq "" || $miss < $best_miss)} {
+      set best $master
+      set best_miss $miss
+    }
+  }
+  if {$best eq ""} {
+    $inst swapMaster $original
+    return ""
+  }
+  $inst swapMaster [$db findMaster $best]
+  return $best_miss
+}
+
+# a pad buffer ahead of an arm's loads, kept only if it brings the first load nearer the aim
+set pad_count 0
+
+proc pad_arm {entries branch aim {ceiling 1e9}} {
+  global pad_cells pad_count trunk_cells
+  upvar #0 $entries arms
+  set net [dict get $arms $branch]
+  set loads [loads_of $net]
+  set probe [lindex $loads 0]
+  set before [expr {abs([arrival $probe] - $aim)}]
+  lassign [centroid $loads] x y
+  set output [trunk_buffer clk_pad_[incr pad_count] [lindex $pad_cells 0] $x $y $net]
+  set inst [[driver_of $output] getInst]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set miss [best_size $inst $probe $aim $ceiling]
+  if {$miss ne "" && $miss < $before} {
+    dict set arms $branch $output
+    return 1
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set trunk_cells [lrange $trunk_cells 0 end-1]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 0
+}
+
+# Arms meet at the gates: the hub sized for the first gate, then each arm's last buffer, then pads. The
+# aim lies above the window's floor by what extraction after routing takes off this estimate of the
+# trunk, about 10 ps.
+set gate_aim 140.0
+set pad_tolerance 8.0
+best_size [[driver_of $spine] getInst] [[lindex [dict values $gates] 0] findITerm CLK] $gate_aim 1e9 \
+  [lrange $pad_cells 2 end]
+dict for {region gate} $gates {
+  set probe [$gate findITerm CLK]
+  best_size [[driver_of [dict get $arms $region]] getInst] $probe $gate_aim
+  while {[arrival $probe] < $gate_aim - $pad_tolerance && [pad_arm arms $region $gate_aim]} {}
+  puts [format "gate %-10s trunk arrival %.1f ps" $region [arrival $probe]]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach inst $trunk_cells {
+  set_dont_touch [$inst getName]
+}
+
+# branches: the sinks behind each arm, by their leaf nets
+proc branch_of {net roots} {
+  while {$net ne "NULL"} {
+    if {[dict exists $roots [$net getName]]} {
+      return [dict get $roots [$net getName]]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc branch_spans {} {
+  global arms
+  set roots [dict create ring_clk ring]
+  dict for {branch net} $arms {
+    dict set roots [$net getName] $branch
+  }
+  set leaf_branch [dict create]
+  set times [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {![dict exists $leaf_branch [$net getName]]} {
+      dict set leaf_branch [$net getName] [branch_of $net $roots]
+    }
+    dict lappend times [dict get $leaf_branch [$net getName]] [arrival $iterm]
+  }
+  set spans [dict create]
+  dict for {branch list} $times {
+    dict set spans $branch [list [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list] [llength $list]]
+  }
+  return $spans
+}
+
+proc show_spans {title} {
+  puts $title
+  dict for {branch span} [branch_spans] {
+    lassign $span early late count
+    puts [format "  %-36s %5d sinks %6.1f .. %6.1f ps" $branch $count $early $late]
+  }
+}
+
+# leaf trees below the gates and the roots
+set clock_nets [list [[dict get $arms free] getName] [[dict get $arms mem] getName] [$ring_net getName]]
+foreach gate [concat [dict values $gates] $local_gates] {
+  lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+# A reach of 90 um between tree buffers gave trees about 20 ps shorter than the default here.
+set tree_reach 90
+clock_tree_synthesis -clk_nets $clock_nets -no_gate_clones -distance_between_buffers $tree_reach
+
+# Each macro takes a short chain of buffers from the net of its own tree, below any gate, whose arrival
+# plus the chain comes nearest the mean latency of its registers, less a lead that helps its read paths
+# and the hold of its inputs. The best few estimates are built and timed.
+set macro_cell BUFx12f_ASAP7_75t_R
+set macro_reach 90.0
+set macro_stage 30.0
+set macro_lead 10.0
+set macro_tries 6
+set macro_count 0
+set macro_cells {}
+
+proc macro_chain {pin driver count} {
+  global block db macro_cell macro_count
+  lassign [pin_xy $pin] x y
+  lassign [pin_xy $driver] from_x from_y
+  set net [$driver getNet]
+  set chain {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set inst [odb::dbInst_create $block [$db findMaster $macro_cell] clk_macro_[incr macro_count]]
+    lappend chain $inst
+    move_to $inst [expr {$from_x + ($x - $from_x) * $k / $count}] [expr {$from_y + ($y - $from_y) * $k / $count}]
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block clk_macro_$macro_count]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+  }
+  $pin connect $net
+  return $chain
+}
+
+proc macro_unchain {pin chain} {
+  $pin disconnect
+  foreach inst [lreverse $chain] {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+foreach entry $macro_pins {
+  lassign $entry pin name
+  lassign [pin_xy $pin] x y
+  set candidates [dict create]
+  set total 0.0
+  foreach iterm [dict get $net_flops $name] {
+    set total [expr {$total + [arrival $iterm]}]
+    set net [$iterm getNet]
+    while {![dict exists $candidates [$net getName]]} {
+      set driver [driver_of $net]
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+      dict set candidates [$net getName] $driver
+      if {[string match clk_* [$inst getName]]} break
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  set aim [expr {$total / [llength [dict get $net_flops $name]] - $macro_lead}]
+  set estimates {}
+  dict for {net_name driver} $candidates {
+    lassign [pin_xy $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    for {set count 1} {$count <= 3} {incr count} {
+      if {$distance / $count <= $macro_reach} {
+        lappend estimates [list [expr {abs([arrival $driver] + $count * $macro_stage - $aim)}] $driver $count]
+      }
+    }
+  }
+  set best ""
+  foreach estimate [lrange [lsort -real -index 0 $estimates] 0 [expr {$macro_tries - 1}]] {
+    lassign $estimate - driver count
+    set chain [macro_chain $pin $driver $count]
+    set miss [best_size [lindex $chain end] $pin $aim]
+    macro_unchain $pin $chain
+    if {$best eq "" || $miss < $best_miss} {
+      lassign [list $driver $count $miss] best best_count best_miss
+    }
+  }
+  set chain [macro_chain $pin $best $best_count]
+  best_size [lindex $chain end] $pin $aim
+  lappend macro_cells {*}$chain
+  puts [format "macro %-48s from %-28s %d buffers, %6.1f ps against %6.1f" [[$pin getInst] getName]/[[$pin getMTerm] getName] \
+    [[$best getNet] getName] $best_count [arrival $pin] $aim]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+show_spans "branches after the tree:"
+
+# The earliest branch of each clock that can take one gets a pad at its root, at most up to the latest
+# branch. Gated branches take theirs after the gate, so that the trunk arrivals stay level.
+set entries $arms
+dict for {region gate} $gates {
+  dict set entries $region [[$gate findITerm GCLK] getNet]
+}
+set domains [list core_clk [concat free $regions] mem_clk [concat mem [lmap gate $local_gates {$gate getName}]]]
+set pad_slack 6.0
+foreach {clock branches} $domains {
+  for {set round 0} {$round < 12} {incr round} {
+    set spans [branch_spans]
+    set top [tcl::mathfunc::max {*}[lmap branch $branches {lindex [dict get $spans $branch] 1}]]
+    set padded 0
+    foreach entry [lsort -real -index 1 [lmap branch $branches {list $branch [lindex [dict get $spans $branch] 0]}]] {
+      set branch [lindex $entry 0]
+      set shift [expr {$top - [lindex [dict get $spans $branch] 1]}]
+      if {$shift < $pad_tolerance} continue
+      set probe [lindex [loads_of [dict get $entries $branch]] 0]
+      set aim [expr {[arrival $probe] + $shift}]
+      if {[pad_arm entries $branch $aim [expr {$aim + $pad_slack}]]} {
+        set padded 1
+        break
+      }
+    }
+    if {!$padded} break
+  }
+}
+show_spans "branches balanced:"
+dict for {region gate} $gates {
+  puts [format "gate %-10s trunk arrival %.1f ps" $region [arrival [$gate findITerm CLK]]]
+}
+detailed_placement
+foreach inst [concat $trunk_cells $macro_cells] {
+  set_dont_touch [$inst getName]
+}
+
+# fast corner beside the slow one, the macros' typical views in both
+set slow_libs {}
+set fast_libs {}
+foreach lib [get_libs *] {
+  set file [get_property $lib filename]
+  lappend slow_libs [get_name $lib]
+  if {[string match *_${lib_corner}_* [file tail $file]]} {
+    set known [lmap other [get_libs *] {get_name $other}]
+    read_liberty [file join [file dirname $file] [string map [list _${lib_corner}_ _FF_] [file tail $file]]]
+    foreach other [get_libs *] {
+      if {[get_name $other] ni $known} {
+        lappend fast_libs [get_name $other]
+      }
+    }
+  } else {
+    lappend fast_libs [get_name $lib]
+  }
+}
+define_scene slow -liberty $slow_libs
+define_scene fast -liberty $fast_libs
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repairs at both corners
+set setup_margin 10.0
+set hold_margin 10.0
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+write_db $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def
+
+source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] .. scripts clock_report.tcl]
