@@ -102,6 +102,7 @@ module ufp
   logic [REGIONS-1:0] region_idle;
   logic [REGIONS-1:0] region_wake;
   logic [REGIONS-1:0] region_enable;
+  logic               assembly_running;
   logic [REGIONS-1:0] region_quiesce;
   logic [REGIONS-1:0] region_quiesce_next;
   logic               clk_ingress;
@@ -110,15 +111,16 @@ module ufp
   logic               clk_response;
 
   ufp_gate_control u_gate_control (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .idle         (region_idle),
-    .wake         (region_wake),
-    .cfg_timeout  (cfg_timeout),
-    .cfg_force    (cfg_force),
-    .enable       (region_enable),
-    .quiesce      (region_quiesce),
-    .quiesce_next (region_quiesce_next)
+    .clk              (core_clk),
+    .reset            (core_reset),
+    .idle             (region_idle),
+    .wake             (region_wake),
+    .cfg_timeout      (cfg_timeout),
+    .cfg_force        (cfg_force),
+    .enable           (region_enable),
+    .assembly_running (assembly_running),
+    .quiesce          (region_quiesce),
+    .quiesce_next     (region_quiesce_next)
   );
 
   ufp_clock_gate u_gate_ingress (
@@ -244,7 +246,7 @@ module ufp
     .clk_free          (core_clk),
     .reset             (core_reset),
     .mem_reset         (mem_reset),
-    .assembly_enable   (region_enable[REGION_ASSEMBLY]),
+    .assembly_enable   (assembly_running),
     .wr_flit_gray      (wr_flit_gray),
     .rd_flit_gray      (rd_flit_gray),
     .release_gray      (release_gray),
@@ -286,7 +288,7 @@ module ufp
     .read_reset     (core_reset),
     .read_clear     (core_crossing_clear),
     .read_active    (core_crossing_active),
-    .pop_enable     (region_enable[REGION_ASSEMBLY]),
+    .pop_enable     (assembly_running),
     .err_valid_core (err_valid_core),
     .err_tag_core   (err_tag_core),
     .err_pop        (err_pop),
@@ -432,7 +434,7 @@ module ufp
   // only in a cycle that ends with an assembly clock edge
   logic flit_issued;
 
-  assign flit_issued = asm_flit_issued & region_enable[REGION_ASSEMBLY];
+  assign flit_issued = asm_flit_issued & assembly_running;
 
   ufp_replay u_replay (
     .clk             (clk_replay),

@@ -10,6 +10,7 @@ module ufp_gate_control
   input  logic [REGIONS-1:0]   cfg_force,
 
   output logic [REGIONS-1:0]   enable,
+  output logic                 assembly_running,
   output logic [REGIONS-1:0]   quiesce,
   output logic [REGIONS-1:0]   quiesce_next
 );
@@ -49,6 +50,17 @@ module ufp_gate_control
     end else begin
       enable <= busy | ~quiesce;
       quiesce <= quiesce_next;
+    end
+  end
+
+  // A copy of the assembly enable serves the logic that must know whether
+  // that clock ticks this cycle, so that the enable flop drives only its
+  // gate and can stand beside it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      assembly_running <= 1'b1;
+    end else begin
+      assembly_running <= busy[REGION_ASSEMBLY] | ~quiesce[REGION_ASSEMBLY];
     end
   end
 

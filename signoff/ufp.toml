@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/ufp/synth/ufp.v"
-def = "build/ufp/6_final.def"
-gds = "build/ufp/6_final.gds"
+def = "build/ufp/8_final.def"
+gds = "build/ufp/8_final.gds"
 
 [[mode]]
 name = "func"
