@@ -516,7 +516,9 @@ logic behind it is in reset.
    announced is completed with filler data flits (all zeros) marked bad.
    Every tracked flit whose window is still open is marked bad, because its
    verdict can no longer arrive. ``rd_ready`` rises again once the core side
-   has finished this, at most 60 core cycles after the default window.
+   has finished this, at most 60 core cycles after the default window. Until
+   it does, ``err_valid`` is ignored and not counted, since every verdict
+   still due belongs to a flit already marked bad or dropped.
 
 ``core_rst_n`` alone
    ``rsp_ready`` and ``crd_ready`` fall at once, ``phy_valid`` falls, and the

@@ -88,7 +88,11 @@ within 100 ns of a reset) widens the ``LATE_ERRORS`` range by one.
 Tolerances
 ~~~~~~~~~~
 
-The interface page leaves some latencies open. The testbench allows these:
+The interface page leaves some latencies open. The testbench allows these
+(T is ``IDLE_TIMEOUT`` bits 31:24). The response logic goes idle when the
+assembler takes the last header or credit, up to six cycles before the
+control flit that carries it leaves the port. Two cycles are added to the
+eight that the page allows, for the ready register and the sampling edge.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +114,16 @@ The interface page leaves some latencies open. The testbench allows these:
    * - replay start flits after an accepted request
      - after at most four new flits
    * - error that matches nothing for sure
-     - 60 mem_clk cycles or more after the read, or a tag never read
+     - 60 mem_clk cycles or more after the read, a tag never read, or the
+       tag of a read taken while the port was stopped and then dropped by a
+       memory reset, once ``rd_ready`` is back
+   * - response readies falling, from the last offer
+     - more than T cycles
+   * - response readies falling, from the control flit that carried the
+       last header or credit
+     - T − 6 cycles or more
+   * - response readies falling, from the later of those two
+     - T + 10 cycles at most
 
 Runs
 ----
@@ -134,10 +147,15 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
        prints the peak number of unreleased flits and the window for power
      - DR-7, DR-9
    * - ``idle``
-     - resets, then 3,000 ns with no traffic, then one read, header and credit
+     - resets, then 3,000 ns with no traffic, then one read, header and
+       credit; then single headers and credits with the response timeout at
+       200 and the others at 20 and 5, and at 20 with the others at 200, some
+       followed by reads for 120 or 320 cycles
      - no flit sent, ``rd_ready`` high, PHY outputs zero, every register at its
-       reset value, and each input taken after the rest; prints the idle
-       window for power
+       reset value, and each input taken after the rest; ``rsp_ready`` and
+       ``crd_ready`` equal, falling only when idle for the response timeout
+       and within the tolerance above, and back within four cycles of an
+       offer; prints the idle window for power
      - W-2
    * - ``paced``
      - full traffic with 10% of reads poisoned; ``phy_ready`` low one cycle in
@@ -151,7 +169,11 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
        k nearest 40 and the last error in its final cycle, replayed from
        D\ :sub:`k+1` and C\ :sub:`k`; a replay restarted by a second request;
        four ignored words; new flits held at 256 outstanding and a replay of
-       all 256; ``REPLAYS`` and ``IGNORED``
+       all 256; replays from the first and fourth data flit of a run of eight
+       and from its control flit (``run`` 8, 5 and 0); with 48, 31, 17, 16
+       and 1 flits outstanding, 300 idle cycles and then an acknowledgment
+       and a replay request, both honoured, and a request for the flit just
+       freed ignored; ``REPLAYS`` and ``IGNORED``
      - DR-1, R2-2
    * - ``poison``
      - errors 2 and 24 cycles after the second beat and in between, errors 70
@@ -163,10 +185,13 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
    * - ``reset_mem``
      - memory resets just after an edge with ``rd_valid`` high: one with two
        verdicts due inside it, one with the FIFO full and the port stopped,
-       four at random points of runs
+       four at random points of runs; then twelve rounds with ``WINDOW`` at
+       63 of eight reads taken while the port is stopped, a short memory
+       reset, and a verdict for each of them as soon as ``rd_ready`` is back
      - ``rd_ready`` low in reset and back in time, verdicts due inside the
        reset marked, fillers, reads from the first cycle after the reset
-       kept, 380 of 400 beats taken after the full-FIFO reset
+       kept, 380 of 400 beats taken after the full-FIFO reset, and every
+       verdict for a dropped read counted in ``LATE_ERRORS``
      - DR-4, DR-5, W-4
    * - ``reset_core``
      - a core reset after a long rest, then resets just after an edge with
@@ -219,14 +244,18 @@ Reference model
 form, the control flit encoding and decoding with its format rules, replay
 start flits, the ring node with its register map, and ``PortChecker``, which
 applies the scoreboard's rules to a port trace (one event a line: time in ns,
-event and hex fields). ``python3 model/ufp_model.py check TRACE`` checks a
-trace, and ``python3 model/ufp_model.py vectors tests/cases`` writes the vector
-files. ``tests/test_model.py`` checks that x\ :sup:`35` + x\ :sup:`33` + 1
+event and hex fields). The response clock rules apply once the trace sets
+``IDLE_TIMEOUT`` (event ``timeout``). They read the levels of ``rsp_ready``
+and ``crd_ready`` where these change (``ready``) and the edges where an offer
+waits on a low ready (``offer``). ``python3 model/ufp_model.py check TRACE``
+checks a trace, and ``python3 model/ufp_model.py vectors tests/cases`` writes
+the vector files. ``tests/test_model.py`` checks that x\ :sup:`35` + x\ :sup:`33` + 1
 is primitive, that G(x) is its product with x + 1, that odd-weight, two-bit
 and burst errors are detected, that the serial CRC equals the matrix form per
 flit, per beat and from two 128-bit partial terms, that the bad bits enter as
 a separate linear term, the flit format, the register map, and that the
-checker passes a legal stream and flags damaged ones.
+checker passes a legal stream and flags damaged ones, including a response
+clock that stops too early, too late or wakes too slowly.
 
 Running
 -------
@@ -235,22 +264,74 @@ From the project root, with Verilator:
 
 .. code-block:: sh
 
-   verilator --binary --timing --top-module ufp_tb -Mdir build/tb/obj \
-       rtl/*.sv sim/macros/*.sv sim/cells/*.sv tb/ufp_tb_pkg.sv tb/ufp_tb.sv
+   verilator --binary --timing --assert --top-module ufp_tb -Mdir build/tb/obj \
+       rtl/ufp_pkg.sv $(ls rtl/*.sv | grep -v ufp_pkg) sim/macros/*.sv \
+       sim/cells/*.sv tb/ufp_tb_pkg.sv tb/ufp_tb.sv
    build/tb/obj/Vufp_tb +test=replay +period_ns=0.94118
    python3 -m pytest tests/test_model.py
 
 The same file list runs in the four-state simulator (``tools/`` gives its
 command). All twelve runs take about 3 s together in Verilator.
 
+Mutants
+-------
+
+The sign-off mutant check catches 27 of the 30 mutants drawn over all modules
+and 19 of the 20 drawn in control logic (bars 26 and 14). The draw follows
+the RTL. The mutants below have survived in the draws so far, and none of
+them changes what the interface page defines at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Why the ports cannot show it
+   * - ``ufp_ingress_core``, restart count
+     - bit 2 of the next count inverted, so ``core_ready`` rises after 8
+       cycles instead of 12
+     - ``rd_ready`` comes back about four core cycles sooner after a reset.
+       The page bounds that return only from above, and the crossing is
+       still cleared on both sides before it opens.
+   * - ``ufp_tracker``, run opening test
+     - bit 0 of an entry timer taken as 0 in the comparison with 2k + 5
+     - Every threshold 2k + 5 is odd, so a timer with bit 0 cleared is at
+       most 2k + 5 exactly when the timer itself is. The mutant is
+       equivalent, but its proof does not finish in the time the check
+       allows.
+   * - ``ufp``, replay region idle
+     - ``hold_new`` taken as 1, so the replay clock never stops
+     - Only power changes. Every output of the region holds its idle value
+       while nothing is replayed, whether its clock runs or not.
+   * - ``ufp_config_sync``, configuration capture
+     - ``cfg_ack`` taken as 1, so the copies are captured in every cycle in
+       which the request level is low
+     - Each write still arrives, a few cycles sooner when the level rises.
+       The hazard that the acknowledgment guards against, a capture while the
+       ring side changes its held copy after a core reset, needs real
+       synchronizer timing and cannot show in a zero-delay simulation.
+
+A mutant that keeps one tracker entry's timer running through a memory reset
+is caught in the ``reset_mem`` run. The entries of dropped flits are free
+after the reset, so a verdict for such a flit once ``rd_ready`` is back must
+count in ``LATE_ERRORS``.
+
 Open points
 -----------
 
 * The ``run`` field of a replay start flit is taken to count ``ack_seq``
   itself when it is a data flit (L − i + 1 for flit i of a run of L).
-* ``rsp_ready`` and ``crd_ready`` are only checked to take an offered
-  transfer, not to be high while nothing is offered, because a stopped
-  response region may hold them low.
+* ``rsp_ready`` and ``crd_ready`` are held to the response timeout only in
+  the ``idle`` run, where the testbench knows ``IDLE_TIMEOUT`` and keeps the
+  queue and the credit count far from full. Elsewhere they are only checked
+  to take an offered transfer.
+* A verdict that arrives after a memory reset ends but before ``rd_ready``
+  is back is dropped by the block without a count. The page says that an
+  access in the first cycle after a reset ends is taken normally, so this is
+  a question for the interface page. Until it is settled, the testbench
+  allows either count for verdicts within 100 ns of a memory reset, except
+  for the rounds of the ``reset_mem`` run that send them once ``rd_ready``
+  is back.
 * A word with both an oversized ``ack_count`` and ``ack_replay`` is never
   sent, since the page does not say whether it counts once or twice in
   ``IGNORED``. Framing errors are sent on one beat of a read only, for the

@@ -41,6 +41,11 @@ ERROR_LAST = 24
 ERROR_SURE_MISS = 60
 WINDOW_DEFAULT = 36
 
+# response clock stop
+STOP_SPREAD = 8
+POP_AHEAD = 6
+WAKE_CYCLES = 4
+
 
 def crc_serial(state, value, width):
     for bit in range(width):
@@ -369,6 +374,7 @@ class PortChecker:
         self.drop_next = False
         self.recent = deque()
         self.mem_resets = []
+        self.gate_timeout = None
         self.core_reset(-1e9)
         self.flushing = False
 
@@ -402,6 +408,12 @@ class PortChecker:
         self.framing = 0
         self.core_reset_time = time
         self.flushing = True
+        self.gate_armed = False
+        self.gate_late = False
+        self.readies_high = False
+        self.offer_time = time
+        self.sent_time = time
+        self.offer_wait = 0
 
     def mem_reset(self, time):
         self.mem_resets.append(time)
@@ -499,12 +511,71 @@ class PortChecker:
             self.late[0] += 1
             self.late[1] += 1
 
+    # response clock stop
+
+    def set_timeout(self, time, value):
+        self.gate_timeout = (value >> 24) & 0xFF
+        self.gate_armed = False
+
+    def _cycles(self, since, time):
+        return round((time - since) / self.core_period)
+
+    def _response_idle(self):
+        return not self.headers and not self.credits
+
+    def stop_due(self, time):
+        if self.gate_timeout is None or not self.gate_armed or not self.readies_high:
+            return
+        limit = self.gate_timeout + STOP_SPREAD + 2
+        if (self._response_idle() and not self.gate_late
+                and self._cycles(self.offer_time, time) > limit
+                and self._cycles(self.sent_time, time) > limit):
+            self.gate_late = True
+            self.fail(time, f"response readies still high past {limit} idle cycles")
+
+    def _offered(self, time):
+        if self.gate_timeout is None:
+            return
+        self.gate_armed = True
+        self.gate_late = False
+        self.offer_time = time
+
+    def offer(self, time):
+        """An edge with rsp_valid or crd_valid high and the readies low."""
+        self._offered(time)
+        self.offer_wait += 1
+        if self.offer_wait == WAKE_CYCLES + 1:
+            self.fail(time, "response ready not back within four cycles of an offer")
+
+    def readies(self, time, rsp_ready, crd_ready):
+        """rsp_ready and crd_ready as sampled at an edge where either changed."""
+        if self.gate_timeout is None:
+            return
+        if rsp_ready != crd_ready and self.gate_armed:
+            self.fail(time, "rsp_ready and crd_ready differ")
+        high = bool(rsp_ready and crd_ready)
+        if self.gate_armed and self.readies_high and not high:
+            since_offer = self._cycles(self.offer_time, time)
+            since_sent = self._cycles(self.sent_time, time)
+            if not self._response_idle():
+                self.fail(time, "response readies fell with a header or credit still to send")
+            elif since_offer <= self.gate_timeout or since_sent < self.gate_timeout - POP_AHEAD:
+                self.fail(time, f"response readies fell after {since_offer} and {since_sent} cycles, "
+                                f"timeout {self.gate_timeout}")
+        if high:
+            self.offer_wait = 0
+        self.readies_high = high
+
     # core side inputs
 
     def header(self, time, value):
+        self._offered(time)
+        self.offer_wait = 0
         self.headers.append((time, value & HEADER_MASK))
 
     def credit(self, time, count):
+        self._offered(time)
+        self.offer_wait = 0
         self.credits.append((time, count))
 
     def ack(self, time, count, replay, seq, quiet=False):
@@ -663,6 +734,8 @@ class PortChecker:
                 remaining -= self.credits.popleft()[1]
             if remaining != 0:
                 self.fail(time, f"credit {control.credit} is no sum of whole returns")
+        if control.headers or (control.template and control.credit):
+            self.sent_time = time
         if control.run > limit:
             self.fail(time, f"run {control.run} above the limit {limit}")
         self.frame = crc_flit(CRC_INIT, without_crc(flit))
@@ -671,6 +744,7 @@ class PortChecker:
         self.opened = (time, early)
 
     def finish(self, time):
+        self.stop_due(time)
         if self.expected:
             self.fail(time, f"{len(self.expected)} reads never sent")
         if self.headers:
@@ -701,6 +775,9 @@ TRACE_EVENTS = {
     "phy": ("data", "last"),
     "window": ("value",),
     "policy": ("value",),
+    "timeout": ("value",),
+    "ready": ("rsp", "crd"),
+    "offer": (),
 }
 
 
@@ -717,6 +794,7 @@ def check_trace(lines, core_period=CORE_PERIOD_NS, mem_period=MEM_PERIOD_NS):
         if event not in TRACE_EVENTS:
             raise ValueError(f"line {number}: unknown event {event}")
         values = [int(word, 16) for word in words[2:]]
+        checker.stop_due(time)
         if event == "core_reset":
             checker.core_reset(time)
         elif event == "mem_reset":
@@ -739,6 +817,12 @@ def check_trace(lines, core_period=CORE_PERIOD_NS, mem_period=MEM_PERIOD_NS):
             checker.set_config(time, window=window_of(values[0]))
         elif event == "policy":
             checker.set_config(time, run_limit=run_limit_of(values[0]), early=(values[0] >> 4) & 1)
+        elif event == "timeout":
+            checker.set_timeout(time, *values)
+        elif event == "ready":
+            checker.readies(time, *values)
+        elif event == "offer":
+            checker.offer(time)
     checker.finish(time)
     return checker
 

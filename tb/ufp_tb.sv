@@ -258,6 +258,7 @@ module ufp_tb;
   int sb_replay_end = 0;
   int replays_done = 0;
   int replay_flits_seen = 0;
+  bit marker_run_seen [RUN_MAX+1];
   bit have_beat0 = 1'b0;
   bit [255:0] beat0_data = '0;
   realtime beat0_time = 0.0;
@@ -282,6 +283,7 @@ module ufp_tb;
   int exp_ignored = 0;
   int exp_poisoned = 0;
   int late_low = 0;
+  bit late_exact = 1'b0;
   int late_high = 0;
   int framing_low = 0;
   int framing_high = 0;
@@ -293,6 +295,20 @@ module ufp_tb;
   realtime last_flit_time = 0.0;
   int control_flits_seen = 0;
   realtime first_data_time [READS];
+
+  // response clock stop
+  localparam int STOP_SPREAD = 8;
+  localparam int POP_AHEAD = 6;
+  localparam int WAKE_CYCLES = 4;
+  bit gate_watch = 1'b0;
+  bit gate_armed = 1'b0;
+  bit gate_late_seen = 1'b0;
+  int gate_timeout = 0;
+  longint response_offer_cycle = 0;
+  longint response_sent_cycle = 0;
+  bit readies_were_high = 1'b0;
+  int offer_wait = 0;
+  int response_stops = 0;
 
   // figures
   realtime figure_start = 1.0e12;
@@ -448,6 +464,7 @@ module ufp_tb;
         either = 1'b1;
         continue;
       end
+      if (late_exact && read_droppable[index] && read_state[index] == QUEUED) continue;
       if (cycles >= ERROR_FIRST && cycles <= ERROR_LAST && flit_window(index) >= WINDOW_COVERS) begin
         required = 1'b1;
         if (read_state[index] == CLOSED && !read_closed_bad[index]) begin
@@ -464,7 +481,7 @@ module ufp_tb;
     end
     if (!required) begin
       late_high++;
-      if (!either && !near_reset($realtime)) begin
+      if (!either && (late_exact || !near_reset($realtime))) begin
         late_low++;
       end
     end
@@ -756,6 +773,9 @@ module ufp_tb;
     sb_opened_time = at;
     sb_opened_valid = 1'b1;
     control_flits_seen++;
+    if (link_headers(flit) > 0 || (link_template(flit) && credit_of(flit) > 0)) begin
+      response_sent_cycle = core_cycle;
+    end
   endfunction
 
   function automatic void sb_new_flit(realtime start, realtime at, flit_t flit);
@@ -798,6 +818,7 @@ module ufp_tb;
       if (sb_markers == 0 && sb_mode == MODE_NEW) begin
         sb_replay_end = sb_sent;
       end
+      marker_run_seen[link_run(flit)] = 1'b1;
       sb_markers++;
       sb_mode = MODE_MARKERS;
       return;
@@ -945,6 +966,65 @@ module ufp_tb;
 
   // core domain
 
+  // The response logic goes idle when the assembler takes the last header or
+  // credit, up to POP_AHEAD cycles before the flit that carries it leaves the port.
+  function automatic void check_response_gate();
+    bit high;
+    bit offered;
+    longint since_offer;
+    longint since_sent;
+    if (!gate_watch || !core_rst_n) begin
+      gate_armed = 1'b0;
+      offer_wait = 0;
+      return;
+    end
+    offered = rsp_valid || crd_valid;
+    high = rsp_ready === 1'b1;
+    if (offered) begin
+      gate_armed = 1'b1;
+      gate_late_seen = 1'b0;
+    end
+    if (!gate_armed) begin
+      readies_were_high = high;
+      return;
+    end
+    if (rsp_ready !== crd_ready) fail("rsp_ready and crd_ready differ with the queue and the count far from full");
+    since_offer = core_cycle - response_offer_cycle;
+    since_sent = core_cycle - response_sent_cycle;
+
+    // fall
+    if (readies_were_high && !high) begin
+      response_stops++;
+      note($sformatf("response readies fell %0d cycles after the last offer, %0d after the last header or credit left",
+                     since_offer, since_sent));
+      if (header_queue.size() > 0 || credit_queue.size() > 0) begin
+        fail("rsp_ready fell with a header or credit still to send");
+      end else if (since_offer <= gate_timeout || since_sent < gate_timeout - POP_AHEAD) begin
+        fail($sformatf("response readies fell %0d cycles after the last offer and %0d after the last flit, timeout %0d",
+                       since_offer, since_sent, gate_timeout));
+      end
+    end
+
+    // still running too long
+    if (high && !offered && header_queue.size() == 0 && credit_queue.size() == 0 && !gate_late_seen
+        && since_offer > gate_timeout + STOP_SPREAD + 2 && since_sent > gate_timeout + STOP_SPREAD + 2) begin
+      gate_late_seen = 1'b1;
+      fail($sformatf("response readies still high %0d cycles after the last header or credit left, timeout %0d",
+                     since_sent, gate_timeout));
+    end
+
+    // wake
+    if (offered && !high) begin
+      offer_wait++;
+      if (offer_wait == WAKE_CYCLES + 1) fail("response ready not back within four cycles of an offer");
+    end else begin
+      if (offer_wait > 0) note($sformatf("response ready back after %0d cycles", offer_wait));
+      offer_wait = 0;
+    end
+    if (offered) response_offer_cycle = core_cycle;
+    readies_were_high = high;
+  endfunction
+
   task automatic core_edge();
     bit valid;
     bit last;
@@ -1034,6 +1114,7 @@ module ufp_tb;
         sb_ack(int'(ack_count), ack_replay, int'(ack_seq), ack_quiet_now);
       end
     end
+    check_response_gate();
   endtask
 
   function automatic bit next_ready();
@@ -1659,6 +1740,36 @@ module ufp_tb;
     check_counters();
   endtask
 
+  // reads after the header keep the assembly busy while the response logic idles
+  task automatic response_stop(bit [31:0] timeouts, int read_cycles);
+    int stops;
+    int waited;
+    ring_write(REG_IDLE_TIMEOUT, timeouts);
+    wait_core(80);
+    gate_timeout = int'(timeouts[31:24]);
+    gate_watch = 1'b1;
+    for (int kind = 0; kind < 2; kind++) begin
+      stops = response_stops;
+      if (kind == 0) header_requests = 1;
+      else credit_requests = 1;
+      if (kind == 0 && read_cycles > 0) begin
+        wait_core(2);
+        traffic(100, 0, 0);
+        wait_core(read_cycles);
+        stop_sources();
+      end
+      waited = 0;
+      while (response_stops == stops && waited < gate_timeout + 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (response_stops == stops) fail($sformatf("response readies never fell with timeout %0d", gate_timeout));
+      wait_core(20);
+    end
+    gate_watch = 1'b0;
+    drain(400);
+  endtask
+
   task automatic run_idle();
     bit [31:0] value;
     realtime start;
@@ -1697,6 +1808,14 @@ module ufp_tb;
     await_rd_ready(20.0, "rest");
     drain(400);
     if (data_flits_seen != 1) fail("read offered after rest not sent");
+
+    // response timeout apart from the other regions
+    response_stop(32'hC814_0514, 0);
+    response_stop(32'hC814_0514, 320);
+    response_stop(32'h14C8_C8C8, 0);
+    response_stop(32'h14C8_C8C8, 120);
+    ring_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    drain(400);
     check_counters();
   endtask
 
@@ -1735,12 +1854,37 @@ module ufp_tb;
     return best;
   endfunction
 
+  // flits outstanding through a rest longer than every timeout
+  task automatic rest_with_outstanding(int count);
+    int freed;
+    int done_before;
+    while (sb_sent - sb_acked > count) begin
+      send_ack(min_int(31, sb_sent - sb_acked - count), 1'b0, 0, 1'b0);
+    end
+    if (sb_sent - sb_acked != count) begin
+      fail($sformatf("%0d flits outstanding before the rest, expected %0d", sb_sent - sb_acked, count));
+      return;
+    end
+    expect_silence = 1'b1;
+    wait_core(300);
+    expect_silence = 1'b0;
+    freed = (count > 1) ? 1 : 0;
+    send_ack(freed, 1'b0, 0, 1'b0);
+    done_before = replays_done;
+    send_ack(0, 1'b1, sb_acked, 1'b0);
+    wait_replay(done_before, 2000);
+    if (freed > 0) send_ack(0, 1'b1, sb_acked - 1, 1'b0);
+    wait_core(30);
+  endtask
+
   task automatic run_replay();
     int frame;
     int done_before;
     int target;
     int unacked;
     int waited;
+    int run_starts [3] = '{1, 4, 0};
+    int rest_counts [5] = '{48, 31, 17, 16, 1};
     start_bench();
     ring_write(REG_FRAME_POLICY, 32'h3);
     wait_ring(6);
@@ -1817,6 +1961,44 @@ module ufp_tb;
     ack_auto = 1'b1;
     wait_core(600);
     drain(3000);
+
+    // replays from the first and fourth data flit of a run of eight and from its control flit
+    ack_auto = 1'b0;
+    ring_write(REG_FRAME_POLICY, 32'h8);
+    wait_ring(6);
+    traffic(100, 10, 2);
+    ready_mode = READY_LOW;
+    wait_core(100);
+    ready_mode = READY_HIGH;
+    wait_core(150);
+    drain(2000);
+    frame = -1;
+    for (int k = sb_sent - 2; k >= sb_acked && frame < 0; k--) begin
+      if (log_control[k % FLIT_LOG] == 1 && log_run[k % FLIT_LOG] == RUN_MAX) frame = k;
+    end
+    if (frame < 0) begin
+      fail($sformatf("no run of eight among the %0d unacknowledged flits (largest run %0d)", sb_sent - sb_acked, largest_run));
+    end else begin
+      foreach (marker_run_seen[i]) marker_run_seen[i] = 1'b0;
+      foreach (run_starts[i]) begin
+        done_before = replays_done;
+        send_ack(0, 1'b1, frame + run_starts[i], 1'b0);
+        wait_replay(done_before, 3000);
+      end
+      if (!marker_run_seen[8] || !marker_run_seen[5] || !marker_run_seen[0]) begin
+        fail("replay start flits with runs of 8, 5 and 0 not all seen");
+      end
+    end
+
+    // acknowledgments and a replay after a long rest with flits outstanding
+    foreach (rest_counts[i]) begin
+      rest_with_outstanding(rest_counts[i]);
+    end
+    while (sb_sent - sb_acked > 0) begin
+      send_ack(min_int(31, sb_sent - sb_acked), 1'b0, 0, 1'b0);
+    end
+    ack_auto = 1'b1;
+    drain(1000);
     check_counters();
   endtask
 
@@ -1875,6 +2057,43 @@ module ufp_tb;
     drain(2000);
     if (exp_poisoned < 40) fail($sformatf("only %0d flits marked bad", exp_poisoned));
     check_counters();
+  endtask
+
+  // A memory reset frees the entries of the flits it drops, so verdicts for them
+  // once rd_ready is back count as late. The port is held so that the probe reads
+  // are in no announced run, WINDOW is at its widest so that a stale entry would
+  // still be open, and the reads between rounds move the probes over every entry.
+  task automatic dropped_verdicts();
+    int taken;
+    ring_write(REG_WINDOW, 32'd63);
+    wait_ring(6);
+    for (int round = 0; round < 12; round++) begin
+      for (int i = 0; i < 5; i++) plan_read(-1, -1, 2'b00);
+      while (read_plans.size() > 0 || read_active) @(posedge mem_clk);
+      wait_core(120);
+      ready_mode = READY_LOW;
+      wait_core(20);
+      taken = reads_taken + 8;
+      for (int i = 0; i < 8; i++) plan_read(-1, TAG_REPEAT + i, 2'b00);
+      while (reads_taken < taken) @(posedge mem_clk);
+      wait_mem(4);
+      #0.2;
+      assert_mem_reset();
+      wait_mem(2);
+      release_mem_reset();
+      await_rd_ready((63 + 60 + 10) * core_period + 5 * MEM_PERIOD, "a memory reset");
+      late_exact = 1'b1;
+      for (int i = 0; i < 8; i++) schedule_error(int'(mem_cycle) + 1 + i, 8'(TAG_REPEAT + 7 - i));
+      wait_mem(12);
+      late_exact = 1'b0;
+      ready_mode = READY_HIGH;
+      wait_core(60);
+    end
+    ring_write(REG_WINDOW, 32'd36);
+    wait_ring(6);
+
+    // later reads settle the flits that the last reset dropped
+    for (int i = 0; i < 4; i++) plan_read(-1, -1, 2'b00);
   endtask
 
   task automatic run_reset_mem();
@@ -1944,6 +2163,8 @@ module ufp_tb;
     end
     wait_core(600);
     note($sformatf("%0d filler flits seen", fillers_seen));
+    drain(3000);
+    dropped_verdicts();
     drain(3000);
     check_counters();
   endtask

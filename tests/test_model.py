@@ -357,6 +357,53 @@ def test_checker_counts_markers():
     assert any("replay start flits" in e for e in m.check_trace(eight).errors)
 
 
+def stop_trace(fall_cycles=None, wake_edges=3, timeout=20):
+    """One header left to stop the response clock, then an offer that wakes it."""
+    period = m.CORE_PERIOD_NS
+    builder = m.StreamBuilder(seed=4)
+    builder.event(1.0, "timeout", timeout << 24 | 0xC8C8C8)
+    builder.event(2.0, "ready", 1, 1)
+    builder.header()
+    builder.time += 40 * period
+    builder.control()
+    sent = max(t for t, name, _ in builder.events if name == "phy")
+    if fall_cycles is None:
+        builder.time = sent + (timeout + 40) * period
+    else:
+        builder.time = sent + fall_cycles * period
+        builder.event(builder.time, "ready", 0, 0)
+        builder.time += 30 * period
+        for _ in range(wake_edges):
+            builder.event(builder.time, "offer")
+            builder.time += period
+        builder.event(builder.time, "ready", 1, 1)
+    builder.header()
+    builder.time += 40 * period
+    builder.control()
+    return builder.lines()
+
+
+def test_checker_times_the_response_stop():
+    assert m.check_trace(stop_trace(19)).errors == []
+    assert m.check_trace(stop_trace(19, wake_edges=4)).errors == []
+    assert m.check_trace(stop_trace(20 - m.POP_AHEAD)).errors == []
+    assert any("fell after" in e for e in m.check_trace(stop_trace(20 - m.POP_AHEAD - 1)).errors)
+    assert any("still high" in e for e in m.check_trace(stop_trace(None)).errors)
+    assert any("still high" in e for e in m.check_trace(stop_trace(200, timeout=20)).errors)
+    assert m.check_trace(stop_trace(199, timeout=200)).errors == []
+
+
+def test_checker_flags_a_slow_wake():
+    assert any("four cycles" in e for e in m.check_trace(stop_trace(19, wake_edges=5)).errors)
+
+
+def test_checker_flags_readies_that_differ():
+    lines = stop_trace(19)
+    fall = next(i for i, line in enumerate(lines) if line.split()[1:] == ["ready", "0", "0"])
+    lines[fall] = lines[fall].replace("ready 0 0", "ready 0 1")
+    assert any("differ" in e for e in m.check_trace(lines).errors)
+
+
 # vector files
 
 def test_vector_files_are_current(tmp_path):
