@@ -390,15 +390,25 @@ the freeing comes first, and the block then resends from ``ack_seq``.
   fits but ``ack_seq`` does not, the flits are freed and only the replay
   request is ignored.
 
-On an accepted replay request the block finishes the flit it is sending, stops
-taking new flits, sends nine replay start flits, then resends every stored
-flit from ``ack_seq`` up to the newest, each exactly as first sent, and then
-goes on with new flits. A replay start flit is a control flit with no headers,
+On an accepted replay request the block stops taking new flits, sends every
+flit already issued into its pipeline (at most three, each stored and then
+resent in the replay), sends nine replay start flits, then resends every
+stored flit from ``ack_seq`` up to the newest, each exactly as first sent,
+and then goes on with new flits. An acknowledgment that arrives during a
+replay frees slots as usual, and flits of the replay range that it frees
+are still resent. A replay start flit is a control flit with no headers,
 ``replay`` = 1, ``seq`` = ``ack_seq``, ``run`` = the number of data flits from
 ``ack_seq`` on, ``ack_seq`` included, before the next stored control flit (0
 if ``ack_seq`` is a control flit), ``bad`` = 0, and a CRC over itself alone. Nine of them, one
 more than the longest run, let a receiver that lost count of a run find a
-control flit boundary. The frame CRC state holds during the replay, so the
+control flit boundary.
+
+The block resends only on request and keeps no timer of its own. A host that
+sees no flit for a while after it lost one must repeat its request from its
+next expected flit; otherwise a flit lost whole at the end of traffic is
+never recovered. A request that names a flit not yet sent is ignored, so a
+host that lost its framing after taking every flit realigns only when new
+traffic comes. The frame CRC state holds during the replay, so the
 new flits continue the frame that was open.
 
 Register ring

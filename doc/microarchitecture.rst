@@ -160,7 +160,9 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
    the open run), ``close_done`` from the transmit stage and
    ``mem_reset_core``. Gives ``run_ready`` [3:0] (the largest run that may
    open now, with the policy and run limit applied, registered),
-   ``run_closable`` (registered), ``run_filler`` (the rest of the open run
+   ``run_closable`` (registered; every flit of the run that the assembler
+   opened last is past its window, so that with the early policy a closing
+   flit never leaves while a window of its own run is open), ``run_filler`` (the rest of the open run
    are fillers after a memory reset), ``close_bad`` [7:0] (bad bits of the
    oldest run not yet closed, from registered entry bits),
    ``release_pulse`` (only for entries released after their closing flit),
