@@ -176,3 +176,41 @@ and rows W-1 to W-4 from the work on the specification and RTL.
      - ``rd_ready`` stays low until the core side reports the tracker
        drained.
      - bench run ``reset_mem`` (FIFO full, then recovery)
+   * - W-5
+     - A ring reset that lands in the one core_clk cycle where the core
+       captures a configuration clears the held copy while it is sampled,
+       so the core can load a mix of old and reset values with
+       ``cfg_loaded`` set, and the ring node does not send again until the
+       next register write.
+     - moderate
+     - Open. A reset-domain crossing that the crossing check does not judge;
+       found by reading the ring node and configuration crossing.
+     - none yet
+   * - W-6
+     - The framing count read with a flit's tag loads on every core_clk edge,
+       so it can sample a tag store entry that the memory side is writing.
+     - minor
+     - None needed for function: only the value taken at the allocation
+       edge is used, which the qualified crossing scheme covers.
+     - crossings check at sign-off
+   * - M1
+     - A flit lost whole at the end of traffic is never recovered, because
+       the block keeps no replay timer (link model counterexample).
+     - moderate
+     - The interface page puts the duty on the host: after a silence it
+       repeats its request from its next expected flit.
+     - link model; no bench case yet
+   * - M2
+     - With the early frame policy, a closing flit that checks the oldest
+       unclosed run instead of the one opened last can leave while a window
+       of its own run is open (pipeline model counterexample).
+     - serious
+     - ``run_closable`` checks the run opened last, as the tracker does.
+     - pipeline model; no bench case yet
+   * - M3
+     - A host that lost its framing after taking every flit cannot realign
+       until new traffic comes, because a request naming an unsent flit is
+       ignored (link model counterexample).
+     - minor
+     - Open; stated on the interface page.
+     - link model; no bench case yet
