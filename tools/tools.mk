@@ -46,6 +46,33 @@ $(BUILD)/3_pdn.odb: $(BUILD)/stamps/pdn
 $(BUILD)/4_place.odb: $(BUILD)/stamps/place
 	$(call layout_stage,$(BUILD)/3_pdn.odb,place)
 
+$(BUILD)/5_cts.odb: $(BUILD)/stamps/cts
+	$(call layout_stage,$(BUILD)/4_place.odb,cts)
+
+$(BUILD)/6_grt.odb: $(BUILD)/stamps/grt
+	$(call layout_stage,$(BUILD)/5_cts.odb,grt)
+
+$(BUILD)/7_route.odb: $(BUILD)/stamps/route
+	$(call layout_stage,$(BUILD)/6_grt.odb,route)
+
+$(BUILD)/8_final.odb: $(BUILD)/stamps/final
+	$(call layout_stage,$(BUILD)/7_route.odb,final)
+
+# written beside the databases by the same stages
+$(BUILD)/3_pdn.def: $(BUILD)/3_pdn.odb ;
+$(BUILD)/7_route.spef: $(BUILD)/7_route.odb ;
+$(BUILD)/8_final.def $(BUILD)/8_final.v: $(BUILD)/8_final.odb ;
+
+# GDS: the kit's cell layouts under the final DEF
+GDS_MERGE := klayout
+GDS_VERSION := $(shell $(GDS_MERGE) -v 2>/dev/null)
+
+$(BUILD)/8_final.gds: $(BUILD)/stamps/gds
+	@mkdir -p $(BUILD)/logs
+	FLOW_IN=$(BUILD)/8_final.def FLOW_OUT=$@ $(GDS_MERGE) -zz -r flow/gds.py > $(BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
+
 # placed timing, constraints, legality and supplies
 $(BUILD)/reports/placed.rpt: $(BUILD)/4_place.odb tools/hooks/placed_checks.tcl
 	@mkdir -p $(BUILD)/logs $(@D)
@@ -125,3 +152,65 @@ $(BUILD)/bench/pass: $(BUILD)/stamps/bench
 	  ! grep -q "BENCH FAIL" $(@D)/run$$run.log || exit 1; \
 	done < $(@D)/plusargs.txt
 	touch $@
+
+# gate-level runs of the placed netlist, which keeps scan_out
+# A trace that disagrees with the flow's chains still runs the shift, which then fails, so that the
+# simulation shows the broken chain too. Only an unreadable netlist or log stops before it.
+SIM_GATE_OPTIONS := -nospecify --threads $(FLOW_THREADS) --build-threads $(FLOW_THREADS)
+
+$(BUILD)/sim/ufp.v: $(BUILD)/4_place.odb tools/hooks/equiv_netlist.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	FLOW_IN=$< FLOW_OUT=$@ REMOVE_PORTS= $(PNR) -exit tools/hooks/equiv_netlist.tcl > $(BUILD)/logs/sim_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/sim_netlist.log; exit 1; }
+
+$(SIM_DIR)/scan/pass: $(SIM_DIR)/stamps/scan
+	@rm -f $@
+	@mkdir -p $(@D)
+	$(PYTHON) tests/scan/scan_chains.py $(SIM_NETLIST) --flow-log $(BUILD)/logs/place.log \
+	  --include $(@D)/scan_chains.svh --list $(@D)/chains.txt || test $$? -eq 1
+	printf '%s\n' $(SIM_CELLS) $(MODEL_FILES) $(SIM_NETLIST) tests/scan/ufp_scan_tb.sv > $(@D)/files.f
+	$(SIM) sim -f $(@D)/files.f -I $(@D) --top ufp_scan_tb --seed 1 $(SIM_GATE_OPTIONS) < /dev/null > $(@D)/run.log 2>&1 \
+	  || { grep -v "warning: ifnone" $(@D)/run.log | tail -30; exit 1; }
+	@grep -x "SCAN PASS" $(@D)/run.log || { tail -30 $(@D)/run.log; exit 1; }
+	touch $@
+
+$(SIM_DIR)/reset/pass: $(SIM_DIR)/stamps/reset
+	@rm -f $@
+	@mkdir -p $(@D)
+	printf '%s\n' $(SIM_CELLS) $(MODEL_FILES) $(SIM_NETLIST) tests/reset/ufp_reset_tb.sv > $(@D)/files.f
+	$(SIM) sim -f $(@D)/files.f --top ufp_reset_tb --seed 1 $(SIM_GATE_OPTIONS) < /dev/null > $(@D)/run.log 2>&1 \
+	  || { grep -v "warning: ifnone" $(@D)/run.log | tail -30; exit 1; }
+	@grep "beats sent" $(@D)/run.log
+	@grep -x "RESET PASS" $(@D)/run.log || { tail -30 $(@D)/run.log; exit 1; }
+	touch $@
+
+# power of the final netlist
+# Each run repeats a bench run on the final netlist inside scripts/ufp_power_tb.sv, which dumps the
+# window that the same run prints on the RTL. Flops and latches start from random states.
+POWER_WINDOW_idle := idle
+POWER_WINDOW_workload := steady
+
+$(POWER_RUNS:%=$(BUILD)/power/%.vcd): $(BUILD)/power/%.vcd: $(BUILD)/stamps/activity-%
+	@rm -f $@
+	@mkdir -p $(@D)
+	printf '%s\n' $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(@D)/$*_rtl.f
+	$(SIM) sim -f $(@D)/$*_rtl.f --top $(BENCH_TOP) --seed 1 +test=$* +period_ns=$(BENCH_PERIOD) < /dev/null > $(@D)/$*_rtl.log 2>&1 \
+	  || { tail -20 $(@D)/$*_rtl.log; exit 1; }
+	@tail -1 $(@D)/$*_rtl.log | grep -qx "BENCH PASS" || { tail -20 $(@D)/$*_rtl.log; exit 1; }
+	printf '%s\n' $(SIM_CELLS) $(MODEL_FILES) $(BUILD)/8_final.v $(BENCH_FILES) scripts/ufp_power_tb.sv > $(@D)/$*_gates.f
+	from=$$(sed -n 's/^FIGURE $(POWER_WINDOW_$*)_start_ns //p' $(@D)/$*_rtl.log); \
+	to=$$(sed -n 's/^FIGURE $(POWER_WINDOW_$*)_end_ns //p' $(@D)/$*_rtl.log); \
+	test -n "$$from" -a -n "$$to" || { echo "power: the $* run prints no window"; exit 1; }; \
+	$(SIM) sim -f $(@D)/$*_gates.f --top ufp_power_tb --seed 1 -initreg random:1 $(SIM_GATE_OPTIONS) \
+	  +test=$* +period_ns=$(BENCH_PERIOD) +dump_file=$@ +dump_from_ns=$$from +dump_to_ns=$$to < /dev/null > $(@D)/$*_gates.log 2>&1 \
+	  || { grep -v "warning: ifnone" $(@D)/$*_gates.log | tail -30; exit 1; }
+	@! grep -q "BENCH FAIL" $(@D)/$*_gates.log || { grep -v "warning: ifnone" $(@D)/$*_gates.log | tail -30; exit 1; }
+	@grep -h "^dump of" $(@D)/$*_gates.log
+
+$(POWER_RUNS:%=$(BUILD)/power/%.txt): $(BUILD)/power/%.txt: $(BUILD)/stamps/power-%
+	@mkdir -p $(BUILD)/logs
+	FLOW_IN=$(BUILD)/8_final.def FLOW_OUT=$@ FLOW_SDC=$(FLOW_SDC) FLOW_SPEF=$(BUILD)/7_route.spef \
+	  FLOW_ACTIVITY=$(BUILD)/power/$*.vcd FLOW_THREADS=$(FLOW_THREADS) \
+	  $(PNR) -exit tools/hooks/power_report.tcl > $(BUILD)/logs/power_$*.log 2>&1 || { tail -30 $(BUILD)/logs/power_$*.log; exit 1; }
+	@! grep -E '$(PNR_UNMATCHED)' $(BUILD)/logs/power_$*.log || { echo "power: a constraint matches nothing"; exit 1; }
+	@grep -h "^pins_\|^total" $@
