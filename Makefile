@@ -10,10 +10,13 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 MODEL_FILES := $(wildcard sim/macros/*.sv sim/cells/*.sv)
+SIM_NETLIST ?= $(BUILD)/sim/ufp.v
+SIM_DIR ?= $(BUILD)/sim
+SIM_CELLS := $(BUILD)/sim/cells.v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place report image equiv early check-floorplan bench model test ci signoff FORCE
+.PHONY: all synth floorplan scan pdn place report image equiv early check-floorplan bench scan-sim reset-sim model test ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -42,7 +45,37 @@ $(BUILD)/stamps/pdn: $(BUILD)/2_scan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
 $(BUILD)/stamps/place: $(BUILD)/3_pdn.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
 
+$(BUILD)/stamps/cts: $(BUILD)/4_place.odb flow/cts.tcl flow/report.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
+
+$(BUILD)/stamps/grt: $(BUILD)/5_cts.odb flow/grt.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
+
+$(BUILD)/stamps/route: $(BUILD)/6_grt.odb flow/route.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
+
+$(BUILD)/stamps/final: $(BUILD)/7_route.odb flow/final.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
+
+$(BUILD)/stamps/gds: $(BUILD)/8_final.def flow/gds.py flow/settings.tcl FORCE
+	$(call stamp,$(GDS_VERSION))
+
+POWER_RUNS := idle workload
+
+$(POWER_RUNS:%=$(BUILD)/stamps/activity-%): $(BUILD)/stamps/activity-%: $(BUILD)/8_final.v $(SIM_CELLS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) scripts/ufp_power_tb.sv design.json FORCE
+	$(call stamp,$* $(SIM_VERSION))
+
+$(POWER_RUNS:%=$(BUILD)/stamps/power-%): $(BUILD)/stamps/power-%: $(BUILD)/power/%.vcd $(BUILD)/8_final.def $(BUILD)/7_route.spef \
+  scripts/power_report.tcl tools/hooks/power_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$* $(PNR_VERSION))
+
 $(BUILD)/stamps/bench: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) design.json FORCE
+	$(call stamp,$(SIM_VERSION))
+
+$(SIM_DIR)/stamps/scan: $(SIM_NETLIST) $(SIM_CELLS) $(MODEL_FILES) tests/scan/ufp_scan_tb.sv tests/scan/scan_chains.py $(BUILD)/4_place.odb FORCE
+	$(call stamp,$(SIM_VERSION))
+
+$(SIM_DIR)/stamps/reset: $(SIM_NETLIST) $(SIM_CELLS) $(MODEL_FILES) tests/reset/ufp_reset_tb.sv FORCE
 	$(call stamp,$(SIM_VERSION))
 
 $(BUILD)/stamps/equiv-synth: $(BUILD)/equiv/synth/in/net.v $(RTL_FILES) FORCE
@@ -59,9 +92,21 @@ floorplan: $(BUILD)/1_floorplan.odb
 scan: $(BUILD)/2_scan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/6_grt.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/8_final.odb
+gds: $(BUILD)/8_final.gds
+power: $(POWER_RUNS:%=$(BUILD)/power/%.txt)
 report: $(BUILD)/reports/placed.rpt
 	@head -3 $<
 bench: $(BUILD)/bench/pass
+scan-sim: $(SIM_DIR)/scan/pass
+reset-sim: $(SIM_DIR)/reset/pass
+
+# kit cell models in every threshold flavour, for the gate-level runs
+$(SIM_CELLS): tests/gate_cells.py $(wildcard sim/cells/*.sv)
+	$(PYTHON) tests/gate_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --own $(wildcard sim/cells/*.sv) -o $@
 
 # picture of the placed design
 image: $(BUILD)/ufp.png
@@ -95,8 +140,32 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early check-floorplan
 
-# the whole sign-off
-signoff:
-	$(SIGNOFF) run signoff/ufp.toml
+# targets that sign-off does not measure, on the final layout
+# A failed power step leaves no totals behind, so that the power target fails and the others still run.
+targets: $(BUILD)/8_final.odb $(BUILD)/3_pdn.odb $(BUILD)/7_route.odb
+	@$(MAKE) --no-print-directory power || rm -f $(BUILD)/power/idle.txt $(BUILD)/power/workload.txt
+	BUILD=$(BUILD) LAYOUT_DEF=$(BUILD)/8_final.def START_DEF=$(BUILD)/3_pdn.def \
+	  IDLE_POWER=$(BUILD)/power/idle.txt WORKLOAD_POWER=$(BUILD)/power/workload.txt \
+	  CLOCK_REPORT=$(BUILD)/reports/7_route_clock.rpt PYTHON=$(PYTHON) scripts/check_targets.sh
+
+# the whole sign-off, then the project's own checks on the same build
+# The configuration names the release build's files. Any other build gets a copy that names its own.
+SIGNOFF_CONFIG := $(if $(filter build/ufp,$(BUILD)),signoff/ufp.toml,$(BUILD)/signoff/ufp.toml)
+FINAL_SIM := SIM_NETLIST=$(BUILD)/8_final.v SIM_DIR=$(BUILD)/sim/final
+
+$(BUILD)/signoff/ufp.toml: signoff/ufp.toml
+	@mkdir -p $(@D)
+	sed 's|"build/ufp/|"$(BUILD)/|' $< > $@
+
+signoff: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG)
+	@failed=""; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out $(BUILD)/signoff/full || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory targets || failed="$$failed targets"; \
+	$(MAKE) --no-print-directory scan-sim $(FINAL_SIM) || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory reset-sim $(FINAL_SIM) || failed="$$failed reset-sim"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	@echo "signoff: sign-off, targets, scan-sim and reset-sim passed"
 
 FORCE:
+
+.PHONY: cts grt route final gds power targets
