@@ -4,7 +4,7 @@ First whole sign-off run
 Build ``full`` took the design from synthesis to GDS with ``make signoff``
 and ran the whole sign-off command on it in both modes, at the slow, typical
 and fast corners with extracted parasitics (RTL of commit ``c712f87``,
-testbench of ``6d75d87``, the flow as committed in ``1a6e0b1``). The
+testbench of ``6d75d87``, tool rules and Makefile of ``c853ac5`` and ``4f5b4aa`` with the layout scripts committed next). The
 outline was still the first floorplan's, 188.2 by 125.6 um. The verdict was
 ``SIGNOFF FAIL`` on three checks; every other check passed or had nothing
 to judge.
@@ -44,6 +44,26 @@ to judge.
      - 90% / 95%
    * - bench port / read beats per 1000 cycles
      - 999 / 1000
+
+The project's own checks on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - SLVT share
+     - 0%, pass
+   * - core_clk flops behind a regional gate
+     - 93.2%, pass
+   * - idle to full standard-cell power
+     - 8.9% (1.477 mW against 16.538 mW), pass
+   * - core_clk insertion, skew, trunk arrival, spread
+     - 343.3 ps, 23.5 ps, 128.8 to 131.4 ps, 2.7 ps, pass
+   * - placed instances, utilization before repair
+     - 39,012 against about 50,000, 48.2% against 56%, miss
+   * - scan shift through 16 chains, four-state reset
+     - pass, pass
 
 The crossings check needs the project's list of schemes, which had not
 been written. The drop is worst at the two 64x28 header macros at the west
