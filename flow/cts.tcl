@@ -131,14 +131,9 @@ dict for {region gate} $gates {
   }
 }
 
-# Trunk nets run on the upper layers at double spacing. The router drops a double width on M5 to M7,
-# whose cuts cannot be as wide, so the rule leaves the width as it is.
-set trunk_layers M5-M7
+# trunk nets on the upper layers
 set_routing_layers -signal $signal_layers -clock $trunk_layers
-create_ndr -name clock_trunk -spacing {M5:M7 *2}
-set trunk_cell BUFx12f_ASAP7_75t_R
-set hub_cell BUFx16f_ASAP7_75t_R
-set trunk_step 60.0
+create_ndr -name clock_trunk -spacing $trunk_spacing
 set trunk_cells {}
 
 proc trunk_buffer {name master x y input} {
@@ -146,10 +141,11 @@ proc trunk_buffer {name master x y input} {
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   move_to $inst $x $y
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  # Verilog keeps instances and nets in one name space, so the net takes a name of its own.
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
-  assign_ndr -ndr clock_trunk -net $name
+  assign_ndr -ndr clock_trunk -net ${name}_out
   lappend trunk_cells $inst
   return $output
 }
@@ -258,8 +254,6 @@ proc arrival {iterm} {
 
 # the size from the pad list that brings the probe nearest the aim without passing the ceiling; the
 # miss, or nothing with the cell as it was
-set pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-
 proc best_size {inst probe aim {ceiling 1e9} {masters ""}} {
   global db pad_cells
   set original [$inst getMaster]
@@ -313,11 +307,7 @@ proc pad_arm {entries branch aim {ceiling 1e9}} {
   return 0
 }
 
-# Arms meet at the gates: the hub sized for the first gate, then each arm's last buffer, then pads. The
-# aim lies above the window's floor by what extraction after routing takes off this estimate of the
-# trunk, about 10 ps.
-set gate_aim 140.0
-set pad_tolerance 8.0
+# arms meet at the gates: the hub sized for the first gate, then each arm's last buffer, then pads
 best_size [[driver_of $spine] getInst] [[lindex [dict values $gates] 0] findITerm CLK] $gate_aim 1e9 \
   [lrange $pad_cells 2 end]
 dict for {region gate} $gates {
@@ -391,18 +381,11 @@ set clock_nets [list [[dict get $arms free] getName] [[dict get $arms mem] getNa
 foreach gate [concat [dict values $gates] $local_gates] {
   lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
 }
-# A reach of 90 um between tree buffers gave trees about 20 ps shorter than the default here.
-set tree_reach 90
 clock_tree_synthesis -clk_nets $clock_nets -no_gate_clones -distance_between_buffers $tree_reach
 
 # Each macro takes a short chain of buffers from the net of its own tree, below any gate, whose arrival
 # plus the chain comes nearest the mean latency of its registers, less a lead that helps its read paths
 # and the hold of its inputs. The best few estimates are built and timed.
-set macro_cell BUFx12f_ASAP7_75t_R
-set macro_reach 90.0
-set macro_stage 30.0
-set macro_lead 10.0
-set macro_tries 6
 set macro_count 0
 set macro_cells {}
 
@@ -417,7 +400,7 @@ proc macro_chain {pin driver count} {
     lappend chain $inst
     move_to $inst [expr {$from_x + ($x - $from_x) * $k / $count}] [expr {$from_y + ($y - $from_y) * $k / $count}]
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block clk_macro_$macro_count]
+    set net [odb::dbNet_create $block clk_macro_${macro_count}_out]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
   }
@@ -490,7 +473,6 @@ dict for {region gate} $gates {
   dict set entries $region [[$gate findITerm GCLK] getNet]
 }
 set domains [list core_clk [concat free $regions] mem_clk [concat mem [lmap gate $local_gates {$gate getName}]]]
-set pad_slack 6.0
 foreach {clock branches} $domains {
   for {set round 0} {$round < 12} {incr round} {
     set spans [branch_spans]
@@ -519,26 +501,7 @@ foreach inst [concat $trunk_cells $macro_cells] {
   set_dont_touch [$inst getName]
 }
 
-# fast corner beside the slow one, the macros' typical views in both
-set slow_libs {}
-set fast_libs {}
-foreach lib [get_libs *] {
-  set file [get_property $lib filename]
-  lappend slow_libs [get_name $lib]
-  if {[string match *_${lib_corner}_* [file tail $file]]} {
-    set known [lmap other [get_libs *] {get_name $other}]
-    read_liberty [file join [file dirname $file] [string map [list _${lib_corner}_ _FF_] [file tail $file]]]
-    foreach other [get_libs *] {
-      if {[get_name $other] ni $known} {
-        lappend fast_libs [get_name $other]
-      }
-    }
-  } else {
-    lappend fast_libs [get_name $lib]
-  }
-}
-define_scene slow -liberty $slow_libs
-define_scene fast -liberty $fast_libs
+fast_corner
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -547,11 +510,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repairs at both corners
-set setup_margin 10.0
-set hold_margin 10.0
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement
 global_connect

@@ -201,6 +201,9 @@ puts "scan: $stitched flops on $index chains"
 # timing-driven placement from the first one
 global_placement -timing_driven -incremental -density $place_density
 
+# port buffers, clock inputs aside
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
 # design repair and legal placement
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

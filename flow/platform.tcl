@@ -44,3 +44,27 @@ foreach vt $vt_flavors {
     set_dont_use *_ASAP7_75t_$vt
   }
 }
+
+# fast corner beside the slow one, the macros' typical views in both
+proc fast_corner {} {
+  global lib_corner fast_lib_corner
+  set slow_libs {}
+  set fast_libs {}
+  foreach lib [get_libs *] {
+    set file [get_property $lib filename]
+    lappend slow_libs [get_name $lib]
+    if {[string match *_${lib_corner}_* [file tail $file]]} {
+      set known [lmap other [get_libs *] {get_name $other}]
+      read_liberty [file join [file dirname $file] [string map [list _${lib_corner}_ _${fast_lib_corner}_] [file tail $file]]]
+      foreach other [get_libs *] {
+        if {[get_name $other] ni $known} {
+          lappend fast_libs [get_name $other]
+        }
+      }
+    } else {
+      lappend fast_libs [get_name $lib]
+    }
+  }
+  define_scene slow -liberty $slow_libs
+  define_scene fast -liberty $fast_libs
+}

@@ -1,27 +1,7 @@
 read_db $::env(FLOW_IN)
 source [file join [file dirname [info script]] platform.tcl]
 
-# fast corner beside the slow one, the macros' typical views in both
-set slow_libs {}
-set fast_libs {}
-foreach lib [get_libs *] {
-  set file [get_property $lib filename]
-  lappend slow_libs [get_name $lib]
-  if {[string match *_${lib_corner}_* [file tail $file]]} {
-    set known [lmap other [get_libs *] {get_name $other}]
-    read_liberty [file join [file dirname $file] [string map [list _${lib_corner}_ _FF_] [file tail $file]]]
-    foreach other [get_libs *] {
-      if {[get_name $other] ni $known} {
-        lappend fast_libs [get_name $other]
-      }
-    }
-  } else {
-    lappend fast_libs [get_name $lib]
-  }
-}
-define_scene slow -liberty $slow_libs
-define_scene fast -liberty $fast_libs
-
+fast_corner
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -30,11 +10,9 @@ set reports [expr {[info exists ::env(FLOW_REPORTS)] ? $::env(FLOW_REPORTS) : ".
 file mkdir $reports
 set stage [file rootname [file tail $::env(FLOW_OUT)]]
 
-# nothing above M7, whose upper neighbours hold only the supply mesh
-set route_layers M2-M7
-set trunk_layers M5-M7
-set_routing_layers -signal $route_layers -clock $trunk_layers
-lassign [split $route_layers -] bottom_layer top_layer
+# detailed route on the layers of global route
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/${stage}_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 set file [open $reports/${stage}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $file]]

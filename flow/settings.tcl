@@ -3,6 +3,7 @@ set kit_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$
 set vt_flavors {R L SL}
 set vt_repair {R L}
 set lib_corner SS
+set fast_lib_corner FF
 set macro_masters {fakeram_256x128 fakeregfile_64x64 fakeram7_64x28}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set layer_rc_upper {M8 8.4e-3 M9 8.9e-3}
@@ -55,6 +56,7 @@ set clock_layers M4-M7
 set place_density 0.62
 set repair_slew_margin 20
 set repair_cap_margin 20
+set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # report
 set derate_late 1.05
@@ -62,3 +64,33 @@ set derate_early 0.95
 set setup_uncertainty 28
 set hold_uncertainty 8
 set slack_goal -47
+
+# clock tree
+# Trunk nets run on the upper layers at double spacing. The router drops a double width on M5 to M7,
+# whose cuts cannot be as wide, so the rule leaves the width as it is.
+set trunk_layers M5-M7
+set trunk_spacing {M5:M7 *2}
+set trunk_cell BUFx12f_ASAP7_75t_R
+set hub_cell BUFx16f_ASAP7_75t_R
+set trunk_step 60.0
+set pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The aim lies above the window's floor by what extraction after routing takes off this estimate of
+# the trunk, about 10 ps.
+set gate_aim 140.0
+set pad_tolerance 8.0
+set pad_slack 6.0
+# A reach of 90 um between tree buffers gave trees about 20 ps shorter than the default here.
+set tree_reach 90
+set macro_cell BUFx12f_ASAP7_75t_R
+set macro_reach 90.0
+set macro_stage 30.0
+set macro_lead 10.0
+set macro_tries 6
+set cts_setup_margin 10.0
+set cts_hold_margin 10.0
+
+# global route
+# The hold margin is wide because extraction after routing took about 6 ps off the fast corner's hold
+# slack, and sign-off's extraction a further 6 ps.
+set grt_setup_margin 5.0
+set grt_hold_margin 18.0
