@@ -83,12 +83,13 @@ put_macro [lindex $fifo 1] [expr {$fifo_x + $fifo_w + $fifo_channel}] $fifo_y R0
 put_macro [lindex $fifo 2] [expr {$fifo_x + 2 * $fifo_w + $fifo_channel + 2 * $macro_halo}] $fifo_y MY
 put_macro [lindex $fifo 3] [expr {$fifo_x + 3 * $fifo_w + 2 * $fifo_channel + 2 * $macro_halo}] $fifo_y R0
 
-# response queue at the west edge of the upper band, low half below the high half
+# response queue in the north-west corner beside the west pins, both halves
+# flush with the north edge, so that no short rows form above or between them
 lassign [master_size fakeram7_64x28] header_w header_h
-set header_y [expr {$replay_h + 2 * $macro_halo}]
+set header_x 0
 foreach inst [lreverse $header] {
-  put_macro $inst 0 $header_y MY
-  set header_y [expr {$header_y + $header_h + 2 * $macro_halo}]
+  put_macro $inst $header_x [expr {$core_h - $header_h}] MY
+  set header_x [expr {$header_x + $header_w + 2 * $macro_halo}]
 }
 
 foreach inst $placed {

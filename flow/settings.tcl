@@ -10,7 +10,7 @@ set layer_rc_upper {M8 8.4e-3 M9 8.9e-3}
 set clock_wire_layer M5
 
 # floorplan
-set cell_area 6500.0
+set cell_area 4663.0
 set macro_area 6730.0
 set utilization 0.56
 set aspect_ratio [expr {3.0 / 2.0}]
