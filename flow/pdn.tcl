@@ -30,7 +30,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# macros: M5 straps over their M4 supply pins
+# small macros: dense wide M5 straps over their M4 supply pins
+# With the sparse default straps their few supply pins met the M6 straps through a handful of
+# two-cut vias, which dropped 20 to 28 mV at these macros. The core M6 straps stay over them.
+define_pdn_grid -name small_macros -voltage_domains CORE -macro -cells $small_macro_masters -halo $macro_halo
+strap small_macros M5 $small_macro_strap_m5
+add_pdn_connect -grid small_macros -layers {M4 M5}
+add_pdn_connect -grid small_macros -layers {M5 M6}
+
+# other macros: M5 straps over their M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
 strap macros M5 $macro_strap_m5
 add_pdn_connect -grid macros -layers {M4 M5}
