@@ -134,7 +134,7 @@ model: $(MODEL_TARGETS)
 
 # what CI runs
 ci:
-	$(SIGNOFF) run signoff/ufp.toml --only lock,design,bench,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run signoff/ufp.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) test
 	$(MAKE) place report
 	$(MAKE) equiv
