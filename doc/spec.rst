@@ -259,10 +259,13 @@ Floorplan
 ---------
 
 The core is a 3:2 rectangle sized from 56% utilization of the standard-cell
-area after scan and taps plus the macro area. The first estimate is 6,500
-um\ :sup:`2` of cells and 6,730 um\ :sup:`2` of macros, which gives 23,600
-um\ :sup:`2`, or 188 by 125 um. The outline is fixed at RTL freeze from the
-measured areas.
+area after scan and taps plus the macro area. The first estimate, 6,500
+um\ :sup:`2` of cells and 6,730 um\ :sup:`2` of macros, gave 188 by 125 um.
+At RTL freeze the measured area of cells and taps before repair is 4,663
+um\ :sup:`2`, which gives a core of 20,330 um\ :sup:`2`, 174.7 by 116.4 um,
+inside a die with a 2.16 um margin on each side. The RTL is frozen from
+commit ``c712f87``: a later change needs a reason from a report, a review or
+a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +288,8 @@ measured areas.
        pairs that face their own pin channels, with the mem_clk input
        register and the hold buffers in the channels
    * - response queue
-     - the two 64x28 macros at the west edge of the upper band, beside the
-       west pins
+     - the two 64x28 macros side by side in the north-west corner, flush
+       with the north edge, above the west pins
    * - ring node
      - east edge of the upper band
 
