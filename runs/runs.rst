@@ -68,4 +68,24 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0
      - 0 router markers
      - 20,329
-     - ``outline-at-freeze.rst``, grid commit message
+     - ``grid-small-macros.rst``
+   * - ``ir`` sign-off timing
+     - ``adf67c2``
+     - sign-off slack and clocks
+     - pass
+     - 0
+     - -8.1 (one endpoint)
+     -
+     -
+     - 20,329
+     - ``grid-small-macros.rst``
+   * - ``ir2``
+     - trial, not kept
+     - detailed route, power and drop
+     - 11.9
+     - 0
+     - -3.7
+     - 0
+     - 0 router markers
+     - 20,329
+     - ``grid-small-macros.rst``
