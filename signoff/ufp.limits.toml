@@ -98,3 +98,14 @@ min = 990
 [[goal]]
 figure = "bench_read_beats_per_kcycle"
 min = 990
+
+# outline, fixed at RTL freeze from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21605
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 1.49
+max = 1.51
