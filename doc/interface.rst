@@ -231,7 +231,8 @@ A *control flit* carries sixteen 28-bit slots in bits 447:0 (slot *i* in bits
      - number of data flits that follow this control flit (0 to 8)
    * - 11:4
      - ``bad``
-     - bit *i* set: data flit *i*\ +1 of the run that this flit closes is bad
+     - bit *i* set: data flit *i*\ +1 of the frame that this flit closes is
+       bad; zero when ``close`` is 0
    * - 15:12
      - ``headers``
      - number of response headers carried (0 to 8)
@@ -241,11 +242,15 @@ A *control flit* carries sixteen 28-bit slots in bits 447:0 (slot *i* in bits
    * - 17
      - ``replay``
      - 1 in a replay start flit
-   * - 25:18
+   * - 18
+     - ``close``
+     - 1: this flit closes the frame named by ``seq``
+   * - 26:19
      - ``seq``
-     - sequence number of this flit; in a replay start flit, that of the first
-       flit resent
-   * - 27:26
+     - with ``close`` = 1, the sequence number of the control flit that opened
+       the frame closed; in a replay start flit, that of the first flit
+       resent; otherwise zero
+   * - 27
      -
      - zero
    * - 63:28
@@ -263,20 +268,36 @@ Sequence numbers
 Every control and data flit sent for the first time takes the next 8-bit
 sequence number, which is also its slot in the replay buffer. Numbering starts
 at 0 after a core reset and wraps from 255 to 0. Replay start flits take no
-number and are not stored.
+number and are not stored. A control flit does not carry its own number, so
+the receiver counts flits from the last replay start flit or core reset.
 
 Frames
 ~~~~~~
 
-Each control flit closes the frame opened by the previous control flit and
-opens a new one. A frame is therefore a control flit C\ :sub:`k-1`, the run of
-``run`` data flits that it announced, and the next control flit C\ :sub:`k`.
-The first control flit after a core reset closes an empty frame: it carries
-``bad`` = 0 and a CRC over itself alone.
+A frame is a control flit with ``run`` greater than zero and the data flits
+of that run, which follow it directly. The control flit opens the frame as
+soon as the data is visible on the core side, so read data leaves ahead of
+its error verdict. A later control flit closes the frame: it has ``close`` =
+1, names the frame by the sequence number of its opening control flit in
+``seq``, and carries the frame's ``bad`` bits. A control flit with ``run`` = 0
+opens no frame.
 
-The ``crc`` of C\ :sub:`k` covers, in order, C\ :sub:`k-1` with its ``crc``
-field taken as zero, each data flit of the run, and C\ :sub:`k` with its ``crc``
-field taken as zero. A replay start flit carries a CRC over itself alone.
+Frames close in the order in which they were opened. The oldest frame not yet
+closed is closed by the first control flit that is issued once every data
+flit of that frame is past its error window (see `Late errors`_), and a
+control flit closes at most one frame. New frames may open while earlier ones
+wait for their windows. At most eight frames are open at once; while eight
+are open, control flits carry ``run`` = 0.
+
+A control flit can therefore open one frame and close an older one. When
+nothing else is due and the oldest frame may be closed, the block sends a
+control flit with no headers, ``run`` = 0 and ``close`` = 1.
+
+The ``crc`` of a control flit covers, in order, every flit sent for the first
+time since the previous control flit (data flits, each whole), and the
+control flit itself with its ``crc`` field taken as zero. The first control
+flit after a core reset covers only the flits sent since that reset. A replay
+start flit carries a CRC over itself alone and does not end the running CRC.
 
 The CRC uses the generator polynomial G(x) = (x + 1)(x\ :sup:`35` + x\ :sup:`33`
 + 1) = x\ :sup:`36` + x\ :sup:`35` + x\ :sup:`34` + x\ :sup:`33` + x + 1
@@ -285,46 +306,39 @@ The CRC uses the generator polynomial G(x) = (x + 1)(x\ :sup:`35` + x\ :sup:`33`
 Xilinx application note XAPP052, *Efficient Shift Registers, LFSR Counters,
 and Long Pseudo-Random Sequence Generators*, table 3; the reference model's
 tests check that it is primitive. With the factor x + 1 every error of odd
-weight is detected, so in a frame (at most ten flits, 5120 bits) all errors of
-up to three bits and all bursts of up to 36 bits are detected.
+weight is detected, so in a CRC span (at most nine flits, 4608 bits) all
+errors of up to three bits and all bursts of up to 36 bits are detected.
 
 The CRC is computed serially as follows, and the parallel logic must give the
-same result. The 36-bit register starts at all ones at the first bit of a
-frame. The flits are fed in order, each from bit 0 to bit 511. For each bit
-*b*, with *f* = *b* XOR register bit 35, the register shifts left by one and,
-when *f* is 1, is XORed with 0xE00000003. The register after the last bit is
-sent without inversion: register bit *i* goes to link bit 28 + *i*.
+same result. The 36-bit register starts at all ones at the first bit after a
+control flit (or after a core reset). The flits are fed in order, each from
+bit 0 to bit 511. For each bit *b*, with *f* = *b* XOR register bit 35, the
+register shifts left by one and, when *f* is 1, is XORed with 0xE00000003.
+The register after the last bit of the control flit is sent without
+inversion: register bit *i* goes to link bit 28 + *i*.
 
 Sending order
 ~~~~~~~~~~~~~
 
-The block sends a flit whenever one is due and the PHY is ready. At each
-control flit boundary it decides as follows.
+The block sends a flit whenever one is due and the PHY is ready. At each flit
+boundary it decides as follows.
 
-1. A data run announced by the previous control flit is sent first, flit by
+1. A data run announced by the last control flit is sent first, flit by
    flit, in the order the reads were accepted.
-2. A control flit may be sent only when every data flit of the run that it
-   closes is past its error window (see `Late errors`_).
-3. A control flit is sent when it may be and any of these holds: headers are
-   queued, credits are owed, a run can open, or the last frame holds data
-   flits and is still open. It carries as many queued headers as its template
-   holds, all owed credits (template 1 whenever credits are owed), and opens
-   a run of the data flits that may open now (below).
-4. Otherwise ``phy_valid`` stays low.
+2. Otherwise a control flit is sent when any of these holds: headers are
+   queued, credits are owed, read flits are visible and not yet sent, or the
+   oldest open frame may be closed. It carries as many queued headers as its
+   template holds and all owed credits (template 1 whenever credits are
+   owed). It opens a run of the oldest unsent visible flits, as many as are
+   visible up to the run limit (default 8), unless eight frames are open. It
+   closes the oldest open frame if every flit of that frame is past its
+   window.
+3. Otherwise ``phy_valid`` stays low.
 
-With the default frame policy a run opens on the *n* oldest unsent read flits,
-n being the largest number up to the run limit (default 8) for which the
-youngest of them will be past its error window when the closing control flit
-is due, that is, its remaining window is at most 2n + 2 cycles. Until then the
-block sends control flits of headers with ``run`` = 0, so the port does not
-idle while headers wait. With the early frame policy a run opens on the
-visible flits at once, and the closing control flit waits for their windows.
-That policy lowers the latency of isolated reads by about 32 ns, but the port
-idles while a closing flit waits, because every control flit closes the open
-frame and so no header flit can be sent in that time.
-
-At most 256 flits may be unacknowledged. When 256 are outstanding, new flits
-wait.
+A read whose flit becomes visible while the port is free has its first beat
+at the port about ten cycles later, well inside its 36-cycle window. At most
+256 flits may be unacknowledged. When 256 are outstanding, new flits wait,
+closing control flits included.
 
 Read data
 ---------
@@ -399,7 +413,7 @@ replay frees slots as usual, and flits of the replay range that it frees
 are still resent. A replay start flit is a control flit with no headers,
 ``replay`` = 1, ``seq`` = ``ack_seq``, ``run`` = the number of data flits from
 ``ack_seq`` on, ``ack_seq`` included, before the next stored control flit (0
-if ``ack_seq`` is a control flit), ``bad`` = 0, and a CRC over itself alone. Nine of them, one
+if ``ack_seq`` is a control flit), ``close`` = 0, ``bad`` = 0, and a CRC over itself alone. Nine of them, one
 more than the longest run, let a receiver that lost count of a run find a
 control flit boundary.
 
@@ -408,8 +422,16 @@ sees no flit for a while after it lost one must repeat its request from its
 next expected flit; otherwise a flit lost whole at the end of traffic is
 never recovered. A request that names a flit not yet sent is ignored, so a
 host that lost its framing after taking every flit realigns only when new
-traffic comes. The frame CRC state holds during the replay, so the
-new flits continue the frame that was open.
+traffic comes. The running CRC holds during the replay, so the first new
+control flit after it covers the new flits sent before and after the replay
+since the last new control flit.
+
+A replay does not change which frames are open. A resent control flit
+carries the same ``close``, ``seq`` and ``bad`` fields as when first sent, so
+the host must apply a close that it has already applied as a repeat. When a
+replay starts inside a frame that is not yet closed, the frame's data flits
+from ``ack_seq`` on are resent as stored, and the frame is closed later by a
+new control flit as usual.
 
 Register ring
 -------------
@@ -476,8 +498,8 @@ nothing.
      - ``FRAME_POLICY``
      - RW
      - 0x8
-     - 3:0 run limit (1 to 8; 0 and values above 8 act as 8), 4 early
-       frame policy
+     - 3:0 run limit, the longest run that a control flit opens (1 to 8; 0
+       and values above 8 act as 8)
    * - 0x20
      - ``REPLAYS``
      - RO

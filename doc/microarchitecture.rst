@@ -152,33 +152,41 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
 
 ``ufp_tracker`` (clk_assembly)
    ``TF`` entries in allocation order, each with tag, bad bit and window
-   timer. Takes ``alloc_*``, ``err_*_core`` (compares every open window and
-   pops one error a cycle with ``err_pop``), ``cfg_window`` [5:0],
-   ``cfg_run_limit`` [3:0] and ``cfg_early``, the run events from the
-   assembler (``run_open`` with ``run_length`` [3:0] on the first beat of
-   every control flit, ``flit_read`` on the second read of each data flit of
-   the open run), ``close_done`` from the transmit stage and
-   ``mem_reset_core``. Gives ``run_ready`` [3:0] (the largest run that may
-   open now, with the policy and run limit applied, registered),
-   ``run_closable`` (registered; every flit of the run that the assembler
-   opened last is past its window, so that with the early policy a closing
-   flit never leaves while a window of its own run is open), ``run_filler`` (the rest of the open run
-   are fillers after a memory reset), ``close_bad`` [7:0] (bad bits of the
-   oldest run not yet closed, from registered entry bits),
+   timer, and a queue of eight open frames, each with its run length and the
+   sequence number of its opening control flit. Takes ``alloc_*``,
+   ``err_*_core`` (compares every open window and pops one error a cycle
+   with ``err_pop``), ``cfg_window`` [5:0], ``cfg_run_limit`` [3:0], the run
+   events from the assembler (``run_open`` with ``run_length`` [3:0] and
+   ``run_seq`` [7:0] on the first beat of every control flit, ``close_issue``
+   when that control flit closes the oldest frame, ``flit_read`` on the
+   second read of each data flit of the open run), ``close_done`` from the
+   transmit stage and ``mem_reset_core``. Gives ``run_ready`` [3:0] (the
+   visible unsent flits up to the run limit, zero while eight frames are
+   open, registered), ``close_ready`` (registered; every flit of the oldest
+   frame without a closing flit is past its window) with ``close_seq`` [7:0]
+   (that frame's name), ``run_filler`` (the rest of the open run are fillers
+   after a memory reset), ``close_bad`` [7:0] (bad bits of the oldest frame
+   not yet closed at the transmit stage, from registered entry bits),
    ``release_pulse`` (only for entries released after their closing flit),
    ``tracker_empty``, ``ev_late_error`` and ``ev_poisoned`` (one pulse per
    bad flit released).
 
+   A frame passes two heads: the issue head moves when a control flit that
+   closes it is issued, and the close head when that flit reaches T. The
+   frames between them have closing flits in the pipeline, so the issue head
+   never offers a frame twice.
+
 ``ufp_assembler`` (clk_assembly)
    Issues one beat per advancing cycle in flit order. Gives ``read_beat``,
    stage A as ``asm_valid``, ``asm_data`` [255:0], ``asm_last``,
-   ``asm_control``, ``asm_closes`` (a control flit, whose beat 1 takes
-   ``close_bad``), ``asm_data_left`` [3:0] (0 for a control flit, L − i + 1
-   for data flit i of a run of L), ``asm_flit_issued`` (a new flit entered
-   the issue stage; the top counts it only in cycles with an assembly clock
-   edge) and ``asm_idle`` (no flit part-issued and M, I and A empty). Pops
-   headers with ``hdr_pop`` [3:0] and takes credits with ``crd_take``.
-   Takes ``hold_new`` and ``window_full`` from replay control.
+   ``asm_control``, ``asm_closes`` (a control flit that closes a frame,
+   whose beat 1 takes ``close_bad``), ``asm_data_left`` [3:0] (0 for a
+   control flit, L − i + 1 for data flit i of a run of L),
+   ``asm_flit_issued`` (a new flit entered the issue stage; the top counts it
+   only in cycles with an assembly clock edge) and ``asm_idle`` (no flit
+   part-issued and M, I and A empty). Pops headers with ``hdr_pop`` [3:0]
+   and takes credits with ``crd_take``. Takes ``hold_new`` and
+   ``window_full`` from replay control.
 
 ``ufp_response_queue`` (clk_response)
    Eight-entry flop prefetch buffer in front of a 64-entry SRAM queue

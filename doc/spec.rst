@@ -9,7 +9,7 @@ kept in a replay buffer until the host acknowledges it, and a late ECC verdict
 from the controller is carried to the host as a bad-data bit in the control
 flit that closes the data's frame.
 
-The block is one flat level of about 50,000 placed instances and ten SRAM
+The block is one flat level of about 39,000 placed instances and ten SRAM
 macros in ASAP7, clocked at 1.0625 GHz. The ports, the flit format, the
 registers and the behaviour at resets are defined in the interface page; the
 split into RTL modules is in the microarchitecture page. This page gives the
@@ -33,12 +33,13 @@ Units
      - header queue with flop prefetch, credit count
      - two ``fakeram7_64x28`` (64 headers), eight headers in flops
    * - Flit assembler
-     - chooses each flit, builds control flits, opens and closes runs
+     - chooses each flit, builds control flits, opens runs and closes frames
      - beat register
    * - Poison tracker
      - one entry per data flit from visibility to release, error windows,
        tag match
-     - ``TRACKED_FLITS`` entries of tag, bad bit and timer
+     - ``TRACKED_FLITS`` entries of tag, bad bit and timer, a queue of eight
+       open frames
    * - Replay buffer, CRC and transmit
      - frame CRC, port output with skid, replay copy, acknowledgments and
        replay
@@ -74,23 +75,32 @@ against the link's 32 Gb/s times 8 lanes, or 500 million flits per second of
 payload. ``phy_ready`` paces the block to the link.
 
 The controller supplies at most one beat per mem_clk cycle, 800 million beats
-per second, which is 753 beats per 1000 core cycles. Runs of eight data flits
-with one control flit between them give 889 data beats per 1000 core cycles,
-so the port keeps up with the full read rate with 15% to spare, and the
-control flits between runs carry headers and credits.
+per second, which is 753 beats per 1000 core cycles. A run opens as soon as
+its data is visible, so at the full read rate runs are short and a control
+flit follows every one or two data flits. Those control flits carry the
+queued headers and credits, and the port stays busy whenever a header is
+queued. With runs of eight and one control flit between them the port
+carries 889 data beats per 1000 cycles, 15% above the read rate, so reads
+never wait for the port.
 
 Sizing of the tracker
 ---------------------
 
 A data flit holds its tracker entry from visibility on the core side until
-its closing control flit leaves. With the default window of 36 cycles and
-runs opened by age, a flit waits about 34 cycles before its run opens, up to
-18 cycles in the run, and 2 cycles for the closing flit, about 54 cycles in
-all. At the full read rate a flit arrives every 2.66 core cycles, so about 21
-flits are held at once, and about 24 with the synchronizer and pipeline
-delays. ``TRACKED_FLITS`` below 24 throttles the read rate; the value is set
-after the first synthesis within 24 to 48 to come nearest 50,000 placed
-instances, and the workload run reports the peak number of unreleased flits.
+the control flit that closes its frame leaves. With the default window of 36
+cycles that is the window itself, up to 18 cycles until the next control flit
+is issued, and about 4 cycles of pipeline, about 50 cycles at most. At the
+full read rate a flit arrives every 2.66 core cycles, so about 20 flits are
+held at once. ``TRACKED_FLITS`` below 24 throttles the read rate. At most
+eight frames are open at once; at the full read rate about nine frames of
+one flit would be open, so the limit merges runs rather than delaying them,
+and the workload run reports the peak number of unreleased flits.
+
+The trial syntheses gave 25,713, 26,840 and 28,943 cells at ``TRACKED_FLITS``
+= 24, 32 and 48, and the first routed layout 39,012 placed instances at 48,
+the largest accepted value, against a first estimate of about 50,000. The
+size is therefore about 39,000 placed instances at ``TRACKED_FLITS`` = 48;
+no logic is added to reach the first estimate.
 
 ``rd_ready`` falls at 62 beats held or at ``TRACKED_FLITS`` − 1 unreleased
 flits. It is registered, and each beat waits in the input register, so up to

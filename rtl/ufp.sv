@@ -96,7 +96,6 @@ module ufp
   logic [8*REGIONS-1:0] cfg_timeout;
   logic [REGIONS-1:0]   cfg_force;
   logic [3:0]           cfg_run_limit;
-  logic                 cfg_early;
 
   // regional clock gates
   logic [REGIONS-1:0] region_idle;
@@ -299,8 +298,11 @@ module ufp
   logic               run_open;
   logic [3:0]         run_length;
   logic               flit_read;
+  logic [SEQ_BITS-1:0] run_seq;
+  logic               close_issue;
   logic [3:0]         run_ready;
-  logic               run_closable;
+  logic               close_ready;
+  logic [SEQ_BITS-1:0] close_seq;
   logic               run_filler;
   logic               close_done;
   logic [RUN_MAX-1:0] close_bad;
@@ -319,12 +321,14 @@ module ufp
     .err_pop        (err_pop),
     .cfg_window     (cfg_window),
     .cfg_run_limit  (cfg_run_limit),
-    .cfg_early      (cfg_early),
     .run_open       (run_open),
     .run_length     (run_length),
+    .run_seq        (run_seq),
+    .close_issue    (close_issue),
     .flit_read      (flit_read),
     .run_ready      (run_ready),
-    .run_closable   (run_closable),
+    .close_ready    (close_ready),
+    .close_seq      (close_seq),
     .run_filler     (run_filler),
     .close_done     (close_done),
     .close_bad      (close_bad),
@@ -366,10 +370,13 @@ module ufp
     .hold_new        (hold_new),
     .window_full     (window_full),
     .run_ready       (run_ready),
-    .run_closable    (run_closable),
+    .close_ready     (close_ready),
+    .close_seq       (close_seq),
     .run_filler      (run_filler),
     .run_open        (run_open),
     .run_length      (run_length),
+    .run_seq         (run_seq),
+    .close_issue     (close_issue),
     .flit_read       (flit_read),
     .asm_valid       (asm_valid),
     .asm_data        (asm_data),
@@ -499,8 +506,7 @@ module ufp
   logic [5:0]         cfg_held_window;
   logic [31:0]        cfg_held_idle_timeout;
   logic [REGIONS-1:0] cfg_held_gate_force;
-  logic [4:0]         cfg_held_frame_policy;
-  logic               cfg_held_valid;
+  logic [3:0]         cfg_held_frame_policy;
   logic               cfg_request;
   logic               cfg_ack;
   logic               cfg_loaded;
@@ -529,7 +535,6 @@ module ufp
     .cfg_held_idle_timeout      (cfg_held_idle_timeout),
     .cfg_held_gate_force        (cfg_held_gate_force),
     .cfg_held_frame_policy      (cfg_held_frame_policy),
-    .cfg_held_valid             (cfg_held_valid),
     .cfg_request                (cfg_request),
     .cfg_ack                    (cfg_ack),
     .cfg_loaded                 (cfg_loaded),
@@ -549,7 +554,6 @@ module ufp
     .cfg_held_idle_timeout      (cfg_held_idle_timeout),
     .cfg_held_gate_force        (cfg_held_gate_force),
     .cfg_held_frame_policy      (cfg_held_frame_policy),
-    .cfg_held_valid             (cfg_held_valid),
     .cfg_request                (cfg_request),
     .cfg_ack                    (cfg_ack),
     .cfg_loaded                 (cfg_loaded),
@@ -557,7 +561,6 @@ module ufp
     .cfg_timeout                (cfg_timeout),
     .cfg_force                  (cfg_force),
     .cfg_run_limit              (cfg_run_limit),
-    .cfg_early                  (cfg_early),
     .ev_replay                  (ev_replay),
     .ev_ignored                 (ev_ignored),
     .ev_late_error              (ev_late_error),

@@ -20,10 +20,13 @@ module ufp_assembler
   input  logic                              window_full,
 
   input  logic [3:0]                        run_ready,
-  input  logic                              run_closable,
+  input  logic                              close_ready,
+  input  logic [SEQ_BITS-1:0]               close_seq,
   input  logic                              run_filler,
   output logic                              run_open,
   output logic [3:0]                        run_length,
+  output logic [SEQ_BITS-1:0]               run_seq,
+  output logic                              close_issue,
   output logic                              flit_read,
 
   output logic                              asm_valid,
@@ -44,6 +47,7 @@ module ufp_assembler
     logic [3:0]          count;
     logic [3:0]          headers;
     logic                credits;
+    logic                closes;
     logic [SEQ_BITS-1:0] seq;
   } beat_token_t;
 
@@ -51,7 +55,6 @@ module ufp_assembler
   logic                in_flit;
   beat_token_t         flit_token;
   logic [3:0]          run_left;
-  logic                frame_data;
   logic [SEQ_BITS-1:0] flit_seq;
   logic [3:0]          headers_reserved;
   logic                credit_pending;
@@ -73,6 +76,7 @@ module ufp_assembler
   logic                a_valid;
   logic                a_last;
   logic                a_control;
+  logic                a_closes;
   logic [3:0]          a_count;
 
   logic                build_control_end;
@@ -96,8 +100,8 @@ module ufp_assembler
   // flit choice at a flit boundary
   assign may_start = ~in_flit & ~hold_new & ~window_full;
   assign start_data = may_start & (run_left != 4'd0);
-  assign control_wanted = (hdr_count != headers_reserved) | credits_due | (run_ready != 4'd0) | frame_data;
-  assign start_control = may_start & (run_left == 4'd0) & run_closable & control_wanted;
+  assign control_wanted = (hdr_count != headers_reserved) | credits_due | (run_ready != 4'd0) | close_ready;
+  assign start_control = may_start & (run_left == 4'd0) & control_wanted;
 
   always_comb begin
     issue_token = '0;
@@ -111,7 +115,8 @@ module ufp_assembler
       issue_token.count = run_ready;
       issue_token.headers = new_headers;
       issue_token.credits = credits_due;
-      issue_token.seq = flit_seq;
+      issue_token.closes = close_ready;
+      issue_token.seq = close_ready ? close_seq : '0;
     end else if (start_data) begin
       issue_token.valid = 1'b1;
       issue_token.filler = run_filler;
@@ -123,6 +128,8 @@ module ufp_assembler
   assign flit_read = advance & in_flit & ~flit_token.control;
   assign run_open = advance & start_control;
   assign run_length = run_ready;
+  assign run_seq = flit_seq;
+  assign close_issue = advance & start_control & close_ready;
   assign asm_flit_issued = advance & (start_control | start_data);
 
   always_ff @(posedge clk) begin
@@ -144,10 +151,8 @@ module ufp_assembler
   always_ff @(posedge clk) begin
     if (reset) begin
       run_left <= 4'd0;
-      frame_data <= 1'b0;
     end else if (control_end) begin
       run_left <= flit_token.count;
-      frame_data <= flit_token.count != 4'd0;
     end else if (advance & start_data) begin
       run_left <= run_left - 1'b1;
     end
@@ -192,6 +197,7 @@ module ufp_assembler
       a_valid <= 1'b0;
       a_last <= 1'b0;
       a_control <= 1'b0;
+      a_closes <= 1'b0;
       a_count <= 4'd0;
     end else if (advance) begin
       token_m <= issue_token;
@@ -200,6 +206,7 @@ module ufp_assembler
       a_valid <= token_i.valid;
       a_last <= token_i.last;
       a_control <= token_i.control;
+      a_closes <= token_i.closes;
       a_count <= token_i.count;
     end
   end
@@ -226,6 +233,7 @@ module ufp_assembler
     control_beat_one[LINK_RUN_LSB +: 4] = token_i.count;
     control_beat_one[LINK_HEADERS_LSB +: 4] = token_i.headers;
     control_beat_one[LINK_TEMPLATE_BIT] = token_i.credits;
+    control_beat_one[LINK_CLOSE_BIT] = token_i.closes;
     control_beat_one[LINK_SEQ_LSB +: SEQ_BITS] = token_i.seq;
   end
 
@@ -249,7 +257,7 @@ module ufp_assembler
   assign asm_valid = a_valid;
   assign asm_last = a_last;
   assign asm_control = a_control;
-  assign asm_closes = a_control;
+  assign asm_closes = a_control & a_closes;
   assign asm_data_left = a_control ? 4'd0 : a_count;
   assign asm_idle = ~in_flit & ~token_m.valid & ~token_i.valid & ~a_valid;
 
@@ -259,8 +267,8 @@ module ufp_assembler
     $past(read_beat && !in_flit, 3) |->
       asm_valid && !asm_control && !asm_last && (asm_data == $past(beat_data) || $past(run_filler, 2)));
 
-  close_only_when_closable: assert property (@(posedge clk) disable iff (reset)
-    run_open |-> run_closable);
+  close_only_when_ready: assert property (@(posedge clk) disable iff (reset)
+    close_issue |-> close_ready);
 
   headers_held_for_reservations: assert property (@(posedge clk) disable iff (reset)
     headers_reserved <= hdr_count);

@@ -8,8 +8,7 @@ module ufp_config_sync
   input  logic [5:0]           cfg_held_window,
   input  logic [31:0]          cfg_held_idle_timeout,
   input  logic [REGIONS-1:0]   cfg_held_gate_force,
-  input  logic [4:0]           cfg_held_frame_policy,
-  input  logic                 cfg_held_valid,
+  input  logic [3:0]           cfg_held_frame_policy,
   input  logic                 cfg_request,
   output logic                 cfg_ack,
   output logic                 cfg_loaded,
@@ -19,7 +18,6 @@ module ufp_config_sync
   output logic [8*REGIONS-1:0] cfg_timeout,
   output logic [REGIONS-1:0]   cfg_force,
   output logic [3:0]           cfg_run_limit,
-  output logic                 cfg_early,
 
   // status events
   input  logic                 ev_replay,
@@ -83,7 +81,7 @@ module ufp_config_sync
   // capture, because the ring side may be changing its held copy while the
   // acknowledgment is in reset. The ring side sends the whole set again while
   // cfg_loaded is low.
-  assign capture = settle[2] && request_seen != cfg_ack && cfg_held_valid;
+  assign capture = settle[2] && request_seen != cfg_ack;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -109,7 +107,6 @@ module ufp_config_sync
       cfg_timeout <= IDLE_TIMEOUT_DEFAULT;
       cfg_force <= '0;
       cfg_run_limit <= RUN_LIMIT_DEFAULT;
-      cfg_early <= 1'b0;
     end else if (capture) begin
       cfg_window <= (cfg_held_window == '0) ? 6'd1 : cfg_held_window;
       cfg_timeout <= cfg_held_idle_timeout;
@@ -119,7 +116,6 @@ module ufp_config_sync
       end else begin
         cfg_run_limit <= cfg_held_frame_policy[3:0];
       end
-      cfg_early <= cfg_held_frame_policy[4];
     end
   end
 

@@ -10,6 +10,7 @@ package ufp_pkg;
   localparam int TAG_BITS = 8;
   localparam int SEQ_BITS = 8;
   localparam int RUN_MAX = 8;
+  localparam int FRAMES_OPEN = 8;
 
   // link field, as bit offsets within beat 1 of a control flit
   localparam int LINK_LSB = 192;
@@ -18,7 +19,8 @@ package ufp_pkg;
   localparam int LINK_HEADERS_LSB = LINK_LSB + 12;
   localparam int LINK_TEMPLATE_BIT = LINK_LSB + 16;
   localparam int LINK_REPLAY_BIT = LINK_LSB + 17;
-  localparam int LINK_SEQ_LSB = LINK_LSB + 18;
+  localparam int LINK_CLOSE_BIT = LINK_LSB + 18;
+  localparam int LINK_SEQ_LSB = LINK_LSB + 19;
   localparam int LINK_CRC_LSB = LINK_LSB + 28;
 
   // credit slot (template 1), as a bit offset within beat 1

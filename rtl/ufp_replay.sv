@@ -365,16 +365,16 @@ module ufp_replay
     twin_valid |-> !issue_read && !read_hold && phase != PHASE_MARKERS && phase != PHASE_STREAM);
   assert property (@(posedge clk) disable iff (reset) !(read_valid && issue_marker_beat));
 
-  // the twin writes in sequence order: a control flit carries its own slot,
-  // and the flits of a run count down
+  // the twin writes in sequence order: a control flit names a frame only when
+  // it closes one, and the flits of a run count down
   assert property (@(posedge clk) disable iff (reset)
-    twin_valid && twin_last && twin_data_left == 4'd0 |-> twin_data[LINK_SEQ_LSB +: SEQ_BITS] == write_pointer[SEQ_BITS-1:0]);
+    twin_valid && twin_last && twin_data_left == 4'd0 && !twin_data[LINK_CLOSE_BIT] |-> twin_data[LINK_SEQ_LSB +: SEQ_BITS] == '0);
   assert property (@(posedge clk) disable iff (reset)
     twin_valid && twin_last && write_pointer != '0 && data_left[write_pointer[SEQ_BITS-1:0] - 1'b1] > 4'd1
     |-> twin_data_left == data_left[write_pointer[SEQ_BITS-1:0] - 1'b1] - 4'd1);
 
-  // a replayed control flit is the one stored in its slot
+  // a stored control flit is never a replay start flit
   assert property (@(posedge clk) disable iff (reset)
-    advance && read_valid && read_last && data_left[read_slot] == 4'd0 |-> ram_beat1[LINK_SEQ_LSB +: SEQ_BITS] == read_slot);
+    advance && read_valid && read_last && data_left[read_slot] == 4'd0 |-> !ram_beat1[LINK_REPLAY_BIT]);
 
 endmodule

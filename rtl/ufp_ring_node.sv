@@ -20,8 +20,7 @@ module ufp_ring_node
   output logic [5:0]                cfg_held_window,
   output logic [31:0]               cfg_held_idle_timeout,
   output logic [REGIONS-1:0]        cfg_held_gate_force,
-  output logic [4:0]                cfg_held_frame_policy,
-  output logic                      cfg_held_valid,
+  output logic [3:0]                cfg_held_frame_policy,
   output logic                      cfg_request,
   input  logic                      cfg_ack,
   input  logic                      cfg_loaded,
@@ -36,13 +35,13 @@ module ufp_ring_node
   output logic                      status_ack
 );
 
-  localparam logic [4:0] FRAME_POLICY_DEFAULT = 5'(RUN_LIMIT_DEFAULT);
+  localparam logic [3:0] FRAME_POLICY_DEFAULT = RUN_LIMIT_DEFAULT;
 
   // register file
   logic [5:0]         window;
   logic [31:0]        idle_timeout;
   logic [REGIONS-1:0] gate_force;
-  logic [4:0]         frame_policy;
+  logic [3:0]         frame_policy;
   logic [15:0]        replays;
   logic [15:0]        ignored;
   logic [15:0]        late_errors;
@@ -52,7 +51,7 @@ module ufp_ring_node
   logic [5:0]         window_next;
   logic [31:0]        idle_timeout_next;
   logic [REGIONS-1:0] gate_force_next;
-  logic [4:0]         frame_policy_next;
+  logic [3:0]         frame_policy_next;
 
   logic               answer;
   logic               write;
@@ -85,7 +84,7 @@ module ufp_ring_node
   assign window_next = write_window ? ring_in_data[5:0] : window;
   assign idle_timeout_next = write_idle_timeout ? ring_in_data : idle_timeout;
   assign gate_force_next = write_gate_force ? ring_in_data[REGIONS-1:0] : gate_force;
-  assign frame_policy_next = write_frame_policy ? ring_in_data[4:0] : frame_policy;
+  assign frame_policy_next = write_frame_policy ? ring_in_data[3:0] : frame_policy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -169,14 +168,17 @@ module ufp_ring_node
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_request <= 1'b0;
-      cfg_held_valid <= 1'b0;
-      cfg_held_window <= WINDOW_DEFAULT;
-      cfg_held_idle_timeout <= IDLE_TIMEOUT_DEFAULT;
-      cfg_held_gate_force <= '0;
-      cfg_held_frame_policy <= FRAME_POLICY_DEFAULT;
     end else if (send) begin
       cfg_request <= !cfg_request;
-      cfg_held_valid <= 1'b1;
+    end
+  end
+
+  // The held copy has no reset. A ring reset can land in the core_clk cycle
+  // that captures it, so it changes only at a send, which waits for the
+  // acknowledgment of the one before. The core can then only take a whole set
+  // that was sent.
+  always_ff @(posedge clk) begin
+    if (send && !reset) begin
       cfg_held_window <= window;
       cfg_held_idle_timeout <= idle_timeout;
       cfg_held_gate_force <= gate_force;

@@ -15,13 +15,15 @@ module ufp_tracker
 
   input  logic [5:0]          cfg_window,
   input  logic [3:0]          cfg_run_limit,
-  input  logic                cfg_early,
 
   input  logic                run_open,
   input  logic [3:0]          run_length,
+  input  logic [SEQ_BITS-1:0] run_seq,
+  input  logic                close_issue,
   input  logic                flit_read,
   output logic [3:0]          run_ready,
-  output logic                run_closable,
+  output logic                close_ready,
+  output logic [SEQ_BITS-1:0] close_seq,
   output logic                run_filler,
 
   input  logic                close_done,
@@ -38,9 +40,7 @@ module ufp_tracker
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int TIMER_BITS = 6;
 
-  // runs not yet closed: those of at most two control flits between M and T, the
-  // one closed by the flit being issued, and its new run
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = FRAMES_OPEN;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   // one-hot pointers move by rotation, which is wiring for a constant step
@@ -78,25 +78,30 @@ module ufp_tracker
   logic [TAG_BITS-1:0]   entry_tag [ENTRIES];
   logic [TIMER_BITS-1:0] entry_timer [ENTRIES];
   logic [ENTRIES-1:0]    entry_bad;
-  logic [ENTRIES-1:0]    entry_open_run;
   logic [ENTRIES-1:0]    entry_unread;
 
   // pointers and counts
   logic [ENTRIES-1:0]    alloc_onehot;
   logic [ENTRIES-1:0]    unsent_onehot;
   logic [ENTRIES-1:0]    read_onehot;
+  logic [ENTRIES-1:0]    issue_onehot;
   logic [ENTRIES-1:0]    close_onehot;
   logic [ENTRIES-1:0]    release_onehot;
   logic [COUNT_BITS-1:0] held_count;
   logic [COUNT_BITS-1:0] unsent_count;
   logic [COUNT_BITS-1:0] release_left;
 
-  // runs announced and not yet closed, oldest at the head
+  // open frames, oldest at the close head
   logic [3:0]            queue_length [QUEUE_DEPTH];
+  logic [SEQ_BITS-1:0]   queue_seq [QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0] queue_head;
+  logic [QUEUE_BITS-1:0] issue_head;
   logic [QUEUE_BITS-1:0] queue_tail;
   logic [QUEUE_BITS:0]   queue_count;
+  logic [QUEUE_BITS:0]   unissued_count;
   logic [3:0]            head_length;
+  logic [3:0]            issue_length;
+  logic                  frame_open;
 
   logic                  alloc_accept;
   logic                  alloc_match;
@@ -107,12 +112,12 @@ module ufp_tracker
   logic [ENTRIES-1:0]    open_run_mask;
 
   logic [3:0]            run_ready_reg;
+  logic [3:0]            run_visible;
   logic                  fill_run;
-  logic                  run_closable_next;
   logic [3:0]            run_limit;
-  logic [RUN_MAX-1:0]    run_ripe;
-  logic [3:0]            run_age;
-  logic [3:0]            run_early;
+  logic                  ripe_next;
+  logic                  ripe;
+  logic                  issued_last;
 
   // error match
   assign alloc_accept = alloc_valid & ~mem_reset_core;
@@ -168,10 +173,8 @@ module ufp_tracker
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_open_run <= '0;
       entry_unread <= '0;
     end else if (run_open) begin
-      entry_open_run <= open_run_mask;
       entry_unread <= open_run_mask;
     end else if (flit_read) begin
       entry_unread <= entry_unread & ~read_onehot;
@@ -204,6 +207,14 @@ module ufp_tracker
       read_onehot <= unsent_onehot;
     end else if (flit_read) begin
       read_onehot <= rotate_up(read_onehot, 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_onehot <= ENTRIES'(1);
+    end else if (close_issue) begin
+      issue_onehot <= step_by(issue_onehot, issue_length);
     end
   end
 
@@ -253,34 +264,68 @@ module ufp_tracker
   assign release_pulse = release_left != '0;
   assign tracker_empty = held_count == '0;
 
-  // run queue, starting with the empty frame that the first control flit closes
+  // frame queue
+  // A control flit opens a frame only with a run, and closes the frame at the
+  // issue head. The close head follows when that flit reaches T.
+  assign frame_open = run_open & (run_length != 4'd0);
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-        queue_length[slot] <= 4'd0;
-      end
-    end else if (run_open) begin
+    if (frame_open) begin
       queue_length[queue_tail] <= run_length;
+      queue_seq[queue_tail] <= run_seq;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_head <= '0;
-      queue_tail <= QUEUE_BITS'(1);
-      queue_count <= (QUEUE_BITS + 1)'(1);
+      issue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      unissued_count <= '0;
     end else begin
       if (close_done) begin
         queue_head <= queue_head + 1'b1;
       end
-      if (run_open) begin
+      if (close_issue) begin
+        issue_head <= issue_head + 1'b1;
+      end
+      if (frame_open) begin
         queue_tail <= queue_tail + 1'b1;
       end
-      queue_count <= queue_count + (QUEUE_BITS + 1)'(run_open) - (QUEUE_BITS + 1)'(close_done);
+      queue_count <= queue_count + (QUEUE_BITS + 1)'(frame_open) - (QUEUE_BITS + 1)'(close_done);
+      unissued_count <= unissued_count + (QUEUE_BITS + 1)'(frame_open) - (QUEUE_BITS + 1)'(close_issue);
     end
   end
 
   assign head_length = queue_length[queue_head];
+  assign issue_length = queue_length[issue_head];
+  assign close_seq = queue_seq[issue_head];
+
+  // The frame at the issue head may close once all its windows have ended. The
+  // flag is a cycle old, so it is ignored in the cycle after a close issue,
+  // when it still describes the frame before.
+  always_comb begin
+    logic [ENTRIES-1:0] still_open;
+    logic [ENTRIES-1:0] members;
+    members = span(issue_onehot, issue_length);
+    for (int i = 0; i < ENTRIES; i++) begin
+      still_open[i] = members[i] & (entry_timer[i] > TIMER_BITS'(1));
+    end
+    ripe_next = (unissued_count != '0) & ~|still_open;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ripe <= 1'b0;
+      issued_last <= 1'b0;
+    end else begin
+      ripe <= ripe_next;
+      issued_last <= close_issue;
+    end
+  end
+
+  assign close_ready = ripe & ~issued_last;
 
   // bad bits of the run being closed
   always_comb begin
@@ -300,61 +345,23 @@ module ufp_tracker
     end
   end
 
-  // the offer is used a cycle later, when every open timer is one lower, so a run of
-  // k + 1 flits, which needs its youngest timer at 2k + 4 or less then, takes 2k + 5 now
+  // run offer
+  // It is used a cycle later, when the count can only have grown, because no
+  // two control flits are issued in consecutive cycles.
   assign run_limit = (cfg_run_limit == 4'd0 || cfg_run_limit > 4'(RUN_MAX)) ? 4'(RUN_MAX) : cfg_run_limit;
-
-  always_comb begin
-    for (int k = 0; k < RUN_MAX; k++) begin
-      logic [ENTRIES-1:0] youngest_ripe;
-      for (int i = 0; i < ENTRIES; i++) begin
-        youngest_ripe[i] = entry_timer[i] <= TIMER_BITS'(2 * k + 5);
-      end
-      run_ripe[k] = |(rotate_up(unsent_onehot, k) & youngest_ripe) & (unsent_count > COUNT_BITS'(k)) & (run_limit > 4'(k));
-    end
-  end
-
-  always_comb begin
-    run_age = 4'd0;
-    for (int k = 0; k < RUN_MAX; k++) begin
-      if (run_ripe[k]) begin
-        run_age = 4'(k + 1);
-      end
-    end
-  end
-
-  assign run_early = (unsent_count < COUNT_BITS'(run_limit)) ? unsent_count[3:0] : run_limit;
+  assign run_visible = (unsent_count < COUNT_BITS'(run_limit)) ? unsent_count[3:0] : run_limit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       run_ready_reg <= 4'd0;
-    end else if (mem_reset_core) begin
+    end else if (mem_reset_core || queue_count == (QUEUE_BITS + 1)'(QUEUE_DEPTH)) begin
       run_ready_reg <= 4'd0;
-    end else if (cfg_early) begin
-      run_ready_reg <= run_early;
     end else begin
-      run_ready_reg <= run_age;
+      run_ready_reg <= run_visible;
     end
   end
 
   assign run_ready = mem_reset_core ? 4'd0 : run_ready_reg;
-
-  // closable next cycle once every open-run timer is at most one
-  always_comb begin
-    logic [ENTRIES-1:0] still_open;
-    for (int i = 0; i < ENTRIES; i++) begin
-      still_open[i] = entry_open_run[i] & (entry_timer[i] > TIMER_BITS'(1));
-    end
-    run_closable_next = mem_reset_core | ~|still_open;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      run_closable <= 1'b1;
-    end else begin
-      run_closable <= run_closable_next;
-    end
-  end
 
   // data of the open run that a memory reset dropped
   always_ff @(posedge clk) begin
@@ -384,8 +391,11 @@ module ufp_tracker
   bad_after_alloc_match: assert property (@(posedge clk) disable iff (reset)
     alloc_match |=> |($past(alloc_onehot) & entry_bad));
 
-  closed_windows_at_close: assert property (@(posedge clk) disable iff (reset)
-    run_open |-> !(|(entry_open_run & window_open)));
+  closed_windows_at_issue: assert property (@(posedge clk) disable iff (reset)
+    close_issue |-> !(|(span(issue_onehot, issue_length) & window_open)));
+
+  issue_when_ready: assert property (@(posedge clk) disable iff (reset)
+    close_issue |-> close_ready);
 
   run_within_unsent: assert property (@(posedge clk) disable iff (reset)
     run_open |-> COUNT_BITS'(run_length) <= unsent_count);
@@ -399,16 +409,19 @@ module ufp_tracker
   read_unread_entry: assert property (@(posedge clk) disable iff (reset)
     flit_read |-> |(read_onehot & entry_unread));
 
-  close_after_open: assert property (@(posedge clk) disable iff (reset)
-    close_done |-> queue_count > (QUEUE_BITS + 1)'(1));
+  close_after_issue: assert property (@(posedge clk) disable iff (reset)
+    close_done |-> queue_count > unissued_count);
 
   queue_room: assert property (@(posedge clk) disable iff (reset)
-    run_open && !close_done |-> queue_count < (QUEUE_BITS + 1)'(QUEUE_DEPTH));
+    frame_open && !close_done |-> queue_count < (QUEUE_BITS + 1)'(QUEUE_DEPTH));
+
+  issue_head_order: assert property (@(posedge clk) disable iff (reset)
+    unissued_count <= queue_count);
 
   release_held_closed: assert property (@(posedge clk) disable iff (reset)
     release_pulse |-> held_count != '0 && !(|(release_onehot & window_open)));
 
   pointers_one_hot: assert property (@(posedge clk) disable iff (reset)
-    $onehot(alloc_onehot) && $onehot(unsent_onehot) && $onehot(read_onehot) && $onehot(close_onehot) && $onehot(release_onehot));
+    $onehot(alloc_onehot) && $onehot(unsent_onehot) && $onehot(read_onehot) && $onehot(issue_onehot) && $onehot(close_onehot) && $onehot(release_onehot));
 
 endmodule

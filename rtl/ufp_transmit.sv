@@ -146,18 +146,19 @@ module ufp_transmit
     end
   end
 
-  // frame state: a control flit closes the running frame and opens the next
-  // from its own fresh CRC, and replay flits leave it alone
+  // running CRC, restarted after each control flit; replayed flits and
+  // replay start flits leave it alone
   always_ff @(posedge clk) begin
     if (reset) begin
       crc_running <= CRC_INIT;
     end else if (moving & t_new) begin
-      crc_running <= (t_control & t_last) ? fresh_next : running_next;
+      crc_running <= (t_control & t_last) ? CRC_INIT : running_next;
     end
   end
 
+  // replay start flits carry a CRC over themselves alone
   always_ff @(posedge clk) begin
-    if (moving & ~t_last & (t_marker | t_new & t_control)) begin
+    if (moving & ~t_last & t_marker) begin
       crc_fresh <= fresh_next;
     end
   end
