@@ -262,6 +262,10 @@ Header *k* (0 to 7) occupies slots 2k (bits 27:0 of the header) and 2k+1 (bits
 In template 1, slot 14 carries the credit return in its bits 11:0 and slot 15
 is zero. Unused slots are zero.
 
+The block never sends ``run`` or ``headers`` above 8, and ``bad`` bits above
+the closed frame's run length are zero. A replay start flit has template 0
+and no headers.
+
 Sequence numbers
 ~~~~~~~~~~~~~~~~
 
@@ -283,21 +287,36 @@ its error verdict. A later control flit closes the frame: it has ``close`` =
 opens no frame.
 
 Frames close in the order in which they were opened. The oldest frame not yet
-closed is closed by the first control flit that is issued once every data
+closed is closed by the first new control flit that is issued once every data
 flit of that frame is past its error window (see `Late errors`_), and a
-control flit closes at most one frame. New frames may open while earlier ones
-wait for their windows. At most eight frames are open at once; while eight
-are open, control flits carry ``run`` = 0.
+control flit closes at most one frame. Replay start flits and resent flits
+close nothing. New frames may open while earlier ones wait for their windows.
+At most eight frames are open at once. A frame counts as open until its
+closing flit has passed the transmit stage, so a control flit that closes one
+of eight open frames still opens no run.
+
+A closing flit leaves the port no earlier than ``WINDOW`` core cycles after
+the last data flit of its frame became visible, and therefore at least
+``WINDOW`` core cycles after that read's second beat was accepted. There is
+no latest time, since closes wait for the port and for earlier frames. While
+the port is not held, fewer than 100 flits are sent between a data flit and
+the flit that closes its frame (eight open frames of at most nine flits, and
+the flits sent during one window), well below the 256 that the replay buffer
+keeps.
 
 A control flit can therefore open one frame and close an older one. When
 nothing else is due and the oldest frame may be closed, the block sends a
 control flit with no headers, ``run`` = 0 and ``close`` = 1.
 
-The ``crc`` of a control flit covers, in order, every flit sent for the first
-time since the previous control flit (data flits, each whole), and the
-control flit itself with its ``crc`` field taken as zero. The first control
-flit after a core reset covers only the flits sent since that reset. A replay
-start flit carries a CRC over itself alone and does not end the running CRC.
+The ``crc`` of a control flit with sequence number *s* covers, in order, the
+flits numbered from the previous control flit's number plus one up to *s*
+(data flits, each whole, then the control flit itself with its ``crc`` field
+taken as zero). The first control flit after a core reset starts from number
+0. A replay start flit carries a CRC over itself alone and does not end a
+span. A receiver that takes a replay from inside a span must keep the flits
+of that span received before ``ack_seq`` to check the next control flit.
+Because register bit 0 is sent first, the receiver checks the CRC by
+recomputing it with the field taken as zero, not by a residue.
 
 The CRC uses the generator polynomial G(x) = (x + 1)(x\ :sup:`35` + x\ :sup:`33`
 + 1) = x\ :sup:`36` + x\ :sup:`35` + x\ :sup:`34` + x\ :sup:`33` + x + 1
@@ -326,8 +345,8 @@ boundary it decides as follows.
 1. A data run announced by the last control flit is sent first, flit by
    flit, in the order the reads were accepted.
 2. Otherwise a control flit is sent when any of these holds: headers are
-   queued, credits are owed, read flits are visible and not yet sent, or the
-   oldest open frame may be closed. It carries as many queued headers as its
+   queued, credits are owed, read flits are visible and not yet sent while
+   fewer than eight frames are open, or the oldest open frame may be closed. It carries as many queued headers as its
    template holds and all owed credits (template 1 whenever credits are
    owed). It opens a run of the oldest unsent visible flits, as many as are
    visible up to the run limit (default 8), unless eight frames are open. It
@@ -336,7 +355,8 @@ boundary it decides as follows.
 3. Otherwise ``phy_valid`` stays low.
 
 A read whose flit becomes visible while the port is free has its first beat
-at the port about ten cycles later, well inside its 36-cycle window. At most
+at the port within the bounds that the testbench's ``isolated`` run measures
+(see the verification page), well inside its window. At most
 256 flits may be unacknowledged. When 256 are outstanding, new flits wait,
 closing control flits included.
 
@@ -362,12 +382,24 @@ A late ECC error for a read arrives on ``err_valid``/``err_tag`` between 2 and
 has an error window that opens when the flit becomes visible on the core side
 and lasts ``WINDOW`` core cycles (default 36, which covers 24 mem_clk cycles
 and both synchronizer delays). An error whose tag matches a flit with an open
-window marks that flit bad; the mark reaches the ``bad`` bits of the closing
-control flit one cycle after the match. If several flits with open windows
-carry the tag, all are marked. An error that matches no open window is
-counted in ``LATE_ERRORS`` and otherwise dropped; a controller that breaks the
-24-cycle rule therefore sees its verdict lost, not misapplied. Flits whose
-verdicts arrive in time always carry them.
+window marks that flit bad, a match in the window's last cycle included, and
+the mark is in place before the frame's closing flit can be issued. If
+several flits with open windows carry the tag, all are marked, so the
+controller must not reuse a tag within 24 mem_clk cycles of the second beat
+of the read that last carried it. An error that matches no open window is
+counted in ``LATE_ERRORS`` and otherwise dropped; a controller that breaks
+the 24-cycle rule therefore sees its verdict lost, not misapplied.
+
+At the ports, with the default window, an error that arrives at most 24
+mem_clk cycles after the second beat is always carried, and one that arrives
+``WINDOW`` core cycles plus 6 mem_clk cycles or more after it is always
+dropped and counted. Either outcome is correct in between, and exactly one of
+them happens.
+
+``POISONED`` counts each bad flit once, when its frame's closing flit is first
+sent. The assembly region, which holds the windows, never stops its clock
+while a flit is tracked, and the core side of the error FIFO runs on the
+ungated clock, so clock gating neither stops a window nor delays an error.
 
 Response headers and credits
 ----------------------------
@@ -411,9 +443,9 @@ stored flit from ``ack_seq`` up to the newest, each exactly as first sent,
 and then goes on with new flits. An acknowledgment that arrives during a
 replay frees slots as usual, and flits of the replay range that it frees
 are still resent. A replay start flit is a control flit with no headers,
-``replay`` = 1, ``seq`` = ``ack_seq``, ``run`` = the number of data flits from
-``ack_seq`` on, ``ack_seq`` included, before the next stored control flit (0
-if ``ack_seq`` is a control flit), ``close`` = 0, ``bad`` = 0, and a CRC over itself alone. Nine of them, one
+``replay`` = 1, ``seq`` = ``ack_seq``, ``run`` = the number of data flits of the announced run from ``ack_seq`` on,
+``ack_seq`` included, whether or not all of them were sent before the replay
+(0 if ``ack_seq`` is a control flit), ``close`` = 0, ``bad`` = 0, and a CRC over itself alone. Nine of them, one
 more than the longest run, let a receiver that lost count of a run find a
 control flit boundary.
 
@@ -428,7 +460,8 @@ since the last new control flit.
 
 A replay does not change which frames are open. A resent control flit
 carries the same ``close``, ``seq`` and ``bad`` fields as when first sent, so
-the host must apply a close that it has already applied as a repeat. When a
+the host applies the first copy of a close whose CRC checks and takes later
+copies, which it finds by their sequence numbers, as repeats. When a
 replay starts inside a frame that is not yet closed, the frame's data flits
 from ``ack_seq`` on are resent as stored, and the frame is closed later by a
 new control flit as usual.
@@ -547,10 +580,14 @@ logic behind it is in reset.
    not been read are dropped, and their tracker entries freed. A run already
    announced is completed with filler data flits (all zeros) marked bad.
    Every tracked flit whose window is still open is marked bad, because its
-   verdict can no longer arrive. ``rd_ready`` rises again once the core side
-   has finished this, at most 60 core cycles after the default window. Until
-   it does, ``err_valid`` is ignored and not counted, since every verdict
-   still due belongs to a flit already marked bad or dropped.
+   verdict can no longer arrive, and from then on counts as past its window,
+   as do the fillers. ``rd_ready`` rises again once the tracker holds no flit,
+   that is once the closing flits of the frames still open have left; with
+   the port free that is at most about 60 core cycles after the reset, and
+   while the PHY holds ``phy_ready`` low or 256 flits are unacknowledged it
+   waits for them. Until it rises, ``err_valid`` is ignored and not counted,
+   since every verdict still due belongs to a flit already marked bad or
+   dropped.
 
 ``core_rst_n`` alone
    ``rsp_ready`` and ``crd_ready`` fall at once, ``phy_valid`` falls, and the
@@ -560,12 +597,20 @@ logic behind it is in reset.
    synchronizer, and the crossing FIFO empties. If the reset split a read, so
    that its first beat was accepted, the next beat offered is accepted and
    dropped; otherwise the first read offered after the reset is kept. The
-   ring node sends the current configuration to the core again.
+   ring node sends the current configuration to the core again, and until it
+   arrives (within about 100 ns) the core uses the reset values. Frames open
+   at the reset are never closed, and a flit may be cut after its first beat,
+   so the host must retrain the link and treat data of unclosed frames as
+   unverified.
 
 ``ring_rst_n`` alone
    The ring node's registers return to their reset values and the packet in
    the node is lost. Traffic and the core's configuration copies are left as
    they were; the core keeps its copies until the next write to any
-   configuration register, which sends the whole set.
+   configuration register, which sends the whole set, reset values included.
+   Software must therefore rewrite every configuration register after a ring
+   reset. A ring reset during a transfer can make the core take the last set
+   sent again, never a mix of sets.
 
-An access in the first cycle after a reset ends is taken normally.
+An access in the first cycle after a reset ends is taken normally, except
+``err_valid`` after a memory reset, as above.

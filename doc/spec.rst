@@ -76,25 +76,29 @@ payload. ``phy_ready`` paces the block to the link.
 
 The controller supplies at most one beat per mem_clk cycle, 800 million beats
 per second, which is 753 beats per 1000 core cycles. A run opens as soon as
-its data is visible, so at the full read rate runs are short and a control
-flit follows every one or two data flits. Those control flits carry the
-queued headers and credits, and the port stays busy whenever a header is
-queued. With runs of eight and one control flit between them the port
-carries 889 data beats per 1000 cycles, 15% above the read rate, so reads
-never wait for the port.
+its data is visible, so at the full read rate runs hold three or four flits
+and control flits between them carry the queued headers and credits. Runs of
+eight with one control flit between them would carry 889 data beats per 1000
+cycles, 18% above the read rate, so reads never wait for the port. The
+sustained run that the throughput targets refer to holds ``phy_ready`` high;
+at the link rate (``phy_ready`` low one cycle in 17) the port can carry at
+most 941 beats per 1000 cycles, and the paced runs check integrity there,
+not throughput.
 
 Sizing of the tracker
 ---------------------
 
 A data flit holds its tracker entry from visibility on the core side until
-the control flit that closes its frame leaves. With the default window of 36
-cycles that is the window itself, up to 18 cycles until the next control flit
-is issued, and about 4 cycles of pipeline, about 50 cycles at most. At the
-full read rate a flit arrives every 2.66 core cycles, so about 20 flits are
-held at once. ``TRACKED_FLITS`` below 24 throttles the read rate. At most
-eight frames are open at once; at the full read rate about nine frames of
-one flit would be open, so the limit merges runs rather than delaying them,
-and the workload run reports the peak number of unreleased flits.
+the control flit that closes its frame leaves. That is the window (36 cycles
+by default), the wait for a new control flit once the frame is due, and about
+4 cycles of pipeline. Because a control flit closes at most one frame and,
+under sustained reads, also opens one, the number of open frames stays where
+a burst left it, so frames can stay open up to about 64 cycles. At the full
+read rate a flit arrives every 2.66 core cycles, so about 20 to 25 flits are
+held at once, and the workload run reports the measured peak. At
+``TRACKED_FLITS`` = 48 that leaves half the entries free. At most eight
+frames are open at once; when the limit binds, visible flits join the next
+run instead.
 
 The trial syntheses gave 25,713, 26,840 and 28,943 cells at ``TRACKED_FLITS``
 = 24, 32 and 48, and the first routed layout 39,012 placed instances at 48,
@@ -116,8 +120,8 @@ input register, the FIFO write and the pointer synchronizer: about two
 mem_clk and three core cycles, 5.3 ns. The error takes the same kind of path
 through the error FIFO. The window, counted from visibility, must therefore
 cover 30 ns plus the difference of the two paths and one cycle for the
-registered match, about 33 core cycles; the default of 36 leaves three
-cycles of margin. ``WINDOW`` is loaded from the ring.
+registered match and the error FIFO's read, about 33 to 34 core cycles; the
+default of 36 leaves two to three cycles of margin. ``WINDOW`` is loaded from the ring.
 
 Clocks and modes
 ----------------

@@ -49,27 +49,40 @@ foreach inst $flops {
   dict lappend domain_flops [clock_of $inst] $inst
 }
 
-# a synchronizer's first stage takes D from a flop of another clock, through buffers or inverters at most
+# a synchronizer's first stage takes D from a flop of another clock, through a few gates at most
+# Synchronous resets put an AND gate in front of every stage, so the search looks through any
+# combinational cell, not only buffers.
 proc first_stage {inst domain} {
-  set net [[$inst findITerm D] getNet]
-  while {$net ne "NULL"} {
-    set source ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+    set inputs {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
         set source [$iterm getInst]
+        set master [$source getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          if {[clock_of $source] ne $domain} {
+            return 1
+          }
+          continue
+        }
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend inputs [$input getNet]
+          }
+        }
       }
     }
-    if {$source eq ""} {
-      return 0
-    }
-    set master [$source getMaster]
-    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-      set net [[$source findITerm A] getNet]
-    } elseif {[$master isSequential] && ![$master isBlock]} {
-      return [expr {[clock_of $source] ne $domain}]
-    } else {
-      return 0
-    }
+    set nets $inputs
   }
   return 0
 }

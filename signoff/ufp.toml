@@ -145,9 +145,9 @@ reason = "error FIFO entries are written on mem_clk and used on core_clk only wi
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.cfg_held_window", "u_ring_node.cfg_held_idle_timeout", "u_ring_node.cfg_held_gate_force", "u_ring_node.cfg_held_frame_policy", "u_ring_node.cfg_held_valid"]
-to = ["u_config_sync.cfg_window", "u_config_sync.cfg_timeout", "u_config_sync.cfg_force", "u_config_sync.cfg_run_limit", "u_config_sync.cfg_early", "u_config_sync.cfg_loaded"]
-reason = "the ring side loads the held configuration and cfg_held_valid with each cfg_request toggle and holds them until the acknowledgment returns. core_clk captures them only while the synchronized request differs from cfg_ack"
+from = ["u_ring_node.cfg_held_window", "u_ring_node.cfg_held_idle_timeout", "u_ring_node.cfg_held_gate_force", "u_ring_node.cfg_held_frame_policy"]
+to = ["u_config_sync.cfg_window", "u_config_sync.cfg_timeout", "u_config_sync.cfg_force", "u_config_sync.cfg_run_limit"]
+reason = "the ring side loads the held configuration only with a cfg_request toggle, never at a reset, and holds it until the acknowledgment returns. core_clk captures it only while the synchronized request differs from cfg_ack"
 
 [[crossing]]
 scheme = "qualified"
