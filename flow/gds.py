@@ -11,11 +11,16 @@ def_file = os.environ["FLOW_IN"]
 gds_file = os.environ["FLOW_OUT"]
 
 
+# the layout viewer exits 0 on sys.exit with a message, so the status is given by hand
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 def setting(name):
     with open(os.path.join(flow_dir, "settings.tcl")) as file:
         match = re.search(r"^set %s \{([^}]*)\}" % name, file.read(), re.M)
     if not match:
-        sys.exit("gds: settings.tcl sets no %s" % name)
+        fail("gds: settings.tcl sets no %s" % name)
     return match.group(1).split()
 
 
@@ -49,7 +54,7 @@ for index in top.called_cells():
         if cell.name not in macro_masters:
             empty.append(cell.name)
 if empty:
-    sys.exit("gds: no layout for %s" % ", ".join(sorted(empty)))
+    fail("gds: no layout for %s" % ", ".join(sorted(empty)))
 extra = [layout.cell(index).name for index in layout.each_top_cell() if index != top.cell_index()]
 for name in extra:
     layout.cell(name).prune_cell()
