@@ -1,25 +1,32 @@
 Portalegre-UFP protocol models
 ==============================
 
-The replay and ordering rules of ``ufp`` are model-checked with two Murphi
+The replay and frame rules of ``ufp`` are model-checked with two Murphi
 models in ``model/murphi``, run by the model checker rumur. ``link.m`` holds
 the messages between the block and the host, and ``replay_pipe.m`` holds the
-core beat pipeline cycle by cycle with every table that the replay reads and
-writes. Both run at the smallest size at which an acknowledgment, a replay
-request, a late error and a full replay buffer can meet. A model that needed
-more than five minutes was cut down, and what was cut is listed below.
+core beat pipeline cycle by cycle with every table that the replay and the
+frame closing read and write. Both run at the smallest size at which an
+acknowledgment, a replay request, a late error, two open frames and a full
+replay buffer can meet. A model that needed more than five minutes was cut
+down, and what was cut is listed below.
 
 Running the models
 ------------------
 
 ``make model`` runs ``model/murphi/run``, which needs the Debian package
 rumur and installs nothing. For each model it generates the verifier with
-four threads, compiles it with ``cc -O2 -mcx16 -lpthread``, runs it for at
+two threads, compiles it with ``cc -O2 -mcx16 -lpthread``, runs it for at
 most 300 s and fails when a property fails, a scenario listed as a cover is
-never reached, or the limit is passed. Scratch files and ``results.txt`` go to ``build/model``. The closing
-line reads ``2 passed, 0 failed`` when both pass.
+never reached, or the limit is passed. Scratch files and ``results.txt`` go
+to ``build/model``, or to the folder named by ``MODEL_OUT``. The closing line
+reads ``2 passed, 0 failed`` when both pass.
 
-.. list-table:: Measured on the project machine with four threads
+The figures below come from the run of ``make model`` on the models of the
+frame rule (runs open at once, frames close later by name), on the project
+machine with two threads, and from runs of the same models with one start
+state left in.
+
+.. list-table::
    :header-rows: 1
 
    * - Model
@@ -28,38 +35,39 @@ line reads ``2 passed, 0 failed`` when both pass.
      - Time
    * - ``link.m``
      - two faults an episode
-     - 934,860
-     - 30 s alone
+     - 2,966,944
+     - 94 s alone
    * - ``link.m``
      - one fault, one watched flit
-     - 1,535,753
-     - 48 s alone
+     - 4,463,230
+     - 108 s alone
    * - ``link.m``
      - both, as run by the script
-     - 2,470,613
-     - 84 to 98 s
+     - 7,430,174
+     - 181 s
    * - ``replay_pipe.m``
      - replay (two slots in use, window of 3 cycles)
-     - 1,461,967
-     - 79 s alone
-   * - ``replay_pipe.m``
-     - window (four slots, window of 10 cycles, no replay request)
-     - 1,097,913
+     - 1,281,720
      - 63 s alone
    * - ``replay_pipe.m``
+     - window (four slots, window of 8 cycles, no replay request)
+     - 1,511,930
+     - 75 s alone
+   * - ``replay_pipe.m``
      - both, as run by the script
-     - 2,559,880
-     - 133 to 144 s
+     - 2,793,650
+     - 143 s
 
 Each model holds its configurations as separate start states, so one run of
-the script covers both, and the rows marked alone come from runs with one
-start state. Times vary with the load on the machine.
+the script covers both. Most of the time of ``link.m`` goes to the liveness
+check after the search (about 40 s of search). Times vary with the load on
+the machine.
 
 Properties
 ----------
 
-Both models check the same four properties, as assertions at the point where
-a rule acts and as invariants.
+Both models check the properties below, as assertions at the point where a
+rule acts and as invariants.
 
 .. list-table::
    :header-rows: 1
@@ -72,13 +80,27 @@ a rule acts and as invariants.
      - the twin writes only the slot of the next sequence number inside the
        acknowledged window
    * - data
-     - the bad bits of every accepted closing control flit equal the verdict
-       of the watched flit, at its position
+     - the bad bits of every closing control flit that the host accepts
+       first equal the verdict of the watched flit, at its position in the
+       frame named by ``seq``, and are zero in a flit with ``close`` = 0
      - every resent flit equals its first transmission (kind, run or
-       data_left, bad bits, CRC), the ``run`` of a replay start flit counts
-       the data flits from ``ack_seq`` on, each closing flit is merged only
-       when every window of its run is past, and its CRC covers exactly its
-       frame
+       data_left, ``close``, ``seq``, bad bits, CRC), the ``run`` of a replay
+       start flit counts the data flits from ``ack_seq`` on, and the CRC of
+       every control flit covers the flits from the one after the previous
+       control flit
+   * - frame order
+     - a fresh close names the oldest frame that the host holds open
+     - a closing flit names the frame at the close head when it reaches T,
+       and at the port every close names the oldest frame opened there and
+       not yet closed
+   * - closing
+     - every frame is closed and its verdict applied once the link drains,
+       and a resent closing flit names no frame that the host holds open, so
+       the host applies every close exactly once
+     - a closing flit is issued and merged only when every window of its
+       frame is past, and at every flit boundary where the issue stage may
+       start a flit and the oldest frame without a closing flit is past its
+       windows, the control flit issued closes it
    * - order
      - the host accepts flits in sequence, and no intact flit in an intact
        frame can fail its CRC
@@ -87,7 +109,7 @@ a rule acts and as invariants.
        ``ack_seq`` and runs up to the newest flit, no flit skipped
    * - deadlock
      - no stuck state, and from every state the link drains to every flit
-       acknowledged once the environment stops
+       acknowledged and every frame closed once the environment stops
      - no state whose transitions all lead back to it
 
 A message that a state does not expect is an error. In ``link.m`` the block
@@ -96,32 +118,79 @@ replay request names an unacknowledged flit or the next one to be sent, and
 the host asserts that replay start flits never start beyond what it has
 accepted and that an intact frame never holds a flit of the wrong kind or
 sequence number. In ``replay_pipe.m`` a legal acknowledgment or request that
-the block ignores is an error.
+the block ignores is an error, and so is a run longer than the visible flits
+in no run or a frame beyond the queue.
 
-The checks were seen to fail on seeded faults: the twin loaded before the
-bad bits and CRC are merged (resent flit differs), no skid register (beats of
-two flits mixed), replay start flits sent before the pipeline is empty
-(replay beat meets a new beat), a restart that drops the flit under way
-(beats of two flits mixed), and a replay start flit whose run is one short
-(data flit where the run should end).
+The checks were seen to fail on seeded faults, each in a copy of the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Seeded fault
+     - Failure
+   * - ``replay_pipe.m``
+     - the registered ripe flag compares the timers with 0 instead of 1, so
+       it is a cycle late
+     - frame past its windows not closed at a free flit boundary
+   * - ``replay_pipe.m``
+     - the flag compares the timers with 2, a cycle early
+     - closing flit issued while a window of its frame is open
+   * - ``replay_pipe.m``
+     - the running CRC is not restarted after a control flit
+     - CRC does not cover the flits since the previous control flit
+   * - ``replay_pipe.m``
+     - a closing flit takes its name from the close head instead of the
+       issue head
+     - closing flit names another frame than the close head
+   * - ``replay_pipe.m``
+     - a resent control flit loses its ``close`` bit
+     - resent flit differs from the first
+   * - ``link.m``
+     - the host applies a repeated close as a fresh one
+     - frame closed out of order
+   * - ``link.m``
+     - the block takes a frame as ripe with one window still open
+     - frame closed while a window of it is open
+   * - ``link.m``
+     - the block sends no control flit only to close
+     - stuck state once the environment is quiet with a frame open
+
+The earlier seeded faults (twin loaded before the merge, no skid register,
+replay start flits before the pipeline is empty, a restart that drops the
+flit under way, a replay start flit whose run is one short) were run on the
+models before the frame rule and were not repeated.
 
 The link model
 --------------
 
 The block side holds the replay buffer with its write and acknowledged
-pointers, the tracker entries with their error windows, the run being sent
-and the replay control. It sends data flits of the announced run, control
-flits that close the run when every window of it is past and open a new run
-of 0 to 2 visible reads, three replay start flits and the resent flits. The
-link carries at most two flits, and one acknowledgment word travels back.
+pointers, the tracker entries with their error windows, the queue of open
+frames with the sequence number of each opening control flit, the run being
+sent and the replay control. A control flit opens a run of every visible
+flit in no run, up to 2, unless two frames are open. It closes the oldest
+frame when every window of that frame has ended, carrying ``close``, the
+frame's name and its bad bits, and then releases its tracker entries. A
+control flit with neither a run nor a close stands for one with headers and
+is sent only while the environment is not quiet. Data flits of the announced
+run, three replay start flits and the resent flits complete the block's
+flits. The link carries at most two flits, and one acknowledgment word
+travels back.
 
 The link may damage a flit (the host sees it and its CRC fails) or lose it
 whole (the host never sees it). Faults are limited to two an episode in the
 first configuration and one in the second, and an episode ends when the host
-has accepted every flit sent and is in step again. A frame fails its CRC
-when one of its flits was damaged, lost or not the flit that the host took it
-for. The host acknowledges the flits of every frame that passes and asks for
-a replay from its next flit when one fails.
+has accepted every flit sent and is in step again. A CRC span (the flits
+after one control flit up to the next) fails when one of its flits was
+damaged, lost or not the flit that the host took it for. The host
+acknowledges the flits of every span that passes and asks for a replay from
+its next flit when one fails.
+
+The host keeps the frames whose opening control flit it has accepted. It
+applies a close when it accepts the closing flit for the first time, which
+it knows by counting flits from the last replay start flit, and then drops
+the frame. A closing flit that it accepts again in a replay is a repeat and
+changes nothing.
 
 A host that has lost its framing follows the run fields it reads, taking any
 run from 0 to 2 from a damaged flit, and looks for a replay start flit only
@@ -132,7 +201,7 @@ start flit that falls where it expects a control flit arrives intact.
 
 Late errors are followed for one watched read. Its verdict is set by an
 error while its window is open, and the host checks the bad bit of that read
-in the closing control flit that it accepts first.
+in the closing flit that it accepts first.
 
 Sizes
 ~~~~~
@@ -149,6 +218,9 @@ Sizes
    * - longest run
      - 2
      - 8
+   * - open frames
+     - 2
+     - 8
    * - replay start flits
      - 3
      - 9
@@ -161,18 +233,24 @@ Sizes
    * - flits in flight on the link
      - 2
      - many
+   * - flits sent after a frame's opening flit while a window of the frame
+       is open
+     - 2
+     - about 18 (36 cycles, two a flit)
 
 Left out
 ~~~~~~~~
 
-* Header and credit contents, templates and the run limit register. A
-  control flit with no run is sent whenever the closing rule allows it, as if
-  headers were queued.
+* Header and credit contents, templates and the run limit register.
 * The CRC arithmetic, replaced by the rule above.
 * Errors by tag. An error hits one read, and the tag compare is in the
   pipeline model.
 * Windows that end out of allocation order. They end in order here, so a
   ``WINDOW`` write between two reads of one run is not covered.
+* Windows that stay open while more than two flits leave after the frame's
+  opening flit. The port stops until they end. With three it took 6 minutes
+  21 s (14,471,616 states), past the limit. Within the bound no two open
+  frames share a name in the model's sequence space.
 * Damaged acknowledgment words, memory and core resets, and more than two
   faults in one episode.
 
@@ -181,53 +259,75 @@ The pipeline model
 
 One rule firing is one core clock edge. Its inputs are ``phy_ready``, a late
 error from the error FIFO, a newly visible read, an acknowledgment word and
-the assembler's choice of run for a control flit. It holds the issue stage,
-M, I, A, T, the port output register, the skid register with its registered
-ready (``advance`` is the inverse of the skid's valid flag), the replay twin,
-the replay buffer with its ``data_left`` side table, the write and
-acknowledged pointers, the issue count behind ``window_full``, the tracker
-entries with their window timers, bad bits and release pointer, the queue of
-open runs, the frame CRC state, and replay control with ``hold_new``, the
-marker sequencer and the macro read register.
+whether headers or credits are queued. It holds the issue stage with the data
+flits left in the announced run, M, I, A, T, the port output register, the
+skid register with its registered ready (``advance`` is the inverse of the
+skid's valid flag), the replay twin, the replay buffer with its
+``data_left`` side table, the write and acknowledged pointers, the issue
+count behind ``window_full``, the tracker entries with their window timers,
+bad bits and release count, the frame queue with its close head and issue
+head, the registered ``close_ready`` (ripe flag and the mask of the cycle
+after a close issue) and ``run_ready``, the start of the running CRC, and
+replay control with ``hold_new``, the marker sequencer and the macro read
+register.
 
-A control flit is issued only when every window of the run that it closes is
-past. Beat 1 of a closing control flit takes the registered bad bits of the
-oldest run not yet closed and the CRC on its way from T, and the twin loads
-the same merged beat and writes it one cycle later. The tracker then releases
-one entry a cycle. Replay start flits, and replayed beats from the macro
-read register, enter the port output register or the skid, bypass the CRC
-fold and leave the frame state as it was.
+At a flit boundary the issue stage starts the data flit of the announced run
+if one is left. Otherwise it starts a control flit when headers or credits
+are queued, ``run_ready`` is not zero or ``close_ready`` is set. The control
+flit opens a frame of ``run_ready`` flits and, with ``close_ready``, closes
+the frame at the issue head and takes its name, and the issue head moves.
+Beat 1 of every control flit takes the running CRC on its way from T, which
+then restarts. Beat 1 of a closing flit also takes the registered bad bits
+of the frame at the close head, which then moves, and the tracker releases
+one entry of that frame a cycle. The twin loads the same merged beat and
+writes it one cycle later. Replay start flits, and replayed beats from the
+macro read register, enter the port output register or the skid, bypass the
+CRC fold and leave the frame state as it was.
 
-An observer at the port records every flit at its first transmission and
-checks what follows against it. The host is any legal host: it acknowledges
-only flits that have left the port and asks for a replay only from such a
-flit that is still unacknowledged.
+The model also passes with the mask of the cycle after a close issue
+removed (2,793,594 states). The cycle after a close issue always issues beat
+1 of the closing flit, or holds it, so the ripe flag that describes the
+frame before is never read at a flit boundary.
+
+An observer at the port records every flit at its first transmission, keeps
+the frames opened and not yet closed there, and checks what follows against
+them. The host is any legal host: it acknowledges only flits that have left
+the port and asks for a replay only from such a flit that is still
+unacknowledged.
 
 Sizes
 ~~~~~
 
 The replay configuration uses two of the four slots, a window of 3 cycles,
 acknowledgments and replay requests. The window configuration uses all four
-slots, a window of 10 cycles and acknowledgments only. Four slots are needed
+slots, a window of 8 cycles and acknowledgments only. Four slots are needed
 for the window case, because with two the full buffer holds the issue stage
-back and no two closing flits are ever in the pipeline together, which hid
-the fault described under the counterexamples. Both use runs of up to 2,
-three replay start flits, two tracker entries, one tag and one acknowledged
-flit a word.
+back and no two closing flits are ever in the pipeline together. Both use
+runs of up to 2, a frame queue of two, three replay start flits, two tracker
+entries, one tag and one acknowledged flit a word.
 
 Left out
 ~~~~~~~~
 
 * The crossing FIFO, the memory side and the ingress stage. A read becomes
   visible as an input, at most one a cycle, and the tracker never overflows.
-* The response queue and credit counter. Control flits are the assembler's
-  free choice, as in the link model.
+* The response queue and credit counter. Whether headers or credits are
+  queued is an input.
+* A full frame queue with a visible flit in no run. The two tracker entries
+  fill at most two frames, so ``run_ready`` is never held at zero by the
+  queue.
 * The acknowledgment capture register. The host's word acts in the cycle it
   is given, which only lets the host act one cycle sooner.
+* A window of 10 cycles in the window configuration. The model took 252 s
+  with it (4,938,441 states, 206 s for that configuration alone), too near
+  the limit, so the window is 8 cycles, which still puts two closing flits
+  in the pipeline together.
 * Replay requests with four slots in use, and windows longer than 3 cycles
   together with requests. Both together took more than five minutes.
-* A liveness check. It took more than five minutes, so deadlock is checked
-  by rumur's stuck and stuttering check alone.
+* A liveness check, which took more than five minutes before the frame rule
+  and was not tried again. Deadlock is checked by rumur's stuck and
+  stuttering check alone, and the closing of a ripe frame by the assertion
+  at the flit boundary.
 * Resets, clock gating and the ring.
 
 Decisions the specification leaves open
@@ -237,10 +337,11 @@ Decisions the specification leaves open
    next flit boundary, and every flit already issued into the pipeline still
    goes out, before the replay start flits. The newest stored flit is taken
    when the pipeline and the twin are empty, so these flits are part of the
-   replay. With four slots and one request, at most three new flits completed
-   at the port after replay control took the word (a separate run of
-   5,019,398 states in 214 s, not in the script). The pipeline registers allow
-   one more when more slots are free.
+   replay. With four slots and one request, at most three new flits
+   completed at the port after replay control took the word (a separate run
+   of 5,019,398 states in 214 s on the models before the frame rule, not
+   repeated). The pipeline registers allow one more when more slots are
+   free.
 2. A request that restarts a replay lets the flit under way finish, whether a
    replay start flit or a resent flit, drops the read already made for the
    next flit and sends nine new replay start flits. The burst of the earlier
@@ -250,23 +351,27 @@ Decisions the specification leaves open
    ends, so those slots still hold the flits.
 4. The twin loads the merged beat when it leaves T, whether it goes to the
    port output register or to the skid.
-5. ``run_closable`` looks at the run that the assembler opened last, which
-   the next control flit closes, while ``close_bad`` takes the oldest run not
-   yet closed. The tracker keeps the lengths of the open runs in a queue of at
-   least four.
+5. ``close_ready`` looks at the frame at the issue head, the oldest without a
+   closing flit, while ``close_bad`` reads the frame at the close head, the
+   oldest whose closing flit has not reached T. Between them are the frames
+   whose closing flits are in the pipeline.
 6. The host, which the specification does not describe, asks for a replay
    from the first flit that it has not accepted, skips flits that it had
    already accepted, and repeats a request after a silence longer than the
    error window and the round trip. At a frame boundary that request names
    the next flit the block would send.
+7. A resent closing flit repeats a close that the host has already applied.
+   The host tells it from a fresh one by its sequence number, counted from
+   the replay start flit, and ignores it.
 
 Counterexamples
 ---------------
 
 Failures caused by faults of the models themselves (too few pointer bits, a
-host timer that fired while the block still owed a flit) were fixed in the
-models. The three below concern the specification, and each is a testbench
-case.
+host timer that fired while the block still owed a flit, a seeded variant
+with a parameter out of its range) were fixed in the models. The three below
+concern the specification, and each is a testbench case. The frame rule
+models gave no new counterexample.
 
 M1, a flit lost whole stalls the link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,22 +388,24 @@ Testbench case:
 
 1. Reset every domain, hold ``phy_ready`` high and offer no read.
 2. Offer one header on ``rsp_header``. The block sends control flit 0 (run 0,
-   ``headers`` 1).
+   ``headers`` 1, ``close`` 0).
 3. The host model drops that flit and drives no acknowledgment word.
 4. For 500 core cycles offer nothing. ``phy_valid`` must stay low.
 5. Drive one word with ``ack_count`` 0, ``ack_replay`` 1 and ``ack_seq`` 0.
    The port must show nine replay start flits (``replay`` 1, ``seq`` 0,
-   ``run`` 0, ``bad`` 0, no headers, CRC over the flit alone) and then flit 0
-   bit for bit as first sent. ``REPLAYS`` reads 1.
+   ``run`` 0, ``close`` 0, ``bad`` 0, no headers, CRC over the flit alone)
+   and then flit 0 bit for bit as first sent. ``REPLAYS`` reads 1.
 6. Drive ``ack_count`` 1, then a word with ``ack_replay`` 1 and ``ack_seq`` 1.
    No flit may follow, ``IGNORED`` reads 1 and ``REPLAYS`` stays 1.
 
-M2, a closing flit leaves inside the window of its run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+M2, a closing flit leaves inside the window of its frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``replay_pipe.m`` with ``run_closable`` taken from the oldest run not yet
-closed (the run that ``close_bad`` reads) fails "closing flit merged while a
-window of its run is open". In the window configuration, cycle by cycle:
+``replay_pipe.m``, before the frame rule, failed "closing flit merged while
+a window of its run is open" when the flag that allows a close looked at the
+oldest run not yet closed at T (the run that ``close_bad`` reads) instead of
+the one that the next control flit closes. In the window configuration,
+cycle by cycle:
 
 .. list-table::
    :header-rows: 1
@@ -320,22 +427,23 @@ window of its run is open". In the window configuration, cycle by cycle:
        cycle
 
 An error for R in that last cycle would arrive inside its window and still
-be lost. The fix is decision 5 above. It matters only with the early frame
-policy, because the default policy opens a run only when its windows end by
-the time the closing flit is due.
+be lost. The frame rule keeps the fix as decision 5: the flag looks at the
+issue head, and the pipeline model checks it at every flit boundary. Since
+every run now opens at once, the case applies with the default settings.
 
 Testbench case:
 
-1. Reset, write ``FRAME_POLICY`` = 0x18 (early policy, run limit 8) and keep
-   ``WINDOW`` at 36. Hold ``phy_ready`` high and keep ``rsp_valid`` high with
-   headers for the whole case, so that a control flit is always due.
+1. Reset, keep ``WINDOW`` at 36 and ``FRAME_POLICY`` at its reset value.
+   Hold ``phy_ready`` high and keep ``rsp_valid`` high with headers for the
+   whole case, so that a control flit is always due.
 2. Offer one read, two beats with ``rd_tag`` 0x2A.
 3. Drive ``err_valid`` with ``err_tag`` 0x2A exactly 24 ``mem_clk`` cycles
    after the edge that accepted the read's second beat.
-4. The control flit that follows the read's data flit must have ``bad`` bit 0
-   set (bit 196 of its beat 1), and ``POISONED`` must read 1. Between the data
-   flit and that control flit ``phy_valid`` stays low until the read's window
-   has ended.
+4. The control flit that opens the read's frame is followed by its data
+   flit. Control flits after it carry ``close`` 0 until the read's window
+   has ended. The first control flit with ``close`` 1 carries ``seq`` equal
+   to the sequence number of the opening control flit and ``bad`` bit 0 set
+   (bit 196 of its beat 1), and ``POISONED`` must read 1.
 5. Repeat with the error at every delay from 2 to 24 ``mem_clk`` cycles. Each
    must set the bit.
 
@@ -378,3 +486,13 @@ Cases for the decisions
   while the replay start flits go out, send ``ack_count`` 2. Flits s and s + 1
   are still resent unchanged, and the next new flit takes sequence number
   s + 4 only after the replay.
+* Decision 7. Offer one read with a late error inside its window and keep
+  headers queued. Once the closing flit of its frame (``close`` 1, ``bad``
+  bit 0 set) has left, ask for a replay from the read's data flit. The resent
+  closing flit must equal its first transmission, and ``POISONED`` must stay
+  at 1.
+* Replay inside an open frame. Offer two reads with a window of 36 and keep
+  headers queued. Right after the second data flit leaves, ask for a replay
+  from the first data flit. Both data flits are resent with nine replay start
+  flits of ``run`` 2, and the frame is closed afterwards by a new control
+  flit that names the opening flit.

@@ -40,6 +40,15 @@ ERROR_FIRST = 2
 ERROR_LAST = 24
 ERROR_SURE_MISS = 60
 WINDOW_DEFAULT = 36
+FRAMES_OPEN = 8
+
+# A flit becomes visible on the core side at most VISIBLE_MAX core cycles
+# after its read's second beat is accepted, and its frame may close
+# CLOSE_DELAY cycles after the last window ends. At most CLOSE_BEATS beats are
+# taken at the port from the issue of a flit to its first beat.
+VISIBLE_MAX = 16
+CLOSE_DELAY = 4
+CLOSE_BEATS = 8
 
 # response clock stop
 STOP_SPREAD = 8
@@ -186,6 +195,7 @@ class Control:
     template: int = 0
     credit: int = 0
     replay: int = 0
+    close: int = 0
     seq: int = 0
     crc: int = 0
 
@@ -200,12 +210,13 @@ class Control:
         link |= (len(self.headers) & 0xF) << 12
         link |= (self.template & 1) << 16
         link |= (self.replay & 1) << 17
-        link |= (self.seq & 0xFF) << 18
+        link |= (self.close & 1) << 18
+        link |= (self.seq & 0xFF) << 19
         link |= (self.crc & CRC_MASK) << 28
         return flit | (link << LINK_LSB)
 
     def sealed(self, state=CRC_INIT):
-        """The flit with its crc filled in from the given frame state."""
+        """The flit with its crc filled in from the running crc state."""
         self.crc = 0
         self.crc = crc_flit(state, self.encode())
         return self.encode()
@@ -220,12 +231,19 @@ def decode_control(flit):
         bad=(link >> 4) & 0xFF,
         template=(link >> 16) & 1,
         replay=(link >> 17) & 1,
-        seq=(link >> 18) & 0xFF,
+        close=(link >> 18) & 1,
+        seq=(link >> 19) & 0xFF,
         crc=(link >> 28) & CRC_MASK,
     )
     count = (link >> 12) & 0xF
-    if (link >> 26) & 3:
-        problems.append("link bits 27:26 not zero")
+    if (link >> 27) & 1:
+        problems.append("link bit 27 not zero")
+    if control.replay and control.close:
+        problems.append("close set in a replay start flit")
+    if not control.close and control.bad:
+        problems.append("bad bits without close")
+    if not control.close and not control.replay and control.seq:
+        problems.append("seq without close")
     if control.run > RUN_MAX:
         problems.append(f"run {control.run} above {RUN_MAX}")
     capacity = HEADERS_MAX - control.template
@@ -251,7 +269,7 @@ def marker(seq, run):
 
 def is_marker(flit):
     control, problems = decode_control(flit)
-    if problems or not control.replay or control.headers or control.template or control.bad:
+    if problems or not control.replay or control.headers or control.template or control.close:
         return False
     if flit & ((1 << LINK_LSB) - 1):
         return False
@@ -281,7 +299,7 @@ REGISTERS = [
     Register("WINDOW", 0x04, "RW", 36, 0x3F),
     Register("IDLE_TIMEOUT", 0x08, "RW", 0x10101010, 0xFFFFFFFF),
     Register("GATE_FORCE", 0x0C, "RW", 0, 0xF),
-    Register("FRAME_POLICY", 0x10, "RW", 0x8, 0x1F),
+    Register("FRAME_POLICY", 0x10, "RW", 0x8, 0xF),
     Register("REPLAYS", 0x20, "RO", 0, 0xFFFF),
     Register("IGNORED", 0x24, "RO", 0, 0xFFFF),
     Register("LATE_ERRORS", 0x28, "RO", 0, 0xFFFF),
@@ -354,6 +372,13 @@ class ReadFlit:
     closed_bad: int = 0
 
 
+@dataclass
+class Frame:
+    seq: int
+    run: int
+    entries: list = field(default_factory=list)
+
+
 class PortChecker:
     """Checks the ports of ufp against the interface rules, event by event.
 
@@ -366,7 +391,7 @@ class PortChecker:
         self.mem_period = mem_period
         self.settle_ns = settle_ns
         self.errors = []
-        self.config = [(-1e9, WINDOW_DEFAULT, RUN_MAX, 0)]
+        self.config = [(-1e9, WINDOW_DEFAULT, RUN_MAX)]
         self.read_count = 0
         self.phase = 0
         self.first_beat = None
@@ -384,7 +409,7 @@ class PortChecker:
         self.errors.append(f"{time:.3f} ns: {text}")
 
     def core_reset(self, time):
-        for entry in list(getattr(self, "expected", ())) + getattr(self, "run", []):
+        for entry in list(getattr(self, "expected", ())) + self._framed():
             entry.state = "dropped"
         self.expected = deque()
         self.headers = deque()
@@ -392,10 +417,10 @@ class PortChecker:
         self.sent = 0
         self.acked = 0
         self.store = {}
-        self.frame = CRC_INIT
+        self.running_crc = CRC_INIT
         self.data_left = 0
-        self.run = []
-        self.opened = None
+        self.frames = deque()
+        self.beat_times = deque(maxlen=CLOSE_BEATS)
         self.beat0 = None
         self.mode = "new"
         self.awaiting = None
@@ -423,7 +448,7 @@ class PortChecker:
         for entry in self.expected:
             if entry.state == "queued":
                 entry.droppable = True
-        for entry in list(self.expected) + self.run:
+        for entry in list(self.expected) + self._framed():
             age = time - entry.accepted
             if age < ERROR_LAST * self.mem_period:
                 entry.verdict = "bad"
@@ -435,25 +460,29 @@ class PortChecker:
             self.flushing = False
             self.drop_next = self.phase == 1
 
-    def set_config(self, time, window=None, run_limit=None, early=None):
-        _, old_window, old_limit, old_early = self.config[-1]
+    def _framed(self):
+        return [entry for frame in getattr(self, "frames", ()) for entry in frame.entries]
+
+    def set_config(self, time, window=None, run_limit=None):
+        _, old_window, old_limit = self.config[-1]
         self.config.append((time,
                             old_window if window is None else window,
-                            old_limit if run_limit is None else run_limit,
-                            old_early if early is None else early))
+                            old_limit if run_limit is None else run_limit))
 
-    def _config_range(self, time):
-        """Window, run limit and early flag that may apply at this time."""
-        current = [c for c in self.config if c[0] <= time]
-        latest = current[-1]
-        settling = [c for c in current if time - c[0] < self.settle_ns]
-        candidates = [latest] + settling
-        if len(current) > 1 and time - latest[0] < self.settle_ns:
-            candidates.append(current[-2])
-        window = min(c[1] for c in candidates)
-        limit = max(c[2] for c in candidates)
-        early = any(c[3] for c in candidates)
-        return window, limit, early
+    def _in_force(self, start, end):
+        """Configurations that may apply at some time from start to end."""
+        settled = [c for c in self.config if c[0] <= start - self.settle_ns]
+        chosen = settled[-1:] + [c for c in self.config if start - self.settle_ns < c[0] <= end]
+        return chosen
+
+    def _run_limit(self, time):
+        return max(c[2] for c in self._in_force(time, time))
+
+    def _windows(self, entry):
+        """Shortest and longest window that the entry may have been given."""
+        visible = entry.accepted + VISIBLE_MAX * self.core_period
+        windows = [c[1] for c in self._in_force(entry.accepted, visible)]
+        return min(windows), max(windows)
 
     # memory side
 
@@ -616,6 +645,8 @@ class PortChecker:
         start, data0 = self.beat0
         self.beat0 = None
         self.flit(start, time, flit_of(data0, data))
+        self.beat_times.append(start)
+        self.beat_times.append(time)
 
     def flit(self, start, time, flit):
         if self.awaiting is not None and is_marker(flit):
@@ -668,7 +699,7 @@ class PortChecker:
 
     def data_flit(self, time, flit):
         self.data_left -= 1
-        self.frame = crc_flit(self.frame, flit)
+        self.running_crc = crc_flit(self.running_crc, flit)
         while self.expected:
             entry = self.expected[0]
             if flit == entry.data:
@@ -688,7 +719,37 @@ class PortChecker:
             return
         entry = self.expected.popleft()
         entry.state = "sent"
-        self.run.append(entry)
+        self.frames[-1].entries.append(entry)
+
+    def ripe_bound(self, frame):
+        """Time after which the frame's windows have surely ended."""
+        real = [entry for entry in frame.entries if not entry.filler]
+        if len(frame.entries) < frame.run or not real:
+            return None
+        ends = [entry.accepted + (VISIBLE_MAX + self._windows(entry)[1] + CLOSE_DELAY) * self.core_period
+                for entry in real]
+        return max(ends)
+
+    def close_frame(self, time, control):
+        if not self.frames:
+            self.fail(time, f"close of frame {control.seq} with no frame open")
+            return
+        frame = self.frames[0]
+        if control.seq != frame.seq:
+            self.fail(time, f"close of frame {control.seq}, expected the oldest open frame {frame.seq}")
+        if control.bad >> len(frame.entries):
+            self.fail(time, f"bad bits {control.bad:02x} beyond a frame of {len(frame.entries)}")
+        for position, entry in enumerate(frame.entries):
+            bad = (control.bad >> position) & 1
+            if entry.verdict == "bad" and not bad:
+                self.fail(time, f"read {entry.index} closed good, expected bad")
+            if entry.verdict == "good" and bad:
+                self.fail(time, f"read {entry.index} closed bad, expected good")
+            if not entry.filler and time < entry.accepted + self._windows(entry)[0] * self.core_period:
+                self.fail(time, f"read {entry.index} closed inside its error window")
+            entry.state = "closed"
+            entry.closed_bad = bad
+        self.frames.popleft()
 
     def control_flit(self, start, time, flit):
         control, problems = decode_control(flit)
@@ -696,30 +757,17 @@ class PortChecker:
             self.fail(time, problem)
         if control.replay:
             self.fail(time, "replay bit in a new control flit")
-        if control.seq != self.sent % SEQ_MODULO:
-            self.fail(time, f"seq {control.seq}, expected {self.sent % SEQ_MODULO}")
-        expected_crc = crc_flit(self.frame, without_crc(flit))
+        expected_crc = crc_flit(self.running_crc, without_crc(flit))
         if control.crc != expected_crc:
             self.fail(time, f"crc {control.crc:09x}, expected {expected_crc:09x}")
-        window, limit, early = self._config_range(time)
-        if control.bad >> len(self.run):
-            self.fail(time, f"bad bits {control.bad:02x} beyond a run of {len(self.run)}")
-        for position, entry in enumerate(self.run):
-            bad = (control.bad >> position) & 1
-            if entry.verdict == "bad" and not bad:
-                self.fail(time, f"read {entry.index} closed good, expected bad")
-            if entry.verdict == "good" and bad:
-                self.fail(time, f"read {entry.index} closed bad, expected good")
-            if not entry.filler and time < entry.accepted + window * self.core_period:
-                self.fail(time, f"read {entry.index} closed inside its error window")
-            entry.state = "closed"
-            entry.closed_bad = bad
-        if self.run and self.opened is not None and not self.opened[1]:
-            youngest = max(e.accepted for e in self.run if not e.filler) if any(
-                not e.filler for e in self.run) else None
-            slack = window - 2 * len(self.run) - 3
-            if youngest is not None and self.opened[0] < youngest + slack * self.core_period:
-                self.fail(time, "run opened before its youngest flit could close in time")
+        if self.frames and not control.close and len(self.beat_times) == CLOSE_BEATS:
+            # the flit was issued no earlier than the oldest of the last beats taken
+            bound = self.ripe_bound(self.frames[0])
+            if bound is not None and self.beat_times[0] > bound:
+                self.fail(time, f"frame {self.frames[0].seq} not closed by the first control flit "
+                                "after its windows")
+        if control.close:
+            self.close_frame(time, control)
         self.counts["POISONED"] += popcount(control.bad)
         for position, header in enumerate(control.headers):
             if not self.headers:
@@ -736,12 +784,16 @@ class PortChecker:
                 self.fail(time, f"credit {control.credit} is no sum of whole returns")
         if control.headers or (control.template and control.credit):
             self.sent_time = time
-        if control.run > limit:
-            self.fail(time, f"run {control.run} above the limit {limit}")
-        self.frame = crc_flit(CRC_INIT, without_crc(flit))
+        elif not control.run and not control.close:
+            self.fail(time, "control flit with nothing to carry")
+        if control.run > self._run_limit(start):
+            self.fail(time, f"run {control.run} above the limit {self._run_limit(start)}")
+        if control.run:
+            if len(self.frames) == FRAMES_OPEN:
+                self.fail(time, f"frame opened with {FRAMES_OPEN} open")
+            self.frames.append(Frame(self.sent % SEQ_MODULO, control.run))
+        self.running_crc = CRC_INIT
         self.data_left = control.run
-        self.run = []
-        self.opened = (time, early)
 
     def finish(self, time):
         self.stop_due(time)
@@ -751,8 +803,8 @@ class PortChecker:
             self.fail(time, f"{len(self.headers)} headers never sent")
         if self.credits:
             self.fail(time, f"{len(self.credits)} credit returns never sent")
-        if self.data_left or self.run:
-            self.fail(time, "frame left open")
+        if self.data_left or self.frames:
+            self.fail(time, f"{len(self.frames)} frames left open")
         return self.errors
 
     def expected_counters(self):
@@ -816,7 +868,7 @@ def check_trace(lines, core_period=CORE_PERIOD_NS, mem_period=MEM_PERIOD_NS):
         elif event == "window":
             checker.set_config(time, window=window_of(values[0]))
         elif event == "policy":
-            checker.set_config(time, run_limit=run_limit_of(values[0]), early=(values[0] >> 4) & 1)
+            checker.set_config(time, run_limit=run_limit_of(values[0]))
         elif event == "timeout":
             checker.set_timeout(time, *values)
         elif event == "ready":
@@ -832,26 +884,27 @@ def check_trace(lines, core_period=CORE_PERIOD_NS, mem_period=MEM_PERIOD_NS):
 class StreamBuilder:
     """Builds a legal port trace: the block's output for given inputs.
 
-    The PHY stream starts after every read's window has passed, so the timing
-    rules hold whatever the run lengths.
+    A read is taken as visible as soon as it is accepted, and a frame closes
+    with the first control flit that starts CLOSE_DELAY cycles after its
+    youngest window would end.
     """
 
     def __init__(self, seed=1, run_limit=RUN_MAX, core_period=CORE_PERIOD_NS,
-                 mem_period=MEM_PERIOD_NS):
+                 mem_period=MEM_PERIOD_NS, window=WINDOW_DEFAULT):
         self.random = random.Random(seed)
         self.run_limit = run_limit
         self.core_period = core_period
         self.mem_period = mem_period
+        self.window = window
         self.events = []
         self.reads = deque()
         self.headers = deque()
         self.credit = 0
-        self.bad = {}
         self.time = 10.0
-        self.frame = CRC_INIT
+        self.running_crc = CRC_INIT
         self.seq = 0
         self.sent = []
-        self.open_run = []
+        self.frames = deque()
 
     def event(self, time, name, *values):
         self.events.append((time, name, values))
@@ -868,7 +921,7 @@ class StreamBuilder:
             self.event(accepted + error_cycles * self.mem_period, "err", tag)
         if mark is None:
             mark = error_cycles is not None and ERROR_FIRST <= error_cycles <= ERROR_LAST
-        self.reads.append((data, mark))
+        self.reads.append((data, mark, accepted))
         self.time += 2 * self.mem_period
         return data
 
@@ -891,34 +944,55 @@ class StreamBuilder:
         self.event(self.time, "phy", beat1, 1)
         self.time += self.core_period
 
-    def control(self):
-        run = [self.reads.popleft() for _ in range(min(self.run_limit, len(self.reads)))]
-        bad = sum(1 << i for i, (_, is_bad) in enumerate(self.open_run) if is_bad)
+    def ripe_time(self, frame):
+        youngest = max(accepted for _, _, accepted in frame[1])
+        return youngest + (self.window + CLOSE_DELAY) * self.core_period
+
+    def ripe(self):
+        return bool(self.frames) and self.time >= self.ripe_time(self.frames[0])
+
+    def due(self):
+        runs = bool(self.reads) and len(self.frames) < FRAMES_OPEN
+        return runs or bool(self.headers or self.credit) or self.ripe()
+
+    def control(self, close=None):
+        """One control flit and its run; close forces or withholds the close."""
+        if close is None:
+            close = self.ripe()
+        bad = 0
+        close_seq = 0
+        if close:
+            close_seq, closed = self.frames.popleft()
+            bad = sum(1 << i for i, (_, is_bad, _) in enumerate(closed) if is_bad)
+        count = min(self.run_limit, len(self.reads))
+        if len(self.frames) == FRAMES_OPEN:
+            count = 0
+        run = [self.reads.popleft() for _ in range(count)]
         template = 1 if self.credit else 0
         count = min(HEADERS_MAX - template, len(self.headers))
         headers = [self.headers.popleft() for _ in range(count)]
         control = Control(run=len(run), bad=bad, headers=headers, template=template,
-                          credit=self.credit, seq=self.seq)
+                          credit=self.credit, close=int(close), seq=close_seq)
         self.credit = 0
-        flit = control.sealed(self.frame)
-        self.frame = crc_flit(CRC_INIT, without_crc(flit))
+        flit = control.sealed(self.running_crc)
+        self.running_crc = CRC_INIT
+        if run:
+            self.frames.append((self.seq, run))
         self.sent.append((flit, 0))
         self.seq = (self.seq + 1) % SEQ_MODULO
         self.send(flit)
-        for position, (data, is_bad) in enumerate(run):
-            self.frame = crc_flit(self.frame, data)
+        for position, (data, _, _) in enumerate(run):
+            self.running_crc = crc_flit(self.running_crc, data)
             self.sent.append((data, len(run) - position))
             self.seq = (self.seq + 1) % SEQ_MODULO
             self.send(data)
-        self.open_run = run
 
     def drain(self):
-        self.time += (WINDOW_DEFAULT + 30) * self.core_period
-        while self.reads or self.headers or self.credit or self.open_run:
+        """Sends whatever is due, waiting for windows to end, until every frame is closed."""
+        while self.due() or self.frames:
+            if not self.due():
+                self.time = max(self.time, self.ripe_time(self.frames[0]))
             self.control()
-            if not (self.reads or self.headers or self.credit):
-                self.control()
-                break
 
     def ack(self, count, replay=0, seq=0, quiet=0):
         self.event(self.time, "ack", count, replay, seq, quiet)

@@ -137,10 +137,12 @@ def test_control_round_trip():
     generator = random.Random(11)
     for template in (0, 1):
         for count in range(m.HEADERS_MAX - template + 1):
-            control = m.Control(run=generator.randrange(9), bad=generator.getrandbits(8),
+            close = generator.randrange(2)
+            control = m.Control(run=generator.randrange(9), bad=generator.getrandbits(8) if close else 0,
                                 headers=[generator.getrandbits(56) for _ in range(count)],
                                 template=template, credit=generator.getrandbits(12) if template else 0,
-                                seq=generator.randrange(256), crc=generator.getrandbits(36))
+                                close=close, seq=generator.randrange(256) if close else 0,
+                                crc=generator.getrandbits(36))
             decoded, problems = m.decode_control(control.encode())
             assert problems == []
             assert decoded == control
@@ -148,13 +150,15 @@ def test_control_round_trip():
 
 def test_control_field_positions():
     flit = m.Control(run=5, bad=0x81, headers=[0xABCDEF0123456], template=1, credit=0x9A,
-                     seq=0x42, crc=0x123456789).encode()
+                     close=1, seq=0xC2, crc=0x123456789).encode()
     link = m.link_of(flit)
     assert link & 0xF == 5
     assert (link >> 4) & 0xFF == 0x81
     assert (link >> 12) & 0xF == 1
-    assert (link >> 16) & 1 == 1
-    assert (link >> 18) & 0xFF == 0x42
+    assert (link >> 16) & 3 == 1
+    assert (link >> 18) & 1 == 1
+    assert (link >> 19) & 0xFF == 0xC2
+    assert (link >> 27) & 1 == 0
     assert link >> 28 == 0x123456789
     assert m.slot_of(flit, 0) == 0xABCDEF0123456 & m.SLOT_MASK
     assert m.slot_of(flit, 1) == 0xABCDEF0123456 >> 28
@@ -166,7 +170,12 @@ def test_decode_flags_format_errors():
     control = m.Control(headers=[1, 2])
     flit = control.encode()
     assert m.decode_control(flit | (1 << (28 * 9)))[1] == ["unused slot 9 not zero"]
-    assert m.decode_control(flit | (1 << (m.LINK_LSB + 26)))[1] == ["link bits 27:26 not zero"]
+    assert m.decode_control(flit | (1 << (m.LINK_LSB + 27)))[1] == ["link bit 27 not zero"]
+    assert m.decode_control(flit | (1 << (m.LINK_LSB + 4)))[1] == ["bad bits without close"]
+    assert m.decode_control(flit | (1 << (m.LINK_LSB + 26)))[1] == ["seq without close"]
+    assert m.decode_control(flit | (1 << (m.LINK_LSB + 18)) | (1 << (m.LINK_LSB + 26)))[1] == []
+    assert m.decode_control(m.marker(3, 1) | (1 << (m.LINK_LSB + 18)))[1] == [
+        "close set in a replay start flit"]
     assert m.decode_control(flit | (9 << m.LINK_LSB))[1] == ["run 9 above 8"]
     one = m.Control(template=1, credit=5).encode()
     assert m.decode_control(one | (1 << (28 * 14 + 12)))[1] == ["credit slot bits 27:12 not zero"]
@@ -179,12 +188,15 @@ def test_replay_start_flit():
         flit = m.marker(seq, run)
         control, problems = m.decode_control(flit)
         assert problems == []
-        assert (control.replay, control.seq, control.run, control.bad) == (1, seq, run, 0)
+        assert (control.replay, control.seq, control.run, control.bad, control.close) == (1, seq, run, 0, 0)
+        assert (m.link_of(flit) >> 19) & 0xFF == seq
         assert control.headers == [] and control.template == 0
         assert control.crc == m.crc_flit(m.CRC_INIT, m.without_crc(flit))
         assert m.is_marker(flit)
         assert not m.is_marker(flit ^ (1 << 300))
         assert not m.is_marker(flit ^ (1 << m.CRC_LSB))
+        closing = m.Control(run=run, replay=1, close=1, seq=seq).sealed()
+        assert not m.is_marker(closing)
 
 
 # register ring
@@ -201,11 +213,11 @@ def test_registers_after_reset():
 def test_register_writes():
     node = m.RingNode()
     assert node.answer(1, m.WRITE_REQUEST, 0x3004, 0xFFFFFFFF) == (1, m.WRITE_RESPONSE, 0x3004, 0x3F)
-    assert node.answer(1, m.WRITE_REQUEST, 0x3013, 0x15)[3] == 0x15
+    assert node.answer(1, m.WRITE_REQUEST, 0x3013, 0x15)[3] == 0x5
     assert node.answer(1, m.WRITE_REQUEST, 0x3000, 0)[3] == 0x00554650
     assert node.answer(1, m.WRITE_REQUEST, 0x3020, 7)[3] == 0
     assert node.answer(1, m.WRITE_REQUEST, 0x3018, 7)[3] == 0
-    assert node.answer(1, m.READ_REQUEST, 0x3010, 0)[3] == 0x15
+    assert node.answer(1, m.READ_REQUEST, 0x3010, 0)[3] == 0x5
     node.reset()
     assert node.answer(1, m.READ_REQUEST, 0x3010, 0)[3] == 0x8
 
@@ -226,7 +238,7 @@ def test_policy_fields():
 
 # port checker
 
-def reference_stream(seed=1, run_limit=8):
+def reference_stream(seed=1, run_limit=8, interleave=True):
     builder = m.StreamBuilder(seed=seed, run_limit=run_limit)
     for number in range(20):
         builder.read(error_cycles=(2, 24, None, 40)[number % 4])
@@ -234,8 +246,26 @@ def reference_stream(seed=1, run_limit=8):
             builder.header()
         if number % 7 == 0:
             builder.credits(number + 1)
+        if interleave and number % 2:
+            builder.control()
     builder.drain()
     return builder
+
+
+def control_flits(lines):
+    """Decoded new control flits of a trace without replays, in order."""
+    beats = [int(line.split()[2], 16) for line in lines if " phy " in line]
+    flits = [m.flit_of(beats[i], beats[i + 1]) for i in range(0, len(beats), 2)]
+    controls = []
+    left = 0
+    for flit in flits:
+        if left:
+            left -= 1
+            continue
+        control, _ = m.decode_control(flit)
+        controls.append(control)
+        left = control.run
+    return controls
 
 
 def test_checker_passes_reference_stream():
@@ -247,12 +277,29 @@ def test_checker_passes_reference_stream():
     assert counters["LATE_ERRORS"] == (0, 5)
 
 
+def test_reference_stream_keeps_frames_open():
+    controls = control_flits(reference_stream().lines())
+    opened = 0
+    most = 0
+    for control in controls:
+        opened += (control.run > 0) - control.close
+        most = max(most, opened)
+    assert opened == 0
+    assert most >= 3
+    assert any(c.close and c.run for c in controls)
+    assert any(c.close and not c.run and not c.headers and not c.template for c in controls)
+    assert any(c.headers and not c.close for c in controls)
+
+
 @pytest.mark.parametrize("run_limit", [1, 3, 8])
 def test_checker_applies_run_limit(run_limit):
-    lines = ["0 policy %x" % run_limit] + reference_stream(run_limit=run_limit).lines()
+    stream = reference_stream(run_limit=run_limit, interleave=False)
+    lines = ["0 policy %x" % run_limit] + stream.lines()
     assert m.check_trace(lines).errors == []
+    assert max(control.run for control in control_flits(stream.lines())) == run_limit
     if run_limit < 8:
-        wider = ["0 policy %x" % run_limit] + reference_stream(run_limit=run_limit + 1).lines()
+        wider = reference_stream(run_limit=run_limit + 1, interleave=False).lines()
+        wider = ["0 policy %x" % (run_limit | 0x10)] + wider
         assert any("above the limit" in e for e in m.check_trace(wider).errors)
 
 
@@ -314,8 +361,96 @@ def test_checker_flags_early_close():
     builder = m.StreamBuilder(seed=3)
     builder.read()
     builder.control()
-    builder.control()
+    builder.control(close=True)
     assert any("error window" in e for e in m.check_trace(builder.lines()).errors)
+
+
+def late_close_errors(flits):
+    """Header flits that leave the oldest frame open long after its windows end."""
+    builder = m.StreamBuilder(seed=3)
+    for _ in range(3):
+        builder.read()
+        builder.header()
+        builder.control()
+    builder.time = builder.ripe_time(builder.frames[0]) + 40 * m.CORE_PERIOD_NS
+    for _ in range(flits):
+        builder.header()
+        builder.control(close=False)
+    builder.drain()
+    return m.check_trace(builder.lines()).errors
+
+
+def test_checker_flags_a_missed_close():
+    # the first four may have been issued before the windows ended and held by the PHY
+    assert late_close_errors(m.CLOSE_BEATS // 2) == []
+    assert any("not closed by the first control flit" in e
+               for e in late_close_errors(m.CLOSE_BEATS // 2 + 1))
+
+
+def test_checker_flags_a_close_out_of_order():
+    builder = m.StreamBuilder(seed=3)
+    for _ in range(2):
+        builder.read()
+        builder.control()
+    builder.time += 60 * m.CORE_PERIOD_NS
+    assert builder.ripe()
+    builder.frames.rotate(1)
+    builder.drain()
+    errors = m.check_trace(builder.lines()).errors
+    assert any("expected the oldest open frame" in e for e in errors)
+
+
+def test_checker_flags_an_unclosed_frame():
+    builder = m.StreamBuilder(seed=3)
+    builder.read()
+    builder.control()
+    assert any("frames left open" in e for e in m.check_trace(builder.lines()).errors)
+
+
+def eight_frames():
+    builder = m.StreamBuilder(seed=3, run_limit=1, window=63)
+    builder.event(0.0, "window", 63)
+    for _ in range(m.FRAMES_OPEN + 1):
+        builder.read()
+    for _ in range(m.FRAMES_OPEN):
+        builder.control()
+    assert len(builder.frames) == m.FRAMES_OPEN and not builder.ripe()
+    return builder
+
+
+def test_checker_flags_a_ninth_open_frame():
+    builder = eight_frames()
+    builder.header()
+    builder.control()
+    assert len(builder.frames) == m.FRAMES_OPEN and len(builder.reads) == 1
+    builder.drain()
+    assert m.check_trace(builder.lines()).errors == []
+    builder = eight_frames()
+    builder.frames.popleft()
+    builder.control()
+    assert any("opened with 8 open" in e for e in m.check_trace(builder.lines()).errors)
+
+
+def test_checker_flags_an_empty_control_flit():
+    flit = m.Control().sealed()
+    lines = [f"10.0 phy {m.beats_of(flit)[0]:x} 0", f"11.0 phy {m.beats_of(flit)[1]:x} 1"]
+    assert any("nothing to carry" in e for e in m.check_trace(lines).errors)
+
+
+def test_crc_covers_flits_since_the_previous_control_flit():
+    first = m.Control(headers=[5]).sealed()
+    lines = ["1.0 rsp 5", "2.0 rsp 6"]
+    for old_rule in (False, True):
+        state = m.crc_flit(m.CRC_INIT, m.without_crc(first)) if old_rule else m.CRC_INIT
+        second = m.Control(headers=[6]).sealed(state)
+        trace = list(lines)
+        for number, flit in enumerate((first, second)):
+            beat0, beat1 = m.beats_of(flit)
+            trace += [f"{10 + 2 * number}.0 phy {beat0:x} 0", f"{11 + 2 * number}.0 phy {beat1:x} 1"]
+        errors = m.check_trace(trace).errors
+        assert bool(errors) == old_rule
+        if old_rule:
+            assert any("crc" in e for e in errors)
 
 
 def test_checker_follows_a_replay():
@@ -331,6 +466,32 @@ def test_checker_follows_a_replay():
     assert checker.errors == []
     assert checker.expected_counters()["REPLAYS"] == (2, 2)
     assert checker.expected_counters()["IGNORED"] == (1, 1)
+
+
+def test_checker_follows_a_replay_inside_an_open_frame():
+    builder = m.StreamBuilder(seed=5)
+    builder.read(error_cycles=10)
+    builder.read()
+    builder.header()
+    builder.control()
+    assert builder.frames and not builder.ripe()
+    builder.time += 5
+    builder.ack(0, 1, 2)
+    builder.replay(2)
+    builder.drain()
+    closing = len(builder.sent) - 1
+    assert m.decode_control(builder.sent[closing][0])[0].close
+    builder.time += 5
+    builder.ack(0, 1, closing)
+    builder.replay(closing)
+    checker = m.check_trace(builder.lines())
+    assert checker.errors == []
+    assert checker.expected_counters()["REPLAYS"] == (2, 2)
+    assert checker.expected_counters()["POISONED"] == (1, 1)
+    lines = builder.lines()
+    phy = [i for i, line in enumerate(lines) if " phy " in line]
+    changed = mutate(lines, "phy", len(phy) - 1, lambda line: flip_bit(line, m.LINK_LSB + 18 - m.BEAT_BITS))
+    assert any("replayed flit" in e for e in m.check_trace(changed).errors)
 
 
 def test_checker_flags_a_bad_replay():

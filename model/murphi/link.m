@@ -8,6 +8,8 @@ const
   RUN_MAX: 2;
   MARKERS: 3;
   TRACKED: 2;
+  FRAMES: 2;
+  AGE: 3;
   ACK_MAX: 2;
   LINK_DEPTH: 2;
 
@@ -19,17 +21,27 @@ type
   position_t: 1..RUN_MAX;
   marker_count_t: 0..MARKERS;
   tracked_t: 0..TRACKED;
+  frame_index_t: 0..FRAMES-1;
   kind_t: enum {control, data, marker};
 
   -- run is the run announced by a control flit, the run field of a replay
-  -- start flit and data_left for a data flit; only the bad bit of the
-  -- watched flit can be set
+  -- start flit and data_left for a data flit. A closing control flit names
+  -- its frame by the sequence number of the opening control flit in
+  -- close_seq, and only the bad bit of the watched flit can be set. seq is
+  -- not a field: the host knows it by counting.
   flit_t: record
     kind: kind_t;
     seq: pointer_t;
     run: run_t;
+    close: boolean;
+    close_seq: pointer_t;
     bad: array [position_t] of boolean;
     corrupt: boolean;
+  end;
+
+  frame_t: record
+    seq: pointer_t;
+    length: position_t;
   end;
 
   replay_mode_t: enum {idle, markers, resend};
@@ -48,12 +60,15 @@ var
   write_pointer: outstanding_t;
   store: array [slot_t] of flit_t;
 
-  -- block: tracker, oldest first. Entries below run_length belong to the run
-  -- announced by the last control flit, and the youngest open_windows
-  -- entries are inside their error window. A bad bit is kept only for the
-  -- watched entry.
+  -- block: tracker, oldest first. The entries of the open frames come first,
+  -- in frame order, then the visible flits in no run, and the youngest
+  -- open_windows entries are inside their error window. A bad bit is kept
+  -- only for the watched entry. run_length and run_sent follow the run
+  -- announced by the last control flit, which is the newest frame.
   tracked: tracked_t;
   open_windows: tracked_t;
+  frames: array [frame_index_t] of frame_t;
+  frame_count: 0..FRAMES;
   run_length: run_t;
   run_sent: run_t;
   watched_entry: 0..TRACKED-1;
@@ -81,6 +96,11 @@ var
   owe_request: boolean;
   marker_seq: pointer_t;
   marker_run: run_t;
+
+  -- host: frames whose opening flit it accepted and whose close it has not
+  -- applied, oldest first
+  host_frames: array [frame_index_t] of pointer_t;
+  host_frame_count: 0..FRAMES;
 
   -- ghosts: a flit was lost since the host last locked on, faults in this
   -- episode, one watched data flit with its verdict (an error arrived inside
@@ -191,11 +211,66 @@ begin
   watched_bad := true;
 end;
 
+-- frames
+
+function framed(): tracked_t;
+var total: 0..TRACKED * FRAMES;
+begin
+  total := 0;
+  for i: frame_index_t do
+    if i < frame_count then
+      total := total + frames[i].length;
+    end;
+  end;
+  return total;
+end;
+
+-- every flit of the oldest open frame is past its window
+function ripe(): boolean;
+begin
+  return frame_count > 0 & frames[0].length <= tracked - open_windows;
+end;
+
+-- A window ends within AGE flits of its frame's opening control flit, which
+-- stands for the error window being far shorter than the 256 sequence
+-- numbers. It also keeps close_seq free of aliases in the pointer space.
+function port_may_send(): boolean;
+begin
+  return frame_count = 0 | ripe() | distance(frames[0].seq, write_pointer) < AGE;
+end;
+
+procedure close_oldest(var f: flit_t);
+var length: position_t;
+begin
+  length := frames[0].length;
+  assert length <= tracked - open_windows "frame closed while a window of it is open";
+  f.close := true;
+  f.close_seq := frames[0].seq;
+  if !isundefined(watched_entry) then
+    if watched_entry < length then
+      f.bad[watched_entry + 1] := watched_bad;
+      undefine watched_entry;
+      watched_bad := false;
+    else
+      watched_entry := watched_entry - length;
+    end;
+  end;
+  tracked := tracked - length;
+  for i: frame_index_t do
+    if i + 1 < frame_count then
+      frames[i] := frames[i + 1];
+    else
+      undefine frames[i];
+    end;
+  end;
+  frame_count := frame_count - 1;
+end;
+
 -- new flits
 
 rule "send data flit"
   replay_mode = idle & link_count < LINK_DEPTH & write_pointer < SLOTS &
-  run_sent < run_length
+  run_sent < run_length & port_may_send()
 ==>
 var f: flit_t;
 begin
@@ -203,8 +278,9 @@ begin
   f.kind := data;
   f.seq := write_pointer;
   f.run := run_length - run_sent;
+  f.close := false;
   f.corrupt := false;
-  if watch = visible & watched_entry = run_sent then
+  if watch = visible & watched_entry = framed() - run_length + run_sent then
     watch := sent;
     watch_seq := write_pointer;
   end;
@@ -212,43 +288,46 @@ begin
   run_sent := run_sent + 1;
 end;
 
-ruleset run: run_t do
-  rule "send control flit"
-    replay_mode = idle & link_count < LINK_DEPTH & write_pointer < SLOTS &
-    run_sent = run_length & run <= tracked - run_length &
-    tracked - open_windows >= run_length &
-    (!quiet | run_length > 0 | run > 0)
-  ==>
-  var f: flit_t;
-  begin
-    undefine f;
-    f.kind := control;
-    f.seq := write_pointer;
-    f.run := run;
-    for p: position_t do
-      f.bad[p] := false;
-    end;
-    if !isundefined(watched_entry) then
-      if watched_entry < run_length then
-        f.bad[watched_entry + 1] := watched_bad;
-      end;
-    end;
-    f.corrupt := false;
-    send_new(f);
-
-    -- release the closed run
-    if !isundefined(watched_entry) then
-      if watched_entry < run_length then
-        undefine watched_entry;
-        watched_bad := false;
-      else
-        watched_entry := watched_entry - run_length;
-      end;
-    end;
-    tracked := tracked - run_length;
-    run_length := run;
-    run_sent := 0;
+-- The run takes every visible flit in no run, up to RUN_MAX, unless every
+-- frame is open. Without a run or a close the flit carries headers, which
+-- stop once the environment is quiet.
+rule "send control flit"
+  replay_mode = idle & link_count < LINK_DEPTH & write_pointer < SLOTS &
+  run_sent = run_length & port_may_send() &
+  (!quiet | ripe() | tracked > framed() & frame_count < FRAMES)
+==>
+var
+  f: flit_t;
+  run: run_t;
+begin
+  undefine f;
+  f.kind := control;
+  f.seq := write_pointer;
+  f.close := false;
+  for p: position_t do
+    f.bad[p] := false;
   end;
+  f.corrupt := false;
+
+  run := 0;
+  if frame_count < FRAMES then
+    run := tracked - framed();
+    if run > RUN_MAX then
+      run := RUN_MAX;
+    end;
+  end;
+  if ripe() then
+    close_oldest(f);
+  end;
+  f.run := run;
+  if run > 0 then
+    frames[frame_count].seq := write_pointer;
+    frames[frame_count].length := run;
+    frame_count := frame_count + 1;
+  end;
+  send_new(f);
+  run_length := run;
+  run_sent := 0;
 end;
 
 -- replay
@@ -262,6 +341,7 @@ begin
   f.kind := marker;
   f.seq := replay_seq;
   f.run := data_left(replay_seq);
+  f.close := false;
   f.corrupt := false;
   send(f);
   markers_left := markers_left - 1;
@@ -300,12 +380,18 @@ begin
   for s: slot_t do
     store[s] := old[(s + ack_word.count) % SLOTS];
     shift(store[s].seq, ack_word.count);
+    shift(store[s].close_seq, ack_word.count);
   end;
   write_pointer := write_pointer - ack_word.count;
   shift(replay_seq, ack_word.count);
   shift(replay_next, ack_word.count);
   for i: 0..LINK_DEPTH-1 do
     shift(link[i].seq, ack_word.count);
+    shift(link[i].close_seq, ack_word.count);
+  end;
+  for i: frame_index_t do
+    shift(frames[i].seq, ack_word.count);
+    shift(host_frames[i], ack_word.count);
   end;
   shift(expect, ack_word.count);
   shift(frame_start, ack_word.count);
@@ -358,23 +444,61 @@ begin
   lost := false;
 end;
 
-procedure host_accept(f: flit_t);
-var fresh: 0..POINTERS-1;
+-- a close is applied once, when its control flit is accepted for the first
+-- time; a resent closing flit is a repeat and names no frame still open
+procedure host_close(f: flit_t; fresh: boolean);
 begin
-  fresh := distance(next_accept, advance(f.seq, 1));
-  if fresh >= 1 & fresh <= SLOTS then
-    -- bad bits of a frame accepted for the first time
-    for p: position_t do
-      if watch = sent & distance(frame_start, watch_seq) = p - 1 & p - 1 < distance(frame_start, f.seq) then
-        assert f.bad[p] = verdict "closing control flit disagrees with the verdict";
-      else
-        assert !f.bad[p] "bad bit for a flit that had no error";
+  if !fresh then
+    for i: frame_index_t do
+      if i < host_frame_count then
+        assert f.close_seq != host_frames[i] "repeated close taken for an open frame";
       end;
     end;
-    if watch = sent & distance(frame_start, watch_seq) < distance(frame_start, f.seq) then
-      watch := unwatched;
-      undefine watch_seq;
-      verdict := false;
+    return;
+  end;
+
+  assert host_frame_count > 0 & f.close_seq = host_frames[0] "frame closed out of order";
+  for p: position_t do
+    if watch = sent & distance(f.close_seq, watch_seq) = p then
+      assert f.bad[p] = verdict "closing control flit disagrees with the verdict";
+    else
+      assert !f.bad[p] "bad bit for a flit that had no error";
+    end;
+  end;
+  if watch = sent & distance(f.close_seq, watch_seq) <= RUN_MAX then
+    watch := unwatched;
+    undefine watch_seq;
+    verdict := false;
+  end;
+  for i: frame_index_t do
+    if i + 1 < host_frame_count then
+      host_frames[i] := host_frames[i + 1];
+    else
+      undefine host_frames[i];
+    end;
+  end;
+  host_frame_count := host_frame_count - 1;
+end;
+
+procedure host_accept(f: flit_t);
+var
+  fresh: 0..POINTERS-1;
+  first_time: boolean;
+begin
+  fresh := distance(next_accept, advance(f.seq, 1));
+  first_time := fresh >= 1 & fresh <= SLOTS;
+  if f.close then
+    host_close(f, first_time);
+  else
+    for p: position_t do
+      assert !f.bad[p] "bad bit without a close";
+    end;
+  end;
+  if first_time then
+    if f.run > 0 then
+      assert host_frame_count < FRAMES "more frames open than the block allows";
+      host_frames[host_frame_count] := f.seq;
+      host_frame_count := host_frame_count + 1;
     end;
     next_accept := advance(f.seq, 1);
     owed_acks := owed_acks + fresh;
@@ -532,7 +656,7 @@ ruleset guess: run_t do
   rule "host timer expires"
     quiet & link_count = 0 & !ack_word.valid & replay_mode = idle &
     owed_acks = 0 & !owe_request & open_windows = 0 &
-    (run_length = 0 | write_pointer = SLOTS) &
+    (tracked = 0 | write_pointer = SLOTS) &
     (guess = 0 | host_mode != in_sync | position_left > 0 | expect != frame_start)
   ==>
   begin
@@ -567,6 +691,8 @@ begin
   undefine store;
   tracked := 0;
   open_windows := 0;
+  undefine frames;
+  frame_count := 0;
   run_length := 0;
   run_sent := 0;
   undefine watched_entry;
@@ -589,6 +715,8 @@ begin
   owe_request := false;
   undefine marker_seq;
   undefine marker_run;
+  undefine host_frames;
+  host_frame_count := 0;
   lost := false;
   faults := 0;
   fault_limit := limit;
@@ -619,6 +747,10 @@ invariant "host accepts only flits that were sent"
 invariant "replay resends only flits that were stored"
   replay_mode = resend -> distance(replay_next, write_pointer) <= SLOTS;
 
+-- every frame closed at the host and the watched verdict applied
+invariant "the link drains only with every close applied"
+  drained() -> host_frame_count = 0 & watch = unwatched;
+
 -- from every state the link must drain even if the environment goes quiet
 liveness "everything sent is acknowledged and the link is idle"
   quiet & drained();
@@ -639,3 +771,17 @@ cover "hunting host skips garbage run" host_mode = hunting & position_left = RUN
 cover "flit lost inside a frame" lost & host_mode = in_sync & position_left > 0;
 cover "closing flit carries the watched verdict"
   watch = sent & verdict & isundefined(watched_entry);
+cover "two frames open" frame_count = FRAMES;
+cover "close and open in one control flit"
+  link_count > 0 & link[0].kind = control & link[0].close & link[0].run > 0;
+cover "control flit sent only to close"
+  quiet & link_count > 0 & link[0].kind = control & link[0].close & link[0].run = 0;
+cover "replay from inside an unclosed frame"
+  replay_mode = markers & frame_count > 0 &
+  distance(frames[0].seq, replay_seq) >= 1 &
+  distance(frames[0].seq, replay_seq) <= frames[0].length;
+cover "resent close reaches a host that applied it"
+  link_count > 0 & link[0].kind = control & link[0].close & !link[0].corrupt &
+  host_mode = in_sync & position_left = 0 &
+  !(distance(next_accept, advance(link[0].seq, 1)) >= 1 &
+    distance(next_accept, advance(link[0].seq, 1)) <= SLOTS);

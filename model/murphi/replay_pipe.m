@@ -2,8 +2,7 @@
 -- zero: an acknowledgment shifts them all down, to avoid states that differ
 -- only by rotation. Values above SLOTS are behind it. A beat is known by its
 -- sequence number and beat index, and the crc field of a control flit holds
--- the sequence number of the control flit that opened its frame, which
--- stands for the frame CRC.
+-- the sequence number of the first flit that its CRC covers.
 
 const
   SLOTS: 4;
@@ -11,9 +10,9 @@ const
   RUN_MAX: 2;
   MARKERS: 3;
   TRACKED: 2;
-  RUNS: 5;
+  FRAMES: 2;
   TAGS: 1;
-  WINDOW: 10;
+  WINDOW: 8;
   REPLAY_SLOTS: 2;
   REPLAY_WINDOW: 3;
   ACK_MAX: 1;
@@ -29,20 +28,28 @@ type
   timer_t: 0..WINDOW;
   tracked_t: 0..TRACKED;
   entry_index_t: 0..TRACKED-1;
-  run_index_t: 0..RUNS-1;
+  frame_index_t: 0..FRAMES-1;
   kind_t: enum {control, data, marker};
 
   -- run is the run announced by a control flit, data_left for a data flit and
-  -- the run field of a replay start flit; bad and crc are merged into beat 1
-  -- of a control flit on its way from T
+  -- the run field of a replay start flit. close and close_seq are set at
+  -- issue, bad and crc are merged into beat 1 of a control flit on its way
+  -- from T.
   beat_t: record
     valid: boolean;
     kind: kind_t;
     beat: beat_index_t;
     seq: pointer_t;
     run: run_t;
+    close: boolean;
+    close_seq: pointer_t;
     bad: array [position_t] of boolean;
     crc: pointer_t;
+  end;
+
+  frame_t: record
+    seq: pointer_t;
+    length: position_t;
   end;
 
   entry_t: record
@@ -62,27 +69,36 @@ type
 
 var
   -- tracker, oldest first: entries closed and awaiting their release pulse,
-  -- then the runs not yet closed, then visible flits not in a run
+  -- then the open frames in order, then visible flits in no run. The frame
+  -- queue runs from the close head (frame 0) to the newest frame, and the
+  -- youngest unissued frames have no closing flit issued yet. ripe,
+  -- issued_last and run_ready are the registered offers to the assembler.
   tracker: array [entry_index_t] of entry_t;
   tracked: tracked_t;
   releasing: tracked_t;
-  runs: array [run_index_t] of run_t;
-  run_count: 0..RUNS;
-  data_issued: tracked_t;
+  frames: array [frame_index_t] of frame_t;
+  frame_count: 0..FRAMES;
+  unissued: 0..FRAMES;
+  ripe: boolean;
+  issued_last: boolean;
+  run_ready: run_t;
 
-  -- assembler: the issue stage and stages M, I and A
+  -- assembler: the issue stage with the data flits left in the announced
+  -- run, and stages M, I and A
   issue_seq: outstanding_t;
   issue_flit: beat_t;
+  run_left: run_t;
   stage_m: beat_t;
   stage_i: beat_t;
   stage_a: beat_t;
 
-  -- transmit: T, the port output register, skid and replay twin
+  -- transmit: T, the port output register, skid and replay twin, and the
+  -- first flit of the running CRC
   stage_t: beat_t;
   port: beat_t;
   skid: beat_t;
   twin: beat_t;
-  frame_open: pointer_t;
+  crc_start: pointer_t;
 
   -- replay: buffer with its side table, pointers, marker and resend
   -- sequencing, macro read register
@@ -100,12 +116,15 @@ var
 
   -- port observer: flits sent for the first time, each as first sent, the
   -- next sequence number due, the beat 1 due after a beat 0, the last
-  -- control flit sent first and the replay start flits just seen
+  -- control flit sent first, the frames opened and not yet closed at the
+  -- port, and the replay start flits just seen
   sent: outstanding_t;
   first: array [slot_t] of beat_t;
   expect: pointer_t;
   beat_due: beat_t;
   last_control: pointer_t;
+  port_frames: array [frame_index_t] of pointer_t;
+  port_frame_count: 0..FRAMES;
   marker_seq: pointer_t;
   markers_seen: 0..MARKERS;
 
@@ -141,6 +160,7 @@ begin
   if b.valid then
     shift(b.seq, n);
     shift(b.crc, n);
+    shift(b.close_seq, n);
   end;
 end;
 
@@ -152,33 +172,32 @@ end;
 
 -- tracker
 
-function run_start(r: run_index_t): tracked_t;
-var start: 0..TRACKED * RUNS;
+function frame_start(i: frame_index_t): tracked_t;
+var start: 0..TRACKED * (FRAMES + 1);
 begin
   start := releasing;
-  for i: run_index_t do
-    if i < r then
-      start := start + runs[i];
+  for j: frame_index_t do
+    if j < i then
+      start := start + frames[j].length;
     end;
   end;
   return start;
 end;
 
-function opened(): tracked_t;
+function unsent(): tracked_t;
 begin
-  return run_start(run_count - 1) + runs[run_count - 1];
+  return tracked - frame_start(frame_count);
 end;
 
-function tail_issued(): tracked_t;
+-- timers are compared with limit 1 for the registered flag, which is one
+-- cycle old when it is used
+function frame_below(i: frame_index_t; limit: 0..1): boolean;
+var first_entry: tracked_t;
 begin
-  return releasing + data_issued - run_start(run_count - 1);
-end;
-
-function window_past(first_entry: tracked_t; length: run_t): boolean;
-begin
-  for i: entry_index_t do
-    if i >= first_entry & i < first_entry + length then
-      if tracker[i].timer > 0 then
+  first_entry := frame_start(i);
+  for e: entry_index_t do
+    if e >= first_entry & e < first_entry + frames[i].length then
+      if tracker[e].timer > limit then
         return false;
       end;
     end;
@@ -186,12 +205,20 @@ begin
   return true;
 end;
 
--- every flit of the run that the next control flit closes is past its
--- window; that run is the one the assembler opened last, while closing
--- flits of older runs may still be in the pipeline
-function run_closable(): boolean;
+function issue_head(): frame_index_t;
 begin
-  return window_past(run_start(run_count - 1), runs[run_count - 1]);
+  return frame_count - unissued;
+end;
+
+-- the oldest frame without a closing flit is past every window now
+function head_past(): boolean;
+begin
+  return unissued > 0 & frame_below(issue_head(), 0);
+end;
+
+function close_ready(): boolean;
+begin
+  return ripe & !issued_last;
 end;
 
 -- issue stage
@@ -201,85 +228,101 @@ begin
   return !hold_new & issue_seq < slot_limit & !issue_flit.valid;
 end;
 
-function data_due(): boolean;
+function boundary_free(): boolean;
 begin
-  return tail_issued() < runs[run_count - 1];
+  return can_issue_new() & run_left = 0;
 end;
 
-function control_allowed(run: run_t): boolean;
-begin
-  return can_issue_new() & !data_due() & run_closable() &
-         run + opened() <= tracked & run_count < RUNS;
-end;
-
-procedure issue(choice: 0..RUN_MAX+1; var m: beat_t);
+procedure issue(want: boolean; var m: beat_t; var closing: boolean);
 var f: beat_t;
 begin
   drop(m);
+  closing := false;
   if issue_flit.valid then
     m := issue_flit;
     m.beat := 1;
+    if m.kind = control then
+      run_left := m.run;
+    end;
     drop(issue_flit);
-  elsif can_issue_new() & data_due() then
+  elsif can_issue_new() & run_left > 0 then
     drop(f);
     f.valid := true;
     f.kind := data;
     f.beat := 0;
     f.seq := issue_seq;
-    f.run := runs[run_count - 1] - tail_issued();
-    data_issued := data_issued + 1;
+    f.run := run_left;
+    f.close := false;
+    run_left := run_left - 1;
     issue_seq := issue_seq + 1;
     m := f;
     issue_flit := f;
-  elsif choice > 0 then
-    -- the rule guard checked the choice on the registered state
-    drop(f);
-    f.valid := true;
-    f.kind := control;
-    f.beat := 0;
-    f.seq := issue_seq;
-    f.run := choice - 1;
-    runs[run_count] := choice - 1;
-    run_count := run_count + 1;
-    issue_seq := issue_seq + 1;
-    m := f;
-    issue_flit := f;
+  elsif boundary_free() then
+    assert head_past() -> close_ready() "frame past its windows not closed at a free flit boundary";
+    if want | run_ready > 0 | close_ready() then
+      drop(f);
+      f.valid := true;
+      f.kind := control;
+      f.beat := 0;
+      f.seq := issue_seq;
+      f.run := run_ready;
+      f.close := close_ready();
+      if f.close then
+        assert head_past() "closing flit issued while a window of its frame is open";
+        f.close_seq := frames[issue_head()].seq;
+        unissued := unissued - 1;
+        closing := true;
+      end;
+      if run_ready > 0 then
+        assert run_ready <= unsent() "run beyond the visible flits";
+        assert frame_count < FRAMES "more frames open than the queue holds";
+        frames[frame_count].seq := issue_seq;
+        frames[frame_count].length := run_ready;
+        frame_count := frame_count + 1;
+        unissued := unissued + 1;
+      end;
+      issue_seq := issue_seq + 1;
+      m := f;
+      issue_flit := f;
+    end;
   end;
 end;
 
 -- T to the port: CRC fold and the bad bits of the closing flit
 
 procedure merge(var b: beat_t);
-var length: run_t;
+var
+  length: position_t;
+  first_entry: tracked_t;
 begin
   if b.kind = control & b.beat = 1 then
-    length := runs[0];
-    assert window_past(releasing, length) "closing flit merged while a window of its run is open";
+    b.crc := crc_start;
+    crc_start := advance_pointer(b.seq, 1);
+    for p: position_t do
+      b.bad[p] := false;
+    end;
+  end;
+  if b.kind = control & b.beat = 1 & b.close then
+    -- close_done: the frame at the close head moves to release
+    assert frame_count > unissued "closing flit reaches T with no frame at the close head";
+    assert b.close_seq = frames[0].seq "closing flit names another frame than the close head";
+    assert frame_below(0, 0) "closing flit merged while a window of its frame is open";
+    length := frames[0].length;
+    first_entry := releasing;
     for p: position_t do
       if p <= length then
-        b.bad[p] := tracker[releasing + p - 1].bad;
-      else
-        b.bad[p] := false;
+        b.bad[p] := tracker[first_entry + p - 1].bad;
       end;
     end;
-    if isundefined(frame_open) then
-      b.crc := b.seq;
-    else
-      b.crc := frame_open;
-    end;
-    frame_open := b.seq;
-
-    -- close_done: the oldest run moves to release
     releasing := releasing + length;
-    data_issued := data_issued - length;
-    for i: run_index_t do
-      if i + 1 < run_count then
-        runs[i] := runs[i + 1];
+    for i: frame_index_t do
+      if i + 1 < frame_count then
+        frames[i] := frames[i + 1];
       else
-        undefine runs[i];
+        undefine frames[i];
       end;
     end;
-    run_count := run_count - 1;
+    frame_count := frame_count - 1;
   end;
 end;
 
@@ -294,6 +337,7 @@ begin
   b.kind := marker;
   b.beat := beat;
   b.seq := seq;
+  b.close := false;
   if beat = 1 then
     if buffer[seq % SLOTS][1].kind = data then
       b.run := buffer[seq % SLOTS][1].run;
@@ -371,6 +415,31 @@ end;
 
 -- port observer
 
+-- a close names the oldest frame open at the port, and bad bits stand only
+-- in a closing flit for flits of its frame
+procedure observe_frames(b: beat_t);
+begin
+  if b.close then
+    assert port_frame_count > 0 & b.close_seq = port_frames[0] "frames close out of order";
+    for i: frame_index_t do
+      if i + 1 < port_frame_count then
+        port_frames[i] := port_frames[i + 1];
+      else
+        undefine port_frames[i];
+      end;
+    end;
+    port_frame_count := port_frame_count - 1;
+  else
+    for p: position_t do
+      assert !b.bad[p] "bad bit without a close";
+    end;
+  end;
+  if b.run > 0 then
+    port_frames[port_frame_count] := b.seq;
+    port_frame_count := port_frame_count + 1;
+  end;
+end;
+
 procedure observe(b: beat_t);
 begin
   if beat_due.valid then
@@ -412,18 +481,23 @@ begin
     assert b.seq = sent "flit skipped";
     if b.kind = control then
       if isundefined(last_control) then
-        assert b.crc = b.seq "CRC does not cover its frame";
+        assert b.crc = 0 "CRC does not cover the flits since the previous control flit";
       else
-        assert b.crc = last_control "CRC does not cover its frame";
+        assert b.crc = advance_pointer(last_control, 1) "CRC does not cover the flits since the previous control flit";
       end;
       last_control := b.seq;
+      observe_frames(b);
     end;
     first[b.seq % SLOTS] := b;
     sent := sent + 1;
   else
     assert b.kind = first[b.seq % SLOTS].kind & b.run = first[b.seq % SLOTS].run "resent flit differs from the first";
     if b.kind = control then
-      assert b.bad = first[b.seq % SLOTS].bad & b.crc = first[b.seq % SLOTS].crc "resent flit differs from the first";
+      assert b.bad = first[b.seq % SLOTS].bad & b.crc = first[b.seq % SLOTS].crc &
+             b.close = first[b.seq % SLOTS].close "resent flit differs from the first";
+      if b.close then
+        assert b.close_seq = first[b.seq % SLOTS].close_seq "resent flit differs from the first";
+      end;
     end;
   end;
   expect := advance_pointer(expect, 1);
@@ -432,8 +506,11 @@ end;
 -- one clock cycle
 
 procedure clock(ready: boolean; late_error: 0..TAGS; alloc: 0..TAGS;
-                word: ack_word_t; choice: 0..RUN_MAX+1);
+                word: ack_word_t; want: boolean);
 var
+  ripe_next: boolean;
+  run_ready_next: run_t;
+  closing: boolean;
   advance: boolean;
   take: boolean;
   incoming: beat_t;
@@ -444,6 +521,16 @@ var
   old_buffer: array [slot_t] of array [beat_index_t] of beat_t;
   old_first: array [slot_t] of beat_t;
 begin
+  -- registered offers, from the state before this edge
+  ripe_next := unissued > 0 & frame_below(issue_head(), 1);
+  run_ready_next := 0;
+  if frame_count < FRAMES then
+    run_ready_next := unsent();
+    if run_ready_next > RUN_MAX then
+      run_ready_next := RUN_MAX;
+    end;
+  end;
+
   advance := !skid.valid;
   take := port.valid & ready;
 
@@ -505,12 +592,16 @@ begin
   end;
 
   -- beat pipeline
+  closing := false;
   if advance then
     stage_t := stage_a;
     stage_a := stage_i;
     stage_i := stage_m;
-    issue(choice, stage_m);
+    issue(want, stage_m, closing);
   end;
+  ripe := ripe_next;
+  issued_last := closing;
+  run_ready := run_ready_next;
 
   -- tracker: matches register one cycle later, windows count down, one
   -- release pulse a cycle, one newly visible flit a cycle
@@ -591,7 +682,11 @@ begin
     shift_beat(read_register, count);
     shift_beat(finish, count);
     shift_beat(beat_due, count);
-    shift(frame_open, count);
+    shift(crc_start, count);
+    for i: frame_index_t do
+      shift(frames[i].seq, count);
+      shift(port_frames[i], count);
+    end;
     shift(replay_seq, count);
     shift(read_pointer, count);
     shift(expect, count);
@@ -640,25 +735,26 @@ begin
   return w;
 end;
 
-function choice_useful(choice: 0..RUN_MAX+1): boolean;
+-- headers or credits matter only where they start a control flit
+function want_useful(want: boolean): boolean;
 begin
-  if choice = 0 then
+  if !want then
     return true;
   end;
-  return !skid.valid & !issue_flit.valid & !data_due() & control_allowed(choice - 1);
+  return !skid.valid & boundary_free() & run_ready = 0 & !close_ready();
 end;
 
 ruleset ready: boolean; late_error: 0..TAGS; alloc: 0..TAGS; code: 0..SLOTS+2;
-        choice: 0..RUN_MAX+1 do
+        want: boolean do
   rule "clock"
     (!ready | port.valid) &
     (alloc = TAGS | tracked - (releasing > 0 ? 1 : 0) < TRACKED) &
     (late_error = TAGS | exists i: entry_index_t do
        i < tracked & tracker[i].timer > 0 & tracker[i].tag = late_error end) &
-    legal_word(code) & choice_useful(choice)
+    legal_word(code) & want_useful(want)
   ==>
   begin
-    clock(ready, late_error, alloc, make_word(code), choice);
+    clock(ready, late_error, alloc, make_word(code), want);
   end;
 end;
 
@@ -667,12 +763,15 @@ begin
   undefine tracker;
   tracked := 0;
   releasing := 0;
-  undefine runs;
-  runs[0] := 0;
-  run_count := 1;
-  data_issued := 0;
+  undefine frames;
+  frame_count := 0;
+  unissued := 0;
+  ripe := false;
+  issued_last := false;
+  run_ready := 0;
   issue_seq := 0;
   drop(issue_flit);
+  run_left := 0;
   drop(stage_m);
   drop(stage_i);
   drop(stage_a);
@@ -680,7 +779,7 @@ begin
   drop(port);
   drop(skid);
   drop(twin);
-  undefine frame_open;
+  crc_start := 0;
   undefine buffer;
   write_pointer := 0;
   hold_new := false;
@@ -697,6 +796,8 @@ begin
   expect := 0;
   drop(beat_due);
   undefine last_control;
+  undefine port_frames;
+  port_frame_count := 0;
   undefine marker_seq;
   markers_seen := 0;
   slot_limit := slots;
@@ -719,8 +820,8 @@ end;
 invariant "issued flits stay within the replay slots"
   issue_seq <= SLOTS & write_pointer <= issue_seq & sent <= write_pointer;
 
-invariant "the run queue never limits the assembler"
-  run_count < RUNS;
+invariant "frames without a closing flit are the youngest"
+  unissued <= frame_count;
 
 -- scenarios the run must reach
 
@@ -734,5 +835,19 @@ cover "closing flit carries a bad bit"
 cover "resent closing flit carries a bad bit"
   read_register.valid & read_register.kind = control & read_register.beat = 1 &
   (read_register.bad[1] | read_register.bad[2]);
-cover "two closing flits in the pipeline" run_count >= 3;
+cover "two closing flits in the pipeline" frame_count - unissued = FRAMES;
+cover "two frames open" frame_count = FRAMES;
+cover "closing flit opens a frame"
+  port.valid & port.kind = control & port.beat = 1 & port.close & port.run > 0;
+cover "control flit sent only to close"
+  port.valid & port.kind = control & port.beat = 1 & port.close & port.run = 0;
+cover "replay starts inside an unclosed frame"
+  replay_state = markers & frame_count > 0 &
+  exists i: frame_index_t do
+    i < frame_count & replay_seq != frames[i].seq &
+    (replay_seq + POINTERS - frames[i].seq) % POINTERS <= frames[i].length
+  end;
+cover "resent closing flit"
+  read_register.valid & read_register.kind = control & read_register.beat = 1 &
+  read_register.close;
 cover "window full" issue_seq = slot_limit & slot_limit = SLOTS;
