@@ -5,7 +5,11 @@ The plan was reviewed against the requirements alone by working concrete
 cases through it. Each row gives the failing case, its severity, the fix (or
 the reason for none) and the test or run that covers it. Rows DR-1 to DR-12
 come from the first review of the plan, rows R2-1 to R2-4 from a second one,
-and rows W-1 to W-4 from the work on the specification and RTL.
+rows R3-1 to R3-18 from a review of the changed frame rule (the
+specification's interface and specification pages against the requirements,
+worked through an isolated read, sustained reads with headers, a late error
+in a window's last cycle, a replay inside an open frame and each reset
+alone), and rows W-1 to W-7 from the work on the specification and RTL.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +104,8 @@ and rows W-1 to W-4 from the work on the specification and RTL.
      - One tap for all four gates puts far registers 360 to 460 ps from the
        pin.
      - serious
-     - Gates at their regions' centroids on balanced trunk arms, budget 150
-       + 35 + 160 ps.
+     - Gates where their regions' farthest flops are nearest, on balanced
+       trunk arms, budget 150 + 25 + 165 ps.
      - clock tree report per region and gate (not yet run)
    * - DR-12
      - The FIFO macros do not fit above a central replay row.
@@ -114,16 +118,15 @@ and rows W-1 to W-4 from the work on the specification and RTL.
      - Runs opened by age hold every data flit until its verdict is known,
        about 32 ns after it arrives, although the requirements forward read
        data ahead of the verdict.
-     - moderate
-     - Open. The early frame policy opens runs at once and holds only the
-       closing flit, but the port then idles while each close waits, since
-       every control flit closes the open frame. By estimate, not yet
-       measured, the sustained port figure falls to about 845 beats per
-       1000 cycles against the goal of 990, so the default stays with runs
-       opened by age. Control flits that carry headers inside an open frame
-       without closing it, as the case suggests, would remove the conflict
-       and are not built.
-     - bench run ``ring`` (early policy), ``workload`` (default)
+     - serious
+     - Runs open as soon as their data is visible. Frames close later and in
+       order: each control flit, header-only ones included, closes at most
+       the oldest frame whose windows have all ended and names it by the
+       sequence number of its opening control flit. The age policy is
+       removed.
+     - bench runs ``isolated`` (visibility to first beat, no beat after its
+       window), ``workload`` (both figures at least 990), ``poison``; link
+       and pipeline models
    * - R2-2
      - After a replay request the block resends a data flit directly after
        other data flits, and the host can't find where control flits
@@ -150,6 +153,141 @@ and rows W-1 to W-4 from the work on the specification and RTL.
      - One beat is dropped only when the beat phase shows that a read was
        split.
      - bench run ``reset_core`` (access in the first cycle after the reset)
+   * - R3-1
+     - A replay start flit's ``run`` counted only stored flits, so a replay
+       from inside a run not yet fully sent would make the host take the
+       run's next new data flit as a control flit.
+     - serious
+     - The specification now states what the block does: ``run`` counts the
+       announced run's data flits from ``ack_seq`` on, sent or not, from
+       the side table of flits left in each run.
+     - bench run ``replay`` (replay inside a run being sent)
+   * - R3-2
+     - At the link rate the port can carry only 941 beats per 1000 cycles,
+       below the 990 goal, and the sustained run's pacing was not stated.
+     - serious
+     - The specification states that the sustained run holds ``phy_ready``
+       high and that paced runs check integrity, not throughput.
+     - bench runs ``workload`` and ``paced``
+   * - R3-3
+     - The rule is stated through internal events, so it could not be
+       checked at the ports.
+     - serious
+     - The interface page gives port-level bounds: an error at most 24
+       mem_clk cycles after the second beat is always carried, one
+       ``WINDOW`` core cycles plus 6 mem_clk cycles or more after it is
+       always dropped and counted, and a closing flit leaves no earlier
+       than ``WINDOW`` cycles after its last read.
+     - bench scoreboard (every close and every error)
+   * - R3-4
+     - The sizing text gave about 50 cycles of tracker hold and runs of one
+       or two flits; one close per control flit keeps the number of open
+       frames where a burst left it, so frames stay open up to about 64
+       cycles and runs hold three or four flits.
+     - moderate
+     - Sizing and throughput text corrected; the measured peak of
+       unreleased flits is reported by the workload run.
+     - bench run ``workload`` (``peak_unreleased_flits``)
+   * - R3-5
+     - Control flits with nothing in them could be sent while eight frames
+       were open.
+     - moderate
+     - The tracker offers no run while eight frames are open, so visible
+       flits alone do not send a control flit; the specification says so.
+     - bench scoreboard (no control flit without run, close, headers or
+       credits)
+   * - R3-6
+     - Whether a control flit that closes one of eight open frames may open
+       a run was not defined.
+     - moderate
+     - A frame counts as open until its closing flit passes the transmit
+       stage, so such a flit opens no run; stated on the interface page.
+     - bench scoreboard (at most eight open frames)
+   * - R3-7
+     - The window's edge and the sampling of the bad bits were not defined,
+       and the margin was given as three cycles where it is two to three.
+     - moderate
+     - The interface page states that a match in the window's last cycle is
+       carried; the margin is corrected.
+     - bench run ``late_edge``
+   * - R3-8
+     - A tag reused within the error window lets one error mark two reads.
+     - moderate
+     - The controller must not reuse a tag within 24 mem_clk cycles of the
+       read that last carried it; stated on the interface page. The block
+       has no check of its own.
+     - none (a constraint on the controller)
+   * - R3-9
+     - The CRC of a control flit resent after a replay from inside its span
+       covers flits that are not resent.
+     - moderate
+     - Spans are defined by sequence number, and the receiver keeps a
+       span's flits received before ``ack_seq``.
+     - bench run ``replay`` (CRC of every resent control flit)
+   * - R3-10
+     - Repeated closes after a replay and the counting of ``POISONED`` were
+       loosely stated.
+     - minor
+     - The host applies the first copy of a close; ``POISONED`` counts
+       once, at the first send.
+     - bench runs ``replay`` and ``poison``
+   * - R3-11
+     - Clock gating could stop a window timer or delay an error during the
+       idle gap after an isolated read.
+     - moderate
+     - The assembly region never stops while a flit is tracked, and the
+       error FIFO's core side runs on the ungated clock; stated on the
+       interface page.
+     - bench run ``isolated`` (default idle timeouts)
+   * - R3-12
+     - After a memory reset the bound on ``rd_ready`` depends on closes
+       that the port can hold up, and fillers had no window.
+     - moderate
+     - Stated: fillers and flits marked bad count as past their windows,
+       and ``rd_ready`` waits for the closes.
+     - bench run ``reset_mem``
+   * - R3-13
+     - Clearing the mem side's Gray pointers changes several bits at once,
+       which the core side could take as new flits or errors.
+     - moderate
+     - The core side is in reset from the asynchronous assertion of the
+       memory reset, before the mem side's pointers clear at the next
+       mem_clk edge, and leaves it only after the synchronized release.
+     - bench run ``reset_mem`` (one phase only; a sweep of phases is not
+       run)
+   * - R3-14
+     - After a core reset, open frames, a flit cut after its first beat and
+       the configuration's reset values were not stated.
+     - moderate
+     - Stated on the interface page: the host retrains, and unclosed frames
+       are unverified.
+     - bench run ``reset_core``
+   * - R3-15
+     - A ring reset during a configuration transfer could give the core
+       reset values, and the next write sends defaults for every register.
+     - moderate
+     - The held copy has no reset (W-5). Software must rewrite every
+       configuration register after a ring reset; stated.
+     - bench runs ``reset_ring`` and ``ring_reset_capture``
+   * - R3-16
+     - The latency statements were not testable.
+     - minor
+     - The ``isolated`` run measures and bounds the latency from visibility
+       to the first beat.
+     - bench run ``isolated``
+   * - R3-17
+     - No bound was given for the flits between a data flit and its close,
+       which the host needs to size its buffer.
+     - minor
+     - Fewer than 100 while the port is not held; stated.
+     - none (derived)
+   * - R3-18
+     - Small gaps in the link field: ``bad`` above the run, a replay start
+       flit's template and headers, values above 8, and how the CRC is
+       checked.
+     - minor
+     - Stated on the interface page.
+     - bench scoreboard
    * - W-1
      - A run of eight released at once advances the Gray-coded release
        count by eight, and the mem side can sample a wrong value.
@@ -166,8 +304,9 @@ and rows W-1 to W-4 from the work on the specification and RTL.
      - After a ring reset alone the request toggle differs from the core's
        acknowledge, and the core would take the ring's reset values.
      - moderate
-     - The held copy carries a valid flag that a ring reset clears; the
-       core acknowledges without taking an invalid copy.
+     - The held copy has no reset and changes only at a send (see W-5), so
+       the core can only take a set that was sent. The valid flag that
+       first fixed this is removed.
      - bench run ``reset_ring``
    * - W-4
      - After a memory reset the mem side could accept new flits while the
@@ -183,9 +322,11 @@ and rows W-1 to W-4 from the work on the specification and RTL.
        ``cfg_loaded`` set, and the ring node does not send again until the
        next register write.
      - moderate
-     - Open. A reset-domain crossing that the crossing check does not judge;
-       found by reading the ring node and configuration crossing.
-     - none yet
+     - The held copy has no reset and is loaded only by a send, which waits
+       for the acknowledgment of the one before, so it never changes while
+       the core may capture it. A ring reset now changes only the request
+       toggle, which crosses through a synchronizer.
+     - bench run ``ring_reset_capture``
    * - W-6
      - The framing count read with a flit's tag loads on every core_clk edge,
        so it can sample a tag store entry that the memory side is writing.
@@ -193,6 +334,15 @@ and rows W-1 to W-4 from the work on the specification and RTL.
      - None needed for function: only the value taken at the allocation
        edge is used, which the qualified crossing scheme covers.
      - crossings check at sign-off
+   * - W-7
+     - The status copy crosses the other way with the same scheme, and a
+       core reset clears it. A core reset that lands in the ring_clk cycle
+       that captures it can give the ring one status set that mixes old and
+       cleared counts.
+     - minor
+     - Open. Only the status counters are affected, and the next status
+       transfer overwrites them. Found by reasoning about the W-5 fix.
+     - none
    * - M1
      - A flit lost whole at the end of traffic is never recovered, because
        the block keeps no replay timer (link model counterexample).
@@ -201,12 +351,15 @@ and rows W-1 to W-4 from the work on the specification and RTL.
        repeats its request from its next expected flit.
      - link model; no bench case yet
    * - M2
-     - With the early frame policy, a closing flit that checks the oldest
-       unclosed run instead of the one opened last can leave while a window
-       of its own run is open (pipeline model counterexample).
+     - A closing flit that checks the oldest frame not yet closed at T,
+       instead of the oldest without a closing flit, can leave while a
+       window of its frame is open (pipeline model counterexample, found
+       under the first rule and kept as an assertion under the new one).
      - serious
-     - ``run_closable`` checks the run opened last, as the tracker does.
-     - pipeline model; no bench case yet
+     - ``close_ready`` checks the frame at the issue head; the pipeline
+       model asserts at every free flit boundary that a frame past its
+       windows is closed there and that no close falls inside a window.
+     - pipeline model; bench run ``model_cases``
    * - M3
      - A host that lost its framing after taking every flit cannot realign
        until new traffic comes, because a request naming an unsent flit is

@@ -218,7 +218,8 @@ Clock plan
 core_clk enters at the south edge in the central column and runs up a planned
 trunk of placed buffers on the upper routing layers with a non-default rule.
 The trunk feeds four regional clock gates, each an integrated clock gate with
-its test enable on ``scan_en``, placed near the centroid of its region:
+its test enable on ``scan_en``, placed where the farthest flop of its region
+is nearest, which keeps the deepest leaf tree short:
 
 .. list-table::
    :header-rows: 1
@@ -253,12 +254,12 @@ core_clk flops sit behind a regional gate.
      - Budget
    * - trunk, pin to gate
      - 150 ps
-   * - gate
-     - 35 ps
+   * - gate (ICGx2, low threshold)
+     - 25 ps
    * - leaf tree
-     - 160 ps
+     - 165 ps
    * - total, limit 350 ps
-     - 345 ps
+     - 340 ps
 
 Each gate's enable flop is a leaf of the ungated branch, placed beside its
 gate and driving nothing else. Because the gate's clock arrives early, about

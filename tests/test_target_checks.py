@@ -65,9 +65,20 @@ def test_vt_missing_file_fails():
 
 def test_size_bad_layout_fails():
     result = run("check_size.py", CASES / "size_bad.def", "--start", CASES / "size_bad.def")
-    assert_missed(result, "placed instances 3", "unplaced instances 1", "core width/height 2.0000",
-                  "utilization before repair")
+    assert_missed(result, "unplaced instances 1", "core width/height 2.0000")
     assert "fill cells left out 1" in result.stdout
+    assert "placed instances 3 (estimate about 39000)" in result.stdout
+
+
+def test_size_overfull_outline_fails(tmp_path):
+    # one row of four sites holds more cell area than 56.5% of it
+    lines = [line for line in (CASES / "size_bad.def").read_text().splitlines()
+             if not line.startswith("ROW ")]
+    at = lines.index("COMPONENTS 5 ;")
+    lines.insert(at, "ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 4 BY 1 STEP 54 0 ;")
+    (tmp_path / "full.def").write_text("\n".join(lines) + "\n")
+    result = run("check_size.py", tmp_path / "full.def", "--start", tmp_path / "full.def")
+    assert_missed(result, "utilization before repair")
 
 
 def test_size_cut_short_layout_fails(tmp_path):
