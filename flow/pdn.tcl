@@ -30,13 +30,24 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# small macros: dense wide M5 straps over their M4 supply pins
+# FIFO macros: dense wide M5 straps over their M4 supply pins
 # With the sparse default straps their few supply pins met the M6 straps through a handful of
 # two-cut vias, which dropped 20 to 28 mV at these macros. The core M6 straps stay over them.
-define_pdn_grid -name small_macros -voltage_domains CORE -macro -cells $small_macro_masters -halo $macro_halo
-strap small_macros M5 $small_macro_strap_m5
-add_pdn_connect -grid small_macros -layers {M4 M5}
-add_pdn_connect -grid small_macros -layers {M5 M6}
+define_pdn_grid -name fifo_macros -voltage_domains CORE -macro -cells $fifo_macro_masters -halo $macro_halo
+strap fifo_macros M5 $small_macro_strap_m5
+add_pdn_connect -grid fifo_macros -layers {M4 M5}
+add_pdn_connect -grid fifo_macros -layers {M5 M6}
+
+# header macros: the same M5 straps, and short M7 straps from each M6 strap to the M8 strap above
+# A macro grid's own layer replaces the core's straps over the macro and its halo, so these M7
+# straps must cross the M6 and M8 straps of both rails over every macro, or the macro loses a rail.
+define_pdn_grid -name header_macros -voltage_domains CORE -macro -cells $header_macro_masters -halo $macro_halo
+strap header_macros M5 $small_macro_strap_m5
+strap header_macros M7 $header_strap_m7
+add_pdn_connect -grid header_macros -layers {M4 M5}
+add_pdn_connect -grid header_macros -layers {M5 M6}
+add_pdn_connect -grid header_macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid header_macros -layers {M7 M8}
 
 # other macros: M5 straps over their M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo

@@ -44,13 +44,16 @@ set rail_width 0.018
 set strap_m5 {0.12 5.4 0.3}
 set strap_m6 {0.288 5.4 0.513}
 set strap_m7 {0.544 10.8 2.0}
-# M8 carries no signals, so its straps are twice as dense as M9's. That puts both rails over the
-# macros at the north edge.
-set mesh_m8 {1.6 5.4 4.0}
-set mesh_m9 {1.6 10.8 6.0}
+# M8 carries no signals, so its straps are twice as dense as M9's. Each M8 strap lies over the M6
+# strap of its rail and each M9 strap over an M7 strap, so that the vias stack and no current runs
+# along M7 or M8 to reach the next via.
+set mesh_m8 {1.6 5.4 0.513}
+set mesh_m9 {1.6 10.8 2.0}
 set macro_strap_m5 {0.12 5.4 1.0}
-set small_macro_masters {fakeregfile_64x64 fakeram7_64x28}
+set fifo_macro_masters {fakeregfile_64x64}
+set header_macro_masters {fakeram7_64x28}
 set small_macro_strap_m5 {0.312 1.08 0.3}
+set header_strap_m7 {0.544 5.4 1.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
