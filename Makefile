@@ -2,8 +2,11 @@ BUILD ?= build/ufp
 TRACKED_FLITS ?=
 FLOW_THREADS ?= 4
 FLOW_SDC ?= constraints/ufp_func.sdc
+# folder of sign-off's SPEF files (SS.spef, FF.spef) of this routed layout, for the ECO's first round
+FLOW_PARASITICS ?=
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
 export TMPDIR ?= /tmp
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -54,7 +57,10 @@ $(BUILD)/stamps/grt: $(BUILD)/5_cts.odb flow/grt.tcl scripts/clock_report.tcl $(
 $(BUILD)/stamps/route: $(BUILD)/6_grt.odb flow/route.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
 
-$(BUILD)/stamps/final: $(BUILD)/7_route.odb flow/final.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/stamps/eco: $(BUILD)/7_route.odb flow/eco.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION) $(FLOW_PARASITICS))
+
+$(BUILD)/stamps/final: $(BUILD)/7_eco.odb flow/final.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
 
 $(BUILD)/stamps/gds: $(BUILD)/8_final.def flow/gds.py flow/settings.tcl FORCE
@@ -65,7 +71,7 @@ POWER_RUNS := idle workload
 $(POWER_RUNS:%=$(BUILD)/stamps/activity-%): $(BUILD)/stamps/activity-%: $(BUILD)/8_final.v $(SIM_CELLS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) scripts/ufp_power_tb.sv design.json FORCE
 	$(call stamp,$* $(SIM_VERSION))
 
-$(POWER_RUNS:%=$(BUILD)/stamps/power-%): $(BUILD)/stamps/power-%: $(BUILD)/power/%.vcd $(BUILD)/8_final.def $(BUILD)/7_route.spef \
+$(POWER_RUNS:%=$(BUILD)/stamps/power-%): $(BUILD)/stamps/power-%: $(BUILD)/power/%.vcd $(BUILD)/8_final.def $(BUILD)/7_eco.spef \
   scripts/power_report.tcl tools/hooks/power_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$* $(PNR_VERSION))
 
@@ -95,6 +101,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/8_final.odb
 gds: $(BUILD)/8_final.gds
 power: $(POWER_RUNS:%=$(BUILD)/power/%.txt)
@@ -142,11 +149,11 @@ ci:
 
 # targets that sign-off does not measure, on the final layout
 # A failed power step leaves no totals behind, so that the power target fails and the others still run.
-targets: $(BUILD)/8_final.odb $(BUILD)/3_pdn.odb $(BUILD)/7_route.odb
+targets: $(BUILD)/8_final.odb $(BUILD)/3_pdn.odb $(BUILD)/7_eco.odb
 	@$(MAKE) --no-print-directory power || rm -f $(BUILD)/power/idle.txt $(BUILD)/power/workload.txt
 	BUILD=$(BUILD) LAYOUT_DEF=$(BUILD)/8_final.def START_DEF=$(BUILD)/3_pdn.def \
 	  IDLE_POWER=$(BUILD)/power/idle.txt WORKLOAD_POWER=$(BUILD)/power/workload.txt \
-	  CLOCK_REPORT=$(BUILD)/reports/7_route_clock.rpt PYTHON=$(PYTHON) scripts/check_targets.sh
+	  CLOCK_REPORT=$(BUILD)/reports/7_eco_clock.rpt PYTHON=$(PYTHON) scripts/check_targets.sh
 
 # the whole sign-off, then the project's own checks on the same build
 # The configuration names the release build's files. Any other build gets a copy that names its own.
@@ -159,13 +166,14 @@ $(BUILD)/signoff/ufp.toml: signoff/ufp.toml
 
 signoff: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG)
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --out $(BUILD)/signoff/full || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory targets || failed="$$failed targets"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory scan-sim $(FINAL_SIM) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim $(FINAL_SIM) || failed="$$failed reset-sim"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-	@echo "signoff: sign-off, targets, scan-sim and reset-sim passed"
+	@echo "signoff: sign-off, targets, hand-off views, scan-sim and reset-sim passed"
 
 FORCE:
 
-.PHONY: cts grt route final gds power targets
+.PHONY: cts grt route eco final gds power targets

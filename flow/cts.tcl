@@ -52,6 +52,20 @@ proc centroid {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+# the point whose farthest pin is nearest, in Manhattan distance, by the bounds along both diagonals
+proc center {iterms} {
+  set sums {}
+  set differences {}
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    lappend sums [expr {$x + $y}]
+    lappend differences [expr {$x - $y}]
+  }
+  set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
+  set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2.0}]
+  return [list [expr {($sum + $difference) / 2.0}] [expr {($sum - $difference) / 2.0}]]
+}
+
 proc move_to {inst x y} {
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
@@ -99,11 +113,13 @@ foreach entry $macro_pins {
   [lindex $entry 0] disconnect
 }
 
-# every gate at the centroid of its flops
+# A balanced leaf tree is as late as its farthest flop, so every gate stands where that flop is
+# nearest, not at the centroid of its flops.
 set gate_xy [dict create]
 foreach gate [concat [dict values $gates] $local_gates] {
   set flops [dict get $net_flops [[[$gate findITerm GCLK] getNet] getName]]
-  lassign [centroid $flops] x y
+  lassign [center $flops] x y
+  $gate swapMaster [$db findMaster $gate_cell]
   move_to $gate $x $y
   dict set gate_xy [$gate getName] [list $x $y]
   puts [format "gate %-36s %5d flops, at %6.1f %6.1f" [$gate getName] [llength $flops] $x $y]
@@ -467,13 +483,14 @@ estimate_parasitics -placement
 show_spans "branches after the tree:"
 
 # The earliest branch of each clock that can take one gets a pad at its root, at most up to the latest
-# branch. Gated branches take theirs after the gate, so that the trunk arrivals stay level.
+# branch. Gated branches take theirs after the gate, so that the trunk arrivals stay level. A pad may
+# pass its aim by pad_slack only on mem_clk: on core_clk that would set the insertion delay.
 set entries $arms
 dict for {region gate} $gates {
   dict set entries $region [[$gate findITerm GCLK] getNet]
 }
-set domains [list core_clk [concat free $regions] mem_clk [concat mem [lmap gate $local_gates {$gate getName}]]]
-foreach {clock branches} $domains {
+set domains [list core_clk [concat free $regions] 0.0 mem_clk [concat mem [lmap gate $local_gates {$gate getName}]] $pad_slack]
+foreach {clock branches slack} $domains {
   for {set round 0} {$round < 12} {incr round} {
     set spans [branch_spans]
     set top [tcl::mathfunc::max {*}[lmap branch $branches {lindex [dict get $spans $branch] 1}]]
@@ -484,7 +501,7 @@ foreach {clock branches} $domains {
       if {$shift < $pad_tolerance} continue
       set probe [lindex [loads_of [dict get $entries $branch]] 0]
       set aim [expr {[arrival $probe] + $shift}]
-      if {[pad_arm entries $branch $aim [expr {$aim + $pad_slack}]]} {
+      if {[pad_arm entries $branch $aim [expr {$aim + $slack}]]} {
         set padded 1
         break
       }

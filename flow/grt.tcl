@@ -23,7 +23,33 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $grt_setup_margin
+
+# hold at the inputs
+# For the hold repair alone, each input switches earlier by a share of its shortest path. Such a
+# path is mostly one wire from the pin, and a wire's extraction came out up to 40% lighter than its
+# estimate. scan_en stays out, since every sign-off mode holds it constant.
+set port_clocks [dict create]
+foreach clock [all_clocks] {
+  dict set port_clocks [get_full_name $clock] [at_mean_arrival [get_full_name $clock]]
+}
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] {get_full_name $port}] $scan_enable_port]
+set leads [dict create]
+foreach path [find_timing_paths -from [get_ports $inputs] -path_delay min -scenes fast -group_path_count 100000 \
+  -endpoint_path_count 1] {
+  set points [get_property $path points]
+  set port [get_full_name [get_property $path startpoint]]
+  set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  if {![dict exists $leads $port] || $delay < [lindex [dict get $leads $port] 0]} {
+    dict set leads $port [list $delay [get_full_name [get_property $path startpoint_clock]]]
+  }
+}
+dict for {port entry} $leads {
+  lassign $entry delay clock
+  set_input_delay -min [expr {-$port_hold_share * $delay}] {*}[dict get $port_clocks $clock] [get_ports $port]
+}
 repair_timing -hold -hold_margin $grt_hold_margin
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 check_placement

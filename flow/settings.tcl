@@ -79,11 +79,14 @@ set trunk_layers M5-M7
 set trunk_spacing {M5:M7 *2}
 set trunk_cell BUFx12f_ASAP7_75t_R
 set hub_cell BUFx16f_ASAP7_75t_R
+# The netlist's ICGx1 in RVT gives way to ICGx2 in LVT, which took the gate delay at SS from 26 to 38 ps
+# down to 20 to 25 ps.
+set gate_cell ICGx2_ASAP7_75t_L
 set trunk_step 60.0
 set pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # The aim lies above the window's floor by what extraction after routing takes off this estimate of
-# the trunk, about 10 ps.
-set gate_aim 140.0
+# the trunk, 9 to 17 ps, and a few ps more.
+set gate_aim 146.0
 set pad_tolerance 8.0
 set pad_slack 6.0
 # A reach of 90 um between tree buffers gave trees about 20 ps shorter than the default here.
@@ -101,3 +104,13 @@ set cts_hold_margin 10.0
 # slack, and sign-off's extraction a further 6 ps.
 set grt_setup_margin 5.0
 set grt_hold_margin 18.0
+# Routed, the wire from scan_in[1] to its first flop (92 um, on M6) held 40% less than its global-route
+# estimate, and that path lost 28 ps of hold slack where register paths lost about 6 ps.
+set port_hold_share 0.4
+
+# eco
+# The flow's extraction read hold 1.5 to 3 ps better than sign-off's on the same routed layouts, so
+# the hold margin is wider than that.
+set eco_hold_margin 5.0
+set eco_setup_margin 0.0
+set eco_rounds 3
