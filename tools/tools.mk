@@ -55,12 +55,21 @@ $(BUILD)/6_grt.odb: $(BUILD)/stamps/grt
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route
 	$(call layout_stage,$(BUILD)/6_grt.odb,route)
 
+# The ECO's repairs move no cells but the new and resized ones, and hold repair pads only the ends
+# under the margin. Without the last option it padded 680 cells for one end.
+$(BUILD)/7_eco.odb: export FLOW_PARASITICS := $(FLOW_PARASITICS)
+$(BUILD)/7_eco.odb: export FLOW_ECO_HOLD_OPTIONS := -hold_missed_only -skip_cell_moves -skip_placing_again
+$(BUILD)/7_eco.odb: export FLOW_ECO_SETUP_OPTIONS := -skip_cell_moves -skip_placing_again
+$(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
+	$(call layout_stage,$(BUILD)/7_route.odb,eco)
+
 $(BUILD)/8_final.odb: $(BUILD)/stamps/final
-	$(call layout_stage,$(BUILD)/7_route.odb,final)
+	$(call layout_stage,$(BUILD)/7_eco.odb,final)
 
 # written beside the databases by the same stages
 $(BUILD)/3_pdn.def: $(BUILD)/3_pdn.odb ;
 $(BUILD)/7_route.spef: $(BUILD)/7_route.odb ;
+$(BUILD)/7_eco.spef: $(BUILD)/7_eco.odb ;
 $(BUILD)/8_final.def $(BUILD)/8_final.v: $(BUILD)/8_final.odb ;
 
 # GDS: the kit's cell layouts under the final DEF
@@ -209,8 +218,11 @@ $(POWER_RUNS:%=$(BUILD)/power/%.vcd): $(BUILD)/power/%.vcd: $(BUILD)/stamps/acti
 
 $(POWER_RUNS:%=$(BUILD)/power/%.txt): $(BUILD)/power/%.txt: $(BUILD)/stamps/power-%
 	@mkdir -p $(BUILD)/logs
-	FLOW_IN=$(BUILD)/8_final.def FLOW_OUT=$@ FLOW_SDC=$(FLOW_SDC) FLOW_SPEF=$(BUILD)/7_route.spef \
+	FLOW_IN=$(BUILD)/8_final.def FLOW_OUT=$@ FLOW_SDC=$(FLOW_SDC) FLOW_SPEF=$(BUILD)/7_eco.spef \
 	  FLOW_ACTIVITY=$(BUILD)/power/$*.vcd FLOW_THREADS=$(FLOW_THREADS) \
 	  $(PNR) -exit tools/hooks/power_report.tcl > $(BUILD)/logs/power_$*.log 2>&1 || { tail -30 $(BUILD)/logs/power_$*.log; exit 1; }
 	@! grep -E '$(PNR_UNMATCHED)' $(BUILD)/logs/power_$*.log || { echo "power: a constraint matches nothing"; exit 1; }
 	@grep -h "^pins_\|^total" $@
+
+# hand-off views and the clock tree report
+include tools/handoff.mk
