@@ -82,8 +82,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=ring",
-      "+test=backpressure",
       "+test=headers",
+      "+test=isolated",
       "+test=random +seed=1"
     ]
   },

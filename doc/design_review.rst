@@ -45,7 +45,7 @@ alone), and rows W-1 to W-7 from the work on the specification and RTL.
      - serious
      - Occupancy counted on mem_clk from acceptance; ``rd_ready`` low at 62
        beats or ``TRACKED_FLITS`` − 1 unreleased flits.
-     - bench run ``backpressure``; overflow and allocation assertions in the
+     - bench run ``paced``; overflow and allocation assertions in the
        RTL
    * - DR-4
      - A synchronously reset ready is still high at the first edge after the
@@ -124,9 +124,9 @@ alone), and rows W-1 to W-7 from the work on the specification and RTL.
        the oldest frame whose windows have all ended and names it by the
        sequence number of its opening control flit. The age policy is
        removed.
-     - bench runs ``isolated`` (visibility to first beat, no beat after its
-       window), ``workload`` (both figures at least 990), ``poison``; link
-       and pipeline models
+     - bench runs ``isolated`` (first beat at most 14.3 cycles after the
+       second read beat, never after the window), ``workload`` (999 and
+       1000), ``poison``; link and pipeline models
    * - R2-2
      - After a replay request the block resends a data flit directly after
        other data flits, and the host can't find where control flits
@@ -205,11 +205,13 @@ alone), and rows W-1 to W-7 from the work on the specification and RTL.
      - bench scoreboard (at most eight open frames)
    * - R3-7
      - The window's edge and the sampling of the bad bits were not defined,
-       and the margin was given as three cycles where it is two to three.
+       and the margin given by estimate was uncertain.
      - moderate
      - The interface page states that a match in the window's last cycle is
-       carried; the margin is corrected.
-     - bench run ``late_edge``
+       carried. The window sweep measures the margin: an error 24 mem_clk
+       cycles after the read first marks it at ``WINDOW`` = 31, so the
+       default of 36 has five cycles to spare.
+     - bench run ``poison`` (window sweep)
    * - R3-8
      - A tag reused within the error window lets one error mark two reads.
      - moderate
@@ -268,7 +270,7 @@ alone), and rows W-1 to W-7 from the work on the specification and RTL.
      - moderate
      - The held copy has no reset (W-5). Software must rewrite every
        configuration register after a ring reset; stated.
-     - bench runs ``reset_ring`` and ``ring_reset_capture``
+     - bench run ``reset_ring`` (reset swept across the capture)
    * - R3-16
      - The latency statements were not testable.
      - minor
@@ -326,7 +328,7 @@ alone), and rows W-1 to W-7 from the work on the specification and RTL.
        for the acknowledgment of the one before, so it never changes while
        the core may capture it. A ring reset now changes only the request
        toggle, which crosses through a synchronizer.
-     - bench run ``ring_reset_capture``
+     - bench run ``reset_ring`` (reset swept across the capture)
    * - W-6
      - The framing count read with a flit's tag loads on every core_clk edge,
        so it can sample a tag store entry that the memory side is writing.
@@ -349,7 +351,7 @@ alone), and rows W-1 to W-7 from the work on the specification and RTL.
      - moderate
      - The interface page puts the duty on the host: after a silence it
        repeats its request from its next expected flit.
-     - link model; no bench case yet
+     - link model; bench run ``replay`` (after a core reset)
    * - M2
      - A closing flit that checks the oldest frame not yet closed at T,
        instead of the oldest without a closing flit, can leave while a
@@ -359,11 +361,12 @@ alone), and rows W-1 to W-7 from the work on the specification and RTL.
      - ``close_ready`` checks the frame at the issue head; the pipeline
        model asserts at every free flit boundary that a frame past its
        windows is closed there and that no close falls inside a window.
-     - pipeline model; bench run ``model_cases``
+     - pipeline model; bench run ``poison`` (frames of one flit, errors in
+       the last window cycle)
    * - M3
      - A host that lost its framing after taking every flit cannot realign
        until new traffic comes, because a request naming an unsent flit is
        ignored (link model counterexample).
      - minor
      - Open; stated on the interface page.
-     - link model; no bench case yet
+     - link model; bench run ``replay`` (after a core reset)

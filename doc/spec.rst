@@ -120,8 +120,10 @@ input register, the FIFO write and the pointer synchronizer: about two
 mem_clk and three core cycles, 5.3 ns. The error takes the same kind of path
 through the error FIFO. The window, counted from visibility, must therefore
 cover 30 ns plus the difference of the two paths and one cycle for the
-registered match and the error FIFO's read, about 33 to 34 core cycles; the
-default of 36 leaves two to three cycles of margin. ``WINDOW`` is loaded from the ring.
+registered match and the error FIFO's read, about 33 core cycles by this
+estimate. The testbench's window sweep measures it: an error 24 mem_clk cycles
+after the read first marks the flit at a window of 31 cycles, so the default
+of 36 leaves five cycles of margin. ``WINDOW`` is loaded from the ring.
 
 Clocks and modes
 ----------------

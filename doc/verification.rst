@@ -36,9 +36,9 @@ host and the register ring:
   random fields.
 
 The scoreboard pairs accepted read beats by its own beat phase, decodes the
-PHY stream into flits, and checks every flit against what was driven. It
-follows the model: the same CRC by the serial definition, the same decoding
-and the same ordering rules. At start the bench checks its CRC and replay
+PHY stream into flits, and checks every flit against what was driven and
+against the rules of the interface page, with the same CRC by the serial
+definition and the same flit decoding as the model. At start the bench checks its CRC and replay
 start flit functions against ``tests/cases/crc_vectors.hex`` and
 ``tests/cases/marker_vectors.hex``, which the model generated, and fails if
 the files cannot be read.
@@ -54,21 +54,31 @@ Checks in every run
   sequence numbers from 0 after each core reset, and never more than 256 are
   unacknowledged.
 * Control flits keep the format rules (zero bits, unused slots, the credit
-  slot, run and header counts) and carry the frame CRC. Headers leave in the
-  accepted order, and each credit value is the sum of whole returns, oldest
-  first.
+  slot, run and header counts, ``bad`` and ``seq`` zero without ``close``).
+  Each ``crc`` covers the new flits sent since the previous new control flit
+  and the flit itself. Headers leave in the accepted order, and each credit
+  value is the sum of whole returns, oldest first. A control flit that
+  carries no header or credit, opens no run and closes no frame fails.
 * Data flits equal the reads in accepted order. After a memory reset a prefix
   of the older reads is sent, followed by all-zero fillers and then the new
   reads.
-* The ``bad`` bits of each closing control flit match the verdicts: a read
-  whose error arrived 2 to 24 mem_clk cycles after its second beat must be
-  marked, a read with no error must not, and a read with an error outside
-  that range may be either. Fillers and reads whose verdict was due inside a
-  memory reset must be marked.
-* A run is closed no earlier than ``WINDOW`` core cycles after its youngest
-  read was taken. Under the default frame policy a run of n opens no earlier
-  than ``WINDOW`` − 2n − 3 cycles after its youngest read was taken. No run
-  exceeds the run limit.
+* The scoreboard keeps the open frames in order. A flit with ``close`` set
+  must close the oldest one, name it by the sequence number of its opening
+  control flit, and come after the frame's last data flit. No frame opens
+  while eight are open, and no run exceeds the run limit.
+* The ``bad`` bits of each closing control flit match the verdicts of its
+  frame, and are zero beyond its run: a read whose error arrived 2 to 24
+  mem_clk cycles after its second beat must be marked, a read with no error
+  must not, and a read with an error outside that range may be either.
+  Fillers and reads whose verdict was due inside a memory reset must be
+  marked.
+* A frame is closed no earlier than ``WINDOW`` core cycles after each of its
+  reads was taken, except for reads whose window a memory reset ended.
+* Once the port has run freely for 16 cycles, a new control flit that leaves
+  without closing the oldest frame, although every window of that frame had
+  surely ended when the flit was chosen, fails. So does a run shorter than
+  the reads surely visible when it was chosen, up to the run limit, while
+  fewer than five frames are open. The bounds are in the tolerances below.
 * After an accepted replay request nine replay start flits follow within four
   flits, with the asked ``seq``, the ``run`` stored for it and a CRC over
   themselves, then every flit from ``ack_seq`` to the newest, bit for bit as
@@ -82,8 +92,10 @@ Checks in every run
   silence, and reads the five counters over the ring.
 
 The counters are checked against ranges that the scoreboard keeps. An error
-whose match depends on timing inside the block (outside 2 to 24 cycles, or
-within 100 ns of a reset) widens the ``LATE_ERRORS`` range by one.
+whose match depends on timing inside the block widens the ``LATE_ERRORS``
+range by one: one outside 2 to 24 mem_clk cycles after the second beat but
+less than ``WINDOW`` core cycles plus 6 mem_clk cycles after it, or one
+within 100 ns of a reset. An error that late or later must be counted.
 
 Tolerances
 ~~~~~~~~~~
@@ -93,6 +105,16 @@ The interface page leaves some latencies open. The testbench allows these
 assembler takes the last header or credit, up to six cycles before the
 control flit that carries it leaves the port. Two cycles are added to the
 eight that the page allows, for the ready register and the sampling edge.
+
+A flit cannot be visible on the core side before its second beat is taken,
+and the specification puts the crossing at about two mem_clk and three core
+cycles. The testbench takes the edge that took the second beat as the
+earliest visibility and that edge plus three mem_clk and five core cycles as
+the latest, the extra cycles covering the clock phases and the wake of a
+stopped clock. A control flit is taken as chosen eight core cycles before its
+second beat leaves: six through the beat pipeline and two for the registered
+close flag. The runs and the workload never came within five cycles of these
+bounds.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +139,17 @@ eight that the page allows, for the ready register and the sampling edge.
      - 60 mem_clk cycles or more after the read, a tag never read, or the
        tag of a read taken while the port was stopped and then dropped by a
        memory reset, once ``rd_ready`` is back
+   * - frame left open by a new control flit
+     - until the flit is chosen more than ``WINDOW`` + 1 cycles after the
+       latest visibility of the frame's youngest read
+   * - run shorter than the visible reads
+     - reads taken less than the latest visibility and two cycles before the
+       flit was chosen are not counted
+   * - isolated read to its first beat at the port
+     - 24 core cycles from the edge that took its second beat: the latest
+       visibility (about nine cycles), up to seven for the control flit that
+       opens the run, and the eight from the FIFO read to the port that the
+       specification allows
    * - response readies falling, from the last offer
      - more than T cycles
    * - response readies falling, from the control flit that carried the
@@ -130,6 +163,8 @@ Runs
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. Every run has a watchdog of 10 to 40 µs of simulated time.
+The sign-off bench check takes twelve runs at most, so review cases without
+a run of their own are cases inside the run that suits them.
 
 .. list-table::
    :header-rows: 1
@@ -159,38 +194,56 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
      - W-2
    * - ``paced``
      - full traffic with 10% of reads poisoned; ``phy_ready`` low one cycle in
-       17 (both beat phases), then at random one in 17, then in bursts
-     - every beat, no loss or repeat, and no replay asked
-     - DR-2
+       17 (both beat phases), then at random one in 17, then in bursts; then
+       ``phy_ready`` low for 200 cycles twice at the full read rate, with an
+       error for the last read taken before ``rd_ready`` fell
+     - every beat, no loss or repeat, and no replay asked; ``rd_ready`` falls,
+       at most 80 beats held, no data lost, the last read marked bad
+     - DR-2, DR-3
    * - ``replay``
-     - 34 lone headers, then 36 reads at run limit 3, every third one and
-       some others with the error 24 cycles after the second beat
-     - frame C\ :sub:`k`, D\ :sub:`k+1` to D\ :sub:`k+3`, C\ :sub:`k+4` with
-       k nearest 40 and the last error in its final cycle, replayed from
-       D\ :sub:`k+1` and C\ :sub:`k`; a replay restarted by a second request;
-       four ignored words; new flits held at 256 outstanding and a replay of
-       all 256; replays from the first and fourth data flit of a run of eight
-       and from its control flit (``run`` 8, 5 and 0); with 48, 31, 17, 16
-       and 1 flits outstanding, 300 idle cycles and then an acknowledgment
-       and a replay request, both honoured, and a request for the flit just
-       freed ignored; ``REPLAYS`` and ``IGNORED``
-     - DR-1, R2-2
+     - 34 lone headers, then 36 reads at run limit 3, most with the error 24
+       cycles after the second beat; then, after a core reset, the link model's
+       cases M1 and M3
+     - frame C\ :sub:`k`, D\ :sub:`k+1` to D\ :sub:`k+3` with k nearest 40
+       and the error for D\ :sub:`k+3` marked in its closing flit, replayed
+       from D\ :sub:`k+1` and C\ :sub:`k`; a replay restarted by a second
+       request; four ignored words; new flits held at 256 outstanding and a
+       replay of all 256; replays from the first and fourth data flit of a run
+       of eight and from its control flit (``run`` 8, 5 and 0); with 48, 31,
+       17, 16 and 1 flits outstanding, 300 idle cycles and then an
+       acknowledgment and a replay request, both honoured, and a request for
+       the flit just freed ignored; a replay from the first data flit of a run
+       of eight still being sent, with replay start flits of ``run`` 8;
+       ``REPLAYS`` and ``IGNORED``. M1: flit 0
+       lost, 500 silent cycles, a request from 0 answered with nine replay
+       start flits and flit 0 as sent, ``REPLAYS`` 1, and after flit 0 is
+       acknowledged a request from 1 ignored with no flit sent, ``IGNORED``
+       1. M3: once flit 1 is sent, a request from 1 is answered with replay
+       start flits of ``run`` 0 and flit 1, ``REPLAYS`` 2
+     - DR-1, R2-2, M1, M3
    * - ``poison``
      - errors 2 and 24 cycles after the second beat and in between, errors 70
-       cycles late, repeated tags, errors for unread tags, then random
-       verdicts at full rate under both frame policies
+       cycles late, repeated tags, errors for unread tags, random verdicts at
+       full rate, runs limited to 1 and 2; then the end of the window and the
+       pipeline model's case M2 (below)
      - ``bad`` bits in the right closing flit, ``POISONED`` and
-       ``LATE_ERRORS``
-     - DR-1
+       ``LATE_ERRORS``; the last cycle of the window exactly; closing flits
+       in order with the second frame's verdict in its last cycle; a verdict
+       at each delay from 2 to 24 cycles marked with headers always queued
+     - DR-1, R2-1, M2
    * - ``reset_mem``
      - memory resets just after an edge with ``rd_valid`` high: one with two
        verdicts due inside it, one with the FIFO full and the port stopped,
-       four at random points of runs; then twelve rounds with ``WINDOW`` at
-       63 of eight reads taken while the port is stopped, a short memory
-       reset, and a verdict for each of them as soon as ``rd_ready`` is back
+       one with flits already at the port and verdicts due in the reset, one
+       120 cycles into a port stop that began just after a long run was
+       announced, four at random points of runs; then twelve rounds with ``WINDOW`` at 63 of
+       eight reads taken while a header flit holds the stopped port, a short
+       memory reset, and a verdict for each of them as soon as ``rd_ready`` is
+       back
      - ``rd_ready`` low in reset and back in time, verdicts due inside the
        reset marked, fillers, reads from the first cycle after the reset
-       kept, 380 of 400 beats taken after the full-FIFO reset, and every
+       kept, 380 of 400 beats taken after the full-FIFO reset, at least three
+       fillers marked bad after the reset inside a long run, and every
        verdict for a dropped read counted in ``LATE_ERRORS``
      - DR-4, DR-5, W-4
    * - ``reset_core``
@@ -203,25 +256,23 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
      - DR-4, DR-6, R2-3, R2-4, W-2
    * - ``reset_ring``
      - a ring reset during traffic with run limit 3 and ``WINDOW`` 40, a read
-       in the first cycle after it ends, then a write to ``GATE_FORCE``
+       in the first cycle after it ends, then a write to ``GATE_FORCE``; then
+       twelve ring resets swept across the send and capture of a
+       configuration write (below)
      - the ring registers back at reset values, traffic unaffected and the
-       limit of 3 kept until the write, which sends the whole set
-     - W-3
+       limit of 3 kept until the write, which sends the whole set; the core
+       keeps the old set or takes the new one whole, both seen in the sweep,
+       and takes the reset values with the next write
+     - W-3, W-5
    * - ``ring``
      - reads of every register and of unused addresses, writes to read-only
        and unused addresses, ``WINDOW`` at 50 and 0, run limits 1, 2, 5, 0, 9,
-       15 and 8, the early policy, forced gates, short and long idle
-       timeouts, reads with ``rd_last`` wrong on one beat
-     - register values and masks, runs within each limit and full at limits
-       up to 3, isolated reads at least 15 ns sooner under the early policy,
-       ``FRAMING_ERRORS``
+       15, 3 and 8 each with the port stopped for 40 cycles, forced gates,
+       short and long idle timeouts, 136 reads with ``rd_last`` wrong on one
+       beat
+     - register values and masks, the first runs after each stop equal to
+       the limit, ``FRAMING_ERRORS`` past 128
      - R2-1
-   * - ``backpressure``
-     - full read rate, ``phy_ready`` low for 200 cycles twice, an error for the
-       last read taken before ``rd_ready`` fell
-     - ``rd_ready`` falls, at most 80 beats held, no data lost, the last read
-       marked bad
-     - DR-3
    * - ``headers``
      - one read behind a full header queue with the port stopped, then
        ``rsp_valid`` high for 512 cycles, then from an empty queue, then with
@@ -230,12 +281,132 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
        cycle while a header has waited 12 cycles, at least 256 headers in the
        512 cycles and 190 in 200 from empty, order
      - DR-7, DR-8
+   * - ``isolated``
+     - 48 single reads at an idle port, 4 to 80 cycles apart, the last 16 with
+       every idle timeout at 2; then 64 single reads taken at one core_clk
+       phase with ``WINDOW`` at 35
+     - each data beat leaves within ``WINDOW`` cycles of the edge that took
+       the read's second beat, and the first beat within 24 cycles; prints the
+       worst and mean of those cycles; the reads at one phase all close the
+       same number of cycles after they were taken, within a quarter cycle,
+       whichever tracker entry holds them
+     - R2-1
    * - ``random``
      - 28 segments of random rates, ``phy_ready`` patterns, verdicts,
        acknowledgments, replay requests, configuration writes, framing
        errors and single resets of each domain (``+seed=N``)
      - everything above
      - all
+
+The ``isolated`` run prints ``FIGURE isolated_worst_cycles`` and
+``FIGURE isolated_mean_cycles``, in core cycles from the edge that took the
+second beat to the first beat at the port. Because visibility comes later,
+the figures bound the latency from visibility from above. The run takes no
+signal from inside the block, so it runs unchanged on the final netlist.
+
+.. list-table:: Figures of the RTL runs in Verilator
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Value
+   * - ``port_beats_per_kcycle``
+     - ``workload``
+     - 999
+   * - ``read_beats_per_kcycle``
+     - ``workload``
+     - 1000
+   * - ``peak_unreleased_flits``
+     - ``workload``
+     - 27
+   * - ``isolated_worst_cycles``
+     - ``isolated``
+     - 14.3
+   * - ``isolated_mean_cycles``
+     - ``isolated``
+     - 13.9
+
+The end of the window
+~~~~~~~~~~~~~~~~~~~~~
+
+The interface page gives the window in core cycles from visibility but the
+arrival of an error only to within the two crossings, so the ``poison`` run
+finds the last cycle of the window by sweeping ``WINDOW``. Each probe is one
+read whose second beat is taken 0.35 to 0.45 ns after a core_clk edge, with
+its error exactly d mem_clk cycles later, after a rest that leaves the clock
+gates as for the probe before. The phase is taken from the core_clk edges as
+the simulator placed them, because each half period is rounded to the
+picosecond. The read and its error then cross with the same synchronizer
+delays every time, and a change of ``WINDOW`` by one moves only the end of
+the window by one cycle. The sweep runs ``WINDOW`` from C − 4 to C + 3, C
+being d × 1.25 / 0.941 rounded up, after one probe that is not counted.
+
+The smallest window that marks the read must lie within two cycles of C, at
+or below 36 for d = 24, with every larger window marking and every smaller
+one not. At that window the error arrives in the window's last cycle, and at
+one cycle less in the first cycle after it. Both are probed again with the
+counters read before and after: the first must raise ``POISONED`` by one
+and leave ``LATE_ERRORS``, the second must raise ``LATE_ERRORS`` by one and
+leave ``POISONED``. The run fails if the sweep finds no such window, finds
+it out of range, or the repeated probes disagree. In the sweep with nothing
+else to send, the closing flit leaves a fixed time after the window ends, so
+each step of ``WINDOW`` must also delay it by one cycle, within a quarter
+cycle.
+
+.. list-table:: Smallest marking window in the ``poison`` run
+   :header-rows: 1
+
+   * - d (mem_clk cycles)
+     - Clock gates and headers
+     - C
+     - Window
+   * - 24
+     - gates free, no headers
+     - 32
+     - 31
+   * - 24
+     - headers always queued
+     - 32
+     - 31
+   * - 12
+     - headers always queued
+     - 16
+     - 15
+
+An error 2 cycles after the read marks it even at ``WINDOW`` 1, so no window
+puts it after the end, and d = 2 is checked only as a delay that must mark.
+
+M2 of the pipeline model becomes a case with headers always queued, so that
+a control flit is due at every flit boundary, and ``FRAME_POLICY`` at 1, so
+that each read opens a frame of its own. In ten rounds a second read follows
+the first by 0 to 9 mem_clk cycles, with its error 24 cycles after its
+second beat and ``WINDOW`` at the smallest marking window found with headers,
+so the error arrives in the last cycle of its window. A closing flit for the
+second frame issued while the first frame's closing flit is still on its way
+would take the bad bits before the error, and the read would close good. The
+case then sends one read at a time with its error at every delay from 2 to 24
+cycles, and ``POISONED`` must rise by 23. A tracker that judges the frame at
+the close head instead of the issue head fails this case in six of the ten
+rounds, and the window check of the scoreboard elsewhere in the run (fault
+``close-head`` below). The window sweeps alone do not show it, since a single
+read leaves no second frame to close early.
+
+A ring reset in the capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration write is taken at a ring_clk edge and sent to the core at a
+later edge, and the core captures it a few core cycles after that, within the
+50 ns that the interface page allows. The ``reset_ring`` run sets ``WINDOW``
+10 and run limit 2, then writes ``WINDOW`` 60 or ``FRAME_POLICY`` 3, in turn,
+and asserts ``ring_rst_n`` 8.3 to 16.0 ns after the edge that took the write,
+in steps of 0.7 ns, which is less than a core cycle. The steps cover the send
+edge 10 ns after the write and the core cycles after it. After each reset it
+reads the run limit from the first run after a 40-cycle stop of the port, and
+the window from the cycles between a read and its closing flit with headers
+always queued, which are the window plus about 12. The core must run with
+the old pair or with the new one. A ring reset value in either field fails,
+and so does a sweep in which either outcome is missing. The next write, to
+``GATE_FORCE``, must bring both reset values.
 
 Reference model
 ---------------
@@ -271,15 +442,16 @@ From the project root, with Verilator:
    python3 -m pytest tests/test_model.py
 
 The same file list runs in the four-state simulator (``tools/`` gives its
-command). All twelve runs take about 3 s together in Verilator.
+command). All twelve runs take about 2 s together in Verilator (2.2 s in the
+sign-off bench check).
 
 Mutants
 -------
 
-The sign-off mutant check catches 27 of the 30 mutants drawn over all modules
-and 19 of the 20 drawn in control logic (bars 26 and 14). The draw follows
-the RTL. The mutants below have survived in the draws so far, and none of
-them changes what the interface page defines at the ports:
+The sign-off mutant check catches 28 of the 30 mutants drawn over all
+modules and all 20 drawn in control logic (bars 26 and 14); three more were
+replaced as proved equivalent. The draw follows the RTL. The two survivors
+change nothing that the interface page defines at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -293,28 +465,84 @@ them changes what the interface page defines at the ports:
      - ``rd_ready`` comes back about four core cycles sooner after a reset.
        The page bounds that return only from above, and the crossing is
        still cleared on both sides before it opens.
-   * - ``ufp_tracker``, run opening test
-     - bit 0 of an entry timer taken as 0 in the comparison with 2k + 5
-     - Every threshold 2k + 5 is odd, so a timer with bit 0 cleared is at
-       most 2k + 5 exactly when the timer itself is. The mutant is
-       equivalent, but its proof does not finish in the time the check
-       allows.
    * - ``ufp``, replay region idle
      - ``hold_new`` taken as 1, so the replay clock never stops
      - Only power changes. Every output of the region holds its idle value
-       while nothing is replayed, whether its clock runs or not.
-   * - ``ufp_config_sync``, configuration capture
-     - ``cfg_ack`` taken as 1, so the copies are captured in every cycle in
-       which the request level is low
-     - Each write still arrives, a few cycles sooner when the level rises.
-       The hazard that the acknowledgment guards against, a capture while the
-       ring side changes its held copy after a core reset, needs real
-       synchronizer timing and cannot show in a zero-delay simulation.
+       while nothing is replayed, whether its clock runs or not, and
+       acknowledgments are taken on the free clock.
+
+A draw with ``--seed 2`` left mutants that the runs now catch: a span bit of
+the unread mask of an announced run (the ``reset_mem`` reset inside a long
+run), bit 0 of the window loaded into one tracker entry (the reads at one
+phase in the ``isolated`` run) and bit 7 of the framing count (the ``ring`` run's 136 framing
+errors). Three survivors of that draw's control logic stay. One keeps the
+core side of the crossing active while a memory reset is held, so that flits
+the reset should drop may still be read; the testbench accepts any prefix of
+the older reads after a memory reset, because which flits the core had read
+when the reset arrived is not seen at the ports. One keeps the replay clock
+running, which changes only power, like the survivor above. The third lets
+a half-issued replay start flit finish in any phase rather than only in the
+drain phase of a restarted replay. No run showed a difference, and it has not
+been analysed further.
 
 A mutant that keeps one tracker entry's timer running through a memory reset
 is caught in the ``reset_mem`` run. The entries of dropped flits are free
 after the reset, so a verdict for such a flit once ``rd_ready`` is back must
 count in ``LATE_ERRORS``.
+
+Each new check of the frame rule was seen to fail on a copy of the RTL with
+one fault, built without the RTL's assertions as the mutant check builds it.
+``tests/cases/bench_faults.py`` holds the faults and names the run and the
+failure each must give. It builds with Verilator into
+``build/ufp/bench_faults`` unless ``--build`` names another folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Run
+     - Failure
+   * - ``close-head``
+     - the tracker judges the frame at the close head, whose closing flit is already issued
+     - ``poison``
+     - a read closed good with its verdict in time
+   * - ``close-name``
+     - a closing flit names the frame at the close head
+     - ``workload``
+     - a flit closes a frame other than the oldest open one
+   * - ``window-short``
+     - a frame may close seven cycles before its windows end
+     - ``poison``
+     - the error one cycle after the window marks the read
+   * - ``close-late``
+     - a control flit that opens a run never closes a frame
+     - ``workload``
+     - a control flit leaves without closing a frame whose windows had ended
+   * - ``frames-unbounded``
+     - runs open with eight frames open
+     - ``ring``
+     - a frame opens with eight open
+   * - ``run-short``
+     - runs hold at most one flit whatever the limit
+     - ``ring``
+     - the first run after a stop is shorter than the limit
+   * - ``idle-control``
+     - control flits are sent with nothing to carry, open or close
+     - ``headers``
+     - a control flit carries nothing
+   * - ``entry-window``
+     - one tracker entry loads its window without bit 0
+     - ``isolated``
+     - a read at the fixed phase closes a cycle early
+   * - ``held-reset``
+     - the ring reset clears the held configuration, which the core then captures
+     - ``reset_ring``
+     - the core runs with the reset run limit and window
+   * - ``next-flit-replay``
+     - a replay request that names the next flit to be sent is taken
+     - ``replay``
+     - replay start flits with no replay asked (M1)
 
 Open points
 -----------
@@ -336,3 +564,17 @@ Open points
   sent, since the page does not say whether it counts once or twice in
   ``IGNORED``. Framing errors are sent on one beat of a read only, for the
   same reason.
+* A replay request for the flit after the newest is sent only while nothing
+  is queued, so that no flit is on its way and the request must be ignored.
+  Near the newest flit with traffic queued, the outcome depends on the flits
+  already issued, and the testbench does not ask.
+* The bad bits are taken when the closing flit reaches the transmit stage,
+  about five cycles after it was chosen. A closing flit chosen a few cycles
+  before the last window ends therefore leaves the same flits at the ports.
+  A trial build that took a frame as ripe one cycle early passed the
+  ``poison``, ``workload``, ``paced`` and ``random`` runs. Seven cycles early
+  is caught by the window sweep (fault ``window-short``).
+* The sweeps put an error 24 mem_clk cycles late in the last window cycle at
+  ``WINDOW`` 31, where the specification estimates about 33. The default of
+  36 therefore covers the latest verdict with five cycles to spare rather
+  than three.

@@ -13,7 +13,22 @@ module ufp_tb;
   localparam int ERROR_FIRST = 2;
   localparam int ERROR_LAST = 24;
   localparam int ERROR_SURE_MISS = 60;
+  localparam int ERROR_DROPPED_AFTER = 6;
   localparam int MAX_FAILURES = 30;
+  localparam int FRAME_SLOTS = 16;
+  localparam int FRAMES_OPEN = 8;
+
+  // A flit is visible on the core side no later than visible_within() after its
+  // second beat is taken (two mem_clk and three core cycles, with a cycle of each
+  // for phase and one more core cycle to wake the tracker's clock). Once the
+  // port has run freely for STEADY_EDGES, a control flit was chosen DECIDE_LEAD
+  // cycles before its second beat reaches the port: six through the beat
+  // pipeline and two for the registered close flag.
+  localparam int VISIBLE_MEM_CYCLES = 3;
+  localparam int VISIBLE_CORE_CYCLES = 5;
+  localparam int DECIDE_LEAD = 8;
+  localparam int ISOLATED_LIMIT = 24;
+  localparam int STEADY_EDGES = 16;
 
   // verdicts and states of a read
   localparam int GOOD = 0;
@@ -170,6 +185,10 @@ module ufp_tb;
     return value;
   endfunction
 
+  function automatic realtime visible_within();
+    return VISIBLE_MEM_CYCLES * MEM_PERIOD + VISIBLE_CORE_CYCLES * core_period;
+  endfunction
+
   function automatic int max_int(int a, int b);
     return (a > b) ? a : b;
   endfunction
@@ -226,12 +245,23 @@ module ufp_tb;
   bit read_droppable [READS];
   bit read_filler [READS];
   bit read_closed_bad [READS];
+  bit read_window_cut [READS];
+  realtime read_close_time [READS];
   int read_framing [READS];
   int read_error_cycles [READS];
   int read_count = 0;
   int expected_reads [$];
-  int run_reads [$];
   int unreleased = 0;
+
+  // open frames, oldest at the head
+  int frame_seq [FRAME_SLOTS];
+  int frame_length [FRAME_SLOTS];
+  int frame_reads [FRAME_SLOTS][RUN_MAX];
+  int frame_filled [FRAME_SLOTS];
+  int frame_head = 0;
+  int frame_tail = 0;
+  int frames_closed = 0;
+  int largest_open = 0;
 
   // memory side pairing
   int rd_phase = 0;
@@ -248,8 +278,6 @@ module ufp_tb;
   int sb_acked = 0;
   bit [35:0] sb_frame = CRC_INIT;
   int sb_data_left = 0;
-  realtime sb_opened_time = 0.0;
-  bit sb_opened_valid = 1'b0;
   int sb_mode = MODE_NEW;
   int sb_awaiting = -1;
   int sb_waited = 0;
@@ -265,11 +293,13 @@ module ufp_tb;
   bit [511:0] store_flit [REPLAY_SLOTS];
   int store_left [REPLAY_SLOTS];
   bit expect_silence = 1'b0;
+  int ready_steady = 0;
+  realtime last_disturbance = 0.0;
 
   // log of first transmissions since the last core reset
   int log_control [FLIT_LOG];
   int log_run [FLIT_LOG];
-  int log_bad [FLIT_LOG];
+  int log_frame_bad [FLIT_LOG];
   int log_read [FLIT_LOG];
 
   // headers and credits accepted and not yet sent
@@ -295,6 +325,7 @@ module ufp_tb;
   realtime last_flit_time = 0.0;
   int control_flits_seen = 0;
   realtime first_data_time [READS];
+  realtime last_data_time [READS];
 
   // response clock stop
   localparam int STOP_SPREAD = 8;
@@ -322,7 +353,9 @@ module ufp_tb;
   realtime cfg_settle [$];
   int cfg_window [$];
   int cfg_limit [$];
-  bit cfg_early [$];
+
+  // a write that a ring reset may cut off before it is sent leaves both values possible
+  realtime cfg_settle_next = 50.0;
 
   // ring side registers
   bit [31:0] reg_window = WINDOW_RESET;
@@ -345,6 +378,8 @@ module ufp_tb;
   realtime mem_reset_start = -1.0e9;
   realtime mem_reset_end = -1.0e9;
   longint core_cycle = 0;
+  realtime core_edge_time = 0.0;
+  realtime core_edge_period = 0.94118;
   longint mem_cycle = 0;
 
   // configuration tracking
@@ -354,7 +389,6 @@ module ufp_tb;
     cfg_settle.push_back(settle);
     cfg_window.push_back(window_of(reg_window));
     cfg_limit.push_back(run_limit_of(reg_frame_policy));
-    cfg_early.push_back(reg_frame_policy[4]);
   endfunction
 
   function automatic void push_default_config(realtime at);
@@ -362,36 +396,47 @@ module ufp_tb;
     cfg_settle.push_back(0.0);
     cfg_window.push_back(int'(WINDOW_RESET));
     cfg_limit.push_back(run_limit_of(FRAME_POLICY_RESET));
-    cfg_early.push_back(1'b0);
   endfunction
 
-  // smallest window, largest run limit and any early policy that may apply
-  function automatic void config_range(realtime at, output int window, output int limit,
-                                       output bit early);
+  // every window and run limit that may apply
+  function automatic void config_range(realtime at, output int window_low, output int window_high,
+                                       output int limit_low, output int limit_high);
     int index;
     index = cfg_time.size() - 1;
     while (index > 0 && cfg_time[index] > at) begin
       index--;
     end
-    window = cfg_window[index];
-    limit = cfg_limit[index];
-    early = cfg_early[index];
+    window_low = cfg_window[index];
+    window_high = cfg_window[index];
+    limit_low = cfg_limit[index];
+    limit_high = cfg_limit[index];
     for (int j = index; j > 0; j--) begin
       if (at >= cfg_time[j] + cfg_settle[j]) begin
         break;
       end
-      window = min_int(window, cfg_window[j-1]);
-      limit = max_int(limit, cfg_limit[j-1]);
-      early = early | cfg_early[j-1];
+      window_low = min_int(window_low, cfg_window[j-1]);
+      window_high = max_int(window_high, cfg_window[j-1]);
+      limit_low = min_int(limit_low, cfg_limit[j-1]);
+      limit_high = max_int(limit_high, cfg_limit[j-1]);
     end
   endfunction
 
   function automatic int window_at(realtime at);
-    int window;
-    int limit;
-    bit early;
-    config_range(at, window, limit, early);
-    return window;
+    int window_low;
+    int window_high;
+    int limit_low;
+    int limit_high;
+    config_range(at, window_low, window_high, limit_low, limit_high);
+    return window_low;
+  endfunction
+
+  function automatic int window_high_at(realtime at);
+    int window_low;
+    int window_high;
+    int limit_low;
+    int limit_high;
+    config_range(at, window_low, window_high, limit_low, limit_high);
+    return window_high;
   endfunction
 
   // scoreboard, memory side
@@ -399,6 +444,10 @@ module ufp_tb;
   // a WINDOW write applies to flits visible after it arrives, shortly after acceptance
   function automatic int flit_window(int index);
     return min_int(window_at(read_time[index]), window_at(read_time[index] + 20.0));
+  endfunction
+
+  function automatic int flit_window_high(int index);
+    return max_int(window_high_at(read_time[index]), window_high_at(read_time[index] + 20.0));
   endfunction
 
   function automatic void sb_read_beat(bit [255:0] data, bit [7:0] tag, bit last);
@@ -429,6 +478,8 @@ module ufp_tb;
     read_droppable[index] = 1'b0;
     read_filler[index] = 1'b0;
     read_closed_bad[index] = 1'b0;
+    read_window_cut[index] = 1'b0;
+    read_close_time[index] = 0.0;
     read_framing[index] = rd_first_framing + framing;
     read_error_cycles[index] = -1;
     first_data_time[index] = 0.0;
@@ -459,6 +510,9 @@ module ufp_tb;
       if (cycles >= ERROR_SURE_MISS) break;
       if (read_error_cycles[index] < 0) begin
         read_error_cycles[index] = int'(cycles);
+      end
+      if ($realtime - read_time[index] >= flit_window_high(index) * core_period + ERROR_DROPPED_AFTER * MEM_PERIOD) begin
+        continue;
       end
       if (read_state[index] == DROPPED) begin
         either = 1'b1;
@@ -494,6 +548,18 @@ module ufp_tb;
     note($sformatf("memory side out of the crossing at beat phase %0d", rd_phase));
   endfunction
 
+  // a window open at a memory reset is closed bad, since its verdict can no longer arrive
+  function automatic void mem_reset_verdict(int index, realtime now);
+    read_window_cut[index] = 1'b1;
+    if (flit_window(index) < WINDOW_COVERS) begin
+      if (read_verdict[index] == GOOD) read_verdict[index] = EITHER;
+    end else if (now - read_time[index] < ERROR_LAST * MEM_PERIOD) begin
+      read_verdict[index] = BAD;
+    end else if (now - read_time[index] < (flit_window_high(index) + 40) * core_period) begin
+      if (read_verdict[index] == GOOD) read_verdict[index] = EITHER;
+    end
+  endfunction
+
   function automatic void sb_mem_reset();
     realtime now;
     int index;
@@ -504,18 +570,10 @@ module ufp_tb;
       index = expected_reads[i] % READS;
       read_droppable[index] = 1'b1;
     end
-    for (int pass = 0; pass < 2; pass++) begin
-      int count;
-      count = (pass == 0) ? expected_reads.size() : run_reads.size();
-      for (int i = 0; i < count; i++) begin
-        index = ((pass == 0) ? expected_reads[i] : run_reads[i]) % READS;
-        if (flit_window(index) < WINDOW_COVERS) begin
-          if (read_verdict[index] == GOOD) read_verdict[index] = EITHER;
-        end else if (now - read_time[index] < ERROR_LAST * MEM_PERIOD) begin
-          read_verdict[index] = BAD;
-        end else if (now - read_time[index] < (WINDOW_COVERS + 40) * core_period) begin
-          if (read_verdict[index] == GOOD) read_verdict[index] = EITHER;
-        end
+    foreach (expected_reads[i]) mem_reset_verdict(expected_reads[i] % READS, now);
+    for (int frame = frame_head; frame < frame_tail; frame++) begin
+      for (int position = 0; position < frame_filled[frame % FRAME_SLOTS]; position++) begin
+        mem_reset_verdict(frame_reads[frame % FRAME_SLOTS][position] % READS, now);
       end
     end
   endfunction
@@ -526,12 +584,16 @@ module ufp_tb;
     foreach (expected_reads[i]) begin
       read_state[expected_reads[i] % READS] = DROPPED;
     end
-    foreach (run_reads[i]) begin
-      read_state[run_reads[i] % READS] = DROPPED;
+    for (int frame = frame_head; frame < frame_tail; frame++) begin
+      for (int position = 0; position < frame_filled[frame % FRAME_SLOTS]; position++) begin
+        read_state[frame_reads[frame % FRAME_SLOTS][position] % READS] = DROPPED;
+        unreleased--;
+      end
     end
-    unreleased -= expected_reads.size() + run_reads.size();
+    unreleased -= expected_reads.size();
     expected_reads.delete();
-    run_reads.delete();
+    frame_head = 0;
+    frame_tail = 0;
     header_queue.delete();
     header_times.delete();
     credit_queue.delete();
@@ -540,7 +602,6 @@ module ufp_tb;
     sb_acked = 0;
     sb_frame = CRC_INIT;
     sb_data_left = 0;
-    sb_opened_valid = 1'b0;
     sb_mode = MODE_NEW;
     sb_awaiting = -1;
     sb_markers = 0;
@@ -585,6 +646,7 @@ module ufp_tb;
     unacked = sb_sent - sb_acked;
     offset = (seq - sb_acked) & 255;
     if (offset < unacked) begin
+      last_disturbance = $realtime;
       exp_replays++;
       sb_awaiting = seq;
       sb_waited = 0;
@@ -660,8 +722,12 @@ module ufp_tb;
     index = number % READS;
     read_state[index] = SENT;
     first_data_time[index] = start;
+    last_data_time[index] = at;
     framing_low += read_framing[index];
-    run_reads.push_back(number);
+    if (frame_tail > frame_head) begin
+      frame_reads[(frame_tail - 1) % FRAME_SLOTS][frame_filled[(frame_tail - 1) % FRAME_SLOTS]] = number;
+      frame_filled[(frame_tail - 1) % FRAME_SLOTS]++;
+    end
     log_read[sb_sent % FLIT_LOG] = number;
     data_flits_seen++;
   endfunction
@@ -669,71 +735,40 @@ module ufp_tb;
   function automatic void sb_control_flit(realtime start, realtime at, flit_t flit);
     string problem;
     bit [35:0] expected_crc;
-    int window;
-    int limit;
-    bit early;
-    int bad;
-    int index;
-    int number;
-    realtime youngest;
-    bit any_real;
-    int remaining;
+    int window_low;
+    int window_high;
+    int limit_low;
+    int limit_high;
+    int open_before;
+    int slot;
+    bit carries;
+    realtime decided;
+    bit decided_known;
     problem = control_problem(flit);
     if (problem != "") fail($sformatf("control flit %0d: %s", sb_sent & 255, problem));
     if (link_replay(flit)) fail($sformatf("replay bit set in new control flit %0d", sb_sent & 255));
-    if (link_seq(flit) != (sb_sent & 255)) begin
-      fail($sformatf("control flit seq %0d, expected %0d", link_seq(flit), sb_sent & 255));
-    end
     expected_crc = crc_flit(sb_frame, without_crc(flit));
     if (link_crc(flit) != expected_crc) begin
       fail($sformatf("control flit %0d crc %09h, expected %09h", sb_sent & 255, link_crc(flit),
                      expected_crc));
     end
-    config_range(at, window, limit, early);
-    bad = link_bad(flit);
-    if ((bad >> run_reads.size()) != 0) begin
-      fail($sformatf("control flit %0d bad bits %02h beyond a run of %0d", sb_sent & 255, bad,
-                     run_reads.size()));
+    sb_frame = CRC_INIT;
+
+    // where the block chose this flit, when the port has run freely long enough to tell
+    decided_known = ready_steady >= STEADY_EDGES && at - last_disturbance > STEADY_EDGES * core_period
+                    && sb_sent - sb_acked < REPLAY_SLOTS - 8;
+    decided = at - DECIDE_LEAD * core_period;
+
+    // close
+    open_before = frame_tail - frame_head;
+    if (link_close(flit)) begin
+      close_frame(at, flit);
+    end else if (decided_known && open_before > 0 && frame_ripe(frame_head, decided)) begin
+      fail($sformatf("control flit %0d leaves without closing frame %0d, whose windows ended well before",
+                     sb_sent & 255, frame_seq[frame_head % FRAME_SLOTS]));
     end
-    youngest = 0.0;
-    any_real = 1'b0;
-    foreach (run_reads[position]) begin
-      number = run_reads[position];
-      index = number % READS;
-      if (read_verdict[index] == BAD && !bad[position]) begin
-        fail($sformatf("read %0d closed good by flit %0d, expected bad (tag %h accepted %0.1f, verdict after %0d mem_clk cycles, window %0d, filler %0d)",
-                       number, sb_sent & 255, read_tag[index], read_time[index], read_error_cycles[index], flit_window(index), read_filler[index]));
-      end
-      if (read_verdict[index] == GOOD && bad[position]) begin
-        fail($sformatf("read %0d closed bad by flit %0d, expected good", number, sb_sent & 255));
-      end
-      if (!read_filler[index]) begin
-        if (at < read_time[index] + flit_window(index) * core_period) begin
-          fail($sformatf("read %0d closed %0.1f ns after acceptance, inside its %0d-cycle window",
-                         number, at - read_time[index], flit_window(index)));
-        end
-        if (!any_real || read_time[index] > youngest) begin
-          youngest = read_time[index];
-          window = flit_window(index);
-        end
-        any_real = 1'b1;
-      end
-      read_state[index] = CLOSED;
-      read_closed_bad[index] = bad[position];
-      unreleased--;
-    end
-    if (any_real && sb_opened_valid) begin
-      int opened_window;
-      int opened_limit;
-      bit opened_early;
-      config_range(sb_opened_time, opened_window, opened_limit, opened_early);
-      if (!opened_early
-          && sb_opened_time < youngest + (window - 2 * run_reads.size() - 3) * core_period) begin
-        fail($sformatf("run of %0d opened %0.1f ns after its youngest read, before it could close in time",
-                       run_reads.size(), sb_opened_time - youngest));
-      end
-    end
-    exp_poisoned += $countones(bad[7:0]);
+
+    // headers and credits
     for (int k = 0; k < link_headers(flit) && k < 8; k++) begin
       if (header_queue.size() == 0) begin
         fail($sformatf("control flit %0d carries a header never accepted", sb_sent & 255));
@@ -747,34 +782,144 @@ module ufp_tb;
       void'(header_times.pop_front());
     end
     if (link_template(flit)) begin
-      remaining = credit_of(flit);
-      while (remaining > 0 && credit_queue.size() > 0) begin
-        remaining -= credit_queue.pop_front();
-        void'(credit_times.pop_front());
-      end
-      if (remaining != 0) begin
-        fail($sformatf("control flit %0d returns %0d credits, no sum of whole returns", sb_sent & 255,
-                       credit_of(flit)));
-      end
+      remaining_credit(flit);
     end
-    config_range(at, window, limit, early);
-    if (link_run(flit) > limit) begin
+    carries = link_headers(flit) > 0 || (link_template(flit) && credit_of(flit) > 0);
+    if (!carries && link_run(flit) == 0 && !link_close(flit)) begin
+      fail($sformatf("control flit %0d carries nothing, opens nothing and closes nothing", sb_sent & 255));
+    end
+
+    // open
+    config_range(at, window_low, window_high, limit_low, limit_high);
+    if (link_run(flit) > limit_high) begin
       fail($sformatf("control flit %0d opens a run of %0d above the limit %0d", sb_sent & 255,
-                     link_run(flit), limit));
+                     link_run(flit), limit_high));
+    end
+    if (link_run(flit) > 0 && open_before >= FRAMES_OPEN) begin
+      fail($sformatf("control flit %0d opens a frame with %0d open", sb_sent & 255, open_before));
+    end
+    if (decided_known && open_before < FRAMES_OPEN - 3) begin
+      check_run_length(flit, decided, limit_low);
     end
     largest_run = max_int(largest_run, link_run(flit));
     log_control[sb_sent % FLIT_LOG] = 1;
     log_run[sb_sent % FLIT_LOG] = link_run(flit);
-    log_bad[sb_sent % FLIT_LOG] = bad;
+    log_frame_bad[sb_sent % FLIT_LOG] = -1;
     log_read[sb_sent % FLIT_LOG] = -1;
-    sb_frame = crc_flit(CRC_INIT, without_crc(flit));
+    if (link_run(flit) > 0 && frame_tail - frame_head < FRAME_SLOTS) begin
+      slot = frame_tail % FRAME_SLOTS;
+      frame_seq[slot] = sb_sent & 255;
+      frame_length[slot] = link_run(flit);
+      frame_filled[slot] = 0;
+      frame_tail++;
+      largest_open = max_int(largest_open, frame_tail - frame_head);
+    end
     sb_data_left = link_run(flit);
-    run_reads.delete();
-    sb_opened_time = at;
-    sb_opened_valid = 1'b1;
     control_flits_seen++;
-    if (link_headers(flit) > 0 || (link_template(flit) && credit_of(flit) > 0)) begin
+    if (carries) begin
       response_sent_cycle = core_cycle;
+    end
+  endfunction
+
+  function automatic void remaining_credit(flit_t flit);
+    int remaining;
+    remaining = credit_of(flit);
+    while (remaining > 0 && credit_queue.size() > 0) begin
+      remaining -= credit_queue.pop_front();
+      void'(credit_times.pop_front());
+    end
+    if (remaining != 0) begin
+      fail($sformatf("control flit %0d returns %0d credits, no sum of whole returns", sb_sent & 255,
+                     credit_of(flit)));
+    end
+  endfunction
+
+  // every read of the frame surely past its window at the given time; fillers have none
+  function automatic bit frame_ripe(int frame, realtime at);
+    int index;
+    int slot;
+    slot = frame % FRAME_SLOTS;
+    if (frame_filled[slot] != frame_length[slot]) return 1'b0;
+    for (int position = 0; position < frame_filled[slot]; position++) begin
+      index = frame_reads[slot][position] % READS;
+      if (read_filler[index] || read_window_cut[index]) continue;
+      if (at < read_time[index] + visible_within() + (flit_window_high(index) + 1) * core_period) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void close_frame(realtime at, flit_t flit);
+    int slot;
+    int bad;
+    int index;
+    int number;
+    int seq;
+    if (frame_tail == frame_head) begin
+      fail($sformatf("control flit %0d closes frame %0d with no frame open", sb_sent & 255, link_seq(flit)));
+      return;
+    end
+    slot = frame_head % FRAME_SLOTS;
+    seq = frame_seq[slot];
+    bad = link_bad(flit);
+    if (link_seq(flit) != seq) begin
+      fail($sformatf("control flit %0d closes frame %0d, expected the oldest open frame %0d", sb_sent & 255,
+                     link_seq(flit), seq));
+    end
+    if (frame_filled[slot] != frame_length[slot]) begin
+      fail($sformatf("control flit %0d closes frame %0d before its run was sent", sb_sent & 255, seq));
+    end
+    if ((bad >> frame_length[slot]) != 0) begin
+      fail($sformatf("control flit %0d bad bits %02h beyond a run of %0d", sb_sent & 255, bad,
+                     frame_length[slot]));
+    end
+    for (int position = 0; position < frame_filled[slot]; position++) begin
+      number = frame_reads[slot][position];
+      index = number % READS;
+      if (read_verdict[index] == BAD && !bad[position]) begin
+        fail($sformatf("read %0d closed good by flit %0d, expected bad (tag %h accepted %0.1f, verdict after %0d mem_clk cycles, window %0d, filler %0d)",
+                       number, sb_sent & 255, read_tag[index], read_time[index], read_error_cycles[index],
+                       flit_window(index), read_filler[index]));
+      end
+      if (read_verdict[index] == GOOD && bad[position]) begin
+        fail($sformatf("read %0d closed bad by flit %0d, expected good", number, sb_sent & 255));
+      end
+      if (!read_filler[index] && !read_window_cut[index]
+          && at < read_time[index] + flit_window(index) * core_period) begin
+        fail($sformatf("read %0d closed %0.1f ns after acceptance, inside its %0d-cycle window",
+                       number, at - read_time[index], flit_window(index)));
+      end
+      read_state[index] = CLOSED;
+      read_closed_bad[index] = bad[position];
+      read_close_time[index] = at;
+      unreleased--;
+    end
+    if (sb_sent - seq_distance(seq) >= 0) begin
+      log_frame_bad[(sb_sent - seq_distance(seq)) % FLIT_LOG] = bad;
+    end
+    exp_poisoned += $countones(bad[7:0]);
+    frame_head++;
+    frames_closed++;
+  endfunction
+
+  // flits sent since the new flit with this sequence number
+  function automatic int seq_distance(int seq);
+    return (sb_sent - seq) & 255;
+  endfunction
+
+  // a run is as long as the reads surely visible when it was chosen allow
+  function automatic void check_run_length(flit_t flit, realtime decided, int limit);
+    int visible;
+    int index;
+    visible = 0;
+    foreach (expected_reads[i]) begin
+      index = expected_reads[i] % READS;
+      if (read_droppable[index] || near_reset(read_time[index])) break;
+      if (read_time[index] + visible_within() > decided - 2 * core_period) break;
+      visible++;
+    end
+    if (link_run(flit) < min_int(limit, visible)) begin
+      fail($sformatf("control flit %0d opens a run of %0d with %0d reads visible for a while and the limit at %0d",
+                     sb_sent & 255, link_run(flit), visible, limit));
     end
   endfunction
 
@@ -819,6 +964,7 @@ module ufp_tb;
         sb_replay_end = sb_sent;
       end
       marker_run_seen[link_run(flit)] = 1'b1;
+      last_disturbance = $realtime;
       sb_markers++;
       sb_mode = MODE_MARKERS;
       return;
@@ -841,6 +987,7 @@ module ufp_tb;
         fail($sformatf("replayed flit %0d differs from its first transmission", sb_replay_next & 255));
       end
       replay_flits_seen++;
+      last_disturbance = $realtime;
       sb_replay_next++;
       if (sb_replay_next >= sb_replay_end) begin
         sb_mode = MODE_NEW;
@@ -878,7 +1025,7 @@ module ufp_tb;
   endfunction
 
   function automatic bit sb_idle();
-    return expected_reads.size() == 0 && run_reads.size() == 0 && sb_data_left == 0
+    return expected_reads.size() == 0 && frame_tail == frame_head && sb_data_left == 0
         && header_queue.size() == 0 && credit_queue.size() == 0 && sb_mode == MODE_NEW
         && sb_awaiting < 0 && !have_beat0;
   endfunction
@@ -954,6 +1101,8 @@ module ufp_tb;
   int ring_done_id = -1;
   bit [31:0] ring_result = '0;
   int ring_in_id = -1;
+  int ring_taken_id = -1;
+  realtime ring_taken_time = 0.0;
   int ring_noise = 0;
   bit ring_first_access = 1'b0;
   bit ring_expect_valid = 1'b0;
@@ -1032,6 +1181,8 @@ module ufp_tb;
     bit [255:0] data;
     bit in_reset;
     core_cycle++;
+    ready_steady = phy_ready ? ready_steady + 1 : 0;
+    if (!core_rst_n) last_disturbance = $realtime;
     valid = phy_valid;
     last = phy_last;
     data = phy_data;
@@ -1184,6 +1335,8 @@ module ufp_tb;
   initial begin : core_domain
     forever begin
       @(posedge core_clk);
+      core_edge_period = $realtime - core_edge_time;
+      core_edge_time = $realtime;
       core_edge();
       #(DRIVE_DELAY);
       core_drive();
@@ -1195,6 +1348,7 @@ module ufp_tb;
   task automatic mem_edge();
     bit in_reset;
     mem_cycle++;
+    if (!mem_rst_n) last_disturbance = $realtime;
     rd_taken = 1'b0;
     if (!mem_rst_n) begin
       mem_low_edges++;
@@ -1373,7 +1527,7 @@ module ufp_tb;
       REG_WINDOW: reg_window = data & 32'h3F;
       REG_IDLE_TIMEOUT: reg_idle_timeout = data;
       REG_GATE_FORCE: reg_gate_force = data & 32'hF;
-      REG_FRAME_POLICY: reg_frame_policy = data & 32'h1F;
+      REG_FRAME_POLICY: reg_frame_policy = data & 32'hF;
       default: return 1'b0;
     endcase
     return 1'b1;
@@ -1434,6 +1588,10 @@ module ufp_tb;
       return;
     end
     ring_expect_valid = ring_checks;
+    if (ring_in_id >= 0) begin
+      ring_taken_id = ring_in_id;
+      ring_taken_time = $realtime;
+    end
     valid = ring_in_valid;
     kind = ring_in_kind;
     address = ring_in_addr;
@@ -1447,7 +1605,8 @@ module ufp_tb;
     if (valid && kind <= WRITE_REQUEST && address[15:8] == RING_BASE) begin
       exp_out_kind = kind + 2'd2;
       if (kind == WRITE_REQUEST && register_write(address[7:0], data)) begin
-        push_config($realtime, 50.0);
+        push_config($realtime, cfg_settle_next);
+        cfg_settle_next = 50.0;
       end
       exp_out_data = register_value(address[7:0]);
       ring_expect_counter = is_counter(address[7:0]);
@@ -1602,8 +1761,8 @@ module ufp_tb;
       waited++;
     end
     if (waited >= limit) begin
-      fail($sformatf("not drained: %0d reads, %0d in run, %0d data left, %0d headers, %0d credits, mode %0d, %0d unacknowledged, last flit at %0.1f ns, readies rd %b rsp %b crd %b",
-                     expected_reads.size(), run_reads.size(), sb_data_left, header_queue.size(),
+      fail($sformatf("not drained: %0d reads, %0d frames open, %0d data left, %0d headers, %0d credits, mode %0d, %0d unacknowledged, last flit at %0.1f ns, readies rd %b rsp %b crd %b",
+                     expected_reads.size(), frame_tail - frame_head, sb_data_left, header_queue.size(),
                      credit_queue.size(), sb_mode, sb_sent - sb_acked, last_flit_time, rd_ready, rsp_ready,
                      crd_ready));
     end
@@ -1819,6 +1978,39 @@ module ufp_tb;
     check_counters();
   endtask
 
+  // the port stopped for 200 cycles at full read rate, with a verdict for the
+  // last read taken before rd_ready fell
+  task automatic port_stops();
+    int waited;
+    int stall;
+    error_percent = 10;
+    traffic(100, 30, 3);
+    for (int round = 0; round < 2; round++) begin
+      wait_core(700 + 37 * round);
+      ready_mode = READY_LOW;
+      stall = 0;
+      waited = 0;
+      while (waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+        if (read_beats_seen - 2 * data_flits_seen > 80) begin
+          fail("more beats taken than the FIFO and pipeline hold");
+        end
+        if (rd_ready_low_run == 3 && stall == 0) begin
+          stall = 1;
+          if (mem_cycle - read_cycle[(read_count - 1) % READS] <= ERROR_LAST - 4) begin
+            schedule_error(int'(mem_cycle) + 1, read_tag[(read_count - 1) % READS]);
+          end else begin
+            note("last read taken too long ago for a verdict in its window");
+          end
+        end
+      end
+      if (stall == 0) fail("rd_ready never fell with the port stopped for 200 cycles");
+      ready_mode = READY_HIGH;
+    end
+    wait_core(500);
+  endtask
+
   task automatic run_paced();
     start_bench();
     ack_auto = 1'b1;
@@ -1832,23 +2024,26 @@ module ufp_tb;
     ready_low_percent = 15;
     read_gap_rate = 20;
     wait_core(1500);
+    ready_mode = READY_HIGH;
+    read_gap_rate = 0;
+    port_stops();
     drain(2000);
     if (acks_auto_sent == 0) fail("no acknowledgments sent");
     if (exp_replays != 0) fail("a replay was asked in the paced run");
     check_counters();
   endtask
 
-  // frame C(k), D(k+1) to D(k+3), C(k+4) with the error for D(k+3) in its last allowed cycle
+  // frame C(k), D(k+1) to D(k+3) with the error for D(k+3) in its last allowed cycle
   function automatic int find_frame();
     int best;
     int number;
     best = -1;
     for (int k = 0; k + 4 < sb_sent && k + 4 < FLIT_LOG; k++) begin
-      if (log_control[k] != 1 || log_run[k] != 3 || log_control[k+4] != 1) continue;
+      if (log_control[k] != 1 || log_run[k] != 3 || log_frame_bad[k] < 0) continue;
       number = log_read[k+3];
       if (number < 0) continue;
       if (read_error_cycles[number % READS] != ERROR_LAST) continue;
-      if (((log_bad[k+4] >> 2) & 1) != 1) continue;
+      if (((log_frame_bad[k] >> 2) & 1) != 1) continue;
       if (best < 0 || (k - 40) * (k - 40) < (best - 40) * (best - 40)) best = k;
     end
     return best;
@@ -1877,8 +2072,69 @@ module ufp_tb;
     wait_core(30);
   endtask
 
+  // exact counter values once the status copies have caught up
+  task automatic expect_counter(bit [7:0] address, string name, int expected);
+    int value;
+    counter_now(address, value);
+    if (value != expected) fail($sformatf("%s is %0d, expected %0d", name, value, expected));
+  endtask
+
+  task automatic await_flits(int count, int limit);
+    int waited;
+    waited = 0;
+    while (sb_sent < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (sb_sent < count) fail($sformatf("%0d flits sent, expected %0d", sb_sent, count));
+  endtask
+
+  // M1 and M3 of the link model, from a core reset: a flit lost whole is
+  // recovered only by the host's repeated request, and a request for the next
+  // flit to be sent is ignored until that flit exists
+  task automatic link_cases();
+    int done_before;
+    ack_auto = 1'b0;
+    assert_core_reset();
+    wait_core(8);
+    release_core_reset();
+    wait_core(500);
+
+    // M1: flit 0 lost, silence, then the host asks again
+    header_requests = 1;
+    await_flits(1, 100);
+    expect_silence = 1'b1;
+    wait_core(500);
+    expect_silence = 1'b0;
+    done_before = replays_done;
+    send_ack(0, 1'b1, 0, 1'b0);
+    wait_replay(done_before, 500);
+    expect_counter(REG_REPLAYS, "REPLAYS", 1);
+    send_ack(1, 1'b0, 0, 1'b0);
+    send_ack(0, 1'b1, 1, 1'b1);
+    expect_silence = 1'b1;
+    wait_core(200);
+    expect_silence = 1'b0;
+    expect_counter(REG_IGNORED, "IGNORED", 1);
+    expect_counter(REG_REPLAYS, "REPLAYS", 1);
+
+    // M3: the next flit, once sent, can be asked for
+    header_requests = 1;
+    await_flits(2, 100);
+    wait_core(20);
+    done_before = replays_done;
+    marker_run_seen[0] = 1'b0;
+    send_ack(0, 1'b1, 1, 1'b0);
+    wait_replay(done_before, 500);
+    if (!marker_run_seen[0]) fail("no replay start flit with run 0 for the request from flit 1");
+    expect_counter(REG_REPLAYS, "REPLAYS", 2);
+    send_ack(1, 1'b0, 0, 1'b0);
+    ack_auto = 1'b1;
+  endtask
+
   task automatic run_replay();
     int frame;
+    int first_new;
     int done_before;
     int target;
     int unacked;
@@ -1905,8 +2161,8 @@ module ufp_tb;
       fail("no frame of three data flits with the last verdict at 24 cycles");
       return;
     end
-    note($sformatf("frame C%0d, D%0d to D%0d, C%0d; error for D%0d at %0d mem_clk cycles", frame,
-                   frame + 1, frame + 3, frame + 4, frame + 3, ERROR_LAST));
+    note($sformatf("frame C%0d, D%0d to D%0d; error for D%0d at %0d mem_clk cycles", frame,
+                   frame + 1, frame + 3, frame + 3, ERROR_LAST));
 
     // replay from the first data flit, then from the control flit
     done_before = replays_done;
@@ -1962,10 +2218,37 @@ module ufp_tb;
     wait_core(600);
     drain(3000);
 
-    // replays from the first and fourth data flit of a run of eight and from its control flit
+    // a replay from the first data flit of a run of eight that is still being sent
     ack_auto = 1'b0;
     ring_write(REG_FRAME_POLICY, 32'h8);
     wait_ring(6);
+    traffic(100, 0, 0);
+    ready_mode = READY_LOW;
+    wait_core(100);
+    first_new = sb_sent;
+    ready_mode = READY_HIGH;
+    frame = -1;
+    waited = 0;
+    while (frame < 0 && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+      for (int k = first_new; k + 2 < sb_sent && frame < 0; k++) begin
+        if (log_control[k % FLIT_LOG] == 1 && log_run[k % FLIT_LOG] == RUN_MAX) frame = k;
+      end
+    end
+    if (frame < 0) begin
+      fail("no run of eight after the port stopped");
+    end else begin
+      marker_run_seen[RUN_MAX] = 1'b0;
+      done_before = replays_done;
+      send_ack(0, 1'b1, frame + 1, 1'b0);
+      wait_replay(done_before, 3000);
+      if (!marker_run_seen[RUN_MAX]) fail("no replay start flit with run 8 for a replay inside a run being sent");
+    end
+    stop_sources();
+    drain(2000);
+
+    // replays from the first and fourth data flit of a run of eight and from its control flit
     traffic(100, 10, 2);
     ready_mode = READY_LOW;
     wait_core(100);
@@ -2000,9 +2283,201 @@ module ufp_tb;
     ack_auto = 1'b1;
     drain(1000);
     check_counters();
+    link_cases();
+    drain(1000);
+    check_counters();
+  endtask
+
+  // reads at a fixed clock phase
+
+  // A read whose second beat is taken at the same core_clk phase each time
+  // crosses with the same synchronizer delays, and so does its verdict, so the
+  // verdict reaches the tracker in the same cycle of the flit's window.
+  localparam realtime PHASE_LOW = 0.35;
+  localparam realtime PHASE_HIGH = 0.45;
+
+  // from the edges as the simulator placed them, since each half period is rounded to the time precision
+  function automatic realtime core_phase(realtime at);
+    realtime since;
+    since = at - core_edge_time;
+    return since - core_edge_period * $floor(since / core_edge_period);
+  endfunction
+
+  function automatic bit in_phase(realtime at);
+    return core_phase(at) >= PHASE_LOW && core_phase(at) < PHASE_HIGH;
+  endfunction
+
+  // returns at the mem_clk edge from which a read planned at once has its second beat taken in phase
+  task automatic wait_read_phase(int edges_ahead);
+    int waited;
+    waited = 0;
+    @(posedge mem_clk);
+    while (!in_phase($realtime + edges_ahead * MEM_PERIOD) && waited < 300) begin
+      @(posedge mem_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic await_read(int number, output bit taken);
+    int waited;
+    waited = 0;
+    while (read_count <= number && waited < 100) begin
+      @(posedge mem_clk);
+      waited++;
+    end
+    #(DRIVE_DELAY * 2);
+    taken = read_count > number && in_phase(read_time[number % READS]);
+    if (!taken) fail($sformatf("read %0d not taken at the planned phase", number));
+  endtask
+
+  task automatic await_close(int number, int limit);
+    int waited;
+    waited = 0;
+    while (read_state[number % READS] != CLOSED && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (read_state[number % READS] != CLOSED) fail($sformatf("read %0d not closed in %0d cycles", number, limit));
+  endtask
+
+  task automatic counter_now(bit [7:0] address, output int value);
+    bit [31:0] result;
+    wait_ring(30);
+    ring_read(address, result);
+    value = int'(result);
+  endtask
+
+  // one read in phase with its verdict at the given delay, after a rest that
+  // leaves the block in the same state each time
+  task automatic edge_probe(int window, int error_cycles, output bit marked, output realtime delay);
+    int number;
+    bit taken;
+    ring_write(REG_WINDOW, 32'(window));
+    wait_core(200);
+    wait_read_phase(2);
+    number = read_count;
+    plan_read(error_cycles, -1, 2'b00);
+    await_read(number, taken);
+    await_close(number, window + 200);
+    marked = read_closed_bad[number % READS];
+    delay = (read_close_time[number % READS] - read_time[number % READS]) / core_period;
+  endtask
+
+  // The error reaches the tracker d mem_clk cycles after the flit became
+  // visible, give or take the difference of the two crossings, so the smallest
+  // window that marks the read lies within two cycles of d * 1.25 / 0.941.
+  // Windows one cycle apart move only the end of the window, so at the smallest
+  // one the error lands in the window's last cycle and one cycle short of it
+  // lands in the first cycle after. The first probe of a sweep only brings the
+  // clock gates to the state that the others start from. With nothing else to
+  // send, the closing flit leaves a fixed time after the window ends, so there
+  // each step of WINDOW must delay it by exactly one cycle.
+  task automatic window_edge(int error_cycles, string label, bit idle_port, output int marking_window);
+    int expected;
+    bit marked [64];
+    realtime delay [64];
+    bit unused_mark;
+    realtime unused_delay;
+    int late_before;
+    int late_after;
+    int poisoned_before;
+    int poisoned_after;
+    bit again;
+    expected = int'($ceil(error_cycles * MEM_PERIOD / core_period));
+    marking_window = -1;
+    edge_probe(expected, error_cycles, unused_mark, unused_delay);
+    for (int window = expected - 4; window <= expected + 3; window++) begin
+      edge_probe(window, error_cycles, marked[window], delay[window]);
+      if (idle_port && window > expected - 4 && (delay[window] - delay[window-1] < 0.75 || delay[window] - delay[window-1] > 1.25)) begin
+        fail($sformatf("%s: frame closed %0.2f cycles after its read with WINDOW %0d and %0.2f with %0d", label,
+                       delay[window-1], window - 1, delay[window], window));
+      end
+      if (marked[window] && marking_window < 0) marking_window = window;
+      if (!marked[window] && marking_window >= 0) begin
+        fail($sformatf("%s: error %0d cycles late marked with WINDOW %0d but not with %0d", label,
+                       error_cycles, marking_window, window));
+      end
+    end
+    note($sformatf("%s: error %0d mem_clk cycles after the read first marks it with WINDOW %0d (expected %0d)",
+                   label, error_cycles, marking_window, expected));
+    if (marking_window < expected - 2 || marking_window > expected + 2
+        || (error_cycles == ERROR_LAST && marking_window > int'(WINDOW_RESET))) begin
+      fail($sformatf("%s: error %0d cycles late marks from WINDOW %0d, expected %0d to %0d", label,
+                     error_cycles, marking_window, expected - 2, expected + 2));
+      return;
+    end
+
+    // the pair again, with the counters
+    counter_now(REG_LATE_ERRORS, late_before);
+    counter_now(REG_POISONED, poisoned_before);
+    edge_probe(marking_window - 1, error_cycles, again, unused_delay);
+    if (again) fail($sformatf("%s: error one cycle after the window marked the read", label));
+    counter_now(REG_LATE_ERRORS, late_after);
+    counter_now(REG_POISONED, poisoned_after);
+    if (late_after != late_before + 1 || poisoned_after != poisoned_before) begin
+      fail($sformatf("%s: error one cycle after the window moved LATE_ERRORS %0d to %0d and POISONED %0d to %0d",
+                     label, late_before, late_after, poisoned_before, poisoned_after));
+    end
+    edge_probe(marking_window, error_cycles, again, unused_delay);
+    if (!again) fail($sformatf("%s: error in the last cycle of the window lost", label));
+    counter_now(REG_LATE_ERRORS, late_before);
+    counter_now(REG_POISONED, poisoned_before);
+    if (late_before != late_after || poisoned_before != poisoned_after + 1) begin
+      fail($sformatf("%s: error in the last cycle of the window moved LATE_ERRORS %0d to %0d and POISONED %0d to %0d",
+                     label, late_after, late_before, poisoned_after, poisoned_before));
+    end
+  endtask
+
+  // M2: frames of one flit, the second read 0 to 9 mem_clk cycles after the
+  // first with its verdict in the last cycle of its window. Headers keep a
+  // control flit due at every flit boundary, so a closing flit for the second
+  // frame issued while the first one's is on its way would miss the verdict.
+  task automatic close_in_order(int marking_window);
+    int first;
+    int second;
+    bit taken;
+    ring_write(REG_FRAME_POLICY, 32'h1);
+    ring_write(REG_WINDOW, 32'(marking_window));
+    wait_core(100);
+    for (int gap = 0; gap < 10; gap++) begin
+      wait_read_phase(4 + gap);
+      first = read_count;
+      plan_read(-1, -1, 2'b00);
+      repeat (2 + gap) @(posedge mem_clk);
+      second = first + 1;
+      plan_read(ERROR_LAST, -1, 2'b00);
+      await_read(second, taken);
+      if (taken) read_verdict[second % READS] = BAD;
+      await_close(second, marking_window + 200);
+      wait_core(60);
+    end
+    ring_write(REG_WINDOW, 32'd36);
+    ring_write(REG_FRAME_POLICY, 32'h8);
+    wait_core(100);
+  endtask
+
+  // M2 as the protocol model found it: one read, headers always queued, the
+  // verdict at each delay the interface allows
+  task automatic verdict_delays();
+    int number;
+    int poisoned_before;
+    int poisoned_after;
+    counter_now(REG_POISONED, poisoned_before);
+    for (int delay = ERROR_FIRST; delay <= ERROR_LAST; delay++) begin
+      number = read_count;
+      plan_read(delay, 8'h2A, 2'b00);
+      await_close(number, 300);
+    end
+    counter_now(REG_POISONED, poisoned_after);
+    if (poisoned_after != poisoned_before + ERROR_LAST - ERROR_FIRST + 1) begin
+      fail($sformatf("POISONED moved from %0d to %0d over %0d reads each with a verdict in time", poisoned_before,
+                     poisoned_after, ERROR_LAST - ERROR_FIRST + 1));
+    end
   endtask
 
   task automatic run_poison();
+    int marking_window;
+    int other_window;
     start_bench();
     ack_auto = 1'b1;
     traffic(0, 30, 2);
@@ -2047,22 +2522,37 @@ module ufp_tb;
     traffic(100, 50, 2);
     wait_core(1500);
 
-    // data flits leave before their verdicts under the early frame policy
-    ring_write(REG_FRAME_POLICY, 32'h18);
-    wait_ring(6);
+    // frames of one and two flits, so that more frames wait for their windows
     error_percent = 50;
     traffic(60, 30, 2);
-    wait_core(1200);
+    ring_write(REG_FRAME_POLICY, 32'h1);
+    wait_core(600);
+    ring_write(REG_FRAME_POLICY, 32'h2);
+    wait_core(600);
     ring_write(REG_FRAME_POLICY, 32'h8);
+    drain(2000);
+
+    // the end of the window, exactly, from an idle block and with headers flowing
+    error_percent = 0;
+    window_edge(ERROR_LAST, "idle", 1'b1, marking_window);
+    header_auto = 1'b1;
+    header_rate = 100;
+    window_edge(ERROR_LAST, "headers", 1'b0, marking_window);
+    close_in_order(marking_window);
+    window_edge(12, "headers", 1'b0, other_window);
+    ring_write(REG_WINDOW, 32'd36);
+    wait_core(100);
+    verdict_delays();
     drain(2000);
     if (exp_poisoned < 40) fail($sformatf("only %0d flits marked bad", exp_poisoned));
     check_counters();
   endtask
 
   // A memory reset frees the entries of the flits it drops, so verdicts for them
-  // once rd_ready is back count as late. The port is held so that the probe reads
-  // are in no announced run, WINDOW is at its widest so that a stale entry would
-  // still be open, and the reads between rounds move the probes over every entry.
+  // once rd_ready is back count as late. A header flit fills the stopped port
+  // before the probe reads arrive, so that no run can open on them, WINDOW is at
+  // its widest so that a stale entry would still be open, and the reads between
+  // rounds move the probes over every entry.
   task automatic dropped_verdicts();
     int taken;
     ring_write(REG_WINDOW, 32'd63);
@@ -2072,6 +2562,7 @@ module ufp_tb;
       while (read_plans.size() > 0 || read_active) @(posedge mem_clk);
       wait_core(120);
       ready_mode = READY_LOW;
+      header_requests = 1;
       wait_core(20);
       taken = reads_taken + 8;
       for (int i = 0; i < 8; i++) plan_read(-1, TAG_REPEAT + i, 2'b00);
@@ -2104,7 +2595,7 @@ module ufp_tb;
     traffic(100, 50, 3);
     wait_core(800);
 
-    // a verdict due inside the reset, asserted just after an edge with rd_valid high
+    // a verdict due inside the reset, asserted just after an marking_window with rd_valid high
     accepted = reads_taken + 3;
     plan_read(20, -1, 2'b00);
     plan_read(16, -1, 2'b00);
@@ -2134,9 +2625,7 @@ module ufp_tb;
     accepted = read_beats_seen - accepted;
     if (accepted < 380) fail($sformatf("reads took only %0d beats in 400 cycles after the reset", accepted));
 
-    // flits already at the port under the early frame policy, with verdicts due in the reset
-    ring_write(REG_FRAME_POLICY, 32'h18);
-    wait_ring(6);
+    // flits already at the port, with verdicts due in the reset
     accepted = reads_taken + 4;
     plan_read(22, -1, 2'b00);
     plan_read(-1, -1, 2'b00);
@@ -2148,8 +2637,28 @@ module ufp_tb;
     wait_mem(16);
     release_mem_reset();
     await_rd_ready((WINDOW_COVERS + 60 + 10) * core_period + 5 * MEM_PERIOD, "a memory reset");
-    ring_write(REG_FRAME_POLICY, 32'h8);
     wait_core(600);
+
+    // a long run announced just before the port stops again, held past every
+    // window: its unread flits leave as fillers, marked bad from the run's
+    // record although their windows have ended
+    accepted = fillers_seen;
+    ready_mode = READY_LOW;
+    wait_core(60);
+    ready_mode = READY_HIGH;
+    wait_core(10);
+    ready_mode = READY_LOW;
+    wait_core(120);
+    @(posedge mem_clk);
+    #0.2;
+    assert_mem_reset();
+    wait_mem(6);
+    release_mem_reset();
+    ready_mode = READY_HIGH;
+    await_rd_ready(200 * core_period, "a memory reset with a run announced");
+    wait_core(200);
+    if (fillers_seen - accepted < 3) fail($sformatf("only %0d fillers after a reset inside a long run", fillers_seen - accepted));
+    wait_core(400);
 
     // resets at random points of a run
     for (int i = 0; i < 4; i++) begin
@@ -2194,7 +2703,7 @@ module ufp_tb;
     traffic(100, 60, 5);
     wait_core(700);
 
-    // resets at each beat phase of a read, each just after an edge with valid high
+    // resets at each beat phase of a read, each just after an marking_window with valid high
     resets = 0;
     while (resets < 12 && (resets < 4 || flush_phase_seen[0] == 0 || flush_phase_seen[1] == 0)) begin
       send_ack(0, 1'b1, sb_sent + 60, 1'b0);
@@ -2230,6 +2739,121 @@ module ufp_tb;
     if (flush_phase_seen[0] == 0 || flush_phase_seen[1] == 0) fail("core resets did not hit both beat phases");
     drain(3000);
     check_counters();
+  endtask
+
+  // configuration seen through the ports
+
+  // a stopped port leaves more visible flits than any limit, so the first run after it is full
+  task automatic observe_limit(output int limit);
+    largest_run = 0;
+    traffic(100, 0, 0);
+    ready_mode = READY_LOW;
+    wait_core(40);
+    ready_mode = READY_HIGH;
+    wait_core(60);
+    stop_sources();
+    limit = largest_run;
+    settle(1000);
+  endtask
+
+  // with headers always queued a frame closes a few cycles after its window
+  task automatic observe_close_delay(output int delay);
+    int number;
+    header_auto = 1'b1;
+    header_rate = 100;
+    wait_core(20);
+    number = read_count;
+    plan_read(-1, -1, 2'b00);
+    await_close(number, 300);
+    delay = int'((read_close_time[number % READS] - read_time[number % READS]) / core_period);
+    header_auto = 1'b0;
+    settle(1000);
+  endtask
+
+  task automatic settle(int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && !(sb_idle() && read_plans.size() == 0 && !read_active && !rsp_valid && !crd_valid)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) fail("traffic not settled");
+  endtask
+
+  // W-5: a ring reset swept in steps of 0.7 ns across the send of a
+  // configuration write, which leaves the node at the ring_clk edge after the
+  // one that takes the request, and across the core_clk cycles that capture it.
+  // The core must keep the old set or take the new one whole, never one with
+  // ring reset values in it, until the next write.
+  task automatic ring_reset_in_capture();
+    localparam int OLD_WINDOW = 10;
+    localparam int OLD_LIMIT = 2;
+    localparam int NEW_WINDOW = 60;
+    localparam int NEW_LIMIT = 3;
+    localparam int CLOSE_AFTER_WINDOW = 12;
+    bit [31:0] value;
+    int id;
+    int limit;
+    int delay;
+    int new_window;
+    int new_limit;
+    int kept;
+    int taken;
+    realtime offset;
+    kept = 0;
+    taken = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      ring_write(REG_WINDOW, OLD_WINDOW);
+      ring_write(REG_FRAME_POLICY, OLD_LIMIT);
+      wait_core(100);
+      new_window = (trial % 2 == 0) ? NEW_WINDOW : OLD_WINDOW;
+      new_limit = (trial % 2 == 0) ? OLD_LIMIT : NEW_LIMIT;
+      offset = 8.3 + 0.7 * trial;
+      id = ring_next_id;
+      cfg_settle_next = 1.0e9;
+      fork
+        begin
+          if (trial % 2 == 0) ring_access(WRITE_REQUEST, REG_WINDOW, NEW_WINDOW, value);
+          else ring_access(WRITE_REQUEST, REG_FRAME_POLICY, NEW_LIMIT, value);
+        end
+        begin
+          wait (ring_taken_id == id);
+          #(ring_taken_time + offset - $realtime);
+          ring_rst_n = 1'b0;
+          ring_low_edges = 0;
+          wait_ring(2);
+          #0.4;
+          ring_rst_n = 1'b1;
+        end
+      join
+      wait_ring(3);
+      ring_read(REG_FRAME_POLICY, value);
+      if (value != FRAME_POLICY_RESET) fail($sformatf("FRAME_POLICY %08h after a ring reset", value));
+
+      observe_limit(limit);
+      observe_close_delay(delay);
+      note($sformatf("ring reset %0.1f ns after the write was taken: run limit %0d, frame closed %0d cycles after its read",
+                     offset, limit, delay));
+      if (limit == OLD_LIMIT && delay - CLOSE_AFTER_WINDOW <= OLD_WINDOW + 6) begin
+        kept++;
+      end else if (limit == new_limit && (delay - CLOSE_AFTER_WINDOW - new_window) * (delay - CLOSE_AFTER_WINDOW - new_window) <= 36) begin
+        taken++;
+      end else begin
+        fail($sformatf("core runs with run limit %0d and frames closing %0d cycles after their read, neither the old set (%0d, window %0d) nor the new one (%0d, window %0d)",
+                       limit, delay, OLD_LIMIT, OLD_WINDOW, new_limit, new_window));
+      end
+    end
+    note($sformatf("%0d trials kept the old set, %0d took the new one", kept, taken));
+    if (kept == 0 || taken == 0) fail("ring resets did not fall on both sides of the send");
+
+    // the next write sends the ring's reset values with it
+    ring_write(REG_GATE_FORCE, 32'h0);
+    wait_core(100);
+    observe_limit(limit);
+    observe_close_delay(delay);
+    if (limit != run_limit_of(FRAME_POLICY_RESET) || (delay - CLOSE_AFTER_WINDOW - int'(WINDOW_RESET)) * (delay - CLOSE_AFTER_WINDOW - int'(WINDOW_RESET)) > 36) begin
+      fail($sformatf("after the next write the core runs with run limit %0d and closes %0d cycles after a read", limit, delay));
+    end
   endtask
 
   task automatic run_reset_ring();
@@ -2271,31 +2895,93 @@ module ufp_tb;
     end
     if (largest_run <= 3) fail("run limit of the ring reset values not applied after a write");
     drain(3000);
+    stop_sources();
+    ack_auto = 1'b1;
+    ring_reset_in_capture();
+    drain(3000);
     check_counters();
   endtask
 
-  task automatic isolated_read(output realtime latency);
+  // Reads taken at one phase, with nothing else to send, close a fixed time
+  // after they are taken. One read for each tracker entry, and more, with an
+  // odd WINDOW so that a lost low bit shows.
+  task automatic same_window_everywhere();
     int number;
-    int waited;
-    number = read_count;
-    plan_read(-1, -1, 2'b00);
-    waited = 0;
-    while ((read_count <= number || read_state[number % READS] == QUEUED) && waited < 300) begin
-      @(posedge core_clk);
-      waited++;
+    bit taken;
+    realtime delay;
+    realtime first_delay;
+    ring_write(REG_WINDOW, 32'd35);
+    wait_core(100);
+    for (int i = 0; i < 64; i++) begin
+      wait_read_phase(2);
+      number = read_count;
+      plan_read(-1, -1, 2'b00);
+      await_read(number, taken);
+      await_close(number, 300);
+      delay = (read_close_time[number % READS] - read_time[number % READS]) / core_period;
+      if (i == 0) first_delay = delay;
+      if (delay < first_delay - 0.25 || delay > first_delay + 0.25) begin
+        fail($sformatf("read %0d closed %0.2f cycles after it was taken, the first %0.2f", number, delay, first_delay));
+      end
+      wait_core(30);
     end
-    latency = 0.0;
-    if (waited >= 300) fail("isolated read not sent in 300 cycles");
-    else latency = first_data_time[number % READS] - read_time[number % READS];
-    wait_core(80);
+    ring_write(REG_WINDOW, 32'd36);
+    wait_core(100);
+  endtask
+
+  // Isolated reads at an idle port, at changing phases and after gaps that stop
+  // the regional clocks or not. A flit is not visible before its second beat is
+  // taken, so the time from that edge bounds the latency from visibility from
+  // above, and a beat that leaves within WINDOW cycles of that edge leaves inside
+  // its window.
+  task automatic run_isolated();
+    int number;
+    int index;
+    int count;
+    realtime cycles;
+    realtime worst;
+    realtime total;
+    start_bench();
+    ack_auto = 1'b1;
+    wait_core(100);
+    count = 0;
+    worst = 0.0;
+    total = 0.0;
+    for (int i = 0; i < 48; i++) begin
+      if (i == 32) begin
+        ring_write(REG_IDLE_TIMEOUT, 32'h0202_0202);
+        wait_core(40);
+      end
+      number = read_count;
+      plan_read(-1, -1, 2'b00);
+      await_close(number, 400);
+      index = number % READS;
+      if (read_state[index] == CLOSED) begin
+        cycles = (first_data_time[index] - read_time[index]) / core_period;
+        if (last_data_time[index] > read_time[index] + flit_window(index) * core_period) begin
+          fail($sformatf("read %0d left %0.1f ns after it was taken, after the end of its %0d-cycle window", number,
+                         last_data_time[index] - read_time[index], flit_window(index)));
+        end
+        worst = (cycles > worst) ? cycles : worst;
+        total = total + cycles;
+        count++;
+      end
+      wait_core(random_range(4, 80));
+    end
+    ring_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
+    $display("FIGURE isolated_worst_cycles %0.1f", worst);
+    $display("FIGURE isolated_mean_cycles %0.1f", total / max_int(count, 1));
+    if (worst > ISOLATED_LIMIT) begin
+      fail($sformatf("an isolated read took %0.1f cycles to the port, above %0d", worst, ISOLATED_LIMIT));
+    end
+    drain(1000);
+    same_window_everywhere();
+    check_counters();
   endtask
 
   task automatic run_ring();
     bit [31:0] value;
-    realtime early_latency;
-    realtime default_latency;
-    realtime latency;
-    int limits [7];
+    int limits [8];
     start_bench();
     ack_auto = 1'b1;
     ring_noise = 40;
@@ -2325,40 +3011,21 @@ module ufp_tb;
     ring_write(REG_WINDOW, 32'd36);
     error_percent = 20;
 
-    // run limits, out-of-range values included
-    limits = '{1, 2, 5, 0, 9, 15, 8};
+    // run limits, out-of-range values included; a stopped port leaves more
+    // visible flits than any limit, so the first runs after it are full
+    limits = '{1, 2, 5, 0, 9, 15, 3, 8};
     foreach (limits[i]) begin
       ring_write(REG_FRAME_POLICY, 32'(limits[i]));
       wait_core(60);
       largest_run = 0;
-      wait_core(600);
-      if (largest_run > run_limit_of(32'(limits[i]))
-          || largest_run < min_int(3, run_limit_of(32'(limits[i])))) begin
-        fail($sformatf("largest run %0d with FRAME_POLICY %0d", largest_run, limits[i]));
+      ready_mode = READY_LOW;
+      wait_core(40);
+      ready_mode = READY_HIGH;
+      wait_core(300);
+      if (largest_run != run_limit_of(32'(limits[i]))) begin
+        fail($sformatf("largest run %0d after a stop with FRAME_POLICY %0d", largest_run, limits[i]));
       end
     end
-
-    // early frame policy against the default on isolated reads
-    drain(2000);
-    header_auto = 1'b1;
-    header_rate = 5;
-    ring_write(REG_FRAME_POLICY, 32'h18);
-    wait_core(40);
-    early_latency = 0.0;
-    for (int i = 0; i < 4; i++) begin
-      isolated_read(latency);
-      early_latency = early_latency + latency / 4.0;
-    end
-    ring_write(REG_FRAME_POLICY, 32'h8);
-    wait_core(40);
-    default_latency = 0.0;
-    for (int i = 0; i < 4; i++) begin
-      isolated_read(latency);
-      default_latency = default_latency + latency / 4.0;
-    end
-    note($sformatf("isolated read to the port: %0.1f ns early, %0.1f ns default", early_latency,
-                   default_latency));
-    if (early_latency > default_latency - 15.0) fail("early frame policy does not shorten the latency");
 
     // clock gates forced on, then short and long idle timeouts with gaps in the traffic
     ring_write(REG_GATE_FORCE, 32'hF);
@@ -2377,50 +3044,17 @@ module ufp_tb;
     wait_core(300);
     ring_write(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET);
 
-    // rd_last against the beat phase
+    // rd_last against the beat phase, more than 128 times so that the count carries into bit 7
     plan_read(-1, -1, 2'b01);
     plan_read(-1, -1, 2'b10);
     plan_read(-1, -1, 2'b00);
     plan_read(-1, -1, 2'b01);
-    wait_core(300);
+    for (int i = 0; i < 132; i++) plan_read(-1, -1, (i % 2 == 0) ? 2'b01 : 2'b10);
+    wait_core(600);
     drain(3000);
     check_counters();
   endtask
 
-  task automatic run_backpressure();
-    int waited;
-    int stall;
-    start_bench();
-    ack_auto = 1'b1;
-    error_percent = 10;
-    traffic(100, 30, 3);
-    for (int round = 0; round < 2; round++) begin
-      wait_core(700 + 37 * round);
-      ready_mode = READY_LOW;
-      stall = 0;
-      waited = 0;
-      while (waited < 200) begin
-        @(posedge core_clk);
-        waited++;
-        if (read_beats_seen - 2 * data_flits_seen > 80) begin
-          fail("more beats taken than the FIFO and pipeline hold");
-        end
-        if (rd_ready_low_run == 3 && stall == 0) begin
-          stall = 1;
-          if (mem_cycle - read_cycle[(read_count - 1) % READS] <= ERROR_LAST - 4) begin
-            schedule_error(int'(mem_cycle) + 1, read_tag[(read_count - 1) % READS]);
-          end else begin
-            note("last read taken too long ago for a verdict in its window");
-          end
-        end
-      end
-      if (stall == 0) fail("rd_ready never fell with the port stopped for 200 cycles");
-      ready_mode = READY_HIGH;
-    end
-    wait_core(500);
-    drain(2000);
-    check_counters();
-  endtask
 
   task automatic run_headers();
     int taken;
@@ -2583,7 +3217,7 @@ module ufp_tb;
         run_idle();
       end
       "paced": begin
-        watchdog_ns = 20000.0;
+        watchdog_ns = 30000.0;
         run_paced();
       end
       "replay": begin
@@ -2591,7 +3225,7 @@ module ufp_tb;
         run_replay();
       end
       "poison": begin
-        watchdog_ns = 15000.0;
+        watchdog_ns = 40000.0;
         run_poison();
       end
       "reset_mem": begin
@@ -2603,16 +3237,16 @@ module ufp_tb;
         run_reset_core();
       end
       "reset_ring": begin
-        watchdog_ns = 20000.0;
+        watchdog_ns = 40000.0;
         run_reset_ring();
       end
       "ring": begin
         watchdog_ns = 40000.0;
         run_ring();
       end
-      "backpressure": begin
-        watchdog_ns = 10000.0;
-        run_backpressure();
+      "isolated": begin
+        watchdog_ns = 20000.0;
+        run_isolated();
       end
       "headers": begin
         watchdog_ns = 10000.0;
@@ -2624,8 +3258,8 @@ module ufp_tb;
       end
       default: fail($sformatf("no run named %s", test_name));
     endcase
-    $display("run %s: %0d data flits, %0d control flits, %0d replays, %0d failures", test_name,
-             data_flits_seen, control_flits_seen, replays_done, failures);
+    $display("run %s: %0d data flits, %0d control flits, %0d frames closed, at most %0d open, %0d replays, %0d failures",
+             test_name, data_flits_seen, control_flits_seen, frames_closed, largest_open, replays_done, failures);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -75,8 +75,12 @@ package ufp_tb_pkg;
     return flit[LINK_LSB+17];
   endfunction
 
+  function automatic bit link_close(flit_t flit);
+    return flit[LINK_LSB+18];
+  endfunction
+
   function automatic int link_seq(flit_t flit);
-    return int'(flit[LINK_LSB+18+:8]);
+    return int'(flit[LINK_LSB+19+:8]);
   endfunction
 
   function automatic bit [35:0] link_crc(flit_t flit);
@@ -100,7 +104,7 @@ package ufp_tb_pkg;
     flit_t flit = '0;
     flit[LINK_LSB+:4] = 4'(run);
     flit[LINK_LSB+17] = 1'b1;
-    flit[LINK_LSB+18+:8] = 8'(seq);
+    flit[LINK_LSB+19+:8] = 8'(seq);
     flit[CRC_LSB+:36] = crc_flit(CRC_INIT, flit);
     return flit;
   endfunction
@@ -108,7 +112,7 @@ package ufp_tb_pkg;
   function automatic bit is_marker(flit_t flit);
     if (flit[LINK_LSB-1:0] != '0) return 0;
     if (flit[LINK_LSB+4+:13] != '0) return 0;
-    if (!link_replay(flit) || flit[LINK_LSB+26+:2] != 2'b00) return 0;
+    if (!link_replay(flit) || link_close(flit) || flit[LINK_LSB+27]) return 0;
     if (link_run(flit) > RUN_MAX) return 0;
     return link_crc(flit) == crc_flit(CRC_INIT, without_crc(flit));
   endfunction
@@ -120,7 +124,9 @@ package ufp_tb_pkg;
     bit [27:0] slot;
     count = link_headers(flit);
     capacity = link_template(flit) ? 7 : 8;
-    if (flit[LINK_LSB+26+:2] != 2'b00) return "link bits 27:26 not zero";
+    if (flit[LINK_LSB+27]) return "link bit 27 not zero";
+    if (!link_close(flit) && link_bad(flit) != 0) return "bad bits without close";
+    if (!link_close(flit) && link_seq(flit) != 0) return "seq without close";
     if (link_run(flit) > RUN_MAX) return $sformatf("run %0d above 8", link_run(flit));
     if (count > capacity) return $sformatf("%0d headers in template %0d", count, link_template(flit));
     for (int index = 2 * count; index < SLOTS; index++) begin
