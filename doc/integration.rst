@@ -1,0 +1,365 @@
+Portalegre-UFP integration notes
+================================
+
+``ufp`` is delivered as one hardened block: a flat ASAP7 layout with ten
+SRAM macros, three asynchronous clocks and two modes, functional (``func``)
+and scan shift (``shift``). Behaviour at the ports is defined in the
+interface page, and the plan behind the figures is in the specification.
+
+Figures marked *gap* are filled from the final sign-off run, and each names
+the report that it will come from. Figures that name build ``e`` were read
+from that build of commit ``4cb6544``.
+
+Views
+-----
+
+``make handoff`` writes the views to ``$(BUILD)/handoff/`` and reads each one
+back before it passes. The database, GDS and netlist are those of the last
+layout stage (``8_final``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``ufp.gds``
+     - layout with the kit's cell layouts merged, and the SRAMs as empty
+       cells, since the kit has no layout for them
+   * - ``ufp.lef``
+     - abstract: size, signal pins, ``VDD`` and ``VSS`` pins, and every used
+       layer blocked over the whole block
+   * - ``ufp.v``
+     - final netlist without tap and filler cells
+   * - ``ufp_SS.lib``, ``ufp_FF.lib``
+     - timing models of the functional mode at the slow and fast corners
+   * - ``ufp_SS.spef``, ``ufp_TT.spef``, ``ufp_FF.spef``
+     - parasitics of the routed layout for each sign-off corner
+   * - ``ufp_func.sdc``, ``ufp_shift.sdc``
+     - constraints of each mode, with every number resolved and nothing
+       sourced
+   * - ``ufp_clock_tree.rpt``
+     - clock tree report at the slow corner (the clock tree page)
+
+Each timing model is written in a session with only its corner's libraries,
+from the functional constraints without their ``set_driving_cell`` lines,
+because a driving cell on the clock port would be counted into every arc.
+The kit has a single set of extraction rules, so the three SPEF files hold
+the same values.
+
+The read-back links the netlist against the kit's LEF and Liberty, reads
+every SPEF and both SDC files, loads the abstract and the models and
+compares their pins with the netlist's ports, and opens the GDS. It fails on
+a constraint that matches nothing, a loaded net without parasitics, a port
+that a view lacks, a port without an arc in a model (``scan_en`` aside, which
+``func`` holds at 0), or a GDS whose top cell or size differs from the
+abstract. A functional SDC with ``tests/cases/handoff_bad.sdc`` appended,
+which names a port that the block lacks, fails it with ``handoff_check: a
+constraint matches nothing``. On build ``e`` each mode's hand-off SDC gave
+the same worst setup and hold slack at both corners as the constraints that
+it was written from.
+
+Outline and pins
+----------------
+
+The core is 174.7 by 116.4 um inside a 2.16 um margin, which makes the block
+179.01 by 120.69 um (the abstract of build ``e``). Its origin is the lower
+left corner of the die. The macros lie flush with the core edges: the replay
+macros at the south corners, the FIFO macros at the north centre and the
+header macros in the north-west corner.
+
+.. list-table:: Pins, from the abstract of build ``e``
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layers
+     - Span along the edge
+   * - ``phy_*``
+     - 259
+     - south
+     - M5, M7
+     - x 42.1 to 132.5 um
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - south
+     - M5
+     - x 91.2 to 91.5 um
+   * - ``rd_*``, ``err_*``
+     - 276
+     - north
+     - M5, M7
+     - x 52.8 to 126.1 um
+   * - ``mem_clk``, ``mem_rst_n``
+     - 2
+     - north
+     - M5
+     - x 91.2 to 91.5 um
+   * - ``rsp_*``, ``crd_*``, ``ack_*``
+     - 81
+     - west
+     - M4, M6
+     - y 88.2 to 110.5 um
+   * - ``ring_*``, with ``ring_clk`` and ``ring_rst_n``
+     - 104
+     - east
+     - M4, M6
+     - y 90.5 to 103.0 um
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - east
+     - M4, M6
+     - y 0.8 to 88.1 um
+
+Routing
+-------
+
+Signals are routed on M2 to M7, with M1 for pin access only, within the
+specification's M1 to M7. The core_clk trunk runs on M5 to M7 at double
+spacing. M8 carries only the supply mesh and M9 the supply straps and pins.
+The abstract blocks M1 to M9 over the whole block, so the chip routes no
+wire across it and reaches each pin from outside the edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Relation
+   * - ``core_clk``
+     - 941.18 ps (1.0625 GHz)
+     - 10 ns
+     - main
+   * - ``mem_clk``
+     - 1250 ps (800 MHz)
+     - 10 ns
+     - asynchronous to both others
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - asynchronous to both others
+
+Every path between two clocks is a synchronized crossing, bounded inside the
+block by a maximum delay of one core_clk period and cut for hold. The chip
+needs no relation between the three clocks and no exception of its own.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock, with 5%
+on-chip variation on cells and nets and 10% on the SRAMs.
+
+The clock tree inside the block has its own insertion delay, which the
+timing models carry as clock tree arcs. The measured tree, trunk arrivals,
+gates and skew are in the clock tree page.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's registers
+(``-reference_pin`` on the register nearest that mean in the hand-off SDC).
+The chip must deliver each input and take each output within the outside
+share below, with the block's inputs driven as by a ``BUFx4_ASAP7_75t_R``
+and each output loaded with 5 fF. Minimum delays are 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside share
+     - Outside time in ``func``
+   * - ``phy_*``
+     - core_clk
+     - 45%
+     - 424 ps
+   * - ``rsp_*``, ``crd_*``, ``ack_*``
+     - core_clk
+     - 40%
+     - 376 ps
+   * - ``rd_*``, ``err_*``
+     - mem_clk
+     - 50%
+     - 625 ps
+   * - ``ring_*``
+     - ring_clk
+     - 40%
+     - 4 ns
+   * - ``scan_in``, ``scan_out``
+     - clock of the chain
+     - 40%
+     - 4 ns (shift)
+
+In ``shift`` every port keeps its functional share of the 10 ns clocks. The
+reset pins are asynchronous. Inside the block each is bounded to one
+core_clk period from the pin to the flops that it clears, and the chip needs
+no timing relation between a reset and a clock. ``scan_en`` is a constant in both
+modes, so neither mode times it.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin. A reset is asserted
+asynchronously and released through a two-flop synchronizer in its domain,
+so the domain leaves reset two of its own clock edges after the pin rises.
+The functional flops take the reset synchronously, and every regional clock
+gate is held open while core reset is asserted. The clocks must therefore
+run while a reset is held.
+
+At power-up the testbench holds all three resets from time zero with the
+clocks running, for at least four edges of each clock, and releases them in
+the order ``mem_rst_n``, ``core_rst_n``, ``ring_rst_n`` within about 7 ns. Each
+domain may also be reset alone, in any order. No ready output is high at an
+edge where the logic behind it is in reset.
+
+.. list-table:: A reset of one domain alone, at the ports
+   :header-rows: 1
+
+   * - Reset
+     - At the ports
+     - The chip must
+   * - ``mem_rst_n``
+     - ``rd_ready`` falls at once and returns once the flits still tracked
+       have left. Until then ``err_valid`` is ignored. Flits whose window
+       was open are sent marked bad, and a run in progress is completed
+       with filler flits marked bad
+     - offer reads again when ``rd_ready`` is high, and expect no verdict
+       for reads taken before the reset
+   * - ``core_rst_n``
+     - ``rsp_ready``, ``crd_ready`` and ``phy_valid`` fall at once, and
+       ``rd_ready`` at the next mem_clk edge that sees the reset. Queues,
+       replay buffer, counters and configuration copies clear, and open
+       frames are never closed
+     - retrain the upstream link and treat data of unclosed frames as
+       unverified. The configuration is sent to the core again without
+       software
+   * - ``ring_rst_n``
+     - the ring registers return to their reset values and the packet in
+       the node is lost. Traffic continues with the configuration that the
+       core holds
+     - rewrite every configuration register, which sends the whole set to
+       the core
+
+The times and the cases where requests meet a reset are in the interface
+page, Resets.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no power domain or
+switch. Its supply pins are the M9 straps, 1.6 um wide and 10.8 um apart for
+each net, which run the height of the core (17 for each net in build ``e``).
+The chip connects to them from its own grid on M9 or above along their whole
+length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width, pitch
+     - Use
+   * - M1, M2
+     - along the rows
+     - 0.018 um, row pitch
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12 um, 5.4 um
+     - straps, and over the SRAMs 0.12 um at 5.4 um (replay) or 0.312 um
+       at 1.08 um (FIFO and header) down to their M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um, 5.4 um
+     - straps
+   * - M7
+     - vertical
+     - 0.544 um, 10.8 um
+     - straps
+   * - M8
+     - horizontal
+     - 1.6 um, 5.4 um
+     - mesh
+   * - M9
+     - vertical
+     - 1.6 um, 10.8 um
+     - mesh and supply pins
+
+Power and IR drop
+-----------------
+
+Static drop is analysed at the typical corner (0.7 V) with the activity of
+the testbench's sustained workload on the final netlist, with parasitics
+extracted from the routed layout. Sign-off adds the specification's power to
+each SRAM instance: 5 mW for each of the four 256x128 macros, 2 mW for each
+of the four 64x64 macros and 1 mW for each of the two 64x28 macros, 30 mW in
+all. Both nets are fed at every M9 strap over its whole length. The limit of 2% on each net is the block's own share: the
+chip's grid adds its drop above the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard-cell and macro power, sustained workload, typical corner
+     - *gap*: ``power_mw`` in the sign-off report of the final run
+   * - static drop, VDD / VSS
+     - *gap*: ``ir`` figures ``drop/VDD`` and ``drop/VSS`` in the sign-off
+       report of the final run
+   * - standard-cell power, sustained workload / idle, slow corner
+     - *gap*: totals of ``power/workload.txt`` and ``power/idle.txt`` from
+       ``make power`` on the final build
+   * - idle against full-load standard-cell power
+     - *gap*: ratio printed by ``make targets`` on the final build
+
+Scan
+----
+
+The block holds 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, each in
+one clock domain, so no chain crosses between clocks and no lockup latch is
+needed. Build ``e`` has 6,449 flops on the chains: chains 0 to 12 on
+core_clk (420 or 421 flops each), 13 and 14 on mem_clk (375 each) and 15 on
+ring_clk (234). The reset synchronizers and the three ready registers with
+an asynchronous clear are on no chain. The final run's chains are listed in
+its placement log (*gap*: lines ``scan chain N`` of ``logs/place.log``).
+
+In ``shift`` ``scan_en`` is high, every clock gate passes its clock through
+its test enable, and each clock has a period of at least 10 ns. Each chain
+shifts on its own clock, and the three clocks may be pulsed apart. No
+capture mode is constrained and ``scan_en`` is a constant in both modes, so
+its change between shift and functional operation is not timed and should
+be made with the clocks stopped. In functional operation ``scan_en`` is low.
+
+Timing at sign-off
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, ``func`` and ``shift``, SS / FF
+     - *gap*: ``setup_slack_MODE_CORNER_ns`` in the sign-off report of the
+       final run
+   * - hold slack, ``func`` and ``shift``, SS / FF
+     - *gap*: ``hold_slack_MODE_CORNER_ns`` in the same report
+   * - clock latency / skew / port skew
+     - *gap*: ``clock_latency_ns``, ``clock_skew_ns`` and ``port_skew_ns``
+       in the same report
+
+What was not checked
+--------------------
+
+* The views were read back by the tools but not used in a chip: no chip
+  floorplan placed the abstract, and no chip-level timing compared the
+  models with flat timing of the netlist.
+* The timing models cover ``func`` only. They leave out the exceptions with
+  ``-to`` (the crossing bounds between clocks), which the tool warns makes a
+  model tighter than the block. No model of ``shift`` or of the typical
+  corner is written.
+* The SRAM views are typical only and the kit gives them no layout, so the
+  SRAM timing is an estimate and the GDS holds them as empty cells.
+* The SPEF files carry one extraction, with no spread between the slow and
+  fast corners.
+* The drop figure assumes a feed along every M9 strap. Current density is not
+  judged, since the kit gives no limits.
