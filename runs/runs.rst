@@ -89,3 +89,93 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers
      - 20,329
      - ``grid-small-macros.rst``
+   * - ``b`` testbench
+     - ``4cb6544`` (RTL), ``f649ea0``
+     - testbench, sign-off bench and coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``frame-rule.rst``
+   * - ``d2``
+     - ``48e7c64``
+     - sign-off slack and clocks
+     - 83.4 (sign-off)
+     - 0
+     - -8.1 (sign-off)
+     -
+     - 0 router markers
+     - 20,329
+     - ``port-hold.rst``
+   * - ``d2``, new RTL on old scripts
+     - ``4cb6544``, scripts of ``48e7c64``
+     - detailed route
+     - 45.5 (``scan_en`` aside)
+     - 0
+     - 1.4
+     - 0
+     - 0 router markers
+     - 20,329
+     - ``port-hold.rst``, ``clock-margins.rst``
+   * - ``d2``, gate aim 140 ps
+     - ``4cb6544`` with the clock and hold changes
+     - sign-off slack and clocks
+     - 34.2 (sign-off)
+     - 0
+     - 15.4 (sign-off)
+     - 0
+     - 0 router markers
+     - 20,329
+     - ``clock-margins.rst``
+   * - ``d2b``
+     - ``4cb6544`` with the clock, hold and grid changes
+     - sign-off slack and clocks
+     - 53.3 (sign-off)
+     - 0
+     - 16.0 (sign-off)
+     - 0
+     - 0 router markers
+     - 20,329
+     - ``port-hold.rst``, ``clock-margins.rst``, ``eco-stage.rst``
+   * - ``d2/eco_demo``
+     - ``4cb6544``, scripts of ``48e7c64``, ECO margin 12 ps
+     - ECO
+     - 2.1
+     - 0
+     - 16.4
+     -
+     - 0 router markers
+     - 20,329
+     - ``eco-stage.rst``
+   * - ``d1``
+     - ``4cb6544`` with the working tree's flow
+     - detailed route, drop
+     - 42.9
+     - 0
+     - 10.6
+     - 1
+     - 0 router markers
+     - 20,329
+     - ``grid-stacked-mesh.rst``
+   * - ``d1/v_ir2a``, ``d1/v_al0.513``, ``d1/v_m7h``
+     - trials on the routed ``d1``, grid only
+     - drop
+     -
+     -
+     -
+     -
+     -
+     - 20,329
+     - ``grid-stacked-mesh.rst``
+   * - ``d1/grid``
+     - ``0acbdf3`` with this grid
+     - detailed route; sign-off ir, grid, macros, routing, drc, lvs
+     - 48.8
+     - 0
+     - 16.9
+     - 1
+     - 0 router markers, drc pass
+     - 20,329
+     - ``grid-stacked-mesh.rst``
