@@ -19,7 +19,7 @@ SIM_CELLS := $(BUILD)/sim/cells.v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place report image equiv early check-floorplan bench scan-sim reset-sim model test ci signoff FORCE
+.PHONY: all synth floorplan scan pdn place report image image-routed equiv early check-floorplan bench scan-sim reset-sim model test ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -115,12 +115,17 @@ reset-sim: $(SIM_DIR)/reset/pass
 $(SIM_CELLS): tests/gate_cells.py $(wildcard sim/cells/*.sv)
 	$(PYTHON) tests/gate_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --own $(wildcard sim/cells/*.sv) -o $@
 
-# picture of the placed design
+# pictures of the placed and the routed design
 image: $(BUILD)/ufp.png
+image-routed: $(BUILD)/ufp_routed.png
 
 $(BUILD)/ufp.png: $(BUILD)/4_place.odb flow/image.tcl
 	@mkdir -p $(BUILD)/logs
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(BUILD)/4_place.def FLOW_OUT=$@ openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
+
+$(BUILD)/ufp_routed.png: $(BUILD)/8_final.odb flow/image.tcl
+	@mkdir -p $(BUILD)/logs
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(BUILD)/8_final.def FLOW_OUT=$@ openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1
 
 # sign-off's early checks on the placed design
 early: $(BUILD)/4_place.odb

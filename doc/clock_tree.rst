@@ -56,48 +56,48 @@ a cell that is no buffer or gate, or when a sink has no arrival. A database
 whose response gate was renamed (``tests/cases/clock_tree_bad.tcl``) fails
 with ``region response: no gate u_gate_response with sinks``.
 
-Build ``e`` against the plan
-----------------------------
+Build ``ufp`` against the plan
+------------------------------
 
-Build ``e`` took commit ``4cb6544`` through routing, and its hand-off views
-were read back cleanly. The flow's own clock report at routing gives the same
-trunk, skew and insertion figures.
+Figures are from the whole sign-off run of build ``ufp`` on commit
+``8593bf5`` (run record ``closure-signoff.rst``), whose ``make signoff`` wrote
+the report at the slow corner from the hand-off's SS parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan
-     - Build ``e``
+     - Build ``ufp``
    * - trunk arrival at the regional gates, midpoint
      - 120 to 170 ps, budget 150 ps
-     - 122.7 to 129.7 ps
+     - 133.4 to 136.8 ps
    * - spread of the trunk arrivals
      - at most 25 ps
-     - 6.9 ps
+     - 3.4 ps
    * - gate delay
-     - budget 35 ps
-     - 26.3 to 37.9 ps
+     - budget 25 ps
+     - 18.8 to 22.3 ps
    * - leaf tree below a gate
-     - budget 160 ps
-     - 179.4 to 200.1 ps
+     - budget 165 ps
+     - 142.4 to 162.5 ps
    * - core_clk insertion, latest register
      - at most 350 ps
-     - 368.1 ps (miss)
+     - 328.1 ps
    * - core_clk skew
      - at most 80 ps
-     - 29.8 ps
+     - 27.0 ps
    * - mem_clk insertion / skew
      - at most 350 / 80 ps
-     - 175.0 / 13.8 ps
+     - 170.2 / 5.7 ps
    * - ring_clk insertion / skew
      - at most 350 / 80 ps
-     - 82.6 / 2.0 ps
+     - 85.2 / 2.5 ps
    * - core_clk registers behind a regional gate
      - at least 85%
      - 5,107 of 5,469 (93.4%)
 
-.. list-table:: Branches of build ``e`` at the slow corner, in ps
+.. list-table:: Branches of build ``ufp`` at the slow corner, in ps
    :header-rows: 1
 
    * - Branch
@@ -110,83 +110,84 @@ trunk, skew and insertion figures.
      - SRAM arrival
      - Skew
    * - ingress
-     - 115.2:135.1
-     - 36.6
-     - 179.4
+     - 123.0:144.7
+     - 20.7
+     - 150.3
      - 271, 4
-     - 25, 4
-     - 283.5 to 355.1
-     - 304.3 to 363.9
-     - 17.4
+     - 28, 3 to 4
+     - 254.6 to 317.9
+     - 252.3 to 318.8
+     - 16.3
    * - replay
-     - 115.4:134.5
-     - 26.3
-     - 187.5
+     - 123.7:145.2
+     - 18.8
+     - 162.5
      - 1,370, 4
-     - 60, 5
-     - 294.3 to 350.8
-     - 287.2 to 342.9
-     - 3.8
+     - 70, 4
+     - 275.0 to 328.1
+     - 270.4 to 321.3
+     - 5.4
    * - assembly
-     - 113.3:132.2
-     - 32.1
-     - 200.1
+     - 122.8:144.0
+     - 21.0
+     - 161.3
      - 2,915, 0
-     - 89, 5
-     - 301.3 to 368.1
+     - 87, 4
+     - 270.8 to 328.0
      -
-     - 11.0
+     - 6.5
    * - response
-     - 119.5:139.8
-     - 37.9
-     - 180.9
+     - 125.9:147.7
+     - 22.3
+     - 142.4
      - 551, 2
-     - 28, 4 to 5
-     - 303.3 to 362.8
-     - 293.0 to 366.0
-     - 4.5
+     - 25, 3 to 4
+     - 262.1 to 314.4
+     - 250.3 to 313.6
+     - 5.4
    * - core_clk ungated
-     - 225.3:262.7
+     - 203.1:237.2
      -
-     - 89.4
+     - 71.1
      - 362, 0
-     - 16, 2
-     - 293.6 to 352.1
+     - 21, 2
+     - 259.7 to 308.3
      -
-     - 9.2
+     - 5.3
    * - mem_clk ungated
-     - 78.3:94.9
+     - 61.3:73.8
      -
-     - 80.1
+     - 96.4
      - 487, 4
-     - 32, 1 to 2
-     - 141.8 to 175.0
-     - 133.0 to 171.9
-     - 3.7
+     - 25, 2 to 3
+     - 138.7 to 170.2
+     - 125.2 to 160.8
+     - 3.5
    * - mem_clk input gate
-     - 37.8:46.5
-     - 25.3
-     - 89.8
+     - 38.4:47.1
+     - 18.6
+     - 99.6
      - 266, 0
-     - 14, 2
-     - 132.5 to 164.1
+     - 21, 3
+     - 137.2 to 166.8
      -
-     - 4.0
+     - 3.7
    * - ring_clk
-     - 36.6:42.8
+     - 38.2:44.7
      -
-     - 39.8
+     - 40.5
      - 236, 0
-     - 10, 1
-     - 67.6 to 82.6
+     - 5, 1
+     - 68.8 to 85.2
      -
-     - 2.0
+     - 2.5
 
-The trunk keeps to the plan, and two gates take up to 3 ps more than their
-budget. The core_clk insertion misses its limit by 18 ps in the leaf trees,
-which take 179 to 200 ps against the 160 ps budget with four or five levels
-of buffers below the gate. The assembly region, the largest, is the latest.
-The ungated branch starts late, at 263 ps, because its arm carries the pads
-that balance it with the gated branches, and its two levels bring its
-registers among theirs. The SRAM clocks hang from the tree of their branch
-on short chains of their own.
+The trunk and the gates keep to the plan. Each gate stands where the
+farthest register of its region is nearest, so the leaf trees stay at four
+levels and the latest register, in the replay region, is at 328.1 ps, 22 ps
+inside the limit. The first build of the new frame rule, with the gates at
+their regions' centroids and ICGx1 gates, reached 368.1 ps there (run
+record ``clock-margins.rst``). The ungated branch starts late, at 237 ps,
+because its arm carries the pads that balance it with the gated branches.
+The SRAM clocks hang from the tree of their branch on short chains of their
+own.

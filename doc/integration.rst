@@ -6,9 +6,10 @@ SRAM macros, three asynchronous clocks and two modes, functional (``func``)
 and scan shift (``shift``). Behaviour at the ports is defined in the
 interface page, and the plan behind the figures is in the specification.
 
-Figures marked *gap* are filled from the final sign-off run, and each names
-the report that it will come from. Figures that name build ``e`` were read
-from that build of commit ``4cb6544``.
+Figures that name build ``ufp`` are from the whole sign-off run of commit
+``8593bf5`` (run record ``closure-signoff.rst``). Figures that name build
+``e`` were read from that build of commit ``4cb6544``, whose layout is the
+same outline and pins.
 
 Views
 -----
@@ -248,7 +249,7 @@ Power grid
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domain or
 switch. Its supply pins are the M9 straps, 1.6 um wide and 10.8 um apart for
-each net, which run the height of the core (17 for each net in build ``e``).
+each net, which run the height of the core (16 for each net in build ``ufp``).
 The chip connects to them from its own grid on M9 or above along their whole
 length.
 
@@ -275,15 +276,16 @@ length.
    * - M7
      - vertical
      - 0.544 um, 10.8 um
-     - straps
+     - straps, and over the header macros 0.544 um at 5.4 um, 1.6 um long,
+       between M6 and M8
    * - M8
      - horizontal
      - 1.6 um, 5.4 um
-     - mesh
+     - mesh, each strap over the M6 strap of its net
    * - M9
      - vertical
      - 1.6 um, 10.8 um
-     - mesh and supply pins
+     - mesh and supply pins, each strap over an M7 strap of its net
 
 Power and IR drop
 -----------------
@@ -301,16 +303,16 @@ chip's grid adds its drop above the pins.
 
    * - Figure
      - Value
-   * - standard-cell and macro power, sustained workload, typical corner
-     - *gap*: ``power_mw`` in the sign-off report of the final run
-   * - static drop, VDD / VSS
-     - *gap*: ``ir`` figures ``drop/VDD`` and ``drop/VSS`` in the sign-off
-       report of the final run
-   * - standard-cell power, sustained workload / idle, slow corner
-     - *gap*: totals of ``power/workload.txt`` and ``power/idle.txt`` from
-       ``make power`` on the final build
-   * - idle against full-load standard-cell power
-     - *gap*: ratio printed by ``make targets`` on the final build
+   * - power, sustained workload, typical corner (build ``ufp``)
+     - 87.8 mW, of which 67.8 mW in the SRAMs by their Liberty views
+   * - static drop, VDD / VSS (build ``ufp``)
+     - 1.02% (7.14 mV) / 0.89% (6.26 mV), both at the header macro
+       ``u_response_queue.u_header_ram.u_hdr_lo``
+   * - standard-cell power, sustained workload / idle, slow corner (build
+       ``ufp``, ``make power``)
+     - 16.920 mW / 1.461 mW (SRAMs apart: 38.661 / 9.897 mW)
+   * - idle against full-load standard-cell power (build ``ufp``)
+     - 8.6%, against at most 18%
 
 Scan
 ----
@@ -320,8 +322,8 @@ one clock domain, so no chain crosses between clocks and no lockup latch is
 needed. Build ``e`` has 6,449 flops on the chains: chains 0 to 12 on
 core_clk (420 or 421 flops each), 13 and 14 on mem_clk (375 each) and 15 on
 ring_clk (234). The reset synchronizers and the three ready registers with
-an asynchronous clear are on no chain. The final run's chains are listed in
-its placement log (*gap*: lines ``scan chain N`` of ``logs/place.log``).
+an asynchronous clear are on no chain. Build ``ufp`` has the same chains, and
+its shift simulation passed through all 16.
 
 In ``shift`` ``scan_en`` is high, every clock gate passes its clock through
 its test enable, and each clock has a period of at least 10 ns. Each chain
@@ -338,14 +340,14 @@ Timing at sign-off
 
    * - Figure
      - Value
-   * - setup slack, ``func`` and ``shift``, SS / FF
-     - *gap*: ``setup_slack_MODE_CORNER_ns`` in the sign-off report of the
-       final run
+   * - setup slack, ``func``, SS / FF (build ``ufp``)
+     - 53.3 / 259.7 ps, ``phy_ready`` to the port output register
+   * - setup slack, ``shift``, SS / FF
+     - 4,567 / 4,771 ps
    * - hold slack, ``func`` and ``shift``, SS / FF
-     - *gap*: ``hold_slack_MODE_CORNER_ns`` in the same report
-   * - clock latency / skew / port skew
-     - *gap*: ``clock_latency_ns``, ``clock_skew_ns`` and ``port_skew_ns``
-       in the same report
+     - 38.8 / 16.0 ps, on scan paths between neighbouring flops
+   * - clock latency / skew / port skew, SS
+     - 297.6 / 26.8 / 12.9 ps
 
 What was not checked
 --------------------

@@ -179,3 +179,13 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers, drc pass
      - 20,329
      - ``grid-stacked-mesh.rst``
+   * - ``ufp``
+     - ``8593bf5``
+     - whole sign-off with ``--record``, own checks, hand-off
+     - 53.3 (sign-off)
+     - 0
+     - 16.0 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 20,329
+     - ``closure-signoff.rst``
