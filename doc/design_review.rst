@@ -9,7 +9,8 @@ rows R3-1 to R3-18 from a review of the changed frame rule (the
 specification's interface and specification pages against the requirements,
 worked through an isolated read, sustained reads with headers, a late error
 in a window's last cycle, a replay inside an open frame and each reset
-alone), and rows W-1 to W-7 from the work on the specification and RTL.
+alone), rows W-1 to W-7 from the work on the specification and RTL, and rows C-1
+to C-5 from closure on the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -370,3 +371,44 @@ alone), and rows W-1 to W-7 from the work on the specification and RTL.
      - minor
      - Open; stated on the interface page.
      - link model; bench run ``replay`` (after a core reset)
+   * - C-1
+     - Hold missed by 8.1 ps from ``scan_in[1]`` to the first flop of its
+       chain: the routed port wire extracted at 57% of its global-route
+       estimate, and a path from an input is almost all wire.
+     - serious
+     - Hold repair at global route lets every input but ``scan_en`` switch
+       earlier by 40% of its shortest path (run record ``port-hold.rst``).
+     - sign-off slack, build ``ufp`` (16.0 ps at FF)
+   * - C-2
+     - Static drop on VSS 2.02% at the header macros, carried along one M6
+       strap and then M7 and M8 to the next vias; a denser trial grid cut a
+       FIFO macro off VSS, because a macro grid's own layer replaces the
+       core's straps over it.
+     - serious
+     - Mesh straps stacked over the straps of their net, and a grid of its
+       own for the header macros with M7 straps joined to M6 and M8 (run
+       record ``grid-stacked-mesh.rst``).
+     - sign-off ir and grid, build ``ufp`` (1.02% and 0.89%)
+   * - C-3
+     - core_clk insertion 368.1 ps on the new RTL, set by the replay tree,
+       whose gate stood at the centroid with flops up to 180 um away.
+     - serious
+     - Gates where their farthest flops are nearest, ICGx2 gates, no pad
+       overshoot, trunk aim 146 ps (run record ``clock-margins.rst``).
+     - own clock check, build ``ufp`` (328.1 ps); the mem_clk skew of 75.4
+       ps quoted before was ring_clk's insertion delay, misread
+   * - C-4
+     - The last violations on a routed layout had no scripted repair.
+     - moderate
+     - An eco stage on the routed database, run by ``make signoff``, that
+       repairs hold and then setup and fails on router markers (run record
+       ``eco-stage.rst``).
+     - found nothing to repair on build ``ufp``; seen to repair one endpoint
+       and to fail on a blocked route on scratch builds
+   * - C-5
+     - Three mutants of 30 and one of 20 in control logic survived the
+       testbench.
+     - moderate
+     - Better tests (verification page); the design is unchanged.
+     - sign-off mutants, build ``ufp``: 28 of 30 and 20 of 20; the two
+       survivors cannot be seen at the ports

@@ -314,6 +314,13 @@ chip's grid adds its drop above the pins.
    * - idle against full-load standard-cell power (build ``ufp``)
      - 8.6%, against at most 18%
 
+The idle and full-load figures come from the testbench's ``idle`` run (the
+clocks running, no traffic) and its sustained ``workload`` run, each
+repeated on the final netlist over the window that the run prints on the
+RTL, with the routed layout's parasitics at the slow corner (``make power``,
+``scripts/check_power_ratio.py``). The SRAMs are reported apart, by their
+Liberty views.
+
 Scan
 ----
 
