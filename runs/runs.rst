@@ -189,3 +189,13 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers, drc pass
      - 20,329
      - ``closure-signoff.rst``
+   * - ``release``
+     - ``8a63c62``, clean clone, empty ``build/``
+     - ``make signoff``, then sign-off ``--release``
+     - 53.3 (sign-off)
+     - 0
+     - 16.0 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 20,329
+     - ``release-1.0.rst``
