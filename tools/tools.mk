@@ -61,7 +61,12 @@ $(BUILD)/7_eco.odb: export FLOW_PARASITICS := $(FLOW_PARASITICS)
 $(BUILD)/7_eco.odb: export FLOW_ECO_HOLD_OPTIONS := -hold_missed_only -skip_cell_moves -skip_placing_again
 $(BUILD)/7_eco.odb: export FLOW_ECO_SETUP_OPTIONS := -skip_cell_moves -skip_placing_again
 $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
-	$(call layout_stage,$(BUILD)/7_route.odb,eco)
+	$(call layout_stage,$(ROUTED_DB),eco)
+
+# functional ECO: the changed cones of a patched RTL wired into a released routed database
+$(BUILD)/7_edit.odb: export FLOW_ECO_CONES := $(BUILD)/cones.tcl
+$(BUILD)/7_edit.odb: $(BUILD)/stamps/edit
+	$(call layout_stage,$(ECO_BASE),eco_edit)
 
 $(BUILD)/8_final.odb: $(BUILD)/stamps/final
 	$(call layout_stage,$(BUILD)/7_eco.odb,final)
@@ -143,14 +148,14 @@ $(BUILD)/equiv/%/pass: $(BUILD)/stamps/equiv-%
 	touch $@
 
 # testbench runs, each plusargs entry of design.json in turn, as sign-off runs them
-BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
+BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 
 $(BUILD)/bench/pass: $(BUILD)/stamps/bench
 	@rm -f $@
 	@mkdir -p $(@D)
 	printf '%s\n' $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(@D)/files.f
-	$(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(@D)/plusargs.txt
+	$(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["plusargs"], sep="\n")' > $(@D)/plusargs.txt
 	@test -s $(@D)/plusargs.txt || { echo "bench: design.json names no run"; exit 1; }
 	@run=0; while read -r words; do \
 	  run=$$((run + 1)); \
@@ -175,7 +180,7 @@ $(BUILD)/sim/ufp.v: $(BUILD)/4_place.odb tools/hooks/equiv_netlist.tcl
 $(SIM_DIR)/scan/pass: $(SIM_DIR)/stamps/scan
 	@rm -f $@
 	@mkdir -p $(@D)
-	$(PYTHON) tests/scan/scan_chains.py $(SIM_NETLIST) --flow-log $(BUILD)/logs/place.log \
+	$(PYTHON) tests/scan/scan_chains.py $(SIM_NETLIST) --flow-log $(dir $(PLACED_DB))logs/place.log \
 	  --include $(@D)/scan_chains.svh --list $(@D)/chains.txt || test $$? -eq 1
 	printf '%s\n' $(SIM_CELLS) $(MODEL_FILES) $(SIM_NETLIST) tests/scan/ufp_scan_tb.sv > $(@D)/files.f
 	$(SIM) sim -f $(@D)/files.f -I $(@D) --top ufp_scan_tb --seed 1 $(SIM_GATE_OPTIONS) < /dev/null > $(@D)/run.log 2>&1 \
