@@ -10,10 +10,26 @@ SIGNOFF_FLAGS ?=
 export TMPDIR ?= /tmp
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
-BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+DESIGN ?= design.json
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["files"])')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["files"])')
 MODEL_FILES := $(wildcard sim/macros/*.sv sim/cells/*.sv)
 SIM_NETLIST ?= $(BUILD)/sim/ufp.v
+# the routed database that the eco stage repairs, the placed one whose log names the scan chains, and
+# the start of the size check; an ECO build takes them from elsewhere
+ROUTED_DB ?= $(BUILD)/7_route.odb
+PLACED_DB ?= $(BUILD)/4_place.odb
+START_DEF ?= $(BUILD)/3_pdn.def
+# an ECO build's released routed database and its netlist
+ECO_BASE ?=
+RELEASED_NETLIST ?=
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+
+# hand-off views and the clock tree report, of the ECO's layout
+HANDOFF_DB ?= $(ECO1)/8_final.odb
+HANDOFF_GDS ?= $(ECO1)/8_final.gds
+HANDOFF_NETLIST ?= $(ECO1)/8_final.v
 SIM_DIR ?= $(BUILD)/sim
 SIM_CELLS := $(BUILD)/sim/cells.v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -57,8 +73,11 @@ $(BUILD)/stamps/grt: $(BUILD)/5_cts.odb flow/grt.tcl scripts/clock_report.tcl $(
 $(BUILD)/stamps/route: $(BUILD)/6_grt.odb flow/route.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
 
-$(BUILD)/stamps/eco: $(BUILD)/7_route.odb flow/eco.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+$(BUILD)/stamps/eco: $(ROUTED_DB) flow/eco.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION) $(FLOW_PARASITICS))
+
+$(BUILD)/stamps/edit: $(ECO_BASE) $(BUILD)/cones.tcl flow/eco_edit.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
 
 $(BUILD)/stamps/final: $(BUILD)/7_eco.odb flow/final.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
@@ -68,17 +87,17 @@ $(BUILD)/stamps/gds: $(BUILD)/8_final.def flow/gds.py flow/settings.tcl FORCE
 
 POWER_RUNS := idle workload
 
-$(POWER_RUNS:%=$(BUILD)/stamps/activity-%): $(BUILD)/stamps/activity-%: $(BUILD)/8_final.v $(SIM_CELLS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) scripts/ufp_power_tb.sv design.json FORCE
+$(POWER_RUNS:%=$(BUILD)/stamps/activity-%): $(BUILD)/stamps/activity-%: $(BUILD)/8_final.v $(SIM_CELLS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) scripts/ufp_power_tb.sv $(DESIGN) FORCE
 	$(call stamp,$* $(SIM_VERSION))
 
 $(POWER_RUNS:%=$(BUILD)/stamps/power-%): $(BUILD)/stamps/power-%: $(BUILD)/power/%.vcd $(BUILD)/8_final.def $(BUILD)/7_eco.spef \
   scripts/power_report.tcl tools/hooks/power_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$* $(PNR_VERSION))
 
-$(BUILD)/stamps/bench: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) design.json FORCE
+$(BUILD)/stamps/bench: $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) $(DESIGN) FORCE
 	$(call stamp,$(SIM_VERSION))
 
-$(SIM_DIR)/stamps/scan: $(SIM_NETLIST) $(SIM_CELLS) $(MODEL_FILES) tests/scan/ufp_scan_tb.sv tests/scan/scan_chains.py $(BUILD)/4_place.odb FORCE
+$(SIM_DIR)/stamps/scan: $(SIM_NETLIST) $(SIM_CELLS) $(MODEL_FILES) tests/scan/ufp_scan_tb.sv tests/scan/scan_chains.py $(PLACED_DB) FORCE
 	$(call stamp,$(SIM_VERSION))
 
 $(SIM_DIR)/stamps/reset: $(SIM_NETLIST) $(SIM_CELLS) $(MODEL_FILES) tests/reset/ufp_reset_tb.sv FORCE
@@ -114,6 +133,36 @@ reset-sim: $(SIM_DIR)/reset/pass
 # kit cell models in every threshold flavour, for the gate-level runs
 $(SIM_CELLS): tests/gate_cells.py $(wildcard sim/cells/*.sv)
 	$(PYTHON) tests/gate_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --own $(wildcard sim/cells/*.sv) -o $@
+
+# ECO 1, the status capture, on the routed database of release 1.0
+# The patch applies to a copy of the RTL. A make of its own builds the copy in $(ECO1) through the
+# stages from synthesis on, with the edit stage in place of floorplan to route.
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1_SRC)/design.json ECO_BASE=$(BUILD)/8_final.odb \
+  RELEASED_NETLIST=$(BUILD)/8_final.v ROUTED_DB=$(ECO1)/7_edit.odb PLACED_DB=$(BUILD)/4_place.odb START_DEF=$(BUILD)/3_pdn.def
+ECO1_FILES := $(ECO1)/synth/ufp.v $(ECO1)/8_final.odb $(ECO1)/8_final.def $(ECO1)/8_final.v $(ECO1)/8_final.gds $(ECO1)/7_eco.spef
+
+.PHONY: eco1 eco1-source
+eco1-source: $(ECO1_SRC)/design.json
+
+$(ECO1_SRC)/design.json: eco/eco1.patch $(DESIGN) $(RTL_FILES)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp --parents $(RTL_FILES) $(ECO1_SRC)
+	patch -p1 -s -d $(ECO1_SRC) < eco/eco1.patch
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	  json.dump(d, sys.stdout, indent=2)' $(DESIGN) $(ECO1_SRC) > $@
+
+eco1: $(ECO1_SRC)/design.json $(BUILD)/8_final.odb $(BUILD)/8_final.v
+	$(ECO1_MAKE) gds
+
+$(ECO1_FILES): eco1 ;
+
+# cones of the registers whose fan-in the patch changed, by value against the released layout's netlist
+$(BUILD)/cones.tcl: $(RELEASED_NETLIST) $(BUILD)/synth/ufp.v scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py $(RELEASED_NETLIST) $(BUILD)/synth/ufp.v -o $@ --inserted-port 'scan_out*' \
+	  --liberty '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RL]VT_$(CONES_CORNER)_nldm_*.lib*' > $(BUILD)/cones.log
+	@head -1 $(BUILD)/cones.log
+CONES_CORNER := SS
 
 # pictures of the placed and the routed design
 image: $(BUILD)/ufp.png
@@ -154,9 +203,9 @@ ci:
 
 # targets that sign-off does not measure, on the final layout
 # A failed power step leaves no totals behind, so that the power target fails and the others still run.
-targets: $(BUILD)/8_final.odb $(BUILD)/3_pdn.odb $(BUILD)/7_eco.odb
+targets: $(BUILD)/8_final.odb $(START_DEF) $(BUILD)/7_eco.odb
 	@$(MAKE) --no-print-directory power || rm -f $(BUILD)/power/idle.txt $(BUILD)/power/workload.txt
-	BUILD=$(BUILD) LAYOUT_DEF=$(BUILD)/8_final.def START_DEF=$(BUILD)/3_pdn.def \
+	BUILD=$(BUILD) LAYOUT_DEF=$(BUILD)/8_final.def START_DEF=$(START_DEF) \
 	  IDLE_POWER=$(BUILD)/power/idle.txt WORKLOAD_POWER=$(BUILD)/power/workload.txt \
 	  CLOCK_REPORT=$(BUILD)/reports/7_eco_clock.rpt PYTHON=$(PYTHON) scripts/check_targets.sh
 

@@ -565,7 +565,9 @@ between a write and traffic in flight is free, and every flit sent after the
 new value arrives uses it. After a core reset the core works with the reset
 values until the ring node has sent its registers again, within 100 ns. A changed ``WINDOW`` applies to flits that become
 visible afterwards. Counter values are copied to the ring side continuously
-and may be up to about 20 ring cycles old.
+and may be up to about 20 ring cycles old, except during a core reset (see
+Resets). The ring side takes the five counters as one set, all from the same
+core cycle, and a read returns a register of the last set taken.
 
 Resets
 ------
@@ -598,7 +600,14 @@ logic behind it is in reset.
    that its first beat was accepted, the next beat offered is accepted and
    dropped; otherwise the first read offered after the reset is kept. The
    ring node sends the current configuration to the core again, and until it
-   arrives (within about 100 ns) the core uses the reset values. Frames open
+   arrives (within about 100 ns) the core uses the reset values. No counter
+   set is sent during the reset. The ring side keeps the last set sent before
+   the reset (a set sent just before it may be taken during it) until the
+   first set sent after the reset ends, which holds the cleared counts and any
+   events since and arrives within about 10 ring cycles. A status read across
+   a core reset therefore returns a register of either the whole old set or
+   the whole cleared set, never a mix of the two (release 1.0 could mix them
+   when the reset landed in the ring_clk cycle that took a set). Frames open
    at the reset are never closed, and a flit may be cut after its first beat,
    so the host must retrain the link and treat data of unclosed frames as
    unverified.
@@ -610,7 +619,9 @@ logic behind it is in reset.
    configuration register, which sends the whole set, reset values included.
    Software must therefore rewrite every configuration register after a ring
    reset. A ring reset during a transfer can make the core take the last set
-   sent again, never a mix of sets.
+   sent again, never a mix of sets. The counters in the core keep counting.
+   The ring side's copies read 0 until the first set after the reset
+   arrives, a few ring cycles after the ring node leaves reset.
 
 An access in the first cycle after a reset ends is taken normally, except
 ``err_valid`` after a memory reset, as above.

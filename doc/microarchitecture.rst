@@ -226,14 +226,36 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
 
 ``ufp_ring_node`` (ring_clk)
    Ring forwarding, register file, the ring side of the configuration
-   handshake (held copy, request toggle) and of the status handshake.
+   handshake (held copy, request toggle) and of the status handshake. The
+   held configuration has no reset and changes only when a set is sent. The
+   five status copies load together, at the ring_clk edge after the
+   synchronized status request first differs from ``status_ack``, and that
+   edge toggles ``status_ack``. A ring reset clears them.
 
 ``ufp_config_sync`` (core_clk)
    Core side of both handshakes: configuration copies and the status
-   counters. Captures a configuration only while the held copy is marked
-   valid, so a ring reset alone leaves the copies as they are; raises
-   ``cfg_loaded`` after the first capture following a core reset, which the
-   ring side reads to send its registers again.
+   counters. A configuration is captured while the synchronized request
+   differs from ``cfg_ack``, except the first request level seen after a
+   core reset, which is acknowledged without a capture. ``cfg_loaded`` rises
+   after the first capture, and the ring side sends its registers again
+   while it is low.
+
+   The status counters clear on a core reset and are sent as one held copy
+   with a request toggle, a new copy as soon as the last has been
+   acknowledged. The held copy has no reset and changes only at a send. The
+   request toggle is cleared by the ring's reset, which reaches core_clk
+   through a reset synchronizer of its own (``u_ring_reset_core_sync``), and
+   no send is made while it is asserted.
+
+   The core reset is asserted asynchronously, so flops that take it straight
+   from its synchronizer can take it one edge apart. Every flop of the unit
+   takes a registered copy (``local_reset``) instead, so the counters, the
+   acknowledgment synchronizer and ``settle`` all clear on the same edge, and
+   no send is made while it is high. A core reset therefore changes nothing
+   that the ring side may be taking, and the first copy sent after it carries
+   the cleared counts. Release 1.0 cleared the toggle and the held copy with
+   the core reset, which could give the ring a mixed set (W-7 in the design
+   review).
 
 Region idle and wake
 --------------------
