@@ -110,6 +110,7 @@ $(BUILD)/stamps/equiv-place: $(BUILD)/equiv/place/in/net.v $(RTL_FILES) FORCE
 	$(call stamp,$(TRACKED_FLITS) $(EQUIV_VERSION))
 
 include tools/tools.mk
+include tools/latency.mk
 
 # stages
 synth: $(BUILD)/synth/ufp.v
@@ -157,6 +158,20 @@ eco1: $(ECO1_SRC)/design.json $(BUILD)/8_final.odb $(BUILD)/8_final.v
 
 $(ECO1_FILES): eco1 ;
 
+# W-7's case, the patch's status testbench, on the patched RTL, where it must pass, and on the RTL of
+# release 1.0, where it must find mixed sets
+ECO1_STATUS := STATUS_BENCH=$(ECO1_SRC)/tests/status/ufp_status_tb.sv
+
+.PHONY: status-sim-eco1 status-sim-released
+status-sim-eco1: $(ECO1_SRC)/design.json
+	$(MAKE) --no-print-directory status-sim $(ECO1_STATUS) STATUS_RTL_DIR=$(ECO1_SRC)/rtl STATUS_DIR=$(ECO1)/status
+
+status-sim-released: $(ECO1_SRC)/design.json
+	$(MAKE) --no-print-directory status-sim $(ECO1_STATUS) STATUS_RTL_DIR=rtl STATUS_DIR=$(BUILD)/status; \
+	  test $$? -ne 0 || { echo "status-sim: release 1.0 passed W-7's case"; exit 1; }
+	@grep -x "FIGURE status_sets_mixed [1-9][0-9]*" $(BUILD)/status/run.log \
+	  || { echo "status-sim: release 1.0 failed W-7's case without a mixed set"; exit 1; }
+
 # cones of the registers whose fan-in the patch changed, by value against the released layout's netlist
 $(BUILD)/cones.tcl: $(RELEASED_NETLIST) $(BUILD)/synth/ufp.v scripts/eco_cones.py
 	$(PYTHON) scripts/eco_cones.py $(RELEASED_NETLIST) $(BUILD)/synth/ufp.v -o $@ --inserted-port 'scan_out*' \
@@ -196,6 +211,8 @@ model: $(MODEL_TARGETS)
 # what CI runs
 ci:
 	$(SIGNOFF) run signoff/ufp.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/ci
+	$(MAKE) eco1-source
+	$(SIGNOFF) run signoff/ufp_eco1.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(ECO1)/signoff/ci
 	$(MAKE) test
 	$(MAKE) place report
 	$(MAKE) equiv
@@ -209,24 +226,36 @@ targets: $(BUILD)/8_final.odb $(START_DEF) $(BUILD)/7_eco.odb
 	  IDLE_POWER=$(BUILD)/power/idle.txt WORKLOAD_POWER=$(BUILD)/power/workload.txt \
 	  CLOCK_REPORT=$(BUILD)/reports/7_eco_clock.rpt PYTHON=$(PYTHON) scripts/check_targets.sh
 
-# the whole sign-off, then the project's own checks on the same build
-# The configuration names the release build's files. Any other build gets a copy that names its own.
+# the whole sign-off of release 1.0 and then of ECO 1, each followed by the project's own checks on
+# the same build
+# The configurations name the release build's files. Any other build gets copies that name its own.
 SIGNOFF_CONFIG := $(if $(filter build/ufp,$(BUILD)),signoff/ufp.toml,$(BUILD)/signoff/ufp.toml)
+ECO1_CONFIG := $(if $(filter build/ufp,$(BUILD)),signoff/ufp_eco1.toml,$(BUILD)/signoff/ufp_eco1.toml)
 FINAL_SIM := SIM_NETLIST=$(BUILD)/8_final.v SIM_DIR=$(BUILD)/sim/final
+ECO1_SIM := SIM_NETLIST=$(ECO1)/8_final.v SIM_DIR=$(ECO1)/sim/final
 
-$(BUILD)/signoff/ufp.toml: signoff/ufp.toml
+$(BUILD)/signoff/%.toml: signoff/%.toml
 	@mkdir -p $(@D)
 	sed 's|"build/ufp/|"$(BUILD)/|' $< > $@
 
-signoff: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG)
+signoff: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG) $(ECO1_CONFIG)
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory targets || failed="$$failed targets"; \
-	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory scan-sim $(FINAL_SIM) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim $(FINAL_SIM) || failed="$$failed reset-sim"; \
+	$(MAKE) --no-print-directory latency || failed="$$failed latency"; \
+	$(MAKE) --no-print-directory status-sim-released || failed="$$failed status-sim-released"; \
+	$(MAKE) --no-print-directory eco1 || failed="$$failed eco1-layout"; \
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(ECO1)/signoff/full || failed="$$failed eco1-sign-off"; \
+	$(ECO1_MAKE) targets || failed="$$failed eco1-targets"; \
+	$(ECO1_MAKE) scan-sim $(ECO1_SIM) || failed="$$failed eco1-scan-sim"; \
+	$(ECO1_MAKE) reset-sim $(ECO1_SIM) || failed="$$failed eco1-reset-sim"; \
+	$(ECO1_MAKE) latency || failed="$$failed eco1-latency"; \
+	$(MAKE) --no-print-directory status-sim-eco1 || failed="$$failed eco1-status-sim"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-	@echo "signoff: sign-off, targets, hand-off views, scan-sim and reset-sim passed"
+	@echo "signoff: both sign-offs and the own checks on both builds passed, W-7's case fails on 1.0 as it must"
 
 FORCE:
 

@@ -232,19 +232,24 @@ a run of their own are cases inside the run that suits them.
        at each delay from 2 to 24 cycles marked with headers always queued
      - DR-1, R2-1, M2
    * - ``reset_mem``
-     - memory resets just after an edge with ``rd_valid`` high: one with two
+     - ten memory resets in full traffic, asserted and released at ten
+       phases of core_clk each, every other one with the port stopped, and
+       a read offered from the first cycle after each release; then memory
+       resets just after an edge with ``rd_valid`` high: one with two
        verdicts due inside it, one with the FIFO full and the port stopped,
        one with flits already at the port and verdicts due in the reset, one
        120 cycles into a port stop that began just after a long run was
-       announced, four at random points of runs; then twelve rounds with ``WINDOW`` at 63 of
-       eight reads taken while a header flit holds the stopped port, a short
-       memory reset, and a verdict for each of them as soon as ``rd_ready`` is
-       back
-     - ``rd_ready`` low in reset and back in time, verdicts due inside the
-       reset marked, fillers, reads from the first cycle after the reset
-       kept, 380 of 400 beats taken after the full-FIFO reset, at least three
-       fillers marked bad after the reset inside a long run, and every
-       verdict for a dropped read counted in ``LATE_ERRORS``
+       announced, four at random points of runs; then twelve rounds with
+       ``WINDOW`` at 63 of eight reads taken while a header flit holds the
+       stopped port, a short memory reset, and a verdict for each of them as
+       soon as ``rd_ready`` is back
+     - ``rd_ready`` low in reset and back in time, at every phase no frame
+       of the reset open when it rises and the read offered at the release
+       taken at once, verdicts due inside the reset marked, fillers, reads
+       from the first cycle after the reset kept, 380 of 400 beats taken
+       after the full-FIFO reset, at least three fillers marked bad after the
+       reset inside a long run, and every verdict for a dropped read counted
+       in ``LATE_ERRORS``
      - DR-4, DR-5, W-4
    * - ``reset_core``
      - a core reset after a long rest, then resets just after an edge with
@@ -543,6 +548,323 @@ failure each must give. It builds with Verilator into
      - a replay request that names the next flit to be sent is taken
      - ``replay``
      - replay start flits with no replay asked (M1)
+
+Fixed latencies
+---------------
+
+The specification fixes two latencies that the ports show only together
+with others: the first beat of a data flit reaches ``phy_data`` at most
+eight core cycles after its read from the crossing FIFO (five by the
+pipeline), and the poison tag match is registered into the bad-data bits one
+cycle after the match. The ``isolated`` run bounds neither directly, so a
+separate testbench, ``tests/latency/ufp_latency_tb.sv``, measures both at
+registers and macro pins. These keep their names in the netlist, and the
+same testbench runs on the RTL and on a gate netlist.
+
+.. list-table:: Ends of the two latencies
+   :header-rows: 1
+
+   * - Latency
+     - Start
+     - End
+   * - FIFO read to the port
+     - the core_clk edge at which the read clock of the four
+       ``fakeregfile_64x64`` macros of the crossing FIFO
+       (``u_fifo_ram.u_fifo0`` to ``u_fifo3``) rises with ``ren_in`` high at
+       an even ``raddr_in``, the first beat of a flit
+     - the edge at which the PHY takes the first beat of that data flit
+       (``phy_valid`` and ``phy_ready`` high)
+   * - tag match to bad bit
+     - the start of the cycle in which the tracker compares the error, which
+       ends with the edge that advances the error FIFO's read pointer
+       (``u_error_fifo.read_count``)
+     - the edge after which the bad bit of the read's tracker entry
+       (``u_tracker.entry_bad``) is set, from which the closing control flit
+       takes its ``bad`` bits
+
+Both are counted in core_clk edges, so a bad bit set at the edge that ends
+the match cycle counts as one cycle. The testbench drives 32 single reads at
+an idle port, 40 to 140 cycles apart, three in four with a verdict 2 to 24
+mem_clk cycles after the second beat, and four errors for tags never read.
+It then drives 160 reads at the full rate, 40% with a verdict, and 120 more
+with headers offered in half the cycles and some credits. ``phy_ready``
+stays high throughout, so nothing contends for the port after a FIFO read.
+Besides the two latencies it checks that the four macros read together at
+consecutive addresses, that every data flit equals its read, that every read
+with a verdict closes bad and every other one good, and that no entry bit is
+set without a matching error. The limits are ``+fifo_to_phy_limit`` (default
+8) and ``+match_to_bad_limit`` (default 1), and the run ends with
+``LATENCY PASS`` or ``LATENCY FAIL``.
+
+In the RTL the probes are hierarchical paths. For a netlist,
+``tests/latency/latency_probes.py`` writes them from its instance names (one
+flop a bit, read inverted where the cell gives only ``QN``) and fails when a
+probe is missing or found twice. The error FIFO's read pointer must read
+zero after reset, which checks the polarity. ``make latency`` runs the RTL
+and the netlist that ``LATENCY_NETLIST`` names (default
+``$(BUILD)/8_final.v``) and writes into ``LATENCY_DIR`` (default
+``$(BUILD)/latency``). The netlist runs with the kit's cell models, without
+delays and with flops starting from random states. Each figure is read back
+from the log and compared with ``LATENCY_FIFO_LIMIT`` and
+``LATENCY_MATCH_LIMIT``, and a figure that is missing or not a whole number
+fails the target.
+
+.. list-table:: Figures of ``make latency`` in the four-state simulator
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - Final netlist of release 1.0
+     - Limit
+   * - ``fifo_to_phy_cycles`` (worst)
+     - 5
+     - 5
+     - 8
+   * - ``fifo_to_phy_mean_cycles``
+     - 5.00
+     - 5.00
+     -
+   * - ``fifo_to_phy_reads``
+     - 312
+     - 312
+     -
+   * - ``match_to_bad_cycles`` (worst)
+     - 1
+     - 1
+     - 1
+   * - ``match_to_bad_errors``
+     - 148
+     - 148
+     -
+
+The worst FIFO read to port latency was five cycles in each part of the
+run: isolated, at the full rate and with headers. The script
+``tests/cases/latency_faults.py`` runs the target on three bad inputs, each
+of which must fail it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Target
+     - Failure
+   * - ``fifo-limit``
+     - ``LATENCY_FIFO_LIMIT=4``
+     - ``latency-rtl``
+     - ``fifo_to_phy_cycles 5 above the limit 4``
+   * - ``match-limit``
+     - ``LATENCY_MATCH_LIMIT=0``, on the final netlist
+     - ``latency-gates``
+     - ``match_to_bad_cycles 1 above the limit 0``
+   * - ``bad-late``
+     - RTL whose tracker registers the match once more before it sets the
+       bad bit
+     - ``latency-rtl``
+     - ``match_to_bad_cycles 2 above the limit 1``
+
+Memory reset phases
+-------------------
+
+A memory reset is synchronized into core_clk on assertion and on release, so
+its phase against core_clk decides in which core cycle the tracker and the
+crossing act. The ``reset_mem`` run therefore opens with ten memory resets
+in full traffic (reads every cycle with 10% verdicts, headers and credits).
+Reset k (0 to 9) is asserted (k + 0.5)/10 of a core_clk period after an edge
+and released ((3k + 5) mod 10 + 0.5)/10 of a period after one, so assertion
+and release each take ten phases. The phases are measured from the core_clk
+edges as the simulator placed them. Each reset follows two reads whose
+verdicts are due 14 and 22 mem_clk cycles later and lasts 3 to 6 mem_clk
+cycles. In every other reset, the first included, the port stops just before
+it and restarts 30 cycles after the release, so that frames are still open
+when the memory side could first open again. At the release a read with its
+verdict 12 cycles later is offered at once, so that ``rd_valid`` is high
+from the first mem_clk cycle after the pin rises.
+
+Besides the scoreboard's checks of the port stream (prefix of the older
+reads, fillers, ``bad`` bits of the verdicts due in the reset and of the
+fillers, closes in order), each reset must bring ``rd_ready`` back within
+106 core cycles plus 5 mem_clk cycles of the release (30 cycles more with
+the port stopped), the read offered at the release must be taken at the
+first two edges with ``rd_ready`` high, and every frame open when
+``rd_ready`` rose must be closed at the port eight cycles later.
+
+.. list-table:: Memory reset phases in the ``reset_mem`` run (Verilator)
+   :header-rows: 1
+
+   * - Assertion phase
+     - Release phase
+     - Port
+     - ``rd_ready`` back after (core cycles)
+   * - 0.05
+     - 0.55
+     - stopped
+     - 78
+   * - 0.15
+     - 0.85
+     - free
+     - 49
+   * - 0.25
+     - 0.15
+     - stopped
+     - 80
+   * - 0.35
+     - 0.45
+     - free
+     - 45
+   * - 0.45
+     - 0.75
+     - stopped
+     - 83
+   * - 0.55
+     - 0.05
+     - free
+     - 46
+   * - 0.65
+     - 0.35
+     - stopped
+     - 84
+   * - 0.75
+     - 0.65
+     - free
+     - 44
+   * - 0.85
+     - 0.95
+     - stopped
+     - 85
+   * - 0.95
+     - 0.25
+     - free
+     - 49
+
+Release 1.0 passes at every phase. The sweep adds about 3 µs of simulated
+time to the run, and the twelve runs took 2.7 s together in the sign-off
+bench check. Coverage and mutants are unchanged by it (100% of lines, 394 of
+395 branches, 28 of 30 and 20 of 20 mutants caught). Each new check was seen
+to fail on a copy of the RTL with one fault, from
+``tests/cases/reset_phase_faults.py``, which builds and runs them as
+``tests/cases/bench_faults.py`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Failure in ``reset_mem``
+   * - ``ready-early``
+     - ``core_ready`` rises twelve cycles after a memory reset whether or not
+       the tracker still holds flits
+     - ``rd_ready`` back with 7 frames of the reset still open
+   * - ``ready-pulse``
+     - ``rd_ready`` falls for a cycle after every cycle high
+     - the read offered from the release not taken at the first two edges
+       with ``rd_ready`` back
+   * - ``ready-slow``
+     - the memory side opens the crossing 61 mem_clk cycles late
+     - ``rd_ready`` back 159 core cycles after the release
+
+The ``isolated`` run on the final netlist
+-----------------------------------------
+
+The sign-off gate-level check runs every testbench run, ``isolated``
+included, on the synthesized netlist and on the netlist written from the
+final layout, in Verilator with the cells' Liberty functions and no delays,
+from three random starts and from all ones. All eight ``isolated`` runs
+printed ``isolated_worst_cycles`` 14.3 and ``isolated_mean_cycles`` 13.9,
+the figures of the RTL. No delays are needed because the figures count
+core_clk cycles between events at the ports, and static timing at sign-off
+covers the delays within each cycle.
+
+Status sets across a core reset
+-------------------------------
+
+The ring node takes the five counters from the core's held copy
+(``status_held_*``) at a ring_clk edge where the synchronized status request
+differs from its acknowledgment. If the held copy changes within a core_clk
+period of that edge, real flops can take some bits of the old set and some
+of the new. In zero-delay RTL a capture is atomic, so a check at the ports
+alone cannot see this. ``tests/status/ufp_status_tb.sv`` therefore watches
+the held copy and the ring node's capture condition, and counts a set as
+mixed when the held copy changed within one core_clk period before or after
+the capture edge. Every set taken in the run is judged this way.
+
+Before each core reset the testbench makes the counts 1, 2, 3, 4 and 5
+(``REPLAYS``, ``IGNORED``, ``LATE_ERRORS``, ``POISONED``,
+``FRAMING_ERRORS``) with one replay, two oversized acknowledgments, three
+errors for tags never read, four reads with verdicts and five reads with
+``rd_last`` wrong on one beat. The ring then reads the five registers in
+turn, one a ring_clk cycle, from eight ring cycles before the reset to 24
+after its release. The reset lasts eight core cycles and is asserted at an
+offset from a capture edge predicted from the last one. The 36 offsets run
+from −15.00 to +14.75 ns in steps of 0.85 ns, shorter than a core_clk
+period, across the 30 ns (three ring cycles) of one handshake, so that the
+reset lands in every core cycle of the handshake's period. At the ports,
+reads before the reset must return the old set exactly, reads across it
+either the old count or the cleared one (0, as nothing happens after the
+reset), no old count may follow a cleared one, and requests taken ten ring
+cycles or more after the release must read cleared. The run prints
+``FIGURE status_sets_checked`` and ``FIGURE status_sets_mixed`` and ends with
+``STATUS PASS`` or ``STATUS FAIL``. ``make status-sim`` runs it on the RTL
+that ``STATUS_RTL`` lists (by default the files of ``STATUS_RTL_DIR``, which
+is ``rtl``).
+
+.. list-table:: Status runs in the four-state simulator
+   :header-rows: 1
+
+   * - RTL
+     - ``status_sets_checked``
+     - ``status_sets_mixed``
+     - Reads checked
+     - Result
+   * - release 1.0
+     - 1219
+     - 3
+     - 1400
+     - ``STATUS FAIL``
+   * - with the status handshake change
+     - 1030
+     - 0
+     - 1402
+     - ``STATUS PASS``
+
+In release 1.0 the core reset clears the held copy at the first core_clk
+edge after it is asserted. The three mixed sets came from the resets at
+−1.40, −0.55 and +0.30 ns, which cleared the held copy 0.750 ns before,
+0.124 ns before and 0.502 ns after the ring node took a set. All reads at
+the ports returned whole sets in both versions, as expected in zero-delay
+RTL. Release 1.0 also showed that a core reset can leave the status
+handshake with two toggles in flight, because it clears the request while
+the ring node may still be synchronizing the level before it. After the
+resets at +10.50, +12.20 and +13.90 ns the ring node took a set at every
+ring_clk edge instead of every third, until the next reset. The held copy
+then changed about 2 ns after one capture and 7 ns before the next, so no
+set was mixed by it. The changed RTL, which clears the request only with the
+ring's reset, showed neither.
+
+Each check at the ports was seen to fail on a copy of the changed RTL with
+one fault, from ``tests/cases/status_faults.py``. The mixed-set check is
+shown by release 1.0 itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Failure
+   * - ``copy-late``
+     - the ring node's ``REPLAYS`` copy is one set behind the others
+     - ``REPLAYS`` reads the old 1 after a cleared value
+   * - ``copy-swapped``
+     - the ring node's ``IGNORED`` copy takes the ``LATE_ERRORS`` count
+     - ``IGNORED`` reads 3 before the reset, and across it neither the old
+       2 nor the cleared 0
+   * - ``zeros-kept``
+     - the ring node keeps each copy while the core sends a count of zero
+     - every counter still reads its old count ten ring cycles after the
+       reset, and no cleared count is read
+
+With the changed RTL all twelve runs of the testbench pass, in the
+four-state simulator and in Verilator.
 
 Open points
 -----------

@@ -2587,6 +2587,110 @@ module ufp_tb;
     for (int i = 0; i < 4; i++) plan_read(-1, -1, 2'b00);
   endtask
 
+  // Memory resets asserted and released at ten phases of core_clk each, in full traffic. A read with
+  // its verdict is offered from the first mem_clk cycle after the pin rises and must be taken as soon
+  // as rd_ready is back, which must not happen before every frame open at the reset has closed. In
+  // every other reset, the first included, the port stops shortly before it and restarts 30 cycles
+  // after the release, so that frames are still open when the memory side could first open again.
+  localparam int RESET_PHASES = 10;
+  localparam int PORT_RESTART = 30;
+
+  task automatic offer_read_now();
+    read_now = read_plans.pop_front();
+    read_active = 1'b1;
+    read_beat = 0;
+    rd_valid = 1'b1;
+    rd_data = read_now.data[255:0];
+    rd_tag = read_now.tag;
+    rd_last = read_now.last_flip[0];
+  endtask
+
+  task automatic reset_phases();
+    int number;
+    int opened;
+    int ready_cycles;
+    int worst;
+    int waited;
+    bit port_stopped;
+    string port_text;
+    real assert_phase;
+    real release_phase;
+    realtime released;
+    realtime limit;
+    worst = 0;
+    error_percent = 10;
+    traffic(100, 50, 3);
+    for (int k = 0; k < RESET_PHASES; k++) begin
+      port_stopped = k % 2 == 0;
+      wait_core(random_range(150, 250));
+      number = reads_taken + 3;
+      plan_read(22, -1, 2'b00);
+      plan_read(14, -1, 2'b00);
+      while (reads_taken < number) @(posedge mem_clk);
+      if (port_stopped) ready_mode = READY_LOW;
+      wait_mem(random_range(0, 3));
+
+      // phases in tenths of a period from the edge, away from the edge itself
+      assert_phase = (k + 0.5) / RESET_PHASES;
+      release_phase = ((3 * k + 5) % RESET_PHASES + 0.5) / RESET_PHASES;
+      @(posedge core_clk);
+      #(assert_phase * core_period);
+      assert_phase = core_phase($realtime) / core_edge_period;
+      assert_mem_reset();
+      wait_mem(3 + k % 4);
+      read_auto = 1'b0;
+      @(posedge core_clk);
+      #(release_phase * core_period);
+      release_phase = core_phase($realtime) / core_edge_period;
+      mem_rst_n = 1'b1;
+      mem_reset_end = $realtime;
+      released = $realtime;
+      number = read_count;
+      plan_read(12, -1, 2'b00);
+      offer_read_now();
+      if (port_stopped) begin
+        fork
+          begin
+            wait_core(PORT_RESTART);
+            ready_mode = READY_HIGH;
+          end
+        join_none
+      end
+
+      waited = 0;
+      while (rd_ready !== 1'b1 && waited < 300) begin
+        @(posedge mem_clk);
+        waited++;
+      end
+      ready_cycles = int'(($realtime - released) / core_period);
+      opened = frame_tail;
+      port_text = "";
+      if (port_stopped) port_text = " with the port stopped";
+      note($sformatf("memory reset at phase %0.2f, released at phase %0.2f%s: rd_ready back after %0d core cycles",
+                     assert_phase, release_phase, port_text, ready_cycles));
+      limit = (WINDOW_COVERS + 60 + 10 + (port_stopped ? PORT_RESTART : 0)) * core_period + 5 * MEM_PERIOD;
+      if (!port_stopped) worst = max_int(worst, ready_cycles);
+      if ($realtime - released > limit || rd_ready !== 1'b1) begin
+        fail($sformatf("rd_ready back %0d core cycles after a memory reset released at phase %0.2f", ready_cycles,
+                       release_phase));
+      end
+      @(posedge mem_clk);
+      #(DRIVE_DELAY * 2);
+      if (read_count <= number) begin
+        fail($sformatf("read offered from the release at phase %0.2f not taken at the first two edges with rd_ready back",
+                       release_phase));
+      end
+      traffic(100, 50, 3);
+      wait_core(8);
+      if (frame_head < opened) begin
+        fail($sformatf("rd_ready back with %0d frames of the reset at phase %0.2f still open", opened - frame_head,
+                       assert_phase));
+      end
+    end
+    wait_core(300);
+    note($sformatf("rd_ready back at most %0d core cycles after a release with the port free", worst));
+  endtask
+
   task automatic run_reset_mem();
     int accepted;
     start_bench();
@@ -2594,6 +2698,7 @@ module ufp_tb;
     error_percent = 10;
     traffic(100, 50, 3);
     wait_core(800);
+    reset_phases();
 
     // a verdict due inside the reset, asserted just after an marking_window with rd_valid high
     accepted = reads_taken + 3;

@@ -1,0 +1,86 @@
+import argparse
+import json
+import pathlib
+import re
+import shlex
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+# One edit of a copy of the RTL each, as a pattern and its replacement, and a part of the failure line
+# that the status testbench must print. These faults change what the ring port returns; the timing of
+# a capture against a change of the held copy is shown by the release 1.0 RTL itself.
+FAULTS = {
+    "copy-late": (
+        "the ring node's REPLAYS copy is one status set behind the others",
+        "ufp_ring_node.sv",
+        [(r"(\n  logic \[15:0\] +replays;\n)", r"\1  logic [15:0]        replays_late;\n"),
+         (r"\n      replays <= status_held_replays;\n",
+          r"\n      replays_late <= status_held_replays;\n      replays <= replays_late;\n")],
+        "REPLAYS reads the old 1 after a cleared value"),
+    "copy-swapped": (
+        "the ring node's IGNORED copy takes the LATE_ERRORS count",
+        "ufp_ring_node.sv",
+        [(r"ignored <= status_held_ignored;", r"ignored <= status_held_late_errors;")],
+        "IGNORED reads 3 before reset 0, expected 2"),
+    "zeros-kept": (
+        "the ring node keeps each copy while the core sends a count of zero",
+        "ufp_ring_node.sv",
+        [(r"\n(\s*)(\w+) <= (status_held_\w+);", r"\n\1if (\3 != '0) \2 <= \3;", 5)],
+        "still reads the old"),
+}
+
+
+def faulty_rtl(name, tree, folder):
+    source, edits = FAULTS[name][1], FAULTS[name][2]
+    design = json.loads((ROOT / "design.json").read_text())
+    (folder / "source").mkdir(parents=True)
+    files = []
+    for path in design["files"]:
+        copy = folder / "source" / pathlib.Path(path).name
+        text = (tree / pathlib.Path(path).name).read_text()
+        if copy.name == source:
+            for old, new, *times in edits:
+                text, count = re.subn(old, new, text)
+                if count != (times[0] if times else 1):
+                    sys.exit(f"status_faults: {name}: '{old}' found {count} times in {source}")
+        copy.write_text(text)
+        files.append(str(copy))
+    return files
+
+
+def main():
+    parser = argparse.ArgumentParser(description="status testbench runs on copies of the RTL with one fault each")
+    parser.add_argument("faults", nargs="*", default=list(FAULTS), help="faults to try (default: all)")
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl", help="RTL folder to copy")
+    parser.add_argument("--bench", default="tests/status/ufp_status_tb.sv")
+    parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build/ufp"))
+    parser.add_argument("--make", default="make", help="make command, with its options")
+    arguments = parser.parse_args()
+
+    status = 0
+    for name in arguments.faults:
+        text, _, _, expected = FAULTS[name]
+        folder = arguments.build / "status_faults" / name
+        subprocess.run(["rm", "-rf", str(folder)], check=True)
+        files = faulty_rtl(name, arguments.rtl, folder)
+        settings = [f"BUILD={arguments.build}", f"STATUS_DIR={folder / 'run'}", f"STATUS_BENCH={arguments.bench}",
+                    "STATUS_RTL=" + " ".join(files)]
+        result = subprocess.run([*shlex.split(arguments.make), "--no-print-directory", "status-sim", *settings],
+                                cwd=ROOT, capture_output=True, text=True)
+        (folder / "make.log").write_text(result.stdout + result.stderr)
+        log = folder / "run" / "run.log"
+        lines = [line for line in (log.read_text().splitlines() if log.is_file() else [])
+                 if line.startswith("STATUS FAIL") and expected in line]
+        if result.returncode != 0 and lines:
+            print(f"ok   {name}: status-sim failed ({text})")
+            print(f"     {lines[0]}")
+        else:
+            print(f"FAIL {name}: status-sim gave no failure with '{expected}' ({text}), see {folder / 'make.log'}")
+            status = 1
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
