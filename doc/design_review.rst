@@ -9,8 +9,14 @@ rows R3-1 to R3-18 from a review of the changed frame rule (the
 specification's interface and specification pages against the requirements,
 worked through an isolated read, sustained reads with headers, a late error
 in a window's last cycle, a replay inside an open frame and each reset
-alone), rows W-1 to W-7 from the work on the specification and RTL, and rows C-1
-to C-5 from closure on the frozen outline.
+alone), rows W-1 to W-7 from the work on the specification and RTL, rows C-1
+to C-5 from closure on the frozen outline, rows F1 to F3 from a reading of
+release 1.0, and rows E1-1 to E1-6 from two reviews of ECO 1 (the
+requirements, the changed interface and microarchitecture pages and the
+patch, worked through a core reset in the capture cycle and one core_clk
+cycle either side of it, a ring reset in the same cycle, a ring reset alone,
+a status read in the first ring_clk cycle after the reset and a reset that
+flops take one edge apart).
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +262,8 @@ to C-5 from closure on the frozen outline.
      - The core side is in reset from the asynchronous assertion of the
        memory reset, before the mem side's pointers clear at the next
        mem_clk edge, and leaves it only after the synchronized release.
-     - bench run ``reset_mem`` (one phase only; a sweep of phases is not
-       run)
+     - bench run ``reset_mem``, ten phases of assertion and ten of release
+       against core_clk (F2)
    * - R3-14
      - After a core reset, open frames, a flit cut after its first beat and
        the configuration's reset values were not stated.
@@ -343,9 +349,13 @@ to C-5 from closure on the frozen outline.
        that captures it can give the ring one status set that mixes old and
        cleared counts.
      - minor
-     - Open. Only the status counters are affected, and the next status
-       transfer overwrites them. Found by reasoning about the W-5 fix.
-     - none
+     - ECO 1 (release 1.1): the held copy has no reset and changes only at
+       a send, the request toggle is cleared only by the ring's reset through
+       a core_clk synchronizer of its own, and no copy is sent during either
+       reset.
+     - status testbench of the patch: release 1.0 gives 3 mixed sets of
+       1,219 (``make status-sim-released``, which must fail so), the
+       patched RTL none of 1,030 (``make status-sim-eco1``)
    * - M1
      - A flit lost whole at the end of traffic is never recovered, because
        the block keeps no replay timer (link model counterexample).
@@ -412,3 +422,88 @@ to C-5 from closure on the frozen outline.
      - Better tests (verification page); the design is unchanged.
      - sign-off mutants, build ``ufp``: 28 of 30 and 20 of 20; the two
        survivors cannot be seen at the ports
+   * - F1
+     - The two fixed latencies had no direct figure: the ``isolated`` run
+       bounds the time from the read's second beat, which takes in the
+       synchronizers and the opening control flit.
+     - moderate
+     - A latency testbench measures the FIFO read to the first beat at
+       ``phy_data`` and the tag match to the bad bit at registers and macro
+       pins that the netlist keeps, and fails above 8 and 1 cycles.
+     - ``make latency``: 5 and 1 cycles on the RTL and the final netlists
+       of releases 1.0 and 1.1
+   * - F2
+     - The memory reset had been tried at one phase against core_clk.
+     - moderate
+     - The ``reset_mem`` run sweeps assertion and release over ten phases
+       each, in full traffic, with a read offered in the first mem_clk cycle
+       after the release.
+     - bench run ``reset_mem``: every phase passes on release 1.0, with
+       ``rd_ready`` back after 44 to 49 core cycles (85 with the port
+       stopped)
+   * - F3
+     - The ``isolated`` run was not known to have run on a gate netlist.
+     - minor
+     - None needed: sign-off's gate-level check runs it on the synthesized
+       and final netlists without delays, since it counts cycles and static
+       timing covers the delays.
+     - sign-off gatesim: 14.3 / 13.9 cycles in all eight runs, as on the RTL
+   * - E1-1
+     - The core reset reaches the unit's flops asynchronously, so
+       ``settle``, the acknowledgment synchronizer and the counters can take
+       it one edge apart. A send can then fire in the reset's first cycle
+       and carry counters cleared in part, or follow a cleared
+       acknowledgment onto the ring's capture edge (first review, with a
+       timeline and a simulation that delays named flops by one edge).
+     - moderate
+     - Every flop of ``ufp_config_sync`` takes a registered copy of the core
+       reset, and no copy is sent while it is high.
+     - by construction (one register feeds every reset of the unit); the
+       zero-delay testbench cannot show the split
+   * - E1-2
+     - The pages said that the ring keeps the set taken before the reset,
+       but a set sent just before the reset can be taken during it.
+     - minor
+     - Interface page: the ring keeps the last set sent before the reset
+       until the first set sent after it.
+     - status testbench (reads across the reset may return either whole
+       set)
+   * - E1-3
+     - The register page bounded the age of the counters at about 20 ring
+       cycles without the exception of a core reset, during which the copies
+       keep the old set.
+     - minor
+     - Interface page: the bound excepts a core reset.
+     - page only
+   * - E1-4
+     - ``local_reset`` is one flop that takes an asynchronous assertion. If
+       it stays metastable for most of the reset's first core_clk cycle, the
+       held copy's enables can see the send differently and load a mix of
+       two pre-reset sets (second review, by hand).
+     - minor
+     - None in the RTL: the loads leave the flop most of a cycle to resolve,
+       as much as the first stage of the design's two-flop synchronizers
+       has, so the chance is of the order of any synchronizer's. The
+       microarchitecture page states it.
+     - by reasoning; no simulation can show it
+   * - E1-5
+     - The pages and the RTL comment said that every flop of the unit takes
+       ``local_reset``, which is untrue of the request toggle, the held copy
+       and ``local_reset`` itself, and that no set is sent during the reset,
+       which is untrue at its first edge; the unit's one-edge lag on release
+       was not stated (second review).
+     - minor
+     - Microarchitecture and interface pages and the comment corrected.
+     - page only
+   * - E1-6
+     - An event pulse high only in the first cycle after the core reset ends
+       would be cleared by ``local_reset`` and lost; and the fix is safe
+       against a ring reset only if that reset also clears ``status_ack`` and
+       the ring node's request synchronizer (second review, open for want of
+       the RTL of the other units).
+     - none
+     - Checked in the RTL: every event flag is a register that the core
+       reset clears, so none is high in that cycle, and the ring reset clears
+       ``status_ack``, the ring node's synchronizer and its copies.
+     - RTL reading; status testbench (ring reset cases in the ``reset_ring``
+       run)

@@ -601,8 +601,9 @@ logic behind it is in reset.
    dropped; otherwise the first read offered after the reset is kept. The
    ring node sends the current configuration to the core again, and until it
    arrives (within about 100 ns) the core uses the reset values. No counter
-   set is sent during the reset. The ring side keeps the last set sent before
-   the reset (a set sent just before it may be taken during it) until the
+   set is sent after the first core_clk edge that follows the fall of the
+   pin, until the reset ends. The ring side keeps the last set sent before the reset (a set
+   sent just before it may be taken during it) until the
    first set sent after the reset ends, which holds the cleared counts and any
    events since and arrives within about 10 ring cycles. A status read across
    a core reset therefore returns a register of either the whole old set or

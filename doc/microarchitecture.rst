@@ -248,14 +248,19 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
    no send is made while it is asserted.
 
    The core reset is asserted asynchronously, so flops that take it straight
-   from its synchronizer can take it one edge apart. Every flop of the unit
-   takes a registered copy (``local_reset``) instead, so the counters, the
-   acknowledgment synchronizer and ``settle`` all clear on the same edge, and
-   no send is made while it is high. A core reset therefore changes nothing
-   that the ring side may be taking, and the first copy sent after it carries
-   the cleared counts. Release 1.0 cleared the toggle and the held copy with
-   the core reset, which could give the ring a mixed set (W-7 in the design
-   review).
+   from its synchronizer can take it one edge apart. The counters, event
+   flags, configuration copies, acknowledgment synchronizer and ``settle``
+   take a registered copy (``local_reset``) instead, so they all clear on the
+   same edge, one core_clk edge after the rest of the core, and leave reset
+   one edge after it. No send is made while ``local_reset`` is high. A core
+   reset therefore changes nothing that the ring side may be taking, and the
+   first copy sent after it carries the cleared counts. Every event flag is a
+   register that the core reset clears, so none is high in the cycle that the
+   unit still spends in reset. ``local_reset`` is a single flop that takes an
+   asynchronous assertion, and its loads leave it most of a core_clk cycle to
+   resolve, as much as the first stage of a two-flop synchronizer has.
+   Release 1.0 cleared the toggle and the held copy with the core reset,
+   which could give the ring a mixed set (W-7 in the design review).
 
 Region idle and wake
 --------------------

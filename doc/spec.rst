@@ -358,3 +358,89 @@ Targets
      - at least 990 beats per 1000 core cycles
    * - read throughput, sustained run
      - at least 990 beats per 1000 mem_clk cycles
+
+ECO 1: status capture
+---------------------
+
+Release 1.1 is release 1.0 with one functional ECO, which fixes the status
+capture under a core reset (W-7 in the design review). The RTL change is
+the patch ``eco/eco1.patch`` against the released ``rtl/``, and it is made
+on the routed database of release 1.0. ``rtl/`` and every stage script of
+release 1.0 stay as they are, so ``make`` still rebuilds that database.
+
+The patch changes two files. ``ufp_config_sync`` takes a registered copy of
+the core reset (``local_reset``) for every one of its flops, keeps its held
+status copy without a reset, and sends no copy while either reset is
+asserted. The status request toggle is cleared by the ring's reset through
+a new core_clk reset synchronizer in ``ufp`` (``u_ring_reset_core_sync``).
+The interface and microarchitecture pages describe the result.
+
+The ECO runs in these steps, all from ``make eco1`` and ``make signoff``:
+
+#. The patch is applied to a copy of the RTL in ``$(BUILD)/eco1/src``, and
+   the copy is synthesized with the release's script and constraints.
+#. ``scripts/eco_cones.py`` compares each register, macro and clock gate
+   input of the patched netlist with the released layout's netlist by
+   value. Every leaf (register output, macro output, input port, constant)
+   gets the same random word in both, and an input whose word differs has
+   changed. The changed inputs' new cones are kept only back to nets whose
+   word a net of the released netlist has, which they take instead.
+#. The edit stage (``flow/eco_edit.tcl``) reads the released
+   ``8_final.odb``, takes out the fill, cuts the changed inputs from their
+   old cones, builds the new cones and registers with the names synthesis
+   gave them, sweeps the old gates that nothing reads any more, and repairs
+   slew on the new nets. New cells are placed beside the cells they connect
+   to while every other cell is held, then only the nets whose pins changed
+   are routed again. New registers are clocked from the leaf of the nearest
+   register on the same clock root and stay out of the scan chains, so every
+   chain keeps its flops and their order.
+#. The release's eco stage (timing repair) and final stage (fill, netlist)
+   and the GDS merge run on the edited database unchanged.
+
+Equal words are not a proof. Sign-off's equivalence check proves the
+final netlist equal to the patched synthesized netlist, and its RTL check
+compares it with the patched RTL.
+
+The goals of the ECO follow from the patch and the cone comparison, which
+runs before the layout. The patch changes the reset of every flop of
+``ufp_config_sync`` and the enable of its held copy, so all 221 register
+inputs of the unit change (46 configuration copies, 80 counters, 80 held
+copy bits, five event flags, ``settle``, the four synchronizer flops,
+``cfg_ack``, ``cfg_loaded`` and ``status_request``), and three registers
+are new. The comparison keeps 367 new cells in their cones and reuses 318
+released nets. The new cells add one tie cell for each of the three
+constant pins of the new registers and a few slew repair buffers for the
+reset copy, which reaches all 221 registers. Each changed input can free at
+most its old reset gate and one more gate of its old cone. No unchanged cell
+may move. The nets to route again are the nets of the new and removed cells.
+
+.. list-table:: Goals of ``ufp_eco1``
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - at most 400
+     - 367 cone cells, 3 registers, 3 tie cells, up to 27 buffers
+   * - ``cells_removed``
+     - at most 442
+     - two gates for each of the 221 changed inputs
+   * - ``cells_resized``
+     - at most 20
+     - the eco stage's timing repair on the changed paths
+   * - ``cells_moved``
+     - 0
+     - unchanged cells are held
+   * - ``nets_rerouted``
+     - at most 2,000
+     - about two nets for each added or removed cell, and the clock leaf of
+       the new registers
+
+The sign-off configuration ``signoff/ufp_eco1.toml`` includes the same
+limits and settings as ``signoff/ufp.toml`` (both include
+``signoff/ufp_settings.toml``), names the patched copy and the ECO's
+database, and adds these goals, the reset crossing of the new synchronizer
+and a ``[frozen]`` table against the released ``8_final.def``. That table
+keeps the ports, the pin shapes and their order, the outline and the
+placement of every cell but those the edit stage removed, which it lists.

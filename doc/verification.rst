@@ -476,6 +476,15 @@ change nothing that the interface page defines at the ports:
        while nothing is replayed, whether its clock runs or not, and
        acknowledgments are taken on the free clock.
 
+On ECO 1's patched copy the same check catches 28 of 30 and 19 of 20
+(sign-off of ``ufp_eco1``, run record ``eco1-signoff.rst``). Besides the two
+survivors above, a mutant that holds ``u_ring_reset_core_sync.stages[0]`` at
+0 survives. It ends the core side's copy of a ring reset one core_clk edge
+early, so the first status set after a ring reset leaves one core cycle
+sooner. The ring takes it in the same ring_clk cycle or the one before, and
+the interface page gives that time only as a few ring cycles, so no check
+at the ports can tell. It stays listed.
+
 A draw with ``--seed 2`` left mutants that the runs now catch: a span bit of
 the unread mask of an announced run (the ``reset_mem`` reset inside a long
 run), bit 0 of the window loaded into one tracker entry (the reads at one
@@ -804,9 +813,11 @@ either the old count or the cleared one (0, as nothing happens after the
 reset), no old count may follow a cleared one, and requests taken ten ring
 cycles or more after the release must read cleared. The run prints
 ``FIGURE status_sets_checked`` and ``FIGURE status_sets_mixed`` and ends with
-``STATUS PASS`` or ``STATUS FAIL``. ``make status-sim`` runs it on the RTL
-that ``STATUS_RTL`` lists (by default the files of ``STATUS_RTL_DIR``, which
-is ``rtl``).
+``STATUS PASS`` or ``STATUS FAIL``. The testbench comes with ECO 1's patch,
+so it exists only in the patched copy. ``make status-sim-eco1`` runs it on
+the patched RTL and must pass, and ``make status-sim-released`` runs it on
+the RTL of release 1.0 and must fail with at least one mixed set. ``make
+signoff`` runs both.
 
 .. list-table:: Status runs in the four-state simulator
    :header-rows: 1
@@ -821,7 +832,7 @@ is ``rtl``).
      - 3
      - 1400
      - ``STATUS FAIL``
-   * - with the status handshake change
+   * - ECO 1 (patched)
      - 1030
      - 0
      - 1402

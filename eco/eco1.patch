@@ -33,7 +33,7 @@ index a9158d3..6753c1f 100644
      .cfg_held_idle_timeout      (cfg_held_idle_timeout),
      .cfg_held_gate_force        (cfg_held_gate_force),
 diff --git a/rtl/ufp_config_sync.sv b/rtl/ufp_config_sync.sv
-index 279c8dc..3ec642e 100644
+index 279c8dc..2cedfd2 100644
 --- a/rtl/ufp_config_sync.sv
 +++ b/rtl/ufp_config_sync.sv
 @@ -3,6 +3,7 @@ module ufp_config_sync
@@ -52,14 +52,15 @@ index 279c8dc..3ec642e 100644
    logic       request_seen;
    logic       status_ack_seen;
    logic [2:0] settle;
-@@ -58,18 +60,26 @@ module ufp_config_sync
+@@ -58,18 +60,27 @@ module ufp_config_sync
    logic [15:0] poisoned;
    logic [15:0] framing_errors;
  
 +  // The core reset is asserted asynchronously, so two flops that take it
-+  // straight from its synchronizer can take it one edge apart. Every flop here
-+  // takes a registered copy instead, all on the same edge, so that no status
-+  // send can carry counters cleared in part or follow a cleared acknowledgment.
++  // straight from its synchronizer can take it one edge apart. The counters,
++  // configuration copies, acknowledgment synchronizer and settle take a
++  // registered copy instead, all on the same edge, so that no status send can
++  // carry counters cleared in part or follow a cleared acknowledgment.
 +  always_ff @(posedge clk) begin
 +    local_reset <= reset;
 +  end
@@ -81,7 +82,7 @@ index 279c8dc..3ec642e 100644
        settle <= '0;
      end else begin
        settle <= {settle[1:0], 1'b1};
-@@ -84,7 +94,7 @@ module ufp_config_sync
+@@ -84,7 +95,7 @@ module ufp_config_sync
    assign capture = settle[2] && request_seen != cfg_ack;
  
    always_ff @(posedge clk) begin
@@ -90,7 +91,7 @@ index 279c8dc..3ec642e 100644
        cfg_ack <= 1'b0;
      end else if (settle[1]) begin
        cfg_ack <= request_seen;
-@@ -92,7 +102,7 @@ module ufp_config_sync
+@@ -92,7 +103,7 @@ module ufp_config_sync
    end
  
    always_ff @(posedge clk) begin
@@ -99,7 +100,7 @@ index 279c8dc..3ec642e 100644
        cfg_loaded <= 1'b0;
      end else if (capture) begin
        cfg_loaded <= 1'b1;
-@@ -102,7 +112,7 @@ module ufp_config_sync
+@@ -102,7 +113,7 @@ module ufp_config_sync
    // configuration copies
    // a window of 0 acts as 1, and a run limit of 0 or above 8 as 8
    always_ff @(posedge clk) begin
@@ -108,7 +109,7 @@ index 279c8dc..3ec642e 100644
        cfg_window <= WINDOW_DEFAULT;
        cfg_timeout <= IDLE_TIMEOUT_DEFAULT;
        cfg_force <= '0;
-@@ -122,7 +132,7 @@ module ufp_config_sync
+@@ -122,7 +133,7 @@ module ufp_config_sync
    // status counters
    // the event pulses come from across the die, so they are registered first
    always_ff @(posedge clk) begin
@@ -117,7 +118,7 @@ index 279c8dc..3ec642e 100644
        events <= '0;
      end else begin
        events <= {ev_framing, ev_poisoned, ev_late_error, ev_ignored, ev_replay};
-@@ -130,7 +140,7 @@ module ufp_config_sync
+@@ -130,7 +141,7 @@ module ufp_config_sync
    end
  
    always_ff @(posedge clk) begin
@@ -126,7 +127,7 @@ index 279c8dc..3ec642e 100644
        replays <= '0;
        ignored <= '0;
        late_errors <= '0;
-@@ -146,18 +156,22 @@ module ufp_config_sync
+@@ -146,18 +157,22 @@ module ufp_config_sync
    end
  
    // status handshake, a new copy as soon as the last one is taken

@@ -69,3 +69,24 @@ modes = ["shift"]
 from = ["ring_rst_n"]
 to = ["u_ring_reset_core_sync.stages"]
 reason = "the synchronizer has an asynchronous clear, so it stays out of the scan chains and sees the raw reset in shift as in functional operation"
+
+# goals, derived from the patch in the specification (ECO 1)
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 442
+
+[[goal]]
+figure = "cells_resized"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
