@@ -56,19 +56,22 @@ a cell that is no buffer or gate, or when a sink has no arrival. A database
 whose response gate was renamed (``tests/cases/clock_tree_bad.tcl``) fails
 with ``region response: no gate u_gate_response with sinks``.
 
-Build ``ufp`` against the plan
-------------------------------
+Release 1.1 against the plan
+----------------------------
 
-Figures are from the whole sign-off run of build ``ufp`` on commit
-``8593bf5`` (run record ``closure-signoff.rst``), whose ``make signoff`` wrote
-the report at the slow corner from the hand-off's SS parasitics.
+Figures are from the hand-off report of ECO 1's layout (build ``ufp``,
+``build/ufp/eco1``), which ``make handoff`` writes at the slow corner from
+the hand-off's SS parasitics. The ECO added three registers on the ungated
+branch and moved no clock buffer. Release 1.0's figures (commit ``8593bf5``,
+run record ``closure-signoff.rst``) differ from these by at most 2.2 ps, on
+the ungated branch, whose leaf tree took the new registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan
-     - Build ``ufp``
+     - Release 1.1
    * - trunk arrival at the regional gates, midpoint
      - 120 to 170 ps, budget 150 ps
      - 133.4 to 136.8 ps
@@ -83,21 +86,21 @@ the report at the slow corner from the hand-off's SS parasitics.
      - 142.4 to 162.5 ps
    * - core_clk insertion, latest register
      - at most 350 ps
-     - 328.1 ps
+     - 328.2 ps
    * - core_clk skew
      - at most 80 ps
      - 27.0 ps
    * - mem_clk insertion / skew
      - at most 350 / 80 ps
-     - 170.2 / 5.7 ps
+     - 170.3 / 5.8 ps
    * - ring_clk insertion / skew
      - at most 350 / 80 ps
-     - 85.2 / 2.5 ps
+     - 86.5 / 2.5 ps
    * - core_clk registers behind a regional gate
      - at least 85%
-     - 5,107 of 5,469 (93.4%)
+     - 5,107 of 5,472 (93.3%)
 
-.. list-table:: Branches of build ``ufp`` at the slow corner, in ps
+.. list-table:: Branches of release 1.1 at the slow corner, in ps
    :header-rows: 1
 
    * - Branch
@@ -119,21 +122,21 @@ the report at the slow corner from the hand-off's SS parasitics.
      - 252.3 to 318.8
      - 16.3
    * - replay
-     - 123.7:145.2
+     - 123.8:145.2
      - 18.8
      - 162.5
      - 1,370, 4
      - 70, 4
      - 275.0 to 328.1
      - 270.4 to 321.3
-     - 5.4
+     - 5.5
    * - assembly
      - 122.8:144.0
      - 21.0
-     - 161.3
+     - 161.5
      - 2,915, 0
      - 87, 4
-     - 270.8 to 328.0
+     - 271.0 to 328.2
      -
      - 6.5
    * - response
@@ -146,21 +149,21 @@ the report at the slow corner from the hand-off's SS parasitics.
      - 250.3 to 313.6
      - 5.4
    * - core_clk ungated
-     - 203.1:237.2
+     - 203.1:237.3
      -
-     - 71.1
-     - 362, 0
+     - 73.2
+     - 365, 0
      - 21, 2
-     - 259.7 to 308.3
+     - 259.8 to 310.5
      -
-     - 5.3
+     - 6.7
    * - mem_clk ungated
-     - 61.3:73.8
+     - 61.4:73.8
      -
-     - 96.4
+     - 96.5
      - 487, 4
      - 25, 2 to 3
-     - 138.7 to 170.2
+     - 138.8 to 170.3
      - 125.2 to 160.8
      - 3.5
    * - mem_clk input gate
@@ -173,20 +176,20 @@ the report at the slow corner from the hand-off's SS parasitics.
      -
      - 3.7
    * - ring_clk
-     - 38.2:44.7
+     - 39.2:45.8
      -
-     - 40.5
+     - 40.7
      - 236, 0
      - 5, 1
-     - 68.8 to 85.2
+     - 69.9 to 86.5
      -
      - 2.5
 
 The trunk and the gates keep to the plan. Each gate stands where the
 farthest register of its region is nearest, so the leaf trees stay at four
-levels and the latest register, in the replay region, is at 328.1 ps, 22 ps
-inside the limit. The first build of the new frame rule, with the gates at
-their regions' centroids and ICGx1 gates, reached 368.1 ps there (run
+levels and the latest register, in the assembly region, is at 328.2 ps, 22
+ps inside the limit. The first build of the new frame rule, with the gates
+at their regions' centroids and ICGx1 gates, reached 368.1 ps there (run
 record ``clock-margins.rst``). The ungated branch starts late, at 237 ps,
 because its arm carries the pads that balance it with the gated branches.
 The SRAM clocks hang from the tree of their branch on short chains of their
