@@ -6,8 +6,10 @@ SRAM macros, three asynchronous clocks and two modes, functional (``func``)
 and scan shift (``shift``). Behaviour at the ports is defined in the
 interface page, and the plan behind the figures is in the specification.
 
-Figures that name build ``ufp`` are from the whole sign-off run of commit
-``8593bf5`` (run record ``closure-signoff.rst``). Figures that name build
+Figures that name build ``ufp`` are of release 1.1, from the sign-off of
+ECO 1's layout on build ``ufp`` (run record ``eco1-signoff.rst``) and the
+project's own checks on it; release 1.0's figures (commit ``8593bf5``, run
+record ``closure-signoff.rst``) are given beside them where they differ. Figures that name build
 ``e`` were read from that build of commit ``4cb6544``, whose layout is the
 same outline and pins.
 
@@ -15,8 +17,10 @@ Views
 -----
 
 ``make handoff`` writes the views to ``$(BUILD)/handoff/`` and reads each one
-back before it passes. The database, GDS and netlist are those of the last
-layout stage (``8_final``).
+back before it passes. They are views of release 1.1: the database, GDS and
+netlist are those of ECO 1's last layout stage (``eco1/8_final``), which is
+release 1.0's layout with the ECO made on it (specification, ECO 1). Outline,
+pins and the place of every cell that the ECO kept are release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +234,9 @@ edge where the logic behind it is in reset.
      - ``rsp_ready``, ``crd_ready`` and ``phy_valid`` fall at once, and
        ``rd_ready`` at the next mem_clk edge that sees the reset. Queues,
        replay buffer, counters and configuration copies clear, and open
-       frames are never closed
+       frames are never closed. A status read returns a register of either
+       the whole set of counts from before the reset or the whole cleared
+       set (release 1.0 could mix them)
      - retrain the upstream link and treat data of unclosed frames as
        unverified. The configuration is sent to the core again without
        software
@@ -304,15 +310,17 @@ chip's grid adds its drop above the pins.
    * - Figure
      - Value
    * - power, sustained workload, typical corner (build ``ufp``)
-     - 87.8 mW, of which 67.8 mW in the SRAMs by their Liberty views
+     - 87.8 mW, of which 67.8 mW in the SRAMs by their Liberty views (87.8
+       mW in release 1.0)
    * - static drop, VDD / VSS (build ``ufp``)
      - 1.02% (7.14 mV) / 0.89% (6.26 mV), both at the header macro
        ``u_response_queue.u_header_ram.u_hdr_lo``
    * - standard-cell power, sustained workload / idle, slow corner (build
        ``ufp``, ``make power``)
-     - 16.920 mW / 1.461 mW (SRAMs apart: 38.661 / 9.897 mW)
+     - 16.928 mW / 1.467 mW (SRAMs apart: 38.661 / 9.897 mW); release 1.0
+       16.920 / 1.461 mW
    * - idle against full-load standard-cell power (build ``ufp``)
-     - 8.6%, against at most 18%
+     - 8.7%, against at most 18% (8.6% in release 1.0)
 
 The idle and full-load figures come from the testbench's ``idle`` run (the
 clocks running, no traffic) and its sustained ``workload`` run, each
@@ -330,7 +338,10 @@ needed. Build ``e`` has 6,449 flops on the chains: chains 0 to 12 on
 core_clk (420 or 421 flops each), 13 and 14 on mem_clk (375 each) and 15 on
 ring_clk (234). The reset synchronizers and the three ready registers with
 an asynchronous clear are on no chain. Build ``ufp`` has the same chains, and
-its shift simulation passed through all 16.
+its shift simulation passed through all 16. ECO 1 kept every chain whole and
+in order; its three new registers (the core_clk synchronizer of the ring
+reset and the unit's registered core reset) are on no chain, and the shift
+simulation of the ECO's netlist passed through all 16.
 
 In ``shift`` ``scan_en`` is high, every clock gate passes its clock through
 its test enable, and each clock has a period of at least 10 ns. Each chain
@@ -348,13 +359,15 @@ Timing at sign-off
    * - Figure
      - Value
    * - setup slack, ``func``, SS / FF (build ``ufp``)
-     - 53.3 / 259.7 ps, ``phy_ready`` to the port output register
+     - 52.7 / 260.5 ps, ``phy_ready`` to the port output register (release
+       1.0: 53.3 / 259.7 ps)
    * - setup slack, ``shift``, SS / FF
-     - 4,567 / 4,771 ps
+     - 4,568 / 4,771 ps
    * - hold slack, ``func`` and ``shift``, SS / FF
-     - 38.8 / 16.0 ps, on scan paths between neighbouring flops
+     - 38.7 / 15.9 ps, on scan paths between neighbouring flops (release
+       1.0: 38.8 / 16.0 ps)
    * - clock latency / skew / port skew, SS
-     - 297.6 / 26.8 / 12.9 ps
+     - 297.8 / 26.8 / 12.7 ps
 
 What was not checked
 --------------------

@@ -199,3 +199,43 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers, drc pass
      - 20,329
      - ``release-1.0.rst``
+   * - ``ufp/eco1``, whole cones
+     - scripts before ``25c84fb``
+     - ECO edit and eco stages
+     - -31.4, then 4.0 after repair
+     - 0
+     - 16.9
+     - 0
+     - 0 router markers
+     - 20,329
+     - ``eco1-cones.rst``
+   * - ``ufp/eco1``, released nets reused, uniform words
+     - scripts before ``25c84fb``
+     - ECO to GDS, sign-off of ``ufp_eco1``
+     - 46.8
+     - 0
+     - 16.8
+     - 0
+     - 0 router markers
+     - 20,329
+     - ``eco1-cones.rst``, ``eco1-signoff.rst``
+   * - ``ufp/eco1``, biased words
+     - ``25c84fb``
+     - ECO to GDS, sign-off of ``ufp_eco1`` (all but record)
+     - 52.7 (sign-off)
+     - 0
+     - 15.9 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 20,329
+     - ``eco1-signoff.rst``
+   * - ``ufp/eco1``, record
+     - ``e8ac2c6``
+     - whole sign-off of ``ufp_eco1`` with ``--record``
+     - 52.7 (sign-off)
+     - 0
+     - 15.9 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 20,329
+     - ``eco1-signoff.rst``

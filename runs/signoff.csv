@@ -22,3 +22,26 @@ ufp,setup_slack_ns,0.053331
 ufp,synth_cells,28560
 ufp,timed_endpoints,28364
 ufp,wire_length_um,257931
+ufp_eco1,bench_idle_end_ns,3352
+ufp_eco1,bench_idle_start_ns,352
+ufp_eco1,bench_isolated_mean_cycles,13.9
+ufp_eco1,bench_isolated_worst_cycles,14.3
+ufp_eco1,bench_peak_unreleased_flits,27
+ufp_eco1,bench_port_beats_per_kcycle,999
+ufp_eco1,bench_read_beats_per_kcycle,1000
+ufp_eco1,bench_steady_end_ns,11366
+ufp_eco1,bench_steady_start_ns,1954
+ufp_eco1,cell_area_um2,5219.9
+ufp_eco1,core_area_um2,20328.7
+ufp_eco1,core_aspect_ratio,1.50116
+ufp_eco1,die_area_um2,21604.7
+ufp_eco1,excepted_endpoints,916
+ufp_eco1,exceptions,12
+ufp_eco1,hold_slack_ns,0.015932
+ufp_eco1,max_delays_ns,10.9412
+ufp_eco1,period_ns,0.94118
+ufp_eco1,power_mw,87.8161
+ufp_eco1,setup_slack_ns,0.052658
+ufp_eco1,synth_cells,28729
+ufp_eco1,timed_endpoints,28372
+ufp_eco1,wire_length_um,263846
