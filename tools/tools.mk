@@ -108,6 +108,8 @@ equiv_constants_synth :=
 equiv_constants_place := constants: {scan_en: 0}
 equiv_remove_synth :=
 equiv_remove_place := --remove-port scan_out
+equiv_constants_final := constants: {scan_en: 0}
+equiv_remove_final := --remove-port scan_out
 
 $(BUILD)/equiv/synth/in/net.v: $(BUILD)/synth/ufp.v
 	@mkdir -p $(@D)
@@ -117,6 +119,12 @@ $(BUILD)/equiv/place/in/net.v: $(BUILD)/4_place.odb tools/hooks/equiv_netlist.tc
 	@mkdir -p $(@D) $(BUILD)/logs
 	FLOW_IN=$< FLOW_OUT=$@ REMOVE_PORTS=scan_out $(PNR) -exit tools/hooks/equiv_netlist.tcl > $(BUILD)/logs/equiv_netlist.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/equiv_netlist.log; exit 1; }
+
+# the final layout's netlist, which an ECO build proves against its patched RTL
+$(BUILD)/equiv/final/in/net.v: $(BUILD)/8_final.odb tools/hooks/equiv_netlist.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	FLOW_IN=$< FLOW_OUT=$@ REMOVE_PORTS=scan_out $(PNR) -exit tools/hooks/equiv_netlist.tcl > $(BUILD)/logs/equiv_final_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/equiv_final_netlist.log; exit 1; }
 
 $(BUILD)/equiv/%/pass: $(BUILD)/stamps/equiv-%
 	@rm -f $@
