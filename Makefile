@@ -109,6 +109,9 @@ $(BUILD)/stamps/equiv-synth: $(BUILD)/equiv/synth/in/net.v $(RTL_FILES) FORCE
 $(BUILD)/stamps/equiv-place: $(BUILD)/equiv/place/in/net.v $(RTL_FILES) FORCE
 	$(call stamp,$(TRACKED_FLITS) $(EQUIV_VERSION))
 
+$(BUILD)/stamps/equiv-final: $(BUILD)/equiv/final/in/net.v $(RTL_FILES) FORCE
+	$(call stamp,$(TRACKED_FLITS) $(EQUIV_VERSION))
+
 include tools/tools.mk
 include tools/latency.mk
 
@@ -248,6 +251,7 @@ signoff: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG) $(ECO1_CONF
 	$(MAKE) --no-print-directory status-sim-released || failed="$$failed status-sim-released"; \
 	$(MAKE) --no-print-directory eco1 || failed="$$failed eco1-layout"; \
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(ECO1)/signoff/full || failed="$$failed eco1-sign-off"; \
+	$(ECO1_MAKE) equiv EQUIV_STAGE=final || failed="$$failed eco1-equiv"; \
 	$(ECO1_MAKE) targets || failed="$$failed eco1-targets"; \
 	$(ECO1_MAKE) scan-sim $(ECO1_SIM) || failed="$$failed eco1-scan-sim"; \
 	$(ECO1_MAKE) reset-sim $(ECO1_SIM) || failed="$$failed eco1-reset-sim"; \
