@@ -618,22 +618,26 @@ from the log and compared with ``LATENCY_FIFO_LIMIT`` and
 ``LATENCY_MATCH_LIMIT``, and a figure that is missing or not a whole number
 fails the target.
 
-.. list-table:: Figures of ``make latency`` in the four-state simulator
+.. list-table:: Figures of ``make latency`` in the four-state simulator, build ``ufp``
    :header-rows: 1
 
    * - Figure
-     - RTL
+     - RTL of release 1.0 and ECO 1
      - Final netlist of release 1.0
+     - Final netlist of ECO 1
      - Limit
    * - ``fifo_to_phy_cycles`` (worst)
+     - 5
      - 5
      - 5
      - 8
    * - ``fifo_to_phy_mean_cycles``
      - 5.00
      - 5.00
+     - 5.00
      -
    * - ``fifo_to_phy_reads``
+     - 312
      - 312
      - 312
      -
@@ -641,7 +645,9 @@ fails the target.
      - 1
      - 1
      - 1
+     - 1
    * - ``match_to_bad_errors``
+     - 148
      - 148
      - 148
      -
@@ -780,7 +786,8 @@ included, on the synthesized netlist and on the netlist written from the
 final layout, in Verilator with the cells' Liberty functions and no delays,
 from three random starts and from all ones. All eight ``isolated`` runs
 printed ``isolated_worst_cycles`` 14.3 and ``isolated_mean_cycles`` 13.9,
-the figures of the RTL. No delays are needed because the figures count
+the figures of the RTL, in release 1.0's sign-off and again on ECO 1's final
+netlist in the sign-off of ``ufp_eco1`` (build ``ufp``). No delays are needed because the figures count
 core_clk cycles between events at the ports, and static timing at sign-off
 covers the delays within each cycle.
 
