@@ -239,3 +239,14 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers, drc pass
      - 20,329
      - ``eco1-signoff.rst``
+   * - ``release`` (1.1)
+     - ``12c02fd``, clean clone, empty ``build/``
+     - ``make signoff`` (release 1.0 and ECO 1), then sign-off ``--release``
+       of both
+     - 53.3 / 52.7 (sign-off)
+     - 0
+     - 16.0 / 15.9 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 20,329
+     - ``release-1.1.rst``
