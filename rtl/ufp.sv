@@ -72,6 +72,7 @@ module ufp
   logic core_reset;
   logic mem_reset;
   logic ring_reset;
+  logic ring_reset_core;
 
   ufp_reset_sync u_core_reset_sync (
     .clk   (core_clk),
@@ -89,6 +90,13 @@ module ufp
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
     .reset (ring_reset)
+  );
+
+  // the ring's reset on core_clk, for the core end of the status handshake
+  ufp_reset_sync u_ring_reset_core_sync (
+    .clk   (core_clk),
+    .rst_n (ring_rst_n),
+    .reset (ring_reset_core)
   );
 
   // configuration copies
@@ -204,6 +212,7 @@ module ufp
   logic [1:0]              tag_read_framing;
 
   ufp_fifo_ram u_fifo_ram (
+    .test_enable   (scan_en),
     .write_clk     (mem_clk),
     .write_enable  (fifo_write_enable),
     .write_address (fifo_write_address),
@@ -447,6 +456,7 @@ module ufp
     .clk             (clk_replay),
     .clk_free        (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .ack_valid       (ack_valid),
     .ack_count       (ack_count),
     .ack_replay      (ack_replay),
@@ -480,6 +490,7 @@ module ufp
   ufp_response_queue u_response_queue (
     .clk          (clk_response),
     .reset        (core_reset),
+    .scan_en      (scan_en),
     .quiesce_next (region_quiesce_next[REGION_RESPONSE]),
     .rsp_header   (rsp_header),
     .rsp_valid    (rsp_valid),
@@ -550,6 +561,7 @@ module ufp
   ufp_config_sync u_config_sync (
     .clk                        (core_clk),
     .reset                      (core_reset),
+    .status_reset               (ring_reset_core),
     .cfg_held_window            (cfg_held_window),
     .cfg_held_idle_timeout      (cfg_held_idle_timeout),
     .cfg_held_gate_force        (cfg_held_gate_force),

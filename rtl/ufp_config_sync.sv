@@ -3,6 +3,7 @@ module ufp_config_sync
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 status_reset,
 
   // configuration from the ring side
   input  logic [5:0]           cfg_held_window,
@@ -45,6 +46,7 @@ module ufp_config_sync
     return result;
   endfunction
 
+  logic       local_reset;
   logic       request_seen;
   logic       status_ack_seen;
   logic [2:0] settle;
@@ -58,18 +60,27 @@ module ufp_config_sync
   logic [15:0] poisoned;
   logic [15:0] framing_errors;
 
+  // The core reset is asserted asynchronously, so two flops that take it
+  // straight from its synchronizer can take it one edge apart. The counters,
+  // configuration copies, acknowledgment synchronizer and settle take a
+  // registered copy instead, all on the same edge, so that no status send can
+  // carry counters cleared in part or follow a cleared acknowledgment.
+  always_ff @(posedge clk) begin
+    local_reset <= reset;
+  end
+
   ufp_sync #(
     .WIDTH (2)
   ) u_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (local_reset),
     .d     ({cfg_request, status_ack}),
     .q     ({request_seen, status_ack_seen})
   );
 
   // synchronizer outputs are valid from settle[1]
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       settle <= '0;
     end else begin
       settle <= {settle[1:0], 1'b1};
@@ -84,7 +95,7 @@ module ufp_config_sync
   assign capture = settle[2] && request_seen != cfg_ack;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       cfg_ack <= 1'b0;
     end else if (settle[1]) begin
       cfg_ack <= request_seen;
@@ -92,7 +103,7 @@ module ufp_config_sync
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       cfg_loaded <= 1'b0;
     end else if (capture) begin
       cfg_loaded <= 1'b1;
@@ -102,7 +113,7 @@ module ufp_config_sync
   // configuration copies
   // a window of 0 acts as 1, and a run limit of 0 or above 8 as 8
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       cfg_window <= WINDOW_DEFAULT;
       cfg_timeout <= IDLE_TIMEOUT_DEFAULT;
       cfg_force <= '0;
@@ -122,7 +133,7 @@ module ufp_config_sync
   // status counters
   // the event pulses come from across the die, so they are registered first
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       events <= '0;
     end else begin
       events <= {ev_framing, ev_poisoned, ev_late_error, ev_ignored, ev_replay};
@@ -130,7 +141,7 @@ module ufp_config_sync
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       replays <= '0;
       ignored <= '0;
       late_errors <= '0;
@@ -146,18 +157,22 @@ module ufp_config_sync
   end
 
   // status handshake, a new copy as soon as the last one is taken
-  assign status_send = settle[1] && status_request == status_ack_seen;
+  // The request toggle is cleared by the ring's reset and the held copy by
+  // none, so a core reset changes neither while the ring may be capturing.
+  // No copy is sent during a reset, and the first one after it carries the
+  // cleared counts.
+  assign status_send = settle[1] && !local_reset && !status_reset && status_request == status_ack_seen;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (status_reset) begin
       status_request <= 1'b0;
-      status_held_replays <= '0;
-      status_held_ignored <= '0;
-      status_held_late_errors <= '0;
-      status_held_poisoned <= '0;
-      status_held_framing_errors <= '0;
     end else if (status_send) begin
       status_request <= !status_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_send) begin
       status_held_replays <= replays;
       status_held_ignored <= ignored;
       status_held_late_errors <= late_errors;

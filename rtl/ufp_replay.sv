@@ -4,6 +4,7 @@ module ufp_replay
   input  logic                 clk,
   input  logic                 clk_free,
   input  logic                 reset,
+  input  logic                 scan_en,
 
   input  logic                 ack_valid,
   input  logic [4:0]           ack_count,
@@ -315,6 +316,7 @@ module ufp_replay
 
   ufp_replay_ram u_ram (
     .clk         (clk),
+    .test_enable (scan_en),
     .beat_enable (ram_enable),
     .write       (twin_valid),
     .address     (ram_address),

@@ -2,6 +2,7 @@ module ufp_replay_ram
   import ufp_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 test_enable,
   input  logic [1:0]           beat_enable,
   input  logic                 write,
   input  logic [SEQ_BITS-1:0]  address,
@@ -12,9 +13,42 @@ module ufp_replay_ram
 
   localparam int HALF_BITS = BEAT_BITS / 2;
 
+  // clock gates beside the macros, one per clock pin
+  // Each macro's clock runs only in the cycles that access it. A beat's two
+  // halves share one enable net.
+  logic [3:0] ram_clk;
+
+  ufp_clock_gate u_gate_rpl0 (
+    .clk         (clk),
+    .enable      (beat_enable[0]),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk[0])
+  );
+
+  ufp_clock_gate u_gate_rpl1 (
+    .clk         (clk),
+    .enable      (beat_enable[1]),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk[1])
+  );
+
+  ufp_clock_gate u_gate_rpl2 (
+    .clk         (clk),
+    .enable      (beat_enable[0]),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk[2])
+  );
+
+  ufp_clock_gate u_gate_rpl3 (
+    .clk         (clk),
+    .enable      (beat_enable[1]),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk[3])
+  );
+
   // beat 0, bits 127:0
   fakeram_256x128 u_rpl0 (
-    .clk     (clk),
+    .clk     (ram_clk[0]),
     .ce_in   (beat_enable[0]),
     .we_in   (write),
     .addr_in (address),
@@ -24,7 +58,7 @@ module ufp_replay_ram
 
   // beat 1, bits 127:0
   fakeram_256x128 u_rpl1 (
-    .clk     (clk),
+    .clk     (ram_clk[1]),
     .ce_in   (beat_enable[1]),
     .we_in   (write),
     .addr_in (address),
@@ -34,7 +68,7 @@ module ufp_replay_ram
 
   // beat 0, bits 255:128
   fakeram_256x128 u_rpl2 (
-    .clk     (clk),
+    .clk     (ram_clk[2]),
     .ce_in   (beat_enable[0]),
     .we_in   (write),
     .addr_in (address),
@@ -44,7 +78,7 @@ module ufp_replay_ram
 
   // beat 1, bits 255:128
   fakeram_256x128 u_rpl3 (
-    .clk     (clk),
+    .clk     (ram_clk[3]),
     .ce_in   (beat_enable[1]),
     .we_in   (write),
     .addr_in (address),

@@ -3,6 +3,7 @@ module ufp_response_queue
 (
   input  logic                                clk,
   input  logic                                reset,
+  input  logic                                scan_en,
   input  logic                                quiesce_next,
 
   input  logic [HEADER_BITS-1:0]              rsp_header,
@@ -104,12 +105,13 @@ module ufp_response_queue
 
   // macros
   ufp_header_ram u_header_ram (
-    .clk        (clk),
-    .enable     (ram_write || ram_read),
-    .write      (ram_write),
-    .address    (ram_write ? write_pointer : read_pointer),
-    .write_data (in_header),
-    .read_data  (ram_header)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (ram_write || ram_read),
+    .write       (ram_write),
+    .address     (ram_write ? write_pointer : read_pointer),
+    .write_data  (in_header),
+    .read_data   (ram_header)
   );
 
   assign stored_next = stored + 7'(ram_write) - 7'(ram_read);

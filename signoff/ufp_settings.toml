@@ -106,6 +106,20 @@ from = ["core_rst_n", "mem_rst_n", "ring_rst_n"]
 to = ["u_core_reset_sync.stages", "u_mem_reset_sync.stages", "u_ring_reset_sync.stages"]
 reason = "the reset synchronizers have an asynchronous clear, so they stay out of the scan chains and see the raw resets in shift as in functional operation"
 
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_core_sync.stages"]
+reason = "ring_rst_n also clears the core_clk synchronizer that clears the status request toggle, which releases two core_clk edges later"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_core_sync.stages"]
+reason = "the synchronizer has an asynchronous clear, so it stays out of the scan chains and sees the raw reset in shift as in functional operation"
+
 # pointers and levels
 [[crossing]]
 scheme = "synchroniser"

@@ -53,9 +53,8 @@ def faulty_rtl(name, tree, folder):
 def main():
     parser = argparse.ArgumentParser(description="status testbench runs on copies of the RTL with one fault each")
     parser.add_argument("faults", nargs="*", default=list(FAULTS), help="faults to try (default: all)")
-    # the testbench comes with ECO 1's patch, so both defaults are the patched copy that make eco1-source writes
-    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "build/ufp/eco1/src/rtl", help="RTL folder to copy")
-    parser.add_argument("--bench", default="build/ufp/eco1/src/tests/status/ufp_status_tb.sv")
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl", help="RTL folder to copy")
+    parser.add_argument("--bench", default="tests/status/ufp_status_tb.sv")
     parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build/ufp"))
     parser.add_argument("--make", default="make", help="make command, with its options")
     arguments = parser.parse_args()
