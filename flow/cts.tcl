@@ -71,13 +71,25 @@ proc move_to {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# gates: the four regional ones by name, local ones on other clocks
+proc macro_clock_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# gates: the four regional ones by name, one beside each SRAM clock pin, local ones on other clocks
 set gates [dict create]
 set local_gates {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   if {[regexp {^u_gate_([a-z]+)[./]} [$inst getName] -> region] && $region in $regions} {
     dict set gates $region $inst
+  } elseif {[macro_clock_pin [[$inst findITerm GCLK] getNet]] ne ""} {
+    lappend sram_gates $inst
   } else {
     lappend local_gates $inst
   }
@@ -98,19 +110,37 @@ set macro_pins {}
 set net_flops [dict create]
 foreach net $tree_nets {
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {$inst in $sram_gates && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend macro_pins [list $iterm [$net getName]]
+    } elseif {[$master isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      error "macro pin [$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
     } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
       dict lappend net_flops [$net getName] $iterm
     }
   }
 }
+if {[llength $macro_pins] != [llength $sram_gates]} {
+  error "[llength $sram_gates] SRAM clock gates, [llength $macro_pins] of them on a clock tree net"
+}
 
 # The tree builder puts every macro on one tree of its own, far from its registers' latency, so the
-# macros' clock pins stay off until the register trees stand.
+# SRAM gates' clock pins stay off until the register trees stand.
 foreach entry $macro_pins {
   [lindex $entry 0] disconnect
+}
+
+set core [$block getCoreArea]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# SRAM gates as placement left them, beside their pins
+foreach gate $sram_gates {
+  set pin [macro_clock_pin [[$gate findITerm GCLK] getNet]]
+  lassign [pin_xy $pin] x y
+  lassign [pin_xy [$gate findITerm GCLK]] gate_x gate_y
+  puts [format "gate %-44s %4.1f um from %s" [$gate getName] [expr {abs($x - $gate_x) + abs($y - $gate_y)}] \
+    [[$pin getInst] getName]/[[$pin getMTerm] getName]]
 }
 
 # A balanced leaf tree is as late as its farthest flop, so every gate stands where that flop is
@@ -194,9 +224,6 @@ proc pin_centre {name} {
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-
-set core [$block getCoreArea]
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 # core_clk: up the central column to a hub level with the mean of the branch roots, then one arm a branch
 set free_sinks {}
@@ -399,9 +426,10 @@ foreach gate [concat [dict values $gates] $local_gates] {
 }
 clock_tree_synthesis -clk_nets $clock_nets -no_gate_clones -distance_between_buffers $tree_reach
 
-# Each macro takes a short chain of buffers from the net of its own tree, below any gate, whose arrival
-# plus the chain comes nearest the mean latency of its registers, less a lead that helps its read paths
-# and the hold of its inputs. The best few estimates are built and timed.
+# Each SRAM gate takes a short chain of buffers, or none, from the net of its own tree, below any
+# regional gate, whose arrival plus the chain and the gate comes nearest the mean latency of its
+# registers at the macro's pin, less a lead that helps its read paths and the hold of its inputs. The
+# best few estimates are built and timed.
 set macro_count 0
 set macro_cells {}
 
@@ -433,8 +461,17 @@ proc macro_unchain {pin chain} {
   }
 }
 
+# the chain's miss at the macro pin, its last buffer sized, or the gate's own with no chain
+proc chain_miss {chain probe aim} {
+  if {[llength $chain]} {
+    return [best_size [lindex $chain end] $probe $aim]
+  }
+  return [expr {abs([arrival $probe] - $aim)}]
+}
+
 foreach entry $macro_pins {
   lassign $entry pin name
+  set probe [macro_clock_pin [[[$pin getInst] findITerm GCLK] getNet]]
   lassign [pin_xy $pin] x y
   set candidates [dict create]
   set total 0.0
@@ -455,9 +492,10 @@ foreach entry $macro_pins {
   dict for {net_name driver} $candidates {
     lassign [pin_xy $driver] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    for {set count 1} {$count <= 3} {incr count} {
-      if {$distance / $count <= $macro_reach} {
-        lappend estimates [list [expr {abs([arrival $driver] + $count * $macro_stage - $aim)}] $driver $count]
+    for {set count 0} {$count <= 3} {incr count} {
+      if {$distance / max($count, 1) <= $macro_reach} {
+        set time [expr {[arrival $driver] + $count * $macro_stage + $sram_gate_stage}]
+        lappend estimates [list [expr {abs($time - $aim)}] $driver $count]
       }
     }
   }
@@ -465,17 +503,17 @@ foreach entry $macro_pins {
   foreach estimate [lrange [lsort -real -index 0 $estimates] 0 [expr {$macro_tries - 1}]] {
     lassign $estimate - driver count
     set chain [macro_chain $pin $driver $count]
-    set miss [best_size [lindex $chain end] $pin $aim]
+    set miss [chain_miss $chain $probe $aim]
     macro_unchain $pin $chain
     if {$best eq "" || $miss < $best_miss} {
       lassign [list $driver $count $miss] best best_count best_miss
     }
   }
   set chain [macro_chain $pin $best $best_count]
-  best_size [lindex $chain end] $pin $aim
+  chain_miss $chain $probe $aim
   lappend macro_cells {*}$chain
-  puts [format "macro %-48s from %-28s %d buffers, %6.1f ps against %6.1f" [[$pin getInst] getName]/[[$pin getMTerm] getName] \
-    [[$best getNet] getName] $best_count [arrival $pin] $aim]
+  puts [format "macro %-48s from %-28s %d buffers and its gate, %6.1f ps against %6.1f" \
+    [[$probe getInst] getName]/[[$probe getMTerm] getName] [[$best getNet] getName] $best_count [arrival $probe] $aim]
 }
 global_connect
 detailed_placement
@@ -514,7 +552,7 @@ dict for {region gate} $gates {
   puts [format "gate %-10s trunk arrival %.1f ps" $region [arrival [$gate findITerm CLK]]]
 }
 detailed_placement
-foreach inst [concat $trunk_cells $macro_cells] {
+foreach inst [concat $trunk_cells $macro_cells $sram_gates] {
   set_dont_touch [$inst getName]
 }
 

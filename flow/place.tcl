@@ -4,6 +4,85 @@ read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SRAM clock gates
+# Each stands in the row level with its macro's clock pin, just outside the halo on the side the pin
+# faces, and is held there, so that its output wire is a few um and the placer works around it.
+proc macro_clock_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc overlaps {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other a0 b0 a1 b1
+    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set held_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend held_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set rows [$block getRows]
+set site_width [[[lindex $rows 0] getSite] getWidth]
+set sram_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [macro_clock_pin [[$inst findITerm GCLK] getNet]]
+  if {$pin eq ""} continue
+  $inst swapMaster [$db findMaster $sram_gate_cell]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [$pin getAvgXY] - pin_x pin_y
+
+  # the free place nearest the pin in the rows around it, which end at the macros' halos
+  set spot ""
+  foreach row $rows {
+    set row_box [$row getBBox]
+    set y [$row_box yMin]
+    if {abs($y + $height / 2 - $pin_y) > [ord::microns_to_dbu 20]} continue
+    set x [expr {min(max($pin_x - $width / 2, [$row_box xMin]), [$row_box xMax] - $width)}]
+    set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
+    foreach direction {1 -1} {
+      for {set step 0} {$step < 40} {incr step} {
+        set left [expr {$x + $direction * $step * $site_width}]
+        set box [list $left $y [expr {$left + $width}] [expr {$y + $height}]]
+        if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} break
+        if {[overlaps $box $held_boxes]} continue
+        set distance [expr {abs($left + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)}]
+        if {$spot eq "" || $distance < [lindex $spot 3]} {
+          set spot [list $left $y [$row getOrient] $distance $box]
+        }
+        break
+      }
+    }
+  }
+  if {$spot eq ""} {
+    error "no free row beside [[$pin getInst] getName]/[[$pin getMTerm] getName] for [$inst getName]"
+  }
+  lappend held_boxes [lindex $spot 4]
+  lassign $spot x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr sram_gates
+  puts [format "SRAM gate %-48s %5.1f um from %s" [$inst getName] \
+    [ord::dbu_to_microns [expr {abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)}]] \
+    [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+}
 
 # first placement, for the scan order
 global_placement -density $place_density

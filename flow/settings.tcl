@@ -96,6 +96,10 @@ set macro_reach 90.0
 set macro_stage 30.0
 set macro_lead 10.0
 set macro_tries 6
+# An SRAM clock pin loads 25 fF. Its own gate in ICGx5 and low threshold keeps the pin's transition
+# under 60 ps at the typical corner.
+set sram_gate_cell ICGx5_ASAP7_75t_L
+set sram_gate_stage 30.0
 set cts_setup_margin 10.0
 set cts_hold_margin 10.0
 
@@ -114,3 +118,12 @@ set port_hold_share 0.4
 set eco_hold_margin 5.0
 set eco_setup_margin 0.0
 set eco_rounds 3
+
+# recovery
+# The hold margin is the eco stage's, wider than the 1.5 to 3 ps by which the flow's extraction reads
+# hold better than sign-off's.
+set recover_setup_margin 10.0
+set recover_hold_margin 5.0
+set recover_swap_slack {150 80 50 30}
+set recover_size_slack {150 80 50 30}
+set recover_rounds 3

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Insertion delay and skew per clock domain, and trunk arrival at the regional gates, from the clock report."""
+"""Insertion delay and skew per clock domain, trunk arrival at the regional gates and the gate beside each
+SRAM clock pin, from the clock report."""
 
 import argparse
 import json
@@ -13,6 +14,8 @@ SKEW_LIMIT = 80.0
 ARRIVAL_LOW = 120.0
 ARRIVAL_HIGH = 170.0
 SPREAD_LIMIT = 25.0
+GATE_DISTANCE_LIMIT = 10.0
+SRAM_CLOCK_PINS = 14
 REGIONS = ["ingress", "replay", "assembly", "response"]
 
 # the layout of scripts/clock_report.tcl's report
@@ -27,9 +30,9 @@ TABLES = {
     "domain": (re.compile(r"^clock\s+flops\s+insertion\s+earliest\s+skew\s+worst$"),
                re.compile(rf"^(?P<clock>\S+)\s+(?P<flops>\d+)\s+(?P<insertion>{NUMBER})\s+{NUMBER}"
                           rf"\s+(?P<skew>{NUMBER})\s+(?P<worst>{NUMBER})$")),
-    "macro": (re.compile(r"^macro clock pin\s+clock\s+arrival$"),
-              re.compile(rf"^(?P<pin>\S+)\s+(?P<clock>\S+)\s+"
-                         rf"(?:(?P<early>{NUMBER}):\s*(?P<late>{NUMBER})|unclocked)$")),
+    "macro": (re.compile(r"^macro clock pin\s+clock\s+arrival\s+gate\s+gate um\s+slew\s+ENA setup\s+ENA hold$"),
+              re.compile(rf"^(?P<pin>\S+)\s+(?P<clock>\S+)\s+(?:(?P<early>{NUMBER}):\s*(?P<late>{NUMBER})\s+"
+                         rf"(?P<gate>\S+)\s+(?P<distance>\S+)\s+(?P<slew>{NUMBER})\s+\S+\s+\S+|-\s+unclocked)$")),
 }
 TITLE = re.compile(r"^clock tree of (?P<stage>\S+) at the (?P<corner>\S+) corner(?: \(\S+ scene\))?, times in ps$")
 LINES = [
@@ -114,6 +117,12 @@ def main():
         report.figure(f"trunk arrival at {row['gate']}", f"{arrival:.1f} ps",
                       f"{ARRIVAL_LOW:.0f} to {ARRIVAL_HIGH:.0f} ps", ARRIVAL_LOW <= arrival <= ARRIVAL_HIGH)
     spread = max(arrivals) - min(arrivals)
+    report.figure("SRAM clock pins", f"{len(rows['macro'])}", f"{SRAM_CLOCK_PINS}", len(rows["macro"]) == SRAM_CLOCK_PINS)
+    for row in rows["macro"]:
+        distance = row["distance"]
+        near = distance not in (None, "-") and float(distance) <= GATE_DISTANCE_LIMIT
+        where = f"{row['gate']} at {distance} um" if row["gate"] not in (None, "-") else "no gate of its own"
+        report.figure(f"gate beside {row['pin']}", where, f"its own gate within {GATE_DISTANCE_LIMIT:.0f} um", near)
     report.figure("trunk arrival spread", f"{spread:.1f} ps", f"at most {SPREAD_LIMIT:.0f} ps", spread <= SPREAD_LIMIT)
     return report.finish()
 

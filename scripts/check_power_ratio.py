@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Idle-to-full standard-cell power ratio, from the power totals of the idle and workload runs."""
+"""Idle power of the whole block and the idle-to-full standard-cell power ratio, from the power totals of
+the idle and workload runs."""
 
 import argparse
 import os
@@ -7,6 +8,7 @@ import os
 from design_files import Report, Unreadable, open_text, run
 
 RATIO_LIMIT = 0.18
+IDLE_TOTAL_LIMIT = 5.7e-3
 ANNOTATED_LEAST = 0.99
 SUM_TOLERANCE = 0.005
 TEXT_KEYS = ["layout", "activity", "corner"]
@@ -66,6 +68,8 @@ def main():
                     f"{1e3 * values['macro']:.3f} mW, total {1e3 * values['total']:.3f} mW")
     if standard["workload"] <= 0:
         raise Unreadable(f"{args.workload}: no standard-cell power")
+    report.figure("idle power of the whole block", f"{1e3 * runs['idle']['total']:.2f} mW",
+                  f"at most {1e3 * IDLE_TOTAL_LIMIT:.1f} mW", runs["idle"]["total"] <= IDLE_TOTAL_LIMIT)
     ratio = standard["idle"] / standard["workload"]
     report.figure("idle to full standard-cell power", f"{100 * ratio:.1f}%", f"at most {100 * RATIO_LIMIT:.0f}%",
                   ratio <= RATIO_LIMIT)

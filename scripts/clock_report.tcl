@@ -190,9 +190,10 @@ foreach clock [lsort [dict keys $clock_times]] {
 puts $clock_file "skew is the spread of the latencies, worst is the latest late less the earliest early"
 puts $clock_file ""
 
-# macros
+# macros and the gate beside each clock pin
 set macro_clock_pins {}
-puts $clock_file [format "%-48s %-10s %13s" "macro clock pin" clock arrival]
+puts $clock_file [format "%-48s %-10s %13s %-50s %7s %7s %9s %9s" "macro clock pin" clock arrival gate "gate um" slew \
+  "ENA setup" "ENA hold"]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -209,7 +210,28 @@ foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [ge
     continue
   }
   lassign $edge clock early late
-  puts $clock_file [format "%-48s %-10s %6.1f:%6.1f" [get_full_name $pin] $clock $early $late]
+
+  # the pin's own gate drives its net and nothing else
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [clock_driver $net]
+  set gate "-"
+  set distance "-"
+  set setup "-"
+  set hold "-"
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 2} {
+    set gate [[$driver getInst] getName]
+    lassign [$driver getAvgXY] - gate_x gate_y
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set distance [format "%.1f" [ord::dbu_to_microns [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]]]
+    set setup [clock_slack [get_pins $gate/ENA] max]
+    set hold [clock_slack [get_pins $gate/ENA] min]
+  } else {
+    lappend clock_faults "[get_full_name $pin] has no clock gate of its own"
+  }
+  set slew [format "%.1f" [get_property $pin slew_max]]
+  puts $clock_file [format "%-48s %-10s %6.1f:%6.1f %-50s %7s %7s %9s %9s" [get_full_name $pin] $clock $early $late \
+    $gate $distance $slew $setup $hold]
 }
 puts $clock_file ""
 

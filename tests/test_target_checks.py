@@ -135,12 +135,14 @@ def test_gating_without_clock_port_fails(tmp_path):
 
 def test_power_bad_runs_fail():
     result = run("check_power_ratio.py", CASES / "power_bad_idle.txt", CASES / "power_bad_workload.txt")
-    assert_missed(result, "workload pins with activity 78.4%", "idle to full standard-cell power 25.0%")
+    assert_missed(result, "workload pins with activity 78.4%", "idle power of the whole block 11.90 mW",
+                  "idle to full standard-cell power 25.0%")
 
 
 def test_power_passes_below_the_limit(tmp_path):
     idle = (CASES / "power_bad_idle.txt").read_text()
-    idle = idle.replace("sequential 1.60e-03", "sequential 1.00e-03").replace("total 1.19e-02", "total 1.13e-02")
+    idle = idle.replace("sequential 1.60e-03", "sequential 1.00e-03").replace("macro 9.90e-03", "macro 4.00e-03")
+    idle = idle.replace("total 1.19e-02", "total 5.40e-03")
     workload = (CASES / "power_bad_workload.txt").read_text()
     workload = workload.replace("pins_annotated 100000", "pins_annotated 127499")
     workload = workload.replace("pins_unannotated 27499", "pins_unannotated 0")
@@ -149,6 +151,7 @@ def test_power_passes_below_the_limit(tmp_path):
     result = run("check_power_ratio.py", tmp_path / "idle.txt", tmp_path / "workload.txt")
     assert result.returncode == 0, result.stdout
     assert "ok   idle to full standard-cell power 17.5%" in result.stdout
+    assert "ok   idle power of the whole block 5.40 mW" in result.stdout
 
 
 def test_power_totals_that_do_not_add_up_fail(tmp_path):
@@ -174,14 +177,18 @@ def test_power_on_another_layout_fails():
 def test_clock_bad_report_fails():
     result = run("check_clock.py", CASES / "clock_bad.rpt")
     assert_missed(result, "core_clk skew 95.5 ps", "ring_clk insertion 362.4 ps",
-                  "trunk arrival at u_gate_assembly.u_icg 112.0 ps", "trunk arrival spread 48.1 ps")
-    assert len(misses(result)) == 4
+                  "trunk arrival at u_gate_assembly.u_icg 112.0 ps", "trunk arrival spread 48.1 ps",
+                  "gate beside u_fifo_ram.u_fifo0/rclk no gate of its own",
+                  "gate beside u_response_queue.u_header_ram.u_hdr_lo/clk u_response_queue.u_header_ram.u_gate_lo.u_icg at 14.2 um")
+    assert len(misses(result)) == 6
 
 
 def test_clock_passes_within_limits(tmp_path):
     text = (CASES / "clock_bad.rpt").read_text()
     text = text.replace("261.2     95.5", "261.2     75.5").replace("362.4", "332.4")
     text = text.replace("105.1:119.0", "121.1:140.9").replace("150.1:170.3", "122.6:142.7")
+    text = text.replace("366.5 -" + " " * 56 + "-", "366.5 u_fifo_ram.u_gate_read0.u_icg" + " " * 27 + "3.1")
+    text = text.replace("   14.2 ", "    4.2 ")
     (tmp_path / "clock.rpt").write_text(text)
     result = run("check_clock.py", tmp_path / "clock.rpt")
     assert result.returncode == 0, result.stdout
