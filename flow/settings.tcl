@@ -120,10 +120,10 @@ set eco_setup_margin 0.0
 set eco_rounds 3
 
 # recovery
-# The hold margin is the eco stage's, wider than the 1.5 to 3 ps by which the flow's extraction reads
-# hold better than sign-off's.
+# The flow's extraction read setup 6 to 9 ps worse than sign-off's and hold 1.5 to 3 ps better, so
+# only the hold margin has to cover that difference. Each step works down its slack floors, in ps.
 set recover_setup_margin 10.0
 set recover_hold_margin 5.0
-set recover_swap_slack {150 80 50 30}
+set recover_swap_slack {200 150 120 100 80 65 50 40 30 20}
 set recover_size_slack {150 80 50 30}
 set recover_rounds 3
