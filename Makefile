@@ -23,13 +23,7 @@ START_DEF ?= $(BUILD)/3_pdn.def
 # an ECO build's released routed database and its netlist
 ECO_BASE ?=
 RELEASED_NETLIST ?=
-ECO1 := $(BUILD)/eco1
-ECO1_SRC := $(ECO1)/src
 
-# hand-off views and the clock tree report, of the ECO's layout
-HANDOFF_DB ?= $(ECO1)/8_final.odb
-HANDOFF_GDS ?= $(ECO1)/8_final.gds
-HANDOFF_NETLIST ?= $(ECO1)/8_final.v
 SIM_DIR ?= $(BUILD)/sim
 SIM_CELLS := $(BUILD)/sim/cells.v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -79,7 +73,10 @@ $(BUILD)/stamps/eco: $(ROUTED_DB) flow/eco.tcl scripts/clock_report.tcl $(FLOW_C
 $(BUILD)/stamps/edit: $(ECO_BASE) $(BUILD)/cones.tcl flow/eco_edit.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
 
-$(BUILD)/stamps/final: $(BUILD)/7_eco.odb flow/final.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/stamps/recover: $(BUILD)/7_eco.odb flow/recover.tcl scripts/leakage.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
+
+$(BUILD)/stamps/final: $(BUILD)/7_recover.odb flow/final.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
 
 $(BUILD)/stamps/gds: $(BUILD)/8_final.def flow/gds.py flow/settings.tcl FORCE
@@ -90,7 +87,7 @@ POWER_RUNS := idle workload
 $(POWER_RUNS:%=$(BUILD)/stamps/activity-%): $(BUILD)/stamps/activity-%: $(BUILD)/8_final.v $(SIM_CELLS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) scripts/ufp_power_tb.sv $(DESIGN) FORCE
 	$(call stamp,$* $(SIM_VERSION))
 
-$(POWER_RUNS:%=$(BUILD)/stamps/power-%): $(BUILD)/stamps/power-%: $(BUILD)/power/%.vcd $(BUILD)/8_final.def $(BUILD)/7_eco.spef \
+$(POWER_RUNS:%=$(BUILD)/stamps/power-%): $(BUILD)/stamps/power-%: $(BUILD)/power/%.vcd $(BUILD)/8_final.def $(BUILD)/7_recover.spef \
   scripts/power_report.tcl tools/hooks/power_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$* $(PNR_VERSION))
 
@@ -114,6 +111,8 @@ $(BUILD)/stamps/equiv-final: $(BUILD)/equiv/final/in/net.v $(RTL_FILES) FORCE
 
 include tools/tools.mk
 include tools/latency.mk
+include tools/tests.mk
+include tools/power.mk
 
 # stages
 synth: $(BUILD)/synth/ufp.v
@@ -125,6 +124,7 @@ cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
+recover: $(BUILD)/7_recover.odb
 final: $(BUILD)/8_final.odb
 gds: $(BUILD)/8_final.gds
 power: $(POWER_RUNS:%=$(BUILD)/power/%.txt)
@@ -138,42 +138,10 @@ reset-sim: $(SIM_DIR)/reset/pass
 $(SIM_CELLS): tests/gate_cells.py $(wildcard sim/cells/*.sv)
 	$(PYTHON) tests/gate_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --own $(wildcard sim/cells/*.sv) -o $@
 
-# ECO 1, the status capture, on the routed database of release 1.0
-# The patch applies to a copy of the RTL. A make of its own builds the copy in $(ECO1) through the
-# stages from synthesis on, with the edit stage in place of floorplan to route.
-ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1_SRC)/design.json ECO_BASE=$(BUILD)/8_final.odb \
-  RELEASED_NETLIST=$(BUILD)/8_final.v ROUTED_DB=$(ECO1)/7_edit.odb PLACED_DB=$(BUILD)/4_place.odb START_DEF=$(BUILD)/3_pdn.def
-ECO1_FILES := $(ECO1)/synth/ufp.v $(ECO1)/8_final.odb $(ECO1)/8_final.def $(ECO1)/8_final.v $(ECO1)/8_final.gds $(ECO1)/7_eco.spef
-
-.PHONY: eco1 eco1-source
-eco1-source: $(ECO1_SRC)/design.json
-
-$(ECO1_SRC)/design.json: eco/eco1.patch $(DESIGN) $(RTL_FILES)
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp --parents $(RTL_FILES) $(ECO1_SRC)
-	patch -p1 -s -d $(ECO1_SRC) < eco/eco1.patch
-	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
-	  json.dump(d, sys.stdout, indent=2)' $(DESIGN) $(ECO1_SRC) > $@
-
-eco1: $(ECO1_SRC)/design.json $(BUILD)/8_final.odb $(BUILD)/8_final.v
-	$(ECO1_MAKE) gds
-
-$(ECO1_FILES): eco1 ;
-
-# W-7's case, the patch's status testbench, on the patched RTL, where it must pass, and on the RTL of
-# release 1.0, where it must find mixed sets
-ECO1_STATUS := STATUS_BENCH=$(ECO1_SRC)/tests/status/ufp_status_tb.sv
-
-.PHONY: status-sim-eco1 status-sim-released
-status-sim-eco1: $(ECO1_SRC)/design.json
-	$(MAKE) --no-print-directory status-sim $(ECO1_STATUS) STATUS_RTL_DIR=$(ECO1_SRC)/rtl STATUS_DIR=$(ECO1)/status
-
-status-sim-released: $(ECO1_SRC)/design.json
-	$(MAKE) --no-print-directory status-sim $(ECO1_STATUS) STATUS_RTL_DIR=rtl STATUS_DIR=$(BUILD)/status; \
-	  test $$? -ne 0 || { echo "status-sim: release 1.0 passed W-7's case"; exit 1; }
-	@grep -x "FIGURE status_sets_mixed [1-9][0-9]*" $(BUILD)/status/run.log \
-	  || { echo "status-sim: release 1.0 failed W-7's case without a mixed set"; exit 1; }
+# functional ECOs on a released routed database
+# A patched copy of the RTL is built in a make of its own with BUILD, DESIGN, ECO_BASE (the released
+# 8_final.odb), RELEASED_NETLIST (its 8_final.v), ROUTED_DB=$(BUILD)/7_edit.odb and the released
+# PLACED_DB and START_DEF. The edit stage then takes the place of floorplan to route.
 
 # cones of the registers whose fan-in the patch changed, by value against the released layout's netlist
 $(BUILD)/cones.tcl: $(RELEASED_NETLIST) $(BUILD)/synth/ufp.v scripts/eco_cones.py
@@ -214,8 +182,6 @@ model: $(MODEL_TARGETS)
 # what CI runs
 ci:
 	$(SIGNOFF) run signoff/ufp.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/ci
-	$(MAKE) eco1-source
-	$(SIGNOFF) run signoff/ufp_eco1.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(ECO1)/signoff/ci
 	$(MAKE) test
 	$(MAKE) place report
 	$(MAKE) equiv
@@ -223,44 +189,37 @@ ci:
 
 # targets that sign-off does not measure, on the final layout
 # A failed power step leaves no totals behind, so that the power target fails and the others still run.
-targets: $(BUILD)/8_final.odb $(START_DEF) $(BUILD)/7_eco.odb
+targets: $(BUILD)/8_final.odb $(START_DEF) $(BUILD)/7_recover.odb
 	@$(MAKE) --no-print-directory power || rm -f $(BUILD)/power/idle.txt $(BUILD)/power/workload.txt
+	@$(MAKE) --no-print-directory leakage || rm -f $(BUILD)/power/leakage_SS.txt
 	BUILD=$(BUILD) LAYOUT_DEF=$(BUILD)/8_final.def START_DEF=$(START_DEF) \
-	  IDLE_POWER=$(BUILD)/power/idle.txt WORKLOAD_POWER=$(BUILD)/power/workload.txt \
-	  CLOCK_REPORT=$(BUILD)/reports/7_eco_clock.rpt PYTHON=$(PYTHON) scripts/check_targets.sh
+	  IDLE_POWER=$(BUILD)/power/idle.txt WORKLOAD_POWER=$(BUILD)/power/workload.txt LEAKAGE_REPORT=$(BUILD)/power/leakage_SS.txt \
+	  CLOCK_REPORT=$(BUILD)/reports/7_recover_clock.rpt PYTHON=$(PYTHON) scripts/check_targets.sh
 
-# the whole sign-off of release 1.0 and then of ECO 1, each followed by the project's own checks on
-# the same build
-# The configurations name the release build's files. Any other build gets copies that name its own.
+# the whole sign-off, followed by the project's own checks on the same build
+# The configuration names the release build's files. Any other build gets a copy that names its own.
 SIGNOFF_CONFIG := $(if $(filter build/ufp,$(BUILD)),signoff/ufp.toml,$(BUILD)/signoff/ufp.toml)
-ECO1_CONFIG := $(if $(filter build/ufp,$(BUILD)),signoff/ufp_eco1.toml,$(BUILD)/signoff/ufp_eco1.toml)
 FINAL_SIM := SIM_NETLIST=$(BUILD)/8_final.v SIM_DIR=$(BUILD)/sim/final
-ECO1_SIM := SIM_NETLIST=$(ECO1)/8_final.v SIM_DIR=$(ECO1)/sim/final
 
 $(BUILD)/signoff/%.toml: signoff/%.toml
 	@mkdir -p $(@D)
 	sed 's|"build/ufp/|"$(BUILD)/|' $< > $@
 
-signoff: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG) $(ECO1_CONFIG)
+signoff: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG)
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory targets || failed="$$failed targets"; \
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory scan-sim $(FINAL_SIM) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim $(FINAL_SIM) || failed="$$failed reset-sim"; \
 	$(MAKE) --no-print-directory latency || failed="$$failed latency"; \
-	$(MAKE) --no-print-directory status-sim-released || failed="$$failed status-sim-released"; \
-	$(MAKE) --no-print-directory eco1 || failed="$$failed eco1-layout"; \
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(ECO1)/signoff/full || failed="$$failed eco1-sign-off"; \
-	$(ECO1_MAKE) equiv EQUIV_STAGE=final || failed="$$failed eco1-equiv"; \
-	$(ECO1_MAKE) targets || failed="$$failed eco1-targets"; \
-	$(ECO1_MAKE) scan-sim $(ECO1_SIM) || failed="$$failed eco1-scan-sim"; \
-	$(ECO1_MAKE) reset-sim $(ECO1_SIM) || failed="$$failed eco1-reset-sim"; \
-	$(ECO1_MAKE) latency || failed="$$failed eco1-latency"; \
-	$(MAKE) --no-print-directory status-sim-eco1 || failed="$$failed eco1-status-sim"; \
+	$(MAKE) --no-print-directory status-sim || failed="$$failed status-sim"; \
+	$(MAKE) --no-print-directory sram-gate-sim || failed="$$failed sram-gate-sim"; \
+	$(MAKE) --no-print-directory restart-sim || failed="$$failed restart-sim"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-	@echo "signoff: both sign-offs and the own checks on both builds passed, W-7's case fails on 1.0 as it must"
+	@echo "signoff: sign-off and the own checks passed"
 
 FORCE:
 
-.PHONY: cts grt route eco final gds power targets
+.PHONY: cts grt route eco recover final gds power targets

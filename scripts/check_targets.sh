@@ -8,6 +8,7 @@ start=${START_DEF:-$build/3_pdn.def}
 idle=${IDLE_POWER:-$build/power/idle.txt}
 workload=${WORKLOAD_POWER:-$build/power/workload.txt}
 clock=${CLOCK_REPORT:-$build/reports/$(basename "$layout" .def)_clock.rpt}
+leakage=${LEAKAGE_REPORT:-$build/power/leakage_SS.txt}
 python=${PYTHON:-python3}
 
 failed=()
@@ -34,9 +35,10 @@ target size "$layout $start" "$python" scripts/check_size.py "$layout" --start "
 target gating "$layout" "$python" scripts/check_gating.py "$layout"
 target power "$layout $idle $workload" "$python" scripts/check_power_ratio.py "$idle" "$workload" --layout "$layout"
 target clock "$clock" "$python" scripts/check_clock.py "$clock"
+target leakage "$leakage" "$python" scripts/check_leakage.py "$leakage"
 
 if ((${#failed[@]})); then
-  echo "target checks: ${#failed[@]} of 5 failed (${failed[*]})"
+  echo "target checks: ${#failed[@]} of 6 failed (${failed[*]})"
   exit 1
 fi
-echo "target checks: 5 of 5 passed"
+echo "target checks: 6 of 6 passed"

@@ -5,3 +5,14 @@ design = "design.json"
 synth = "build/ufp/synth/ufp.v"
 def = "build/ufp/8_final.def"
 gds = "build/ufp/8_final.gds"
+
+# rd_ready's return after memory and core resets, by the restart chain of the microarchitecture page
+[[extra_bench]]
+top = "ufp_restart_tb"
+files = ["tb/ufp_tb_pkg.sv", "tests/restart/ufp_restart_tb.sv"]
+plusargs = ["+reset=mem", "+reset=core"]
+
+# power on the sustained workload at the typical corner, from the budget in the specification (Power)
+[[goal]]
+figure = "power_mw"
+max = 80.0

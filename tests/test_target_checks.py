@@ -215,19 +215,54 @@ def test_clock_unparsed_line_fails(tmp_path):
     assert_unreadable(run("check_clock.py", tmp_path / "clock.rpt"))
 
 
+# leakage
+
+def test_leakage_over_the_limit_fails():
+    result = run("check_leakage.py", CASES / "leakage_bad_SS.txt")
+    assert_missed(result, "standard-cell leakage at SS 94.97 uW")
+
+
+def test_leakage_passes_below_the_limit(tmp_path):
+    text = (CASES / "leakage_bad_SS.txt").read_text()
+    text = text.replace("leakage_L 4.545064e-05", "leakage_L 1.545064e-05").replace("leakage_total 9.497108e-05",
+                                                                                  "leakage_total 6.497108e-05")
+    (tmp_path / "leakage.txt").write_text(text)
+    result = run("check_leakage.py", tmp_path / "leakage.txt")
+    assert result.returncode == 0, result.stdout
+    assert "ok   standard-cell leakage at SS 64.97 uW" in result.stdout
+
+
+def test_leakage_that_does_not_add_up_fails(tmp_path):
+    text = (CASES / "leakage_bad_SS.txt").read_text().replace("leakage_total 9.497108e-05", "leakage_total 6.497108e-05")
+    (tmp_path / "leakage.txt").write_text(text)
+    assert_unreadable(run("check_leakage.py", tmp_path / "leakage.txt"))
+
+
+def test_leakage_at_another_corner_fails(tmp_path):
+    text = (CASES / "leakage_bad_SS.txt").read_text().replace("corner SS", "corner TT")
+    (tmp_path / "leakage.txt").write_text(text)
+    assert_unreadable(run("check_leakage.py", tmp_path / "leakage.txt"))
+
+
+def test_leakage_unparsed_line_fails(tmp_path):
+    text = (CASES / "leakage_bad_SS.txt").read_text() + "leakage_HVT 1e-06\n"
+    (tmp_path / "leakage.txt").write_text(text)
+    assert_unreadable(run("check_leakage.py", tmp_path / "leakage.txt"))
+
+
 # all of them
 
 def test_targets_fail_without_inputs(tmp_path):
     env = dict(os.environ, BUILD=str(tmp_path / "none"))
     result = run("check_targets.sh", env=env)
     assert result.returncode == 1, result.stdout
-    assert "target checks: 5 of 5 failed" in result.stdout
+    assert "target checks: 6 of 6 failed" in result.stdout
 
 
 def test_targets_fail_on_bad_inputs(tmp_path):
     env = dict(os.environ, LAYOUT_DEF=str(CASES / "size_bad.def"), START_DEF=str(CASES / "size_bad.def"),
                IDLE_POWER=str(CASES / "power_bad_idle.txt"), WORKLOAD_POWER=str(CASES / "power_bad_workload.txt"),
-               CLOCK_REPORT=str(CASES / "clock_bad.rpt"))
+               CLOCK_REPORT=str(CASES / "clock_bad.rpt"), LEAKAGE_REPORT=str(CASES / "leakage_bad_SS.txt"))
     result = run("check_targets.sh", env=env)
     assert result.returncode == 1, result.stdout
-    assert "target checks: 5 of 5 failed" in result.stdout
+    assert "target checks: 6 of 6 failed" in result.stdout
