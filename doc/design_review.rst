@@ -11,12 +11,15 @@ worked through an isolated read, sustained reads with headers, a late error
 in a window's last cycle, a replay inside an open frame and each reset
 alone), rows W-1 to W-7 from the work on the specification and RTL, rows C-1
 to C-5 from closure on the frozen outline, rows F1 to F3 from a reading of
-release 1.0, and rows E1-1 to E1-6 from two reviews of ECO 1 (the
+release 1.0, rows E1-1 to E1-6 from two reviews of ECO 1 (the
 requirements, the changed interface and microarchitecture pages and the
 patch, worked through a core reset in the capture cycle and one core_clk
 cycle either side of it, a ring reset in the same cycle, a ring reset alone,
 a status read in the first ring_clk cycle after the reset and a reset that
-flops take one edge apart).
+flops take one edge apart), and rows P2-1 to P2-3 from a review of the
+power plan of release 1.2 (the requirements, the plan and the released
+design, worked through the SRAM gates' loads and distances, the budget of
+the power target and a threshold swap by slack).
 
 .. list-table::
    :header-rows: 1
@@ -507,3 +510,41 @@ flops take one edge apart).
        ``status_ack``, the ring node's synchronizer and its copies.
      - RTL reading; status testbench (ring reset cases in the ``reset_ring``
        run)
+   * - P2-1
+     - One gate per group would drive the four FIFO macros (100 fF of clock
+       pins over about 57 um) or both macros of a replay beat (104 um
+       apart). Every kit gate allows at most 92 fF, the largest would give
+       about 66 ps of clock transition at typical against 60 ps, and the
+       far macro's clock would arrive about 50 ps after the near one's.
+     - serious
+     - A gate beside each SRAM clock pin, fourteen in all, ICGx5 in low
+       threshold for one 25 fF pin, the gates of a group sharing one enable
+       net. Placement holds each gate in the free row place nearest its pin.
+     - sign-off's clock slew and clocks checks; the clock report's SRAM
+       table (own gate within 10 um of each pin, its slew and enable slack),
+       judged by ``make targets``; ``make clock-tree``
+   * - P2-2
+     - The first power target, 79.0 mW, was 10% of 87.8 mW, but 30.0 mW of
+       that is the limits' fixed SRAM power, which sign-off adds and no gate
+       changes. Gating saves about 8.5 mW on the workload (5.7 on the replay
+       pairs, 2.8 on the FIFO reads), which leaves 79.3 mW before the gates'
+       own power.
+     - serious
+     - The budget is split into standard cells, SRAM views and the fixed
+       30.0 mW, and the target set at 80.0 mW from it (specification,
+       Power).
+     - sign-off's power figure on the unchanged workload, held by the
+       ``power_mw`` goal; the baseline's breakdown in the run record
+   * - P2-3
+     - A threshold swap by slack would take the regional and SRAM gates and
+       the tree buffers, whose enables have hundreds of ps to spare. A
+       high-threshold regional gate costs about 24 ps of insertion (356.6
+       against 332.9 ps), which would pass core_clk's 350 ps limit, and an
+       SRAM gate in high threshold reaches about 59 ps of clock transition
+       at typical.
+     - serious
+     - The recovery stage finds the clock network from the clock ports to
+       the register and macro pins, holds every cell of it out of both the
+       swap and the downsizing, and stops if one of them changed.
+     - the recovery stage's own check; the clock report and sign-off's slew
+       and clocks checks after the stage

@@ -6,10 +6,11 @@ SRAM macros, three asynchronous clocks and two modes, functional (``func``)
 and scan shift (``shift``). Behaviour at the ports is defined in the
 interface page, and the plan behind the figures is in the specification.
 
-Figures that name build ``ufp`` are of release 1.1, from the sign-off of
-ECO 1's layout on build ``ufp`` (run record ``eco1-signoff.rst``) and the
-project's own checks on it; release 1.0's figures (commit ``8593bf5``, run
-record ``closure-signoff.rst``) are given beside them where they differ. Figures that name build
+Figures that name build ``ufp`` are of release 1.2, from the release run
+on a clean clone (run record ``release-1.2.rst``) and the whole sign-off of
+the same layout (trial build ``r12b``, equal to it byte for byte); release
+1.1's figures (run records ``eco1-signoff.rst`` and ``power-baseline.rst``)
+are given beside them where they differ. Figures that name build
 ``e`` were read from that build of commit ``4cb6544``, whose layout is the
 same outline and pins.
 
@@ -17,10 +18,9 @@ Views
 -----
 
 ``make handoff`` writes the views to ``$(BUILD)/handoff/`` and reads each one
-back before it passes. They are views of release 1.1: the database, GDS and
-netlist are those of ECO 1's last layout stage (``eco1/8_final``), which is
-release 1.0's layout with the ECO made on it (specification, ECO 1). Outline,
-pins and the place of every cell that the ECO kept are release 1.0's.
+back before it passes. They are views of release 1.2: the database, GDS and
+netlist of the final stage (``8_final``). Outline, pins and port budgets are
+those of releases 1.0 and 1.1; the cells were placed and routed anew.
 
 .. list-table::
    :header-rows: 1
@@ -310,24 +310,32 @@ chip's grid adds its drop above the pins.
    * - Figure
      - Value
    * - power, sustained workload, typical corner (build ``ufp``)
-     - 87.8 mW, of which 67.8 mW in the SRAMs by their Liberty views (87.8
-       mW in release 1.0)
+     - 78.1 mW, of which 58.4 mW in the SRAMs (28.4 mW by their Liberty
+       views and the fixed 30.0 mW); 87.8 mW in release 1.1
    * - static drop, VDD / VSS (build ``ufp``)
-     - 1.02% (7.14 mV) / 0.89% (6.26 mV), both at the header macro
-       ``u_response_queue.u_header_ram.u_hdr_lo``
+     - 1.11% (7.79 mV) at a tree buffer of the replay region / 0.92% (6.46
+       mV) at the FIFO read gate ``u_fifo_ram.u_gate_read3``; release 1.1
+       1.02% / 0.89%
    * - standard-cell power, sustained workload / idle, slow corner (build
        ``ufp``, ``make power``)
-     - 16.928 mW / 1.467 mW (SRAMs apart: 38.661 / 9.897 mW); release 1.0
-       16.920 / 1.461 mW
+     - 16.607 mW / 1.383 mW (SRAMs apart: 30.131 / 1.289 mW); release 1.1
+       16.928 / 1.467 mW (SRAMs 38.661 / 9.897 mW)
+   * - idle power of the whole block, slow corner (build ``ufp``)
+     - 2.67 mW, against at most 5.7 mW (11.36 mW in release 1.1)
    * - idle against full-load standard-cell power (build ``ufp``)
-     - 8.7%, against at most 18% (8.6% in release 1.0)
+     - 8.3%, against at most 18% (8.7% in release 1.1)
+   * - standard-cell leakage, slow / typical corner (build ``ufp``, ``make
+       leakage``)
+     - 70.3 / 5.7 uW, against at most 75 uW at the slow corner (95.0 / 8.3
+       uW in release 1.1)
 
 The idle and full-load figures come from the testbench's ``idle`` run (the
 clocks running, no traffic) and its sustained ``workload`` run, each
 repeated on the final netlist over the window that the run prints on the
 RTL, with the routed layout's parasitics at the slow corner (``make power``,
 ``scripts/check_power_ratio.py``). The SRAMs are reported apart, by their
-Liberty views.
+Liberty views. The SRAMs' clock pins each have a gate of their own, so at
+idle the SRAMs take only their leakage.
 
 Scan
 ----
@@ -337,11 +345,13 @@ one clock domain, so no chain crosses between clocks and no lockup latch is
 needed. Build ``e`` has 6,449 flops on the chains: chains 0 to 12 on
 core_clk (420 or 421 flops each), 13 and 14 on mem_clk (375 each) and 15 on
 ring_clk (234). The reset synchronizers and the three ready registers with
-an asynchronous clear are on no chain. Build ``ufp`` has the same chains, and
-its shift simulation passed through all 16. ECO 1 kept every chain whole and
-in order; its three new registers (the core_clk synchronizer of the ring
-reset and the unit's registered core reset) are on no chain, and the shift
-simulation of the ECO's netlist passed through all 16.
+an asynchronous clear are on no chain. Build ``ufp`` (release 1.2) has 6,450
+flops on the chains, one more than build ``e``: the unit's registered core
+reset, folded in from ECO 1, is a core_clk flop on a chain, while the
+core_clk synchronizer of the ring reset has an asynchronous clear and is on
+no chain. Its shift
+simulation passed through all 16. The SRAM gates, like the regional gates,
+pass their clocks in shift, so every SRAM is clocked on each shift edge.
 
 In ``shift`` ``scan_en`` is high, every clock gate passes its clock through
 its test enable, and each clock has a period of at least 10 ns. Each chain

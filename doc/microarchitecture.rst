@@ -61,6 +61,48 @@ Clocks and regions
      - port
      - ring node, register file, ring side of both handshakes
 
+Each SRAM clock pin has a ``ufp_clock_gate`` of its own inside the macro's
+wrapper, fourteen in all. A gate passes its clock edge only in a cycle that
+accesses its macro, and its enable is the access enable that the macro
+already takes on its own pins, so an SRAM reads and writes in exactly the
+cycles it did before and its read register holds in every other cycle. The
+gates of one group share one enable net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Clock in
+     - Enable
+     - Macros
+   * - ``u_replay.u_ram.u_gate_rpl0``, ``u_gate_rpl2``
+     - ``clk_replay``
+     - ``beat_enable[0]``
+     - ``u_rpl0``, ``u_rpl2`` (beat 0)
+   * - ``u_replay.u_ram.u_gate_rpl1``, ``u_gate_rpl3``
+     - ``clk_replay``
+     - ``beat_enable[1]``
+     - ``u_rpl1``, ``u_rpl3`` (beat 1)
+   * - ``u_fifo_ram.u_gate_read0`` to ``u_gate_read3``
+     - ``clk_ingress``
+     - ``read_enable``
+     - read clocks of ``u_fifo0`` to ``u_fifo3``
+   * - ``u_fifo_ram.u_gate_write0`` to ``u_gate_write3``
+     - ``mem_clk``
+     - ``write_enable``
+     - write clocks of ``u_fifo0`` to ``u_fifo3``
+   * - ``u_response_queue.u_header_ram.u_gate_lo``, ``u_gate_hi``
+     - ``clk_response``
+     - ``enable``
+     - ``u_hdr_lo``, ``u_hdr_hi``
+
+Every enable is combinational logic of registers in the gate's own clock
+domain and reset, as the macro's enable pin was, so no enable crosses a
+clock. The gates are transparent in shift through ``scan_en``, like the
+regional gates. The replay and header gates sit behind their regional gate,
+so a macro clock runs only while both its region and its own enable allow
+it.
+
 Beat pipeline
 -------------
 

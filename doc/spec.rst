@@ -272,6 +272,14 @@ stops while a flit is unacknowledged. mem_clk and ring_clk get ordinary trees
 from their edges. The mem_clk input register has a local clock gate on its
 accept enable.
 
+Each SRAM clock pin has a gate of its own (ICGx5, low threshold), placed in
+the free row place nearest the pin and held there, at most 10 um from it.
+The gate is the last stage above its macro: the tree step hangs the gate's
+clock pin on the leaf tree of the macro's branch, on a chain of buffers or
+none, so that the macro's clock arrives near the mean latency of its
+registers less a lead of 10 ps. The gate's enable is the macro's own access
+enable, which has more than 90 ps to spare at the gate at the slow corner.
+
 Floorplan
 ---------
 
@@ -330,6 +338,84 @@ load is the testbench's sustained workload; idle is the same clocks with no
 traffic, where every region's clock has stopped after its timeout and only
 the ungated branch, the mem_clk tree and the ring run.
 
+Power budget
+~~~~~~~~~~~~
+
+Sign-off computes the power at the typical corner on the sustained workload
+and adds the limits' fixed power to each SRAM (5, 2 and 1 mW per macro,
+30.0 mW in all), which no change of the design moves. Release 1.1 takes
+87.8 mW: 20.1 mW in standard cells, 37.8 mW from the SRAM views and the
+fixed 30.0 mW (run record ``power-baseline.rst``). The views charge 1.345 pJ
+on every rise and every fall of an SRAM clock pin whatever the enable, so a
+pin costs 2.856 mW at the core_clk rate and 2.152 mW at the mem_clk rate,
+and a pin's clock edges without an access are the only SRAM power that the
+design can save.
+
+A gate beside each SRAM clock pin, enabled by that macro's own access
+enable, removes those edges. On the workload the replay macros are accessed
+on 500 of 1000 core cycles, the FIFO is read on 753.6 and written on every
+mem_clk cycle, and the header macros are accessed on every cycle, so the
+gates save:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate group
+     - Pins
+     - Workload, typical (mW)
+     - Idle, slow (mW)
+   * - replay
+     - 4
+     - 5.71
+     - 0
+   * - FIFO read
+     - 4
+     - 2.81
+     - 0
+   * - FIFO write
+     - 4
+     - 0
+     - 8.61
+   * - header
+     - 2
+     - 0
+     - 0
+   * - all
+     - 14
+     - 8.53
+     - 8.61
+
+That leaves 79.3 mW on the workload before the gates' own power, about 0.3
+mW for fourteen ICGx5 gates, so the target is at most 80.0 mW. It is a goal
+of sign-off (``power_mw``). At idle the FIFO write clocks were 8.6 of the
+11.4 mW that the block takes at the slow corner, so the idle target, the
+whole block with its SRAMs at the slow corner, is at most 5.7 mW, half of
+release 1.1's.
+
+Standard-cell recovery
+~~~~~~~~~~~~~~~~~~~~~~
+
+After routing and timing repair, a recovery stage swaps cells from low to
+regular threshold by slack and then downsizes cells, both within the setup
+margin of 10 ps at the slow corner and the hold margin of 5 ps at the fast
+corner that the flow's repair keeps, and with no new slew or capacitance
+violation. Every cell of the clock network stays out of both steps: trunk,
+hub and pad buffers, the regional, local and SRAM gates, the tree buffers
+and the macro clock buffers. The regional gates stay in low threshold
+because high-threshold ones would add about 24 ps of insertion delay and
+take core_clk past 350 ps, and an SRAM gate in high threshold would reach
+about 59 ps of clock transition.
+
+Release 1.1's standard cells leak 95.0 uW at the slow corner (45.5 uW of it
+in the 12% of cells that are low threshold) and 8.3 uW at typical, under
+the layout tool's default activity. The stage, run on release 1.1's routed
+database as a trial, swapped 3,290 of its 4,166 low-threshold cells and
+took the leakage at the slow corner to 68.2 uW. Release 1.2 starts with
+more low-threshold cells (its gates and a new repair), so its target is
+75 uW at the slow corner after the stage, 21% below release 1.1's. The
+leakage hardly moves the power figure, because at the typical corner all
+standard cells leak about 8 uW.
+
 Targets
 -------
 
@@ -352,6 +438,14 @@ Targets
      - at least 85%
    * - idle standard-cell power
      - at most 18% of full load
+   * - power, typical corner, sustained workload
+     - at most 80.0 mW
+   * - idle power of the whole block, slow corner
+     - at most 5.7 mW
+   * - standard-cell leakage after recovery, slow corner
+     - at most 75 uW
+   * - SRAM clock pins
+     - a gate of their own within 10 um
    * - static IR drop
      - at most 2% per rail
    * - port throughput, sustained run
@@ -363,10 +457,13 @@ ECO 1: status capture
 ---------------------
 
 Release 1.1 is release 1.0 with one functional ECO, which fixes the status
-capture under a core reset (W-7 in the design review). The RTL change is
-the patch ``eco/eco1.patch`` against the released ``rtl/``, and it is made
-on the routed database of release 1.0. ``rtl/`` and every stage script of
-release 1.0 stay as they are, so ``make`` still rebuilds that database.
+capture under a core reset (W-7 in the design review). The RTL change was
+the patch ``eco/eco1.patch`` against release 1.0's ``rtl/``, made on the
+routed database of release 1.0, and commit ``12c02fd`` rebuilds and signs
+off both releases that way. Release 1.2 folds the patch into ``rtl/`` and
+is laid out anew, so the patch and the ECO's sign-off configuration are no
+longer in the tree; the edit stage and the cone script stay for later ECOs.
+This section describes ECO 1 as it was made.
 
 The patch changes two files. ``ufp_config_sync`` takes a registered copy of
 the core reset (``local_reset``) for every one of its flops, keeps its held

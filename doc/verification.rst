@@ -453,10 +453,14 @@ sign-off bench check).
 Mutants
 -------
 
-The sign-off mutant check catches 28 of the 30 mutants drawn over all
-modules and all 20 drawn in control logic (bars 26 and 14); three more were
-replaced as proved equivalent. The draw follows the RTL. The two survivors
-change nothing that the interface page defines at the ports:
+The sign-off mutant check catches 29 of the 30 mutants drawn over all
+modules and 19 of the 20 drawn in control logic (bars 26 and 14), counting
+the restart testbench that sign-off runs as an extra bench; the locked
+testbench alone, which is what binds at a release, catches 28 of 30 and 19 of
+20. Three more were replaced as proved equivalent. The draw follows the RTL
+(run ``lead/so_ci``, sign-off's lock, design, bench, coverage and mutant
+checks on the RTL of release 1.2). The two survivors change nothing that the
+interface page defines at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -464,26 +468,52 @@ change nothing that the interface page defines at the ports:
    * - Place
      - Change
      - Why the ports cannot show it
-   * - ``ufp_ingress_core``, restart count
-     - bit 2 of the next count inverted, so ``core_ready`` rises after 8
-       cycles instead of 12
-     - ``rd_ready`` comes back about four core cycles sooner after a reset.
-       The page bounds that return only from above, and the crossing is
-       still cleared on both sides before it opens.
    * - ``ufp``, replay region idle
      - ``hold_new`` taken as 1, so the replay clock never stops
      - Only power changes. Every output of the region holds its idle value
        while nothing is replayed, whether its clock runs or not, and
-       acknowledgments are taken on the free clock.
+       acknowledgments are taken on the free clock. With the mutant the
+       port outputs of all twelve testbench runs are identical at every
+       edge. The SRAM gate testbench sees the running clock inside the
+       block (fault ``replay-never-idle``), but a bench that sign-off runs
+       may not reach inside the block.
+   * - ``ufp``, ring reset synchronizer on core_clk
+     - ``u_ring_reset_core_sync.stages[0]`` held at 0, so the core side's
+       copy of a ring reset ends one core_clk edge early
+     - The ring node's synchronizers stay in the ring reset until two
+       ring_clk edges after the pin rises, while the core side's first
+       send follows within three core_clk edges, so the ring takes the
+       first set after the reset at the same ring_clk edge with or without
+       the mutant. Only the age of the counts in that set changes, by one
+       core cycle, and the interface page allows counts up to about 20 ring
+       cycles old. A sweep of 60 ring resets 0.17 ns apart, with a framing
+       error on every read, showed one read lower by one after 20 of them,
+       within that allowance.
 
-On ECO 1's patched copy the same check catches 28 of 30 and 19 of 20
-(sign-off of ``ufp_eco1``, run record ``eco1-signoff.rst``). Besides the two
-survivors above, a mutant that holds ``u_ring_reset_core_sync.stages[0]`` at
-0 survives. It ends the core side's copy of a ring reset one core_clk edge
-early, so the first status set after a ring reset leaves one core cycle
-sooner. The ring takes it in the same ring_clk cycle or the one before, and
-the interface page gives that time only as a few ring cycles, so no check
-at the ports can tell. It stays listed.
+The restart count of ``ufp_ingress_core`` (bit 2 of the next count
+inverted, so that ``core_ready`` rises after 8 cycles instead of 12)
+survived on releases 1.0 and 1.1, because the interface page bounds
+``rd_ready``'s return after a reset only from above. The microarchitecture
+page fixes the restart chain (the reset synchronizer, its copy on core_clk,
+twelve cycles with the tracker empty, ``core_ready``'s synchronizer and four
+edges with it high), so ``tests/restart/ufp_restart_tb.sv`` predicts from
+its own clock edges the mem_clk edge at which ``rd_ready`` returns after
+each of 24 memory and 16 core resets at phases spread over a period, and
+allows one edge either way. Every return falls on the predicted edge, and
+the mutant returns three edges early at every reset
+(``tests/cases/restart_faults.py``, also with a count of 16, which returns
+three edges late). Sign-off runs it as an extra bench and ``make
+restart-sim`` runs it in the simulator. It holds a timing of the
+microarchitecture at the ports, so a deliberate change of the restart chain
+must change it too.
+
+A mutant that holds the enable of a group of SRAM clock gates low must be
+caught. ``tests/cases/gate_low_bench.py`` runs the locked testbench on a
+copy of the RTL for each group held low: the two replay groups fail in the
+``replay`` run (``phy_data`` unknown in a resent beat), the FIFO read,
+FIFO write and header groups in the ``workload`` run. A mutant that holds
+an enable high changes only power and is caught by the SRAM gate testbench
+alone; none was drawn on this RTL.
 
 A draw with ``--seed 2`` left mutants that the runs now catch: a span bit of
 the unread mask of an announced run (the ``reset_mem`` reset inside a long
@@ -557,6 +587,50 @@ failure each must give. It builds with Verilator into
      - a replay request that names the next flit to be sent is taken
      - ``replay``
      - replay start flits with no replay asked (M1)
+
+SRAM clock gates
+----------------
+
+``tests/gating/ufp_sram_gate_tb.sv`` (``make sram-gate-sim``) watches the
+fourteen SRAM clock pins inside the block through a sustained workload, a
+replay at a quiet port, 1,500 idle cycles, 100 cycles with ``scan_en`` high
+and a short burst after them. With ``scan_en`` low every rising edge at a
+pin must come with that macro's own enable (``ce_in``, ``ren_in`` or
+``wen_in``) high, and every cycle whose enable is high at the gate's input
+clock must give an edge. No edge may reach a macro in the idle stretch,
+where the four regional clocks must have stopped, and with ``scan_en`` high
+each pin must see one edge for each edge of its clock. The port stream is
+checked as in the testbench. It runs on the RTL only, because the wrappers
+lose their names in a netlist, and a macro enabled while its regional clock
+is stopped is not counted as a missed access.
+
+.. list-table:: Edges and accesses per 1000 cycles of the gate's clock, workload (RTL)
+   :header-rows: 1
+
+   * - Group
+     - Edges
+     - Accesses
+   * - replay beat 0 (``u_rpl0``, ``u_rpl2``)
+     - 499.7
+     - 499.7
+   * - replay beat 1 (``u_rpl1``, ``u_rpl3``)
+     - 500.3
+     - 500.3
+   * - FIFO write (mem_clk)
+     - 1000.0
+     - 1000.0
+   * - FIFO read
+     - 752.7
+     - 752.7
+   * - header
+     - 1000.0
+     - 1000.0
+
+The idle stretch gave no edge at any macro, and no pin missed an edge in
+shift. ``tests/cases/sram_gate_faults.py`` shows the checks failing on
+copies of the RTL with the FIFO write gates held on, the FIFO read or
+header gates held off, the beat 1 replay gates held on, the header gates
+without their test enable, and the replay region never idle.
 
 Fixed latencies
 ---------------

@@ -250,3 +250,45 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers, drc pass
      - 20,329
      - ``release-1.1.rst``
+   * - ``power`` (1.1 baseline)
+     - ``12c02fd`` layout, scripts of ``edd4dac``
+     - power breakdown, leakage and SRAM accesses of release 1.1
+     - 52.7 (sign-off)
+     - 0
+     - 15.9 (sign-off)
+     - 0
+     - 
+     - 20,329
+     - ``power-baseline.rst``
+   * - ``r12``
+     - ``3c8af57``, gates moved at the tree step (not committed)
+     - eco, then final without recovery; sign-off power only
+     - 35.3
+     - 0
+     - 11.9
+     - 0
+     - 0 router markers
+     - 20,329
+     - ``sram-gates.rst``
+   * - ``r12b``
+     - ``1e257a1`` to ``275c239``
+     - to GDS with the recovery stage, whole sign-off (record failed before
+       ``--record``), then ``--record``
+     - 14.8 (sign-off)
+     - 0
+     - 13.8 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 20,329
+     - ``sram-gates.rst``, ``recovery-stage.rst``
+   * - ``recover``
+     - ``176ade0`` on release 1.1's eco output
+     - recovery stage trial, final, sign-off slack, clocks, routing
+     - 22.0 (sign-off)
+     - 0
+     - 12.0 (sign-off)
+     - 0
+     - 0 router markers
+     - 20,329
+     - ``recovery-stage.rst``
+
