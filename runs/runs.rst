@@ -291,4 +291,15 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers
      - 20,329
      - ``recovery-stage.rst``
+   * - ``release`` (1.2)
+     - ``275c239`` then ``d5b32e5``, clean clone, empty ``build/``
+     - ``make signoff`` twice (before and after ``--record``), then
+       sign-off ``--release``
+     - 14.8 (sign-off)
+     - 0
+     - 13.8 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 20,329
+     - ``release-1.2.rst``
 
