@@ -458,8 +458,8 @@ modules and 19 of the 20 drawn in control logic (bars 26 and 14), counting
 the restart testbench that sign-off runs as an extra bench; the locked
 testbench alone, which is what binds at a release, catches 28 of 30 and 19 of
 20. Three more were replaced as proved equivalent. The draw follows the RTL
-(run ``lead/so_ci``, sign-off's lock, design, bench, coverage and mutant
-checks on the RTL of release 1.2). The two survivors change nothing that the
+(the release run of release 1.2; at its release bars the testbench alone
+counts, and both bars pass). The two survivors change nothing that the
 interface page defines at the ports:
 
 .. list-table::

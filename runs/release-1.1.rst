@@ -21,7 +21,7 @@ checks on both builds passed, W-7's case fails on 1.0 as it must``.
    FIGURE status_sets_mixed 3
    eco_cones: 221 register inputs and 0 output ports changed, 3 registers added, 367 new cells in their cones, 318 released nets reused
    SIGNOFF PASS ufp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... (ECO 1's final netlist against the patched RTL)
+   Verdict: EQUIVALENT (exit 0) ... (ECO 1's final netlist against the patched RTL)
    target checks: 5 of 5 passed
    SCAN PASS
    RESET PASS

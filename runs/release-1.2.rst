@@ -33,7 +33,7 @@ change that moves the main figures:
 Every own check passed: ``target checks: 6 of 6 passed`` (SLVT 0%, size,
 gating 93.3%, idle power of the whole block 2.67 mW and ratio 8.3%, clocks
 with every SRAM pin's own gate within 8.5 um, leakage at SS 70.33 uW),
-eqcheck ``EQUIVALENT`` (final netlist against the RTL), ``SCAN PASS``
+the equivalence checker's ``EQUIVALENT`` (final netlist against the RTL), ``SCAN PASS``
 (6,450 flops on 16 chains), ``RESET PASS``, latencies 5 and 1 cycles on
 the RTL and the final netlist, status 0 mixed sets of 1,030, the SRAM gate
 simulation and 24 memory and 16 core resets in the restart simulation, and
