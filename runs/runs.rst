@@ -261,7 +261,7 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 20,329
      - ``power-baseline.rst``
    * - ``r12``
-     - ``3c8af57``, gates moved at the tree step (not committed)
+     - ``2154301``, gates moved at the tree step (not committed)
      - eco, then final without recovery; sign-off power only
      - 35.3
      - 0
