@@ -20,6 +20,7 @@ SIM_NETLIST ?= $(BUILD)/sim/ufp.v
 ROUTED_DB ?= $(BUILD)/7_route.odb
 PLACED_DB ?= $(BUILD)/4_place.odb
 START_DEF ?= $(BUILD)/3_pdn.def
+FLOORPLAN_DEF ?= $(BUILD)/1_floorplan.def
 # an ECO build's released routed database and its netlist
 ECO_BASE ?=
 RELEASED_NETLIST ?=
@@ -29,7 +30,7 @@ SIM_CELLS := $(BUILD)/sim/cells.v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place report image image-routed equiv early check-floorplan bench scan-sim reset-sim model test ci signoff FORCE
+.PHONY: all synth floorplan scan pdn place report image image-routed equiv early spare-map check-floorplan bench scan-sim reset-sim model test ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -166,6 +167,10 @@ $(BUILD)/ufp_routed.png: $(BUILD)/8_final.odb flow/image.tcl
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/ufp.toml --early $(BUILD)/4_place.def -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
 
+# the spare map that a metal-only ECO starts from, written from the final layout and committed
+spare-map: $(BUILD)/8_final.odb
+	$(PYTHON) scripts/spare_map.py $(BUILD)/8_final.def -o doc/spare_map.csv
+
 check-floorplan: $(BUILD)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/4_place.def
 
@@ -189,10 +194,10 @@ ci:
 
 # targets that sign-off does not measure, on the final layout
 # A failed power step leaves no totals behind, so that the power target fails and the others still run.
-targets: $(BUILD)/8_final.odb $(START_DEF) $(BUILD)/7_recover.odb
+targets: $(BUILD)/8_final.odb $(START_DEF) $(BUILD)/7_recover.odb $(BUILD)/1_floorplan.odb
 	@$(MAKE) --no-print-directory power || rm -f $(BUILD)/power/idle.txt $(BUILD)/power/workload.txt
 	@$(MAKE) --no-print-directory leakage || rm -f $(BUILD)/power/leakage_SS.txt
-	BUILD=$(BUILD) LAYOUT_DEF=$(BUILD)/8_final.def START_DEF=$(START_DEF) \
+	BUILD=$(BUILD) LAYOUT_DEF=$(BUILD)/8_final.def START_DEF=$(START_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	  IDLE_POWER=$(BUILD)/power/idle.txt WORKLOAD_POWER=$(BUILD)/power/workload.txt LEAKAGE_REPORT=$(BUILD)/power/leakage_SS.txt \
 	  CLOCK_REPORT=$(BUILD)/reports/7_recover_clock.rpt PYTHON=$(PYTHON) scripts/check_targets.sh
 

@@ -66,30 +66,70 @@ if {[llength $replay] != 4 || [llength $fifo] != 4 || [llength $header] != 2} {
   error "expected 4 replay, 4 FIFO and 2 header macros, found [llength $replay], [llength $fifo], [llength $header]"
 }
 
-# replay pairs at the south corners, each pair facing its bay
 lassign [master_size fakeram_256x128] replay_w replay_h
+lassign [master_size fakeregfile_64x64] fifo_w fifo_h
+lassign [master_size fakeram7_64x28] header_w header_h
+set fifo_y [expr {$core_h - $fifo_h}]
+
+# replay pairs at the south corners, each pair facing its bay
+set rpl1_x [expr {$replay_w + $replay_bay}]
+set rpl2_x [expr {$core_w - 2 * $replay_w - $replay_bay}]
 put_macro [lindex $replay 0] 0 0 MY
-put_macro [lindex $replay 1] [expr {$replay_w + $replay_bay}] 0 R0
-put_macro [lindex $replay 2] [expr {$core_w - 2 * $replay_w - $replay_bay}] 0 MY
+put_macro [lindex $replay 1] $rpl1_x 0 R0
+put_macro [lindex $replay 2] $rpl2_x 0 MY
 put_macro [lindex $replay 3] [expr {$core_w - $replay_w}] 0 R0
 
-# crossing FIFO at the north edge, two pairs facing their channels
-lassign [master_size fakeregfile_64x64] fifo_w fifo_h
-set fifo_group [expr {4 * $fifo_w + 2 * $fifo_channel + 2 * $macro_halo}]
-set fifo_x [expr {($core_w - $fifo_group) / 2.0}]
-set fifo_y [expr {$core_h - $fifo_h}]
-put_macro [lindex $fifo 0] $fifo_x $fifo_y MY
-put_macro [lindex $fifo 1] [expr {$fifo_x + $fifo_w + $fifo_channel}] $fifo_y R0
-put_macro [lindex $fifo 2] [expr {$fifo_x + 2 * $fifo_w + $fifo_channel + 2 * $macro_halo}] $fifo_y MY
-put_macro [lindex $fifo 3] [expr {$fifo_x + 3 * $fifo_w + 2 * $fifo_channel + 2 * $macro_halo}] $fifo_y R0
+# crossing FIFO, flush with the north edge beside the replay tops, each pair facing its pin channel
+switch $fifo_plan {
+  straddle {
+    # each pair's channel lies over an inner replay macro, its read pins a short way from the column
+    put_macro [lindex $fifo 0] [expr {$rpl1_x - $fifo_gap - $fifo_w}] $fifo_y MY
+    put_macro [lindex $fifo 1] [expr {$rpl1_x + $replay_w + $fifo_gap}] $fifo_y R0
+    put_macro [lindex $fifo 2] [expr {$rpl2_x - $fifo_gap - $fifo_w}] $fifo_y MY
+    put_macro [lindex $fifo 3] [expr {$rpl2_x + $replay_w + $fifo_gap}] $fifo_y R0
+  }
+  column {
+    # both pairs in the central column, one above the other, backs to the inner replay macros
+    set left [expr {$rpl1_x + $replay_w + 2 * $macro_halo}]
+    set right [expr {$rpl2_x - 2 * $macro_halo - $fifo_w}]
+    set lower_y [expr {$fifo_y - 2 * $macro_halo - $fifo_h}]
+    put_macro [lindex $fifo 0] $left $fifo_y MY
+    put_macro [lindex $fifo 1] $right $fifo_y R0
+    put_macro [lindex $fifo 2] $left $lower_y MY
+    put_macro [lindex $fifo 3] $right $lower_y R0
+  }
+  bays {
+    # each pair at the top of a bay, its channel in the middle of the bay
+    foreach {first bay_x} [list 0 $replay_w 2 [expr {$rpl2_x + $replay_w}]] {
+      put_macro [lindex $fifo $first] [expr {$bay_x + $macro_halo + $site_width}] $fifo_y MY
+      put_macro [lindex $fifo [expr {$first + 1}]] [expr {$bay_x + $replay_bay - $macro_halo - $fifo_w}] $fifo_y R0
+    }
+  }
+  default {
+    error "unknown FIFO plan $fifo_plan"
+  }
+}
 
-# response queue in the north-west corner beside the west pins, both halves
-# flush with the north edge, so that no short rows form above or between them
-lassign [master_size fakeram7_64x28] header_w header_h
-set header_x 0
+# response queue beside the west pins, both halves flush with the north edge so that no short rows
+# form above or between them; where the west bay's top holds a FIFO pair, over the inner replay macro
+set header_x [expr {$fifo_plan eq "bays" ? $rpl1_x : 0}]
 foreach inst [lreverse $header] {
   put_macro $inst $header_x [expr {$core_h - $header_h}] MY
   set header_x [expr {$header_x + $header_w + 2 * $macro_halo}]
+}
+
+# no macro inside another's halo
+foreach inst $placed {
+  set box [$inst getBBox]
+  foreach other $placed {
+    if {$other eq $inst} continue
+    set near [$other getBBox]
+    set keep [ord::microns_to_dbu $macro_halo]
+    if {[$near xMin] < [$box xMax] + $keep && [$box xMin] < [$near xMax] + $keep &&
+        [$near yMin] < [$box yMax] + $keep && [$box yMin] < [$near yMax] + $keep} {
+      error "[$other getName] stands inside the halo of [$inst getName]"
+    }
+  }
 }
 
 foreach inst $placed {
@@ -99,6 +139,154 @@ foreach inst $placed {
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# spare cells for a metal-only ECO
+# Clusters stand on a grid over the rows, and one more wherever a row place is still out of reach.
+# The cluster's TIELO ties every data input and the outputs stay open. The flops' clock pins join
+# their region's gated clock once the first placement shows the region (placement step).
+set block [ord::get_db_block]
+set db [ord::get_db]
+set spare_masters {}
+set spare_width 0
+foreach name $spare_cells {
+  set master [$db findMaster ${name}_ASAP7_75t_$spare_vt]
+  if {$master eq "NULL"} {
+    error "no spare cell ${name}_ASAP7_75t_$spare_vt"
+  }
+  lappend spare_masters $master
+  set spare_width [expr {$spare_width + [$master getWidth]}]
+}
+
+set taken {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc free_run {row_box y x width} {
+  global taken
+  set lx [$row_box xMin]
+  set ux [$row_box xMax]
+  foreach box $taken {
+    lassign $box a0 b0 a1 b1
+    if {$b0 <= $y && $y < $b1 && $a0 < $x + $width && $x < $a1} {
+      return 0
+    }
+  }
+  return [expr {$x >= $lx && $x + $width <= $ux}]
+}
+
+# the free stretch of one row nearest a point, within a few rows of it
+proc spare_spot {px py} {
+  global block spare_width site_width_dbu
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set y [$row_box yMin]
+    set dy [expr {abs($y + [$row_box dy] / 2 - $py)}]
+    if {$dy > [ord::microns_to_dbu 6]} continue
+    set start [expr {[$row_box xMin] + round(($px - $spare_width / 2 - [$row_box xMin]) / double($site_width_dbu)) * $site_width_dbu}]
+    for {set step 0} {$step < 400} {incr step} {
+      set found 0
+      foreach x [list [expr {$start + $step * $site_width_dbu}] [expr {$start - $step * $site_width_dbu}]] {
+        if {[free_run $row_box $y $x $spare_width]} {
+          set distance [expr {abs($x + $spare_width / 2 - $px) + $dy}]
+          if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $x $y $distance [$row getOrient]]
+          }
+          set found 1
+        }
+      }
+      if {$found} break
+    }
+  }
+  return $best
+}
+
+set site_width_dbu [ord::microns_to_dbu $site_width]
+set spare_centres {}
+proc add_cluster {px py} {
+  global block spare_masters spare_prefix spare_centres spare_width taken
+  set spot [spare_spot $px $py]
+  if {$spot eq ""} {
+    return 0
+  }
+  lassign $spot x y - orient
+  set index [llength $spare_centres]
+  set tie [odb::dbNet_create $block [format "%s%02d_tie" $spare_prefix $index]]
+  set height 0
+  set number 0
+  foreach master $spare_masters {
+    set inst [odb::dbInst_create $block $master [format "%s%02d_%02d" $spare_prefix $index $number]]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getName] ne "CLK"} {
+        $iterm connect $tie
+      } elseif {[$mterm getIoType] eq "OUTPUT" && [string match TIELO* [$master getName]]} {
+        $iterm connect $tie
+      }
+    }
+    if {![string match DFF* [$master getName]]} {
+      $inst setDoNotTouch 1
+    }
+    set x [expr {$x + [$master getWidth]}]
+    set height [$master getHeight]
+    incr number
+  }
+  $tie setDoNotTouch 1
+  lassign $spot x0 y0
+  lappend taken [list $x0 $y0 $x [expr {$y0 + $height}]]
+  lappend spare_centres [list [expr {($x0 + $x) / 2}] [expr {$y0 + $height / 2}]]
+  return 1
+}
+
+# grid points clear of the macros and their halos
+set columns [expr {int(ceil(($core_ux - $core_lx) / $spare_pitch))}]
+set lines [expr {int(ceil(($core_uy - $core_ly) / $spare_pitch))}]
+set halo_dbu [ord::microns_to_dbu $macro_halo]
+for {set j 0} {$j < $lines} {incr j} {
+  for {set i 0} {$i < $columns} {incr i} {
+    set px [ord::microns_to_dbu [expr {$core_lx + ($i + 0.5) * ($core_ux - $core_lx) / $columns}]]
+    set py [ord::microns_to_dbu [expr {$core_ly + ($j + 0.5) * ($core_uy - $core_ly) / $lines}]]
+    set inside 0
+    foreach inst $placed {
+      set box [$inst getBBox]
+      if {$px > [$box xMin] - $halo_dbu && $px < [$box xMax] + $halo_dbu && $py > [$box yMin] - $halo_dbu && $py < [$box yMax] + $halo_dbu} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      add_cluster $px $py
+    }
+  }
+}
+
+# more clusters where a row place is still beyond reach
+set reach [ord::microns_to_dbu $spare_reach]
+set sample [ord::microns_to_dbu 1.0]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set py [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+  for {set px [$row_box xMin]} {$px <= [$row_box xMax]} {incr px $sample} {
+    set near 0
+    foreach centre $spare_centres {
+      lassign $centre cx cy
+      if {hypot($px - $cx, $py - $cy) <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near && ![add_cluster $px $py]} {
+      error "no room for a spare cluster near [ord::dbu_to_microns $px] [ord::dbu_to_microns $py] um"
+    }
+  }
+}
+puts "spare cells: [llength $spare_centres] clusters of [llength $spare_cells] cells"
 
 # pins, die coordinates
 proc port_names {args} {
@@ -119,8 +307,16 @@ set clock_hi [expr {$centre_x + $pin_clock_span / 2.0}]
 set band_y [expr {$core_ly + $replay_h + $macro_halo}]
 set bays_lx [expr {$core_lx + $replay_w + $macro_halo}]
 set bays_ux [expr {$core_ux - $replay_w - $macro_halo}]
-set fifo_lx [ord::dbu_to_microns [[[lindex $fifo 0] getBBox] xMin]]
-set fifo_ux [ord::dbu_to_microns [[[lindex $fifo 3] getBBox] xMax]]
+set fifo_lx $die_ux
+set fifo_ux 0
+foreach inst $fifo {
+  set fifo_lx [expr {min($fifo_lx, [ord::dbu_to_microns [[$inst getBBox] xMin]])}]
+  set fifo_ux [expr {max($fifo_ux, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+}
+# read data pins over at least the span of the bays' inner halves and the column
+set widen [expr {max(0.0, ($read_pin_span - ($fifo_ux - $fifo_lx)) / 2.0)}]
+set fifo_lx [expr {$fifo_lx - $widen}]
+set fifo_ux [expr {$fifo_ux + $widen}]
 set header_ly $die_uy
 set header_uy 0
 foreach inst $header {
@@ -135,7 +331,13 @@ set_io_pin_constraint -region top:$clock_lo-$clock_hi -pin_names [port_names mem
 set_io_pin_constraint -region left:$band_y-$die_uy -pin_names [port_names rsp_* crd_* ack_*]
 set_io_pin_constraint -region right:$band_y-$die_uy -pin_names [port_names ring_*]
 set_io_pin_constraint -region right:0-$band_y -pin_names [port_names scan_*]
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -exclude left:$header_ly-$header_uy
+set exclude {}
+foreach inst $header {
+  if {[ord::dbu_to_microns [[$inst getBBox] xMin]] - $core_lx < $site_width} {
+    set exclude [list -exclude left:$header_ly-$header_uy]
+  }
+}
+place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver {*}$exclude
 
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def

@@ -87,6 +87,40 @@ foreach inst [$block getInsts] {
 # first placement, for the scan order
 global_placement -density $place_density
 
+# spare flops: each on the gated clock of the nearest flop behind a regional gate
+set region_flops {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![regexp {^u_gate_([a-z]+)[./]} [$inst getName] -> region] || $region ni $clock_regions} continue
+  set net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[[$load getMaster] isSequential] && ![string match ICG* [[$load getMaster] getName]]} {
+      lassign [$load getLocation] x y
+      lappend region_flops [list $x $y $net]
+    }
+  }
+}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach entry $region_flops {
+    lassign $entry fx fy net
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "no regional clock for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect [lindex $best 1]
+  incr spare_flops
+}
+puts "spare flops: $spare_flops on regional clocks"
+
 # scan chains: per clock domain, in serpentine bands of location
 set flops {}
 foreach inst [$block getInsts] {

@@ -155,24 +155,45 @@ proc revert {name master} {
 # A cell's input capacitance moves the delay of its driver, and a slower side input the slew that
 # the cell passes on, so a path can lose slack to changes off it. The last resort takes back them
 # all. Returns the cells taken back; changes keeps the rest.
-proc take_back {changes_name before} {
+proc take_back {changes_name before {earlier_name ""}} {
   upvar $changes_name changes
+  if {$earlier_name ne ""} {
+    upvar $earlier_name earlier
+  } else {
+    set earlier [dict create]
+  }
   set taken {}
   while {[dict size [set misses [new_misses $before]]]} {
     set undo [dict create]
+    set undo_earlier [dict create]
     dict for {key value} $misses {
       set path [lsort -unique [lmap iterm [lindex $value 1] {[$iterm getInst] getName}]]
-      set found [changed $changes $path]
-      if {![llength $found]} {
-        set found [changed $changes [cells_beside $path]]
-      }
-      if {![llength $found]} {
-        set found [changed $changes [cells_beside [cells_behind [lindex $key 1]]]]
+      set near [list $path [cells_beside $path] [cells_beside [cells_behind [lindex $key 1]]]]
+      set found {}
+      foreach cells $near {
+        if {[llength [set found [changed $changes $cells]]]} break
       }
       foreach name $found {
         dict set undo $name 1
       }
+
+      # New wires can cost an end the slack that an earlier step's change had left it, so with
+      # nothing of this step near the end, that step's changes on it go back.
+      if {![llength $found]} {
+        foreach cells $near {
+          if {[llength [set found [changed $earlier $cells]]]} break
+        }
+        foreach name $found {
+          dict set undo_earlier $name 1
+        }
+      }
     }
+    foreach name [dict keys $undo_earlier] {
+      revert $name [dict get $earlier $name]
+      dict unset earlier $name
+      lappend taken $name
+    }
+    if {[dict size $undo_earlier]} continue
     if {![dict size $undo]} {
       if {![dict size $changes]} {
         error "recover: [dict size $misses] ends under the margins that no change of this stage explains"
@@ -212,12 +233,17 @@ proc electrical {} {
 
 # Changes are taken back until no end has fallen under its margin and no pin has a new or worse
 # slew or capacitance violation. Returns the cells taken back; changes keeps the rest.
-proc settle {changes_name} {
+proc settle {changes_name {earlier_name ""}} {
   upvar $changes_name changes
+  if {$earlier_name ne ""} {
+    upvar $earlier_name earlier
+  } else {
+    set earlier [dict create]
+  }
   global start electrical_start
   set taken {}
   while {1} {
-    lappend taken {*}[take_back changes $start]
+    lappend taken {*}[take_back changes $start earlier]
     set undo [dict create]
     set unexplained 0
     dict for {key slack} [electrical] {
@@ -395,13 +421,20 @@ if {![dict size $clock_cells]} {
 }
 
 # cells either step may change
+# The spare cells keep their size and threshold for the metal-only ECO that may use them.
 set free {}
+set spares [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    dict set spares [$inst getName] [$master getName]
+    continue
+  }
   if {[dict exists $clock_cells [$inst getName]] || [$master isBlock] || [$inst isDoNotTouch] ||
       [lib_cell [$master getName]] eq ""} continue
   lappend free [$inst getName]
 }
+puts "recover: [dict size $spares] spare cells are held"
 
 # threshold swap
 # Each bin swaps every low-threshold cell whose worst path keeps that much slack at both corners,
@@ -530,7 +563,7 @@ for {set round 1} {[llength $pending]} {incr round} {
   refresh_parasitics
 
   global_route -start_incremental
-  set pending [settle sized]
+  set pending [settle sized swapped]
 }
 global_route -end_incremental
 step_row size [dict size $sized]
@@ -545,6 +578,11 @@ dict for {name master} $clock_cells {
 }
 if {$clock_changed} {
   error "recover: $clock_changed of the [dict size $clock_cells] clock cells changed master"
+}
+dict for {name master} $spares {
+  if {[[[$block findInst $name] getMaster] getName] ne $master} {
+    error "recover: spare cell $name is now a [[[$block findInst $name] getMaster] getName]"
+  }
 }
 set moved 0
 dict for {name entry} [cell_state] {
@@ -583,7 +621,8 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $re
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 set summary [open $reports/${stage}.rpt w]
 foreach out [list stdout $summary] {
-  puts $out "recovery at margins of $recover_setup_margin ps setup and $recover_hold_margin ps hold, [dict size $clock_cells] clock cells held"
+  puts $out "recovery at margins of $recover_setup_margin ps setup and $recover_hold_margin ps hold, [dict size $clock_cells] clock cells\
+    and [dict size $spares] spare cells held"
   puts $out "leakage in uW of standard cells, slack in ps, setup at SS and hold at FF"
   puts $out [format "%-8s %7s %12s %12s %7s %7s %9s %9s" step cells "SS leakage" "TT leakage" RVT LVT setup hold]
   foreach row $rows {

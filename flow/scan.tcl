@@ -16,8 +16,18 @@ if {$scan_enable eq "NULL"} {
 # swap plain flops for their scan twins
 set swapped 0
 set kept 0
+set spares 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+
+  # Spare flops stay plain and out of the chains: they hold no state of the design, and an ECO
+  # that takes one wires its D itself.
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    if {[string match DFF* $master_name]} {
+      incr spares
+    }
+    continue
+  }
   set twin ""
   foreach {plain scan} $scan_swap {
     if {[regexp "^${plain}(x\[0-9\]+_.*)" $master_name -> tail]} {
@@ -53,7 +63,7 @@ foreach inst [$block getInsts] {
   [$inst findITerm SI] connect [dict get $nets D]
   incr swapped
 }
-puts "scan: $swapped flops swapped, $kept kept plain"
+puts "scan: $swapped flops swapped, $kept kept plain, $spares spare flops left out"
 
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def

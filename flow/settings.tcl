@@ -10,9 +10,11 @@ set layer_rc_upper {M8 8.4e-3 M9 8.9e-3}
 set clock_wire_layer M5
 
 # floorplan
-set cell_area 4663.0
+# The rows and sites round the core, so the outline is derived from 65.2% to keep the measured
+# starting utilization at or above 65%.
+set cell_area 4736.8
 set macro_area 6730.0
-set utilization 0.56
+set utilization 0.652
 set aspect_ratio [expr {3.0 / 2.0}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area * $aspect_ratio)}]
@@ -23,8 +25,21 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
 set macro_halo 2.0
 set edge_clearance 14.0
-set replay_bay 37.0
-set fifo_channel 18.0
+set fifo_plan straddle
+set replay_bay 32.6
+set fifo_gap 3.5
+set read_pin_span 60.0
+
+# spare cells
+# One cluster: three inverters, three buffers, two NAND2, two NOR2, AOI21, OAI21, AOI22, OAI22, XOR2,
+# XNOR2, two flops and a TIEHI, with the TIELO that ties the data inputs. Clusters are added until every row place
+# lies within the reach of one, a little inside the 25 um that the spare map promises.
+set spare_prefix spare_
+set spare_vt R
+set spare_cells {INVx2 INVx2 INVx2 BUFx2 BUFx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1
+  XOR2x1 XNOR2x1 DFFHQNx1 DFFHQNx1 TIEHIx1 TIELOx1}
+set spare_pitch 25.0
+set spare_reach 22.0
 
 # pins
 set pin_layers_hor {M4 M6}
@@ -73,6 +88,7 @@ set hold_uncertainty 8
 set slack_goal -47
 
 # clock tree
+set clock_regions {ingress replay assembly response}
 # Trunk nets run on the upper layers at double spacing. The router drops a double width on M5 to M7,
 # whose cuts cannot be as wide, so the rule leaves the width as it is.
 set trunk_layers M5-M7
@@ -100,13 +116,13 @@ set macro_tries 6
 # under 60 ps at the typical corner.
 set sram_gate_cell ICGx5_ASAP7_75t_L
 set sram_gate_stage 30.0
-set cts_setup_margin 10.0
+set cts_setup_margin 20.0
 set cts_hold_margin 10.0
 
 # global route
 # The hold margin is wide because extraction after routing took about 6 ps off the fast corner's hold
 # slack, and sign-off's extraction a further 6 ps.
-set grt_setup_margin 5.0
+set grt_setup_margin 20.0
 set grt_hold_margin 18.0
 # Routed, the wire from scan_in[1] to its first flop (92 um, on M6) held 40% less than its global-route
 # estimate, and that path lost 28 ps of hold slack where register paths lost about 6 ps.
@@ -116,13 +132,13 @@ set port_hold_share 0.4
 # The flow's extraction read hold 1.5 to 3 ps better than sign-off's on the same routed layouts, so
 # the hold margin is wider than that.
 set eco_hold_margin 5.0
-set eco_setup_margin 0.0
+set eco_setup_margin 20.0
 set eco_rounds 3
 
 # recovery
 # The flow's extraction read setup 6 to 9 ps worse than sign-off's and hold 1.5 to 3 ps better, so
 # only the hold margin has to cover that difference. Each step works down its slack floors, in ps.
-set recover_setup_margin 10.0
+set recover_setup_margin 25.0
 set recover_hold_margin 5.0
 set recover_swap_slack {200 150 120 100 80 65 50 40 30 20}
 set recover_size_slack {150 80 50 30}

@@ -14,7 +14,7 @@ UTILIZATION_GROWTH = 0.06
 HALO_MIN = 2.0
 EDGE_CLEARANCE = 14.0
 ORIENTATIONS = {"N", "FN"}  # R0 and MY
-MACRO_EDGE = {"fakeram_256x128": "S", "fakeregfile_64x64": "N", "fakeram7_64x28": "N"}
+MACRO_EDGE = {"fakeram_256x128": "S", "fakeram7_64x28": "N"}
 MACRO_COUNT = {"fakeram_256x128": 4, "fakeregfile_64x64": 4, "fakeram7_64x28": 2}
 REPLAY_MASTER = "fakeram_256x128"
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -42,7 +42,7 @@ CENTRAL_PINS = ("core_clk", "core_rst_n", "mem_clk", "mem_rst_n")
 SETTINGS = [
     "kit_dir", "vt_flavors", "macro_masters", "utilization", "aspect_ratio", "core_width", "core_height",
     "macro_halo", "edge_clearance", "replay_bay", "signal_layers", "clock_layers", "pin_layers_hor", "pin_layers_ver",
-    "scan_chain_count", "scan_in_port", "scan_out_port", "scan_enable_port",
+    "scan_chain_count", "scan_in_port", "scan_out_port", "scan_enable_port", "spare_prefix",
 ]
 
 
@@ -208,7 +208,7 @@ def main():
           f"halo {halo} um, edge clearance {clearance} um")
     macros = {}
     for name, (master, x, y, orient) in design["components"].items():
-        if master in MACRO_EDGE and x is not None:
+        if master in MACRO_COUNT and x is not None:
             w, h = (round(size * dbu) for size in sizes[master])
             macros[name] = (master, x, y, x + w, y + h, orient)
     counts = defaultdict(int)
@@ -228,7 +228,7 @@ def main():
         for edge, gap in gaps.items():
             if not flush[edge] and um(gap) < clearance:
                 bad_edge.append(f"{name} {um(gap):.3f} um from {edge}")
-        if not flush[MACRO_EDGE[master]]:
+        if master in MACRO_EDGE and not flush[MACRO_EDGE[master]]:
             bad_edge.append(f"{name} not flush with {MACRO_EDGE[master]}")
     check("macro orientation R0 or MY", not bad_orient, ", ".join(bad_orient))
     check("macros on the placement grid", not bad_grid, ", ".join(bad_grid))
@@ -248,7 +248,7 @@ def main():
                 intruders.add(f"row at y {um(row_y):.2f} by {name}")
                 break
     for cell, (master, x, y, _) in design["components"].items():
-        if master in MACRO_EDGE or master not in sizes or x is None:
+        if master in MACRO_COUNT or master not in sizes or x is None:
             continue
         w, h = (round(size * dbu) for size in sizes[master])
         for name, (_, lx, ly, ux, uy, _) in macros.items():
@@ -299,9 +299,13 @@ def main():
 
 def check_scan(check, design, directions, settings, unstitched):
     components = design["components"]
+    prefix = settings["spare_prefix"]
     plain = sorted(name for name, (master, *_) in components.items() if PLAIN_FLOP.match(master))
+    spares = [name for name in plain if name.startswith(prefix)]
+    plain = [name for name in plain if not name.startswith(prefix)]
     flops = {name for name, (master, *_) in components.items() if SCAN_FLOP.match(master)}
     check("no plain flops left", not plain, ", ".join(plain[:5]))
+    print(f"     {len(spares)} spare flops ({prefix}*) left out, as they stay plain and off the chains for the ECO")
     check("scan flops present", flops, f"{len(flops)} scan flops")
 
     # net of each pin, and the driver and loads of each net

@@ -8,7 +8,8 @@ from design_files import SETTINGS, Report, Unreadable, kit_lefs, read_def, read_
 
 INSTANCE_ESTIMATE = 39000
 ASPECT = 1.5
-UTILIZATION = 0.56
+UTILIZATION = 0.65
+UTILIZATION_SETTING = 0.652
 UTILIZATION_TOLERANCE = 0.005
 FILL = re.compile(r"^(FILLER|DECAP)")
 
@@ -85,13 +86,14 @@ def main():
     cells, macro_area = area_of(start, sizes, macros)
     utilization = (cells + macro_area) / (width * height)
     report.info("areas before repair", f"cells and taps {cells:.1f} um2, macros {macro_area:.1f} um2")
-    # The outline was fixed at this utilization, so cells added since must still fit it.
-    high = UTILIZATION + UTILIZATION_TOLERANCE
-    report.figure("utilization before repair", f"{100 * utilization:.2f}%", f"at most {100 * high:.1f}%",
-                  utilization <= high)
+    # The outline was derived from this utilization, which is a floor for the die's cost, and cells
+    # added since must still fit it.
     setting = float(settings["utilization"])
-    report.figure("utilization setting", f"{100 * setting:.1f}%", f"{100 * UTILIZATION:.0f}%",
-                  abs(setting - UTILIZATION) < 1e-9)
+    high = setting + UTILIZATION_TOLERANCE
+    report.figure("utilization before repair", f"{100 * utilization:.2f}%",
+                  f"{100 * UTILIZATION:.1f}% to {100 * high:.1f}%", UTILIZATION <= utilization <= high)
+    report.figure("utilization setting", f"{100 * setting:.1f}%", f"{100 * UTILIZATION_SETTING:.1f}%",
+                  abs(setting - UTILIZATION_SETTING) < 1e-9)
     cells, macro_area = area_of(layout, sizes, macros)
     report.info("utilization of the layout", f"{100 * (cells + macro_area) / (width * height):.2f}%")
     return report.finish()

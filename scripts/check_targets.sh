@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build/ufp}
 layout=${LAYOUT_DEF:-$build/6_final.def}
 start=${START_DEF:-$build/3_pdn.def}
+floorplan=${FLOORPLAN_DEF:-$build/1_floorplan.def}
 idle=${IDLE_POWER:-$build/power/idle.txt}
 workload=${WORKLOAD_POWER:-$build/power/workload.txt}
 clock=${CLOCK_REPORT:-$build/reports/$(basename "$layout" .def)_clock.rpt}
@@ -36,9 +37,11 @@ target gating "$layout" "$python" scripts/check_gating.py "$layout"
 target power "$layout $idle $workload" "$python" scripts/check_power_ratio.py "$idle" "$workload" --layout "$layout"
 target clock "$clock" "$python" scripts/check_clock.py "$clock"
 target leakage "$leakage" "$python" scripts/check_leakage.py "$leakage"
+target spares "$layout $floorplan doc/spare_map.csv" "$python" scripts/check_spares.py "$layout" --start "$floorplan" \
+  --map doc/spare_map.csv
 
 if ((${#failed[@]})); then
-  echo "target checks: ${#failed[@]} of 6 failed (${failed[*]})"
+  echo "target checks: ${#failed[@]} of 7 failed (${failed[*]})"
   exit 1
 fi
-echo "target checks: 6 of 6 passed"
+echo "target checks: 7 of 7 passed"

@@ -60,7 +60,7 @@ def design_macros():
 
 def read_settings(names, path=SETTINGS):
     body = f"source {{{os.path.abspath(path)}}}\n"
-    body += "".join(f"puts \"{name}\\t[set {name}]\"\n" for name in names)
+    body += "".join('puts "%s\\t[string map [list \\n { }] [set %s]]"\n' % (name, name) for name in names)
     script = f"if {{[catch {{\n{body}}} message]}} {{\nputs stderr $message\nexit 1\n}}\n"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:

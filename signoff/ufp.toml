@@ -16,3 +16,13 @@ plusargs = ["+reset=mem", "+reset=core"]
 [[goal]]
 figure = "power_mw"
 max = 80.0
+
+# outline of the area recovery, from a starting utilization of 65% (specification, Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 19000
+
+# setup held in reserve for a metal-only ECO with spare cells (specification, ECO reserve)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025

@@ -26,3 +26,14 @@ def test_bad_floorplan_fails():
 def test_missing_settings_fail():
     result = run(ROOT / "tests" / "cases" / "floorplan_bad.def", "--settings", str(ROOT / "tests" / "cases" / "none.tcl"))
     assert result.returncode != 0
+
+
+def test_macro_edges_and_spare_flops():
+    result = run(ROOT / "tests" / "cases" / "floorplan_edges.def")
+    assert result.returncode == 1, result.stdout + result.stderr
+    edges = next(line for line in result.stdout.splitlines() if line.startswith("MISS macros flush"))
+    assert "u_fifo1 5.024 um from N" in edges
+    assert "u_rpl1 not flush with S" in edges
+    assert "u_fifo0" not in edges and "u_rpl0" not in edges and "u_hdr_lo" not in edges
+    assert "MISS no plain flops left: u_plain\n" in result.stdout
+    assert "1 spare flops (spare_*) left out" in result.stdout

@@ -256,7 +256,7 @@ def test_targets_fail_without_inputs(tmp_path):
     env = dict(os.environ, BUILD=str(tmp_path / "none"))
     result = run("check_targets.sh", env=env)
     assert result.returncode == 1, result.stdout
-    assert "target checks: 6 of 6 failed" in result.stdout
+    assert "target checks: 7 of 7 failed" in result.stdout
 
 
 def test_targets_fail_on_bad_inputs(tmp_path):
@@ -265,4 +265,4 @@ def test_targets_fail_on_bad_inputs(tmp_path):
                CLOCK_REPORT=str(CASES / "clock_bad.rpt"), LEAKAGE_REPORT=str(CASES / "leakage_bad_SS.txt"))
     result = run("check_targets.sh", env=env)
     assert result.returncode == 1, result.stdout
-    assert "target checks: 6 of 6 failed" in result.stdout
+    assert "target checks: 7 of 7 failed" in result.stdout
