@@ -4,7 +4,7 @@ read_sdc $::env(FLOW_SDC)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set regions {ingress replay assembly response}
+set regions $clock_regions
 
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
@@ -64,6 +64,48 @@ proc center {iterms} {
   set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
   set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2.0}]
   return [list [expr {($sum + $difference) / 2.0}] [expr {($sum - $difference) / 2.0}]]
+}
+
+# the nearest point clear of every macro and its halo, with room for a gate beside it
+proc clear_of_macros {x y} {
+  global block macro_halo
+  set keep [expr {$macro_halo + 3.0}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[um [$box xMin]] - $keep}] [expr {[um [$box yMin]] - $keep}] \
+      [expr {[um [$box xMax]] + $keep}] [expr {[um [$box yMax]] + $keep}]]
+  }
+  set best [list $x $y]
+  set best_distance ""
+  set points [list [list $x $y]]
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    lappend points [list $lx $y] [list $ux $y] [list $x $ly] [list $x $uy]
+  }
+  foreach point $points {
+    lassign $point px py
+    set inside 0
+    foreach box $boxes {
+      lassign $box lx ly ux uy
+      if {$px > $lx && $px < $ux && $py > $ly && $py < $uy} {
+        set inside 1
+        break
+      }
+    }
+    set core [$block getCoreArea]
+    if {$px < [um [$core xMin]] + $keep || $px > [um [$core xMax]] - $keep ||
+        $py < [um [$core yMin]] + $keep || $py > [um [$core yMax]] - $keep} {
+      set inside 1
+    }
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {!$inside && ($best_distance eq "" || $distance < $best_distance)} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 proc move_to {inst x y} {
@@ -148,7 +190,10 @@ foreach gate $sram_gates {
 set gate_xy [dict create]
 foreach gate [concat [dict values $gates] $local_gates] {
   set flops [dict get $net_flops [[[$gate findITerm GCLK] getNet] getName]]
-  lassign [center $flops] x y
+
+  # A region that spans both bays can have its point on a replay macro, and a gate legalized from
+  # there stands far from the end of its trunk arm.
+  lassign [clear_of_macros {*}[center $flops]] x y
   $gate swapMaster [$db findMaster $gate_cell]
   move_to $gate $x $y
   dict set gate_xy [$gate getName] [list $x $y]
@@ -562,12 +607,15 @@ fast_corner
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
 # repairs at both corners
+# Hold repair keeps the setup margin too, so that a hold cell goes on the branch of the short path
+# and not on the stretch that it shares with a long one.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
 detailed_placement
 check_placement
 global_connect

@@ -122,7 +122,7 @@ for {set round 1} {1} {incr round} {
   set nets_before [net_state]
   global_route -start_incremental
   if {$hold_misses} {
-    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$hold_options
   }
   if {$setup_misses} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$setup_options

@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# scan_en is free in the flow so that the shift paths get hold repair. Sign-off holds it at 0 in
+# func and times shift at 10 ns, so its setup at the functional periods is no check there.
+set_false_path -setup -from [get_ports $scan_enable_port]
+
 set reports [expr {[info exists ::env(FLOW_REPORTS)] ? $::env(FLOW_REPORTS) : "."}]
 file mkdir $reports
 set stage [file rootname [file tail $::env(FLOW_OUT)]]
@@ -47,9 +51,10 @@ dict for {port entry} $leads {
   lassign $entry delay clock
   set_input_delay -min [expr {-$port_hold_share * $delay}] {*}[dict get $port_clocks $clock] [get_ports $port]
 }
-repair_timing -hold -hold_margin $grt_hold_margin
+repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_setup_margin
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports $scan_enable_port]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 check_placement
