@@ -150,6 +150,18 @@ proc revert {name master} {
   replace_cell [sta::db_inst_to_sta [$block findInst $name]] $master
 }
 
+# changes on a path, else beside it, else in or beside the fan-in cone of its end
+proc near_changes {changes path end} {
+  set found [changed $changes $path]
+  if {![llength $found]} {
+    set found [changed $changes [cells_beside $path]]
+  }
+  if {![llength $found]} {
+    set found [changed $changes [cells_beside [cells_behind $end]]]
+  }
+  return $found
+}
+
 # The changes taken back for an end that fell under its margin are those on its worst path or, where
 # there are none, those on the nets of the path's cells, and then those in or beside its fan-in cone.
 # A cell's input capacitance moves the delay of its driver, and a slower side input the slew that
@@ -168,22 +180,15 @@ proc take_back {changes_name before {earlier_name ""}} {
     set undo_earlier [dict create]
     dict for {key value} $misses {
       set path [lsort -unique [lmap iterm [lindex $value 1] {[$iterm getInst] getName}]]
-      set near [list $path [cells_beside $path] [cells_beside [cells_behind [lindex $key 1]]]]
-      set found {}
-      foreach cells $near {
-        if {[llength [set found [changed $changes $cells]]]} break
-      }
+      set found [near_changes $changes $path [lindex $key 1]]
       foreach name $found {
         dict set undo $name 1
       }
 
       # New wires can cost an end the slack that an earlier step's change had left it, so with
       # nothing of this step near the end, that step's changes on it go back.
-      if {![llength $found]} {
-        foreach cells $near {
-          if {[llength [set found [changed $earlier $cells]]]} break
-        }
-        foreach name $found {
+      if {![llength $found] && [dict size $earlier]} {
+        foreach name [near_changes $earlier $path [lindex $key 1]] {
           dict set undo_earlier $name 1
         }
       }
