@@ -67,16 +67,19 @@ proc center {iterms} {
 }
 
 # the nearest point clear of every macro and its halo, with room for a gate beside it
-proc clear_of_macros {x y} {
-  global block macro_halo
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
   set keep [expr {$macro_halo + 3.0}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[um [$box xMin]] - $keep}] [expr {[um [$box yMin]] - $keep}] \
-      [expr {[um [$box xMax]] + $keep}] [expr {[um [$box yMax]] + $keep}]]
-  }
+  lappend macro_boxes [list [expr {[um [$box xMin]] - $keep}] [expr {[um [$box yMin]] - $keep}] \
+    [expr {[um [$box xMax]] + $keep}] [expr {[um [$box yMax]] + $keep}]]
+}
+
+proc clear_of_macros {x y} {
+  global block macro_halo macro_boxes
+  set keep [expr {$macro_halo + 3.0}]
+  set boxes $macro_boxes
   set best [list $x $y]
   set best_distance ""
   set points [list [list $x $y]]
@@ -187,13 +190,63 @@ foreach gate $sram_gates {
 
 # A balanced leaf tree is as late as its farthest flop, so every gate stands where that flop is
 # nearest, not at the centroid of its flops.
+proc diagonal_bounds {iterms} {
+  set sums {}
+  set differences {}
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    lappend sums [expr {$x + $y}]
+    lappend differences [expr {$x - $y}]
+  }
+  return [list [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+    [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+}
+
+proc pin_centre {name} {
+  global block
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A regional gate's arm comes from the trunk's hub in the central column. Where the regions spread
+# across the replay macros, the point of the farthest flop alone can lie far from the hub, and the
+# arms then differ by more than the pads can level, so a regional gate stands on the place clear of
+# the macros where the way from the hub through the gate to the farthest flop is shortest.
+set hub_x [lindex [pin_centre core_clk] 0]
+set hub_y 0.0
+dict for {region gate} $gates {
+  set hub_y [expr {$hub_y + [lindex [center [dict get $net_flops [[[$gate findITerm GCLK] getNet] getName]]] 1] \
+    / [dict size $gates]}]
+}
+proc near_hub {flops} {
+  global block hub_x hub_y gate_search_step
+  lassign [center $flops] cx cy
+  lassign [diagonal_bounds $flops] sum_lo sum_hi difference_lo difference_hi
+  set core [$block getCoreArea]
+  set best ""
+  for {set x [um [$core xMin]]} {$x <= [um [$core xMax]]} {set x [expr {$x + $gate_search_step}]} {
+    for {set y [um [$core yMin]]} {$y <= [um [$core yMax]]} {set y [expr {$y + $gate_search_step}]} {
+      lassign [clear_of_macros $x $y] px py
+      if {$px != $x || $py != $y} continue
+      set farthest [expr {max($x + $y - $sum_lo, $sum_hi - $x - $y, $x - $y - $difference_lo, $difference_hi - $x + $y)}]
+      set cost [expr {$farthest + abs($x - $hub_x) + abs($y - $hub_y)}]
+      set shift [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $cost < [lindex $best 0] - 1e-6 || ($cost < [lindex $best 0] + 1e-6 && $shift < [lindex $best 1])} {
+        set best [list $cost $shift $x $y]
+      }
+    }
+  }
+  return [lrange $best 2 3]
+}
+
 set gate_xy [dict create]
 foreach gate [concat [dict values $gates] $local_gates] {
   set flops [dict get $net_flops [[[$gate findITerm GCLK] getNet] getName]]
-
-  # A region that spans both bays can have its point on a replay macro, and a gate legalized from
-  # there stands far from the end of its trunk arm.
-  lassign [clear_of_macros {*}[center $flops]] x y
+  if {$gate in [dict values $gates]} {
+    lassign [near_hub $flops] x y
+  } else {
+    lassign [clear_of_macros {*}[center $flops]] x y
+  }
   $gate swapMaster [$db findMaster $gate_cell]
   move_to $gate $x $y
   dict set gate_xy [$gate getName] [list $x $y]
@@ -262,12 +315,6 @@ proc trunk_run {name input from to master centred} {
     set net [trunk_buffer ${name}_$k $master $x $y $net]
   }
   return $net
-}
-
-proc pin_centre {name} {
-  global block
-  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 # core_clk: up the central column to a hub level with the mean of the branch roots, then one arm a branch

@@ -98,11 +98,12 @@ set hub_cell BUFx16f_ASAP7_75t_R
 # The netlist's ICGx1 in RVT gives way to ICGx2 in LVT, which took the gate delay at SS from 26 to 38 ps
 # down to 20 to 25 ps.
 set gate_cell ICGx2_ASAP7_75t_L
+set gate_search_step 1.0
 set trunk_step 60.0
 set pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-# The aim lies above the window's floor by what extraction after routing takes off this estimate of
-# the trunk, 9 to 17 ps, and a few ps more.
-set gate_aim 146.0
+# Extraction after routing takes 9 to 18 ps off this estimate of the trunk, so the aim stands that
+# far and about 15 ps more above the window's floor, which puts the routed trunk near the middle.
+set gate_aim 152.0
 set pad_tolerance 8.0
 set pad_slack 6.0
 # A reach of 90 um between tree buffers gave trees about 20 ps shorter than the default here.
