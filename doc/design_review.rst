@@ -548,3 +548,47 @@ the power target and a threshold swap by slack).
        swap and the downsizing, and stops if one of them changed.
      - the recovery stage's own check; the clock report and sign-off's slew
        and clocks checks after the stage
+   * - A3-1
+     - At 65% starting utilization the core is about 109 um tall, and the
+       FIFO row stacked over RPL1 and RPL2 needs 84 + 2 + 28 = 114 um: run
+       unchanged, the floorplan script would put the FIFO macros inside the
+       replay macros' halos, and a core tall enough would save only 4% of
+       the die.
+     - serious
+     - The FIFO macros stand beside the replay tops. Three floorplans were
+       tried at placement and global route (pairs straddling the inner
+       replay macros, stacked in the column, at the top of the bays); the
+       straddling one is taken. The floorplan script stops if a macro stands
+       inside another's halo.
+     - the floorplan check in CI and global-route overflow on each trial
+       (run record ``floorplan-trials.rst``); sign-off's macros, placement
+       and routing checks on the release layout
+   * - A3-2
+     - Spare flops with a tied clock are unclocked registers to the timer and
+       to sign-off's constrained check, and the scan stage would convert them
+       and the stitch chain them with no clock.
+     - serious
+     - Spares are placed at floorplan under the prefix ``spare_``; each spare
+       flop's clock pin joins the gated clock of its region after the first
+       placement; the scan stage leaves spare flops plain, so they have no
+       scan pin and stay off the chains and the scan simulation. The
+       floorplan check's plain-flop rule leaves them out by the prefix.
+     - sign-off ``--early`` and the placed-design checks on a placed trial
+       with spares (build ``fpA1``: lock, placement, exceptions,
+       constrained and sdc passed), the equivalence checker on its placed
+       netlist; then the scan simulation and sign-off's structure, equiv
+       and constrained checks on the release layout; ``check_spares.py`` in
+       ``make targets``
+   * - A3-3
+     - The recovery stage stopped at 10 ps of setup, leaving thousands of
+       paths just above it, and a metal-only ECO cannot resize or swap while
+       one spare NAND2 costs about 15 to 25 ps at SS before its wire.
+     - serious
+     - The specification keeps 25 ps of setup at SS after the recovery stage
+       (a ``setup_slack_ns`` goal of sign-off). The pre-recovery setup of
+       release 1.2 came from hold cells on the shared stretch of two input
+       paths; hold repair now keeps the setup margin. The recovery stage's
+       setup margin is set from its correlation with sign-off (specification,
+       ECO reserve).
+     - sign-off's setup slack at SS with the goal, and the recovery stage's
+       per-step report

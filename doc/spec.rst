@@ -283,14 +283,29 @@ enable, which has more than 90 ps to spare at the gate at the slow corner.
 Floorplan
 ---------
 
-The core is a 3:2 rectangle sized from 56% utilization of the standard-cell
-area after scan and taps plus the macro area. The first estimate, 6,500
-um\ :sup:`2` of cells and 6,730 um\ :sup:`2` of macros, gave 188 by 125 um.
-At RTL freeze the measured area of cells and taps before repair is 4,663
-um\ :sup:`2`, which gives a core of 20,330 um\ :sup:`2`, 174.7 by 116.4 um,
-inside a die with a 2.16 um margin on each side. The RTL is frozen from
-commit ``c712f87``: a later change needs a reason from a report, a review or
-a failing test.
+The core is a 3:2 rectangle sized from a starting utilization, the area of
+the standard cells and taps before repair (spare cells included) plus the
+macro area, over the core area. Releases 1.0 to 1.2 used 56%: at RTL freeze
+the measured 4,663 um\ :sup:`2` of cells and taps gave a core of 20,330
+um\ :sup:`2`, 174.7 by 116.4 um, inside a die with a 2.16 um margin on each
+side (21,605 um\ :sup:`2`). The RTL is frozen from commit ``c712f87``: a
+later change needs a reason from a report, a review or a failing test.
+
+Release 1.3 recovers area. Its netlist measures 4,736.8 um\ :sup:`2` of
+cells, taps and spare cells before repair (build ``fpA1``), and the macros
+6,729.8 um\ :sup:`2`. At 65.2% that gives a core of 17,587 um\ :sup:`2`;
+rows of 0.27 um and sites of 0.054 um round it to 162.43 by 108.27 um
+(aspect 1.5002), where the measured starting utilization is 65.2%, and the
+die is 166.75 by 112.59 um, 18,775 um\ :sup:`2` (13% below release 1.2).
+The extra 0.2 points keep the measured figure at or above 65% whatever way
+the rounding goes.
+
+The replay macros are 84 um tall, which leaves 22 um of core above them,
+less than a FIFO macro's 28 um. The FIFO macros therefore stand beside the
+upper part of the inner replay macros. Three floorplans were tried at
+placement and global route (run record ``floorplan-trials.rst``), and the
+one below had the most setup slack with no overflow and the clock within
+its limits.
 
 .. list-table::
    :header-rows: 1
@@ -299,19 +314,23 @@ a failing test.
      - Place
    * - replay macros
      - flush with the south edge, y 0 to 84 um, in two pairs at the corners.
-       West pair: RPL0 at the west edge facing east, RPL1 about 37 um east
-       of it facing west. East pair mirrored.
+       West pair: RPL0 at the west edge facing east, RPL1 32.6 um east of
+       it facing west. East pair mirrored.
    * - replay bays
-     - the 37 um channel inside each pair: the slice's replay write and read
-       registers, hold buffers and half the CRC tree
+     - the 32.6 um channel inside each pair: the slice's replay write and
+       read registers, hold buffers and half the CRC tree
    * - central column
-     - about 48 um wide from the south edge to the FIFO: PHY pins and port
-       registers at the bottom, transmit and CRC fold above, then the
-       assembler and tracker
+     - about 31 um wide between RPL1 and RPL2 from the south edge: PHY pins
+       and port registers at the bottom, transmit and CRC fold above, then
+       the assembler and tracker
    * - crossing FIFO
-     - four 64x64 macros flush with the north edge at the centre, as two
-       pairs that face their own pin channels, with the mem_clk input
-       register and the hold buffers in the channels
+     - four 64x64 macros flush with the north edge, as two pairs. Each pair
+       faces a pin channel that lies over an inner replay macro, 3.5 um
+       clear of it on both sides (23.7 um wide), so one macro of a pair
+       stands at the top of a bay and the other at the top of the column.
+       The mem_clk input register and the hold buffers stand in the
+       channels, and the pins at the bottom of a macro reach the channel
+       through the 3.5 um beside the replay macro's top.
    * - response queue
      - the two 64x28 macros side by side in the north-west corner, flush
        with the north edge, above the west pins
@@ -321,8 +340,35 @@ a failing test.
 Every macro keeps the kit's pin edge vertical with pins on M4 (orientations R0
 and MY only), stands on the placement grid with a halo of at least 2 um, and
 lies flush with a core edge or at least 14 um from it so that every row keeps
-its taps. West and east pins sit above y = 84 um. Signal routing uses M1 to
-M7.
+its taps. West and east pins sit above y = 84 um, and the read data pins
+span at least 60 um over the FIFO macros. Signal routing uses M1 to M7.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.4 is planned as a metal-only ECO, so the floorplan places spare
+cells. A cluster is 20 regular-threshold cells in one row: three INVx2,
+three BUFx2, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
+XOR2x1, XNOR2x1, two DFFHQNx1, a TIEHIx1 and the TIELOx1 that ties every
+data input of the cluster. Outputs are open. Clusters stand on a grid of
+about 25 um over the rows (seven columns and five lines, less the points on
+macros), and one more is added wherever a row place is still more than 22
+um from a cluster, so that every row place is within 25 um of one. That
+gives 20 clusters, 400 cells (1.0% of the placed instances) and 62
+um\ :sup:`2`.
+
+All spare cells are named ``spare_NN_MM`` (cluster, cell), so that no RTL
+register changes, and the map of clusters and cells that an ECO starts from
+is ``doc/spare_map.csv``, written from the final layout by
+``scripts/spare_map.py``. Each spare flop's clock pin is on the gated clock
+of the region that it stands in (the region of the nearest flop behind a
+regional gate after the first placement), where the tree builder takes it
+as a sink: a tied clock would be an unclocked register. The spare flops
+stay plain and out of scan conversion, stitching and the scan simulation,
+because they hold no state of the design and an ECO wires their D itself.
+No step sizes, swaps, moves or removes a spare: they are held in place from
+the floorplan, the combinational ones are marked dont_touch, and the
+recovery stage leaves all of them out and checks that none changed.
 
 Power
 -----
@@ -396,10 +442,11 @@ Standard-cell recovery
 ~~~~~~~~~~~~~~~~~~~~~~
 
 After routing and timing repair, a recovery stage swaps cells from low to
-regular threshold by slack and then downsizes cells, both within the setup
-margin of 10 ps at the slow corner and the hold margin of 5 ps at the fast
-corner that the flow's repair keeps, and with no new slew or capacitance
-violation. Every cell of the clock network stays out of both steps: trunk,
+regular threshold by slack and then downsizes cells, both within its setup
+margin at the slow corner and its hold margin of 5 ps at the fast corner,
+and with no new slew or capacitance violation. The setup margin was 10 ps in
+release 1.2 and is the ECO reserve, 25 ps, from release 1.3 on (ECO
+reserve, below). Every cell of the clock network stays out of both steps: trunk,
 hub and pad buffers, the regional, local and SRAM gates, the tree buffers
 and the macro clock buffers. The regional gates stay in low threshold
 because high-threshold ones would add about 24 ps of insertion delay and
@@ -416,6 +463,37 @@ more low-threshold cells (its gates and a new repair), so its target is
 leakage hardly moves the power figure, because at the typical corner all
 standard cells leak about 8 uW.
 
+ECO reserve
+~~~~~~~~~~~
+
+A metal-only ECO can connect spare cells but cannot resize or swap a cell,
+so the setup slack that it needs must be in the layout already. One spare
+NAND2x1 in a path costs about 15 to 25 ps at the slow corner before its
+wire, and the nearest cluster is at most 25 um away. Every path therefore
+keeps at least 25 ps of setup slack at SS after the recovery stage, as
+sign-off measures it. It is a goal of sign-off (``setup_slack_ns`` at least
+0.025 ns).
+
+Release 1.2 reached the recovery stage with 23.4 ps (build ``r12b``), so its
+recovery could give back little. Its worst paths were two input ports,
+rsp_valid into the response queue's header registers and phy_ready into
+the transmit skid registers, with four or five hold cells on the stretch
+that the long path from the valid pin shares with the short one from a data
+pin, while their hold slack at FF after routing was 65 to 124 ps. Hold
+repair now keeps the setup margin of its step, so that its cells go on the
+short branch. The tree and global-route steps repair setup to 20 ps and the
+eco step to 20 ps, so the layout reaches the recovery stage with 53.6 to
+62.6 ps on the trial builds (run record ``floorplan-trials.rst``).
+
+The recovery stage's own timing reads setup lower than sign-off: 8.5 ps on
+the trial build ``fpA1`` of this floorplan (26.5 against 35.0 ps), 3.6 ps on
+release 1.2's layout and 9 ps on release 1.1's, never higher. Its setup
+margin is therefore the reserve itself, 25 ps, and the correlation is the
+guard. Sign-off read hold 0.9 ps worse than the flow on ``fpA1`` (2.9 ps on
+release 1.1's), which the 5 ps hold margin covers. At these margins the
+trial's leakage at the slow corner after the stage is 73.7 uW, within the
+75 uW target.
+
 Targets
 -------
 
@@ -426,6 +504,17 @@ Targets
      - Limit
    * - setup and hold, every mode, SS and FF, 5% OCV
      - no negative slack
+   * - setup slack at SS after the recovery stage (ECO reserve)
+     - at least 25 ps
+   * - die area
+     - at most 19,000 um\ :sup:`2`
+   * - core aspect ratio
+     - 1.49 to 1.51
+   * - starting utilization (cells, taps and spares before repair, and
+       macros, over the core)
+     - at least 65%
+   * - spare clusters
+     - within 25 um of every row place, none changed after the floorplan
    * - SLVT cells
      - at most 32%
    * - insertion delay per domain
