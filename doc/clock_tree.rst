@@ -57,68 +57,70 @@ a cell that is no buffer or gate, or when a sink has no arrival. A database
 whose response gate was renamed (``tests/cases/clock_tree_bad.tcl``) fails
 with ``region response: no gate u_gate_response with sinks``.
 
-Release 1.2 against the plan
+Release 1.3 against the plan
 ----------------------------
 
-Figures are from the hand-off report of release 1.2's layout, which ``make
-handoff`` writes at the slow corner from the hand-off's SS parasitics (build
-``r12b``, whose final DEF and netlist equal the release run's byte for
-byte). Each SRAM clock pin now has a gate of its own, which the report shows
-as a branch of one macro with no register.
+Figures are from the hand-off report of release 1.3's layout, which ``make
+handoff`` writes at the slow corner from the hand-off's SS parasitics (the
+release run on a clean clone, whose final DEF and netlist equal trial build
+``r13c``'s byte for byte). The floorplan is smaller, and each regional gate
+now stands where the way from the trunk's hub through the gate to its
+farthest flop is shortest (run record ``trunk-balance.rst``). The 40 spare
+flops are sinks of their regions' leaf trees.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan
+     - Release 1.3
      - Release 1.2
-     - Release 1.1
    * - trunk arrival at the regional gates, midpoint
      - 120 to 170 ps, budget 150 ps
+     - 128.9 to 140.8 ps
      - 136.7 to 139.9 ps
-     - 133.4 to 136.8 ps
    * - spread of the trunk arrivals
      - at most 25 ps
+     - 12.0 ps
      - 3.2 ps
-     - 3.4 ps
    * - regional gate delay
      - budget 25 ps
+     - 20.3 to 29.0 ps
      - 21.4 to 27.2 ps
-     - 18.8 to 22.3 ps
    * - leaf tree below a regional gate
      - budget 165 ps
+     - 142.6 to 149.0 ps
      - 138.6 to 155.8 ps
-     - 142.4 to 162.5 ps
    * - core_clk insertion, latest register
      - at most 350 ps
+     - 323.3 ps
      - 331.2 ps
-     - 328.2 ps
    * - core_clk skew
      - at most 80 ps
+     - 20.1 ps
      - 36.8 ps
-     - 27.0 ps
    * - mem_clk insertion / skew
      - at most 350 / 80 ps
+     - 178.5 / 9.0 ps
      - 176.6 / 10.8 ps
-     - 170.3 / 5.8 ps
    * - ring_clk insertion / skew
      - at most 350 / 80 ps
+     - 78.2 / 1.8 ps
      - 82.6 / 1.5 ps
-     - 86.5 / 2.5 ps
    * - core_clk registers behind a regional gate
      - at least 85%
-     - 5,107 of 5,472 (93.3%)
+     - 5,147 of 5,512 (93.4%), 40 of them spare flops
      - 5,107 of 5,472 (93.3%)
    * - SRAM gate delay into its pin
      - 
+     - 46.9 to 60.3 ps
      - 46.6 to 60.1 ps
-     - (no SRAM gates)
    * - SRAM gate distance to its pin
      - at most 10 um
      - 2.3 to 8.5 um
-     - 
+     - 2.3 to 8.5 um
 
-.. list-table:: Branches of release 1.2 at the slow corner, in ps
+.. list-table:: Branches of release 1.3 at the slow corner, in ps
    :header-rows: 1
 
    * - Branch
@@ -130,71 +132,71 @@ as a branch of one macro with no register.
      - Register arrival
      - Skew
    * - ingress
-     - 125.0:148.5
-     - 22.5
-     - 138.6
-     - 271
-     - 19, 3
-     - 245.7 to 311.0
-     - 17.6
+     - 118.2:139.5
+     - 20.3
+     - 149.0
+     - 279
+     - 19, 4
+     - 259.9 to 310.3
+     - 3.1
    * - replay
-     - 127.4:151.2
-     - 27.2
-     - 140.9
-     - 1,370
-     - 55, 3
-     - 263.6 to 321.5
-     - 8.9
+     - 119.1:140.4
+     - 27.6
+     - 145.4
+     - 1,373
+     - 42, 3
+     - 259.4 to 315.7
+     - 9.0
    * - assembly
-     - 127.8:151.9
-     - 21.4
-     - 155.8
-     - 2,915
-     - 183, 4
-     - 271.9 to 331.2
-     - 8.1
+     - 122.5:144.1
+     - 29.0
+     - 144.8
+     - 2,934
+     - 177, 3
+     - 266.6 to 320.4
+     - 5.1
    * - response
-     - 127.9:151.9
-     - 24.2
-     - 143.6
-     - 551
+     - 129.6:152.1
+     - 26.3
+     - 142.6
+     - 561
      - 25, 4
-     - 265.1 to 321.8
-     - 7.5
+     - 269.1 to 323.3
+     - 6.3
    * - core_clk ungated
-     - 200.5:236.4
+     - 191.1:222.3
      -
-     - 78.8
+     - 81.5
      - 365
      - 18, 2
-     - 262.3 to 315.2
-     - 5.9
+     - 256.9 to 303.8
+     - 3.1
    * - mem_clk ungated
-     - 79.6:96.9
+     - 77.6:94.9
      -
-     - 79.7
+     - 79.8
      - 487
-     - 26, 2
-     - 141.6 to 176.6
-     - 4.5
+     - 17, 2
+     - 141.3 to 174.7
+     - 2.7
    * - mem_clk input gate
-     - 39.1:47.9
-     - 19.0
-     - 98.6
+     - 34.0:42.3
+     - 24.2
+     - 110.4
      - 266
-     - 23, 3
-     - 137.2 to 167.0
-     - 3.5
+     - 19, 3
+     - 142.7 to 178.5
+     - 9.0
    * - ring_clk
-     - 37.2:43.6
+     - 32.8:39.3
      -
-     - 39.0
+     - 38.9
      - 236
      - 10, 1
-     - 68.1 to 82.6
-     - 1.5
+     - 63.6 to 78.2
+     - 1.8
 
-.. list-table:: SRAM clock pins of release 1.2 at the slow corner, in ps
+.. list-table:: SRAM clock pins of release 1.3 at the slow corner, in ps
    :header-rows: 1
 
    * - Pins
@@ -202,29 +204,30 @@ as a branch of one macro with no register.
      - Gate delay
      - Pin arrival
    * - ``u_fifo0`` to ``u_fifo3``, ``rclk``
-     - 224.2:266.0 to 228.0:270.8
-     - 58.2 to 59.6
-     - 281.5:330.6 to 286.1:336.5
+     - 200.3:236.8 to 232.6:274.9
+     - 47.7 to 56.5
+     - 255.6:298.8 to 280.3:328.1
    * - ``u_fifo0`` to ``u_fifo3``, ``wclk``
-     - 83.4:101.9 to 85.9:105.3
-     - 59.6 to 60.1
-     - 142.5:168.8 to 145.0:172.1
+     - 80.4:98.6 to 84.4:103.7
+     - 60.0 to 60.3
+     - 139.5:165.3 to 143.7:170.7
    * - ``u_rpl0`` to ``u_rpl3``, ``clk``
-     - 227.9:270.1 to 259.2:304.5
-     - 46.6 to 54.8
-     - 275.4:323.1 to 307.0:357.9
+     - 218.4:256.8 to 237.4:278.6
+     - 46.9 to 56.1
+     - 266.6:310.3 to 294.1:342.0
    * - ``u_hdr_lo``, ``u_hdr_hi``, ``clk``
-     - 213.8:253.2 to 214.3:254.0
-     - 55.3 to 55.8
-     - 269.0:315.2 to 271.8:318.4
+     - 213.1:250.8 to 214.0:252.1
+     - 53.8 to 54.6
+     - 270.2:314.8 to 270.9:315.8
 
-The trunk and the regional gates keep to the plan. Each SRAM gate stands
-beside its pin and takes its clock from the leaf tree of its branch, on a
-chain of buffers or none, so that the macro's clock arrives near the mean
-of its registers less a lead of 10 ps. The gate's own delay, 47 to 60 ps
-into 25 fF, is the last stage. The SRAM pins' transition at the slow corner
-is 51.8 to 56.3 ps (flow's clock report of the recovery stage), and
-sign-off's clock slew check at typical passes. ``u_rpl3``'s clock arrives
-latest, 357.9 ps, because its gate hangs from a deeper point of the replay
+The trunk and the regional gates keep to the plan. The trunk spread grew
+from 3.2 to 12.0 ps because the response gate stands in the north-west
+quarter of the core, at the end of the longest arm; the insertion delay fell
+by 8 ps and the skew by 17 ps. Each SRAM
+gate stands beside its pin and takes its clock from the leaf tree of its
+branch, on a chain of buffers or none, so that the macro's clock arrives
+near the mean of its registers less a lead of 10 ps. The gate's own delay,
+47 to 60 ps into 25 fF, is the last stage. ``u_rpl3``'s clock arrives
+latest, 342.0 ps, because its gate hangs from a deeper point of the replay
 tree. SRAM pins are not registers, so they are not counted in the insertion
-delay.
+delay, and sign-off's clock slew check at typical passes.

@@ -6,21 +6,21 @@ SRAM macros, three asynchronous clocks and two modes, functional (``func``)
 and scan shift (``shift``). Behaviour at the ports is defined in the
 interface page, and the plan behind the figures is in the specification.
 
-Figures that name build ``ufp`` are of release 1.2, from the release run
-on a clean clone (run record ``release-1.2.rst``) and the whole sign-off of
-the same layout (trial build ``r12b``, equal to it byte for byte); release
-1.1's figures (run records ``eco1-signoff.rst`` and ``power-baseline.rst``)
-are given beside them where they differ. Figures that name build
-``e`` were read from that build of commit ``4cb6544``, whose layout is the
-same outline and pins.
+Figures that name build ``ufp`` are of release 1.3, from the release run
+on a clean clone and its whole sign-off (run record ``release-1.3.rst``;
+trial build ``r13c`` equals its layout byte for byte); release 1.2's
+figures (run record ``release-1.2.rst``) are given beside them where they
+differ. Figures that name build ``e`` were read from that build of commit
+``4cb6544``, whose outline and pins were those of releases 1.0 to 1.2.
 
 Views
 -----
 
 ``make handoff`` writes the views to ``$(BUILD)/handoff/`` and reads each one
-back before it passes. They are views of release 1.2: the database, GDS and
-netlist of the final stage (``8_final``). Outline, pins and port budgets are
-those of releases 1.0 and 1.1; the cells were placed and routed anew.
+back before it passes. They are views of release 1.3: the database, GDS and
+netlist of the final stage (``8_final``). The outline is new in release 1.3
+(Outline and pins, below); the pin edges and port budgets are those of the
+earlier releases.
 
 .. list-table::
    :header-rows: 1
@@ -66,13 +66,17 @@ it was written from.
 Outline and pins
 ----------------
 
-The core is 174.7 by 116.4 um inside a 2.16 um margin, which makes the block
-179.01 by 120.69 um (the abstract of build ``e``). Its origin is the lower
-left corner of the die. The macros lie flush with the core edges: the replay
-macros at the south corners, the FIFO macros at the north centre and the
-header macros in the north-west corner.
+The core is 162.43 by 108.27 um inside a 2.16 um margin, which makes the
+block 166.75 by 112.59 um (18,775 um\ :sup:`2`, from release 1.3 on; 179.01
+by 120.69 um in releases 1.0 to 1.2). Its origin is the lower left corner of
+the die. The replay macros lie flush with the south edge at the corners,
+the FIFO macros flush with the north edge in two pairs beside the tops of
+the inner replay macros, and the header macros in the north-west corner.
+The pin edges are those of the earlier releases; the spans below are of the
+release 1.3 floorplan (build ``r13c``, equal in its pins to the release
+run).
 
-.. list-table:: Pins, from the abstract of build ``e``
+.. list-table:: Pins
    :header-rows: 1
 
    * - Ports
@@ -84,37 +88,53 @@ header macros in the north-west corner.
      - 259
      - south
      - M5, M7
-     - x 42.1 to 132.5 um
+     - x 34.4 to 129.9 um
    * - ``core_clk``, ``core_rst_n``
      - 2
      - south
      - M5
-     - x 91.2 to 91.5 um
+     - x 84.2 to 85.4 um
    * - ``rd_*``, ``err_*``
      - 276
      - north
      - M5, M7
-     - x 52.8 to 126.1 um
+     - x 49.3 to 127.0 um
    * - ``mem_clk``, ``mem_rst_n``
      - 2
      - north
-     - M5
-     - x 91.2 to 91.5 um
+     - M5, M7
+     - x 81.6 to 85.4 um
    * - ``rsp_*``, ``crd_*``, ``ack_*``
      - 81
      - west
      - M4, M6
-     - y 88.2 to 110.5 um
+     - y 88.2 to 102.3 um
    * - ``ring_*``, with ``ring_clk`` and ``ring_rst_n``
      - 104
      - east
      - M4, M6
-     - y 90.5 to 103.0 um
+     - y 89.2 to 102.3 um
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 33
      - east
      - M4, M6
      - y 0.8 to 88.1 um
+
+Spare cells
+~~~~~~~~~~~
+
+Twenty clusters of spare cells stand in the rows for a metal-only ECO, each
+in one row: three INVx2, three BUFx2, two NAND2x1, two NOR2x1, AOI21x1,
+OAI21x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1, two DFFHQNx1, a TIEHIx1 and a
+TIELOx1, all regular threshold. ``doc/spare_map.csv`` gives each cluster's
+centre, row orientation and cells by instance name; every row place is
+within 25 um of a cluster centre (19.5 um at most). Every data input of a
+cluster is on its net ``spare_NN_tie``, driven by the cluster's TIELOx1, and
+the outputs are open. Each spare flop's clock pin is on the leaf tree of the
+regional gate of the flops around it, so it is clocked and timed like them,
+and it has no scan pin. An ECO that uses a spare cuts its input from the tie
+net and routes its output; the metal above the cells' pins is free to do
+so, because the spares stand in ordinary rows.
 
 Routing
 -------
@@ -310,24 +330,22 @@ chip's grid adds its drop above the pins.
    * - Figure
      - Value
    * - power, sustained workload, typical corner (build ``ufp``)
-     - 78.1 mW, of which 58.4 mW in the SRAMs (28.4 mW by their Liberty
-       views and the fixed 30.0 mW); 87.8 mW in release 1.1
+     - 78.7 mW, of which 58.4 mW in the SRAMs (28.4 mW by their Liberty
+       views and the fixed 30.0 mW); 78.1 mW in release 1.2
    * - static drop, VDD / VSS (build ``ufp``)
-     - 1.11% (7.79 mV) at a tree buffer of the replay region / 0.92% (6.46
-       mV) at the FIFO read gate ``u_fifo_ram.u_gate_read3``; release 1.1
-       1.02% / 0.89%
+     - 1.02% (7.14 mV) / 0.93% (6.49 mV); release 1.2 1.11% / 0.92%
    * - standard-cell power, sustained workload / idle, slow corner (build
        ``ufp``, ``make power``)
-     - 16.607 mW / 1.383 mW (SRAMs apart: 30.131 / 1.289 mW); release 1.1
-       16.928 / 1.467 mW (SRAMs 38.661 / 9.897 mW)
+     - 17.087 mW / 1.391 mW (SRAMs apart: 30.126 / 1.289 mW); release 1.2
+       16.607 / 1.383 mW
    * - idle power of the whole block, slow corner (build ``ufp``)
-     - 2.67 mW, against at most 5.7 mW (11.36 mW in release 1.1)
+     - 2.68 mW, against at most 5.7 mW (2.67 mW in release 1.2)
    * - idle against full-load standard-cell power (build ``ufp``)
-     - 8.3%, against at most 18% (8.7% in release 1.1)
+     - 8.1%, against at most 18% (8.3% in release 1.2)
    * - standard-cell leakage, slow / typical corner (build ``ufp``, ``make
        leakage``)
-     - 70.3 / 5.7 uW, against at most 75 uW at the slow corner (95.0 / 8.3
-       uW in release 1.1)
+     - 72.8 / 5.8 uW, against at most 75 uW at the slow corner (70.3 / 5.7
+       uW in release 1.2)
 
 The idle and full-load figures come from the testbench's ``idle`` run (the
 clocks running, no traffic) and its sustained ``workload`` run, each
@@ -345,11 +363,11 @@ one clock domain, so no chain crosses between clocks and no lockup latch is
 needed. Build ``e`` has 6,449 flops on the chains: chains 0 to 12 on
 core_clk (420 or 421 flops each), 13 and 14 on mem_clk (375 each) and 15 on
 ring_clk (234). The reset synchronizers and the three ready registers with
-an asynchronous clear are on no chain. Build ``ufp`` (release 1.2) has 6,450
+an asynchronous clear are on no chain. Build ``ufp`` (release 1.3, as 1.2) has 6,450
 flops on the chains, one more than build ``e``: the unit's registered core
 reset, folded in from ECO 1, is a core_clk flop on a chain, while the
 core_clk synchronizer of the ring reset has an asynchronous clear and is on
-no chain. Its shift
+no chain. The 40 spare flops are plain flops on no chain. The shift
 simulation passed through all 16. The SRAM gates, like the regional gates,
 pass their clocks in shift, so every SRAM is clocked on each shift edge.
 
@@ -369,13 +387,14 @@ Timing at sign-off
    * - Figure
      - Value
    * - setup slack, ``func``, SS / FF (build ``ufp``)
-     - 52.7 / 260.5 ps, ``phy_ready`` to the port output register (release
-       1.0: 53.3 / 259.7 ps)
+     - 36.1 / 264.0 ps, from the transmit CRC register to the twin data
+       register (release 1.2: 14.8 / 242.9 ps); at least 25 ps at SS is
+       kept for a metal-only ECO
    * - setup slack, ``shift``, SS / FF
-     - 4,568 / 4,771 ps
+     - 4,617 / 4,800 ps
    * - hold slack, ``func`` and ``shift``, SS / FF
-     - 38.7 / 15.9 ps, on scan paths between neighbouring flops (release
-       1.0: 38.8 / 16.0 ps)
+     - 46.6 / 13.3 ps, on scan paths between neighbouring flops (release
+       1.2: 33.7 / 13.8 ps)
    * - clock latency / skew / port skew, SS
      - 297.8 / 26.8 / 12.7 ps
 

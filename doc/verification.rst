@@ -958,6 +958,52 @@ shown by release 1.0 itself.
 With the changed RTL all twelve runs of the testbench pass, in the
 four-state simulator and in Verilator.
 
+Spare cells
+-----------
+
+The spare cells (``spare_*``, specification, Spare cells) serve no function
+until an ECO uses them, so every check either takes them as they are or
+leaves them out by the prefix with a reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Spare cells
+   * - scan stage and stitch
+     - spare flops stay plain flops without scan pins, so no chain takes
+       them; they hold no state of the design and an ECO wires their D
+   * - floorplan check (CI)
+     - its rule that no plain flop is left leaves out ``spare_*`` and prints
+       how many, for the reason above
+   * - scan simulation
+     - flushes the chains that the placement log names; spare flops are on
+       none and are not compared
+   * - reset simulation
+     - spare outputs are open and reach no port, their D is tied low
+   * - recovery stage
+     - holds every ``spare_*`` cell out of the swap and the downsizing and
+       stops if one changed
+   * - gating check and clock report
+     - spare flops sit behind their region's gate, count as gated flops (40
+       of 5,512) and as sinks of their leaf tree
+   * - ``scripts/check_spares.py`` (``make targets``)
+     - every spare of the floorplan in place in the final layout with its
+       master and orientation, inputs on the cluster's tie net, outputs
+       open, flop clocks on a driven clock net, every row place within 25 um
+       of a cluster, and ``doc/spare_map.csv`` as generated
+   * - sign-off and the equivalence checker
+     - no entry: on build ``r13`` sign-off's structure, equiv, rtl,
+       crossings and constrained checks passed with the spares, and the
+       equivalence checker proved the placed netlist of trial ``fpA1``
+       equal to the RTL
+
+``tests/test_spares.py`` shows the spare check failing on layouts in
+``tests/cases/spares/`` with a spare removed, a spare moved, a row place
+beyond 25 um and a stale map, and on edited copies with a cell resized, a
+spare added or not fixed, an input untied, an output connected and a flop
+clock left open or driven by a spare.
+
 Open points
 -----------
 

@@ -303,3 +303,74 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 20,329
      - ``release-1.2.rst``
 
+   * - ``fpA``, ``fpB``, ``fpC``
+     - ``92b5af3`` floorplan script without spares, release 1.2's repair
+     - global route, three FIFO plans
+     - 20.3 / 13.0 / 11.1 (ports)
+     - 0
+     - 18.0 / 18.0 / 18.0
+     - 0 / 0 / 0
+     -
+     - 17,671
+     - ``floorplan-trials.rst``
+   * - ``fpA1``, ``fpB1``, ``fpC1``
+     - ``92b5af3`` with the hold repair of ``ac6ffd5``
+     - global route, three FIFO plans with spares
+     - 41.6 / 32.7 / 26.9
+     - 0
+     - 18.1 / 17.9 / 17.6
+     - 0 / 0 / 0
+     -
+     - 17,671
+     - ``floorplan-trials.rst``
+   * - ``fpA1`` (continued)
+     - ``18cff52``
+     - recovery at 25 ps, final, sign-off slack
+     - 35.0 (sign-off)
+     - 0
+     - 15.8 (sign-off)
+     - 0
+     - 0 router markers
+     - 17,671
+     - ``eco-reserve.rst``
+   * - ``eqA``
+     - ``fpA1``'s placement
+     - equivalence of the placed netlist with spares
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17,671
+     - ``floorplan-trials.rst``
+   * - ``r13``
+     - ``18cff52``
+     - ``make signoff`` in a work tree: sign-off failed only ``record``,
+       own checks all passed but the spare map (none at that commit)
+     - 30.7 (sign-off)
+     - 0
+     - 14.9 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``trunk-balance.rst``
+   * - ``r13b``
+     - ``55b6823``'s tree step on ``r13``'s placement
+     - eco
+     - 54.0
+     - 0
+     - 16.7
+     - 0
+     - 0 router markers
+     - 17,587
+     - ``trunk-balance.rst``
+   * - ``r13c``
+     - ``55b6823``
+     - GDS, spare map
+     - 25.5 (flow, after recovery)
+     - 0
+     - 14.0
+     - 0
+     - 0 router markers
+     - 17,587
+     - ``release-1.3.rst``

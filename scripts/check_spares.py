@@ -4,8 +4,6 @@ place, and as the spare map lists them."""
 
 import argparse
 import math
-import os
-import subprocess
 from collections import defaultdict
 
 from design_files import SETTINGS, Report, Unreadable, kit_lefs, open_text, read_def, read_lef, read_settings, run
@@ -41,15 +39,6 @@ def read_pins(paths):
     return pins
 
 
-def read_list(path, name):
-    """A list setting joined onto one line, because read_settings keeps only the first line of a value."""
-    script = f"source {{{os.path.abspath(path)}}}\nputs [join [set {name}]]\n"
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
-    if result.returncode != 0 or not result.stdout.split():
-        raise Unreadable(f"{path}: no {name}: {result.stderr.strip()}")
-    return result.stdout.split()
-
-
 def spares(design, prefix):
     return {name: entry for name, entry in design.components.items() if name.startswith(prefix)}
 
@@ -69,7 +58,8 @@ def main():
     parser.add_argument("--settings", default=SETTINGS)
     args = parser.parse_args()
 
-    settings = read_settings(["kit_dir", "vt_flavors", "macro_masters", "spare_prefix", "spare_vt"], args.settings)
+    settings = read_settings(["kit_dir", "vt_flavors", "macro_masters", "spare_prefix", "spare_vt", "spare_cells"],
+                             args.settings)
     lefs = kit_lefs(settings)
     sizes = read_lef(lefs)
     pins = read_pins(lefs)
@@ -101,7 +91,7 @@ def main():
     count(report, "spare cells not fixed", sorted(name for name, entry in placed.items() if entry[1] != "FIXED"))
 
     # clusters as the settings make them
-    cells = [f"{cell}_ASAP7_75t_{settings['spare_vt']}" for cell in read_list(args.settings, "spare_cells")]
+    cells = [f"{cell}_ASAP7_75t_{settings['spare_vt']}" for cell in settings["spare_cells"].split()]
     pattern = spare_pattern(prefix)
     odd = sorted(f"{name} named off {prefix}NN_MM" for name in placed if not pattern.match(name))
     odd += [cluster.name for cluster in groups if [master for _, master, *_ in cluster.cells] != cells
