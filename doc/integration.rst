@@ -395,8 +395,10 @@ Timing at sign-off
    * - hold slack, ``func`` and ``shift``, SS / FF
      - 46.6 / 13.3 ps, on scan paths between neighbouring flops (release
        1.2: 33.7 / 13.8 ps)
-   * - clock latency / skew / port skew, SS
-     - 297.8 / 26.8 / 12.7 ps
+   * - core_clk arrival at the registers, SS (sign-off's propagated
+       clocks)
+     - 281.2 to 301.3 ps, mean 291.9 ps; the 621 registers on port paths
+       283.0 to 301.3 ps, within 9.4 ps of that mean
 
 What was not checked
 --------------------

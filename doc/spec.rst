@@ -354,8 +354,8 @@ data input of the cluster. Outputs are open. Clusters stand on a grid of
 about 25 um over the rows (seven columns and five lines, less the points on
 macros), and one more is added wherever a row place is still more than 22
 um from a cluster, so that every row place is within 25 um of one. That
-gives 20 clusters, 400 cells (1.0% of the placed instances) and 62
-um\ :sup:`2`.
+gives 20 clusters, 400 cells (1.0% of the placed instances) and 45.8
+um\ :sup:`2`, each cluster 8.5 um long.
 
 All spare cells are named ``spare_NN_MM`` (cluster, cell), so that no RTL
 register changes, and the map of clusters and cells that an ECO starts from

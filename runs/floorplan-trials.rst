@@ -171,3 +171,16 @@ now moves a gate off the macros before its arm is built.
 Pictures of the placed trials (second round), cells grey, macros green:
 ``images/floorplan-straddle.png``, ``images/floorplan-column.png`` and
 ``images/floorplan-bays.png``.
+
+Spare cells on the placed trial
+-------------------------------
+
+The second round placed the spare clusters (20 of 20 cells each) at the
+floorplan. On ``fpA1``'s placed DEF, ``signoff run --early`` passed lock,
+placement (taps), exceptions, constrained and sdc (``SIGNOFF PARTIAL``, 5
+passed), so the spare flops, clocked from their regions' gates after the
+first placement, are neither unclocked registers nor unconstrained ends;
+the flow's placed-design checks passed, the floorplan check passed 20 of 20
+once its plain-flop rule left the 40 spare flops out, and the equivalence
+checker proved the placed netlist, spares included, equal to the RTL (build
+``eqA``, ``EQUIVALENT``).
