@@ -220,8 +220,10 @@ Clock plan
 core_clk enters at the south edge in the central column and runs up a planned
 trunk of placed buffers on the upper routing layers with a non-default rule.
 The trunk feeds four regional clock gates, each an integrated clock gate with
-its test enable on ``scan_en``, placed where the farthest flop of its region
-is nearest, which keeps the deepest leaf tree short:
+its test enable on ``scan_en``. A gate stands, clear of the macros, where the
+way from the trunk's hub through the gate to the farthest flop of its region
+is shortest, which keeps the arm and the deepest leaf tree short together
+(from release 1.3; before it, where that flop was nearest). In release 1.3:
 
 .. list-table::
    :header-rows: 1
@@ -231,16 +233,16 @@ is nearest, which keeps the deepest leaf tree short:
      - Place
    * - ingress
      - ``u_gate_ingress``
-     - north centre, between the FIFO macro pairs
+     - upper central column, below the FIFO macro at its east side (91, 77 um)
    * - replay
      - ``u_gate_replay``
-     - south, in the central column between the two replay bays
+     - middle of the central column, between the replay bays (82, 59 um)
    * - assembly
      - ``u_gate_assembly``
-     - centre of the central column
+     - lower central column (84, 43 um)
    * - response
      - ``u_gate_response``
-     - west of the upper band
+     - upper band over RPL1, in the west FIFO pair's channel (55, 91 um)
 
 The trunk's arms are balanced so that every gate sees the clock 120 to 170
 ps after the pin, with at most 25 ps between gates. Below each gate the tree

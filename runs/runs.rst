@@ -374,3 +374,14 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers
      - 17,587
      - ``release-1.3.rst``
+   * - ``release`` (1.3)
+     - ``af49025`` then ``331cee8``, clean clone, empty ``build/``
+     - ``make signoff`` twice (before and after ``--record``), then
+       sign-off ``--release``
+     - 36.1 (sign-off)
+     - 0
+     - 13.3 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``release-1.3.rst``
