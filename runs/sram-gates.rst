@@ -1,5 +1,5 @@
 SRAM clock gates: where the gates stand
-======================================
+=======================================
 
 Release 1.2 puts a clock gate beside each of the fourteen SRAM clock pins.
 Two trial builds decided where the layout places them. Both start from the
