@@ -48,6 +48,10 @@ First round
      - 0
      - 0
      - 0
+   * - setup / hold after placement, ideal clocks, before repair
+     - -11.2 / 20.8
+     - 14.7 / 20.9
+     - -2.1 / 20.9
    * - setup at the tree step (scan_en paths included)
      - -11.6
      - -39.2
@@ -56,6 +60,10 @@ First round
      - 20.3
      - 13.0
      - 11.1
+   * - setup at FF after global route
+     - 255.2
+     - 244.9
+     - 249.4
    * - hold at FF after global route
      - 18.0
      - 18.0
@@ -117,10 +125,18 @@ Second round
      - 0
      - 0
      - 0
+   * - setup / hold after placement, ideal clocks, before repair
+     - -29.9 / 20.9
+     - -2.5 / 20.9
+     - -53.0 / 21.2
    * - setup after global route, register and port paths
      - 41.6
      - 32.7
      - 26.9
+   * - setup at FF after global route
+     - 246.7
+     - 235.6
+     - 238.1
    * - hold at FF after global route
      - 18.1
      - 17.9
@@ -142,8 +158,11 @@ Second round
      - 4,986.5 um\ :sup:`2`
      - 4,993.4 um\ :sup:`2`
 
-The worst paths were now register paths, or ports whose own branch carries
-the hold cells:
+After placement, before any timing repair, the worst paths of the
+straddle and bays plans ran from the transmit CRC register to the skid,
+twin and output data registers, and those of the column plan inside the
+response queue. After global route the worst were register paths, or ports
+whose own branch carries the hold cells:
 
 ::
 
