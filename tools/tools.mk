@@ -72,15 +72,22 @@ $(BUILD)/7_edit.odb: $(BUILD)/stamps/edit
 $(BUILD)/7_recover.odb: $(BUILD)/stamps/recover
 	$(call layout_stage,$(BUILD)/7_eco.odb,recover)
 
+ifeq ($(METAL_ECO_BASE),)
 $(BUILD)/8_final.odb: $(BUILD)/stamps/final
 	$(call layout_stage,$(BUILD)/7_recover.odb,final)
+else
+# metal-only ECO: spare cells wired into a released final database
+$(BUILD)/8_final.odb: export FLOW_ECO_SPARES := $(METAL_ECO_SPARES)
+$(BUILD)/8_final.odb: $(BUILD)/stamps/spares
+	$(call layout_stage,$(METAL_ECO_BASE),eco_spares)
+endif
 
 # written beside the databases by the same stages
 $(BUILD)/3_pdn.def: $(BUILD)/3_pdn.odb ;
 $(BUILD)/7_route.spef: $(BUILD)/7_route.odb ;
 $(BUILD)/7_eco.spef: $(BUILD)/7_eco.odb ;
 $(BUILD)/7_recover.def $(BUILD)/7_recover.spef: $(BUILD)/7_recover.odb ;
-$(BUILD)/8_final.def $(BUILD)/8_final.v: $(BUILD)/8_final.odb ;
+$(BUILD)/8_final.def $(BUILD)/8_final.v $(BUILD)/8_final.spef: $(BUILD)/8_final.odb ;
 
 # GDS: the kit's cell layouts under the final DEF
 GDS_MERGE := klayout
@@ -236,7 +243,7 @@ $(POWER_RUNS:%=$(BUILD)/power/%.vcd): $(BUILD)/power/%.vcd: $(BUILD)/stamps/acti
 
 $(POWER_RUNS:%=$(BUILD)/power/%.txt): $(BUILD)/power/%.txt: $(BUILD)/stamps/power-%
 	@mkdir -p $(BUILD)/logs
-	FLOW_IN=$(BUILD)/8_final.def FLOW_OUT=$@ FLOW_SDC=$(FLOW_SDC) FLOW_SPEF=$(BUILD)/7_recover.spef \
+	FLOW_IN=$(BUILD)/8_final.def FLOW_OUT=$@ FLOW_SDC=$(FLOW_SDC) FLOW_SPEF=$(FINAL_SPEF) \
 	  FLOW_ACTIVITY=$(BUILD)/power/$*.vcd FLOW_THREADS=$(FLOW_THREADS) \
 	  $(PNR) -exit tools/hooks/power_report.tcl > $(BUILD)/logs/power_$*.log 2>&1 || { tail -30 $(BUILD)/logs/power_$*.log; exit 1; }
 	@! grep -E '$(PNR_UNMATCHED)' $(BUILD)/logs/power_$*.log || { echo "power: a constraint matches nothing"; exit 1; }
