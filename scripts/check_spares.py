@@ -6,13 +6,15 @@ import argparse
 import math
 from collections import defaultdict
 
-from design_files import SETTINGS, Report, Unreadable, kit_lefs, open_text, read_def, read_lef, read_settings, run
+from design_files import (SETTINGS, Report, Unreadable, kit_lefs, open_text, read_def, read_lef, read_settings, run,
+                          unescape)
 from spare_map import clusters, map_text, spare_pattern
 
 REACH = 25.0
 CLOCK_PIN = "CLK"
 TIE_MASTER = "TIELO"
 SHOWN = 4
+USED_HEADER = ["cell", "pin", "net", "load"]
 
 
 def read_pins(paths):
@@ -43,6 +45,41 @@ def spares(design, prefix):
     return {name: entry for name, entry in design.components.items() if name.startswith(prefix)}
 
 
+def read_used(path, planned, pins):
+    """Used spare pins of an ECO: (cell, pin) to (net, load), the load a (cell, pin) on outputs only."""
+    used = {}
+    with open(path) as handle:
+        lines = [(number, line.strip()) for number, line in enumerate(handle, 1) if line.strip()]
+    while lines and lines[0][1].startswith("#"):
+        lines.pop(0)
+    if not lines or lines[0][1].split(",") != USED_HEADER:
+        raise Unreadable(f"{path}: header is not {','.join(USED_HEADER)}")
+    for number, line in lines[1:]:
+        where = f"{path}:{number}"
+        row = line.split(",")
+        if len(row) != len(USED_HEADER) or not all(row[:3]):
+            raise Unreadable(f"{where}: row not understood")
+        cell, pin, net, load = (unescape(field) for field in row)
+        if cell not in planned:
+            raise Unreadable(f"{where}: {cell} is not a spare cell of the floorplan")
+        master = planned[cell][0]
+        way = pins.get(master, {}).get(pin)
+        if way not in ("INPUT", "OUTPUT"):
+            raise Unreadable(f"{where}: {master} has no input or output pin {pin}")
+        if master.startswith(TIE_MASTER):
+            raise Unreadable(f"{where}: {cell} drives its cluster's tie net and cannot be used")
+        if (cell, pin) in used:
+            raise Unreadable(f"{where}: {cell}/{pin} listed twice")
+        if way == "INPUT" and load:
+            raise Unreadable(f"{where}: load given for input {cell}/{pin}")
+        if way == "OUTPUT":
+            load = load.rpartition("/")[::2]
+            if not all(load):
+                raise Unreadable(f"{where}: output {cell}/{pin} without a load pin")
+        used[cell, pin] = (net, load or None)
+    return used
+
+
 def count(report, name, names, limit="0"):
     report.figure(name, len(names), limit, not names)
     if names:
@@ -55,6 +92,7 @@ def main():
     parser.add_argument("layout", help="final DEF")
     parser.add_argument("--start", required=True, help="floorplan DEF that placed the spares")
     parser.add_argument("--map", help="spare map to hold to the layout")
+    parser.add_argument("--used", help="spare pins that a metal-only ECO connects, as cell,pin,net,load")
     parser.add_argument("--settings", default=SETTINGS)
     args = parser.parse_args()
 
@@ -79,6 +117,7 @@ def main():
     placed = spares(layout, prefix)
     if not planned:
         raise Unreadable(f"{args.start}: no instance named {prefix}*")
+    used = read_used(args.used, planned, pins) if args.used else {}
     groups = clusters(layout, sizes, prefix)
     report.info("spare cells in the floorplan", f"{len(planned)}")
     report.info("spare clusters in the layout", f"{len(groups)}")
@@ -115,7 +154,7 @@ def main():
     for net, connections in layout.nets.items():
         for connection in connections:
             pin_net[connection] = net
-    untied, undriven, connected, unclocked = [], [], [], []
+    untied, undriven, connected, unclocked, unlike = [], [], [], [], []
     clocks = set()
     for cluster in groups:
         tie = f"{cluster.name}_tie"
@@ -125,6 +164,8 @@ def main():
         for name, master, *_ in cluster.cells:
             for pin, way in pins[master].items():
                 net = pin_net.get((name, pin))
+                if (name, pin) in used:
+                    continue
                 if way == "INPUT" and pin == CLOCK_PIN:
                     drivers = [inst for inst, other in layout.nets.get(net, []) if inst in layout.components
                                and not inst.startswith(prefix)
@@ -141,9 +182,22 @@ def main():
                     connected.append(f"{name}/{pin} on {net}")
         if len(tie_pins) != 1 or set(layout.nets.get(tie, [])) != inputs | tie_pins:
             undriven.append(tie)
-    count(report, "spare data inputs off their tie net", untied)
-    count(report, "tie nets not made of their TIELO and data inputs", undriven)
-    count(report, "spare outputs connected", connected)
+
+    # used pins of an ECO
+    for (name, pin), (net, load) in used.items():
+        found = pin_net.get((name, pin))
+        if found != net:
+            unlike.append(f"{name}/{pin} " + (f"on {found}" if found else "open") + f", listed on {net}")
+        elif load and pin_net.get(load) != net:
+            unlike.append(f"{name}/{pin} on {net} without {'/'.join(load)}")
+
+    unlisted = "unlisted " if args.used else ""
+    count(report, f"{unlisted}spare data inputs off their tie net", untied)
+    count(report, f"tie nets not made of their TIELO and {'unused ' if args.used else ''}data inputs", undriven)
+    count(report, f"{unlisted}spare outputs connected", connected)
+    if args.used:
+        report.info("spare pins listed as used", f"{len(used)} on {len({name for name, _ in used})} cells")
+        count(report, "used spare pins not as listed", unlike)
     report.info("clock nets of the spare flops", len(clocks))
     count(report, "spare clock pins on no net that a cell drives", unclocked)
 

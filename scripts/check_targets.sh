@@ -37,8 +37,8 @@ target gating "$layout" "$python" scripts/check_gating.py "$layout"
 target power "$layout $idle $workload" "$python" scripts/check_power_ratio.py "$idle" "$workload" --layout "$layout"
 target clock "$clock" "$python" scripts/check_clock.py "$clock"
 target leakage "$leakage" "$python" scripts/check_leakage.py "$leakage"
-target spares "$layout $floorplan doc/spare_map.csv" "$python" scripts/check_spares.py "$layout" --start "$floorplan" \
-  --map doc/spare_map.csv
+target spares "$layout $floorplan doc/spare_map.csv ${SPARES_USED:-}" "$python" scripts/check_spares.py "$layout" --start "$floorplan" \
+  --map doc/spare_map.csv ${SPARES_USED:+--used "$SPARES_USED"}
 
 if ((${#failed[@]})); then
   echo "target checks: ${#failed[@]} of 7 failed (${failed[*]})"

@@ -6,6 +6,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "spares"
 SETTINGS = CASES / "settings.tcl"
 FINAL = CASES / "final.def"
+ECO = CASES / "eco.def"
+USED = CASES / "eco_used.csv"
 
 
 def run(script, *arguments):
@@ -17,12 +19,12 @@ def check(layout, *options):
     return run("check_spares.py", layout, "--start", CASES / "floorplan.def", *options)
 
 
-def edited(tmp_path, *changes, source=FINAL):
+def edited(tmp_path, *changes, source=FINAL, name="layout.def"):
     text = source.read_text()
     for old, new in changes:
         assert old in text, old
         text = text.replace(old, new)
-    path = tmp_path / "layout.def"
+    path = tmp_path / name
     path.write_text(text)
     return path
 
@@ -126,3 +128,83 @@ def test_unreadable_inputs_fail(tmp_path):
     assert_unreadable(check(edited(tmp_path, ("END DESIGN", ""))))
     assert_unreadable(check(FINAL, "--map", tmp_path / "none.csv"))
     assert_unreadable(run("check_spares.py", FINAL, "--start", edited(tmp_path, ("spare_", "other_"))))
+
+
+# metal-only ECO
+
+def used(tmp_path, *changes):
+    return edited(tmp_path, *changes, source=USED, name="used.csv")
+
+
+def test_eco_layout_without_used_fails():
+    result = check(ECO)
+    assert_missed(result, "spare data inputs off their tie net 3", "tie nets not made of their TIELO and data inputs 2",
+                  "spare outputs connected 2")
+    assert "     at spare_00_01/A, spare_00_01/B, spare_01_00/A\n" in result.stdout
+    assert "spare_01_00/Y on eco_window_d[0]" in result.stdout
+
+
+def test_eco_layout_with_used_passes(tmp_path):
+    assert run("spare_map.py", FINAL, "-o", tmp_path / "map.csv").returncode == 0
+    result = check(ECO, "--used", USED, "--map", tmp_path / "map.csv")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "     spare pins listed as used 5 on 2 cells\n" in result.stdout
+    assert "ok   used spare pins not as listed 0 (limit 0)" in result.stdout
+    assert "ok   tie nets not made of their TIELO and unused data inputs 0 (limit 0)" in result.stdout
+    assert "spare check: 14 figures, 0 missed" in result.stdout
+
+
+def test_used_input_left_out_fails():
+    result = check(ECO, "--used", CASES / "eco_used_missing.csv")
+    assert_missed(result, "unlisted spare data inputs off their tie net 1",
+                  "tie nets not made of their TIELO and unused data inputs 1")
+    assert "     at spare_00_01/B\n" in result.stdout
+    assert "ok   used spare pins not as listed 0" in result.stdout
+
+
+def test_used_output_left_out_fails(tmp_path):
+    row = "spare_01_00,Y,eco_window_d\\[0\\],u_config_sync.cfg_window[0]$_SDFFE_PP0P_/D\n"
+    result = check(ECO, "--used", used(tmp_path, (row, "")))
+    assert_missed(result, "unlisted spare outputs connected 1")
+    assert "     at spare_01_00/Y on eco_window_d[0]\n" in result.stdout
+
+
+def test_row_the_layout_lacks_fails():
+    result = check(ECO, "--used", CASES / "eco_used_extra.csv")
+    assert_missed(result, "used spare pins not as listed 1", "tie nets not made of their TIELO and unused data inputs 1")
+    assert "     at spare_01_01/A on spare_01_tie, listed on net86\n" in result.stdout
+
+
+def test_wrong_net_or_load_fails(tmp_path):
+    listing = used(tmp_path, ("spare_00_01,A,_22647_,", "spare_00_01,A,net86,"),
+                   ("eco_window_1_d,u_config_sync.cfg_window[1]", "eco_window_1_d,u_config_sync.cfg_window[0]"))
+    result = check(ECO, "--used", listing)
+    assert_missed(result, "used spare pins not as listed 2")
+    assert ("     at spare_00_01/A on _22647_, listed on net86, "
+            "spare_00_01/Y on eco_window_1_d without u_config_sync.cfg_window[0]$_SDFFE_PP0P_/D\n") in result.stdout
+
+
+def test_used_on_unchanged_layout_fails():
+    result = check(FINAL, "--used", USED)
+    assert_missed(result, "used spare pins not as listed 5", "tie nets not made of their TIELO and unused data inputs 2")
+    assert "spare_00_01/Y open, listed on eco_window_1_d" in result.stdout
+
+
+def test_malformed_used_file_fails(tmp_path):
+    header = check(ECO, "--used", CASES / "eco_used_header.csv")
+    assert_unreadable(header)
+    assert "header is not cell,pin,net,load" in header.stdout
+    rows = {
+        "not a spare cell of the floorplan": ("spare_00_01,A,", "spare_02_01,A,"),
+        "has no input or output pin C": ("spare_00_01,A,", "spare_00_01,C,"),
+        "cannot be used": ("spare_01_00,A,net86,", "spare_01_03,L,net86,"),
+        "listed twice": ("spare_01_00,A,net86,", "spare_00_01,B,net86,"),
+        "load given for input": ("spare_01_00,A,net86,", "spare_01_00,A,net86,u_gate_ingress/CLK"),
+        "without a load pin": ("_PP0P_/D\nspare_01_00", "_PP0P_\nspare_01_00"),
+        "row not understood": ("spare_01_00,A,net86,", "spare_01_00,A,net86"),
+    }
+    for message, change in rows.items():
+        result = check(ECO, "--used", used(tmp_path, change))
+        assert_unreadable(result)
+        assert message in result.stdout, message
+    assert_unreadable(check(ECO, "--used", tmp_path / "none.csv"))
