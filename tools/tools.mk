@@ -111,6 +111,11 @@ $(BUILD)/reports/placed.rpt: $(BUILD)/4_place.odb tools/hooks/placed_checks.tcl
 # The synthesized netlist is compared as it is. The placed one holds scan, so scan_en is held low and
 # scan_out leaves both designs. The checker refuses paths through links and inputs beside its job.
 EQUIV_STAGE ?= place
+# The synthesis steps guide the proof of a netlist that descends from that synthesis. A metal-only
+# ECO's netlist keeps the released synthesis's names, which the patched RTL's synthesis does not share,
+# and there they sent the search astray (no answer after 15 minutes, against a proof in about a minute
+# without them).
+EQUIV_HINTS ?= 1
 equiv: $(BUILD)/equiv/$(EQUIV_STAGE)/pass
 
 comma := ,
@@ -145,7 +150,7 @@ $(BUILD)/equiv/%/pass: $(BUILD)/stamps/equiv-%
 	  $(equiv_remove_$*) -o $(@D)/in/ref.v --findings $(@D)/in/ref.findings $(RTL_FILES) > $(@D)/ref.log 2>&1 \
 	  || { tail -20 $(@D)/ref.log; exit 1; }
 	rm -rf $(@D)/in/stages
-	cp -r $(BUILD)/synth/stages $(@D)/in/stages
+	$(if $(EQUIV_HINTS),cp -r $(BUILD)/synth/stages $(@D)/in/stages)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -158,7 +163,7 @@ $(BUILD)/equiv/%/pass: $(BUILD)/stamps/equiv-%
 	  echo "clock: ['core_clk', 'mem_clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "$(equiv_constants_$*)"; \
-	  echo "hints: ['in/stages']"; \
+	  $(if $(EQUIV_HINTS),echo "hints: ['in/stages']";) \
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; \
