@@ -123,13 +123,13 @@ $(SIM_DIR)/stamps/reset: $(SIM_NETLIST) $(SIM_CELLS) $(MODEL_FILES) tests/reset/
 	$(call stamp,$(SIM_VERSION))
 
 $(BUILD)/stamps/equiv-synth: $(BUILD)/equiv/synth/in/net.v $(RTL_FILES) FORCE
-	$(call stamp,$(TRACKED_FLITS) $(EQUIV_VERSION))
+	$(call stamp,$(TRACKED_FLITS) $(EQUIV_VERSION) $(EQUIV_HINTS))
 
 $(BUILD)/stamps/equiv-place: $(BUILD)/equiv/place/in/net.v $(RTL_FILES) FORCE
-	$(call stamp,$(TRACKED_FLITS) $(EQUIV_VERSION))
+	$(call stamp,$(TRACKED_FLITS) $(EQUIV_VERSION) $(EQUIV_HINTS))
 
 $(BUILD)/stamps/equiv-final: $(BUILD)/equiv/final/in/net.v $(RTL_FILES) FORCE
-	$(call stamp,$(TRACKED_FLITS) $(EQUIV_VERSION))
+	$(call stamp,$(TRACKED_FLITS) $(EQUIV_VERSION) $(EQUIV_HINTS))
 
 include tools/tools.mk
 include tools/latency.mk
@@ -184,7 +184,8 @@ ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) DESIGN=$(ECO2_SRC)/design
   METAL_ECO_BASE=$(BUILD)/8_final.odb METAL_ECO_SPARES=$(ECO2_SPARES) RELEASED_NETLIST=$(BUILD)/8_final.v \
   RELEASED_DEF=$(BUILD)/8_final.def PLACED_DB=$(BUILD)/4_place.odb START_DEF=$(BUILD)/3_pdn.def \
   FLOORPLAN_DEF=$(BUILD)/1_floorplan.def FLOORPLAN_DB=$(BUILD)/1_floorplan.odb FINAL_SPEF=$(ECO2)/8_final.spef \
-  CLOCK_REPORT=$(ECO2)/reports/8_final_clock.rpt CLOCK_REPORT_DB=$(ECO2)/8_final.odb SPARES_USED=$(ECO2_SPARES)
+  CLOCK_REPORT=$(ECO2)/reports/8_final_clock.rpt CLOCK_REPORT_DB=$(ECO2)/8_final.odb SPARES_USED=$(ECO2_SPARES) \
+  EQUIV_HINTS=
 ECO2_FILES := $(ECO2)/synth/ufp.v $(ECO2)/8_final.odb $(ECO2)/8_final.def $(ECO2)/8_final.v $(ECO2)/8_final.gds \
   $(ECO2)/8_final.spef
 

@@ -20,6 +20,11 @@ flops take one edge apart), and rows P2-1 to P2-3 from a review of the
 power plan of release 1.2 (the requirements, the plan and the released
 design, worked through the SRAM gates' loads and distances, the budget of
 the power target and a threshold swap by slack).
+Rows M4-1 to M4-3 come from a review of the plan of release 1.4, the
+metal-only ECO of the error window's reset value (the requirements, the plan
+and the released design, worked through the new default, the reuse of tags,
+the spare check on both layouts and the testbench's copy), which found one
+serious and two minor faults.
 
 .. list-table::
    :header-rows: 1
@@ -592,3 +597,50 @@ the power target and a threshold swap by slack).
        ECO reserve).
      - sign-off's setup slack at SS with the goal, and the recovery stage's
        per-step report
+   * - M4-1
+     - With verdicts up to 28 mem_clk cycles, read A carries tag 0x2A with
+       its second beat at cycle 0 and read B reuses 0x2A at cycle 25. A's
+       verdict at cycle 28 reaches the tracker about 34.2 ns after A became
+       visible, while B has been visible since about 31.3 ns, so the good
+       read B leaves marked bad. The other way, a window of 42 catches
+       verdicts up to about 32 cycles, so B's verdict at 2 cycles marks A
+       for any reuse up to about 30 cycles. Release 1.3's reuse rule of 24
+       cycles allows both.
+     - serious
+     - The reuse rule is restated from the new bounds in the interface page
+       and the integration notes: a tag must not be reused within
+       ``WINDOW`` core cycles plus 4 mem_clk cycles of the second beat of
+       the read that last carried it, which is the always-dropped bound less
+       the earliest verdict (36 mem_clk cycles, 44.5 ns, at the default). It
+       is a rule for the controller, and the block does not check it.
+     - the ECO's testbench, ``poison`` run: tag 0xE2 reused at exactly 36
+       mem_clk cycles with verdicts at 2 and 28 cycles for each read, from
+       four phase bands (verification page, Testbench of ECO 2)
+   * - M4-2
+     - ``make signoff`` runs the target checks, the spare check with the
+       spare map among them, on release 1.3's layout and then on the ECO's.
+       A map that lists the used spares with their new nets is stale for
+       release 1.3, and an unchanged check fails the ECO on each used spare,
+       whose inputs are off their tie net and whose output is connected.
+     - minor
+     - The map stays the inventory of cells and places, the same for both
+       layouts. The ECO's use of spares (cell, pin, net) is a file in
+       ``eco/`` that the spare check takes for the ECO's build only.
+     - the spare check in ``make targets`` on both layouts (with
+       ``eco/eco2_spares.csv`` on the ECO's), ``make eco2-spares-fault`` on
+       the ECO's layout with one used pin left out of that file, and
+       ``tests/test_spares.py``
+   * - M4-3
+     - The testbench restores the window with the literal 36 in its
+       ``poison`` run, after which a verdict at every delay up to the last
+       must be carried, and in four later cases. In a copy that only raises
+       the last verdict delay to 28, the 28-cycle verdict meets a window of
+       36, which covers about 27.8 cycles, and ``POISONED`` moves by 26
+       instead of 27.
+     - minor
+     - The patch writes the default through the testbench's constant
+       ``WINDOW_RESET`` wherever it restores the window.
+     - sign-off's bench and gate-level runs of ``ufp_eco2`` (patched RTL and
+       the ECO's final netlist), and ``make bench-released``, in which the
+       ``poison``, ``reset_ring`` and ``reset_core`` runs fail on release
+       1.3's final netlist with their messages

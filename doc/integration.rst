@@ -136,6 +136,50 @@ and it has no scan pin. An ECO that uses a spare cuts its input from the tie
 net and routes its output; the metal above the cells' pins is free to do
 so, because the spares stand in ordinary rows.
 
+Release 1.4 (ECO 2) uses six of them, one XOR2x1 or XNOR2x1 for each
+register bit whose reset value changed, listed by pin and net in
+``eco/eco2_spares.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Register
+     - Inputs
+     - Distance to the register
+   * - ``spare_17_14`` (XOR2x1)
+     - ``u_config_sync.cfg_window[1]``
+     - old next state, ``local_reset``
+     - 19.7 um
+   * - ``spare_11_14`` (XOR2x1)
+     - ``u_config_sync.cfg_window[2]``
+     - old next state, ``local_reset``
+     - 23.3 um
+   * - ``spare_11_15`` (XNOR2x1)
+     - ``u_config_sync.cfg_window[3]``
+     - old next state, ``local_reset`` inverted
+     - 23.1 um
+   * - ``spare_17_15`` (XNOR2x1)
+     - ``u_ring_node.window[1]``
+     - old next state, ring reset synchronizer output (active low)
+     - 20.3 um
+   * - ``spare_18_14`` (XOR2x1)
+     - ``u_ring_node.window[2]``
+     - old next state, ring reset (active high, an inverter of the buffer)
+     - 9.3 um
+   * - ``spare_18_15`` (XNOR2x1)
+     - ``u_ring_node.window[3]``
+     - old next state, ring reset buffer (active low)
+     - 15.1 um
+
+394 spare cells remain, all tied, open and in place: every cell of the other
+17 clusters, and all but the XOR2x1 and the XNOR2x1 of clusters
+``spare_11``, ``spare_17`` and ``spare_18``. The spare map is unchanged, so
+it still lists the used cells, and the ECO's file tells which are used.
+Clusters ``spare_11``, ``spare_17`` and ``spare_18``, the nearest to the
+ring node and the configuration registers, have no XOR2 or XNOR2 left for a
+later ECO there.
+
 Routing
 -------
 
@@ -269,6 +313,37 @@ edge where the logic behind it is in reset.
 
 The times and the cases where requests meet a reset are in the interface
 page, Resets.
+
+Late ECC verdicts
+-----------------
+
+The block marks a read bad when the controller's late ECC verdict
+(``err_valid`` with ``err_tag``) matches it within its error window, which
+lasts ``WINDOW`` core cycles from the read's visibility on the core side.
+From release 1.4 ``WINDOW`` (ring address 0x04) resets to 42 (0x2A), in the
+ring node's register and in the core's copy, and the reset value covers a
+verdict up to 28 mem_clk cycles (35 ns) after the read's second beat. Reads
+may therefore flow before software writes the register. Release 1.3 reset
+it to 36, sized for verdicts within 24 cycles. Software that writes
+``WINDOW`` must write at least 42 to keep that cover.
+
+The controller must keep these rules, which the block does not check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Bound
+   * - a verdict arrives 2 to 28 mem_clk cycles after the read's second beat
+     - 2.5 to 35 ns
+   * - a tag is not reused within ``WINDOW`` core cycles plus 4 mem_clk
+       cycles of the second beat of the read that last carried it
+     - 36 mem_clk cycles (44.5 ns) at the default window
+
+A later verdict may be dropped and counted in ``LATE_ERRORS``, and a tag
+reused sooner can let one verdict mark both reads. The interface page, Late
+errors, gives the bounds at the ports, and the specification, Error window,
+derives the default.
 
 Power grid
 ----------

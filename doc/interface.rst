@@ -378,23 +378,32 @@ Late errors
 ~~~~~~~~~~~
 
 A late ECC error for a read arrives on ``err_valid``/``err_tag`` between 2 and
-24 mem_clk cycles after the read's second beat was accepted. Every data flit
+28 mem_clk cycles after the read's second beat was accepted. Every data flit
 has an error window that opens when the flit becomes visible on the core side
-and lasts ``WINDOW`` core cycles (default 36, which covers 24 mem_clk cycles
+and lasts ``WINDOW`` core cycles (default 42, which covers 28 mem_clk cycles
 and both synchronizer delays). An error whose tag matches a flit with an open
 window marks that flit bad, a match in the window's last cycle included, and
 the mark is in place before the frame's closing flit can be issued. If
-several flits with open windows carry the tag, all are marked, so the
-controller must not reuse a tag within 24 mem_clk cycles of the second beat
-of the read that last carried it. An error that matches no open window is
-counted in ``LATE_ERRORS`` and otherwise dropped; a controller that breaks
-the 24-cycle rule therefore sees its verdict lost, not misapplied.
+several flits with open windows carry the tag, all are marked. An error that
+matches no open window is counted in ``LATE_ERRORS`` and otherwise dropped.
 
-At the ports, with the default window, an error that arrives at most 24
+At the ports, with the default window, an error that arrives at most 28
 mem_clk cycles after the second beat is always carried, and one that arrives
 ``WINDOW`` core cycles plus 6 mem_clk cycles or more after it is always
 dropped and counted. Either outcome is correct in between, and exactly one of
-them happens.
+them happens. Release 1.3 reset ``WINDOW`` to 36, and its bound for an error
+that is always carried was 24 mem_clk cycles. The dropped bound is unchanged.
+
+The controller must not reuse a tag within ``WINDOW`` core cycles plus 4
+mem_clk cycles of the second beat of the read that last carried it. That is
+the dropped bound less the earliest verdict (2 mem_clk cycles), so a verdict
+for the new read always comes after the old read's window has closed, and the
+old read's latest verdict arrives before the new read is visible. At the
+default window the distance is 44.5 ns (42 × 0.941 ns + 5 ns), or 36 mem_clk
+cycles. The block does not check the rule. A controller that reuses a tag
+sooner can have one verdict mark both reads, so a good read may be sent marked
+bad. The 24 mem_clk cycles that release 1.3 gave for this rule were too few
+even for its own window of 36, for which the rule gives 32 mem_clk cycles.
 
 ``POISONED`` counts each bad flit once, when its frame's closing flit is first
 sent. The assembly region, which holds the windows, never stops its clock
@@ -514,7 +523,7 @@ nothing.
    * - 0x04
      - ``WINDOW``
      - RW
-     - 36
+     - 42 (0x2A)
      - 5:0 error window in core cycles (0 is taken as 1)
    * - 0x08
      - ``IDLE_TIMEOUT``

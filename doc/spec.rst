@@ -89,16 +89,17 @@ Sizing of the tracker
 ---------------------
 
 A data flit holds its tracker entry from visibility on the core side until
-the control flit that closes its frame leaves. That is the window (36 cycles
+the control flit that closes its frame leaves. That is the window (42 cycles
 by default), the wait for a new control flit once the frame is due, and about
 4 cycles of pipeline. Because a control flit closes at most one frame and,
 under sustained reads, also opens one, the number of open frames stays where
-a burst left it, so frames can stay open up to about 64 cycles. At the full
-read rate a flit arrives every 2.66 core cycles, so about 20 to 25 flits are
-held at once, and the workload run reports the measured peak. At
-``TRACKED_FLITS`` = 48 that leaves half the entries free. At most eight
-frames are open at once; when the limit binds, visible flits join the next
-run instead.
+a burst left it, so frames can stay open up to about 70 cycles. At the full
+read rate a flit arrives every 2.66 core cycles. The workload run measured a
+peak of 27 unreleased flits at release 1.3's window of 36, and the six more
+cycles of the default window add about 2.3 flits, so the peak is expected
+near 30. At ``TRACKED_FLITS`` = 48 that leaves about 18 entries free. At
+most eight frames are open at once. When the limit binds, visible flits join
+the next run instead.
 
 The trial syntheses gave 25,713, 26,840 and 28,943 cells at ``TRACKED_FLITS``
 = 24, 32 and 48, and the first routed layout 39,012 placed instances at 48,
@@ -114,16 +115,54 @@ room for exactly those.
 Error window
 ------------
 
-A late error arrives 2 to 24 mem_clk cycles (2.5 to 30 ns) after the read's
-last beat. From that beat to the flit's visibility on the core side are the
-input register, the FIFO write and the pointer synchronizer: about two
-mem_clk and three core cycles, 5.3 ns. The error takes the same kind of path
-through the error FIFO. The window, counted from visibility, must therefore
-cover 30 ns plus the difference of the two paths and one cycle for the
-registered match and the error FIFO's read, about 33 core cycles by this
-estimate. The testbench's window sweep measures it: an error 24 mem_clk cycles
-after the read first marks the flit at a window of 31 cycles, so the default
-of 36 leaves five cycles of margin. ``WINDOW`` is loaded from the ring.
+A late error arrives 2 to 28 mem_clk cycles (2.5 to 35 ns) after the read's
+last beat. The controller's earlier revision, which release 1.3 was sized
+for, returned it within 24 cycles (30 ns). From that beat to the flit's
+visibility on the core side are the input register, the FIFO write and the
+pointer synchronizer, about two mem_clk and three core cycles (5.3 ns). The
+error takes the same kind of path through the error FIFO. The window,
+counted from visibility, must therefore cover 35 ns plus the difference of
+the two paths and one cycle for the registered match and the error FIFO's
+read, about 38 core cycles by this estimate.
+
+The window sweep of the testbench measures the cover (verification page,
+The end of the window). On release 1.3 an error 24 mem_clk cycles after the
+read first marks the flit at a window of 31 cycles, and the default of 36
+kept five cycles of margin above that. Four more mem_clk cycles are 5 ns, or
+5.3 core cycles, so an error 28 cycles late needs a window of 31 + 5.3,
+rounded up to 37, and the same margin gives 42. The sweep of the ECO's
+testbench, run with the error 28 mem_clk cycles late on the patched RTL
+(bench run ``poison`` of build ``ufp/eco2``), found the smallest marking
+window at 36 with the clock gates free and with headers queued, one below
+the estimate, so 42 leaves six cycles.
+
+.. list-table:: Default window
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - latest verdict after the second beat
+     - 24 mem_clk cycles (30 ns)
+     - 28 mem_clk cycles (35 ns)
+   * - smallest window that marks it
+     - 31 core cycles, measured
+     - 37 core cycles derived, 36 measured
+   * - margin
+     - 5 core cycles
+     - 5 core cycles
+   * - ``WINDOW`` at reset
+     - 36 (0x24)
+     - 42 (0x2A)
+   * - latest verdict that the default marks
+     - about 27.8 mem_clk cycles
+     - about 32 mem_clk cycles
+
+``WINDOW`` is loaded from the ring, but reads flow before software writes
+it, so the reset value must cover the latest verdict by itself. The ring
+node's register and the core's copy take the same reset value. Release 1.4
+is a metal-only ECO on the routed database of release 1.3 that changes this
+value in both registers and nothing else in the function.
 
 Clocks and modes
 ----------------
@@ -632,3 +671,97 @@ database, and adds these goals, the reset crossing of the new synchronizer
 and a ``[frozen]`` table against the released ``8_final.def``. That table
 keeps the ports, the pin shapes and their order, the outline and the
 placement of every cell but those the edit stage removed, which it lists.
+
+ECO 2: the error window's reset value
+-------------------------------------
+
+Release 1.4 is release 1.3 with one metal-only ECO, which changes the reset
+value of ``WINDOW`` from 36 to 42 (Error window). The patch
+``eco/eco2.patch`` changes ``WINDOW_DEFAULT`` in ``rtl/ufp_pkg.sv``, the
+same constants in the reference model, and the testbench (verification
+page, Testbench of ECO 2). Release 1.3's RTL, testbench and scripts stay as
+they are, so that ``make`` builds its layout first, and the ECO is made on
+that layout's final database. No cell is added, removed, resized or moved,
+fill and taps included: the change is made by wiring spare cells and
+routing the nets that it touches, and every other net keeps its wires.
+
+Both registers take the default through a synchronous reset that synthesis
+folds into the register's next-state logic, as the released netlist shows.
+For ``cfg_window`` in ``ufp_config_sync`` the next state is
+``local_reset ? 36 : (capture ? held : cfg_window)``, and for ``window`` in
+the ring node ``reset ? 36 : (write_window ? data : window)``. 36 is 100100
+and 42 is 101010 in binary, so bits 1, 2 and 3 change in each register and
+bits 0, 4 and 5 keep their logic. Bit 1 and bit 3 now reset to 1 and bit 2
+to 0, which in every one of the six is the old next state inverted while
+the reset is asserted and unchanged otherwise. One XOR2 of the old
+next-state net and the active-high reset, or one XNOR2 with the active-low
+reset, therefore gives each new next state, and each cluster has one of
+each.
+
+The ECO runs in these steps, all from ``make eco2`` and ``make signoff``:
+
+#. The patch is applied to a copy of the RTL, the model and the testbench in
+   ``$(BUILD)/eco2/src``, and the copy is synthesized with the release's
+   script and constraints.
+#. ``scripts/eco_spares.py`` finds the registers whose next state changed,
+   by value against the released netlist as for ECO 1, which must be exactly
+   register D pins. For each, it enumerates every value of the leaves of the
+   old and the new cone (register outputs and ports, at most 22) and keeps
+   each single spare cell, of the kinds in the spare map, whose inputs are
+   the old next-state net and one other net of the old cone up to four cells
+   back and whose output equals the new next state for all of them. Random
+   values alone are not enough: a register write decodes eight address
+   bits, which no random pattern sets, so a net that merely follows the
+   reset on every pattern passed for it. Spare cells are then taken for all
+   six registers together, with the least wire by estimate (distance from
+   the cluster to the register and to the nearest pin of each input net).
+   The result is the committed ``eco/eco2_spares.csv``, one row for each
+   used spare pin, and the build derives it again and stops if the
+   committed file differs.
+#. The stage ``flow/eco_spares.tcl`` reads the released ``8_final.odb``,
+   moves each listed spare input from its cluster's tie net to its net,
+   gives each spare output a new net and moves the register's D pin onto
+   it. It removes the wires of every net whose pins changed and routes those
+   nets alone, and stops if a cell has changed or a router marker is left.
+   It writes the final database, DEF, netlist and parasitics, and reports
+   the setup and hold slack through each touched net before and after.
+
+No timing repair runs. The touched paths are the configuration paths into
+the two registers, whose slack at the slow corner is hundreds of ps (the
+ring node runs on the 10 ns ring clock), and the resets' other loads. A
+touched path that missed would be answered by another spare or another
+route, never by a new or resized cell.
+
+.. list-table:: Goals of ``ufp_eco2``
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0 each
+     - a metal-only change
+   * - ``nets_rerouted``
+     - at most 24
+     - four nets for each of the six registers: its old next state, which
+       now reaches the spare instead of the register, its new next state,
+       the reset net that the spare also reads, and the tie net that the
+       spare leaves (registers that share a reset net or a cluster need
+       fewer)
+   * - ``setup_slack_ns``
+     - at least 0.025
+     - as release 1.3 (ECO reserve)
+   * - ``die_area_um2``, ``power_mw``
+     - at most 19,000 and 80.0
+     - as release 1.3
+
+The sign-off configuration ``signoff/ufp_eco2.toml`` includes the same
+limits and settings as ``signoff/ufp.toml``, names the patched copy, its
+synthesized netlist and the ECO's final DEF and GDS, and adds these goals
+and a ``[frozen]`` table against release 1.3's ``8_final.def`` that keeps
+the ports, the pin shapes and their order, the outline and the base layers
+(the same cells in the same places, fill too). The spare map stays the
+inventory of cells and places, the same for both layouts, and the spare
+check takes ``eco/eco2_spares.csv`` on the ECO's layout only: exactly the
+listed pins may leave their tie nets, and every other spare is still tied,
+open and in place.

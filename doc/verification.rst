@@ -1004,6 +1004,102 @@ beyond 25 um and a stale map, and on edited copies with a cell resized, a
 spare added or not fixed, an input untied, an output connected and a flop
 clock left open or driven by a spare.
 
+On the layout of ECO 2 the check also takes the ECO's used spare pins,
+``eco/eco2_spares.csv`` (``--used``, given by ``make targets`` of the ECO's
+build only). Exactly the listed pins may leave their tie nets, each must be
+on its listed net (an output with the register pin that it now drives), and
+every other spare is still tied, open, clocked and in place, with the tie
+net holding its TIELO and the unused data inputs. The spare map is the same
+file for both layouts. ``tests/test_spares.py`` shows the check failing on
+an ECO-like layout (``tests/cases/spares/eco.def``) with a used input or
+output left out of the file, with a row that the layout does not show and
+with malformed files, and failing without ``--used``. ``make
+eco2-spares-fault``, part of ``make signoff``, runs the check on the ECO's
+own layout with one used input pin left out of the file and requires it to
+fail.
+
+Testbench of ECO 2
+------------------
+
+The patch of ECO 2 (``eco/eco2.patch``) changes the testbench's copy with
+the RTL's: the locked files stay as they are, and ``make`` applies the patch
+to a copy in ``$(BUILD)/eco2/src`` whose ``design.json`` sign-off's
+``ufp_eco2`` reads. The copy raises the last verdict delay to 28 mem_clk
+cycles and the default window to 42 (``ERROR_LAST``, ``WINDOW_COVERS`` and
+``WINDOW_RESET``), so the window sweeps of the ``poison`` run (The end of
+the window) run with d = 28, where the smallest marking window is 36 (C =
+38) with the gates free and with headers queued, and the case after the
+sweeps sends one read at every delay from 2 to 28 cycles. It adds these
+checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - What it does
+   * - reset value over the ring
+     - ``reset_ring``
+     - reads ``WINDOW`` after a ring reset and requires 42
+   * - reset value of the core's copy
+     - ``reset_core``
+     - writes ``WINDOW`` = 20 into the ring node's held set, holds the ring
+       in reset across a core reset so that no set is resent, and takes a
+       read with a verdict 28 mem_clk cycles late; the verdict must be
+       carried and the frame must close when a read under ``WINDOW`` 42
+       written over the ring closes
+   * - latest verdict with the default window
+     - ``poison`` and the runs that send verdicts
+     - verdicts up to 28 mem_clk cycles after the second beat are always
+       carried with the default window; the verdict sweep adds a 28-cycle
+       read in every phase band and expects ``POISONED`` to move by 31
+   * - tag reuse at the interface's distance (M4-1)
+     - ``poison``, before any ``WINDOW`` write
+     - tag 0xE2 is reused exactly 36 mem_clk cycles after the second beat
+       of the read that last carried it (``WINDOW`` core cycles plus 4
+       mem_clk cycles, rounded up), with a verdict at 2 or at 28 cycles for
+       the first or the second read, from four phase bands (16 trials); only
+       the read with the verdict may leave marked bad
+   * - default restored through its constant (M4-3)
+     - ``poison``, ``reset_mem``, ``isolated``, ``ring``
+     - every place that restored the window with the literal 36 writes
+       ``WINDOW_RESET``
+
+Two more edits follow from the new window. ``reset_ring`` writes ``WINDOW``
+48 instead of 40, so that its verdicts stay inside a window longer than the
+default, and the close time after that write is checked within 2 cycles
+instead of 6. Reads are taken at least 5 ps inside their phase band, since a
+read that fell exactly on a band's edge had moved a case of ``close_in_order``
+out of its planned phase.
+
+The copy passes every run on the patched RTL (the simulator, and sign-off's
+bench in Verilator) and, by sign-off's gate-level check, on the ECO's final
+netlist. ``make bench-released``, part of ``make signoff``, runs it on
+release 1.3's final netlist and requires these failures, which are the
+cases' own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Required message on release 1.3
+   * - ``reset_ring``
+     - ``WINDOW reads 36 after a ring reset, expected the reset value 42``
+   * - ``reset_core``
+     - ``core works with WINDOW 36 after a core reset, before the ring sends
+       its set, expected the reset value 42``
+   * - ``poison``
+     - ``verdict 28 cycles after the first read not carried``
+
+On release 1.3 the 28-cycle verdict of the reuse case is lost only from
+some phases (two of its eight 28-cycle trials, near 0.55 ns), which the
+fixed timeline of the run repeats exactly. ``tests/cases/eco2_bench_faults.py``
+builds copies of the patched RTL with one fault each in Verilator and
+requires the named run to fail with its message: the core's copy resetting
+to 36 (``reset_core``) or to 30 (``reset_core``), the ring node's register
+resetting to 36 (``reset_ring``), and every window eight cycles long
+(``poison``).
+
 Open points
 -----------
 
@@ -1037,4 +1133,6 @@ Open points
 * The sweeps put an error 24 mem_clk cycles late in the last window cycle at
   ``WINDOW`` 31, where the specification estimates about 33. The default of
   36 therefore covers the latest verdict with five cycles to spare rather
-  than three.
+  than three. The copy of ECO 2 sweeps with the error 28 cycles late and finds the
+  smallest marking window at 36 (C = 38) with the gates free and with
+  headers queued, so release 1.4's default of 42 leaves six cycles.

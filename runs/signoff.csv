@@ -45,3 +45,26 @@ ufp_eco1,setup_slack_ns,0.052658
 ufp_eco1,synth_cells,28729
 ufp_eco1,timed_endpoints,28372
 ufp_eco1,wire_length_um,263846
+ufp_eco2,bench_idle_end_ns,3352
+ufp_eco2,bench_idle_start_ns,352
+ufp_eco2,bench_isolated_mean_cycles,13.9
+ufp_eco2,bench_isolated_worst_cycles,14.3
+ufp_eco2,bench_peak_unreleased_flits,30
+ufp_eco2,bench_port_beats_per_kcycle,999
+ufp_eco2,bench_read_beats_per_kcycle,1000
+ufp_eco2,bench_steady_end_ns,11366
+ufp_eco2,bench_steady_start_ns,1954
+ufp_eco2,cell_area_um2,5301.97
+ufp_eco2,core_area_um2,17586.5
+ufp_eco2,core_aspect_ratio,1.50025
+ufp_eco2,die_area_um2,18774.6
+ufp_eco2,excepted_endpoints,916
+ufp_eco2,exceptions,12
+ufp_eco2,hold_slack_ns,0.013293
+ufp_eco2,max_delays_ns,10.9412
+ufp_eco2,period_ns,0.94118
+ufp_eco2,power_mw,78.6994
+ufp_eco2,setup_slack_ns,0.03607
+ufp_eco2,synth_cells,28631
+ufp_eco2,timed_endpoints,28402
+ufp_eco2,wire_length_um,272175
