@@ -47,7 +47,7 @@ SIM_CELLS := $(BUILD)/sim/cells.v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place report image image-routed equiv early spare-map check-floorplan bench scan-sim reset-sim model test ci signoff FORCE
+.PHONY: all synth floorplan scan pdn place report image image-routed image-eco2 equiv early spare-map check-floorplan bench scan-sim reset-sim model test ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -243,6 +243,17 @@ $(BUILD)/ufp.png: $(BUILD)/4_place.odb flow/image.tcl
 $(BUILD)/ufp_routed.png: $(BUILD)/8_final.odb flow/image.tcl
 	@mkdir -p $(BUILD)/logs
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(BUILD)/8_final.def FLOW_OUT=$@ openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1
+
+# the ECO's area of the final layout with only the used spares' nets wired, around the ring node and the
+# configuration registers
+ECO2_IMAGE_AREA := 118 68 168 112
+image-eco2: $(ECO2)/eco2_wires.png
+
+$(ECO2)/eco2_wires.png: $(ECO2)/8_final.def $(ECO2_SPARES) scripts/eco_wires_def.py flow/image.tcl
+	@mkdir -p $(ECO2)/logs
+	$(PYTHON) scripts/eco_wires_def.py $(ECO2)/8_final.def --used $(ECO2_SPARES) -o $(ECO2)/eco2_wires.def
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(ECO2)/eco2_wires.def FLOW_OUT=$@ FLOW_AREA="$(ECO2_IMAGE_AREA)" \
+	  openroad -no_init -exit flow/image.tcl > $(ECO2)/logs/image_eco2.log 2>&1
 
 # sign-off's early checks on the placed design
 early: $(BUILD)/4_place.odb

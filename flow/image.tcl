@@ -9,6 +9,10 @@ foreach master $macro_masters {
 }
 read_def $::env(FLOW_IN)
 
-# cells and pins, without the supply grid over them
+# cells and pins, without the supply grid over them, of the whole block or of an area (x0 y0 x1 y1 in um)
 file mkdir [file dirname $::env(FLOW_OUT)]
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_OUT)
+set view {-resolution 0.2}
+if {[info exists ::env(FLOW_AREA)]} {
+  set view [list -area $::env(FLOW_AREA) -resolution 0.05]
+}
+save_image {*}$view -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_OUT)

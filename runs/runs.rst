@@ -385,3 +385,25 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers, drc pass
      - 17,587
      - ``release-1.3.rst``
+   * - ``eco2dev``
+     - ``27fcac8``'s stage before commit, on release 1.3's final database
+     - metal-only ECO stage by hand: 18 spare pins, 20 nets routed
+     - 25.5 (flow)
+     - 0
+     - 14.0
+     - 0
+     - 0 router markers
+     - 17,587
+     - ``eco2-spares.rst``
+   * - ``ufp/eco2``
+     - ``27fcac8`` to ``c8d5120`` in the work tree, release 1.3 copied in
+       as ``ufp``
+     - ``ufp_eco2`` sign-off: all passed but ``record``, then with
+       ``--record``: ``SIGNOFF PASS``; own checks of the ECO
+     - 36.1 (sign-off)
+     - 0
+     - 13.3 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``eco2-spares.rst``
