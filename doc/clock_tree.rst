@@ -60,6 +60,12 @@ with ``region response: no gate u_gate_response with sinks``.
 Release 1.3 against the plan
 ----------------------------
 
+``make handoff`` of release 1.4 writes the report from the ECO's layout.
+The ECO touched no clock net, and its report equals release 1.3's but for
+ring_clk's latest register arrival, 78.3 ps against 78.2 ps. Nothing but
+the 20 rerouted signal nets changed, so that 0.1 ps is their coupling to
+ring_clk's leaf wires in the ring node (run record ``release-1.4.rst``). The figures below are release 1.3's.
+
 Figures are from the hand-off report of release 1.3's layout, which ``make
 handoff`` writes at the slow corner from the hand-off's SS parasitics (the
 release run on a clean clone, whose final DEF and netlist equal trial build

@@ -6,11 +6,14 @@ SRAM macros, three asynchronous clocks and two modes, functional (``func``)
 and scan shift (``shift``). Behaviour at the ports is defined in the
 interface page, and the plan behind the figures is in the specification.
 
-Figures that name build ``ufp`` are of release 1.3, from the release run
-on a clean clone and its whole sign-off (run record ``release-1.3.rst``;
-trial build ``r13c`` equals its layout byte for byte); release 1.2's
-figures (run record ``release-1.2.rst``) are given beside them where they
-differ. Figures that name build ``e`` were read from that build of commit
+The views are those of release 1.4, the metal-only ECO on release 1.3's
+layout (build ``ufp/eco2`` of the release run, run record
+``release-1.4.rst``). The ECO changed the wires of 20 signal nets and no
+cell, clock net, pin or supply, so every figure below that names build
+``ufp`` (release 1.3, from its release run and whole sign-off, run record
+``release-1.3.rst``) holds for release 1.4 as well unless a release 1.4
+figure is given beside it; release 1.2's figures (run record
+``release-1.2.rst``) are given where they differ. Figures that name build ``e`` were read from that build of commit
 ``4cb6544``, whose outline and pins were those of releases 1.0 to 1.2.
 
 Views

@@ -60,7 +60,9 @@ the ring node's held copy of the set that the core takes on ``capture``).
 
 In each of the six the new next state is the old one inverted while the
 reset is asserted, so one XOR2 with the active-high reset or one XNOR2 with
-the active-low one gives it. Bits 0, 4 and 5 keep their logic. The
+the active-low one gives it. Bits 0, 4 and 5 keep their logic. No gate is
+left without a load: each old next-state net now drives its spare cell
+instead of the register. The
 derivation (``scripts/eco_spares.py``, ``make eco2-spares``) printed::
 
    eco_spares: 6 registers changed, 6 spare cells, 11 released nets taken

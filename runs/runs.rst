@@ -407,3 +407,14 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers, drc pass
      - 17,587
      - ``eco2-spares.rst``
+   * - ``release`` (1.4)
+     - ``c8d5120``, clean clone, empty ``build/``
+     - ``make signoff`` (release 1.3 and ECO 2), then sign-off ``--release``
+       of both
+     - 36.1 (sign-off, both)
+     - 0
+     - 13.3 (sign-off, both)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``release-1.4.rst``
