@@ -13,7 +13,7 @@ top = "ufp_restart_tb"
 files = ["build/ufp/eco2/src/tb/ufp_tb_pkg.sv", "tests/restart/ufp_restart_tb.sv"]
 plusargs = ["+reset=mem", "+reset=core"]
 
-# a metal-only change of release 1.3's final layout (specification, Metal-only ECO)
+# a metal-only change of release 1.3's final layout (specification, ECO 2)
 [frozen]
 start = "build/ufp/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
@@ -35,7 +35,7 @@ figure = "cells_moved"
 max = 0
 
 # four nets for each of the six registers: its old next state, its new one, the reset that the spare
-# cell also reads and the tie net that the spare leaves (specification, Metal-only ECO)
+# cell also reads and the tie net that the spare leaves (specification, ECO 2)
 [[goal]]
 figure = "nets_rerouted"
 max = 24
