@@ -1,3 +1,4 @@
+# DDR5-6400 grade, the base part
 set core_period 941.18
 set mem_period 1250.0
 set ring_period 10000.0

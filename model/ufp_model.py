@@ -37,9 +37,9 @@ CORE_PERIOD_NS = 0.94118
 MEM_PERIOD_NS = 1.25
 RING_PERIOD_NS = 10.0
 ERROR_FIRST = 2
-ERROR_LAST = 24
+ERROR_LAST = 28
 ERROR_SURE_MISS = 60
-WINDOW_DEFAULT = 36
+WINDOW_DEFAULT = 42
 FRAMES_OPEN = 8
 
 # A flit becomes visible on the core side at most VISIBLE_MAX core cycles
@@ -296,7 +296,7 @@ class Register:
 
 REGISTERS = [
     Register("IDENT", 0x00, "RO", 0x00554650, 0xFFFFFFFF),
-    Register("WINDOW", 0x04, "RW", 36, 0x3F),
+    Register("WINDOW", 0x04, "RW", 42, 0x3F),
     Register("IDLE_TIMEOUT", 0x08, "RW", 0x10101010, 0xFFFFFFFF),
     Register("GATE_FORCE", 0x0C, "RW", 0, 0xF),
     Register("FRAME_POLICY", 0x10, "RW", 0x8, 0xF),

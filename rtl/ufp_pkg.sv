@@ -62,7 +62,7 @@ package ufp_pkg;
   localparam logic [7:0] REG_POISONED = 8'h2C;
   localparam logic [7:0] REG_FRAMING_ERRORS = 8'h30;
   localparam logic [31:0] IDENT_VALUE = 32'h0055_4650;
-  localparam logic [5:0] WINDOW_DEFAULT = 6'd36;
+  localparam logic [5:0] WINDOW_DEFAULT = 6'd42;
   localparam logic [31:0] IDLE_TIMEOUT_DEFAULT = 32'h1010_1010;
   localparam logic [3:0] RUN_LIMIT_DEFAULT = 4'd8;
 

@@ -1,6 +1,15 @@
 include = ["signoff/ufp.limits.toml", "signoff/ufp_settings.toml"]
 design = "design.json"
 
+# modes of the DDR5-6400 grade
+[[mode]]
+name = "func"
+sdc = ["constraints/ufp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ufp_shift.sdc"]
+
 [files]
 synth = "build/ufp/synth/ufp.v"
 def = "build/ufp/8_final.def"

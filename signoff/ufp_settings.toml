@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/ufp_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ufp_shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"

@@ -37,7 +37,7 @@ package ufp_tb_pkg;
   localparam bit [7:0] REG_POISONED = 8'h2C;
   localparam bit [7:0] REG_FRAMING_ERRORS = 8'h30;
   localparam bit [31:0] IDENT_VALUE = 32'h0055_4650;
-  localparam bit [31:0] WINDOW_RESET = 32'd36;
+  localparam bit [31:0] WINDOW_RESET = 32'd42;
   localparam bit [31:0] IDLE_TIMEOUT_RESET = 32'h1010_1010;
   localparam bit [31:0] GATE_FORCE_RESET = 32'd0;
   localparam bit [31:0] FRAME_POLICY_RESET = 32'h8;

@@ -68,6 +68,27 @@ FAULTS = {
         "ufp_replay.sv",
         [("(POINTER_BITS'(offset) < unacked)", "(POINTER_BITS'(offset) <= unacked)")],
         "replay", "replay start flit with no replay asked"),
+    # the window's reset value of 42 in the ring node and the core's copy, and the 28-cycle verdict
+    "core-window-36": (
+        "the core's copy of WINDOW resets to 36 while the ring node resets to 42",
+        "ufp_config_sync.sv",
+        [("cfg_window <= WINDOW_DEFAULT;", "cfg_window <= 6'd36;")],
+        "reset_core", "core works with WINDOW 36 after a core reset"),
+    "core-window-30": (
+        "the core's copy of WINDOW resets to 30, too short for a verdict 28 cycles late",
+        "ufp_config_sync.sv",
+        [("cfg_window <= WINDOW_DEFAULT;", "cfg_window <= 6'd30;")],
+        "reset_core", "cycles after a read taken after a core reset, before the ring sends its set, not carried"),
+    "ring-window-36": (
+        "the ring node's WINDOW resets to 36 while the core's copy resets to 42",
+        "ufp_ring_node.sv",
+        [("window <= WINDOW_DEFAULT;", "window <= 6'd36;")],
+        "reset_ring", "WINDOW reads 36 after a ring reset"),
+    "window-long": (
+        "every window lasts eight cycles longer than WINDOW",
+        "ufp_tracker.sv",
+        [("entry_timer[i] <= window_load;", "entry_timer[i] <= window_load + 6'd8;")],
+        "poison", "read marked the first read"),
 }
 
 
