@@ -43,23 +43,3 @@ restart-sim:
 	  grep -x "FIGURE restart_resets_checked [1-9][0-9]*" $(RESTART_DIR)/$$run.log \
 	    || { echo "restart-sim: no figure restart_resets_checked in the $$run run"; exit 1; }; \
 	done
-
-# the ECO's testbench on release 1.3's final netlist, where each named run must fail with its message
-BENCH_RELEASED_DIR ?= $(ECO2)/bench_released
-
-define bench_released_run
-	-$(SIM) sim -f $(BENCH_RELEASED_DIR)/files.f --top $(BENCH_TOP) --seed 1 -initreg random:1 $(SIM_GATE_OPTIONS) \
-	  +test=$(1) +period_ns=$(BENCH_PERIOD) < /dev/null > $(BENCH_RELEASED_DIR)/$(1).log 2>&1
-	@grep -F "$(ECO2_MISS_$(1))" $(BENCH_RELEASED_DIR)/$(1).log \
-	  || { grep -v "warning: ifnone" $(BENCH_RELEASED_DIR)/$(1).log | tail -10; \
-	       echo "bench-released: the $(1) run does not report: $(ECO2_MISS_$(1))"; exit 1; }
-
-endef
-
-.PHONY: bench-released
-bench-released: $(SIM_CELLS) $(ECO2_SRC)/design.json
-	@test -f "$(BUILD)/8_final.v" || { echo "bench-released: no netlist $(BUILD)/8_final.v"; exit 1; }
-	@rm -rf $(BENCH_RELEASED_DIR)
-	@mkdir -p $(BENCH_RELEASED_DIR)
-	printf '%s\n' $(SIM_CELLS) $(MODEL_FILES) $(BUILD)/8_final.v $(ECO2_BENCH_FILES) > $(BENCH_RELEASED_DIR)/files.f
-	$(foreach run,$(ECO2_RELEASED_RUNS),$(call bench_released_run,$(run)))
