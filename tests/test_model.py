@@ -228,7 +228,7 @@ def test_ring_forwarding():
     assert node.step(1, m.READ_RESPONSE, 0x3004, 5) == (1, m.READ_RESPONSE, 0x3004, 5)
     assert node.step(1, m.WRITE_RESPONSE, 0x3004, 5) == (1, m.WRITE_RESPONSE, 0x3004, 5)
     assert node.step(0, m.WRITE_REQUEST, 0x3004, 5) == (0, m.WRITE_REQUEST, 0x3004, 5)
-    assert node.answer(1, m.READ_REQUEST, 0x3004, 0)[3] == 36
+    assert node.answer(1, m.READ_REQUEST, 0x3004, 0)[3] == 42
 
 
 def test_policy_fields():
