@@ -1,6 +1,7 @@
 # DDR5-7200 grade: core_clk and mem_clk 9/8 as fast as the base grade's, at the same ratio (1.328125)
+# periods no longer than the grade's limits, 0.8366 and 1.1111 ns
 set core_period 836.60
-set mem_period 1111.11
+set mem_period 1111.10
 set ring_period 10000.0
 
 # scan enable
