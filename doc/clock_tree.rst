@@ -60,11 +60,17 @@ with ``region response: no gate u_gate_response with sinks``.
 Release 1.3 against the plan
 ----------------------------
 
-``make handoff`` of release 1.4 writes the report from the ECO's layout.
-The ECO touched no clock net, and its report equals release 1.3's but for
-ring_clk's latest register arrival, 78.3 ps against 78.2 ps. Nothing but
-the 20 rerouted signal nets changed, so that 0.1 ps is their coupling to
-ring_clk's leaf wires in the ring node (run record ``release-1.4.rst``). The figures below are release 1.3's.
+The report is written from the layout of the DDR5-6400 grade with its
+functional constraints. The DDR5-7200 grade has no layout before release
+1.6, and its tree is judged then against the same limits, which are
+absolute figures in both grades. The figures below are release 1.3's, and
+release 1.5's layout, made anew with release 1.3's flow and floorplan, gets
+its own from its release run. Release 1.4's report, written from its
+metal-only ECO on release 1.3's layout, equalled release 1.3's but for
+ring_clk's latest register arrival, 78.3 ps against 78.2 ps. The ECO
+touched no clock net and changed nothing but 20 signal nets, so that 0.1 ps
+is their coupling to ring_clk's leaf wires in the ring node (run record
+``release-1.4.rst``).
 
 Figures are from the hand-off report of release 1.3's layout, which ``make
 handoff`` writes at the slow corner from the hand-off's SS parasitics (the

@@ -6,24 +6,35 @@ SRAM macros, three asynchronous clocks and two modes, functional (``func``)
 and scan shift (``shift``). Behaviour at the ports is defined in the
 interface page, and the plan behind the figures is in the specification.
 
-The views are those of release 1.4, the metal-only ECO on release 1.3's
-layout (build ``ufp/eco2`` of the release run, run record
-``release-1.4.rst``). The ECO changed the wires of 20 signal nets and no
-cell, clock net, pin or supply, so every figure below that names build
-``ufp`` (release 1.3, from its release run and whole sign-off, run record
-``release-1.3.rst``) holds for release 1.4 as well unless a release 1.4
-figure is given beside it; release 1.2's figures (run record
-``release-1.2.rst``) are given where they differ. Figures that name build ``e`` were read from that build of commit
+The block is built from one RTL for two speed grades, the DDR5-6400 base
+part and DDR5-7200, whose core_clk and mem_clk are 9/8 as fast (Clocks).
+The views and every layout figure below are of the DDR5-6400 grade. The
+DDR5-7200 grade has no layout before release 1.6.
+
+Release 1.5 lays the DDR5-6400 grade out anew, with release 1.3's flow,
+floorplan and spare clusters, from RTL that carries ECO 2's change to the
+reset value of ``WINDOW``. Its figures are entered here from its release
+run. Until then the figures that name build ``ufp`` are release 1.3's, from
+its release run and whole sign-off (run record ``release-1.3.rst``), and
+release 1.2's (run record ``release-1.2.rst``) are given where they differ.
+Release 1.4, the metal-only ECO on release 1.3's layout (build ``ufp/eco2``
+of its release run, run record ``release-1.4.rst``), changed the wires of
+20 signal nets and no cell, clock net, pin or supply, so release 1.3's
+figures held for it unless a release 1.4 figure is given beside them.
+Figures that name build ``e`` were read from that build of commit
 ``4cb6544``, whose outline and pins were those of releases 1.0 to 1.2.
 
 Views
 -----
 
 ``make handoff`` writes the views to ``$(BUILD)/handoff/`` and reads each one
-back before it passes. They are views of release 1.3: the database, GDS and
-netlist of the final stage (``8_final``). The outline is new in release 1.3
-(Outline and pins, below); the pin edges and port budgets are those of the
-earlier releases.
+back before it passes. They are views of the DDR5-6400 grade's final stage
+(``8_final``): its database, GDS and netlist. The outline is release 1.3's,
+which release 1.5 keeps (Outline and pins, below), and the pin edges and
+port budget shares are those of the earlier releases. The DDR5-7200 grade
+gets views with its layout. Its functional constraints
+(``constraints/ufp_7200_func.sdc``) differ from the base grade's only in
+the periods of core_clk and mem_clk.
 
 .. list-table::
    :header-rows: 1
@@ -126,24 +137,31 @@ run).
 Spare cells
 ~~~~~~~~~~~
 
-Twenty clusters of spare cells stand in the rows for a metal-only ECO, each
+Twenty clusters of spare cells stand in the rows for metal-only ECOs, each
 in one row: three INVx2, three BUFx2, two NAND2x1, two NOR2x1, AOI21x1,
 OAI21x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1, two DFFHQNx1, a TIEHIx1 and a
 TIELOx1, all regular threshold. ``doc/spare_map.csv`` gives each cluster's
-centre, row orientation and cells by instance name; every row place is
-within 25 um of a cluster centre (19.5 um at most). Every data input of a
-cluster is on its net ``spare_NN_tie``, driven by the cluster's TIELOx1, and
-the outputs are open. Each spare flop's clock pin is on the leaf tree of the
-regional gate of the flops around it, so it is clocked and timed like them,
-and it has no scan pin. An ECO that uses a spare cuts its input from the tie
-net and routes its output; the metal above the cells' pins is free to do
-so, because the spares stand in ordinary rows.
+centre, row orientation and cells by instance name, and is written from
+each release's final layout (``make spare-map``). Every row place is within
+25 um of a cluster centre. Every data input of a cluster is on its net
+``spare_NN_tie``, driven by the cluster's TIELOx1, and the outputs are
+open. Each spare flop's clock pin is on the leaf tree of the regional gate
+of the flops around it, so it is clocked and timed like them, and it has no
+scan pin. An ECO that uses a spare cuts its input from the tie net and
+routes its output; the metal above the cells' pins is free to do so,
+because the spares stand in ordinary rows.
 
-Release 1.4 (ECO 2) uses six of them, one XOR2x1 or XNOR2x1 for each
-register bit whose reset value changed, listed by pin and net in
-``eco/eco2_spares.csv``:
+In release 1.5 all 400 spare cells are unused: every one is tied, open and
+in place, and every cluster has all of its cells. The spare check's figures
+on release 1.5's layout, and the largest distance from a row place to a
+cluster centre in it, are entered here from its release run (release 1.3:
+400 cells in place, 19.5 um at most).
 
-.. list-table::
+Release 1.4 (ECO 2) had used six of them on release 1.3's layout, one
+XOR2x1 or XNOR2x1 for each register bit whose reset value changed, listed
+by pin and net in ``eco/eco2_spares.csv`` of commit ``c8d5120``:
+
+.. list-table:: Spare cells used by release 1.4
    :header-rows: 1
 
    * - Spare cell
@@ -175,13 +193,10 @@ register bit whose reset value changed, listed by pin and net in
      - old next state, ring reset buffer (active low)
      - 15.1 um
 
-394 spare cells remain, all tied, open and in place: every cell of the other
-17 clusters, and all but the XOR2x1 and the XNOR2x1 of clusters
-``spare_11``, ``spare_17`` and ``spare_18``. The spare map is unchanged, so
-it still lists the used cells, and the ECO's file tells which are used.
-Clusters ``spare_11``, ``spare_17`` and ``spare_18``, the nearest to the
-ring node and the configuration registers, have no XOR2 or XNOR2 left for a
-later ECO there.
+In release 1.4 the other 394 spare cells stayed tied, open and in place,
+and clusters ``spare_11``, ``spare_17`` and ``spare_18`` had no XOR2 or
+XNOR2 left. Release 1.5 resets ``WINDOW`` to 42 in the RTL, so it needs
+none of these spares.
 
 Routing
 -------
@@ -195,31 +210,60 @@ wire across it and reaches each pin from outside the edge.
 Clocks
 ------
 
-.. list-table::
+The three clocks are asynchronous to one another. core_clk is the main
+clock, and in the DDR5-7200 grade core_clk and mem_clk are both 9/8 as fast
+as in the base grade, at the same ratio. Every bound that these notes and
+the interface page count in cycles therefore holds in both grades, and the
+table gives each grade's clocks and the times that follow from them.
+
+.. list-table:: Clocks and times of each grade
    :header-rows: 1
 
-   * - Clock
-     - Period in ``func``
-     - Period in ``shift``
-     - Relation
-   * - ``core_clk``
+   * - Figure
+     - DDR5-6400 (``ufp``)
+     - DDR5-7200 (``ufp_7200``)
+   * - ``core_clk`` in ``func``
      - 941.18 ps (1.0625 GHz)
-     - 10 ns
-     - main
-   * - ``mem_clk``
+     - 836.60 ps (1.1953125 GHz)
+   * - ``mem_clk`` in ``func``
      - 1250 ps (800 MHz)
-     - 10 ns
-     - asynchronous to both others
-   * - ``ring_clk``
+     - 1111.11 ps (900 MHz)
+   * - ``ring_clk`` in ``func``, and every clock in ``shift``
      - 10 ns (100 MHz)
-     - 10 ns
-     - asynchronous to both others
+     - 10 ns (100 MHz)
+   * - upstream link
+     - 8 lanes at 32 Gb/s
+     - 8 lanes at 36 Gb/s
+   * - outside time of ``phy_*`` (Port budgets)
+     - 424 ps
+     - 376.5 ps
+   * - outside time of ``rsp_*``, ``crd_*``, ``ack_*``
+     - 376 ps
+     - 334.6 ps
+   * - outside time of ``rd_*``, ``err_*``
+     - 625 ps
+     - 555.6 ps
+   * - outside time of ``ring_*``, and of ``scan_in`` and ``scan_out`` in
+       ``shift``
+     - 4 ns
+     - 4 ns
+   * - late verdict, 2 to 28 mem_clk cycles after the read's second beat
+       (Late ECC verdicts)
+     - 2.5 to 35 ns
+     - 2.2 to 31.1 ns
+   * - tag reuse distance at the default ``WINDOW``
+     - 44.5 ns
+     - 39.6 ns
+   * - host acknowledgment, within 256 flits at the link rate
+       (Acknowledgments)
+     - 512 ns
+     - 455 ns
 
 Every path between two clocks is a synchronized crossing, bounded inside the
 block by a maximum delay of one core_clk period and cut for hold. The chip
 needs no relation between the three clocks and no exception of its own.
-Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock, with 5%
-on-chip variation on cells and nets and 10% on the SRAMs.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock in both
+grades, with 5% on-chip variation on cells and nets and 10% on the SRAMs.
 
 The clock tree inside the block has its own insertion delay, which the
 timing models carry as clock tree arcs. The measured tree, trunk arrivals,
@@ -240,33 +284,28 @@ and each output loaded with 5 fF. Minimum delays are 0 on every port.
    * - Interface
      - Clock
      - Outside share
-     - Outside time in ``func``
    * - ``phy_*``
      - core_clk
      - 45%
-     - 424 ps
    * - ``rsp_*``, ``crd_*``, ``ack_*``
      - core_clk
      - 40%
-     - 376 ps
    * - ``rd_*``, ``err_*``
      - mem_clk
      - 50%
-     - 625 ps
    * - ``ring_*``
      - ring_clk
      - 40%
-     - 4 ns
    * - ``scan_in``, ``scan_out``
      - clock of the chain
-     - 40%
-     - 4 ns (shift)
+     - 40% (``shift``)
 
-In ``shift`` every port keeps its functional share of the 10 ns clocks. The
-reset pins are asynchronous. Inside the block each is bounded to one
-core_clk period from the pin to the flops that it clears, and the chip needs
-no timing relation between a reset and a clock. ``scan_en`` is a constant in both
-modes, so neither mode times it.
+The outside times of each grade are in the table of Clocks.
+In ``shift`` every port keeps its functional share of the shift clocks.
+The reset pins are asynchronous. Inside the block each is bounded to one
+core_clk period from the pin to the flops that it clears, and the chip
+needs no timing relation between a reset and a clock. ``scan_en`` is a
+constant in both modes, so neither mode times it.
 
 Resets
 ------
@@ -323,30 +362,42 @@ Late ECC verdicts
 The block marks a read bad when the controller's late ECC verdict
 (``err_valid`` with ``err_tag``) matches it within its error window, which
 lasts ``WINDOW`` core cycles from the read's visibility on the core side.
-From release 1.4 ``WINDOW`` (ring address 0x04) resets to 42 (0x2A), in the
-ring node's register and in the core's copy, and the reset value covers a
-verdict up to 28 mem_clk cycles (35 ns) after the read's second beat. Reads
-may therefore flow before software writes the register. Release 1.3 reset
-it to 36, sized for verdicts within 24 cycles. Software that writes
-``WINDOW`` must write at least 42 to keep that cover.
+``WINDOW`` (ring address 0x04) resets to 42 (0x2A) in the ring node's
+register and in the core's copy, and the reset value covers a verdict up to
+28 mem_clk cycles after the read's second beat in both grades. Reads may
+therefore flow before software writes the register. Release 1.3 reset it
+to 36, sized for verdicts within 24 cycles, and release 1.4 changed the
+value as a metal-only ECO. Software that writes ``WINDOW`` must
+write at least 42 to keep that cover.
 
-The controller must keep these rules, which the block does not check.
+The controller must keep these rules, which the block does not check. The
+table of Clocks gives their times in each grade.
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - Bound
-   * - a verdict arrives 2 to 28 mem_clk cycles after the read's second beat
-     - 2.5 to 35 ns
+   * - a verdict arrives after the read's second beat
+     - 2 to 28 mem_clk cycles
    * - a tag is not reused within ``WINDOW`` core cycles plus 4 mem_clk
        cycles of the second beat of the read that last carried it
-     - 36 mem_clk cycles (44.5 ns) at the default window
+     - 36 mem_clk cycles at the default window, rounded up
 
 A later verdict may be dropped and counted in ``LATE_ERRORS``, and a tag
 reused sooner can let one verdict mark both reads. The interface page, Late
 errors, gives the bounds at the ports, and the specification, Error window,
 derives the default.
+
+Acknowledgments
+---------------
+
+The replay buffer keeps the last 256 flits sent, and a flit's slot frees
+only when the host acknowledges it. The host must therefore acknowledge a
+flit within the link time of 256 flits after the block sent it (table of
+Clocks). A later acknowledgment loses no data, but the block holds new flits
+back while 256 are unacknowledged, and the link idles. The interface page,
+Acknowledgments and replay, gives the rules for acknowledgments and replays.
 
 Power grid
 ----------
@@ -399,8 +450,11 @@ the testbench's sustained workload on the final netlist, with parasitics
 extracted from the routed layout. Sign-off adds the specification's power to
 each SRAM instance: 5 mW for each of the four 256x128 macros, 2 mW for each
 of the four 64x64 macros and 1 mW for each of the two 64x28 macros, 30 mW in
-all. Both nets are fed at every M9 strap over its whole length. The limit of 2% on each net is the block's own share: the
-chip's grid adds its drop above the pins.
+all. The DDR5-7200 grade's limits take 9/8 of each (33.75 mW in all),
+because its macros are clocked 9/8 as fast, and its drop is analysed with
+its layout. Both nets are fed at every M9 strap over its whole length. The
+limit of 2% on each net is the block's own share: the chip's grid adds its
+drop above the pins.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +535,10 @@ Timing at sign-off
 What was not checked
 --------------------
 
+* The DDR5-7200 grade is checked in release 1.5 only by sign-off's lock,
+  design and bench checks and by the early checks of its constraints on its
+  synthesized netlist. It has no layout, views or timing figures before
+  release 1.6.
 * The views were read back by the tools but not used in a chip: no chip
   floorplan placed the abstract, and no chip-level timing compared the
   models with flat timing of the netlist.

@@ -27,7 +27,7 @@ clock edge where both are high.
      - in
      - 1
      -
-     - main clock, 1.0625 GHz, from the transmit PHY's PLL
+     - main clock, from the transmit PHY's PLL
    * - ``core_rst_n``
      - in
      - 1
@@ -37,7 +37,7 @@ clock edge where both are high.
      - in
      - 1
      -
-     - DDR5 controller clock, 800 MHz
+     - DDR5 controller clock
    * - ``mem_rst_n``
      - in
      - 1
@@ -47,7 +47,7 @@ clock edge where both are high.
      - in
      - 1
      -
-     - register ring clock, 100 MHz
+     - register ring clock
    * - ``ring_rst_n``
      - in
      - 1
@@ -205,6 +205,55 @@ Outputs hold their last value between transfers: while ``phy_valid`` is low,
 ``phy_data`` and ``phy_last`` keep the last beat sent (zero after a core
 reset). The ring outputs always carry the packet fields passed on from the
 inputs one cycle earlier, whether or not the packet is valid.
+
+Speed grades
+------------
+
+The block is built from one RTL for two speed grades, the DDR5-6400 base
+part and DDR5-7200 (specification, Speed grades). core_clk and mem_clk are
+both 9/8 as fast in the DDR5-7200 grade and keep their ratio, so every bound
+that this page counts in cycles holds unchanged in both grades. The table
+gives each grade's clocks and the times of those bounds at the default
+``WINDOW``. The times given for the ring hold in both grades, because
+ring_clk is the same in both and a faster core_clk only shortens them.
+
+.. list-table:: Clocks and times of each grade
+   :header-rows: 1
+
+   * - Figure
+     - DDR5-6400
+     - DDR5-7200
+   * - ``core_clk``
+     - 1.0625 GHz (941.18 ps)
+     - 1.1953125 GHz (836.60 ps)
+   * - ``mem_clk``
+     - 800 MHz (1250 ps)
+     - 900 MHz (1111.11 ps)
+   * - ``ring_clk``
+     - 100 MHz
+     - 100 MHz
+   * - upstream link
+     - 8 lanes at 32 Gb/s
+     - 8 lanes at 36 Gb/s
+   * - late verdict, 2 to 28 mem_clk cycles after the second beat (Late
+       errors)
+     - 2.5 to 35 ns
+     - 2.2 to 31.1 ns
+   * - ``WINDOW`` at reset, 42 core cycles
+     - 39.5 ns
+     - 35.1 ns
+   * - verdict always dropped, ``WINDOW`` core cycles plus 6 mem_clk cycles
+       after the second beat
+     - 47.0 ns
+     - 41.8 ns
+   * - tag reuse distance, ``WINDOW`` core cycles plus 4 mem_clk cycles
+       after the second beat
+     - 44.5 ns
+     - 39.6 ns
+   * - host acknowledgment, within 256 flits at the link rate
+       (Acknowledgments and replay)
+     - 512 ns
+     - 455 ns
 
 Flits
 -----
@@ -399,11 +448,12 @@ mem_clk cycles of the second beat of the read that last carried it. That is
 the dropped bound less the earliest verdict (2 mem_clk cycles), so a verdict
 for the new read always comes after the old read's window has closed, and the
 old read's latest verdict arrives before the new read is visible. At the
-default window the distance is 44.5 ns (42 × 0.941 ns + 5 ns), or 36 mem_clk
-cycles. The block does not check the rule. A controller that reuses a tag
-sooner can have one verdict mark both reads, so a good read may be sent marked
-bad. The 24 mem_clk cycles that release 1.3 gave for this rule were too few
-even for its own window of 36, for which the rule gives 32 mem_clk cycles.
+default window the distance is 36 mem_clk cycles, rounded up, in both
+grades. The block does not check the rule. A controller that reuses a tag
+sooner can have one verdict mark both reads, so a good read may be sent
+marked bad. The 24 mem_clk cycles that release 1.3 gave for this rule were
+too few even for its own window of 36, for which the rule gives 32 mem_clk
+cycles.
 
 ``POISONED`` counts each bad flit once, when its frame's closing flit is first
 sent. The assembly region, which holds the windows, never stops its clock
@@ -434,6 +484,12 @@ Acknowledgments and replay
 ``ack_valid`` qualifies one acknowledgment word a cycle. ``ack_count`` frees
 that many of the oldest unacknowledged flits. When ``ack_replay`` is also set,
 the freeing comes first, and the block then resends from ``ack_seq``.
+
+The replay buffer holds 256 flits, and a flit's slot frees only with its
+acknowledgment. The host must therefore acknowledge a flit within the link
+time of 256 flits after the block sent it (Speed grades). A later
+acknowledgment loses no data, but new flits wait while 256 are
+unacknowledged (Sending order), and the link idles.
 
 * An ``ack_count`` larger than the number of unacknowledged flits is ignored
   whole and counted in ``IGNORED``.

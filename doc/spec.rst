@@ -4,17 +4,19 @@ Portalegre-UFP specification
 Portalegre-UFP (``ufp``) is the upstream frame packer of an OMI DDR5 memory
 buffer chip. It takes 256-bit read data from the DDR5 controller, 56-bit
 response headers and credit returns from the rest of the chip, and packs them
-into 64-byte flits for the single 8-lane, 32 Gb/s upstream port. Every flit is
+into 64-byte flits for the single 8-lane upstream port. Every flit is
 kept in a replay buffer until the host acknowledges it, and a late ECC verdict
 from the controller is carried to the host as a bad-data bit in the control
 flit that closes the data's frame.
 
 The block is one flat level of about 39,000 placed instances and ten SRAM
-macros in ASAP7, clocked at 1.0625 GHz. The ports, the flit format, the
-registers and the behaviour at resets are defined in the interface page; the
-split into RTL modules is in the microarchitecture page. This page gives the
-plan behind them: pipeline, clocks, floorplan, power and the sizes and
-margins that follow from the targets.
+macros in ASAP7. One RTL serves two speed grades, the DDR5-6400 base part
+and a DDR5-7200 grade whose core_clk and mem_clk run 9/8 as fast (Speed
+grades). The ports, the flit format, the registers and the behaviour at
+resets are defined in the interface page; the split into RTL modules is in
+the microarchitecture page. This page gives the plan behind them: pipeline,
+clocks, floorplan, power and the sizes and margins that follow from the
+targets.
 
 Units
 -----
@@ -48,6 +50,113 @@ Units
      - ring node on ring_clk, configuration and status crossings
      - register file, held copies
 
+Speed grades
+------------
+
+The block is built from one RTL for two speed grades of the buffer chip,
+the DDR5-6400 base part and DDR5-7200. In the DDR5-7200 grade core_clk and
+mem_clk are both 9/8 as fast, so the ratio of their frequencies stays
+1.328125 and the PHY still holds ``phy_ready`` low one cycle in 17. Every
+rule that these pages count in cycles therefore holds unchanged in both
+grades: the ``WINDOW`` default of 42 core cycles, the bounds on late
+verdicts and the tag reuse distance of the interface page, the two fixed
+latencies, the FIFO and tracker thresholds and ``TRACKED_FLITS`` = 48.
+ring_clk and the clocks of ``shift`` are the same in both grades.
+
+What changes between the grades is time. A figure in ns that follows from
+core_clk or mem_clk is 8/9 as long in the DDR5-7200 grade, and so are the
+regions' idle timeouts, because software sets them in core cycles. Port
+budgets are shares of each grade's periods. The setup and hold
+uncertainties, the clock tree limits, the SLVT share, the share of flops
+behind a regional gate and the IR drop limit are the same absolute figures
+in both grades. The table gives each grade's figures, and the rest of this
+page counts in cycles or names the grade.
+
+.. list-table:: Clocks and figures of each grade
+   :header-rows: 1
+
+   * - Figure
+     - DDR5-6400
+     - DDR5-7200
+   * - sign-off configuration
+     - ``ufp``
+     - ``ufp_7200``
+   * - core_clk in ``func``
+     - 1.0625 GHz, 941.18 ps
+     - 1.1953125 GHz, 836.60 ps
+   * - mem_clk in ``func``
+     - 800 MHz, 1250 ps
+     - 900 MHz, 1111.11 ps
+   * - ring_clk, and every clock in ``shift``
+     - 100 MHz, 10 ns
+     - 100 MHz, 10 ns
+   * - upstream link
+     - 8 lanes at 32 Gb/s, 500 million flits/s
+     - 8 lanes at 36 Gb/s, 562.5 million flits/s
+   * - port, one flit every two core cycles
+     - 531 million flits/s
+     - 598 million flits/s
+   * - read data, one beat every mem_clk cycle
+     - 800 million beats/s
+     - 900 million beats/s
+   * - latest late verdict, 28 mem_clk cycles after the second beat
+     - 35 ns
+     - 31.1 ns
+   * - ``WINDOW`` default, 42 core cycles
+     - 39.5 ns
+     - 35.1 ns
+   * - replay buffer, 256 flits at the link rate
+     - 512 ns
+     - 455 ns
+   * - ``phy_`` budget outside and inside the block (45% of core_clk)
+     - 424 and 517 ps
+     - 376.5 and 460.1 ps
+   * - ``rsp_``, ``crd_``, ``ack_`` budget (40% of core_clk)
+     - 376 and 565 ps
+     - 334.6 and 502.0 ps
+   * - ``rd_``, ``err_`` budget (50% of mem_clk)
+     - 625 and 625 ps
+     - 555.6 and 555.6 ps
+   * - ``ring_`` budget (40% of ring_clk)
+     - 4 and 6 ns
+     - 4 and 6 ns
+   * - regional gate enable path, time left after the gate's early clock
+     - about 650 ps
+     - about 545 ps
+   * - SRAM power that sign-off adds (256x128, 64x64, 64x28 macro)
+     - 5, 2 and 1 mW, 30.0 mW in all
+     - 5.625, 2.25 and 1.125 mW, 33.75 mW in all
+   * - layout and full sign-off
+     - from release 1.0
+     - from release 1.6
+
+The regional gate's enable path loses all of the 104.6 ps by which the
+core_clk period shrinks, since the gate's early clock keeps the same
+absolute lead (Clock plan). The SRAM power that sign-off adds scales with
+the clocks, and so does the rest of the workload power at the same activity
+per cycle. The DDR5-7200 grade's power goals are therefore at most (80.0 −
+30.0) × 9/8 + 33.75 = 90.0 mW at the typical corner on the sustained
+workload and at most 5.7 × 9/8, rounded to 6.4 mW, idle at the slow corner
+(the base grade's targets are in Targets). Standard-cell leakage depends on
+the cells and not on the clock, so its leakage target is set from its trial.
+
+Each grade has its own sign-off configuration with its own limits, its
+functional constraints (``constraints/ufp_func.sdc`` and
+``constraints/ufp_7200_func.sdc``) and its design description
+(``design.json`` and ``design_7200.json``). The constraints differ only in
+the two functional periods, and the limits in those periods and the SRAM
+power above. The testbench must take core_clk's period from the grade and
+derive mem_clk's from it by the fixed ratio in every run, with at most a
+shift of mem_clk's phase, so that no run can pair one grade's core_clk
+with the other's mem_clk.
+
+Release 1.5 lays out the DDR5-6400 grade only. The DDR5-7200 grade is
+checked in it by sign-off's lock, design and bench checks and by the early
+checks of its constraints on its synthesized netlist (``make
+signoff-7200``, part of ``make signoff`` and of CI). Its layout is judged
+from release 1.6, which brings the timing push that the faster clocks need,
+and the power goals above belong to that release and are not limits.
+
 Pipeline and latency
 --------------------
 
@@ -70,14 +179,15 @@ final XOR, so a late match adds two XOR levels to the fold, not a tree.
 Throughput
 ----------
 
-The port carries one flit every two cycles, 531 million flits per second,
-against the link's 32 Gb/s times 8 lanes, or 500 million flits per second of
-payload. ``phy_ready`` paces the block to the link.
+The port carries one flit every two core cycles, and the link takes 16 of
+every 17 of them in both grades (Speed grades gives the rates).
+``phy_ready`` paces the block to the link.
 
-The controller supplies at most one beat per mem_clk cycle, 800 million beats
-per second, which is 753 beats per 1000 core cycles. A run opens as soon as
-its data is visible, so at the full read rate runs hold three or four flits
-and control flits between them carry the queued headers and credits. Runs of
+The controller supplies at most one beat per mem_clk cycle, which is 753
+beats per 1000 core cycles at the ratio of the two clocks. A run opens as
+soon as its data is visible, so at the full read rate runs hold three or
+four flits and control flits between them carry the queued headers and
+credits. Runs of
 eight with one control flit between them would carry 889 data beats per 1000
 cycles, 18% above the read rate, so reads never wait for the port. The
 sustained run that the throughput targets refer to holds ``phy_ready`` high;
@@ -136,12 +246,16 @@ testbench, run with the error 28 mem_clk cycles late on the patched RTL
 window at 36 with the clock gates free and with headers queued, one below
 the estimate, so 42 leaves six cycles.
 
+The times in this derivation are the base grade's. Each of its terms is a
+number of core_clk or mem_clk cycles, and both clocks are 9/8 as fast in the
+DDR5-7200 grade, so the derivation gives the same window and margin there.
+
 .. list-table:: Default window
    :header-rows: 1
 
    * - Figure
      - Release 1.3
-     - Release 1.4
+     - From release 1.4
    * - latest verdict after the second beat
      - 24 mem_clk cycles (30 ns)
      - 28 mem_clk cycles (35 ns)
@@ -159,10 +273,11 @@ the estimate, so 42 leaves six cycles.
      - about 32 mem_clk cycles
 
 ``WINDOW`` is loaded from the ring, but reads flow before software writes
-it, so the reset value must cover the latest verdict by itself. The ring
-node's register and the core's copy take the same reset value. Release 1.4
-is a metal-only ECO on the routed database of release 1.3 that changes this
-value in both registers and nothing else in the function.
+it, so the reset value must cover the latest verdict by itself. The RTL
+resets ``WINDOW`` to 42 in the ring node's register and in the core's copy,
+both from ``WINDOW_DEFAULT`` in ``ufp_pkg``. Release 1.4 made that change
+as a metal-only ECO on release 1.3's layout (ECO 2, below), and from
+release 1.5 it is part of the RTL and of the layout.
 
 Clocks and modes
 ----------------
@@ -172,30 +287,23 @@ Clocks and modes
 
    * - Clock
      - Source
-     - Period in func
-     - Period in shift
      - Relation
    * - ``core_clk``
      - PHY PLL, south edge
-     - 941.18 ps
-     - 10 ns
      - main
    * - ``mem_clk``
      - DDR5 controller, north edge
-     - 1250 ps
-     - 10 ns
      - asynchronous
    * - ``ring_clk``
      - register ring, east edge
-     - 10 ns
-     - 10 ns
      - asynchronous
 
-Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock in both
-modes, with 5% on-chip variation on cells and nets (10% on the SRAM macros,
-whose views are typical only). In ``shift`` ``scan_en`` is held at 1, every
-clock gate is transparent through its test enable, and the three clocks stay
-asynchronous, so no scan chain crosses a clock domain.
+Speed grades gives each grade's periods in ``func`` and ``shift``. Setup
+uncertainty is 28 ps and hold uncertainty 8 ps on every clock in both modes
+and both grades, with 5% on-chip variation on cells and nets (10% on the
+SRAM macros, whose views are typical only). In ``shift`` ``scan_en`` is held
+at 1, every clock gate is transparent through its test enable, and the three
+clocks stay asynchronous, so no scan chain crosses a clock domain.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -206,24 +314,21 @@ Port budgets
    * - Interface
      - Edge
      - Outside the block
-     - Inside the block
    * - ``phy_``
      - south
-     - 45% of 941 ps (424 ps)
-     - 517 ps
+     - 45% of the core_clk period
    * - ``rd_``, ``err_``
      - north
-     - 50% of 1250 ps (625 ps)
-     - 625 ps
+     - 50% of the mem_clk period
    * - ``rsp_``, ``crd_``, ``ack_``
      - west
-     - 40% of 941 ps (376 ps)
-     - 565 ps
+     - 40% of the core_clk period
    * - ``ring_``
      - east
-     - 40% of 10 ns (4 ns)
-     - 6 ns
+     - 40% of the ring_clk period
 
+The rest of the period is inside the block. Speed grades gives both parts
+in ps for each grade.
 Port delays count from the mean clock arrival at the registers. Every port is
 driven by or captured in a register next to its pins, so the inside budget
 is one register and the wire to the pin.
@@ -306,12 +411,12 @@ core_clk flops sit behind a regional gate.
 
 Each gate's enable flop is a leaf of the ungated branch, placed beside its
 gate and driving nothing else. Because the gate's clock arrives early, about
-190 ps before the leaves, the enable path loses that much; it is a short wire
-with about 650 ps left. A region stops only when idle for its timeout, after
-its ready outputs went low one cycle earlier, and the replay region never
-stops while a flit is unacknowledged. mem_clk and ring_clk get ordinary trees
-from their edges. The mem_clk input register has a local clock gate on its
-accept enable.
+190 ps before the leaves, the enable path loses that much; it is a short
+wire with the rest of the period left (Speed grades). A region stops only
+when idle for its timeout, after its ready outputs went low one cycle
+earlier, and the replay region never stops while a flit is unacknowledged.
+mem_clk and ring_clk get ordinary trees from their edges. The mem_clk input
+register has a local clock gate on its accept enable.
 
 Each SRAM clock pin has a gate of its own (ICGx5, low threshold), placed in
 the free row place nearest the pin and held there, at most 10 um from it.
@@ -319,7 +424,10 @@ The gate is the last stage above its macro: the tree step hangs the gate's
 clock pin on the leaf tree of the macro's branch, on a chain of buffers or
 none, so that the macro's clock arrives near the mean latency of its
 registers less a lead of 10 ps. The gate's enable is the macro's own access
-enable, which has more than 90 ps to spare at the gate at the slow corner.
+enable, which has more than 90 ps to spare at the gate at the slow corner in
+the base grade's layout. The DDR5-7200 grade's core_clk period is shorter
+by more than that margin, so the grade's trial times these enables with
+the other paths.
 
 Floorplan
 ---------
@@ -387,20 +495,20 @@ span at least 60 um over the FIFO macros. Signal routing uses M1 to M7.
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.4 is planned as a metal-only ECO, so the floorplan places spare
-cells. A cluster is 20 regular-threshold cells in one row: three INVx2,
-three BUFx2, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
-XOR2x1, XNOR2x1, two DFFHQNx1, a TIEHIx1 and the TIELOx1 that ties every
-data input of the cluster. Outputs are open. Clusters stand on a grid of
-about 25 um over the rows (seven columns and five lines, less the points on
-macros), and one more is added wherever a row place is still more than 22
-um from a cluster, so that every row place is within 25 um of one. That
-gives 20 clusters, 400 cells (1.0% of the placed instances) and 45.8
-um\ :sup:`2`, each cluster 8.5 um long.
+The floorplan places spare cells for metal-only ECOs, from release 1.3 on. A
+cluster is 20 regular-threshold cells in one row: three INVx2, three BUFx2,
+two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1,
+XNOR2x1, two DFFHQNx1, a TIEHIx1 and the TIELOx1 that ties every data input
+of the cluster. Outputs are open. Clusters stand on a grid of about 25 um
+over the rows (seven columns and five lines, less the points on macros), and
+one more is added wherever a row place is still more than 22 um from a
+cluster, so that every row place is within 25 um of one. That gives 20
+clusters, 400 cells (1.0% of the placed instances) and 45.8 um\ :sup:`2`,
+each cluster 8.5 um long.
 
 All spare cells are named ``spare_NN_MM`` (cluster, cell), so that no RTL
 register changes, and the map of clusters and cells that an ECO starts from
-is ``doc/spare_map.csv``, written from the final layout by
+is ``doc/spare_map.csv``, written from each release's final layout by
 ``scripts/spare_map.py``. Each spare flop's clock pin is on the gated clock
 of the region that it stands in (the region of the nearest flop behind a
 regional gate after the first placement), where the tree builder takes it
@@ -411,12 +519,17 @@ No step sizes, swaps, moves or removes a spare: they are held in place from
 the floorplan, the combinational ones are marked dont_touch, and the
 recovery stage leaves all of them out and checks that none changed.
 
+In release 1.5 all 400 spare cells are unused: every data input is on its
+cluster's tie net and every output is open. Release 1.4 had wired six of
+them for ECO 2 on release 1.3's layout, and release 1.5, laid out anew,
+has them back.
+
 Power
 -----
 
 The grid uses the M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh
-over the block. IR analysis takes 5 mW per 256x128 macro, 2 mW per 64x64
-macro and 1 mW per 64x28 macro. The static drop must stay within 2% on each
+over the block. IR analysis takes a fixed power for each macro from the
+grade's limits (Speed grades). The static drop must stay within 2% on each
 rail, and that limit is the block's share: the chip's own grid adds its drop
 above the block's pins.
 
@@ -428,14 +541,15 @@ the ungated branch, the mem_clk tree and the ring run.
 Power budget
 ~~~~~~~~~~~~
 
-Sign-off computes the power at the typical corner on the sustained workload
-and adds the limits' fixed power to each SRAM (5, 2 and 1 mW per macro,
-30.0 mW in all), which no change of the design moves. Release 1.1 takes
-87.8 mW: 20.1 mW in standard cells, 37.8 mW from the SRAM views and the
-fixed 30.0 mW (run record ``power-baseline.rst``). The views charge 1.345 pJ
-on every rise and every fall of an SRAM clock pin whatever the enable, so a
-pin costs 2.856 mW at the core_clk rate and 2.152 mW at the mem_clk rate,
-and a pin's clock edges without an access are the only SRAM power that the
+The budget below is the base grade's, and Speed grades scales it to the
+DDR5-7200 grade. Sign-off computes the power at the typical corner on the
+sustained workload and adds the limits' fixed power to each SRAM (30.0 mW
+in all), which no change of the design moves. Release 1.1 takes 87.8 mW:
+20.1 mW in standard cells, 37.8 mW from the SRAM views and the fixed 30.0
+mW (run record ``power-baseline.rst``). The views charge 1.345 pJ on every
+rise and every fall of an SRAM clock pin whatever the enable, so a pin
+costs 2.856 mW at the core_clk rate and 2.152 mW at the mem_clk rate, and a
+pin's clock edges without an access are the only SRAM power that the
 design can save.
 
 A gate beside each SRAM clock pin, enabled by that macro's own access
@@ -537,6 +651,9 @@ trial's leakage at the slow corner after the stage is 73.7 uW, within the
 
 Targets
 -------
+
+These are the targets of the base grade's layout. The DDR5-7200 grade has
+no layout before release 1.6 (Speed grades).
 
 .. list-table::
    :header-rows: 1
@@ -684,6 +801,13 @@ they are, so that ``make`` builds its layout first, and the ECO is made on
 that layout's final database. No cell is added, removed, resized or moved,
 fill and taps included: the change is made by wiring spare cells and
 routing the nets that it touches, and every other net keeps its wires.
+
+Release 1.5 folds the change into ``rtl/``, the model and the testbench and
+is laid out anew from them, with its spare cells unused. The patch,
+``eco/eco2_spares.csv`` and ``ufp_eco2`` are therefore no longer in the
+tree, and commit ``c8d5120`` rebuilds and signs off release 1.4 as below.
+The spare stage and its scripts stay for later ECOs. This section describes
+ECO 2 as release 1.4 made it.
 
 Both registers take the default through a synchronous reset that synthesis
 folds into the register's next-state logic, as the released netlist shows.
