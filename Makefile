@@ -130,6 +130,7 @@ include tools/tools.mk
 include tools/latency.mk
 include tools/tests.mk
 include tools/power.mk
+include tools/trial.mk
 
 # stages
 synth: $(BUILD)/synth/ufp.v
@@ -252,7 +253,7 @@ signoff-7200: synth-7200 $(CONFIG_7200)
 	$(SIGNOFF) run $(CONFIG_7200) --early $(GRADE_7200)/synth/ufp.v -j $(FLOW_THREADS) --out $(GRADE_7200)/signoff/early
 
 # the whole sign-off of the base grade, followed by the project's own checks on the same build, and the
-# DDR5-7200 grade's checks
+# DDR5-7200 grade's checks and trial
 # The configurations name the release build's files. Any other build gets copies that name its own.
 SIGNOFF_CONFIG := $(if $(filter build/ufp,$(BUILD)),signoff/ufp.toml,$(BUILD)/signoff/ufp.toml)
 FINAL_SIM := SIM_NETLIST=$(BUILD)/8_final.v SIM_DIR=$(BUILD)/sim/final
@@ -274,8 +275,9 @@ signoff: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory restart-sim || failed="$$failed restart-sim"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory signoff-7200 || failed="$$failed signoff-7200"; \
+	$(MAKE) --no-print-directory trial-7200 || failed="$$failed trial-7200"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-	@echo "signoff: sign-off and the own checks of the base grade passed, and the DDR5-7200 grade's bench and early checks"
+	@echo "signoff: sign-off and the own checks of the base grade passed, and the DDR5-7200 grade's bench and early checks and its trial ran"
 
 FORCE:
 
