@@ -139,6 +139,11 @@ per cycle. The DDR5-7200 grade's power goals are therefore at most (80.0 −
 workload and at most 5.7 × 9/8, rounded to 6.4 mW, idle at the slow corner
 (the base grade's targets are in Targets). Standard-cell leakage depends on
 the cells and not on the clock, so its leakage target is set from its trial.
+At global route the trial's standard cells leak 13.5% more at SS than the
+base grade's, and that ratio on the base grade's 73.6 uW after recovery,
+with recovery saving no more than it does there, gives at most 87 uW at SS
+(run record of the DDR5-7200 trial). Those goals belong to the grade's
+timing push and are not judged in release 1.5.
 
 Each grade has its own sign-off configuration with its own limits, its
 functional constraints (``constraints/ufp_func.sdc`` and
