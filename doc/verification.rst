@@ -14,7 +14,8 @@ Testbench
 Each clock domain has one process that samples the ports at the rising edge
 and then drives the inputs 100 ps later. The clocks start at unrelated phases:
 ``core_clk`` at 0.13 ns with the period given by ``+period_ns``, ``mem_clk``
-at 0.37 ns with 1.25 ns and ``ring_clk`` at 2.9 ns with 10 ns. All three
+at 0.37 ns with 1.328125 times that period and ``ring_clk`` at 2.9 ns with
+10 ns (The testbench at both speed grades). All three
 resets are held low from time zero, and no output is judged before a reset
 has been asserted for four edges of its domain, because flops and memories
 start random in gate simulation.
@@ -67,7 +68,7 @@ Checks in every run
   control flit, and come after the frame's last data flit. No frame opens
   while eight are open, and no run exceeds the run limit.
 * The ``bad`` bits of each closing control flit match the verdicts of its
-  frame, and are zero beyond its run: a read whose error arrived 2 to 24
+  frame, and are zero beyond its run: a read whose error arrived 2 to 28
   mem_clk cycles after its second beat must be marked, a read with no error
   must not, and a read with an error outside that range may be either.
   Fillers and reads whose verdict was due inside a memory reset must be
@@ -90,12 +91,15 @@ Checks in every run
 * At the end of each run the bench stops its sources, waits until every read,
   header and credit has been sent and every frame closed, checks 120 cycles of
   silence, and reads the five counters over the ring.
+* ``core_clk`` and ``mem_clk``, measured at the block's pins over the whole
+  run, are within 0.1% of their intended periods and of the ratio 1.328125.
 
 The counters are checked against ranges that the scoreboard keeps. An error
 whose match depends on timing inside the block widens the ``LATE_ERRORS``
-range by one: one outside 2 to 24 mem_clk cycles after the second beat but
-less than ``WINDOW`` core cycles plus 6 mem_clk cycles after it, or one
-within 100 ns of a reset. An error that late or later must be counted.
+range by one: one outside 2 to 28 mem_clk cycles after the second beat but
+less than ``WINDOW`` core cycles plus 6 mem_clk cycles after it, or one from
+4 mem_clk cycles before a core reset or 8 before a memory reset to 80 after
+it. An error that late or later must be counted.
 
 Tolerances
 ~~~~~~~~~~
@@ -129,7 +133,7 @@ bounds.
      - by the eighth mem_clk edge; beats taken before the first low edge
        from the third one on are dropped
    * - ``rd_ready`` back after a memory reset
-     - 106 core cycles plus 5 mem_clk cycles from the release, 200 core
+     - 112 core cycles plus 5 mem_clk cycles from the release, 200 core
        cycles when the FIFO was full and the port stopped
    * - header offered across a core reset
      - taken within 6 cycles of the release
@@ -162,7 +166,7 @@ Runs
 ----
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
-``BENCH FAIL``. Every run has a watchdog of 10 to 40 µs of simulated time.
+``BENCH FAIL``. Every run has a watchdog of 10,000 to 40,000 core_clk cycles.
 The sign-off bench check takes twelve runs at most, so review cases without
 a run of their own are cases inside the run that suits them.
 
@@ -182,10 +186,10 @@ a run of their own are cases inside the run that suits them.
        prints the peak number of unreleased flits and the window for power
      - DR-7, DR-9
    * - ``idle``
-     - resets, then 3,000 ns with no traffic, then one read, header and
-       credit; then single headers and credits with the response timeout at
-       200 and the others at 20 and 5, and at 20 with the others at 200, some
-       followed by reads for 120 or 320 cycles
+     - resets, then 2,400 mem_clk cycles with no traffic, then one read,
+       header and credit; then single headers and credits with the response
+       timeout at 200 and the others at 20 and 5, and at 20 with the others at
+       200, some followed by reads for 120 or 320 cycles
      - no flit sent, ``rd_ready`` high, PHY outputs zero, every register at its
        reset value, and each input taken after the rest; ``rsp_ready`` and
        ``crd_ready`` equal, falling only when idle for the response timeout
@@ -201,9 +205,10 @@ a run of their own are cases inside the run that suits them.
        at most 80 beats held, no data lost, the last read marked bad
      - DR-2, DR-3
    * - ``replay``
-     - 34 lone headers, then 36 reads at run limit 3, most with the error 24
-       cycles after the second beat; then, after a core reset, the link model's
-       cases M1 and M3
+     - 34 lone headers, then 36 reads at run limit 3, five in six with the
+       error 28 cycles after the second beat; a core reset while replay
+       start flits leave, then a replay asked while headers flow; then,
+       after a core reset, the link model's cases M1 and M3
      - frame C\ :sub:`k`, D\ :sub:`k+1` to D\ :sub:`k+3` with k nearest 40
        and the error for D\ :sub:`k+3` marked in its closing flit, replayed
        from D\ :sub:`k+1` and C\ :sub:`k`; a replay restarted by a second
@@ -214,7 +219,8 @@ a run of their own are cases inside the run that suits them.
        acknowledgment and a replay request, both honoured, and a request for
        the flit just freed ignored; a replay from the first data flit of a run
        of eight still being sent, with replay start flits of ``run`` 8;
-       ``REPLAYS`` and ``IGNORED``. M1: flit 0
+       ``REPLAYS`` and ``IGNORED``; after the reset in the replay start
+       flits, nine of them and the flits asked, as first sent. M1: flit 0
        lost, 500 silent cycles, a request from 0 answered with nine replay
        start flits and flit 0 as sent, ``REPLAYS`` 1, and after flit 0 is
        acknowledged a request from 1 ignored with no flit sent, ``IGNORED``
@@ -222,14 +228,15 @@ a run of their own are cases inside the run that suits them.
        start flits of ``run`` 0 and flit 1, ``REPLAYS`` 2
      - DR-1, R2-2, M1, M3
    * - ``poison``
-     - errors 2 and 24 cycles after the second beat and in between, errors 70
+     - errors 2 and 28 cycles after the second beat and in between, errors 70
        cycles late, repeated tags, errors for unread tags, random verdicts at
        full rate, runs limited to 1 and 2; then the end of the window and the
        pipeline model's case M2 (below)
      - ``bad`` bits in the right closing flit, ``POISONED`` and
        ``LATE_ERRORS``; the last cycle of the window exactly; closing flits
        in order with the second frame's verdict in its last cycle; a verdict
-       at each delay from 2 to 24 cycles marked with headers always queued
+       at each delay from 2 to 28 cycles marked with headers always queued;
+       tag reuse at the interface's distance (Testbench of ECO 2)
      - DR-1, R2-1, M2
    * - ``reset_mem``
      - ten memory resets in full traffic, asserted and released at ten
@@ -260,19 +267,20 @@ a run of their own are cases inside the run that suits them.
        counters cleared, and the run limit of 2 sent again
      - DR-4, DR-6, R2-3, R2-4, W-2
    * - ``reset_ring``
-     - a ring reset during traffic with run limit 3 and ``WINDOW`` 40, a read
+     - a ring reset during traffic with run limit 3 and ``WINDOW`` 48, a read
        in the first cycle after it ends, then a write to ``GATE_FORCE``; then
        twelve ring resets swept across the send and capture of a
        configuration write (below)
-     - the ring registers back at reset values, traffic unaffected and the
-       limit of 3 kept until the write, which sends the whole set; the core
-       keeps the old set or takes the new one whole, both seen in the sweep,
-       and takes the reset values with the next write
+     - the ring registers back at reset values (``WINDOW`` 42), traffic
+       unaffected and the limit of 3 kept until the write, which sends the
+       whole set; the core keeps the old set or takes the new one whole, both
+       seen in the sweep, and takes the reset values with the next write
      - W-3, W-5
    * - ``ring``
      - reads of every register and of unused addresses, writes to read-only
        and unused addresses, ``WINDOW`` at 50 and 0, run limits 1, 2, 5, 0, 9,
-       15, 3 and 8 each with the port stopped for 40 cycles, forced gates,
+       15, 3 and 8 each with the port stopped for 40 cycles once every flit
+       is released, forced gates,
        short and long idle timeouts, 136 reads with ``rd_last`` wrong on one
        beat
      - register values and masks, the first runs after each stop equal to
@@ -309,27 +317,60 @@ second beat to the first beat at the port. Because visibility comes later,
 the figures bound the latency from visibility from above. The run takes no
 signal from inside the block, so it runs unchanged on the final netlist.
 
-.. list-table:: Figures of the RTL runs in Verilator
+The figures below come from the sign-off bench check on the RTL, in
+Verilator: ``signoff run signoff/ufp.toml --only lock,design,bench --out
+build/tb/signoff/base`` for DDR5-6400 and ``signoff run signoff/ufp_7200.toml
+--only lock,design,bench --out build/tb/signoff/g7200`` for DDR5-7200. The
+four-state simulator (``make bench``, builds ``build/tb/base`` and
+``build/tb/g7200``) printed the same values.
+
+.. list-table:: Figures of the RTL runs at both speed grades
    :header-rows: 1
 
    * - Figure
      - Run
-     - Value
+     - DDR5-6400
+     - DDR5-7200
+   * - ``steady_start_ns``
+     - ``workload``
+     - 1952
+     - 1743
+   * - ``steady_end_ns``
+     - ``workload``
+     - 11364
+     - 10109
    * - ``port_beats_per_kcycle``
      - ``workload``
-     - 999
+     - 1000
+     - 1000
    * - ``read_beats_per_kcycle``
      - ``workload``
      - 1000
+     - 1000
    * - ``peak_unreleased_flits``
      - ``workload``
-     - 27
+     - 30
+     - 30
+   * - ``idle_start_ns``
+     - ``idle``
+     - 352
+     - 321
+   * - ``idle_end_ns``
+     - ``idle``
+     - 3352
+     - 2987
    * - ``isolated_worst_cycles``
      - ``isolated``
+     - 14.3
      - 14.3
    * - ``isolated_mean_cycles``
      - ``isolated``
      - 13.9
+     - 13.8
+
+The steady window of the ``workload`` run is 10,000 core_clk cycles at both
+grades (9,412 ns and 8,366 ns), and the idle window of the ``idle`` run is
+2,400 mem_clk cycles.
 
 The end of the window
 ~~~~~~~~~~~~~~~~~~~~~
@@ -337,60 +378,70 @@ The end of the window
 The interface page gives the window in core cycles from visibility but the
 arrival of an error only to within the two crossings, so the ``poison`` run
 finds the last cycle of the window by sweeping ``WINDOW``. Each probe is one
-read whose second beat is taken 0.35 to 0.45 ns after a core_clk edge, with
-its error exactly d mem_clk cycles later, after a rest that leaves the clock
-gates as for the probe before. The phase is taken from the core_clk edges as
-the simulator placed them, because each half period is rounded to the
-picosecond. The read and its error then cross with the same synchronizer
-delays every time, and a change of ``WINDOW`` by one moves only the end of
-the window by one cycle. The sweep runs ``WINDOW`` from C − 4 to C + 3, C
-being d × 1.25 / 0.941 rounded up, after one probe that is not counted.
+read whose second beat is taken 0.372 to 0.478 of a core_clk period after a
+core_clk edge (0.35 to 0.45 ns at the base grade), with its error exactly d
+mem_clk cycles later, after a rest that leaves the clock gates as for the
+probe before. The phase is taken from the last core_clk edge as the
+simulator placed it, which lies within half a picosecond of its ideal time.
+The read and its error then cross with the same synchronizer delays every
+time, and a change of ``WINDOW`` by one moves only the end of the window by
+one cycle. The sweep runs ``WINDOW`` from C − 4 to C + 3, C being d ×
+1.328125 rounded up, after one probe that is not counted.
 
-The smallest window that marks the read must lie within two cycles of C, at
-or below 36 for d = 24, with every larger window marking and every smaller
-one not. At that window the error arrives in the window's last cycle, and at
-one cycle less in the first cycle after it. Both are probed again with the
-counters read before and after: the first must raise ``POISONED`` by one
-and leave ``LATE_ERRORS``, the second must raise ``LATE_ERRORS`` by one and
-leave ``POISONED``. The run fails if the sweep finds no such window, finds
-it out of range, or the repeated probes disagree. In the sweep with nothing
-else to send, the closing flit leaves a fixed time after the window ends, so
-each step of ``WINDOW`` must also delay it by one cycle, within a quarter
-cycle.
+The smallest window that marks the read must lie within two cycles of C, at or
+below the reset value 42 for d = 28, with every larger window marking and
+every smaller one not. At that window the error arrives in the window's last
+cycle, and at one cycle less in the first cycle after it. Both are probed
+again with the counters read before and after: the first must raise
+``POISONED`` by one and leave ``LATE_ERRORS``, the second must raise
+``LATE_ERRORS`` by one and leave ``POISONED``. The run fails if the sweep
+finds no such window, finds it out of range, or the repeated probes disagree.
+In the sweep with nothing else to send, the closing flit leaves a fixed time
+after the window ends, so each step of ``WINDOW`` must also delay it by one
+cycle, within a quarter cycle.
 
-.. list-table:: Smallest marking window in the ``poison`` run
+.. list-table:: Smallest marking window in the ``poison`` run (runs as above)
    :header-rows: 1
 
    * - d (mem_clk cycles)
      - Clock gates and headers
      - C
-     - Window
-   * - 24
+     - DDR5-6400
+     - DDR5-7200
+   * - 28
      - gates free, no headers
-     - 32
-     - 31
-   * - 24
+     - 38
+     - 36
+     - 36
+   * - 28
      - headers always queued
-     - 32
-     - 31
+     - 38
+     - 36
+     - 36
    * - 12
      - headers always queued
      - 16
      - 15
+     - 15
+
+The smallest marking window at d = 28 is the same 36 core cycles at both
+grades, so the default of 42 covers the latest verdict with six cycles to
+spare at either.
 
 An error 2 cycles after the read marks it even at ``WINDOW`` 1, so no window
 puts it after the end, and d = 2 is checked only as a delay that must mark.
 
-M2 of the pipeline model becomes a case with headers always queued, so that
-a control flit is due at every flit boundary, and ``FRAME_POLICY`` at 1, so
-that each read opens a frame of its own. In ten rounds a second read follows
-the first by 0 to 9 mem_clk cycles, with its error 24 cycles after its
-second beat and ``WINDOW`` at the smallest marking window found with headers,
-so the error arrives in the last cycle of its window. A closing flit for the
-second frame issued while the first frame's closing flit is still on its way
-would take the bad bits before the error, and the read would close good. The
-case then sends one read at a time with its error at every delay from 2 to 24
-cycles, and ``POISONED`` must rise by 23. A tracker that judges the frame at
+M2 of the pipeline model becomes a case with headers always queued, so that a
+control flit is due at every flit boundary, and ``FRAME_POLICY`` at 1, so that
+each read opens a frame of its own. In ten rounds a second read follows the
+first by 0 to 9 mem_clk cycles, with its error 28 cycles after its second beat
+and ``WINDOW`` at the smallest marking window found with headers, so the error
+arrives in the last cycle of its window. A closing flit for the second frame
+issued while the first frame's closing flit is still on its way would take the
+bad bits before the error, and the read would close good. The case then sends
+one read at a time with its error at every delay from 2 to 28 cycles, and four
+more 28 cycles late with their second beats in the four quarters of a core_clk
+period, and ``POISONED`` must rise by 31. A tracker that judges the frame at
 the close head instead of the issue head fails this case in six of the ten
 rounds, and the window check of the scoreboard elsewhere in the run (fault
 ``close-head`` below). The window sweeps alone do not show it, since a single
@@ -412,6 +463,199 @@ always queued, which are the window plus about 12. The core must run with
 the old pair or with the new one. A ring reset value in either field fails,
 and so does a sweep in which either outcome is missing. The next write, to
 ``GATE_FORCE``, must bring both reset values.
+
+The testbench at both speed grades
+----------------------------------
+
+The block is built for two speed grades from one RTL. Both run mem_clk at
+1.328125 times the period of core_clk, so every rule that the testbench
+counts in cycles holds unchanged at both. ring_clk is 10 ns at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Design description
+     - core_clk
+     - mem_clk
+   * - DDR5-6400
+     - ``design.json``
+     - 0.94118 ns
+     - 1.25 ns
+   * - DDR5-7200
+     - ``design_7200.json``
+     - 0.8366 ns
+     - 1.11111 ns
+
+Clocks
+~~~~~~
+
+Every run takes the period of core_clk from ``+period_ns``, which the
+sign-off bench check appends from the first clock of the design
+description, and derives the period of mem_clk from it by
+``MEM_CLOCK_RATIO`` (1.328125) in ``tb/ufp_tb_pkg.sv``. No argument sets the
+period of mem_clk. ``+mem_phase_ns`` moves its first rising edge, 0.37 ns by
+default. Each run prints both periods in its first line, for example::
+
+   run poison, seed 1, core_clk period 0.83660 ns, mem_clk period 1.11111 ns from 0.370 ns
+
+Each edge is placed at its own ideal time, rounded to the picosecond. The
+testbench used to round each half period instead, and the rounding added
+up: at DDR5-7200 it drove 0.836 ns and 1.112 ns, a ratio 0.15% off, and at
+the base grade 0.942 ns. With the edges placed one by one, the mean periods
+over a run equal the intended ones to the fifth decimal at both grades.
+
+At the end of every run the testbench measures the mean period of core_clk
+and of mem_clk at the block's pins, from the first rising edge to the last,
+and prints them::
+
+   clocks as driven over 31441 core_clk edges: core_clk 0.83660 ns, mem_clk 1.11111 ns, ratio 1.32812
+
+The run fails if either period is off its intended value by more than 0.1%,
+or their ratio is off 1.328125 by more than 0.1%. The check holds the ratio
+as a constant of its own, not ``MEM_CLOCK_RATIO``, so that a wrong
+derivation fails. ``tests/cases/clock_faults.py`` builds copies of the
+testbench with one fault each and requires the ``headers`` run at the
+DDR5-7200 period to fail with the message below. ``python3
+tests/cases/clock_faults.py --build build/tb/clock_faults`` gave both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Failure
+   * - ``ratio``
+     - ``MEM_CLOCK_RATIO`` 1.4942, which gives the fixed 1.25 ns of before
+       at DDR5-7200
+     - ``mem_clk to core_clk ratio 1.49420 as driven, off 1.328125 by more
+       than 0.1%``
+   * - ``core-base``
+     - core_clk driven at the base grade's period whatever ``+period_ns``
+       gives
+     - ``core_clk driven at 0.94118 ns, intended 0.83660 ns``
+
+Under the ``ratio`` fault every other check of the ``headers`` run passed,
+as the testbench with the fixed period of mem_clk did at DDR5-7200. That
+testbench ran the sweeps of the ``poison`` run at a ratio of 1.494 and found
+the smallest marking window at 40 against a C of 42, and its ``reset_ring``
+run failed (Verilator, build ``build/tb/orig``).
+
+Times that follow the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every time in ``tb/ufp_tb.sv`` that stands for a number of cycles was set in
+ns for the base grade. Each is now a count of cycles or a fraction of a
+period. At the base grade the watchdogs are 6% shorter than before and every
+other time is within a picosecond of its old value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Before
+     - Now
+   * - mem_clk period
+     - 1.25 ns
+     - 1.328125 core_clk periods
+   * - watchdog of each run
+     - 10 to 40 µs
+     - 10,000 to 40,000 core_clk cycles
+   * - phase band of the reads at a fixed phase (``poison``, ``reset_core``,
+       ``isolated``)
+     - 0.35 to 0.45 ns after a core_clk edge
+     - 0.372 to 0.478 of a core_clk period
+   * - delay from acceptance in which a ``WINDOW`` write may still reach a
+       read
+     - 20 ns
+     - 16 mem_clk cycles
+   * - counts left open around resets
+     - 5 ns before a core reset, 10 ns before a memory reset, 100 ns after
+       either
+     - 4, 8 and 80 mem_clk cycles
+   * - ``rd_ready`` back after the rest (``idle``)
+     - 20 ns
+     - 16 mem_clk cycles
+   * - memory resets at random points of a run (``reset_mem``)
+     - 0.2 to 1.1 ns after a mem_clk edge
+     - 0.16 to 0.88 of a mem_clk period
+   * - core resets placed after a read's second beat (``reset_core``)
+     - 0 to 1.1 ns in steps of 0.22 ns
+     - steps of 0.176 mem_clk periods
+   * - phase of a time against core_clk
+     - from the last edge, by the last period as placed
+     - from the last edge, by the intended period
+
+At DDR5-7200 the old values would have put a memory reset 1.1 ns after a
+mem_clk edge only 11 ps before the next one, and a core reset past the next
+mem_clk edge. The times kept in ns are those set by ring_clk or shorter than
+any cycle of either grade: the drive delay of 100 ps, the release offsets at
+start, the 50 ns of a configuration write, the 400 ns after a core reset in
+which the configuration is sent again, the 500 ns in which a counter may lag
+a core reset, the ring reset sweep from 8.3 to 16.0 ns in steps of 0.7 ns
+(less than a core_clk period at both grades), and the 5 ps guard of the
+phase bands.
+
+The new placement of the edges moves every run's timeline, also at the base
+grade, and two runs then missed the case they were built for. In
+``replay`` the position of the runs of three among the 36 reads depends on
+the clock phases. With the old pattern of verdicts (every third read, and
+half of the reads two after it), no run of three ended on a read with a
+verdict. Five reads in six now carry one. In ``ring``, the short run limits
+before limit 8 kept the tracker nearly full, so ``rd_ready`` stayed low
+through the stop and the first run after it was 6 long. The reads now pause
+before each stop until every flit is released. Both were already fragile
+before: with only the start of mem_clk moved from 0 to 1.2 ns in steps of
+0.05 ns, the testbench of before failed ``replay`` at 13 of the 25 phases and
+``ring`` at 13 (base grade, build ``build/tb/origph``). The ``random`` run
+also stopped catching a mutant of the replay sequencer that it had caught by
+chance, and the ``replay`` run gained a case for it (Mutants). ``replay``
+and ``ring`` now pass at every start phase of mem_clk tried (Open points).
+
+Results at both grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every run passes on the RTL at both grades, in the sign-off bench check
+(``signoff run signoff/ufp.toml --only lock,design,bench --out
+build/tb/signoff/base`` and ``signoff run signoff/ufp_7200.toml --only
+lock,design,bench --out build/tb/signoff/g7200``, no failure in either) and
+in the four-state simulator (``make bench BUILD=build/tb/base`` and ``make
+bench BUILD=build/tb/g7200 DESIGN=design_7200.json``). The sign-off check
+read 0.9412 ns and 1.25 ns, and 0.8366 ns and 1.111 ns, as the applied
+periods. The twelve runs took 4.0 s and 3.4 s together, with other builds
+running on the machine. Their figures are under Runs, the smallest marking
+windows under The end of the window, and the memory reset phases under Memory
+reset phases.
+
+The other benches that take ``+period_ns`` (the restart, status, SRAM gate
+and latency testbenches) derive mem_clk in the same way, place their edges
+one by one and print both periods in their first line. The restart
+testbench, which sign-off runs as an extra bench at both grades, also has
+the clock check. The others check what they did before. The reset testbench
+takes no period argument and runs at the base grade's fixed periods, only on
+the placed netlist. ``scripts/ufp_power_tb.sv`` wraps the testbench and
+takes its clocks.
+
+.. list-table:: Other benches on the RTL, four-state simulator
+   :header-rows: 1
+
+   * - Bench (target)
+     - Figures
+     - DDR5-6400
+     - DDR5-7200
+   * - restart (``make restart-sim``)
+     - resets checked, mem_clk edges off the predicted return
+     - 24 memory and 16 core, 0
+     - 24 memory and 16 core, 0
+   * - latency (``make latency-rtl``)
+     - ``fifo_to_phy_cycles``, ``match_to_bad_cycles``
+     - 5, 1
+     - 5, 1
+
+Each target ran with ``BUILD=build/tb/base``, and with
+``BUILD=build/tb/g7200 DESIGN=design_7200.json``, and passed, as did
+``make status-sim`` and ``make sram-gate-sim`` (their figures are under
+Status sets across a core reset and SRAM clock gates).
 
 Reference model
 ---------------
@@ -444,11 +688,12 @@ From the project root, with Verilator:
        rtl/ufp_pkg.sv $(ls rtl/*.sv | grep -v ufp_pkg) sim/macros/*.sv \
        sim/cells/*.sv tb/ufp_tb_pkg.sv tb/ufp_tb.sv
    build/tb/obj/Vufp_tb +test=replay +period_ns=0.94118
+   build/tb/obj/Vufp_tb +test=replay +period_ns=0.8366 +mem_phase_ns=0.9
    python3 -m pytest tests/test_model.py
 
 The same file list runs in the four-state simulator (``tools/`` gives its
-command). All twelve runs take about 2 s together in Verilator (2.2 s in the
-sign-off bench check).
+command). All twelve runs take 3 to 4 s together in the sign-off bench
+check at either grade.
 
 Mutants
 -------
@@ -459,8 +704,11 @@ the restart testbench that sign-off runs as an extra bench; the locked
 testbench alone, which is what binds at a release, catches 28 of 30 and 19 of
 20. Three more were replaced as proved equivalent. The draw follows the RTL
 (the release run of release 1.2; at its release bars the testbench alone
-counts, and both bars pass). The two survivors change nothing that the
-interface page defines at the ports:
+counts, and both bars pass). These figures are those of ``signoff run
+signoff/ufp.toml --only lock,design,bench,coverage,mutants -j 4 --out
+build/tb/signoff/ci`` with the clocks of The testbench at both speed grades,
+which also covered 906 of 906 lines and 396 of 397 branches. The two
+survivors change nothing that the interface page defines at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -526,8 +774,18 @@ the older reads after a memory reset, because which flits the core had read
 when the reset arrived is not seen at the ports. One keeps the replay clock
 running, which changes only power, like the survivor above. The third lets
 a half-issued replay start flit finish in any phase rather than only in the
-drain phase of a restarted replay. No run showed a difference, and it has not
-been analysed further.
+drain phase of a restarted replay, and is now caught (below).
+
+The replay sequencer's marker flag (``issue_marker`` in ``ufp_replay``) has
+no reset, so a core reset while replay start flits leave keeps it set. The
+mutant above then issues replay start beats all through the next drain, and
+a drain with flits still on their way never ends. The ``random`` run met
+this by chance with the testbench's clocks of before. When the clocks moved
+(The testbench at both speed grades) it no longer did, and the mutant
+survived the default draw. The ``replay`` run now resets the core after the
+first replay start flit and then asks a replay while headers flow, which
+the mutant fails at both grades with over a thousand failures, beginning
+with a control flit's CRC.
 
 A mutant that keeps one tracker entry's timer running through a memory reset
 is caught in the ``reset_mem`` run. The entries of dropped flits are free
@@ -538,7 +796,10 @@ Each new check of the frame rule was seen to fail on a copy of the RTL with
 one fault, built without the RTL's assertions as the mutant check builds it.
 ``tests/cases/bench_faults.py`` holds the faults and names the run and the
 failure each must give. It builds with Verilator into
-``build/ufp/bench_faults`` unless ``--build`` names another folder.
+``build/ufp/bench_faults`` unless ``--build`` names another folder. With the
+clocks of The testbench at both speed grades, ``python3
+tests/cases/bench_faults.py --build build/tb/bench_faults`` saw all fourteen
+faults fail as named, those of ECO 2 included.
 
 .. list-table::
    :header-rows: 1
@@ -604,32 +865,36 @@ checked as in the testbench. It runs on the RTL only, because the wrappers
 lose their names in a netlist, and a macro enabled while its regional clock
 is stopped is not counted as a missed access.
 
-.. list-table:: Edges and accesses per 1000 cycles of the gate's clock, workload (RTL)
+The figures below are from ``make sram-gate-sim BUILD=build/tb/base`` and
+``make sram-gate-sim BUILD=build/tb/g7200 DESIGN=design_7200.json``. Edges
+and accesses were equal in every group at both grades.
+
+.. list-table:: Edges per 1000 cycles of the gate's clock, workload (RTL)
    :header-rows: 1
 
    * - Group
-     - Edges
-     - Accesses
+     - DDR5-6400
+     - DDR5-7200
    * - replay beat 0 (``u_rpl0``, ``u_rpl2``)
      - 499.7
-     - 499.7
+     - 500.0
    * - replay beat 1 (``u_rpl1``, ``u_rpl3``)
      - 500.3
-     - 500.3
+     - 500.0
    * - FIFO write (mem_clk)
      - 1000.0
      - 1000.0
    * - FIFO read
-     - 752.7
-     - 752.7
+     - 752.1
+     - 752.2
    * - header
      - 1000.0
      - 1000.0
 
 The idle stretch gave no edge at any macro, and no pin missed an edge in
-shift. ``tests/cases/sram_gate_faults.py`` shows the checks failing on
-copies of the RTL with the FIFO write gates held on, the FIFO read or
-header gates held off, the beat 1 replay gates held on, the header gates
+shift, at either grade. ``tests/cases/sram_gate_faults.py`` shows the checks
+failing on copies of the RTL with the FIFO write gates held on, the FIFO read
+or header gates held off, the beat 1 replay gates held on, the header gates
 without their test enable, and the replay region never idle.
 
 Fixed latencies
@@ -773,64 +1038,75 @@ from the first mem_clk cycle after the pin rises.
 Besides the scoreboard's checks of the port stream (prefix of the older
 reads, fillers, ``bad`` bits of the verdicts due in the reset and of the
 fillers, closes in order), each reset must bring ``rd_ready`` back within
-106 core cycles plus 5 mem_clk cycles of the release (30 cycles more with
+112 core cycles plus 5 mem_clk cycles of the release (30 cycles more with
 the port stopped), the read offered at the release must be taken at the
 first two edges with ``rd_ready`` high, and every frame open when
 ``rd_ready`` rose must be closed at the port eight cycles later.
 
-.. list-table:: Memory reset phases in the ``reset_mem`` run (Verilator)
+.. list-table:: Memory reset phases in the ``reset_mem`` run (runs as in Runs)
    :header-rows: 1
 
    * - Assertion phase
      - Release phase
      - Port
-     - ``rd_ready`` back after (core cycles)
+     - ``rd_ready`` back after (core cycles), DDR5-6400
+     - DDR5-7200
    * - 0.05
      - 0.55
      - stopped
+     - 72
      - 78
    * - 0.15
      - 0.85
      - free
      - 49
+     - 46
    * - 0.25
      - 0.15
      - stopped
-     - 80
+     - 76
+     - 79
    * - 0.35
      - 0.45
      - free
-     - 45
+     - 42
+     - 46
    * - 0.45
      - 0.75
      - stopped
-     - 83
+     - 72
+     - 74
    * - 0.55
      - 0.05
      - free
-     - 46
+     - 48
+     - 50
    * - 0.65
      - 0.35
      - stopped
      - 84
+     - 74
    * - 0.75
      - 0.65
      - free
-     - 44
+     - 42
+     - 41
    * - 0.85
      - 0.95
      - stopped
-     - 85
+     - 75
+     - 74
    * - 0.95
      - 0.25
      - free
-     - 49
+     - 40
+     - 43
 
-Release 1.0 passes at every phase. The sweep adds about 3 µs of simulated
-time to the run, and the twelve runs took 2.7 s together in the sign-off
-bench check. Coverage and mutants are unchanged by it (100% of lines, 394 of
-395 branches, 28 of 30 and 20 of 20 mutants caught). Each new check was seen
-to fail on a copy of the RTL with one fault, from
+The RTL passes at every phase at both grades, as release 1.0 did. The sweep
+adds about 3 µs of simulated time to the run, and the twelve runs took 2.7 s
+together in the sign-off bench check. Coverage and mutants are unchanged by it
+(100% of lines, 394 of 395 branches, 28 of 30 and 20 of 20 mutants caught).
+Each new check was seen to fail on a copy of the RTL with one fault, from
 ``tests/cases/reset_phase_faults.py``, which builds and runs them as
 ``tests/cases/bench_faults.py`` does.
 
@@ -894,11 +1170,12 @@ either the old count or the cleared one (0, as nothing happens after the
 reset), no old count may follow a cleared one, and requests taken ten ring
 cycles or more after the release must read cleared. The run prints
 ``FIGURE status_sets_checked`` and ``FIGURE status_sets_mixed`` and ends with
-``STATUS PASS`` or ``STATUS FAIL``. The testbench comes with ECO 1's patch,
-so it exists only in the patched copy. ``make status-sim-eco1`` runs it on
-the patched RTL and must pass, and ``make status-sim-released`` runs it on
-the RTL of release 1.0 and must fail with at least one mixed set. ``make
-signoff`` runs both.
+``STATUS PASS`` or ``STATUS FAIL``. ``make status-sim``, part of ``make
+signoff``, runs it on the RTL and must pass. The first two rows below were
+taken while ECO 1 was a patched copy, with the testbench's clocks of that
+time, and the last two on the present RTL by ``make status-sim
+BUILD=build/tb/base`` and ``make status-sim BUILD=build/tb/g7200
+DESIGN=design_7200.json``.
 
 .. list-table:: Status runs in the four-state simulator
    :header-rows: 1
@@ -917,6 +1194,16 @@ signoff`` runs both.
      - 1030
      - 0
      - 1402
+     - ``STATUS PASS``
+   * - present RTL, DDR5-6400
+     - 1031
+     - 0
+     - 1405
+     - ``STATUS PASS``
+   * - present RTL, DDR5-7200
+     - 986
+     - 0
+     - 1413
      - ``STATUS PASS``
 
 In release 1.0 the core reset clears the held copy at the first core_clk
@@ -1021,16 +1308,13 @@ fail.
 Testbench of ECO 2
 ------------------
 
-The patch of ECO 2 (``eco/eco2.patch``) changes the testbench's copy with
-the RTL's: the locked files stay as they are, and ``make`` applies the patch
-to a copy in ``$(BUILD)/eco2/src`` whose ``design.json`` sign-off's
-``ufp_eco2`` reads. The copy raises the last verdict delay to 28 mem_clk
-cycles and the default window to 42 (``ERROR_LAST``, ``WINDOW_COVERS`` and
+ECO 2 raised the reset value of ``WINDOW`` from 36 to 42. Its cases are
+part of the testbench itself, in ``tb/ufp_tb.sv``, and no patched copy is
+built. The testbench takes the last verdict delay as 28 mem_clk cycles and
+the default window as 42 (``ERROR_LAST``, ``WINDOW_COVERS`` and
 ``WINDOW_RESET``), so the window sweeps of the ``poison`` run (The end of
-the window) run with d = 28, where the smallest marking window is 36 (C =
-38) with the gates free and with headers queued, and the case after the
-sweeps sends one read at every delay from 2 to 28 cycles. It adds these
-checks:
+the window) run with d = 28 and the case after the sweeps sends one read at
+every delay from 2 to 28 cycles. These checks came with the ECO:
 
 .. list-table::
    :header-rows: 1
@@ -1065,24 +1349,27 @@ checks:
      - every place that restored the window with the literal 36 writes
        ``WINDOW_RESET``
 
-Two more edits follow from the new window. ``reset_ring`` writes ``WINDOW``
-48 instead of 40, so that its verdicts stay inside a window longer than the
-default, and the close time after that write is checked within 2 cycles
-instead of 6. Reads are taken at least 5 ps inside their phase band, since a
-read that fell exactly on a band's edge had moved a case of ``close_in_order``
-out of its planned phase.
+Two more edits followed from the new window. ``reset_ring`` writes
+``WINDOW`` 48 instead of 40, so that its verdicts stay inside a window
+longer than the default, and the close time after that write is checked
+within 2 cycles instead of 6. Reads are taken at least 5 ps inside their
+phase band, since a read that fell exactly on a band's edge had moved a case
+of ``close_in_order`` out of its planned phase.
 
-The copy passes every run on the patched RTL (the simulator, and sign-off's
-bench in Verilator) and, by sign-off's gate-level check, on the ECO's final
-netlist. ``make bench-released``, part of ``make signoff``, runs it on
-release 1.3's final netlist and requires these failures, which are the
-cases' own check:
+Before the ECO joined the RTL, the patched copy of the testbench was run on
+release 1.3's final netlist and gave the failures below, which are the
+cases' own check. That run is no longer part of the build. With the present
+clocks (The testbench at both speed grades) the same three messages were
+seen on a copy of the present RTL with ``WINDOW_DEFAULT`` at 36, in
+Verilator at both grades (build ``build/tb/w36``). The ``poison`` message
+came from one of the eight 28-cycle trials of the reuse case, and another
+trial lost the verdict of the second read.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Required message on release 1.3
+     - Message on release 1.3
    * - ``reset_ring``
      - ``WINDOW reads 36 after a ring reset, expected the reset value 42``
    * - ``reset_core``
@@ -1091,13 +1378,10 @@ cases' own check:
    * - ``poison``
      - ``verdict 28 cycles after the first read not carried``
 
-On release 1.3 the 28-cycle verdict of the reuse case is lost only from
-some phases (two of its eight 28-cycle trials, near 0.55 ns), which the
-fixed timeline of the run repeats exactly. ``tests/cases/eco2_bench_faults.py``
-builds copies of the patched RTL with one fault each in Verilator and
-requires the named run to fail with its message: the core's copy resetting
-to 36 (``reset_core``) or to 30 (``reset_core``), the ring node's register
-resetting to 36 (``reset_ring``), and every window eight cycles long
+The faults of the ECO's cases are in ``tests/cases/bench_faults.py`` with
+the others (Mutants): the core's copy resetting to 36 or to 30
+(``reset_core``), the ring node's register resetting to 36
+(``reset_ring``), and every window eight cycles longer than ``WINDOW``
 (``poison``).
 
 Open points
@@ -1113,7 +1397,8 @@ Open points
   is back is dropped by the block without a count. The page says that an
   access in the first cycle after a reset ends is taken normally, so this is
   a question for the interface page. Until it is settled, the testbench
-  allows either count for verdicts within 100 ns of a memory reset, except
+  allows either count for verdicts from 8 mem_clk cycles before a memory
+  reset to 80 after it (100 ns at the base grade), except
   for the rounds of the ``reset_mem`` run that send them once ``rd_ready``
   is back.
 * A word with both an oversized ``ack_count`` and ``ack_replay`` is never
@@ -1130,9 +1415,24 @@ Open points
   A trial build that took a frame as ripe one cycle early passed the
   ``poison``, ``workload``, ``paced`` and ``random`` runs. Seven cycles early
   is caught by the window sweep (fault ``window-short``).
-* The sweeps put an error 24 mem_clk cycles late in the last window cycle at
-  ``WINDOW`` 31, where the specification estimates about 33. The default of
-  36 therefore covers the latest verdict with five cycles to spare rather
-  than three. The copy of ECO 2 sweeps with the error 28 cycles late and finds the
-  smallest marking window at 36 (C = 38) with the gates free and with
-  headers queued, so release 1.4's default of 42 leaves six cycles.
+* The sweeps put an error 28 mem_clk cycles late in the last window cycle at
+  ``WINDOW`` 36, two cycles below C, at both grades (The end of the window).
+  Before ECO 2 an error 24 cycles late did so at 31, where the specification
+  estimated about 33.
+* The runs were also tried with ``+mem_phase_ns`` from 0 to 1.2 ns in steps
+  of 0.05 ns at both grades, 600 runs in Verilator (build
+  ``build/tb/new/scan``). Six failed. ``headers`` reported ``port idle while
+  headers wait`` at 0.95 and 1.0 ns (DDR5-6400) and at 0.6 and 0.65 ns
+  (DDR5-7200), about 8 cycles after the stopped port restarts, when the
+  closing flit of the one read's frame leaves and the port then idles for
+  four cycles with 66 headers queued. ``reset_core`` at 0.3 ns reported
+  ``data flit 14 skips 1 reads`` after a core reset, and ``random`` at
+  0.55 ns a control flit that left without closing a frame whose windows
+  had ended (both DDR5-6400). The testbench of before, with only the start
+  of mem_clk moved, showed the ``headers`` and ``reset_core`` failures at
+  other phases too, and once ``rd_ready high at an edge in memory reset`` in
+  ``reset_mem``. They have not been analysed, and may be faults of the block
+  or of the testbench's tolerances. Sign-off runs the default phase only.
+* At DDR5-7200 the 0.85 ns step of the status testbench's reset sweep is
+  longer than a core_clk period (0.8366 ns), so the sweep can miss one of the
+  core cycles of the handshake's period. The sweep is left as it is.

@@ -4,7 +4,6 @@ module ufp_tb;
 
   import ufp_tb_pkg::*;
 
-  localparam realtime MEM_PERIOD = 1.25;
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime DRIVE_DELAY = 0.1;
   localparam int READS = 4096;
@@ -29,6 +28,14 @@ module ufp_tb;
   localparam int DECIDE_LEAD = 8;
   localparam int ISOLATED_LIMIT = 24;
   localparam int STEADY_EDGES = 16;
+
+  // Spans in mem_clk cycles, set in ns at the base grade. A WINDOW write reaches
+  // flits visible within 20 ns of acceptance, and counts are left open from 5 ns
+  // before a core reset and 10 ns before a memory reset to 100 ns after either.
+  localparam int VISIBLE_SPAN = 16;
+  localparam int CORE_RESET_LEAD = 4;
+  localparam int MEM_RESET_LEAD = 8;
+  localparam int RESET_TRAIL = 80;
 
   // verdicts and states of a read
   localparam int GOOD = 0;
@@ -141,8 +148,19 @@ module ufp_tb;
   string test_name = "workload";
   int seed = 1;
   int failures = 0;
-  realtime watchdog_ns = 100000.0;
-  realtime core_period = 0.94118;
+  int watchdog_cycles = 100000;
+
+  // mem_clk follows core_clk by the ratio of the speed grades, and only its phase may be chosen
+  realtime core_period = BASE_CORE_PERIOD;
+  realtime mem_period = BASE_CORE_PERIOD * MEM_CLOCK_RATIO;
+  realtime mem_phase = 0.37;
+
+  function automatic void clock_settings();
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) core_period = value;
+    if ($value$plusargs("mem_phase_ns=%f", value)) mem_phase = value;
+    mem_period = core_period * MEM_CLOCK_RATIO;
+  endfunction
 
   function automatic void fail(string text);
     failures++;
@@ -186,7 +204,7 @@ module ufp_tb;
   endfunction
 
   function automatic realtime visible_within();
-    return VISIBLE_MEM_CYCLES * MEM_PERIOD + VISIBLE_CORE_CYCLES * core_period;
+    return VISIBLE_MEM_CYCLES * mem_period + VISIBLE_CORE_CYCLES * core_period;
   endfunction
 
   function automatic int max_int(int a, int b);
@@ -198,28 +216,30 @@ module ufp_tb;
   endfunction
 
   // clocks
+  // Every edge is placed at its own ideal time, rounded to the picosecond. Half
+  // periods rounded one by one added up their error and drove 0.836 ns for
+  // 0.8366 ns and 1.112 ns for 1.11111 ns, a ratio 0.15% off.
+  localparam realtime CORE_PHASE = 0.13;
+
   initial begin : core_clock
-    real period;
-    period = 0.94118;
-    if ($value$plusargs("period_ns=%f", period)) begin
-      core_period = period;
-    end
-    #0.13;
+    longint half;
+    clock_settings();
+    half = 0;
     forever begin
-      core_clk = 1'b1;
-      #(core_period / 2.0);
-      core_clk = 1'b0;
-      #(core_period / 2.0);
+      #(CORE_PHASE + half * core_period / 2.0 - $realtime);
+      core_clk = half % 2 == 0;
+      half++;
     end
   end
 
   initial begin : mem_clock
-    #0.37;
+    longint half;
+    clock_settings();
+    half = 0;
     forever begin
-      mem_clk = 1'b1;
-      #(MEM_PERIOD / 2.0);
-      mem_clk = 1'b0;
-      #(MEM_PERIOD / 2.0);
+      #(mem_phase + half * mem_period / 2.0 - $realtime);
+      mem_clk = half % 2 == 0;
+      half++;
     end
   end
 
@@ -379,7 +399,6 @@ module ufp_tb;
   realtime mem_reset_end = -1.0e9;
   longint core_cycle = 0;
   realtime core_edge_time = 0.0;
-  realtime core_edge_period = 0.94118;
   longint mem_cycle = 0;
 
   // configuration tracking
@@ -443,11 +462,11 @@ module ufp_tb;
 
   // a WINDOW write applies to flits visible after it arrives, shortly after acceptance
   function automatic int flit_window(int index);
-    return min_int(window_at(read_time[index]), window_at(read_time[index] + 20.0));
+    return min_int(window_at(read_time[index]), window_at(read_time[index] + VISIBLE_SPAN * mem_period));
   endfunction
 
   function automatic int flit_window_high(int index);
-    return max_int(window_high_at(read_time[index]), window_high_at(read_time[index] + 20.0));
+    return max_int(window_high_at(read_time[index]), window_high_at(read_time[index] + VISIBLE_SPAN * mem_period));
   endfunction
 
   function automatic void sb_read_beat(bit [255:0] data, bit [7:0] tag, bit last);
@@ -489,10 +508,16 @@ module ufp_tb;
   endfunction
 
   function automatic bit near_reset(realtime at);
-    if (at >= core_reset_start - 5.0 && at <= core_reset_end + 100.0) return 1'b1;
-    if (core_reset_end < core_reset_start && at >= core_reset_start - 5.0) return 1'b1;
-    if (at >= mem_reset_start - 10.0 && at <= mem_reset_end + 100.0) return 1'b1;
-    if (mem_reset_end < mem_reset_start && at >= mem_reset_start - 10.0) return 1'b1;
+    realtime core_from;
+    realtime mem_from;
+    realtime trail;
+    core_from = core_reset_start - CORE_RESET_LEAD * mem_period;
+    mem_from = mem_reset_start - MEM_RESET_LEAD * mem_period;
+    trail = RESET_TRAIL * mem_period;
+    if (at >= core_from && at <= core_reset_end + trail) return 1'b1;
+    if (core_reset_end < core_reset_start && at >= core_from) return 1'b1;
+    if (at >= mem_from && at <= mem_reset_end + trail) return 1'b1;
+    if (mem_reset_end < mem_reset_start && at >= mem_from) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -511,7 +536,7 @@ module ufp_tb;
       if (read_error_cycles[index] < 0) begin
         read_error_cycles[index] = int'(cycles);
       end
-      if ($realtime - read_time[index] >= flit_window_high(index) * core_period + ERROR_DROPPED_AFTER * MEM_PERIOD) begin
+      if ($realtime - read_time[index] >= flit_window_high(index) * core_period + ERROR_DROPPED_AFTER * mem_period) begin
         continue;
       end
       if (read_state[index] == DROPPED) begin
@@ -553,7 +578,7 @@ module ufp_tb;
     read_window_cut[index] = 1'b1;
     if (flit_window(index) < WINDOW_COVERS) begin
       if (read_verdict[index] == GOOD) read_verdict[index] = EITHER;
-    end else if (now - read_time[index] < ERROR_LAST * MEM_PERIOD) begin
+    end else if (now - read_time[index] < ERROR_LAST * mem_period) begin
       read_verdict[index] = BAD;
     end else if (now - read_time[index] < (flit_window_high(index) + 40) * core_period) begin
       if (read_verdict[index] == GOOD) read_verdict[index] = EITHER;
@@ -1335,7 +1360,6 @@ module ufp_tb;
   initial begin : core_domain
     forever begin
       @(posedge core_clk);
-      core_edge_period = $realtime - core_edge_time;
       core_edge_time = $realtime;
       core_edge();
       #(DRIVE_DELAY);
@@ -1887,7 +1911,7 @@ module ufp_tb;
     figure_end = stop;
     wait_core(10001);
     port_figure = int'(figure_port_beats * 1000.0 * core_period / (stop - start));
-    read_figure = int'(figure_read_beats * 1000.0 * MEM_PERIOD / (stop - start));
+    read_figure = int'(figure_read_beats * 1000.0 * mem_period / (stop - start));
     $display("FIGURE steady_start_ns %0d", int'(start));
     $display("FIGURE steady_end_ns %0d", int'(stop));
     $display("FIGURE port_beats_per_kcycle %0d", port_figure);
@@ -1964,7 +1988,7 @@ module ufp_tb;
     wait_core(13);
     if (headers_taken != headers_before + 1) fail("header offered after rest not taken within 12 cycles");
     if (credits_taken != 1) fail("credit return offered after rest not taken within 12 cycles");
-    await_rd_ready(20.0, "rest");
+    await_rd_ready(16 * mem_period, "rest");
     drain(400);
     if (data_flits_seen != 1) fail("read offered after rest not sent");
 
@@ -2089,6 +2113,39 @@ module ufp_tb;
     if (sb_sent < count) fail($sformatf("%0d flits sent, expected %0d", sb_sent, count));
   endtask
 
+  // A core reset lands while replay start flits leave, and the next replay is
+  // asked while new flits are on their way. The replay sequencer's marker flag
+  // has no reset, so that replay must drain the flits and start afresh.
+  task automatic reset_in_markers();
+    int done_before;
+    int waited;
+    ack_auto = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      header_requests = 1;
+      await_flits(sb_sent + 1, 100);
+    end
+    send_ack(0, 1'b1, sb_acked, 1'b0);
+    waited = 0;
+    while (sb_markers == 0 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (sb_markers == 0) fail("no replay start flit before the core reset");
+    assert_core_reset();
+    wait_core(8);
+    release_core_reset();
+    wait_core(200);
+
+    traffic(0, 100, 0);
+    await_flits(30, 400);
+    done_before = replays_done;
+    send_ack(0, 1'b1, sb_acked + 2, 1'b0);
+    wait_replay(done_before, 500);
+    stop_sources();
+    ack_auto = 1'b1;
+    drain(1000);
+  endtask
+
   // M1 and M3 of the link model, from a core reset: a flit lost whole is
   // recovered only by the host's repeated request, and a request for the next
   // flit to be sent is ignored until that flit exists
@@ -2151,8 +2208,11 @@ module ufp_tb;
       wait_core(8);
     end
     wait_core(20);
+
+    // Where the runs of three fall in this sequence depends on the clock phases,
+    // so no read position goes without the verdict for sure.
     for (int i = 0; i < 36; i++) begin
-      plan_read((i % 3 == 0 || (i % 3 == 2 && chance(50))) ? ERROR_LAST : -1, -1, 2'b00);
+      plan_read((i % 3 != 1 || chance(50)) ? ERROR_LAST : -1, -1, 2'b00);
     end
     wait_mem(100);
     drain(1500);
@@ -2283,6 +2343,8 @@ module ufp_tb;
     ack_auto = 1'b1;
     drain(1000);
     check_counters();
+    reset_in_markers();
+    check_counters();
     link_cases();
     drain(1000);
     check_counters();
@@ -2292,43 +2354,46 @@ module ufp_tb;
 
   // A read whose second beat is taken at the same core_clk phase each time
   // crosses with the same synchronizer delays, and so does its verdict, so the
-  // verdict reaches the tracker in the same cycle of the flit's window.
-  localparam realtime PHASE_LOW = 0.35;
-  localparam realtime PHASE_HIGH = 0.45;
+  // verdict reaches the tracker in the same cycle of the flit's window. The
+  // band is given in core_clk periods, 0.35 to 0.45 ns at the base grade.
+  localparam real PHASE_LOW = 0.372;
+  localparam real PHASE_HIGH = 0.478;
   localparam realtime PHASE_GUARD = 0.005;
   localparam int PHASE_BANDS = 4;
 
-  // from the edges as the simulator placed them, since each half period is rounded to the time precision
+  // from the last edge as the simulator placed it
   function automatic realtime core_phase(realtime at);
     realtime since;
     since = at - core_edge_time;
-    return since - core_edge_period * $floor(since / core_edge_period);
+    return since - core_period * $floor(since / core_period);
   endfunction
 
   function automatic bit in_phase(realtime at);
-    return core_phase(at) >= PHASE_LOW && core_phase(at) < PHASE_HIGH;
+    return core_phase(at) >= PHASE_LOW * core_period && core_phase(at) < PHASE_HIGH * core_period;
   endfunction
 
   // Returns at the mem_clk edge from which a read planned at once has its
   // second beat taken in a band as wide as the phase band, from the given
-  // phase. The edges fall on a 2 ps grid, so a phase predicted at the end of
-  // the band can come out just past it; the guard keeps the choice clear of
-  // both ends.
+  // phase. Each edge lies up to half a picosecond off its ideal time, so a
+  // phase predicted at the end of the band can come out just past it; the
+  // guard keeps the choice clear of both ends.
   task automatic wait_read_band(int edges_ahead, realtime low);
     int waited;
+    realtime high;
     realtime phase;
     waited = 0;
+    high = low + (PHASE_HIGH - PHASE_LOW) * core_period;
     @(posedge mem_clk);
-    phase = core_phase($realtime + edges_ahead * MEM_PERIOD);
-    while (!(phase >= low + PHASE_GUARD && phase < low + PHASE_HIGH - PHASE_LOW - PHASE_GUARD) && waited < 300) begin
+    phase = core_phase($realtime + edges_ahead * mem_period);
+    while (!(phase >= low + PHASE_GUARD && phase < high - PHASE_GUARD) && waited < 300) begin
       @(posedge mem_clk);
       waited++;
-      phase = core_phase($realtime + edges_ahead * MEM_PERIOD);
+      phase = core_phase($realtime + edges_ahead * mem_period);
     end
   endtask
 
   task automatic wait_read_phase(int edges_ahead);
-    wait_read_band(edges_ahead, PHASE_LOW);
+    wait_read_band(edges_ahead, PHASE_LOW * core_period);
   endtask
 
   task automatic await_read(int number, output bit taken);
@@ -2378,7 +2443,7 @@ module ufp_tb;
 
   // The error reaches the tracker d mem_clk cycles after the flit became
   // visible, give or take the difference of the two crossings, so the smallest
-  // window that marks the read lies within two cycles of d * 1.25 / 0.941.
+  // window that marks the read lies within two cycles of d * 1.328125.
   // Windows one cycle apart move only the end of the window, so at the smallest
   // one the error lands in the window's last cycle and one cycle short of it
   // lands in the first cycle after. The first probe of a sweep only brings the
@@ -2396,7 +2461,7 @@ module ufp_tb;
     int poisoned_before;
     int poisoned_after;
     bit again;
-    expected = int'($ceil(error_cycles * MEM_PERIOD / core_period));
+    expected = int'($ceil(error_cycles * mem_period / core_period));
     marking_window = -1;
     edge_probe(expected, error_cycles, unused_mark, unused_delay);
     for (int window = expected - 4; window <= expected + 3; window++) begin
@@ -2518,7 +2583,7 @@ module ufp_tb;
     string names [2];
     names = '{"first", "second"};
     window = int'(WINDOW_RESET);
-    distance = int'($ceil(window * core_period / MEM_PERIOD)) + 4;
+    distance = int'($ceil(window * core_period / mem_period)) + 4;
     for (int trial = 0; trial < 4 * PHASE_BANDS; trial++) begin
       failing = (trial / 2) % 2;
       other = 1 - failing;
@@ -2655,7 +2720,7 @@ module ufp_tb;
       assert_mem_reset();
       wait_mem(2);
       release_mem_reset();
-      await_rd_ready((63 + 60 + 10) * core_period + 5 * MEM_PERIOD, "a memory reset");
+      await_rd_ready((63 + 60 + 10) * core_period + 5 * mem_period, "a memory reset");
       late_exact = 1'b1;
       for (int i = 0; i < 8; i++) schedule_error(int'(mem_cycle) + 1 + i, 8'(TAG_REPEAT + 7 - i));
       wait_mem(12);
@@ -2718,13 +2783,13 @@ module ufp_tb;
       release_phase = ((3 * k + 5) % RESET_PHASES + 0.5) / RESET_PHASES;
       @(posedge core_clk);
       #(assert_phase * core_period);
-      assert_phase = core_phase($realtime) / core_edge_period;
+      assert_phase = core_phase($realtime) / core_period;
       assert_mem_reset();
       wait_mem(3 + k % 4);
       read_auto = 1'b0;
       @(posedge core_clk);
       #(release_phase * core_period);
-      release_phase = core_phase($realtime) / core_edge_period;
+      release_phase = core_phase($realtime) / core_period;
       mem_rst_n = 1'b1;
       mem_reset_end = $realtime;
       released = $realtime;
@@ -2751,7 +2816,7 @@ module ufp_tb;
       if (port_stopped) port_text = " with the port stopped";
       note($sformatf("memory reset at phase %0.2f, released at phase %0.2f%s: rd_ready back after %0d core cycles",
                      assert_phase, release_phase, port_text, ready_cycles));
-      limit = (WINDOW_COVERS + 60 + 10 + (port_stopped ? PORT_RESTART : 0)) * core_period + 5 * MEM_PERIOD;
+      limit = (WINDOW_COVERS + 60 + 10 + (port_stopped ? PORT_RESTART : 0)) * core_period + 5 * mem_period;
       if (!port_stopped) worst = max_int(worst, ready_cycles);
       if ($realtime - released > limit || rd_ready !== 1'b1) begin
         fail($sformatf("rd_ready back %0d core cycles after a memory reset released at phase %0.2f", ready_cycles,
@@ -2794,7 +2859,7 @@ module ufp_tb;
     assert_mem_reset();
     wait_mem(12);
     release_mem_reset();
-    await_rd_ready((WINDOW_COVERS + 60 + 10) * core_period + 5 * MEM_PERIOD, "a memory reset");
+    await_rd_ready((WINDOW_COVERS + 60 + 10) * core_period + 5 * mem_period, "a memory reset");
     wait_core(1500);
 
     // reset with the FIFO full, then throughput must recover
@@ -2824,7 +2889,7 @@ module ufp_tb;
     assert_mem_reset();
     wait_mem(16);
     release_mem_reset();
-    await_rd_ready((WINDOW_COVERS + 60 + 10) * core_period + 5 * MEM_PERIOD, "a memory reset");
+    await_rd_ready((WINDOW_COVERS + 60 + 10) * core_period + 5 * mem_period, "a memory reset");
     wait_core(600);
 
     // a long run announced just before the port stops again, held past every
@@ -2852,11 +2917,11 @@ module ufp_tb;
     for (int i = 0; i < 4; i++) begin
       wait_core(random_range(400, 900));
       @(posedge mem_clk);
-      #(0.2 + random_range(0, 9) * 0.1);
+      #((0.16 + 0.08 * random_range(0, 9)) * mem_period);
       assert_mem_reset();
       wait_mem(random_range(3, 30));
       release_mem_reset();
-      await_rd_ready((WINDOW_COVERS + 60 + 10) * core_period + 5 * MEM_PERIOD, "a memory reset");
+      await_rd_ready((WINDOW_COVERS + 60 + 10) * core_period + 5 * mem_period, "a memory reset");
     end
     wait_core(600);
     note($sformatf("%0d filler flits seen", fillers_seen));
@@ -2960,7 +3025,7 @@ module ufp_tb;
         @(posedge mem_clk);
         #0.05;
       end
-      #((resets % 6) * 0.22);
+      #((resets % 6) * 0.176 * mem_period);
       assert_core_reset();
       wait_core(random_range(6, 12));
       release_core_reset();
@@ -3229,6 +3294,7 @@ module ufp_tb;
   task automatic run_ring();
     bit [31:0] value;
     int limits [8];
+    int waited;
     start_bench();
     ack_auto = 1'b1;
     ring_noise = 40;
@@ -3260,9 +3326,19 @@ module ufp_tb;
 
     // run limits, out-of-range values included; a stopped port leaves more
     // visible flits than any limit, so the first runs after it are full
+    // Short runs can hold the tracker nearly full, and rd_ready low through the
+    // stop, so the reads pause before each stop until every flit is released.
     limits = '{1, 2, 5, 0, 9, 15, 3, 8};
     foreach (limits[i]) begin
       ring_write(REG_FRAME_POLICY, 32'(limits[i]));
+      traffic(0, 50, 3);
+      waited = 0;
+      while (unreleased > 0 && waited < 600) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (unreleased > 0) fail($sformatf("%0d flits not released 600 cycles after the reads paused", unreleased));
+      traffic(100, 50, 3);
       wait_core(60);
       largest_run = 0;
       ready_mode = READY_LOW;
@@ -3437,74 +3513,130 @@ module ufp_tb;
     check_counters();
   endtask
 
+  // clocks as driven to the block
+  // The ratio is held to a constant of its own rather than MEM_CLOCK_RATIO, so
+  // that a wrong derivation of mem_clk fails the run.
+  localparam real GRADE_RATIO = 1.328125;
+  localparam real CLOCK_TOLERANCE = 0.001;
+  localparam int CLOCK_EDGES_MIN = 1000;
+  longint core_edges = 0;
+  longint mem_edges = 0;
+  realtime core_first_edge = 0.0;
+  realtime core_last_edge = 0.0;
+  realtime mem_first_edge = 0.0;
+  realtime mem_last_edge = 0.0;
+
+  always @(posedge core_clk) begin
+    if (core_edges == 0) core_first_edge = $realtime;
+    core_last_edge = $realtime;
+    core_edges++;
+  end
+
+  always @(posedge mem_clk) begin
+    if (mem_edges == 0) mem_first_edge = $realtime;
+    mem_last_edge = $realtime;
+    mem_edges++;
+  end
+
+  function automatic bit off_tolerance(real value, real intended);
+    return value > intended * (1.0 + CLOCK_TOLERANCE) || value < intended * (1.0 - CLOCK_TOLERANCE);
+  endfunction
+
+  function automatic void check_clocks();
+    realtime core_driven;
+    realtime mem_driven;
+    real ratio;
+    if (core_edges < CLOCK_EDGES_MIN || mem_edges < CLOCK_EDGES_MIN) begin
+      fail($sformatf("clocks not measured: %0d core_clk and %0d mem_clk edges", core_edges, mem_edges));
+      return;
+    end
+    core_driven = (core_last_edge - core_first_edge) / (core_edges - 1);
+    mem_driven = (mem_last_edge - mem_first_edge) / (mem_edges - 1);
+    ratio = mem_driven / core_driven;
+    $display("clocks as driven over %0d core_clk edges: core_clk %0.5f ns, mem_clk %0.5f ns, ratio %0.5f",
+             core_edges, core_driven, mem_driven, ratio);
+    if (off_tolerance(core_driven, core_period)) begin
+      fail($sformatf("core_clk driven at %0.5f ns, intended %0.5f ns", core_driven, core_period));
+    end
+    if (off_tolerance(mem_driven, mem_period)) begin
+      fail($sformatf("mem_clk driven at %0.5f ns, intended %0.5f ns", mem_driven, mem_period));
+    end
+    if (off_tolerance(ratio, GRADE_RATIO)) begin
+      fail($sformatf("mem_clk to core_clk ratio %0.5f as driven, off %0.6f by more than 0.1%%", ratio, GRADE_RATIO));
+    end
+  endfunction
+
   // main
 
   initial begin : watchdog
     #1.0;
-    while ($realtime < watchdog_ns) #1000.0;
-    fail($sformatf("watchdog: run %s did not end in %0.0f ns", test_name, watchdog_ns));
+    while ($realtime < watchdog_cycles * core_period) #1000.0;
+    fail($sformatf("watchdog: run %s did not end in %0d core_clk cycles", test_name, watchdog_cycles));
     $display("BENCH FAIL %0d failures", failures);
     $finish;
   end
 
   initial begin : main
+    clock_settings();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
-    $display("run %s, seed %0d, core_clk period %0.5f ns", test_name, seed, core_period);
+    $display("run %s, seed %0d, core_clk period %0.5f ns, mem_clk period %0.5f ns from %0.3f ns", test_name, seed,
+             core_period, mem_period, mem_phase);
     check_vectors();
     case (test_name)
       "workload": begin
-        watchdog_ns = 30000.0;
+        watchdog_cycles = 30000;
         run_workload();
       end
       "idle": begin
-        watchdog_ns = 10000.0;
+        watchdog_cycles = 10000;
         run_idle();
       end
       "paced": begin
-        watchdog_ns = 30000.0;
+        watchdog_cycles = 30000;
         run_paced();
       end
       "replay": begin
-        watchdog_ns = 30000.0;
+        watchdog_cycles = 30000;
         run_replay();
       end
       "poison": begin
-        watchdog_ns = 40000.0;
+        watchdog_cycles = 40000;
         run_poison();
       end
       "reset_mem": begin
-        watchdog_ns = 25000.0;
+        watchdog_cycles = 25000;
         run_reset_mem();
       end
       "reset_core": begin
-        watchdog_ns = 25000.0;
+        watchdog_cycles = 25000;
         run_reset_core();
       end
       "reset_ring": begin
-        watchdog_ns = 40000.0;
+        watchdog_cycles = 40000;
         run_reset_ring();
       end
       "ring": begin
-        watchdog_ns = 40000.0;
+        watchdog_cycles = 40000;
         run_ring();
       end
       "isolated": begin
-        watchdog_ns = 20000.0;
+        watchdog_cycles = 20000;
         run_isolated();
       end
       "headers": begin
-        watchdog_ns = 10000.0;
+        watchdog_cycles = 10000;
         run_headers();
       end
       "random": begin
-        watchdog_ns = 40000.0;
+        watchdog_cycles = 40000;
         run_random();
       end
       default: fail($sformatf("no run named %s", test_name));
     endcase
+    check_clocks();
     $display("run %s: %0d data flits, %0d control flits, %0d frames closed, at most %0d open, %0d replays, %0d failures",
              test_name, data_flits_seen, control_flits_seen, frames_closed, largest_open, replays_done, failures);
     if (failures == 0) begin

@@ -4,6 +4,12 @@ package ufp_tb_pkg;
 
   typedef bit [511:0] flit_t;
 
+  // core_clk period without +period_ns
+  localparam real BASE_CORE_PERIOD = 0.94118;
+
+  // mem_clk period over core_clk period at both speed grades
+  localparam real MEM_CLOCK_RATIO = 1.328125;
+
   // flit format
   localparam int FLIT_BITS = 512;
   localparam int SLOT_BITS = 28;

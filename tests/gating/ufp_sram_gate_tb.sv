@@ -78,7 +78,6 @@ module ufp_sram_gate_tb;
 
   import ufp_tb_pkg::*;
 
-  localparam realtime MEM_PERIOD = 1.25;
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime DRIVE_DELAY = 0.1;
   localparam int READS = 1024;
@@ -189,8 +188,17 @@ module ufp_sram_gate_tb;
   int failures = 0;
   bit checking = 1'b0;
   int window = WINDOW_NONE;
-  realtime core_period = 0.94118;
   realtime watchdog_ns = 40000.0;
+
+  // mem_clk follows core_clk by the ratio of the speed grades
+  realtime core_period = BASE_CORE_PERIOD;
+  realtime mem_period = BASE_CORE_PERIOD * MEM_CLOCK_RATIO;
+
+  function automatic void clock_settings();
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) core_period = value;
+    mem_period = core_period * MEM_CLOCK_RATIO;
+  endfunction
 
   function automatic void fail(string text);
     failures++;
@@ -217,27 +225,30 @@ module ufp_sram_gate_tb;
   endfunction
 
   // clocks
+  // Every edge is placed at its own ideal time, rounded to the picosecond, so
+  // that the rounding does not add up over the run.
+  localparam realtime CORE_PHASE = 0.13;
+  localparam realtime MEM_PHASE = 0.37;
+
   initial begin : core_clock
-    real period;
-    if ($value$plusargs("period_ns=%f", period)) begin
-      core_period = period;
-    end
-    #0.13;
+    longint half;
+    clock_settings();
+    half = 0;
     forever begin
-      core_clk = 1'b1;
-      #(core_period / 2.0);
-      core_clk = 1'b0;
-      #(core_period / 2.0);
+      #(CORE_PHASE + half * core_period / 2.0 - $realtime);
+      core_clk = half % 2 == 0;
+      half++;
     end
   end
 
   initial begin : mem_clock
-    #0.37;
+    longint half;
+    clock_settings();
+    half = 0;
     forever begin
-      mem_clk = 1'b1;
-      #(MEM_PERIOD / 2.0);
-      mem_clk = 1'b0;
-      #(MEM_PERIOD / 2.0);
+      #(MEM_PHASE + half * mem_period / 2.0 - $realtime);
+      mem_clk = half % 2 == 0;
+      half++;
     end
   end
 
@@ -734,7 +745,8 @@ module ufp_sram_gate_tb;
   endtask
 
   initial begin : main
-    $display("SRAM gate run, core_clk period %0.5f ns", core_period);
+    clock_settings();
+    $display("SRAM gate run, core_clk period %0.5f ns, mem_clk period %0.5f ns", core_period, mem_period);
     start();
 
     workload();

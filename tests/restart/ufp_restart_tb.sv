@@ -4,7 +4,6 @@ module ufp_restart_tb;
 
   import ufp_tb_pkg::*;
 
-  localparam realtime MEM_PERIOD = 1.25;
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime DRIVE_DELAY = 0.1;
   localparam int MAX_FAILURES = 30;
@@ -95,8 +94,19 @@ module ufp_restart_tb;
   // run control
   string which = "mem";
   int failures = 0;
-  realtime core_period = 0.94118;
-  realtime watchdog_ns = 30000.0;
+  int watchdog_cycles = 30000;
+
+  // mem_clk follows core_clk by the ratio of the speed grades, and only its phase may be chosen
+  realtime core_period = BASE_CORE_PERIOD;
+  realtime mem_period = BASE_CORE_PERIOD * MEM_CLOCK_RATIO;
+  realtime mem_phase = 0.37;
+
+  function automatic void clock_settings();
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) core_period = value;
+    if ($value$plusargs("mem_phase_ns=%f", value)) mem_phase = value;
+    mem_period = core_period * MEM_CLOCK_RATIO;
+  endfunction
 
   function automatic void fail(string text);
     failures++;
@@ -119,27 +129,29 @@ module ufp_restart_tb;
   endfunction
 
   // clocks
+  // Every edge is placed at its own ideal time, rounded to the picosecond, so
+  // that the rounding does not add up over the run.
+  localparam realtime CORE_PHASE = 0.13;
+
   initial begin : core_clock
-    real period;
-    if ($value$plusargs("period_ns=%f", period)) begin
-      core_period = period;
-    end
-    #0.13;
+    longint half;
+    clock_settings();
+    half = 0;
     forever begin
-      core_clk = 1'b1;
-      #(core_period / 2.0);
-      core_clk = 1'b0;
-      #(core_period / 2.0);
+      #(CORE_PHASE + half * core_period / 2.0 - $realtime);
+      core_clk = half % 2 == 0;
+      half++;
     end
   end
 
   initial begin : mem_clock
-    #0.37;
+    longint half;
+    clock_settings();
+    half = 0;
     forever begin
-      mem_clk = 1'b1;
-      #(MEM_PERIOD / 2.0);
-      mem_clk = 1'b0;
-      #(MEM_PERIOD / 2.0);
+      #(mem_phase + half * mem_period / 2.0 - $realtime);
+      mem_clk = half % 2 == 0;
+      half++;
     end
   end
 
@@ -348,7 +360,7 @@ module ufp_restart_tb;
                      kind, number, READY_LIMIT));
       return;
     end
-    edges = int'((first_ready_time - expected) / MEM_PERIOD);
+    edges = int'((first_ready_time - expected) / mem_period);
     checked++;
     note($sformatf("%s reset %0d released %0.3f ns after an edge: rd_ready back after %0.3f ns, %0d edges from the expected",
                    kind, number, offset, first_ready_time - release_time, edges));
@@ -365,16 +377,72 @@ module ufp_restart_tb;
     end
   endtask
 
+  // clocks as driven to the block
+  // The ratio is held to a constant of its own rather than MEM_CLOCK_RATIO, so
+  // that a wrong derivation of mem_clk fails the run.
+  localparam real GRADE_RATIO = 1.328125;
+  localparam real CLOCK_TOLERANCE = 0.001;
+  localparam int CLOCK_EDGES_MIN = 1000;
+  longint core_edges = 0;
+  longint mem_edges = 0;
+  realtime core_first_edge = 0.0;
+  realtime core_last_edge = 0.0;
+  realtime mem_first_edge = 0.0;
+  realtime mem_last_edge = 0.0;
+
+  always @(posedge core_clk) begin
+    if (core_edges == 0) core_first_edge = $realtime;
+    core_last_edge = $realtime;
+    core_edges++;
+  end
+
+  always @(posedge mem_clk) begin
+    if (mem_edges == 0) mem_first_edge = $realtime;
+    mem_last_edge = $realtime;
+    mem_edges++;
+  end
+
+  function automatic bit off_tolerance(real value, real intended);
+    return value > intended * (1.0 + CLOCK_TOLERANCE) || value < intended * (1.0 - CLOCK_TOLERANCE);
+  endfunction
+
+  function automatic void check_clocks();
+    realtime core_driven;
+    realtime mem_driven;
+    real ratio;
+    if (core_edges < CLOCK_EDGES_MIN || mem_edges < CLOCK_EDGES_MIN) begin
+      fail($sformatf("clocks not measured: %0d core_clk and %0d mem_clk edges", core_edges, mem_edges));
+      return;
+    end
+    core_driven = (core_last_edge - core_first_edge) / (core_edges - 1);
+    mem_driven = (mem_last_edge - mem_first_edge) / (mem_edges - 1);
+    ratio = mem_driven / core_driven;
+    $display("clocks as driven over %0d core_clk edges: core_clk %0.5f ns, mem_clk %0.5f ns, ratio %0.5f",
+             core_edges, core_driven, mem_driven, ratio);
+    if (off_tolerance(core_driven, core_period)) begin
+      fail($sformatf("core_clk driven at %0.5f ns, intended %0.5f ns", core_driven, core_period));
+    end
+    if (off_tolerance(mem_driven, mem_period)) begin
+      fail($sformatf("mem_clk driven at %0.5f ns, intended %0.5f ns", mem_driven, mem_period));
+    end
+    if (off_tolerance(ratio, GRADE_RATIO)) begin
+      fail($sformatf("mem_clk to core_clk ratio %0.5f as driven, off %0.6f by more than 0.1%%", ratio, GRADE_RATIO));
+    end
+  endfunction
+
   initial begin : watchdog
-    #(watchdog_ns);
-    fail($sformatf("watchdog: no end in %0.0f ns", watchdog_ns));
+    #1.0;
+    while ($realtime < watchdog_cycles * core_period) #1000.0;
+    fail($sformatf("watchdog: no end in %0d core_clk cycles", watchdog_cycles));
     $display("BENCH FAIL %0d failures", failures);
     $finish;
   end
 
   initial begin : main
+    clock_settings();
     void'($value$plusargs("reset=%s", which));
-    $display("restart run (%s resets), core_clk period %0.5f ns", which, core_period);
+    $display("restart run (%s resets), core_clk period %0.5f ns, mem_clk period %0.5f ns from %0.3f ns", which,
+             core_period, mem_period, mem_phase);
     if (which != "mem" && which != "core") begin
       fail($sformatf("unknown reset kind '%s'", which));
     end
@@ -391,11 +459,12 @@ module ufp_restart_tb;
     wait_core(200);
 
     if (which == "mem") begin
-      for (int k = 0; k < MEM_RESETS; k++) one_reset(1'b1, release_offset(k, MEM_PERIOD), k);
+      for (int k = 0; k < MEM_RESETS; k++) one_reset(1'b1, release_offset(k, mem_period), k);
     end else begin
       for (int k = 0; k < CORE_RESETS; k++) one_reset(1'b0, release_offset(k, core_period), k);
     end
     settle();
+    check_clocks();
 
     note($sformatf("%0d resets checked, rd_ready back from %0d to %0d mem_clk edges off the expected edge, %0d reads taken",
                    checked, worst_early, worst_late, reads_taken));

@@ -2,7 +2,7 @@
 
 module ufp_status_tb;
 
-  localparam realtime MEM_PERIOD = 1.25;
+  localparam real MEM_CLOCK_RATIO = 1.328125;
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime DRIVE_DELAY = 0.1;
   localparam int MAX_FAILURES = 40;
@@ -104,8 +104,17 @@ module ufp_status_tb;
 
   // run control
   int failures = 0;
-  realtime core_period = 0.94118;
   realtime watchdog_ns = 100000.0;
+
+  // mem_clk follows core_clk by the ratio of the speed grades
+  realtime core_period = 0.94118;
+  realtime mem_period = 0.94118 * MEM_CLOCK_RATIO;
+
+  function automatic void clock_settings();
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) core_period = value;
+    mem_period = core_period * MEM_CLOCK_RATIO;
+  endfunction
 
   function automatic void fail(string text);
     failures++;
@@ -128,27 +137,30 @@ module ufp_status_tb;
   endfunction
 
   // clocks
+  // Every edge is placed at its own ideal time, rounded to the picosecond, so
+  // that the rounding does not add up over the run.
+  localparam realtime CORE_PHASE = 0.13;
+  localparam realtime MEM_PHASE = 0.37;
+
   initial begin : core_clock
-    real period;
-    if ($value$plusargs("period_ns=%f", period)) begin
-      core_period = period;
-    end
-    #0.13;
+    longint half;
+    clock_settings();
+    half = 0;
     forever begin
-      core_clk = 1'b1;
-      #(core_period / 2.0);
-      core_clk = 1'b0;
-      #(core_period / 2.0);
+      #(CORE_PHASE + half * core_period / 2.0 - $realtime);
+      core_clk = half % 2 == 0;
+      half++;
     end
   end
 
   initial begin : mem_clock
-    #0.37;
+    longint half;
+    clock_settings();
+    half = 0;
     forever begin
-      mem_clk = 1'b1;
-      #(MEM_PERIOD / 2.0);
-      mem_clk = 1'b0;
-      #(MEM_PERIOD / 2.0);
+      #(MEM_PHASE + half * mem_period / 2.0 - $realtime);
+      mem_clk = half % 2 == 0;
+      half++;
     end
   end
 
@@ -489,7 +501,8 @@ module ufp_status_tb;
 
   initial begin : main
     realtime offset;
-    $display("status run, core_clk period %0.5f ns", core_period);
+    clock_settings();
+    $display("status run, core_clk period %0.5f ns, mem_clk period %0.5f ns", core_period, mem_period);
     wait_ring(4);
     #1.3;
     mem_rst_n = 1'b1;
