@@ -25,6 +25,10 @@ metal-only ECO of the error window's reset value (the requirements, the plan
 and the released design, worked through the new default, the reuse of tags,
 the spare check on both layouts and the testbench's copy), which found one
 serious and two minor faults.
+Rows R5-1 to R5-4 come from a review of the plan of release 1.5 (the
+requirements and the plan, worked through both speed grades in cycles, the
+testbench at the new clocks and the DDR5-7200 trial), which found the grades
+consistent in cycles and one serious and three minor faults.
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +617,8 @@ serious and two minor faults.
        the read that last carried it, which is the always-dropped bound less
        the earliest verdict (36 mem_clk cycles, 44.5 ns, at the default). It
        is a rule for the controller, and the block does not check it.
-     - the ECO's testbench, ``poison`` run: tag 0xE2 reused at exactly 36
+     - the testbench's ``poison`` run, in release 1.4 the ECO's copy and
+       from release 1.5 the testbench itself: tag 0xE2 reused at exactly 36
        mem_clk cycles with verdicts at 2 and 28 cycles for each read, from
        four phase bands (verification page, Testbench of ECO 2)
    * - M4-2
@@ -626,10 +631,11 @@ serious and two minor faults.
      - The map stays the inventory of cells and places, the same for both
        layouts. The ECO's use of spares (cell, pin, net) is a file in
        ``eco/`` that the spare check takes for the ECO's build only.
-     - the spare check in ``make targets`` on both layouts (with
-       ``eco/eco2_spares.csv`` on the ECO's), ``make eco2-spares-fault`` on
-       the ECO's layout with one used pin left out of that file, and
-       ``tests/test_spares.py``
+     - in release 1.4, the spare check in ``make targets`` on both layouts
+       (with ``eco/eco2_spares.csv`` on the ECO's) and ``make
+       eco2-spares-fault`` on the ECO's layout with one used pin left out
+       of that file; from release 1.5, whose layout uses no spare, the
+       spare check with no used pins and ``tests/test_spares.py``
    * - M4-3
      - The testbench restores the window with the literal 36 in its
        ``poison`` run, after which a verdict at every delay up to the last
@@ -640,7 +646,62 @@ serious and two minor faults.
      - minor
      - The patch writes the default through the testbench's constant
        ``WINDOW_RESET`` wherever it restores the window.
-     - sign-off's bench and gate-level runs of ``ufp_eco2`` (patched RTL and
-       the ECO's final netlist), and ``make bench-released``, in which the
-       ``poison``, ``reset_ring`` and ``reset_core`` runs fail on release
-       1.3's final netlist with their messages
+     - in release 1.4, sign-off's bench and gate-level runs of ``ufp_eco2``
+       (patched RTL and the ECO's final netlist) and ``make
+       bench-released``, in which the ``poison``, ``reset_ring`` and
+       ``reset_core`` runs failed on release 1.3's final netlist with their
+       messages; from release 1.5, sign-off's bench and gate-level runs of
+       ``ufp`` and the bench runs of ``ufp_7200``, and the window faults of
+       ``tests/cases/bench_faults.py``
+   * - R5-1
+     - Sign-off adds the limits' SRAM powers to ``power_mw``, 33.75 mW at
+       the DDR5-7200 grade's figures, and the rest of the workload power
+       grows by 9/8 with the same cycles, to about 89 mW at the typical
+       corner. A DDR5-7200 goal copied from the base grade's 80.0 mW could
+       not be met by any timing push. The 80.0 mW is a goal of ``ufp``,
+       not a locked limit, so no lock is wrong.
+     - minor
+     - The grade's power goals scale by 9/8, at most 90.0 mW at TT on the
+       sustained workload and 6.4 mW idle at SS, with its leakage goal set
+       from the trial (87 uW at SS), all for the grade's timing push
+       (specification, Speed grades).
+     - the goals of ``ufp_7200`` in the release that lays the grade out;
+       not judged in release 1.5, which has no layout of the grade
+   * - R5-2
+     - ``ufp_7200``'s build stops at the trial's global route in release
+       1.5. A ``make signoff`` that ran the whole sign-off on every
+       configuration would fail its routing, DRC, LVS, IR, extracted timing
+       and equivalence checks for want of a layout. Left out entirely, its
+       bench runs at 836.60 ps would go unchecked.
+     - serious
+     - In release 1.5 the grade runs ``signoff run --only lock,design,bench``
+       and ``--early`` on its synthesized netlist (``make signoff-7200``),
+       in CI and in ``make signoff``. The README says that its layout is
+       judged from the release that lays it out.
+     - ``make signoff-7200`` in ``make ci`` and ``make signoff`` (run record
+       of release 1.5)
+   * - R5-3
+     - With mem_clk taken from a run argument, a DDR5-7200 run left at 1250
+       ps runs at a ratio of 1.494. Its workload offers 669 reads per 1000
+       core cycles instead of 753 and still prints at least 990 read beats
+       per 1000 mem_clk cycles, and the 28-cycle verdict sits one or two
+       cycles inside the window instead of five. One correct run satisfies
+       sign-off's clock check.
+     - minor
+     - Every run derives mem_clk from the core period by the fixed ratio
+       1.328125, with at most a phase shift, prints both periods, and
+       measures both clocks as driven and fails on a ratio off by more than
+       0.1% (verification page, Testbench at both grades).
+     - every bench run at both grades (``make ci``: ``ufp`` and
+       ``ufp_7200`` bench checks); the window sweep at DDR5-7200
+       (``poison`` run); ``tests/cases/clock_faults.py``, in which a
+       testbench with a wrong ratio fails
+   * - R5-4
+     - Placed setup with ideal clocks misses up to 80 ps of skew and about
+       20 ps of OCV on unshared clock paths, so a class at -20 ps after
+       placement can be -120 ps after the tree and need a pipeline stage.
+     - minor
+     - The trial runs through the clock tree and global route and classes
+       paths on propagated clocks, with SRAM paths, timed on typical-only
+       views, marked as estimates.
+     - run record of the DDR5-7200 trial (``make trial-7200``)
