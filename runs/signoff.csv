@@ -3,25 +3,25 @@ ufp,bench_idle_end_ns,3352
 ufp,bench_idle_start_ns,352
 ufp,bench_isolated_mean_cycles,13.9
 ufp,bench_isolated_worst_cycles,14.3
-ufp,bench_peak_unreleased_flits,27
-ufp,bench_port_beats_per_kcycle,999
+ufp,bench_peak_unreleased_flits,30
+ufp,bench_port_beats_per_kcycle,1000
 ufp,bench_read_beats_per_kcycle,1000
-ufp,bench_steady_end_ns,11366
-ufp,bench_steady_start_ns,1954
-ufp,cell_area_um2,5301.97
+ufp,bench_steady_end_ns,11364
+ufp,bench_steady_start_ns,1952
+ufp,cell_area_um2,5288.44
 ufp,core_area_um2,17586.5
 ufp,core_aspect_ratio,1.50025
 ufp,die_area_um2,18774.6
 ufp,excepted_endpoints,916
 ufp,exceptions,12
-ufp,hold_slack_ns,0.01329
+ufp,hold_slack_ns,0.013225
 ufp,max_delays_ns,10.9412
 ufp,period_ns,0.94118
-ufp,power_mw,78.6793
-ufp,setup_slack_ns,0.03607
-ufp,synth_cells,28724
+ufp,power_mw,78.4635
+ufp,setup_slack_ns,0.035125
+ufp,synth_cells,28631
 ufp,timed_endpoints,28402
-ufp,wire_length_um,271904
+ufp,wire_length_um,268888
 ufp_eco1,bench_idle_end_ns,3352
 ufp_eco1,bench_idle_start_ns,352
 ufp_eco1,bench_isolated_mean_cycles,13.9
