@@ -57,82 +57,78 @@ a cell that is no buffer or gate, or when a sink has no arrival. A database
 whose response gate was renamed (``tests/cases/clock_tree_bad.tcl``) fails
 with ``region response: no gate u_gate_response with sinks``.
 
-Release 1.3 against the plan
+Release 1.5 against the plan
 ----------------------------
 
 The report is written from the layout of the DDR5-6400 grade with its
 functional constraints. The DDR5-7200 grade has no layout before release
 1.6, and its tree is judged then against the same limits, which are
-absolute figures in both grades. The figures below are release 1.3's, and
-release 1.5's layout, made anew with release 1.3's flow and floorplan, gets
-its own from its release run. Release 1.4's report, written from its
-metal-only ECO on release 1.3's layout, equalled release 1.3's but for
-ring_clk's latest register arrival, 78.3 ps against 78.2 ps. The ECO
-touched no clock net and changed nothing but 20 signal nets, so that 0.1 ps
-is their coupling to ring_clk's leaf wires in the ring node (run record
-``release-1.4.rst``).
+absolute figures in both grades.
 
-Figures are from the hand-off report of release 1.3's layout, which ``make
-handoff`` writes at the slow corner from the hand-off's SS parasitics (the
-release run on a clean clone, whose final DEF and netlist equal trial build
-``r13c``'s byte for byte). The floorplan is smaller, and each regional gate
-now stands where the way from the trunk's hub through the gate to its
-farthest flop is shortest (run record ``trunk-balance.rst``). The 40 spare
-flops are sinks of their regions' leaf trees.
+The figures below are from the hand-off report of release 1.5's layout,
+build ``ufp`` of commit ``149a7b6`` (``make signoff FLOW_THREADS=4``, run
+record ``release-1.5.rst``), which ``make handoff`` writes at the slow
+corner from the hand-off's SS parasitics. The SRAM gate distances are from
+the target checks' clock section of the same build, which reads the
+recovered layout, where the gates stand as in the final one. Release 1.5 is
+laid out with release 1.3's flow and floorplan, so each regional gate again
+stands where the way from the trunk's hub through the gate to its farthest
+flop is shortest (run record ``trunk-balance.rst``), on release 1.5's own
+placement. The 40 spare flops are sinks of their regions' leaf trees.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan
+     - Release 1.5
      - Release 1.3
-     - Release 1.2
    * - trunk arrival at the regional gates, midpoint
      - 120 to 170 ps, budget 150 ps
+     - 130.8 to 144.0 ps
      - 128.9 to 140.8 ps
-     - 136.7 to 139.9 ps
    * - spread of the trunk arrivals
      - at most 25 ps
+     - 13.2 ps
      - 12.0 ps
-     - 3.2 ps
    * - regional gate delay
      - budget 25 ps
+     - 23.5 to 26.1 ps
      - 20.3 to 29.0 ps
-     - 21.4 to 27.2 ps
    * - leaf tree below a regional gate
      - budget 165 ps
+     - 138.2 to 161.5 ps
      - 142.6 to 149.0 ps
-     - 138.6 to 155.8 ps
    * - core_clk insertion, latest register
      - at most 350 ps
+     - 332.7 ps
      - 323.3 ps
-     - 331.2 ps
    * - core_clk skew
      - at most 80 ps
+     - 27.1 ps
      - 20.1 ps
-     - 36.8 ps
    * - mem_clk insertion / skew
      - at most 350 / 80 ps
+     - 162.4 / 9.6 ps
      - 178.5 / 9.0 ps
-     - 176.6 / 10.8 ps
    * - ring_clk insertion / skew
      - at most 350 / 80 ps
+     - 76.8 / 1.7 ps
      - 78.2 / 1.8 ps
-     - 82.6 / 1.5 ps
    * - core_clk registers behind a regional gate
      - at least 85%
      - 5,147 of 5,512 (93.4%), 40 of them spare flops
-     - 5,107 of 5,472 (93.3%)
+     - 5,147 of 5,512 (93.4%)
    * - SRAM gate delay into its pin
      - 
+     - 46.5 to 57.9 ps
      - 46.9 to 60.3 ps
-     - 46.6 to 60.1 ps
    * - SRAM gate distance to its pin
      - at most 10 um
      - 2.3 to 8.5 um
      - 2.3 to 8.5 um
 
-.. list-table:: Branches of release 1.3 at the slow corner, in ps
+.. list-table:: Branches of release 1.5 at the slow corner, in ps
    :header-rows: 1
 
    * - Branch
@@ -144,71 +140,71 @@ flops are sinks of their regions' leaf trees.
      - Register arrival
      - Skew
    * - ingress
-     - 118.2:139.5
-     - 20.3
-     - 149.0
+     - 120.1:141.4
+     - 23.5
+     - 161.5
      - 279
-     - 19, 4
-     - 259.9 to 310.3
-     - 3.1
+     - 17, 4
+     - 274.2 to 328.1
+     - 4.5
    * - replay
-     - 119.1:140.4
-     - 27.6
-     - 145.4
+     - 120.9:142.2
+     - 24.8
+     - 144.2
      - 1,373
-     - 42, 3
-     - 259.4 to 315.7
-     - 9.0
+     - 54, 3
+     - 257.9 to 313.6
+     - 7.9
    * - assembly
-     - 122.5:144.1
-     - 29.0
-     - 144.8
+     - 124.9:146.5
+     - 26.1
+     - 158.0
      - 2,934
-     - 177, 3
-     - 266.6 to 320.4
-     - 5.1
+     - 95, 3
+     - 277.0 to 332.7
+     - 7.3
    * - response
-     - 129.6:152.1
-     - 26.3
-     - 142.6
+     - 132.7:155.3
+     - 25.3
+     - 138.2
      - 561
-     - 25, 4
-     - 269.1 to 323.3
-     - 6.3
+     - 23, 4
+     - 267.2 to 321.1
+     - 5.6
    * - core_clk ungated
-     - 191.1:222.3
+     - 208.9:242.3
      -
-     - 81.5
+     - 80.9
      - 365
-     - 18, 2
-     - 256.9 to 303.8
+     - 20, 2
+     - 275.3 to 323.2
      - 3.1
    * - mem_clk ungated
-     - 77.6:94.9
+     - 64.8:78.4
      -
-     - 79.8
+     - 84.0
      - 487
-     - 17, 2
-     - 141.3 to 174.7
-     - 2.7
+     - 21, 2
+     - 130.4 to 162.4
+     - 5.5
    * - mem_clk input gate
-     - 34.0:42.3
-     - 24.2
-     - 110.4
+     - 34.6:43.0
+     - 27.8
+     - 83.9
      - 266
-     - 19, 3
-     - 142.7 to 178.5
-     - 9.0
+     - 12, 2
+     - 126.1 to 156.9
+     - 4.5
    * - ring_clk
-     - 32.8:39.3
+     - 33.0:39.5
      -
-     - 38.9
+     - 37.3
      - 236
      - 10, 1
-     - 63.6 to 78.2
-     - 1.8
+     - 62.3 to 76.8
+     - 1.7
 
-.. list-table:: SRAM clock pins of release 1.3 at the slow corner, in ps
+.. list-table:: SRAM clock pins of release 1.5 at the slow corner, in ps
    :header-rows: 1
 
    * - Pins
@@ -216,30 +212,33 @@ flops are sinks of their regions' leaf trees.
      - Gate delay
      - Pin arrival
    * - ``u_fifo0`` to ``u_fifo3``, ``rclk``
-     - 200.3:236.8 to 232.6:274.9
-     - 47.7 to 56.5
-     - 255.6:298.8 to 280.3:328.1
+     - 239.0:281.2 to 240.6:283.2
+     - 57.4 to 57.9
+     - 295.3:344.3 to 297.3:346.9
    * - ``u_fifo0`` to ``u_fifo3``, ``wclk``
-     - 80.4:98.6 to 84.4:103.7
-     - 60.0 to 60.3
-     - 139.5:165.3 to 143.7:170.7
+     - 70.3:85.3 to 100.4:120.7
+     - 47.2 to 55.4
+     - 124.6:146.2 to 147.4:172.9
    * - ``u_rpl0`` to ``u_rpl3``, ``clk``
-     - 218.4:256.8 to 237.4:278.6
-     - 46.9 to 56.1
-     - 266.6:310.3 to 294.1:342.0
+     - 215.2:253.2 to 242.1:283.5
+     - 46.5 to 53.7
+     - 263.2:306.7 to 289.9:336.7
    * - ``u_hdr_lo``, ``u_hdr_hi``, ``clk``
-     - 213.1:250.8 to 214.0:252.1
-     - 53.8 to 54.6
-     - 270.2:314.8 to 270.9:315.8
+     - 210.4:247.6 to 210.9:248.3
+     - 53.5 to 53.7
+     - 266.3:310.0 to 267.0:310.9
 
-The trunk and the regional gates keep to the plan. The trunk spread grew
-from 3.2 to 12.0 ps because the response gate stands in the north-west
-quarter of the core, at the end of the longest arm; the insertion delay fell
-by 8 ps and the skew by 17 ps. Each SRAM
-gate stands beside its pin and takes its clock from the leaf tree of its
-branch, on a chain of buffers or none, so that the macro's clock arrives
-near the mean of its registers less a lead of 10 ps. The gate's own delay,
-47 to 60 ps into 25 fF, is the last stage. ``u_rpl3``'s clock arrives
-latest, 342.0 ps, because its gate hangs from a deeper point of the replay
-tree. SRAM pins are not registers, so they are not counted in the insertion
-delay, and sign-off's clock slew check at typical passes.
+The trunk and the regional gates keep to the plan. Against release 1.3 the
+core_clk insertion delay rose by 9.4 ps and the skew by 7.0 ps. The latest
+core_clk register is now in the assembly branch, whose leaf tree takes
+158.0 ps against 144.8 ps, and no longer in the response branch. mem_clk's
+insertion delay fell by 16.1 ps, with the leaf tree below its input gate
+at 83.9 ps against 110.4 ps.
+
+Each SRAM gate stands beside its pin and takes its clock from the leaf tree
+of its branch (specification, Clock plan). Its own delay, 47 to 58 ps into
+25 fF, is the last stage above the macro. The FIFO read clocks arrive
+latest, up to 346.9 ps at ``u_fifo3``, behind the slowest of the gates.
+SRAM pins are not registers, so they are not counted in the insertion
+delay, and sign-off's clock slew check at typical passes (26.3 ps against
+at most 60 ps).

@@ -11,16 +11,15 @@ part and DDR5-7200, whose core_clk and mem_clk are 9/8 as fast (Clocks).
 The views and every layout figure below are of the DDR5-6400 grade. The
 DDR5-7200 grade has no layout before release 1.6.
 
-Release 1.5 lays the DDR5-6400 grade out anew, with release 1.3's flow,
-floorplan and spare clusters, from RTL that carries ECO 2's change to the
-reset value of ``WINDOW``. Its figures are entered here from its release
-run. Until then the figures that name build ``ufp`` are release 1.3's, from
-its release run and whole sign-off (run record ``release-1.3.rst``), and
-release 1.2's (run record ``release-1.2.rst``) are given where they differ.
-Release 1.4, the metal-only ECO on release 1.3's layout (build ``ufp/eco2``
-of its release run, run record ``release-1.4.rst``), changed the wires of
-20 signal nets and no cell, clock net, pin or supply, so release 1.3's
-figures held for it unless a release 1.4 figure is given beside them.
+Release 1.5 lays the DDR5-6400 grade out anew from RTL that carries ECO
+2's change to the reset value of ``WINDOW``, with release 1.3's flow,
+floorplan, spare clusters, recovery stage and ECO reserve. Figures that name
+build ``ufp`` are release 1.5's, read from build ``ufp`` of commit
+``149a7b6`` after ``make signoff FLOW_THREADS=4`` (run record
+``release-1.5.rst``). Release 1.3's figures (run record ``release-1.3.rst``)
+are given beside them where the comparison is of use. Release 1.4 was a
+metal-only ECO on release 1.3's layout (run record ``release-1.4.rst``) that
+changed the wires of 20 signal nets and no cell, clock net, pin or supply.
 Figures that name build ``e`` were read from that build of commit
 ``4cb6544``, whose outline and pins were those of releases 1.0 to 1.2.
 
@@ -29,12 +28,12 @@ Views
 
 ``make handoff`` writes the views to ``$(BUILD)/handoff/`` and reads each one
 back before it passes. They are views of the DDR5-6400 grade's final stage
-(``8_final``): its database, GDS and netlist. The outline is release 1.3's,
-which release 1.5 keeps (Outline and pins, below), and the pin edges and
-port budget shares are those of the earlier releases. The DDR5-7200 grade
-gets views with its layout. Its functional constraints
-(``constraints/ufp_7200_func.sdc``) differ from the base grade's only in
-the periods of core_clk and mem_clk.
+(``8_final``): its database, GDS and netlist. The outline and the pin
+edges are release 1.3's, but the pins stand at new places along those edges
+(Outline and pins), and the port budget shares are those of the earlier
+releases. The DDR5-7200 grade gets views with its layout. Its functional
+constraints (``constraints/ufp_7200_func.sdc``) differ from the base
+grade's only in the periods of core_clk and mem_clk.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +76,12 @@ constraint matches nothing``. On build ``e`` each mode's hand-off SDC gave
 the same worst setup and hold slack at both corners as the constraints that
 it was written from.
 
+On build ``ufp`` every view was read back. The netlist holds 36,555
+instances and 757 ports. The abstract is 166.75 by 112.59 um with the same
+757 signal pins, and both timing models have arcs into 756 of them, all but
+``scan_en``. Every loaded net is annotated in each SPEF file, and the GDS
+has the top cell ``ufp``, 166.752 by 112.590 um.
+
 Outline and pins
 ----------------
 
@@ -86,9 +91,14 @@ by 120.69 um in releases 1.0 to 1.2). Its origin is the lower left corner of
 the die. The replay macros lie flush with the south edge at the corners,
 the FIFO macros flush with the north edge in two pairs beside the tops of
 the inner replay macros, and the header macros in the north-west corner.
-The pin edges are those of the earlier releases; the spans below are of the
-release 1.3 floorplan (build ``r13c``, equal in its pins to the release
-run).
+The macros stand where they stood in release 1.3.
+
+Each group of pins keeps its edge from the earlier releases, but release
+1.5's pins are placed anew, and most of them stand elsewhere than in
+release 1.3. A chip must therefore take the pin places from release 1.5's
+own abstract. The spans below are those of build ``ufp``'s final layout,
+with release 1.3's (build ``r13c``, equal in its pins to its release run)
+beside them.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -98,40 +108,48 @@ run).
      - Edge
      - Layers
      - Span along the edge
+     - Release 1.3
    * - ``phy_*``
      - 259
      - south
      - M5, M7
+     - x 35.3 to 127.7 um
      - x 34.4 to 129.9 um
    * - ``core_clk``, ``core_rst_n``
      - 2
      - south
-     - M5
-     - x 84.2 to 85.4 um
+     - M5, M7
+     - x 82.8 to 84.2 um
+     - M5, x 84.2 to 85.4 um
    * - ``rd_*``, ``err_*``
      - 276
      - north
      - M5, M7
+     - x 47.4 to 127.0 um
      - x 49.3 to 127.0 um
    * - ``mem_clk``, ``mem_rst_n``
      - 2
      - north
-     - M5, M7
-     - x 81.6 to 85.4 um
+     - M5
+     - x 81.4 to 83.6 um
+     - M5, M7, x 81.6 to 85.4 um
    * - ``rsp_*``, ``crd_*``, ``ack_*``
      - 81
      - west
      - M4, M6
      - y 88.2 to 102.3 um
+     - y 88.2 to 102.3 um
    * - ``ring_*``, with ``ring_clk`` and ``ring_rst_n``
      - 104
      - east
      - M4, M6
+     - y 90.1 to 102.5 um
      - y 89.2 to 102.3 um
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 33
      - east
      - M4, M6
+     - y 0.8 to 88.1 um
      - y 0.8 to 88.1 um
 
 Spare cells
@@ -151,11 +169,13 @@ scan pin. An ECO that uses a spare cuts its input from the tie net and
 routes its output; the metal above the cells' pins is free to do so,
 because the spares stand in ordinary rows.
 
-In release 1.5 all 400 spare cells are unused: every one is tied, open and
-in place, and every cluster has all of its cells. The spare check's figures
-on release 1.5's layout, and the largest distance from a row place to a
-cluster centre in it, are entered here from its release run (release 1.3:
-400 cells in place, 19.5 um at most).
+In release 1.5 all 400 spare cells are unused. The spare check on build
+``ufp`` found 400 spare cells in 20 clusters, none of them removed, added,
+resized, swapped, moved or left unfixed, every data input on its tie net,
+every output open and every spare clock pin on a driven clock net. The
+largest distance from a row place to a cluster centre is 19.45 um, against
+at most 25 um, as in release 1.3, and ``doc/spare_map.csv`` is the map
+written for this layout.
 
 Release 1.4 (ECO 2) had used six of them on release 1.3's layout, one
 XOR2x1 or XNOR2x1 for each register bit whose reset value changed, listed
@@ -404,7 +424,7 @@ Power grid
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domain or
 switch. Its supply pins are the M9 straps, 1.6 um wide and 10.8 um apart for
-each net, which run the height of the core (16 for each net in build ``ufp``).
+each net, which run the height of the core (15 for each net in build ``ufp``).
 The chip connects to them from its own grid on M9 or above along their whole
 length.
 
@@ -461,23 +481,23 @@ drop above the pins.
 
    * - Figure
      - Value
-   * - power, sustained workload, typical corner (build ``ufp``)
-     - 78.7 mW, of which 58.4 mW in the SRAMs (28.4 mW by their Liberty
-       views and the fixed 30.0 mW); 78.1 mW in release 1.2
-   * - static drop, VDD / VSS (build ``ufp``)
-     - 1.02% (7.14 mV) / 0.93% (6.49 mV); release 1.2 1.11% / 0.92%
+   * - power, sustained workload, typical corner (build ``ufp``, sign-off)
+     - 78.5 mW, of which 58.4 mW in the SRAMs (28.4 mW by their Liberty
+       views and the fixed 30.0 mW); 78.7 mW in release 1.3
+   * - static drop, VDD / VSS (build ``ufp``, sign-off)
+     - 1.11% (7.78 mV) / 0.93% (6.49 mV); release 1.3 1.02% / 0.93%
    * - standard-cell power, sustained workload / idle, slow corner (build
        ``ufp``, ``make power``)
-     - 17.087 mW / 1.391 mW (SRAMs apart: 30.126 / 1.289 mW); release 1.2
-       16.607 / 1.383 mW
+     - 16.900 mW / 1.386 mW (SRAMs apart: 30.136 / 1.289 mW); release 1.3
+       17.087 / 1.391 mW
    * - idle power of the whole block, slow corner (build ``ufp``)
-     - 2.68 mW, against at most 5.7 mW (2.67 mW in release 1.2)
+     - 2.67 mW, against at most 5.7 mW (2.68 mW in release 1.3)
    * - idle against full-load standard-cell power (build ``ufp``)
-     - 8.1%, against at most 18% (8.3% in release 1.2)
+     - 8.2%, against at most 18% (8.1% in release 1.3)
    * - standard-cell leakage, slow / typical corner (build ``ufp``, ``make
        leakage``)
-     - 72.8 / 5.8 uW, against at most 75 uW at the slow corner (70.3 / 5.7
-       uW in release 1.2)
+     - 73.6 / 5.9 uW, against at most 75 uW at the slow corner (72.8 / 5.8
+       uW in release 1.3)
 
 The idle and full-load figures come from the testbench's ``idle`` run (the
 clocks running, no traffic) and its sustained ``workload`` run, each
@@ -492,16 +512,17 @@ Scan
 
 The block holds 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, each in
 one clock domain, so no chain crosses between clocks and no lockup latch is
-needed. Build ``e`` has 6,449 flops on the chains: chains 0 to 12 on
+needed. Build ``ufp`` has 6,450 flops on the chains: chains 0 to 12 on
 core_clk (420 or 421 flops each), 13 and 14 on mem_clk (375 each) and 15 on
 ring_clk (234). The reset synchronizers and the three ready registers with
-an asynchronous clear are on no chain. Build ``ufp`` (release 1.3, as 1.2) has 6,450
-flops on the chains, one more than build ``e``: the unit's registered core
-reset, folded in from ECO 1, is a core_clk flop on a chain, while the
-core_clk synchronizer of the ring reset has an asynchronous clear and is on
-no chain. The 40 spare flops are plain flops on no chain. The shift
-simulation passed through all 16. The SRAM gates, like the regional gates,
-pass their clocks in shift, so every SRAM is clocked on each shift edge.
+an asynchronous clear, 11 flops, are on no chain, and the 40 spare flops
+are plain flops on no chain. Build ``e`` had 6,449 flops on the chains. The
+one added since is the unit's registered core reset, folded in from ECO 1,
+a core_clk flop on a chain, while the core_clk synchronizer of the ring
+reset has an asynchronous clear and is on no chain. The shift simulation of
+build ``ufp``'s final netlist passed through all 16 chains. The SRAM gates,
+like the regional gates, pass their clocks in shift, so every SRAM is
+clocked on each shift edge.
 
 In ``shift`` ``scan_en`` is high, every clock gate passes its clock through
 its test enable, and each clock has a period of at least 10 ns. Each chain
@@ -519,18 +540,19 @@ Timing at sign-off
    * - Figure
      - Value
    * - setup slack, ``func``, SS / FF (build ``ufp``)
-     - 36.1 / 264.0 ps, from the transmit CRC register to the twin data
-       register (release 1.2: 14.8 / 242.9 ps); at least 25 ps at SS is
-       kept for a metal-only ECO
-   * - setup slack, ``shift``, SS / FF
-     - 4,617 / 4,800 ps
-   * - hold slack, ``func`` and ``shift``, SS / FF
-     - 46.6 / 13.3 ps, on scan paths between neighbouring flops (release
-       1.2: 33.7 / 13.8 ps)
-   * - core_clk arrival at the registers, SS (sign-off's propagated
-       clocks)
-     - 281.2 to 301.3 ps, mean 291.9 ps; the 621 registers on port paths
-       283.0 to 301.3 ps, within 9.4 ps of that mean
+     - 35.1 / 254.6 ps, from the input ``phy_ready`` to the transmit skid
+       register (release 1.3: 36.1 / 264.0 ps, from the transmit CRC
+       register to the twin data register); at least 25 ps at SS is kept
+       for a metal-only ECO
+   * - setup slack, ``shift``, SS / FF (build ``ufp``)
+     - 4,561 / 4,778 ps (release 1.3: 4,617 / 4,800 ps)
+   * - hold slack, ``func`` and ``shift``, SS / FF (build ``ufp``)
+     - 45.4 / 13.2 ps, on scan paths (release 1.3: 46.6 / 13.3 ps)
+   * - core_clk arrival at the registers, SS (build ``ufp``, sign-off's
+       propagated clocks)
+     - 279.1 to 305.9 ps, mean 296.6 ps, and the 619 registers on port
+       paths within 13.5 ps of that mean (release 1.3: 281.2 to 301.3 ps,
+       mean 291.9 ps)
 
 What was not checked
 --------------------
