@@ -207,6 +207,12 @@ early: $(BUILD)/4_place.odb
 spare-map: $(BUILD)/8_final.odb
 	$(PYTHON) scripts/spare_map.py $(BUILD)/8_final.def -o doc/spare_map.csv
 
+# every bench run at both grades with mem_clk's first edge moved 0 to 1.2 ns, outside CI: four runs
+# of headers fail, listed in the verification page
+.PHONY: phase-sweep
+phase-sweep:
+	$(PYTHON) scripts/phase_sweep.py --jobs $(FLOW_THREADS) --build $(BUILD)/phase_sweep
+
 check-floorplan: $(BUILD)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/4_place.def
 

@@ -612,6 +612,15 @@ also stopped catching a mutant of the replay sequencer that it had caught by
 chance, and the ``replay`` run gained a case for it (Mutants). ``replay``
 and ``ring`` now pass at every start phase of mem_clk tried (Open points).
 
+The phase sweep (``make phase-sweep``) found two more errors of the
+testbench, each fixed by one line. A core reset that falls just after a
+mem_clk edge reaches ``rd_ready`` one edge later, so the flush after a core
+reset now ends at the fourth mem_clk edge at the earliest, not the third.
+A memory reset now marks the disturbance of the close decisions at the pin,
+not at the next mem_clk edge, so that a control flit chosen before the reset
+and leaving at the very core edge of the pin is not judged with the reset's
+cut windows (Open points).
+
 Results at both grades
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1419,20 +1428,35 @@ Open points
   ``WINDOW`` 36, two cycles below C, at both grades (The end of the window).
   Before ECO 2 an error 24 cycles late did so at 31, where the specification
   estimated about 33.
-* The runs were also tried with ``+mem_phase_ns`` from 0 to 1.2 ns in steps
-  of 0.05 ns at both grades, 600 runs in Verilator (build
-  ``build/tb/new/scan``). Six failed. ``headers`` reported ``port idle while
-  headers wait`` at 0.95 and 1.0 ns (DDR5-6400) and at 0.6 and 0.65 ns
-  (DDR5-7200), about 8 cycles after the stopped port restarts, when the
-  closing flit of the one read's frame leaves and the port then idles for
-  four cycles with 66 headers queued. ``reset_core`` at 0.3 ns reported
-  ``data flit 14 skips 1 reads`` after a core reset, and ``random`` at
-  0.55 ns a control flit that left without closing a frame whose windows
-  had ended (both DDR5-6400). The testbench of before, with only the start
-  of mem_clk moved, showed the ``headers`` and ``reset_core`` failures at
-  other phases too, and once ``rd_ready high at an edge in memory reset`` in
-  ``reset_mem``. They have not been analysed, and may be faults of the block
-  or of the testbench's tolerances. Sign-off runs the default phase only.
+* ``make phase-sweep`` (``scripts/phase_sweep.py``) runs every run at both
+  grades with ``+mem_phase_ns`` from 0 to 1.2 ns in steps of 0.05 ns, 600
+  runs in Verilator, outside sign-off, which runs the default phase only.
+  Four fail: ``headers`` reports ``port idle while headers wait`` at 0.95
+  and 1.0 ns (DDR5-6400) and at 0.6 and 0.65 ns (DDR5-7200). At those phases
+  the one read's data flit is already in the stopped pipeline, so the
+  closing flit of its frame is the first flit after the port restarts and
+  takes all eight headers of the prefetch part. The prefetch part refills
+  from the header SRAM only after the pop, two cycles after the flit is
+  issued, and the port then idles four cycles with 66 headers in the SRAM.
+  No flit is wrong, lost or reordered. Whether that breaks the sending order
+  depends on whether a header counts as queued while it is still in the
+  SRAM; the drain flits of every run carry two headers with 50 or more in
+  the SRAM, which only the prefetch reading allows. This is a question for
+  the interface page, and the check stays as it is until it is settled
+  there (or the refill starts while a pop is pending, which is an RTL
+  change). The first sweep, with the testbench of commit ``e5c4061``
+  (build ``build/tb/new/scan``), also failed ``reset_core`` at 0.3 ns and
+  ``random`` at 0.55 ns. Both were errors of the testbench, now fixed. In
+  ``reset_core`` the core reset fell 7 ps after a mem_clk edge, so
+  ``rd_ready``'s last accepting edge was the fourth after the pin, which the
+  interface page allows (Resets), and the flush ended at the third edge,
+  where ``rd_ready`` was low for flow control. The flush now ends at the
+  fourth edge at the earliest. In ``random`` a memory reset asserted at the
+  core edge at which a control flit left, and the flit's frame was judged
+  with the reset's cut windows although the flit was chosen eight cycles
+  before. The reset now marks the disturbance at the pin, which the guard
+  reads. The sweep of the fixed testbench fails only the four ``headers``
+  runs above (``make phase-sweep``, build ``build/lead/phase_sweep``).
 * At DDR5-7200 the 0.85 ns step of the status testbench's reset sweep is
   longer than a core_clk period (0.8366 ns), so the sweep can miss one of the
   core cycles of the handshake's period. The sweep is left as it is.

@@ -1393,7 +1393,9 @@ module ufp_tb;
     end
     if (sb_flushing) begin
       flush_edges++;
-      if (flush_edges >= 3 && rd_ready === 1'b0) begin
+      // A reset that falls just after a mem_clk edge reaches rd_ready one edge
+      // later, so the last accepting edge is the third or the fourth.
+      if (flush_edges >= 4 && rd_ready === 1'b0) begin
         sb_flush_end();
       end else if (flush_edges == 8) begin
         fail("rd_ready still high 8 mem_clk edges after a core reset");
@@ -1837,6 +1839,8 @@ module ufp_tb;
   task automatic assert_mem_reset();
     mem_rst_n = 1'b0;
     mem_reset_start = $realtime;
+    // marked at the pin, since a flit leaving at this very core edge was chosen before it
+    last_disturbance = $realtime;
     mem_low_edges = 0;
     sb_mem_reset();
   endtask
