@@ -418,3 +418,60 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers, drc pass
      - 17,587
      - ``release-1.4.rst``
+   * - ``ufp`` (release 1.5's layout)
+     - ``0651110`` to ``149a7b6`` in the work tree (layout inputs as at
+       ``634f1ef``)
+     - ``make gds``, then ``make signoff`` with ``--record``: ``SIGNOFF
+       PASS ufp`` and every own check
+     - 35.1 (sign-off)
+     - 0
+     - 13.2 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``release-1.5.rst``
+   * - ``ufp_7200``
+     - ``0a9e8ba`` to ``4638529`` in the work tree
+     - global route, path classes (``make trial-7200``), early checks on
+       the synthesized netlist and the placed layout
+     - 27.5 (trial analysis)
+     - 0
+     - 18.0 (trial analysis)
+     - 0
+     -
+     - 17,587
+     - ``ddr5-7200-trial.rst``
+   * - ``tb/new/scan``
+     - ``e5c4061`` in the work tree
+     - 600 testbench runs with mem_clk's start moved 0 to 1.2 ns, both
+       grades: six failed (verification page, Open points)
+     -
+     -
+     -
+     -
+     -
+     -
+     - verification page
+   * - ``release`` (first run of 1.5)
+     - ``149a7b6``, clean clone, empty ``build/``
+     - ``make signoff`` (base grade, DDR5-7200 checks and trial): all
+       passed in 40 minutes; superseded by the testbench fixes of
+       ``b397dd0``
+     - 35.1 (sign-off)
+     - 0
+     - 13.2 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``release-1.5.rst``
+   * - ``release`` (1.5)
+     - ``b397dd0``, clean clone, empty ``build/``
+     - ``make signoff`` (base grade, DDR5-7200 checks and trial), then
+       sign-off ``--release`` of the base grade
+     - 35.1 (sign-off)
+     - 0
+     - 13.2 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``release-1.5.rst``
