@@ -1456,7 +1456,7 @@ Open points
   with the reset's cut windows although the flit was chosen eight cycles
   before. The reset now marks the disturbance at the pin, which the guard
   reads. The sweep of the fixed testbench fails only the four ``headers``
-  runs above (``make phase-sweep``, build ``build/lead/phase_sweep``).
+  runs above (``make phase-sweep FLOW_THREADS=8`` at commit ``b397dd0``, build ``ufp/phase_sweep``).
 * At DDR5-7200 the 0.85 ns step of the status testbench's reset sweep is
   longer than a core_clk period (0.8366 ns), so the sweep can miss one of the
   core cycles of the handshake's period. The sweep is left as it is.
