@@ -56,7 +56,7 @@ status-sim:
 	printf '%s\n' $(MODEL_FILES) $(STATUS_RTL) $(STATUS_BENCH) > $(STATUS_DIR)/files.f
 	$(SIM) sim -f $(STATUS_DIR)/files.f --top ufp_status_tb --seed 1 +period_ns=$(BENCH_PERIOD) \
 	  < /dev/null > $(STATUS_DIR)/run.log 2>&1 || { tail -20 $(STATUS_DIR)/run.log; exit 1; }
-	@for name in status_sets_checked status_sets_mixed; do \
+	@for name in status_sets_checked status_sets_mixed status_phases_reached; do \
 	  grep -x "FIGURE $$name [0-9][0-9]*" $(STATUS_DIR)/run.log || { echo "status-sim: no figure $$name"; exit 1; }; \
 	done
 	@grep -qx "STATUS PASS" $(STATUS_DIR)/run.log && ! grep -q "STATUS FAIL" $(STATUS_DIR)/run.log \
