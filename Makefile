@@ -277,6 +277,7 @@ signoff: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory reset-sim $(FINAL_SIM) || failed="$$failed reset-sim"; \
 	$(MAKE) --no-print-directory latency || failed="$$failed latency"; \
 	$(MAKE) --no-print-directory status-sim || failed="$$failed status-sim"; \
+	$(MAKE) --no-print-directory status-sim BUILD=$(GRADE_7200) DESIGN=design_7200.json || failed="$$failed status-sim-7200"; \
 	$(MAKE) --no-print-directory sram-gate-sim || failed="$$failed sram-gate-sim"; \
 	$(MAKE) --no-print-directory restart-sim || failed="$$failed restart-sim"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \

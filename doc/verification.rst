@@ -1170,21 +1170,59 @@ errors for tags never read, four reads with verdicts and five reads with
 ``rd_last`` wrong on one beat. The ring then reads the five registers in
 turn, one a ring_clk cycle, from eight ring cycles before the reset to 24
 after its release. The reset lasts eight core cycles and is asserted at an
-offset from a capture edge predicted from the last one. The 36 offsets run
-from −15.00 to +14.75 ns in steps of 0.85 ns, shorter than a core_clk
-period, across the 30 ns (three ring cycles) of one handshake, so that the
-reset lands in every core cycle of the handshake's period. At the ports,
-reads before the reset must return the old set exactly, reads across it
-either the old count or the cleared one (0, as nothing happens after the
-reset), no old count may follow a cleared one, and requests taken ten ring
-cycles or more after the release must read cleared. The run prints
-``FIGURE status_sets_checked`` and ``FIGURE status_sets_mixed`` and ends with
-``STATUS PASS`` or ``STATUS FAIL``. ``make status-sim``, part of ``make
-signoff``, runs it on the RTL and must pass. The first two rows below were
-taken while ECO 1 was a patched copy, with the testbench's clocks of that
-time, and the last two on the present RTL by ``make status-sim
-BUILD=build/tb/base`` and ``make status-sim BUILD=build/tb/g7200
-DESIGN=design_7200.json``.
+offset from a capture edge predicted from the last one. At the ports, reads
+before the reset must return the old set exactly, reads across it either
+the old count or the cleared one (0, as nothing happens after the reset), no
+old count may follow a cleared one, and requests taken ten ring cycles or
+more after the release must read cleared.
+
+The offsets start at −15.00 ns and step by 35/36 of the core_clk period
+given by ``+period_ns``. The step is shorter than a core_clk period, so the
+reset lands in every core cycle of the 30 ns (three ring cycles) of one
+handshake, and the sweep takes as many offsets as reach across those 30 ns,
+but at least 36. Because 35 and 36 have no common factor, any 36 offsets in
+a row fall on 36 core_clk phases (the offset modulo the period) spread
+evenly over the period. The testbench takes the offset at which each reset
+was actually asserted, sorts its phase into 36 bins of a 36th of a period
+centred on the first offset's phase, and fails if fewer than 36 bins were
+reached.
+
+.. list-table:: Reset sweep at both grades
+   :header-rows: 1
+
+   * - Grade
+     - core_clk period
+     - Step
+     - Resets
+     - Offsets
+     - Phases reached
+   * - DDR5-6400
+     - 0.94118 ns
+     - 0.91504 ns
+     - 36
+     - −15.000 to +17.026 ns
+     - 36
+   * - DDR5-7200
+     - 0.8366 ns
+     - 0.81336 ns
+     - 37
+     - −15.000 to +14.281 ns
+     - 36
+
+The fixed 0.85 ns step that the testbench used before reached 33 of these
+phases at DDR5-6400 and 21 at DDR5-7200, where it was longer than a core_clk
+period and could miss a core cycle of the handshake.
+
+The run prints ``FIGURE status_sets_checked``, ``status_sets_mixed``,
+``status_reads_checked``, ``status_offset_step_ns`` and
+``status_phases_reached``, and ends with ``STATUS PASS`` or ``STATUS FAIL``.
+``make status-sim`` runs it on the RTL and must pass. ``make signoff`` runs
+it at both grades, the DDR5-7200 run in that grade's build folder. The first
+two rows below were taken while ECO 1 was a patched copy, with the
+testbench's clocks and 0.85 ns step of that time, and the last two on the
+present RTL by ``make status-sim BUILD=build/st`` and ``make status-sim
+BUILD=build/st_7200 DESIGN=design_7200.json``, which also gave the sweep
+figures above.
 
 .. list-table:: Status runs in the four-state simulator
    :header-rows: 1
@@ -1205,14 +1243,14 @@ DESIGN=design_7200.json``.
      - 1402
      - ``STATUS PASS``
    * - present RTL, DDR5-6400
-     - 1031
+     - 1032
      - 0
-     - 1405
+     - 1407
      - ``STATUS PASS``
    * - present RTL, DDR5-7200
-     - 986
+     - 1013
      - 0
-     - 1413
+     - 1449
      - ``STATUS PASS``
 
 In release 1.0 the core reset clears the held copy at the first core_clk
@@ -1230,8 +1268,12 @@ set was mixed by it. The changed RTL, which clears the request only with the
 ring's reset, showed neither.
 
 Each check at the ports was seen to fail on a copy of the changed RTL with
-one fault, from ``tests/cases/status_faults.py``. The mixed-set check is
-shown by release 1.0 itself.
+one fault, and the phase count on a copy of the testbench whose step is a
+whole core_clk period. The faults are in ``tests/cases/status_faults.py``,
+and ``python3 tests/cases/status_faults.py --build build/st`` saw all four
+fail as listed, as did the same run at DDR5-7200 (``--build build/st_7200
+--make "make DESIGN=design_7200.json"``). The mixed-set check is shown by
+release 1.0 itself.
 
 .. list-table::
    :header-rows: 1
@@ -1250,6 +1292,9 @@ shown by release 1.0 itself.
      - the ring node keeps each copy while the core sends a count of zero
      - every counter still reads its old count ten ring cycles after the
        reset, and no cleared count is read
+   * - ``step-whole``
+     - the reset sweep steps by a whole core_clk period
+     - the resets reach 1 core_clk phase of the 36 planned
 
 With the changed RTL all twelve runs of the testbench pass, in the
 four-state simulator and in Verilator.
@@ -1457,6 +1502,3 @@ Open points
   before. The reset now marks the disturbance at the pin, which the guard
   reads. The sweep of the fixed testbench fails only the four ``headers``
   runs above (``make phase-sweep FLOW_THREADS=8`` at commit ``b397dd0``, build ``ufp/phase_sweep``).
-* At DDR5-7200 the 0.85 ns step of the status testbench's reset sweep is
-  longer than a core_clk period (0.8366 ns), so the sweep can miss one of the
-  core cycles of the handshake's period. The sweep is left as it is.

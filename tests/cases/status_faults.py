@@ -8,9 +8,10 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
-# One edit of a copy of the RTL each, as a pattern and its replacement, and a part of the failure line
-# that the status testbench must print. These faults change what the ring port returns; the timing of
-# a capture against a change of the held copy is shown by the release 1.0 RTL itself.
+# One edit of a copy of the RTL or of the testbench each, as a pattern and its replacement, and a part of
+# the failure line that the status testbench must print. The RTL faults change what the ring port
+# returns; the timing of a capture against a change of the held copy is shown by the release 1.0 RTL
+# itself.
 FAULTS = {
     "copy-late": (
         "the ring node's REPLAYS copy is one status set behind the others",
@@ -29,25 +30,40 @@ FAULTS = {
         "ufp_ring_node.sv",
         [(r"\n(\s*)(\w+) <= (status_held_\w+);", r"\n\1if (\3 != '0) \2 <= \3;", 5)],
         "still reads the old"),
+    "step-whole": (
+        "the reset sweep steps by a whole core_clk period, so every reset falls on one phase",
+        "ufp_status_tb.sv",
+        [(r"offset_step = core_period \* PHASE_STRIDE / PHASES;", r"offset_step = core_period;")],
+        "resets reached 1 core_clk phases, 36 planned"),
 }
 
 
-def faulty_rtl(name, tree, folder):
+def edited(name, text):
     source, edits = FAULTS[name][1], FAULTS[name][2]
+    for old, new, *times in edits:
+        text, count = re.subn(old, new, text)
+        if count != (times[0] if times else 1):
+            sys.exit(f"status_faults: {name}: '{old}' found {count} times in {source}")
+    return text
+
+
+def faulty_sources(name, tree, bench, folder):
+    source = FAULTS[name][1]
     design = json.loads((ROOT / "design.json").read_text())
     (folder / "source").mkdir(parents=True)
     files = []
     for path in design["files"]:
         copy = folder / "source" / pathlib.Path(path).name
         text = (tree / pathlib.Path(path).name).read_text()
-        if copy.name == source:
-            for old, new, *times in edits:
-                text, count = re.subn(old, new, text)
-                if count != (times[0] if times else 1):
-                    sys.exit(f"status_faults: {name}: '{old}' found {count} times in {source}")
-        copy.write_text(text)
+        copy.write_text(edited(name, text) if copy.name == source else text)
         files.append(str(copy))
-    return files
+    if pathlib.Path(bench).name == source:
+        copy = folder / "source" / source
+        copy.write_text(edited(name, (ROOT / bench).read_text()))
+        bench = str(copy)
+    elif source not in [pathlib.Path(path).name for path in files]:
+        sys.exit(f"status_faults: {name}: no source {source}")
+    return files, bench
 
 
 def main():
@@ -64,8 +80,8 @@ def main():
         text, _, _, expected = FAULTS[name]
         folder = arguments.build / "status_faults" / name
         subprocess.run(["rm", "-rf", str(folder)], check=True)
-        files = faulty_rtl(name, arguments.rtl, folder)
-        settings = [f"BUILD={arguments.build}", f"STATUS_DIR={folder / 'run'}", f"STATUS_BENCH={arguments.bench}",
+        files, bench = faulty_sources(name, arguments.rtl, arguments.bench, folder)
+        settings = [f"BUILD={arguments.build}", f"STATUS_DIR={folder / 'run'}", f"STATUS_BENCH={bench}",
                     "STATUS_RTL=" + " ".join(files)]
         result = subprocess.run([*shlex.split(arguments.make), "--no-print-directory", "status-sim", *settings],
                                 cwd=ROOT, capture_output=True, text=True)

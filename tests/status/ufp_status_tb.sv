@@ -19,12 +19,13 @@ module ufp_status_tb;
   // errors for tags never read, four reads with a verdict and five with rd_last wrong on one beat.
   localparam int OLD_COUNT [COUNTERS] = '{1, 2, 3, 4, 5};
 
-  // reset sweep: offsets from a capture edge, in steps shorter than a core_clk period, across the three
-  // ring_clk cycles of one status handshake
+  // reset sweep: offsets from a capture edge across the three ring_clk cycles of one status handshake
+  // Each step is 35/36 of a core_clk period, so every core cycle of the handshake takes a reset, and as
+  // 35 and 36 have no common factor any 36 offsets in a row fall on 36 evenly spread core_clk phases.
   localparam int HANDSHAKE_RING_CYCLES = 3;
   localparam realtime OFFSET_FIRST = -15.0;
-  localparam realtime OFFSET_STEP = 0.85;
-  localparam int OFFSETS = 36;
+  localparam int PHASES = 36;
+  localparam int PHASE_STRIDE = 35;
   localparam int RESET_CORE_CYCLES = 8;
   localparam int CLEARED_WITHIN = 10;
 
@@ -462,6 +463,20 @@ module ufp_status_tb;
     predicted = last_capture + HANDSHAKE_RING_CYCLES * RING_PERIOD;
   endtask
 
+  // core_clk phases reached by the resets
+  // The offset modulo the core_clk period is taken in 36 bins centred on the first offset's phase,
+  // so that the picosecond rounding of the reset edge cannot move a planned phase into the next bin.
+  bit phase_seen [PHASES];
+  int phases_reached = 0;
+
+  function automatic void note_phase(realtime offset);
+    int bin;
+    bin = int'((offset - OFFSET_FIRST) / core_period * PHASES) % PHASES;
+    if (bin < 0) bin += PHASES;
+    if (!phase_seen[bin]) phases_reached++;
+    phase_seen[bin] = 1'b1;
+  endfunction
+
   task automatic reset_across_capture(realtime offset);
     realtime capture;
     int cleared_before;
@@ -479,6 +494,7 @@ module ufp_status_tb;
     #(capture + offset - $realtime);
     core_rst_n = 1'b0;
     reset_start = $realtime;
+    note_phase(reset_start - capture);
     wait_core(RESET_CORE_CYCLES);
     #0.3;
     core_rst_n = 1'b1;
@@ -487,7 +503,7 @@ module ufp_status_tb;
     wait_ring(CLEARED_WITHIN + 2 * COUNTERS + 4);
     ring_stream = 1'b0;
     wait_ring(3);
-    note($sformatf("reset %0d at %+0.2f ns from a capture: %0d sets taken within a core_clk period of a change",
+    note($sformatf("reset %0d at %+0.3f ns from a capture: %0d sets taken within a core_clk period of a change",
                    trial, offset, trial_mixed));
     if (reads_cleared == cleared_before) fail($sformatf("no cleared counter read after reset %0d", trial));
   endtask
@@ -501,8 +517,14 @@ module ufp_status_tb;
 
   initial begin : main
     realtime offset;
+    realtime offset_step;
+    int offsets;
     clock_settings();
     $display("status run, core_clk period %0.5f ns, mem_clk period %0.5f ns", core_period, mem_period);
+    offset_step = core_period * PHASE_STRIDE / PHASES;
+    offsets = int'($ceil(HANDSHAKE_RING_CYCLES * RING_PERIOD / offset_step));
+    if (offsets < PHASES) offsets = PHASES;
+    note($sformatf("%0d resets from %0.2f ns in steps of %0.5f ns", offsets, OFFSET_FIRST, offset_step));
     wait_ring(4);
     #1.3;
     mem_rst_n = 1'b1;
@@ -513,17 +535,22 @@ module ufp_status_tb;
     wait_ring(20);
     watching = 1'b1;
 
-    for (int k = 0; k < OFFSETS; k++) begin
-      offset = OFFSET_FIRST + k * OFFSET_STEP;
+    for (int k = 0; k < offsets; k++) begin
+      offset = OFFSET_FIRST + k * offset_step;
       reset_across_capture(offset);
     end
 
     note($sformatf("%0d status reads checked, %0d old and %0d cleared", reads_checked, reads_old, reads_cleared));
-    note($sformatf("status sets taken at every ring_clk edge before %0d of %0d resets", doubled, OFFSETS));
+    note($sformatf("status sets taken at every ring_clk edge before %0d of %0d resets", doubled, offsets));
     if (reads_old == 0 || reads_cleared == 0) fail("status reads did not see both sets");
+    if (phases_reached < PHASES) begin
+      fail($sformatf("resets reached %0d core_clk phases, %0d planned", phases_reached, PHASES));
+    end
     $display("FIGURE status_sets_checked %0d", sets_checked);
     $display("FIGURE status_sets_mixed %0d", sets_mixed);
     $display("FIGURE status_reads_checked %0d", reads_checked);
+    $display("FIGURE status_offset_step_ns %0.5f", offset_step);
+    $display("FIGURE status_phases_reached %0d", phases_reached);
     if (sets_checked == 0) fail("no status set taken");
     if (failures == 0) begin
       $display("STATUS PASS");
