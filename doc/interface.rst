@@ -468,10 +468,37 @@ also low while the response logic's clock is stopped. That happens once the
 response logic has been idle (nothing offered, no header queued, no credit
 owed) for T to T + 8 cycles, T being ``IDLE_TIMEOUT`` bits 31:24; the
 readies fall at that point and never earlier. An offered header or credit
-return starts the clock again, and the ready rises within four cycles. The queue holds 8 headers in flops
-and 64 more in SRAM; it accepts one header a cycle while the flop part has
-room and the SRAM part is empty, and at least one every two cycles once it
-has spilled. ``rsp_ready`` is low when the queue is full.
+return starts the clock again, and the ready rises within four cycles. The queue holds up to 10 headers
+in flops and 64 more in SRAM; it accepts one header a cycle while the flop
+part has room and the SRAM part is empty, and at least one every two cycles
+once it has spilled. ``rsp_ready`` is low when the queue is full.
+
+A header is queued from the edge at which ``rsp_`` accepts it, wherever the
+queue keeps it, and a control flit can carry it as follows. Cycles count
+core_clk edges from that acceptance.
+
+.. list-table:: When a queued header can leave
+   :header-rows: 1
+
+   * - Where the header is
+     - First control flit that can carry it
+   * - input register, SRAM part empty and fewer than eight headers in flops
+     - a flit chosen at edge 1 or later (it enters the flops at edge 1)
+   * - input register otherwise
+     - written to the SRAM at edge 1 or 2, then as below
+   * - SRAM part
+     - a flit chosen in the cycle after the header's read, or later
+   * - flops
+     - the next control flit chosen, if no earlier header is waiting
+
+The SRAM part is read in order, one header a cycle, or one every two cycles
+while headers are also being written. Reads go on while the flops hold
+fewer than eight headers, and up to ten while a control flit that takes
+headers is chosen and not yet sent, so that a flit that takes all eight
+headers in flops leaves the next ones already on their way. A header counts
+toward a control flit from the cycle after its read, so with headers queued
+and the PHY ready, ``phy_valid`` does not fall between flits for want of a
+header.
 
 Credit returns add ``crd_count`` to a 12-bit count. The next control flit
 carries the whole count in its credit slot and the count restarts from the

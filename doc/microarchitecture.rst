@@ -226,15 +226,22 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
    control flit, L − i + 1 for data flit i of a run of L),
    ``asm_flit_issued`` (a new flit entered the issue stage; the top counts it
    only in cycles with an assembly clock edge) and ``asm_idle`` (no flit
-   part-issued and M, I and A empty). Pops headers with ``hdr_pop`` [3:0]
-   and takes credits with ``crd_take``. Takes ``hold_new`` and
+   part-issued and M, I and A empty). Pops headers with ``hdr_pop`` [3:0],
+   gives ``hdr_promised`` and takes credits with ``crd_take``. Takes ``hold_new`` and
    ``window_full`` from replay control.
 
 ``ufp_response_queue`` (clk_response)
-   Eight-entry flop prefetch buffer in front of a 64-entry SRAM queue
-   (``ufp_header_ram``); registered ``rsp_ready``. Gives ``hdr_count`` [3:0]
-   (headers in the prefetch buffer, 0 to 8) and ``hdr_head`` [447:0] (header
-   k in bits 56k+55:56k, oldest first); takes ``hdr_pop``.
+   Flop prefetch buffer of eight head entries and two refill entries in
+   front of a 64-entry SRAM queue (``ufp_header_ram``); registered
+   ``rsp_ready``. Gives ``hdr_count`` [3:0] (headers in the prefetch buffer
+   and the one an SRAM read returns in this cycle, 0 to 10) and ``hdr_head``
+   [447:0] (head entry k in bits 56k+55:56k, oldest first); takes ``hdr_pop``
+   and ``hdr_promised`` (a control flit that takes headers is issued and not
+   yet popped, from the assembler's registers). The refill entries never drive
+   ``hdr_head``. An SRAM read may land in them only while ``hdr_promised`` is
+   high, so that reads go on while the pop of a full head is pending, and
+   the pop's shift carries them into the head. Slots are chosen from the
+   registered count alone.
 
 ``ufp_credit_counter`` (clk_response)
    12-bit saturating count, registered ``crd_ready``. Gives ``crd_owed``

@@ -33,7 +33,8 @@ Units
        (32 flits), eight-entry error FIFO
    * - Response and credit queue
      - header queue with flop prefetch, credit count
-     - two ``fakeram7_64x28`` (64 headers), eight headers in flops
+     - two ``fakeram7_64x28`` (64 headers), eight head and two refill
+       entries in flops
    * - Flit assembler
      - chooses each flit, builds control flits, opens runs and closes frames
      - beat register

@@ -1476,29 +1476,17 @@ Open points
 * ``make phase-sweep`` (``scripts/phase_sweep.py``) runs every run at both
   grades with ``+mem_phase_ns`` from 0 to 1.2 ns in steps of 0.05 ns, 600
   runs in Verilator, outside sign-off, which runs the default phase only.
-  Four fail: ``headers`` reports ``port idle while headers wait`` at 0.95
-  and 1.0 ns (DDR5-6400) and at 0.6 and 0.65 ns (DDR5-7200). At those phases
-  the one read's data flit is already in the stopped pipeline, so the
-  closing flit of its frame is the first flit after the port restarts and
-  takes all eight headers of the prefetch part. The prefetch part refills
-  from the header SRAM only after the pop, two cycles after the flit is
-  issued, and the port then idles four cycles with 66 headers in the SRAM.
-  No flit is wrong, lost or reordered. Whether that breaks the sending order
-  depends on whether a header counts as queued while it is still in the
-  SRAM; the drain flits of every run carry two headers with 50 or more in
-  the SRAM, which only the prefetch reading allows. This is a question for
-  the interface page, and the check stays as it is until it is settled
-  there (or the refill starts while a pop is pending, which is an RTL
-  change). The first sweep, with the testbench of commit ``e5c4061``
-  (build ``build/tb/new/scan``), also failed ``reset_core`` at 0.3 ns and
-  ``random`` at 0.55 ns. Both were errors of the testbench, now fixed. In
-  ``reset_core`` the core reset fell 7 ps after a mem_clk edge, so
-  ``rd_ready``'s last accepting edge was the fourth after the pin, which the
-  interface page allows (Resets), and the flush ended at the third edge,
-  where ``rd_ready`` was low for flow control. The flush now ends at the
-  fourth edge at the earliest. In ``random`` a memory reset asserted at the
-  core edge at which a control flit left, and the flit's frame was judged
-  with the reset's cut windows although the flit was chosen eight cycles
-  before. The reset now marks the disturbance at the pin, which the guard
-  reads. The sweep of the fixed testbench fails only the four ``headers``
-  runs above (``make phase-sweep FLOW_THREADS=8`` at commit ``b397dd0``, build ``ufp/phase_sweep``).
+  All 600 pass on the present RTL (``python3 scripts/phase_sweep.py --jobs
+  6 --build build/rq/phase``, 1 min 46 s). On the RTL of release 1.5 four
+  fail (``build/rq/phase_old``): ``headers`` reports ``port idle while
+  headers wait`` at 0.95 and 1.0 ns (DDR5-6400) and at 0.6 and 0.65 ns
+  (DDR5-7200). At those phases the closing flit of the one read's frame is
+  the first flit after the port restarts and takes all eight headers in
+  flops. The SRAM part was read only once the pop had made room, and the
+  port idled four cycles with 64 headers in the SRAM. A header is queued
+  wherever the queue keeps it (Response headers and credits, interface
+  page), so the RTL was at fault. The queue now reads on into two refill
+  entries from the registered issue of such a flit (run record of the header
+  refill). The sweep first found two errors of the testbench, since fixed:
+  the flush after a core reset ends at the fourth mem_clk edge, and a memory
+  reset marks the close decisions' disturbance at its pin.

@@ -352,6 +352,7 @@ module ufp
   logic [3:0]                         hdr_count;
   logic [HEADERS_MAX*HEADER_BITS-1:0] hdr_head;
   logic [3:0]                         hdr_pop;
+  logic                               hdr_promised;
   logic [CREDIT_BITS-1:0]             crd_owed;
   logic                               crd_take;
   logic                               hold_new;
@@ -374,6 +375,7 @@ module ufp
     .hdr_count       (hdr_count),
     .hdr_head        (hdr_head),
     .hdr_pop         (hdr_pop),
+    .hdr_promised    (hdr_promised),
     .crd_owed        (crd_owed),
     .crd_take        (crd_take),
     .hold_new        (hold_new),
@@ -496,6 +498,7 @@ module ufp
     .rsp_valid    (rsp_valid),
     .rsp_ready    (rsp_ready),
     .hdr_pop      (hdr_pop),
+    .hdr_promised (hdr_promised),
     .hdr_count    (hdr_count),
     .hdr_head     (hdr_head),
     .idle         (queue_idle)

@@ -13,6 +13,7 @@ module ufp_assembler
   input  logic [3:0]                        hdr_count,
   input  logic [BODY_BITS-1:0]              hdr_head,
   output logic [3:0]                        hdr_pop,
+  output logic                              hdr_promised,
   input  logic [CREDIT_BITS-1:0]            crd_owed,
   output logic                              crd_take,
 
@@ -236,6 +237,9 @@ module ufp_assembler
     control_beat_one[LINK_CLOSE_BIT] = token_i.closes;
     control_beat_one[LINK_SEQ_LSB +: SEQ_BITS] = token_i.seq;
   end
+
+  // headers taken by a control flit issued and not yet popped, from registers only
+  assign hdr_promised = (headers_reserved != 4'd0) | (in_flit & flit_token.control & (flit_token.headers != 4'd0));
 
   assign build_control_end = advance & token_i.valid & token_i.control & token_i.last;
   assign hdr_pop = build_control_end ? token_i.headers : 4'd0;

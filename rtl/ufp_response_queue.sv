@@ -11,12 +11,15 @@ module ufp_response_queue
   output logic                                rsp_ready,
 
   input  logic [3:0]                          hdr_pop,
+  input  logic                                hdr_promised,
   output logic [3:0]                          hdr_count,
   output logic [HEADERS_MAX*HEADER_BITS-1:0]  hdr_head,
   output logic                                idle
 );
 
   localparam int RAM_DEPTH = 64;
+  localparam int REFILL_ENTRIES = 2;
+  localparam int SLOTS = HEADERS_MAX + REFILL_ENTRIES;
 
   // The macros have one port, so a waiting header and a refill read share it.
   // The header goes first unless the last access was a write and the prefetch
@@ -31,35 +34,43 @@ module ufp_response_queue
     return stored == '0 && !reading && fill < 4'(HEADERS_MAX);
   endfunction
 
+  // Once the eight head entries are full, a read can only land in the refill
+  // entries behind them, which never drive the head. Those reads start with the
+  // registered issue of a control flit that takes headers, so that the refill is
+  // under way while its pop is pending and the part does not run dry after it.
   function automatic logic refill_room(
     input logic [3:0] fill,
     input logic [6:0] stored,
-    input logic       reading
+    input logic       reading,
+    input logic       promised
   );
-    return stored != '0 && fill + 4'(reading) < 4'(HEADERS_MAX);
+    logic [3:0] limit;
+    limit = promised ? 4'(SLOTS) : 4'(HEADERS_MAX);
+    return stored != '0 && fill + 4'(reading) < limit;
   endfunction
 
   function automatic logic write_turn(
     input logic [3:0] fill,
     input logic [6:0] stored,
     input logic       reading,
-    input logic       wrote
+    input logic       wrote,
+    input logic       promised
   );
     logic room;
     room = !bypass_room(fill, stored, reading) && stored < 7'(RAM_DEPTH);
-    return room && (!refill_room(fill, stored, reading) || !wrote);
+    return room && (!refill_room(fill, stored, reading, promised) || !wrote);
   endfunction
 
   // input register
   logic                   in_valid;
   logic [HEADER_BITS-1:0] in_header;
 
-  // prefetch buffer, oldest header in entry 0
-  logic [HEADERS_MAX-1:0][HEADER_BITS-1:0]   entry;
+  // prefetch buffer, oldest header in entry 0, refill entries from HEADERS_MAX on
+  logic [SLOTS-1:0][HEADER_BITS-1:0]         entry;
   logic [3:0]                                count;
   logic [2*HEADERS_MAX-1:0][HEADER_BITS-1:0] extended;
   logic [2*HEADERS_MAX-1:0][HEADER_BITS-1:0] shifted;
-  logic [HEADERS_MAX-1:0][HEADER_BITS-1:0]   entry_next;
+  logic [SLOTS-1:0][HEADER_BITS-1:0]         entry_next;
   logic [3:0]                                count_next;
 
   // macro queue
@@ -83,8 +94,8 @@ module ufp_response_queue
   logic                   ready_next;
 
   assign bypass = in_valid && bypass_room(count, stored, reading);
-  assign ram_write = in_valid && write_turn(count, stored, reading, wrote);
-  assign ram_read = refill_room(count, stored, reading) && !ram_write;
+  assign ram_write = in_valid && write_turn(count, stored, reading, wrote, hdr_promised);
+  assign ram_read = refill_room(count, stored, reading, hdr_promised) && !ram_write;
   assign accept = rsp_valid && rsp_ready;
   assign in_leaves = bypass || ram_write;
   assign in_valid_next = accept || (in_valid && !in_leaves);
@@ -138,7 +149,7 @@ module ufp_response_queue
 
   always_comb begin
     extended = '0;
-    for (int i = 0; i < HEADERS_MAX; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       extended[i] = entry[i];
       if (push && count == 4'(i)) begin
         extended[i] = push_header;
@@ -154,7 +165,7 @@ module ufp_response_queue
         shifted = shifted >> ((1 << s) * HEADER_BITS);
       end
     end
-    entry_next = shifted[HEADERS_MAX-1:0];
+    entry_next = shifted[SLOTS-1:0];
   end
 
   assign count_next = count - hdr_pop + 4'(push);
@@ -171,14 +182,18 @@ module ufp_response_queue
     end
   end
 
-  // entries from hdr_count on hold stale headers
-  assign hdr_count = count;
-  assign hdr_head = entry;
+  // A header read now lands at the next edge, before any flit that counts it
+  // builds its body, so it is counted from this cycle. Head entries from
+  // hdr_count on hold stale headers.
+  assign hdr_count = count + 4'(reading);
+  assign hdr_head = entry[HEADERS_MAX-1:0];
   assign idle = !in_valid && count == '0 && stored == '0 && !reading;
 
   // ready for the next cycle if the input register is free then, or its
-  // header is sure to leave then
-  assign leaves_next = bypass_room(count_next, stored_next, ram_read) || write_turn(count_next, stored_next, ram_read, ram_write);
+  // header is sure to leave then. The next cycle's hdr_promised is not known
+  // yet, so a refill read is taken to be possible then.
+  assign leaves_next = bypass_room(count_next, stored_next, ram_read)
+      || write_turn(count_next, stored_next, ram_read, ram_write, 1'b1);
   assign ready_next = !quiesce_next && (!in_valid_next || leaves_next);
 
   // verilator lint_off SYNCASYNCNET
@@ -196,7 +211,10 @@ module ufp_response_queue
     hdr_pop <= count);
 
   prefetch_bound: assert property (@(posedge clk) disable iff (reset)
-    count <= 4'(HEADERS_MAX));
+    count <= 4'(SLOTS));
+
+  refill_promised: assert property (@(posedge clk) disable iff (reset)
+    ram_read && count + 4'(reading) >= 4'(HEADERS_MAX) |-> hdr_promised);
 
   macro_bound: assert property (@(posedge clk) disable iff (reset)
     stored <= 7'(RAM_DEPTH));
@@ -217,7 +235,7 @@ module ufp_response_queue
     bypass |-> stored == '0 && !reading);
 
   prefetch_room: assert property (@(posedge clk) disable iff (reset)
-    push |-> count < 4'(HEADERS_MAX));
+    push |-> count < 4'(SLOTS));
 
   no_transfer_quiesced: assert property (@(posedge clk) disable iff (reset)
     $past(quiesce_next) |-> !accept);
