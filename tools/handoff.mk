@@ -15,12 +15,16 @@ HANDOFF_VIEWS := $(HANDOFF)/ufp.gds $(HANDOFF)/ufp.v $(HANDOFF)/ufp.lef \
   $(HANDOFF_SPEF_CORNERS:%=$(HANDOFF)/ufp_%.spef) $(HANDOFF_LIB_CORNERS:%=$(HANDOFF)/ufp_%.lib) \
   $(HANDOFF_MODES:%=$(HANDOFF)/ufp_%.sdc)
 
-.PHONY: handoff clock-tree
+.PHONY: handoff clock-tree sync-resolution
 
-handoff: $(HANDOFF_WORK)/read_back $(HANDOFF)/ufp_clock_tree.rpt
+handoff: $(HANDOFF_WORK)/read_back $(HANDOFF)/ufp_clock_tree.rpt $(HANDOFF)/ufp_sync_resolution.rpt
 	@grep -h "^ufp\|^handoff" $(BUILD)/logs/handoff_check.log
+	@tail -1 $(HANDOFF)/ufp_sync_resolution.rpt
 
 clock-tree: $(HANDOFF)/ufp_clock_tree.rpt
+	@cat $<
+
+sync-resolution: $(HANDOFF)/ufp_sync_resolution.rpt
 	@cat $<
 
 define handoff_step
@@ -41,10 +45,13 @@ $(HANDOFF)/ufp.v: $(HANDOFF_NETLIST)
 $(HANDOFF)/ufp.lef $(HANDOFF_SPEF_CORNERS:%=$(HANDOFF)/ufp_%.spef) &: $(HANDOFF_DB) flow/handoff_views.tcl $(FLOW_COMMON)
 	$(call handoff_step,FLOW_IN=$(HANDOFF_DB) FLOW_OUT=$(HANDOFF) FLOW_CORNERS="$(HANDOFF_SPEF_CORNERS)",flow/handoff_views.tcl,handoff_views)
 
-# constraints of each mode with every number resolved on this layout
-$(HANDOFF_MODES:%=$(HANDOFF)/ufp_%.sdc): $(HANDOFF)/ufp_%.sdc: constraints/ufp_%.sdc $(HANDOFF_DB) $(HANDOFF)/ufp_SS.spef \
-  flow/handoff_sdc.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-	$(call handoff_step,FLOW_IN=$(HANDOFF_DB) FLOW_SDC=$< FLOW_SPEF=$(HANDOFF)/ufp_SS.spef FLOW_OUT=$@,flow/handoff_sdc.tcl,handoff_sdc_$*)
+# constraints of each mode with every number resolved on this layout, the functional ones of the grade built
+HANDOFF_SDC_func = $(FLOW_SDC)
+HANDOFF_SDC_shift = constraints/ufp_shift.sdc
+
+$(HANDOFF_MODES:%=$(HANDOFF)/ufp_%.sdc): $(HANDOFF)/ufp_%.sdc: $(HANDOFF_DB) $(HANDOFF)/ufp_SS.spef flow/handoff_sdc.tcl \
+  $(FLOW_COMMON) $(CONSTRAINTS)
+	$(call handoff_step,FLOW_IN=$(HANDOFF_DB) FLOW_SDC=$(HANDOFF_SDC_$*) FLOW_SPEF=$(HANDOFF)/ufp_SS.spef FLOW_OUT=$@,flow/handoff_sdc.tcl,handoff_sdc_$*)
 	@! grep -q "^ *source " $@ || { echo "$@ still reads other files"; exit 1; }
 
 # timing models: functional constraints without the driving cells, which would be counted into every arc
@@ -68,4 +75,8 @@ $(HANDOFF_WORK)/read_back: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/handoff_
 
 # clock tree at the slow corner on the extracted layout
 $(HANDOFF)/ufp_clock_tree.rpt: $(HANDOFF_DB) $(HANDOFF)/ufp_SS.spef scripts/clock_tree_report.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-	$(call handoff_step,FLOW_IN=$(HANDOFF_DB) FLOW_SPEF=$(HANDOFF)/ufp_SS.spef FLOW_SDC=constraints/ufp_func.sdc FLOW_OUT=$@,scripts/clock_tree_report.tcl,clock_tree)
+	$(call handoff_step,FLOW_IN=$(HANDOFF_DB) FLOW_SPEF=$(HANDOFF)/ufp_SS.spef FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@,scripts/clock_tree_report.tcl,clock_tree)
+
+# resolution time of each synchronizer's first stage at the slow corner on the extracted layout
+$(HANDOFF)/ufp_sync_resolution.rpt: $(HANDOFF_DB) $(HANDOFF)/ufp_SS.spef scripts/sync_resolution.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	$(call handoff_step,FLOW_IN=$(HANDOFF_DB) FLOW_SPEF=$(HANDOFF)/ufp_SS.spef FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$@,scripts/sync_resolution.tcl,sync_resolution)

@@ -28,3 +28,13 @@ trial-7200:
 # the same analysis of any layout, for instance the base grade's with TRIAL_SDC=constraints/ufp_func.sdc
 trial-paths:
 	$(trial_paths)
+
+# the recovery stage on the trial's globally routed layout, threshold swaps only on the router's estimate
+.PHONY: trial-recover
+trial-recover:
+	@mkdir -p $(TRIAL_DIR)/reports
+	FLOW_IN=$(TRIAL_LAYOUT) FLOW_OUT=$(TRIAL_DIR)/recover.odb FLOW_SDC=$(TRIAL_SDC) FLOW_THREADS=$(FLOW_THREADS) \
+	  FLOW_REPORTS=$(TRIAL_DIR)/reports SCAN_EN_FREE=1 FLOW_RECOVER_TRIAL=1 $(PNR) -exit flow/recover.tcl \
+	  > $(TRIAL_DIR)/recover.log 2>&1 || { tail -30 $(TRIAL_DIR)/recover.log; exit 1; }
+	@! grep -E '$(PNR_UNMATCHED)' $(TRIAL_DIR)/recover.log || { echo "trial-recover: a constraint matches nothing"; exit 1; }
+	@cat $(TRIAL_DIR)/reports/recover.rpt
