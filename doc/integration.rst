@@ -33,7 +33,9 @@ edges are release 1.3's, but the pins stand at new places along those edges
 (Outline and pins), and the port budget shares are those of the earlier
 releases. The DDR5-7200 grade gets views with its layout. Its functional
 constraints (``constraints/ufp_7200_func.sdc``) differ from the base
-grade's only in the periods of core_clk and mem_clk.
+grade's only in the periods of core_clk and mem_clk. The functional SDC
+view and both reports are written from the functional constraints of the
+grade that make builds (``DESIGN``).
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +59,9 @@ grade's only in the periods of core_clk and mem_clk.
        sourced
    * - ``ufp_clock_tree.rpt``
      - clock tree report at the slow corner (the clock tree page)
+   * - ``ufp_sync_resolution.rpt``
+     - resolution time of each synchronizer at the slow corner
+       (Synchronizers)
 
 Each timing model is written in a session with only its corner's libraries,
 from the functional constraints without their ``set_driving_cell`` lines,
@@ -81,6 +86,71 @@ instances and 757 ports. The abstract is 166.75 by 112.59 um with the same
 757 signal pins, and both timing models have arcs into 756 of them, all but
 ``scan_en``. Every loaded net is annotated in each SPEF file, and the GDS
 has the top cell ``ufp``, 166.752 by 112.590 um.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Each control signal and Gray pointer that crosses between clocks, and
+each reset pin, enters its domain through a two-flop synchronizer, a
+``ufp_sync`` (registers ``meta`` and ``q``) or a ``ufp_reset_sync``
+(``stages[0]`` and ``stages[1]``).
+``ufp_sync_resolution.rpt`` gives for each bit the setup slack at the slow
+corner from the first flop's clock pin to the second flop's D, with the
+grade's functional constraints, propagated clocks and the SS parasitics of
+the hand-off. This slack is the time that the first flop has to resolve a
+metastable state beyond its own clock-to-output delay. The report has one
+line for each synchronizer, with its clock, period, bit count and least
+slack, sorted by slack, and a summary line. The kit gives no metastability
+constants, so no failure rate is derived from these times.
+
+The pairs are found by their register names in the final netlist. The
+report fails when it finds no pair, when a first stage has no single
+second stage, or when the path of a pair is unconstrained. The layout with
+one second stage of ``u_ring_node.u_sync`` renamed
+(``tests/cases/sync_unpaired.tcl``) fails with ``37 pairs for 38 first
+stages``, and the functional constraints with that synchronizer's second
+stage cut (``tests/cases/sync_unconstrained.sdc``) fail with
+``u_ring_node.u_sync.meta[0] to u_ring_node.u_sync.q[0]: unconstrained``.
+
+The figures below are of release 1.5's layout (build ``ufp``), read into
+build ``ho`` by ``make handoff BUILD=build/ho
+HANDOFF_DB=build/ufp/8_final.odb HANDOFF_GDS=build/ufp/8_final.gds
+HANDOFF_NETLIST=build/ufp/8_final.v FLOW_THREADS=4``. All 38 first stages
+in 13 synchronizers were paired, and every pair is constrained. Each
+grade's hand-off has its own report, written from that grade's layout and
+periods.
+
+.. list-table:: Synchronizers of release 1.5's layout, slow corner
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Synchronizers
+     - Bits
+     - Least slack
+     - At
+   * - core_clk
+     - 941.18 ps
+     - 6
+     - 15
+     - 742.2 ps
+     - ``u_ingress_core.u_sync_mem_reset``
+   * - mem_clk
+     - 1250 ps
+     - 5
+     - 19
+     - 1,058.0 ps
+     - ``u_ingress_mem.u_sync_read``
+   * - ring_clk
+     - 10 ns
+     - 2
+     - 4
+     - 9,810.1 ps
+     - ``u_ring_node.u_sync``
+
+Of the reset synchronizers, ``u_core_reset_sync`` has 769.0 ps of slack,
+``u_ring_reset_core_sync`` 776.6 ps, ``u_mem_reset_sync`` 1,079.9 ps and
+``u_ring_reset_sync`` 9,834.9 ps.
 
 Outline and pins
 ----------------
