@@ -6,7 +6,8 @@ import os
 
 from design_files import Report, Unreadable, open_text, run
 
-LEAKAGE_LIMIT = 75e-6
+# standard-cell leakage at SS, by speed grade (specification, Targets and Speed grades)
+LEAKAGE_LIMITS = {"ufp": 75e-6, "ufp_7200": 87e-6}
 FLAVOURS = ["R", "L", "SL"]
 TEXT_KEYS = ["script", "layout", "corner"]
 NUMBER_KEYS = [f"{kind}_{flavour}" for flavour in FLAVOURS + ["total"] for kind in ("cells", "leakage")]
@@ -41,7 +42,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="leakage report of scripts/leakage_report.tcl at the slow corner")
     parser.add_argument("--layout", help="database that the report must have been made on")
+    parser.add_argument("--grade", choices=sorted(LEAKAGE_LIMITS), default="ufp", help="speed grade's configuration")
     args = parser.parse_args()
+    limit = LEAKAGE_LIMITS[args.grade]
 
     values = read_leakage(args.report)
     if values["corner"] != "SS":
@@ -50,12 +53,12 @@ def main():
         raise Unreadable(f"{args.report}: made on {values['layout']}, not on {args.layout}")
 
     report = Report("leakage check")
-    report.info("layout", values["layout"])
+    report.info("layout", f"{values['layout']}, grade {args.grade}")
     for flavour in FLAVOURS:
         report.info(f"{flavour} cells", f"{values['cells_' + flavour]}, {1e6 * values['leakage_' + flavour]:.2f} uW")
     total = values["leakage_total"]
-    report.figure("standard-cell leakage at SS", f"{1e6 * total:.2f} uW", f"at most {1e6 * LEAKAGE_LIMIT:.0f} uW",
-                  total <= LEAKAGE_LIMIT)
+    report.figure("standard-cell leakage at SS", f"{1e6 * total:.2f} uW", f"at most {1e6 * limit:.0f} uW",
+                  total <= limit)
     return report.finish()
 
 

@@ -8,7 +8,8 @@ import os
 from design_files import Report, Unreadable, open_text, run
 
 RATIO_LIMIT = 0.18
-IDLE_TOTAL_LIMIT = 5.7e-3
+# idle power of the whole block at SS, by speed grade (specification, Targets and Speed grades)
+IDLE_TOTAL_LIMITS = {"ufp": 5.7e-3, "ufp_7200": 6.4e-3}
 ANNOTATED_LEAST = 0.99
 SUM_TOLERANCE = 0.005
 TEXT_KEYS = ["layout", "activity", "corner"]
@@ -45,7 +46,9 @@ def main():
     parser.add_argument("idle", help="totals of the idle run")
     parser.add_argument("workload", help="totals of the sustained workload run")
     parser.add_argument("--layout", help="DEF that both runs must have been reported on")
+    parser.add_argument("--grade", choices=sorted(IDLE_TOTAL_LIMITS), default="ufp", help="speed grade's configuration")
     args = parser.parse_args()
+    idle_limit = IDLE_TOTAL_LIMITS[args.grade]
 
     runs = {"idle": read_totals(args.idle), "workload": read_totals(args.workload)}
     if runs["idle"]["layout"] != runs["workload"]["layout"]:
@@ -56,7 +59,7 @@ def main():
         raise Unreadable("the two runs were reported from the same activity file")
 
     report = Report("power check")
-    report.info("layout", f"{runs['idle']['layout']}, {runs['idle']['corner']} corner")
+    report.info("layout", f"{runs['idle']['layout']}, {runs['idle']['corner']} corner, grade {args.grade}")
     standard = {}
     for name, values in runs.items():
         pins = values["pins_annotated"] + values["pins_unannotated"]
@@ -69,7 +72,7 @@ def main():
     if standard["workload"] <= 0:
         raise Unreadable(f"{args.workload}: no standard-cell power")
     report.figure("idle power of the whole block", f"{1e3 * runs['idle']['total']:.2f} mW",
-                  f"at most {1e3 * IDLE_TOTAL_LIMIT:.1f} mW", runs["idle"]["total"] <= IDLE_TOTAL_LIMIT)
+                  f"at most {1e3 * idle_limit:.1f} mW", runs["idle"]["total"] <= idle_limit)
     ratio = standard["idle"] / standard["workload"]
     report.figure("idle to full standard-cell power", f"{100 * ratio:.1f}%", f"at most {100 * RATIO_LIMIT:.0f}%",
                   ratio <= RATIO_LIMIT)

@@ -11,6 +11,7 @@ workload=${WORKLOAD_POWER:-$build/power/workload.txt}
 clock=${CLOCK_REPORT:-$build/reports/$(basename "$layout" .def)_clock.rpt}
 leakage=${LEAKAGE_REPORT:-$build/power/leakage_SS.txt}
 python=${PYTHON:-python3}
+grade=${GRADE:-ufp}
 
 failed=()
 
@@ -34,9 +35,9 @@ target() {
 target vt "$layout" "$python" scripts/check_vt.py "$layout"
 target size "$layout $start" "$python" scripts/check_size.py "$layout" --start "$start"
 target gating "$layout" "$python" scripts/check_gating.py "$layout"
-target power "$layout $idle $workload" "$python" scripts/check_power_ratio.py "$idle" "$workload" --layout "$layout"
+target power "$layout $idle $workload" "$python" scripts/check_power_ratio.py "$idle" "$workload" --layout "$layout" --grade "$grade"
 target clock "$clock" "$python" scripts/check_clock.py "$clock"
-target leakage "$leakage" "$python" scripts/check_leakage.py "$leakage"
+target leakage "$leakage" "$python" scripts/check_leakage.py "$leakage" --grade "$grade"
 target spares "$layout $floorplan doc/spare_map.csv ${SPARES_USED:-}" "$python" scripts/check_spares.py "$layout" --start "$floorplan" \
   --map doc/spare_map.csv ${SPARES_USED:+--used "$SPARES_USED"}
 

@@ -154,6 +154,22 @@ def test_power_passes_below_the_limit(tmp_path):
     assert "ok   idle power of the whole block 5.40 mW" in result.stdout
 
 
+def test_idle_limit_follows_the_grade(tmp_path):
+    idle = (CASES / "power_bad_idle.txt").read_text()
+    idle = idle.replace("sequential 1.60e-03", "sequential 1.00e-03").replace("macro 9.90e-03", "macro 4.60e-03")
+    idle = idle.replace("total 1.19e-02", "total 6.00e-03")
+    workload = (CASES / "power_bad_workload.txt").read_text()
+    workload = workload.replace("pins_annotated 100000", "pins_annotated 127499")
+    workload = workload.replace("pins_unannotated 27499", "pins_unannotated 0")
+    (tmp_path / "idle.txt").write_text(idle)
+    (tmp_path / "workload.txt").write_text(workload)
+    assert_missed(run("check_power_ratio.py", tmp_path / "idle.txt", tmp_path / "workload.txt"),
+                  "idle power of the whole block 6.00 mW")
+    result = run("check_power_ratio.py", tmp_path / "idle.txt", tmp_path / "workload.txt", "--grade", "ufp_7200")
+    assert result.returncode == 0, result.stdout
+    assert "ok   idle power of the whole block 6.00 mW" in result.stdout
+
+
 def test_power_totals_that_do_not_add_up_fail(tmp_path):
     idle = (CASES / "power_bad_idle.txt").read_text().replace("total 1.19e-02", "total 2.19e-02")
     (tmp_path / "idle.txt").write_text(idle)
@@ -230,6 +246,19 @@ def test_leakage_passes_below_the_limit(tmp_path):
     result = run("check_leakage.py", tmp_path / "leakage.txt")
     assert result.returncode == 0, result.stdout
     assert "ok   standard-cell leakage at SS 64.97 uW" in result.stdout
+
+
+def test_leakage_limit_follows_the_grade(tmp_path):
+    text = (CASES / "leakage_bad_SS.txt").read_text()
+    text = text.replace("leakage_L 4.545064e-05", "leakage_L 3.045064e-05").replace("leakage_total 9.497108e-05",
+                                                                                  "leakage_total 7.997108e-05")
+    (tmp_path / "leakage.txt").write_text(text)
+    assert_missed(run("check_leakage.py", tmp_path / "leakage.txt"), "standard-cell leakage at SS 79.97 uW")
+    result = run("check_leakage.py", tmp_path / "leakage.txt", "--grade", "ufp_7200")
+    assert result.returncode == 0, result.stdout
+    assert "ok   standard-cell leakage at SS 79.97 uW" in result.stdout
+    assert_missed(run("check_leakage.py", CASES / "leakage_bad_SS.txt", "--grade", "ufp_7200"),
+                  "standard-cell leakage at SS 94.97 uW")
 
 
 def test_leakage_that_does_not_add_up_fails(tmp_path):
