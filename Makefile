@@ -22,6 +22,8 @@ ROUTED_DB ?= $(BUILD)/7_route.odb
 PLACED_DB ?= $(BUILD)/4_place.odb
 START_DEF ?= $(BUILD)/3_pdn.def
 FLOORPLAN_DEF ?= $(BUILD)/1_floorplan.def
+# the die, rows and pins that the floorplans of both grades take
+FOOTPRINT_DEF ?= floorplan/ufp_footprint.def
 # an ECO build's released routed database and its netlist
 ECO_BASE ?=
 RELEASED_NETLIST ?=
@@ -59,7 +61,7 @@ endef
 $(BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) tools/tools.mk FORCE
 	$(call stamp,$(TRACKED_FLITS) $(SYNTH_VERSION))
 
-$(BUILD)/stamps/floorplan: $(BUILD)/synth/ufp.v flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/ufp.v flow/floorplan.tcl $(FOOTPRINT_DEF) $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
 
 $(BUILD)/stamps/scan: $(BUILD)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON) FORCE
@@ -186,6 +188,20 @@ $(BUILD)/eco_spares.csv: $(RELEASED_NETLIST) $(RELEASED_DEF) $(BUILD)/synth/ufp.
 $(BUILD)/eco_spares.ok: $(BUILD)/eco_spares.csv $(METAL_ECO_SPARES)
 	@cmp -s $^ || { echo "$(METAL_ECO_SPARES) is not what the derivation gives now ($<): derive them again"; exit 1; }
 	touch $@
+
+# the footprint of both grades
+# It is taken by hand from a final layout and committed, and no build makes it. FOOTPRINT_SOURCE names
+# the layout's DEF and FOOTPRINT_NOTE its release and run, which the file records.
+$(BUILD)/1_floorplan.odb: export FLOW_FOOTPRINT := $(FOOTPRINT_DEF)
+
+FOOTPRINT_SOURCE ?=
+FOOTPRINT_NOTE ?=
+
+.PHONY: footprint
+footprint:
+	@test -n "$(FOOTPRINT_SOURCE)" || { echo "footprint: FOOTPRINT_SOURCE names no final layout"; exit 1; }
+	@mkdir -p $(dir $(FOOTPRINT_DEF))
+	$(PYTHON) scripts/footprint_def.py $(FOOTPRINT_SOURCE) -o $(FOOTPRINT_DEF) --source "$(FOOTPRINT_NOTE)"
 
 # pictures of the placed and the routed design
 image: $(BUILD)/ufp.png

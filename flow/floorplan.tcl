@@ -140,6 +140,109 @@ foreach inst $placed {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# footprint shared by both grades
+# The footprint holds the rows as tapcell cuts them around the macros' halos, so they are compared after it.
+set footprint [expr {[info exists ::env(FLOW_FOOTPRINT)] ? $::env(FLOW_FOOTPRINT) : $footprint_def}]
+set channel [open $footprint]
+set footprint_text [read $channel]
+close $channel
+regsub -all -line {^\s*#.*$} $footprint_text {} footprint_text
+
+set footprint_units ""
+set footprint_die ""
+set footprint_rows {}
+set footprint_macros {}
+set footprint_pins {}
+set section ""
+foreach statement [lrange [split $footprint_text ";"] 0 end-1] {
+  set words [regexp -all -inline {\S+} $statement]
+  while {[lindex $words 0] eq "END"} {
+    set section ""
+    set words [lrange $words 2 end]
+  }
+  switch -- [lindex $words 0] {
+    UNITS {
+      set footprint_units [lindex $words 3]
+    }
+    DIEAREA {
+      set footprint_die [lmap at {2 3 6 7} {lindex $words $at}]
+    }
+    ROW {
+      lassign $words - name site x y orient - count - - - step
+      lappend footprint_rows [list $name $site $x $y $orient $count $step]
+    }
+    COMPONENTS - PINS {
+      set section [lindex $words 0]
+      set declared($section) [lindex $words 1]
+    }
+    - {
+      set name [lindex $words 1]
+      set placement [lsearch -regexp $words {^(PLACED|FIXED)$}]
+      if {$placement < 0} {
+        error "$footprint: $name is not placed"
+      }
+      lassign [lrange $words $placement end] status - x y - orient
+      if {$section eq "COMPONENTS"} {
+        dict set footprint_macros $name [list $x $y $orient]
+        continue
+      }
+      set layers [lsearch -all -exact $words LAYER]
+      if {[llength $layers] != 1 || $orient ne "N"} {
+        error "$footprint: pin $name must have one shape, placed in orientation N"
+      }
+      if {[dict exists $footprint_pins $name]} {
+        error "$footprint: pin $name stands twice"
+      }
+      lassign [lrange $words [lindex $layers 0]+1 end] layer - lx ly - - ux uy
+      set direction [lindex $words [lsearch -exact $words DIRECTION]+1]
+      dict set footprint_pins $name \
+        [list $direction $layer [expr {$x + $lx}] [expr {$y + $ly}] [expr {$x + $ux}] [expr {$y + $uy}] $status]
+    }
+  }
+}
+foreach {section entries} [list COMPONENTS $footprint_macros PINS $footprint_pins] {
+  if {![info exists declared($section)] || $declared($section) != [dict size $entries]} {
+    error "$footprint: [dict size $entries] entries read in $section, which must declare them all"
+  }
+}
+
+# die, rows and macros as the footprint's
+set block [ord::get_db_block]
+if {$footprint_units != [$block getDefUnits]} {
+  error "$footprint: $footprint_units units to the micron, the database [$block getDefUnits]"
+}
+set die [$block getDieArea]
+set built_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+if {$built_die ne $footprint_die} {
+  error "die $built_die differs from $footprint_die in $footprint"
+}
+
+set built_rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set orient [string map {R0 N MX FS MY FN R180 S} [$row getOrient]]
+  lappend built_rows [list [$row getName] [[$row getSite] getName] $x $y $orient [$row getSiteCount] [$row getSpacing]]
+}
+set extra [lmap row $built_rows {expr {$row in $footprint_rows ? [continue] : $row}}]
+set missing [lmap row $footprint_rows {expr {$row in $built_rows ? [continue] : $row}}]
+if {[llength $extra] || [llength $missing]} {
+  error "rows differ from $footprint: [llength $extra] built and not in it, [llength $missing] in it and not built\
+    ([join [lrange [concat $extra $missing] 0 2] {; }])"
+}
+
+set moved {}
+foreach inst $placed {
+  set place [list {*}[$inst getLocation] [string map {R0 N MX FS MY FN R180 S} [$inst getOrient]]]
+  if {![dict exists $footprint_macros [$inst getName]] || [dict get $footprint_macros [$inst getName]] ne $place} {
+    lappend moved [$inst getName]
+  }
+}
+if {[llength $moved] || [llength $placed] != [dict size $footprint_macros]} {
+  error "macros differ from $footprint: [llength $placed] placed, [dict size $footprint_macros] in it,\
+    [llength $moved] off their place ([join $moved {, }])"
+}
+puts "footprint: die, [llength $built_rows] rows and [llength $placed] macros as in $footprint"
+
 # spare cells for a metal-only ECO
 # Clusters stand on a grid over the rows, and one more wherever a row place is still out of reach.
 # The cluster's TIELO ties every data input and the outputs stay open. The flops' clock pins join
@@ -288,56 +391,29 @@ foreach row [$block getRows] {
 }
 puts "spare cells: [llength $spare_centres] clusters of [llength $spare_cells] cells"
 
-# pins, die coordinates
-proc port_names {args} {
-  set names {}
-  foreach pattern $args {
-    foreach port [get_ports -quiet $pattern] {
-      lappend names [get_full_name $port]
-    }
+# pins from the footprint
+set tech [ord::get_db_tech]
+set ports [lmap bterm [$block getBTerms] {$bterm getName}]
+set unplaced [lmap port $ports {expr {[dict exists $footprint_pins $port] ? [continue] : $port}}]
+set strangers [lmap name [dict keys $footprint_pins] {expr {$name in $ports ? [continue] : $name}}]
+if {[llength $unplaced] || [llength $strangers]} {
+  error "ports and footprint pins differ: [llength $unplaced] ports without a pin, [llength $strangers] pins of no port\
+    ([join [lrange [concat $unplaced $strangers] 0 4] {, }])"
+}
+foreach bterm [$block getBTerms] {
+  lassign [dict get $footprint_pins [$bterm getName]] direction layer_name lx ly ux uy status
+  if {$direction ne [$bterm getIoType]} {
+    error "[$bterm getName] is an [$bterm getIoType] port and an $direction pin in $footprint"
   }
-  return $names
-}
-
-set die_ux [expr {$core_ux + $core_margin}]
-set die_uy [expr {$core_uy + $core_margin}]
-set centre_x [expr {($core_lx + $core_ux) / 2.0}]
-set clock_lo [expr {$centre_x - $pin_clock_span / 2.0}]
-set clock_hi [expr {$centre_x + $pin_clock_span / 2.0}]
-set band_y [expr {$core_ly + $replay_h + $macro_halo}]
-set bays_lx [expr {$core_lx + $replay_w + $macro_halo}]
-set bays_ux [expr {$core_ux - $replay_w - $macro_halo}]
-set fifo_lx $die_ux
-set fifo_ux 0
-foreach inst $fifo {
-  set fifo_lx [expr {min($fifo_lx, [ord::dbu_to_microns [[$inst getBBox] xMin]])}]
-  set fifo_ux [expr {max($fifo_ux, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
-}
-# read data pins over at least the span of the bays' inner halves and the column
-set widen [expr {max(0.0, ($read_pin_span - ($fifo_ux - $fifo_lx)) / 2.0)}]
-set fifo_lx [expr {$fifo_lx - $widen}]
-set fifo_ux [expr {$fifo_ux + $widen}]
-set header_ly $die_uy
-set header_uy 0
-foreach inst $header {
-  set header_ly [expr {min($header_ly, [ord::dbu_to_microns [[$inst getBBox] yMin]] - $macro_halo)}]
-  set header_uy [expr {max($header_uy, [ord::dbu_to_microns [[$inst getBBox] yMax]] + $macro_halo)}]
-}
-
-set_io_pin_constraint -region bottom:$bays_lx-$bays_ux -pin_names [port_names phy_*]
-set_io_pin_constraint -region bottom:$clock_lo-$clock_hi -pin_names [port_names core_clk core_rst_n]
-set_io_pin_constraint -region top:$fifo_lx-$fifo_ux -pin_names [port_names rd_* err_*]
-set_io_pin_constraint -region top:$clock_lo-$clock_hi -pin_names [port_names mem_clk mem_rst_n]
-set_io_pin_constraint -region left:$band_y-$die_uy -pin_names [port_names rsp_* crd_* ack_*]
-set_io_pin_constraint -region right:$band_y-$die_uy -pin_names [port_names ring_*]
-set_io_pin_constraint -region right:0-$band_y -pin_names [port_names scan_*]
-set exclude {}
-foreach inst $header {
-  if {[ord::dbu_to_microns [[$inst getBBox] xMin]] - $core_lx < $site_width} {
-    set exclude [list -exclude left:$header_ly-$header_uy]
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "$footprint: no layer $layer_name for pin [$bterm getName]"
   }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $lx $ly $ux $uy
+  $bpin setPlacementStatus $status
 }
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver {*}$exclude
+puts "footprint: [llength $ports] pins from $footprint"
 
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def

@@ -28,7 +28,6 @@ set edge_clearance 14.0
 set fifo_plan straddle
 set replay_bay 32.6
 set fifo_gap 3.5
-set read_pin_span 60.0
 
 # spare cells
 # One cluster: three inverters, three buffers, two NAND2, two NOR2, AOI21, OAI21, AOI22, OAI22, XOR2,
@@ -42,9 +41,11 @@ set spare_pitch 25.0
 set spare_reach 22.0
 
 # pins
+# Both grades take their pins from one footprint, written from release 1.5's final layout, and the die,
+# rows and macros that the floorplan derives must equal the footprint's. Its pins lie on these layers.
+set footprint_def floorplan/ufp_footprint.def
 set pin_layers_hor {M4 M6}
 set pin_layers_ver {M5 M7}
-set pin_clock_span 4.0
 
 # scan
 set scan_chain_count 16

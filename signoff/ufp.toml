@@ -15,6 +15,11 @@ synth = "build/ufp/synth/ufp.v"
 def = "build/ufp/8_final.def"
 gds = "build/ufp/8_final.gds"
 
+# die, core, rows and pins of the footprint that both grades share
+[frozen]
+start = "floorplan/ufp_footprint.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # rd_ready's return after memory and core resets, by the restart chain of the microarchitecture page
 [[extra_bench]]
 top = "ufp_restart_tb"
