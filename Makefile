@@ -9,8 +9,10 @@ SIGNOFF_FLAGS ?=
 export TMPDIR ?= /tmp
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# the design description of the grade built: design.json (DDR5-6400) or design_7200.json (DDR5-7200)
+# the design description of the grade built: design.json (DDR5-6400) or design_7200.json (DDR5-7200),
+# and the grade's sign-off configuration, ufp or ufp_7200
 DESIGN ?= design.json
+GRADE := $(patsubst design%.json,ufp%,$(DESIGN))
 FLOW_SDC ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["flow"]["sdc"][0])')
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["files"])')
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["files"])')
@@ -217,14 +219,13 @@ $(BUILD)/ufp_routed.png: $(BUILD)/8_final.odb flow/image.tcl
 
 # sign-off's early checks on the placed design
 early: $(BUILD)/4_place.odb
-	$(SIGNOFF) run signoff/ufp.toml --early $(BUILD)/4_place.def -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
+	$(SIGNOFF) run signoff/$(GRADE).toml --early $(BUILD)/4_place.def -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
 
 # the spare map that a metal-only ECO starts from, written from the final layout and committed
 spare-map: $(BUILD)/8_final.odb
 	$(PYTHON) scripts/spare_map.py $(BUILD)/8_final.def -o doc/spare_map.csv
 
-# every bench run at both grades with mem_clk's first edge moved 0 to 1.2 ns, outside CI: four runs
-# of headers fail, listed in the verification page
+# every bench run at both grades with mem_clk's first edge moved 0 to 1.2 ns, outside CI
 .PHONY: phase-sweep
 phase-sweep:
 	$(PYTHON) scripts/phase_sweep.py --jobs $(FLOW_THREADS) --build $(BUILD)/phase_sweep
@@ -242,14 +243,24 @@ MODEL_TARGETS :=
 model: $(MODEL_TARGETS)
 	@test -n "$(MODEL_TARGETS)" || { echo "model: model/murphi/model.mk names no model"; exit 1; }
 
-# what CI runs
+# what CI runs: both grades through placement, each proved equal to the RTL and given sign-off's early
+# checks on its placed layout
 ci:
 	$(SIGNOFF) run signoff/ufp.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run signoff/ufp_7200.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(GRADE_7200)/signoff/ci
 	$(MAKE) test
-	$(MAKE) place report
-	$(MAKE) equiv
-	$(MAKE) early check-floorplan
-	$(MAKE) signoff-7200
+	$(MAKE) -j2 ci-place-ufp ci-place-ufp_7200
+
+.PHONY: ci-place-ufp ci-place-ufp_7200
+ci-place-ufp:
+	$(MAKE) --no-print-directory place report
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early check-floorplan
+
+ci-place-ufp_7200:
+	$(MAKE_7200) place report
+	$(MAKE_7200) equiv
+	$(MAKE_7200) early check-floorplan
 
 # targets that sign-off does not measure, on the final layout
 # A failed power step leaves no totals behind, so that the power target fails and the others still run.
@@ -260,47 +271,54 @@ targets: $(BUILD)/8_final.odb $(START_DEF) $(CLOCK_REPORT_DB) $(FLOORPLAN_DB)
 	  IDLE_POWER=$(BUILD)/power/idle.txt WORKLOAD_POWER=$(BUILD)/power/workload.txt LEAKAGE_REPORT=$(BUILD)/power/leakage_SS.txt \
 	  CLOCK_REPORT=$(CLOCK_REPORT) SPARES_USED=$(SPARES_USED) PYTHON=$(PYTHON) scripts/check_targets.sh
 
-# the DDR5-7200 grade, which has no layout to judge yet: its design and bench checks, and the early
-# checks of its constraints on its synthesized netlist
+# the DDR5-7200 grade's build beside the base grade's
 GRADE_7200 := $(BUILD)_7200
 MAKE_7200 = $(MAKE) --no-print-directory BUILD=$(GRADE_7200) DESIGN=design_7200.json
-CONFIG_7200 := $(if $(filter build/ufp,$(BUILD)),signoff/ufp_7200.toml,$(BUILD)/signoff/ufp_7200.toml)
 
-.PHONY: signoff-7200 synth-7200
+.PHONY: synth-7200 signoff-grade signoff-ufp signoff-ufp_7200
 synth-7200:
 	$(MAKE_7200) synth
 
-signoff-7200: synth-7200 $(CONFIG_7200)
-	$(SIGNOFF) run $(CONFIG_7200) --only lock,design,bench -j $(FLOW_THREADS) --out $(GRADE_7200)/signoff/bench
-	$(SIGNOFF) run $(CONFIG_7200) --early $(GRADE_7200)/synth/ufp.v -j $(FLOW_THREADS) --out $(GRADE_7200)/signoff/early
-
-# the whole sign-off of the base grade, followed by the project's own checks on the same build, and the
-# DDR5-7200 grade's checks and trial
-# The configurations name the release build's files. Any other build gets copies that name its own.
-SIGNOFF_CONFIG := $(if $(filter build/ufp,$(BUILD)),signoff/ufp.toml,$(BUILD)/signoff/ufp.toml)
+# The configurations name the release builds' files. Any other build gets copies that name its own.
+SIGNOFF_CONFIG := $(if $(filter build/$(GRADE),$(BUILD)),signoff/$(GRADE).toml,$(BUILD)/signoff/$(GRADE).toml)
 FINAL_SIM := SIM_NETLIST=$(BUILD)/8_final.v SIM_DIR=$(BUILD)/sim/final
+# Two sign-off runs at once would need more memory than the machine has, so the grades take turns.
+SIGNOFF_LOCK := build/.signoff.lock
 
 $(BUILD)/signoff/%.toml: signoff/%.toml
 	@mkdir -p $(@D)
-	sed 's|"build/ufp/|"$(BUILD)/|; s|"build/ufp_7200/|"$(GRADE_7200)/|' $< > $@
+	sed 's|"build/$*/|"$(BUILD)/|' $< > $@
 
-signoff: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG)
+# the whole sign-off of one grade, followed by the project's own checks on the same build
+signoff-grade: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG)
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || failed="$$failed sign-off"; \
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
+	  || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory targets || failed="$$failed targets"; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory scan-sim $(FINAL_SIM) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim $(FINAL_SIM) || failed="$$failed reset-sim"; \
 	$(MAKE) --no-print-directory latency || failed="$$failed latency"; \
 	$(MAKE) --no-print-directory status-sim || failed="$$failed status-sim"; \
-	$(MAKE) --no-print-directory status-sim BUILD=$(GRADE_7200) DESIGN=design_7200.json || failed="$$failed status-sim-7200"; \
 	$(MAKE) --no-print-directory sram-gate-sim || failed="$$failed sram-gate-sim"; \
 	$(MAKE) --no-print-directory restart-sim || failed="$$failed restart-sim"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	$(MAKE) --no-print-directory signoff-7200 || failed="$$failed signoff-7200"; \
-	$(MAKE) --no-print-directory trial-7200 || failed="$$failed trial-7200"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-	@echo "signoff: sign-off and the own checks of the base grade passed, and the DDR5-7200 grade's bench and early checks and its trial ran"
+	$(MAKE) --no-print-directory trial-paths TRIAL_LAYOUT=$(BUILD)/6_grt.odb TRIAL_SDC=$(FLOW_SDC) TRIAL_DIR=$(BUILD)/paths \
+	  || failed="$$failed path-classes"; \
+	if [ -n "$$failed" ]; then echo "signoff $(GRADE): failed:$$failed"; exit 1; fi
+	@echo "signoff $(GRADE): sign-off and the own checks passed"
+
+signoff-ufp:
+	$(MAKE) --no-print-directory signoff-grade
+
+signoff-ufp_7200:
+	$(MAKE_7200) signoff-grade
+
+# both grades, their layouts side by side
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_LOCK))
+	@$(MAKE) --no-print-directory -j2 -k signoff-ufp signoff-ufp_7200 || { echo "signoff: a grade failed, see above"; exit 1; }
+	@echo "signoff: both grades passed sign-off and the own checks"
 
 FORCE:
 

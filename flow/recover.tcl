@@ -51,8 +51,19 @@ set spef [file rootname $::env(FLOW_OUT)].spef
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
+# A trial on a globally routed layout has no wires to extract. It takes the router's estimate and
+# leaves out the downsizing, which routes.
+set trial [expr {[info exists ::env(FLOW_RECOVER_TRIAL)] && $::env(FLOW_RECOVER_TRIAL)}]
+if {$trial} {
+  set recover_size_slack {}
+}
+
 proc refresh_parasitics {} {
-  global kit_dir spef
+  global kit_dir spef trial
+  if {$trial} {
+    estimate_parasitics -global_routing
+    return
+  }
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $spef
   read_spef $spef

@@ -31,6 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
+set slack_goal [expr {$slack_goal_share * [get_property [get_clocks core_clk] period]}]
 set worst_paths {}
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
   set clock [get_property $path endpoint_clock]

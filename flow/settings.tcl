@@ -86,7 +86,8 @@ set derate_late 1.05
 set derate_early 0.95
 set setup_uncertainty 28
 set hold_uncertainty 8
-set slack_goal -47
+# the stage reports' setup goal, as a share of the grade's core_clk period (-47 ps at 941.18 ps)
+set slack_goal_share -0.05
 
 # clock tree
 set clock_regions {ingress replay assembly response}
