@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] platform.tcl]
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# scan_en is free in the flow so that the shift paths get hold repair. Its setup at the functional
+# periods is no check in any sign-off mode, and timing-driven placement had taken those paths into
+# the response queue for its worst.
+set_false_path -setup -from [get_ports $scan_enable_port]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -328,7 +333,22 @@ puts "scan: $stitched flops on $index chains"
 global_placement -timing_driven -incremental -density $place_density
 
 # port buffers, clock inputs aside
+# The nets between the ports and their buffers are kept as they are. Repair had otherwise taken
+# mem_rst_n's buffer into a tree of its own at placement and removed it at the tree step.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set buffered [llength [$net getITerms]]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne $port_buffer_cell} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    $net setDoNotTouch 1
+  }
+}
 
 # design repair and legal placement
 estimate_parasitics -placement

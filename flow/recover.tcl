@@ -456,29 +456,34 @@ puts "recover: [dict size $spares] spare cells are held"
 # Each bin swaps every low-threshold cell whose worst path keeps that much slack at both corners,
 # and then takes back the swaps on the paths that fell under a margin. The scan flops are under
 # dont_use only so that repair adds none, and a swap keeps the cell, so they are swapped too.
-set tried [dict create]
-set swapped [dict create]
-foreach floor $recover_swap_slack {
-  set changes [dict create]
-  foreach name $free {
-    set master [[[$block findInst $name] getMaster] getName]
-    if {[dict exists $tried $name] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
-    set twin ${base}_ASAP7_75t_R
-    if {[$db findMaster $twin] eq "NULL" || [footprint $twin] ne [footprint $master]} continue
-    if {[cell_slack $name max] < $floor} continue
-    dict set changes $name $master
+proc swap_bins {} {
+  global free block db recover_swap_slack
+  set tried [dict create]
+  set swapped [dict create]
+  foreach floor $recover_swap_slack {
+    set changes [dict create]
+    foreach name $free {
+      set master [[[$block findInst $name] getMaster] getName]
+      if {[dict exists $tried $name] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+      set twin ${base}_ASAP7_75t_R
+      if {[$db findMaster $twin] eq "NULL" || [footprint $twin] ne [footprint $master]} continue
+      if {[cell_slack $name max] < $floor} continue
+      dict set changes $name $master
+    }
+    dict for {name master} $changes {
+      replace_cell [sta::db_inst_to_sta [$block findInst $name]] [regsub {_L$} $master _R]
+    }
+    set taken [settle changes]
+    foreach name $taken {
+      dict set tried $name 1
+    }
+    set swapped [dict merge $swapped $changes]
+    puts [format "recover: swap bin %.0f ps, %d swapped, %d taken back" $floor \
+      [expr {[dict size $changes] + [llength $taken]}] [llength $taken]]
   }
-  dict for {name master} $changes {
-    replace_cell [sta::db_inst_to_sta [$block findInst $name]] [regsub {_L$} $master _R]
-  }
-  set taken [settle changes]
-  foreach name $taken {
-    dict set tried $name 1
-  }
-  set swapped [dict merge $swapped $changes]
-  puts [format "recover: swap bin %.0f ps, %d swapped, %d taken back" $floor [expr {[dict size $changes] + [llength $taken]}] \
-    [llength $taken]]
+  return $swapped
 }
+set swapped [swap_bins]
 step_row swap [dict size $swapped]
 
 # next smaller master of the same function and flavour that repair may use, no wider than the cell
@@ -583,6 +588,13 @@ for {set round 1} {[llength $pending]} {incr round} {
 }
 global_route -end_incremental
 step_row size [dict size $sized]
+
+# threshold swap again
+# Smaller loads leave the cells that kept their low threshold more slack, and a swap needs no new
+# routing, so the bins run once more over every cell still low.
+set swapped_again [swap_bins]
+set swapped [dict merge $swapped $swapped_again]
+step_row swap [dict size $swapped_again]
 
 # what the steps left alone
 set clock_changed 0
