@@ -29,6 +29,12 @@ Rows R5-1 to R5-4 come from a review of the plan of release 1.5 (the
 requirements and the plan, worked through both speed grades in cycles, the
 testbench at the new clocks and the DDR5-7200 trial), which found the grades
 consistent in cycles and one serious and three minor faults.
+Rows R6-1 to R6-4 come from a review of the plan of release 1.6 (the
+requirements, the plan, the DDR5-7200 trial's record and the locked limits,
+worked through the grade's layout, the shared footprint and the header
+refill), which found the port budgets, the regional enable paths, power,
+idle power and IR drop of the grade within their targets, and three serious
+faults and one minor.
 
 .. list-table::
    :header-rows: 1
@@ -679,7 +685,9 @@ consistent in cycles and one serious and three minor faults.
        in CI and in ``make signoff``. The README says that its layout is
        judged from the release that lays it out.
      - ``make signoff-7200`` in ``make ci`` and ``make signoff`` (run record
-       of release 1.5)
+       of release 1.5); from release 1.6 the grade has its own layout and
+       whole sign-off in ``make signoff``, and CI gives it the early checks
+       on its placed layout
    * - R5-3
      - With mem_clk taken from a run argument, a DDR5-7200 run left at 1250
        ps runs at a ratio of 1.494. Its workload offers 669 reads per 1000
@@ -705,3 +713,55 @@ consistent in cycles and one serious and three minor faults.
        paths on propagated clocks, with SRAM paths, timed on typical-only
        views, marked as estimates.
      - run record of the DDR5-7200 trial (``make trial-7200``)
+   * - R6-1
+     - The 87 uW leakage goal assumes that recovery saves as much at 836.60
+       ps as at 941.18 ps, while most of those swaps cannot be made at the
+       faster clock. SLVT on the three worst paths of the two tightest core
+       classes (about 96 cells at 66 to 82 nW each at SS, against 10 to 13 nW
+       for LVT) would add 5 to 7 uW, about 92 uW.
+     - serious
+     - The levers are placement and size, then LVT for cells still RVT, and
+       SLVT last, within the leakage headroom measured after recovery. The
+       recovery stage runs on a trial layout before the full route.
+     - leakage after recovery on the trial (``make trial-recover``) and in
+       the grade's sign-off run (leakage target at 87 uW), run records of
+       the DDR5-7200 trial and of its closure
+   * - R6-2
+     - The trial's worst classes are port classes (``rsp_`` into the header
+       input at 27.5 ps, ``phy_ready`` into the output and skid enables at
+       28.1 ps, 453 endpoints), measured with pins that the placer chose for
+       the DDR5-7200 netlist, while the plan fixes the pins at release 1.5's
+       places. One more buffer on a longer stem costs 15 to 25 ps at SS.
+     - serious
+     - The trial runs again through global route with the pins read from the
+       committed footprint before the layout is pushed further.
+     - the re-run trial's path classes (run record of the DDR5-7200 trial)
+   * - R6-3
+     - A refill read started while the pop is pending returns into a full
+       prefetch part. Until the pop all eight entries drive the head, so the
+       header would overwrite an entry in use, be dropped or be read again.
+       Writing it at the pop needs that cycle's pop to choose its slot,
+       which lengthens the assembler-to-queue paths.
+     - serious
+     - Two refill entries behind the head entries, never driving the head,
+       take reads from the registered issue of a control flit that takes
+       headers. Slots come from the registered count, and the pop's shift
+       carries the refill entries into the head.
+     - ``make phase-sweep`` (600 of 600 with the locked testbench) and the
+       response queue's path classes at both grades (run record of the
+       header refill)
+   * - R6-4
+     - With both grades reading one pin table and the DDR5-7200 ``[frozen]``
+       start being the base grade's database of the same run, a wrong table
+       or reader moves both grades together and the check still passes, the
+       base grade has no footprint check, and a base failure blocks the
+       DDR5-7200 verdict.
+     - minor
+     - A committed floorplan DEF of die, rows, macros and pins, written once
+       from release 1.5's final layout by ``scripts/footprint_def.py``, is
+       the ``[frozen]`` start of both configurations (ports, pins,
+       pin_order, outline).
+     - sign-off's frozen check in both configurations; once failing on a
+       layout with one pin moved (``tests/cases/footprint/moved.toml``);
+       ``tests/test_footprint.py``
+

@@ -679,3 +679,131 @@ corners. SLVT was not tried. The leakage target rests on global-route
 figures and on the base layout's recovery, since the trial's own recovery
 stage has not run, and the trial's power was not measured against the
 grade's power goals.
+
+Second trial, with the footprint's pins and the header refill
+-------------------------------------------------------------
+
+The trial above placed the pins that the placer chose for the DDR5-7200
+netlist, while release 1.6 keeps release 1.5's pins for both grades
+(``floorplan/ufp_footprint.def``). Its worst classes were port classes,
+``rsp_`` into the response queue's input register (27.5 ps) and
+``phy_ready`` into the transmit stage's output and skid enables (28.1 ps),
+so the trial ran again through global route before the layout went further,
+with the footprint's pins and macros, the RTL with the header refill (29,802
+cells at synthesis) and the same flow otherwise (build ``u16_7200``). The
+placer took the capture registers and ``phy_ready``'s fan-out toward the
+fixed pins without any constraint of ours, and the classes were judged as
+before, against the base grade's layout of the same RTL at the same stage
+(build ``u16``).
+
+No endpoint fails. The worst setup slack at SS is 30.0 ps (``u_transmit``
+to itself) and the worst hold slack at FF 18.0 ps. The two port classes rose
+above the reserve. The response queue's own classes lost what the refill
+entries cost in the pop's shift, and every one stays above 25 ps.
+
+.. list-table:: Classes within 60 ps at SS, second trial against the first, worst slack in ps
+   :header-rows: 1
+
+   * - Start unit
+     - End unit
+     - Setup SS, second
+     - Hold FF, second
+     - Setup SS, first
+   * - ``u_transmit``
+     - ``u_transmit``
+     - 30.0
+     - 18.0
+     - 27.6
+   * - ``phy_*`` ports
+     - ``u_transmit``
+     - 31.0
+     - 42.2
+     - 28.1
+   * - ``crd_*`` ports
+     - ``u_credit_counter``
+     - 32.5
+     - 43.7
+     - 52.6
+   * - header SRAM (estimate)
+     - ``u_response_queue``
+     - 33.4
+     -
+     - 60.2
+   * - ``u_tracker``
+     - ``u_transmit``
+     - 34.5
+     - 20.6
+     - 33.5
+   * - ``u_response_queue``
+     - ``u_response_queue``
+     - 34.6
+     - 18.1
+     - 66.6
+   * - ``u_tracker``
+     - ``u_tracker``
+     - 35.1
+     - 18.2
+     - 50.9
+   * - ``u_error_fifo``
+     - ``u_tracker``
+     - 40.7
+     - 30.6
+     - 29.5
+   * - ``u_replay``
+     - ``u_replay``
+     - 46.8
+     - 18.2
+     - 39.2
+   * - ``u_assembler``
+     - ``u_response_queue``
+     - 48.0
+     - 22.4
+     - 74.0
+   * - ``rsp_*`` ports
+     - ``u_response_queue``
+     - 52.1
+     - 42.1
+     - 27.5
+   * - ``u_transmit``
+     - ``u_replay``
+     - 53.3
+     - 21.0
+     - 54.5
+   * - ``u_ingress_core``
+     - ``u_ingress_core``
+     - 56.8
+     - 18.6
+     - 90.4
+   * - ``u_response_queue``
+     - ``u_replay``
+     - 59.9
+     - 21.5
+     - 566.7
+
+The last row is new. ``hdr_count`` now adds the returning read to the
+count, and it reaches the replay unit's hold logic through the regional
+idle decision. At global route the trial has 40,929 instances at 69.9%
+utilization, overflow 0 after the router's extra passes (3 tracks after the
+first), 347,587 um of wire and a trunk spread of 18.1 ps, within every
+clock limit of the flow.
+
+The recovery stage then ran on the trial's global route, threshold swaps
+only on the router's parasitics (``make trial-recover``, with
+``FLOW_RECOVER_TRIAL`` set, since downsizing routes):
+
+::
+
+   step       cells   SS leakage   TT leakage     RVT     LVT     setup      hold
+   in             -       99.645        8.709   33471    4270      30.0      18.0
+   swap        2265       81.758        6.772   35736    2005      25.1      17.2
+
+Standard-cell leakage at SS falls from 99.6 to 81.8 uW, so the 87 uW goal
+holds with 5.2 uW to spare before any SLVT, and the grade's closure needed
+no SLVT (R6-1). The commands were::
+
+   make BUILD=build/u16_7200 DESIGN=design_7200.json FLOW_THREADS=4 gds
+   make trial-paths TRIAL_LAYOUT=build/u16/6_grt.odb TRIAL_SDC=constraints/ufp_func.sdc \
+     TRIAL_DIR=build/u16/trial FLOW_THREADS=4
+   make trial-paths TRIAL_LAYOUT=build/u16_7200/6_grt.odb TRIAL_SDC=constraints/ufp_7200_func.sdc \
+     TRIAL_DIR=build/u16_7200/trial TRIAL_BASE=build/u16/trial/paths.txt FLOW_THREADS=4
+   make trial-recover TRIAL_BUILD=build/u16_7200 TRIAL_DIR=build/u16_7200/trial FLOW_THREADS=4
