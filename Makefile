@@ -267,7 +267,7 @@ ci-place-ufp_7200:
 targets: $(BUILD)/8_final.odb $(START_DEF) $(CLOCK_REPORT_DB) $(FLOORPLAN_DB)
 	@$(MAKE) --no-print-directory power || rm -f $(BUILD)/power/idle.txt $(BUILD)/power/workload.txt
 	@$(MAKE) --no-print-directory leakage || rm -f $(BUILD)/power/leakage_SS.txt
-	BUILD=$(BUILD) LAYOUT_DEF=$(BUILD)/8_final.def START_DEF=$(START_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	BUILD=$(BUILD) GRADE=$(GRADE) LAYOUT_DEF=$(BUILD)/8_final.def START_DEF=$(START_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	  IDLE_POWER=$(BUILD)/power/idle.txt WORKLOAD_POWER=$(BUILD)/power/workload.txt LEAKAGE_REPORT=$(BUILD)/power/leakage_SS.txt \
 	  CLOCK_REPORT=$(CLOCK_REPORT) SPARES_USED=$(SPARES_USED) PYTHON=$(PYTHON) scripts/check_targets.sh
 

@@ -143,8 +143,9 @@ the cells and not on the clock, so its leakage target is set from its trial.
 At global route the trial's standard cells leak 13.5% more at SS than the
 base grade's, and that ratio on the base grade's 73.6 uW after recovery,
 with recovery saving no more than it does there, gives at most 87 uW at SS
-(run record of the DDR5-7200 trial). Those goals belong to the grade's
-timing push and are not judged in release 1.5.
+(run record of the DDR5-7200 trial). Sign-off judges the power goal of
+``ufp_7200`` and the project's target checks the idle and leakage goals,
+from release 1.6.
 
 Each grade has its own sign-off configuration with its own limits, its
 functional constraints (``constraints/ufp_func.sdc`` and
@@ -156,12 +157,13 @@ derive mem_clk's from it by the fixed ratio in every run, with at most a
 shift of mem_clk's phase, so that no run can pair one grade's core_clk
 with the other's mem_clk.
 
-Release 1.5 lays out the DDR5-6400 grade only. The DDR5-7200 grade is
-checked in it by sign-off's lock, design and bench checks and by the early
-checks of its constraints on its synthesized netlist (``make
-signoff-7200``, part of ``make signoff`` and of CI). Its layout is judged
-from release 1.6, which brings the timing push that the faster clocks need,
-and the power goals above belong to that release and are not limits.
+Both grades are laid out from release 1.6 on one footprint: the same die,
+core, rows, macro places and pins (``floorplan/ufp_footprint.def``, taken
+from release 1.5's final layout), so that a chip takes either grade's
+abstract in the same place. Each grade's sign-off proves the footprint
+against that file in its ``[frozen]`` table. ``make signoff`` lays out and
+signs off both grades, and CI places both and runs sign-off's early checks
+on each placed layout.
 
 Pipeline and latency
 --------------------
@@ -525,10 +527,9 @@ No step sizes, swaps, moves or removes a spare: they are held in place from
 the floorplan, the combinational ones are marked dont_touch, and the
 recovery stage leaves all of them out and checks that none changed.
 
-In release 1.5 all 400 spare cells are unused: every data input is on its
-cluster's tie net and every output is open. Release 1.4 had wired six of
-them for ECO 2 on release 1.3's layout, and release 1.5, laid out anew,
-has them back.
+From release 1.5 all 400 spare cells are unused in each grade's layout:
+every data input is on its cluster's tie net and every output is open.
+Release 1.4 had wired six of them for ECO 2 on release 1.3's layout.
 
 Power
 -----
@@ -603,7 +604,9 @@ Standard-cell recovery
 ~~~~~~~~~~~~~~~~~~~~~~
 
 After routing and timing repair, a recovery stage swaps cells from low to
-regular threshold by slack and then downsizes cells, both within its setup
+regular threshold by slack, downsizes cells and, from release 1.6, swaps
+once more, since the smaller loads leave the remaining low-threshold cells
+more slack and a swap needs no routing. Every step stays within its setup
 margin at the slow corner and its hold margin of 5 ps at the fast corner,
 and with no new slew or capacitance violation. The setup margin was 10 ps in
 release 1.2 and is the ECO reserve, 25 ps, from release 1.3 on (ECO
@@ -648,7 +651,9 @@ eco step to 20 ps, so the layout reaches the recovery stage with 53.6 to
 
 The recovery stage's own timing reads setup lower than sign-off: 8.5 ps on
 the trial build ``fpA1`` of this floorplan (26.5 against 35.0 ps), 3.6 ps on
-release 1.2's layout and 9 ps on release 1.1's, never higher. Its setup
+release 1.2's layout, 9 ps on release 1.1's and 2.8 ps on the first
+DDR5-7200 layout (build ``u16_7200``, 25.6 against 28.4 ps), never
+higher. Its setup
 margin is therefore the reserve itself, 25 ps, and the correlation is the
 guard. Sign-off read hold 0.9 ps worse than the flow on ``fpA1`` (2.9 ps on
 release 1.1's), which the 5 ps hold margin covers. At these margins the
@@ -659,7 +664,8 @@ Targets
 -------
 
 These are the targets of the base grade's layout. The DDR5-7200 grade has
-no layout before release 1.6 (Speed grades).
+the same targets but for its power, idle power and leakage goals (Speed
+grades).
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,6 @@ INSTANCE_ESTIMATE = 39000
 ASPECT = 1.5
 UTILIZATION = 0.65
 UTILIZATION_SETTING = 0.652
-UTILIZATION_TOLERANCE = 0.005
 FILL = re.compile(r"^(FILLER|DECAP)")
 
 
@@ -86,12 +85,15 @@ def main():
     cells, macro_area = area_of(start, sizes, macros)
     utilization = (cells + macro_area) / (width * height)
     report.info("areas before repair", f"cells and taps {cells:.1f} um2, macros {macro_area:.1f} um2")
-    # The outline was derived from this utilization, which is a floor for the die's cost, and cells
-    # added since must still fit it.
+    # The outline was derived from the setting on release 1.3's netlist, and the floor keeps the die's
+    # cost. Since both grades share one footprint, the outline no longer follows the netlist, so cells
+    # added since raise the figure, which is reported against the setting. The footprint itself is
+    # held by sign-off's frozen check.
     setting = float(settings["utilization"])
-    high = setting + UTILIZATION_TOLERANCE
     report.figure("utilization before repair", f"{100 * utilization:.2f}%",
-                  f"{100 * UTILIZATION:.1f}% to {100 * high:.1f}%", UTILIZATION <= utilization <= high)
+                  f"{100 * UTILIZATION:.1f}% to 100%", UTILIZATION <= utilization <= 1.0)
+    report.info("growth since the outline", f"{100 * (utilization - setting):+.2f} points over the {100 * setting:.1f}% "
+                "it was derived from")
     report.figure("utilization setting", f"{100 * setting:.1f}%", f"{100 * UTILIZATION_SETTING:.1f}%",
                   abs(setting - UTILIZATION_SETTING) < 1e-9)
     cells, macro_area = area_of(layout, sizes, macros)

@@ -81,6 +81,18 @@ def test_size_overfull_outline_fails(tmp_path):
     assert_missed(result, "utilization before repair")
 
 
+def test_size_sparse_outline_fails(tmp_path):
+    # one row of 400 sites holds a few cells, far under the 65% floor
+    lines = [line for line in (CASES / "size_bad.def").read_text().splitlines()
+             if not line.startswith("ROW ")]
+    at = lines.index("COMPONENTS 5 ;")
+    lines.insert(at, "ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 400 BY 1 STEP 54 0 ;")
+    (tmp_path / "sparse.def").write_text("\n".join(lines) + "\n")
+    result = run("check_size.py", tmp_path / "sparse.def", "--start", tmp_path / "sparse.def")
+    assert_missed(result, "utilization before repair")
+    assert "growth since the outline" in result.stdout
+
+
 def test_size_cut_short_layout_fails(tmp_path):
     text = (CASES / "size_bad.def").read_text()
     (tmp_path / "cut.def").write_text(text[:text.index("END COMPONENTS")])
