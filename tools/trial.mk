@@ -5,13 +5,15 @@ TRIAL_SDC ?= constraints/ufp_7200_func.sdc
 TRIAL_DIR ?= $(TRIAL_BUILD)/trial
 # path report of another layout, whose worst slack of each class stands beside the trial's
 TRIAL_BASE ?=
+# extracted parasitics of a routed layout, which take the place of the global route's estimate
+TRIAL_SPEF ?=
 
 .PHONY: trial-7200 trial-paths
 
 # every endpoint in func with scan_en at 0, at both corners on global-route parasitics, then the classes
 define trial_paths
 	@mkdir -p $(TRIAL_DIR)
-	FLOW_IN=$(TRIAL_LAYOUT) FLOW_OUT=$(TRIAL_DIR)/paths.txt FLOW_SDC=$(TRIAL_SDC) FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_IN=$(TRIAL_LAYOUT) FLOW_OUT=$(TRIAL_DIR)/paths.txt FLOW_SDC=$(TRIAL_SDC) FLOW_SPEF=$(TRIAL_SPEF) FLOW_THREADS=$(FLOW_THREADS) \
 	  FLOW_REPORTS=$(TRIAL_DIR) $(PNR) -exit scripts/path_classes.tcl > $(TRIAL_DIR)/paths.log 2>&1 \
 	  || { tail -30 $(TRIAL_DIR)/paths.log; exit 1; }
 	@! grep -E '$(PNR_UNMATCHED)' $(TRIAL_DIR)/paths.log || { echo "trial: a constraint matches nothing"; exit 1; }
