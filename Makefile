@@ -282,7 +282,8 @@ synth-7200:
 # The configurations name the release builds' files. Any other build gets copies that name its own.
 SIGNOFF_CONFIG := $(if $(filter build/$(GRADE),$(BUILD)),signoff/$(GRADE).toml,$(BUILD)/signoff/$(GRADE).toml)
 FINAL_SIM := SIM_NETLIST=$(BUILD)/8_final.v SIM_DIR=$(BUILD)/sim/final
-# Two sign-off runs at once would need more memory than the machine has, so the grades take turns.
+# The grades' sign-off runs take turns, so that neither run's tools compete for cores with the other's
+# and come near their time-outs.
 SIGNOFF_LOCK := build/.signoff.lock
 
 $(BUILD)/signoff/%.toml: signoff/%.toml
@@ -303,8 +304,9 @@ signoff-grade: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory sram-gate-sim || failed="$$failed sram-gate-sim"; \
 	$(MAKE) --no-print-directory restart-sim || failed="$$failed restart-sim"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	$(MAKE) --no-print-directory trial-paths TRIAL_LAYOUT=$(BUILD)/6_grt.odb TRIAL_SDC=$(FLOW_SDC) TRIAL_DIR=$(BUILD)/paths \
-	  || failed="$$failed path-classes"; \
+	$(MAKE) --no-print-directory trial-paths TRIAL_LAYOUT=$(BUILD)/6_grt.odb TRIAL_SDC=$(FLOW_SDC) TRIAL_DIR=$(BUILD)/paths/grt \
+	  && $(MAKE) --no-print-directory trial-paths TRIAL_LAYOUT=$(BUILD)/7_recover.odb TRIAL_SPEF=$(FINAL_SPEF) TRIAL_SDC=$(FLOW_SDC) \
+	    TRIAL_DIR=$(BUILD)/paths/final TRIAL_BASE=$(BUILD)/paths/grt/paths.txt || failed="$$failed path-classes"; \
 	if [ -n "$$failed" ]; then echo "signoff $(GRADE): failed:$$failed"; exit 1; fi
 	@echo "signoff $(GRADE): sign-off and the own checks passed"
 

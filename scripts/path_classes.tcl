@@ -8,12 +8,20 @@ fast_corner
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+
+# a routed layout's extraction where one is given, else the global route's estimate
+if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+  read_spef $::env(FLOW_SPEF)
+  set parasitics "extracted parasitics [file tail $::env(FLOW_SPEF)]"
+} else {
+  estimate_parasitics -global_routing
+  set parasitics "global-route parasitics"
+}
 
 set stage [file rootname [file tail $::env(FLOW_IN)]]
 set out [open $::env(FLOW_OUT) w]
 
-puts $out "paths of $stage, global-route parasitics, constraints $::env(FLOW_SDC) with scan_en at 0"
+puts $out "paths of $stage, $parasitics, constraints $::env(FLOW_SDC) with scan_en at 0"
 foreach clock [all_clocks] {
   puts $out [format "clock %s %.3f" [get_full_name $clock] [get_property $clock period]]
 }
