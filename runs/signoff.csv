@@ -8,20 +8,43 @@ ufp,bench_port_beats_per_kcycle,1000
 ufp,bench_read_beats_per_kcycle,1000
 ufp,bench_steady_end_ns,11364
 ufp,bench_steady_start_ns,1952
-ufp,cell_area_um2,5288.44
+ufp,cell_area_um2,5396.04
 ufp,core_area_um2,17586.5
 ufp,core_aspect_ratio,1.50025
 ufp,die_area_um2,18774.6
 ufp,excepted_endpoints,916
 ufp,exceptions,12
-ufp,hold_slack_ns,0.013225
+ufp,hold_slack_ns,0.014003
 ufp,max_delays_ns,10.9412
 ufp,period_ns,0.94118
-ufp,power_mw,78.4635
-ufp,setup_slack_ns,0.035125
-ufp,synth_cells,28631
-ufp,timed_endpoints,28402
-ufp,wire_length_um,268888
+ufp,power_mw,79.2647
+ufp,setup_slack_ns,0.03237
+ufp,synth_cells,29551
+ufp,timed_endpoints,28850
+ufp,wire_length_um,294404
+ufp_7200,bench_idle_end_ns,2987
+ufp_7200,bench_idle_start_ns,321
+ufp_7200,bench_isolated_mean_cycles,13.8
+ufp_7200,bench_isolated_worst_cycles,14.3
+ufp_7200,bench_peak_unreleased_flits,30
+ufp_7200,bench_port_beats_per_kcycle,1000
+ufp_7200,bench_read_beats_per_kcycle,1000
+ufp_7200,bench_steady_end_ns,10109
+ufp_7200,bench_steady_start_ns,1743
+ufp_7200,cell_area_um2,5401.22
+ufp_7200,core_area_um2,17586.5
+ufp_7200,core_aspect_ratio,1.50025
+ufp_7200,die_area_um2,18774.6
+ufp_7200,excepted_endpoints,916
+ufp_7200,exceptions,12
+ufp_7200,hold_slack_ns,0.012814
+ufp_7200,max_delays_ns,10.8366
+ufp_7200,period_ns,0.8366
+ufp_7200,power_mw,88.2612
+ufp_7200,setup_slack_ns,0.030991
+ufp_7200,synth_cells,29792
+ufp_7200,timed_endpoints,28850
+ufp_7200,wire_length_um,280120
 ufp_eco1,bench_idle_end_ns,3352
 ufp_eco1,bench_idle_start_ns,352
 ufp_eco1,bench_isolated_mean_cycles,13.9
