@@ -457,6 +457,13 @@ die is 166.75 by 112.59 um, 18,775 um\ :sup:`2` (13% below release 1.2).
 The extra 0.2 points keep the measured figure at or above 65% whatever way
 the rounding goes.
 
+From release 1.6 the outline no longer follows the netlist. Both grades
+take the die, rows, macro places and pins of release 1.5's final layout
+from ``floorplan/ufp_footprint.def``, and the floorplan stops on any other.
+The header refill's cells raise the starting utilization to 65.90% in the
+base grade and 66.13% in DDR5-7200, and the final layouts stand at 69.5%
+with no overflow and no router marker.
+
 The replay macros are 84 um tall, which leaves 22 um of core above them,
 less than a FIFO macro's 28 um. The FIFO macros therefore stand beside the
 upper part of the inner replay macros. Three floorplans were tried at

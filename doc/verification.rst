@@ -1299,6 +1299,56 @@ release 1.0 itself.
 With the changed RTL all twelve runs of the testbench pass, in the
 four-state simulator and in Verilator.
 
+Footprint
+---------
+
+Both grades share one footprint, ``floorplan/ufp_footprint.def``: the die,
+the rows, the ten macros' places and orientations and every pin, written
+once from release 1.5's final layout by ``scripts/footprint_def.py``. Three
+checks hold it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Seen to fail on
+   * - floorplan stage
+     - the die, every row and every macro place it built equal the file's,
+       every port has exactly one pin in the file and every pin is a port,
+       and each pin is created with the file's layer, shape and place
+     - a die, a row, a macro place, a missing pin and a pin of no port,
+       each in a copy of the file written by
+       ``tests/cases/footprint/bad_footprints.py``
+   * - sign-off's ``frozen`` check, in ``signoff/ufp.toml`` and
+       ``signoff/ufp_7200.toml``
+     - ports, pin shapes, pin order along each edge and outline of each
+       grade's final layout against the file, so each grade is judged on
+       its own build
+     - release 1.5's final layout with ``ack_count[0]`` moved one M4 track
+       along the west edge (``tests/cases/footprint/move_pin.py`` and
+       ``moved.toml``)
+   * - ``tests/test_footprint.py``
+     - the script's output on a small layout, and its refusal of a layout
+       without pins
+     - ``tests/cases/footprint/no_pins.def``
+
+The moved copy gave, with ``signoff run tests/cases/footprint/moved.toml
+--only frozen --out build/fp/signoff_moved``::
+
+   FAIL  frozen       2 of 4 items passed, 55 s
+           fail pins: 1 changes: ack_count[0] (was M4 0.0 88.8 0.084 88.824, is M4 0.0 88.848 0.084 88.872)
+           fail pin_order: 3 changes: ack_count[0] (was left edge after ack_count[3], is left edge after ack_count[2]), ...
+
+and the same check passed on release 1.5's own final layout and on both
+grades' layouts of release 1.6 (builds ``v16`` and ``v16_7200``). The check
+needs a start with cells, so the file carries the macros as well as the die,
+rows and pins. Since the outline no longer follows the netlist, the
+project's size check holds the starting utilization to its 65% floor only
+and reports its growth over the 65.2% that the outline was derived from
+(65.90% at DDR5-6400 and 66.13% at DDR5-7200, 0.70 and 0.93 points over
+it, with the header refill's cells; builds ``v16`` and ``v16_7200``).
+
 Spare cells
 -----------
 

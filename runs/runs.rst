@@ -475,3 +475,38 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers, drc pass
      - 17,587
      - ``release-1.5.rst``
+   * - ``rq/phase``, ``rq/phase_old``
+     - ``1651a9d`` and ``36d2188``
+     - 600 testbench runs with mem_clk's start moved, both grades: all
+       pass with the header refill, four ``headers`` runs fail without it
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``header-refill.rst``
+   * - ``u16``, ``u16_7200``
+     - ``2545d39`` in the work tree
+     - GDS and sign-off of DDR5-7200 (base sign-off stopped): ``ufp_7200``
+       failed ``port_buffers`` (``mem_rst_n`` unbuffered) and the record;
+       second DDR5-7200 trial at global route; base leakage 75.7 uW, over
+       75
+     - 28.4 (sign-off, DDR5-7200); 30.0 at global route (trial)
+     - 0
+     - 13.8 (sign-off, DDR5-7200)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``ddr5-7200-trial.rst``, ``ddr5-7200-closure.rst``
+   * - ``v16``, ``v16_7200``
+     - ``ad9994c`` in the work tree
+     - GDS, sign-off of both grades (``--record``), own checks: both
+       ``SIGNOFF PASS``
+     - 32.4 and 31.0 (sign-off)
+     - 0
+     - 14.0 and 12.8 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``ddr5-7200-closure.rst``, ``release-1.6.rst``
