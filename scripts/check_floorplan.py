@@ -330,7 +330,7 @@ def check_scan(check, design, directions, settings, unstitched):
         found = []
         for inst, pin in loads.get(net, []):
             master = components[inst][0] if inst != "PIN" else ""
-            if re.match(r"^(BUF|INV|HB)", master):
+            if re.match(r"^(BUF|INV|CKINV|HB)", master):
                 found += through_buffers(pin_net.get((inst, "Y")))
             else:
                 found.append((inst, pin))
@@ -343,7 +343,7 @@ def check_scan(check, design, directions, settings, unstitched):
             if inst is None or inst == "PIN":
                 return pin
             master = components[inst][0]
-            if re.match(r"^(BUF|INV|HB)", master):
+            if re.match(r"^(BUF|INV|CKINV|HB)", master):
                 net = pin_net.get((inst, "A"))
             elif master.startswith("ICG"):
                 net = pin_net.get((inst, "CLK"))

@@ -37,3 +37,13 @@ def test_macro_edges_and_spare_flops():
     assert "u_fifo0" not in edges and "u_rpl0" not in edges and "u_hdr_lo" not in edges
     assert "MISS no plain flops left: u_plain\n" in result.stdout
     assert "1 spare flops (spare_*) left out" in result.stdout
+
+
+def test_chain_through_a_clock_inverter(tmp_path):
+    # a chain may pass from QN to SI through any inverter, the clock cells' CKINVDC among them
+    result = run(ROOT / "tests" / "cases" / "floorplan_chain.def")
+    assert "scan chains stitched: 1 chains of 16, 0 flops off them" in result.stdout
+    text = (ROOT / "tests" / "cases" / "floorplan_chain.def").read_text()
+    (tmp_path / "nand.def").write_text(text.replace("CKINVDCx16_ASAP7_75t_R", "NAND2x1_ASAP7_75t_R"))
+    result = run(tmp_path / "nand.def")
+    assert "scan_in[0] branches or stops after 1 flops" in result.stdout
