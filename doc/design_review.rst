@@ -672,7 +672,9 @@ faults and one minor.
        from the trial (87 uW at SS), all for the grade's timing push
        (specification, Speed grades).
      - the goals of ``ufp_7200`` in the release that lays the grade out;
-       not judged in release 1.5, which has no layout of the grade
+       not judged in release 1.5, which has no layout of the grade; met in
+       release 1.6 (88.26 mW, 2.84 mW idle, 76.8 uW, run record of release
+       1.6)
    * - R5-2
      - ``ufp_7200``'s build stops at the trial's global route in release
        1.5. A ``make signoff`` that ran the whole sign-off on every

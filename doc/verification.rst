@@ -1404,10 +1404,11 @@ net holding its TIELO and the unused data inputs. The spare map is the same
 file for both layouts. ``tests/test_spares.py`` shows the check failing on
 an ECO-like layout (``tests/cases/spares/eco.def``) with a used input or
 output left out of the file, with a row that the layout does not show and
-with malformed files, and failing without ``--used``. ``make
-eco2-spares-fault``, part of ``make signoff``, runs the check on the ECO's
-own layout with one used input pin left out of the file and requires it to
-fail.
+with malformed files, and failing without ``--used``. In release 1.4,
+``make eco2-spares-fault``, then part of ``make signoff``, ran the check on
+the ECO's own layout with one used input pin left out of the file and
+required it to fail; that target left the build with ECO 2's roll-up into
+the RTL in release 1.5.
 
 Testbench of ECO 2
 ------------------

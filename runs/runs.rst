@@ -510,3 +510,14 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers, drc pass
      - 17,587
      - ``ddr5-7200-closure.rst``, ``release-1.6.rst``
+   * - ``release`` (1.6)
+     - ``3353ae0``, clean clone, empty ``build/``
+     - ``make signoff`` (both grades to GDS, sign-off and own checks) in 54
+       minutes, then sign-off ``--release`` of each grade
+     - 32.4 and 31.0 (sign-off)
+     - 0
+     - 14.0 and 12.8 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``release-1.6.rst``
