@@ -1,4 +1,4 @@
-include = ["signoff/ufp.limits.toml", "signoff/ufp_settings.toml"]
+include = ["signoff/ufp.limits.toml", "signoff/ufp_settings.toml", "signoff/ufp_replay_256x128.toml"]
 design = "design.json"
 
 # modes of the DDR5-6400 grade

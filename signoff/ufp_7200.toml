@@ -1,4 +1,4 @@
-include = ["signoff/ufp_7200.limits.toml", "signoff/ufp_settings.toml"]
+include = ["signoff/ufp_7200.limits.toml", "signoff/ufp_settings.toml", "signoff/ufp_replay_256x128.toml"]
 design = "design_7200.json"
 
 # The DDR5-7200 grade: the base grade's RTL at 9/8 of its functional clocks, laid out on the same footprint.

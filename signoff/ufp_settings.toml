@@ -1,10 +1,4 @@
 [[macro]]
-name = "fakeram_256x128"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
-model = ["sim/macros/fakeram_256x128.sv"]
-
-[[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
