@@ -16,6 +16,11 @@ GRADE := $(patsubst design%.json,ufp%,$(DESIGN))
 FLOW_SDC ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["flow"]["sdc"][0])')
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["files"])')
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["files"])')
+# the configuration's macro masters, which synthesis and every layout stage take
+MACROS := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["macros"])')
+export FLOW_MACROS := $(MACROS)
+# the configuration (ufp, ufp_7200 or ufp_r2), which picks the floorplan's macro plan
+export FLOW_CONFIG := $(GRADE)
 MODEL_FILES := $(wildcard sim/macros/*.sv sim/cells/*.sv)
 SIM_NETLIST ?= $(BUILD)/sim/ufp.v
 # the routed database that the eco stage repairs, the placed one whose log names the scan chains, and
@@ -61,10 +66,10 @@ define stamp
 endef
 
 $(BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) tools/tools.mk FORCE
-	$(call stamp,$(TRACKED_FLITS) $(SYNTH_VERSION))
+	$(call stamp,$(TRACKED_FLITS) $(SYNTH_VERSION) $(MACROS))
 
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/ufp.v flow/floorplan.tcl $(FOOTPRINT_DEF) $(FLOW_COMMON) $(CONSTRAINTS) FORCE
-	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
+	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION) $(MACROS))
 
 $(BUILD)/stamps/scan: $(BUILD)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))
