@@ -15,7 +15,7 @@ foreach vt {RVT LVT} {
   }
   read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
 }
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x28} {
+foreach macro $::env(FLOW_MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
 

@@ -10,7 +10,6 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
 # slow corner views for reading netlists, macros last
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-MACROS := fakeram_256x128 fakeregfile_64x64 fakeram7_64x28
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
