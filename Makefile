@@ -9,8 +9,9 @@ SIGNOFF_FLAGS ?=
 export TMPDIR ?= /tmp
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# the design description of the grade built: design.json (DDR5-6400) or design_7200.json (DDR5-7200),
-# and the grade's sign-off configuration, ufp or ufp_7200
+# the design description of the configuration built: design.json (DDR5-6400), design_7200.json (DDR5-7200)
+# or design_r2.json (the derivative with two replay macros), and its sign-off configuration, ufp, ufp_7200
+# or ufp_r2
 DESIGN ?= design.json
 GRADE := $(patsubst design%.json,ufp%,$(DESIGN))
 FLOW_SDC ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["flow"]["sdc"][0])')
@@ -51,7 +52,7 @@ SIM_CELLS := $(BUILD)/sim/cells.v
 CONSTRAINTS := $(sort $(FLOW_SDC) constraints/ufp_common.sdc constraints/ufp_shift.sdc)
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn place report image image-routed equiv early spare-map check-floorplan bench scan-sim reset-sim model test ci signoff FORCE
+.PHONY: all synth floorplan scan pdn place report image image-routed image-doc equiv early spare-map check-floorplan bench scan-sim reset-sim model test ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -210,15 +211,20 @@ footprint:
 	@mkdir -p $(dir $(FOOTPRINT_DEF))
 	$(PYTHON) scripts/footprint_def.py $(FOOTPRINT_SOURCE) -o $(FOOTPRINT_DEF) --source "$(FOOTPRINT_NOTE)"
 
-# pictures of the placed and the routed design
-image: $(BUILD)/ufp.png
-image-routed: $(BUILD)/ufp_routed.png
+# pictures of the placed and the routed design, named after the configuration; image-doc puts the routed one in
+# doc/images
+image: $(BUILD)/$(GRADE).png
+image-routed: $(BUILD)/$(GRADE)_routed.png
+image-doc: doc/images/$(GRADE)_routed.png
 
-$(BUILD)/ufp.png: $(BUILD)/4_place.odb flow/image.tcl
+doc/images/$(GRADE)_routed.png: $(BUILD)/$(GRADE)_routed.png
+	cp $< $@
+
+$(BUILD)/$(GRADE).png: $(BUILD)/4_place.odb flow/image.tcl
 	@mkdir -p $(BUILD)/logs
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(BUILD)/4_place.def FLOW_OUT=$@ openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
 
-$(BUILD)/ufp_routed.png: $(BUILD)/8_final.odb flow/image.tcl
+$(BUILD)/$(GRADE)_routed.png: $(BUILD)/8_final.odb flow/image.tcl
 	@mkdir -p $(BUILD)/logs
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(BUILD)/8_final.def FLOW_OUT=$@ openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1
 
@@ -248,15 +254,16 @@ MODEL_TARGETS :=
 model: $(MODEL_TARGETS)
 	@test -n "$(MODEL_TARGETS)" || { echo "model: model/murphi/model.mk names no model"; exit 1; }
 
-# what CI runs: both grades through placement, each proved equal to the RTL and given sign-off's early
-# checks on its placed layout
+# what CI runs: the three configurations through placement, each proved equal to its RTL and given sign-off's
+# early checks on its placed layout
 ci:
 	$(SIGNOFF) run signoff/ufp.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/ci
 	$(SIGNOFF) run signoff/ufp_7200.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(GRADE_7200)/signoff/ci
+	$(SIGNOFF) run signoff/ufp_r2.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(GRADE_R2)/signoff/ci
 	$(MAKE) test
-	$(MAKE) -j2 ci-place-ufp ci-place-ufp_7200
+	$(MAKE) -j3 ci-place-ufp ci-place-ufp_7200 ci-place-ufp_r2
 
-.PHONY: ci-place-ufp ci-place-ufp_7200
+.PHONY: ci-place-ufp ci-place-ufp_7200 ci-place-ufp_r2
 ci-place-ufp:
 	$(MAKE) --no-print-directory place report
 	$(MAKE) --no-print-directory equiv
@@ -266,6 +273,11 @@ ci-place-ufp_7200:
 	$(MAKE_7200) place report
 	$(MAKE_7200) equiv
 	$(MAKE_7200) early check-floorplan
+
+ci-place-ufp_r2:
+	$(MAKE_R2) place report
+	$(MAKE_R2) equiv
+	$(MAKE_R2) early check-floorplan
 
 # targets that sign-off does not measure, on the final layout
 # A failed power step leaves no totals behind, so that the power target fails and the others still run.
@@ -280,9 +292,16 @@ targets: $(BUILD)/8_final.odb $(START_DEF) $(CLOCK_REPORT_DB) $(FLOORPLAN_DB)
 GRADE_7200 := $(BUILD)_7200
 MAKE_7200 = $(MAKE) --no-print-directory BUILD=$(GRADE_7200) DESIGN=design_7200.json
 
-.PHONY: synth-7200 signoff-grade signoff-ufp signoff-ufp_7200
+# the derivative's build beside them
+GRADE_R2 := $(BUILD)_r2
+MAKE_R2 = $(MAKE) --no-print-directory BUILD=$(GRADE_R2) DESIGN=design_r2.json
+
+.PHONY: synth-7200 synth-r2 signoff-grade signoff-ufp signoff-ufp_7200 signoff-ufp_r2
 synth-7200:
 	$(MAKE_7200) synth
+
+synth-r2:
+	$(MAKE_R2) synth
 
 # The configurations name the release builds' files. Any other build gets copies that name its own.
 SIGNOFF_CONFIG := $(if $(filter build/$(GRADE),$(BUILD)),signoff/$(GRADE).toml,$(BUILD)/signoff/$(GRADE).toml)
@@ -321,11 +340,15 @@ signoff-ufp:
 signoff-ufp_7200:
 	$(MAKE_7200) signoff-grade
 
-# both grades, their layouts side by side
+signoff-ufp_r2:
+	$(MAKE_R2) signoff-grade
+
+# the three configurations, their layouts side by side
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_LOCK))
-	@$(MAKE) --no-print-directory -j2 -k signoff-ufp signoff-ufp_7200 || { echo "signoff: a grade failed, see above"; exit 1; }
-	@echo "signoff: both grades passed sign-off and the own checks"
+	@$(MAKE) --no-print-directory -j3 -k signoff-ufp signoff-ufp_7200 signoff-ufp_r2 \
+	  || { echo "signoff: a configuration failed, see above"; exit 1; }
+	@echo "signoff: the three configurations passed sign-off and the own checks"
 
 FORCE:
 
