@@ -261,6 +261,7 @@ ci:
 	$(SIGNOFF) run signoff/ufp_7200.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(GRADE_7200)/signoff/ci
 	$(SIGNOFF) run signoff/ufp_r2.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(GRADE_R2)/signoff/ci
 	$(MAKE) test
+	$(MAKE) replay-ram-sim
 	$(MAKE) -j3 ci-place-ufp ci-place-ufp_7200 ci-place-ufp_r2
 
 .PHONY: ci-place-ufp ci-place-ufp_7200 ci-place-ufp_r2

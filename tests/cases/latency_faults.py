@@ -32,9 +32,9 @@ CASES = {
 }
 
 
-def faulty_rtl(name, folder):
+def faulty_rtl(name, folder, design_file):
     source, edits = CASES[name][3], CASES[name][4]
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / design_file).read_text())
     (folder / "source").mkdir(parents=True)
     files = []
     for path in design["files"]:
@@ -59,6 +59,7 @@ def main():
     parser.add_argument("cases", nargs="*", default=list(CASES), help="cases to try (default: all)")
     parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build/ufp"))
     parser.add_argument("--netlist", type=pathlib.Path, default=None, help="default: BUILD/8_final.v")
+    parser.add_argument("--design", default="design.json", help="configuration whose RTL is copied and built")
     parser.add_argument("--make", default="make", help="make command, with its options")
     arguments = parser.parse_args()
 
@@ -69,9 +70,10 @@ def main():
         folder = arguments.build / "latency_faults" / name
         subprocess.run(["rm", "-rf", str(folder)], check=True)
         folder.mkdir(parents=True)
-        settings = [f"BUILD={arguments.build}", f"LATENCY_DIR={folder}", f"LATENCY_NETLIST={netlist}", *settings]
+        settings = [f"BUILD={arguments.build}", f"DESIGN={arguments.design}", f"LATENCY_DIR={folder}",
+                    f"LATENCY_NETLIST={netlist}", *settings]
         if source:
-            settings.append("LATENCY_RTL=" + " ".join(faulty_rtl(name, folder)))
+            settings.append("LATENCY_RTL=" + " ".join(faulty_rtl(name, folder, arguments.design)))
         result = subprocess.run([*shlex.split(arguments.make), "--no-print-directory", target, *settings], cwd=ROOT,
                                 capture_output=True, text=True)
         (folder / "make.log").write_text(result.stdout + result.stderr)

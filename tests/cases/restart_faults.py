@@ -23,9 +23,9 @@ FAULTS = {
 }
 
 
-def faulty_rtl(name, folder):
+def faulty_rtl(name, folder, design_file):
     source, edits = FAULTS[name][1], FAULTS[name][2]
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / design_file).read_text())
     (folder / "source").mkdir(parents=True)
     files = []
     for path in design["files"]:
@@ -45,6 +45,7 @@ def main():
     parser = argparse.ArgumentParser(description="restart testbench runs on copies of the RTL with one fault each")
     parser.add_argument("faults", nargs="*", default=list(FAULTS), help="faults to try (default: all)")
     parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build/ufp"))
+    parser.add_argument("--design", default="design.json", help="configuration whose RTL is copied and built")
     parser.add_argument("--make", default="make", help="make command, with its options")
     arguments = parser.parse_args()
 
@@ -53,8 +54,9 @@ def main():
         text, _, _, expected = FAULTS[name]
         folder = arguments.build / "restart_faults" / name
         subprocess.run(["rm", "-rf", str(folder)], check=True)
-        files = faulty_rtl(name, folder)
-        settings = [f"BUILD={arguments.build}", f"RESTART_DIR={folder / 'run'}", "RESTART_RTL=" + " ".join(files)]
+        files = faulty_rtl(name, folder, arguments.design)
+        settings = [f"BUILD={arguments.build}", f"DESIGN={arguments.design}", f"RESTART_DIR={folder / 'run'}",
+                    "RESTART_RTL=" + " ".join(files)]
         result = subprocess.run([*shlex.split(arguments.make), "--no-print-directory", "restart-sim", *settings],
                                 cwd=ROOT, capture_output=True, text=True)
         (folder / "make.log").write_text(result.stdout + result.stderr)

@@ -47,9 +47,9 @@ def edited(name, text):
     return text
 
 
-def faulty_sources(name, tree, bench, folder):
+def faulty_sources(name, tree, bench, folder, design_file):
     source = FAULTS[name][1]
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / design_file).read_text())
     (folder / "source").mkdir(parents=True)
     files = []
     for path in design["files"]:
@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl", help="RTL folder to copy")
     parser.add_argument("--bench", default="tests/status/ufp_status_tb.sv")
     parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build/ufp"))
+    parser.add_argument("--design", default="design.json", help="configuration whose RTL is copied and built")
     parser.add_argument("--make", default="make", help="make command, with its options")
     arguments = parser.parse_args()
 
@@ -80,9 +81,9 @@ def main():
         text, _, _, expected = FAULTS[name]
         folder = arguments.build / "status_faults" / name
         subprocess.run(["rm", "-rf", str(folder)], check=True)
-        files, bench = faulty_sources(name, arguments.rtl, arguments.bench, folder)
-        settings = [f"BUILD={arguments.build}", f"STATUS_DIR={folder / 'run'}", f"STATUS_BENCH={bench}",
-                    "STATUS_RTL=" + " ".join(files)]
+        files, bench = faulty_sources(name, arguments.rtl, arguments.bench, folder, arguments.design)
+        settings = [f"BUILD={arguments.build}", f"DESIGN={arguments.design}", f"STATUS_DIR={folder / 'run'}",
+                    f"STATUS_BENCH={bench}", "STATUS_RTL=" + " ".join(files)]
         result = subprocess.run([*shlex.split(arguments.make), "--no-print-directory", "status-sim", *settings],
                                 cwd=ROOT, capture_output=True, text=True)
         (folder / "make.log").write_text(result.stdout + result.stderr)

@@ -93,10 +93,24 @@ module ufp_sram_gate_tb;
   localparam int WINDOWS = 5;
 
   // macro groups, one a gate enable net
+`ifdef REPLAY_256X256
+  localparam int GROUPS = 4;
+  localparam int MACROS = 12;
+  localparam int REPLAY_GROUPS = 1;
+  localparam int REPLAY_MACROS = 2;
+  localparam string GROUP_NAME [GROUPS] = '{"replay", "fifo_write", "fifo_read", "header"};
+  localparam bit GROUP_ON_MEM_CLK [GROUPS] = '{0, 1, 0, 0};
+`else
   localparam int GROUPS = 5;
   localparam int MACROS = 14;
+  localparam int REPLAY_GROUPS = 2;
+  localparam int REPLAY_MACROS = 4;
   localparam string GROUP_NAME [GROUPS] = '{"replay_beat0", "replay_beat1", "fifo_write", "fifo_read", "header"};
   localparam bit GROUP_ON_MEM_CLK [GROUPS] = '{0, 0, 1, 0, 0};
+`endif
+  localparam int GROUP_FIFO_WRITE = REPLAY_GROUPS;
+  localparam int GROUP_FIFO_READ = REPLAY_GROUPS + 1;
+  localparam int GROUP_HEADER = REPLAY_GROUPS + 2;
 
   // workload and stretches, in reads and core cycles
   localparam int WORKLOAD_READS = 700;
@@ -263,6 +277,34 @@ module ufp_sram_gate_tb;
   end
 
   // macro clock pins
+`ifdef REPLAY_256X256
+  // Both replay macros take a beat 1 write and a read of either beat, never a beat 0 write. The monitors
+  // take that access from the wrapper's ports rather than from ce_in, so that a macro also enabled on a
+  // beat 0 write fails.
+  wire replay_write = dut.u_replay.u_ram.write;
+  wire [1:0] replay_beats = dut.u_replay.u_ram.beat_enable;
+  wire replay_access = replay_write ? replay_beats[1] : |replay_beats;
+
+  ufp_sram_gate_monitor #(.NAME("u_replay.u_ram.u_rpl0"), .GROUP(0)) u_monitor_rpl0 (
+    .source_clk(dut.u_replay.u_ram.u_gate_rpl0.clk), .macro_clk(dut.u_replay.u_ram.u_rpl0.clk),
+    .enable(replay_access), .scan_en(scan_en), .checking(checking), .window(window));
+  ufp_sram_gate_monitor #(.NAME("u_replay.u_ram.u_rpl1"), .GROUP(0)) u_monitor_rpl1 (
+    .source_clk(dut.u_replay.u_ram.u_gate_rpl1.clk), .macro_clk(dut.u_replay.u_ram.u_rpl1.clk),
+    .enable(replay_access), .scan_en(scan_en), .checking(checking), .window(window));
+
+  int replay_enable_mismatches = 0;
+
+  always @(posedge dut.u_replay.u_ram.clk) begin
+    if (checking && (dut.u_replay.u_ram.u_rpl0.ce_in !== replay_access
+                     || dut.u_replay.u_ram.u_rpl1.ce_in !== replay_access)) begin
+      replay_enable_mismatches++;
+      if (replay_enable_mismatches <= 4) begin
+        $display("SRAM GATE FAIL at %0.3f ns: replay macro ce_in differs from the access (write %b, beat_enable %b)",
+                 $realtime, replay_write, replay_beats);
+      end
+    end
+  end
+`else
   ufp_sram_gate_monitor #(.NAME("u_replay.u_ram.u_rpl0"), .GROUP(0)) u_monitor_rpl0 (
     .source_clk(dut.u_replay.u_ram.u_gate_rpl0.clk), .macro_clk(dut.u_replay.u_ram.u_rpl0.clk),
     .enable(dut.u_replay.u_ram.u_rpl0.ce_in), .scan_en(scan_en), .checking(checking), .window(window));
@@ -275,36 +317,39 @@ module ufp_sram_gate_tb;
   ufp_sram_gate_monitor #(.NAME("u_replay.u_ram.u_rpl3"), .GROUP(1)) u_monitor_rpl3 (
     .source_clk(dut.u_replay.u_ram.u_gate_rpl3.clk), .macro_clk(dut.u_replay.u_ram.u_rpl3.clk),
     .enable(dut.u_replay.u_ram.u_rpl3.ce_in), .scan_en(scan_en), .checking(checking), .window(window));
-  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo0 write"), .GROUP(2)) u_monitor_write0 (
+
+  int replay_enable_mismatches = 0;
+`endif
+  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo0 write"), .GROUP(GROUP_FIFO_WRITE)) u_monitor_write0 (
     .source_clk(dut.u_fifo_ram.u_gate_write0.clk), .macro_clk(dut.u_fifo_ram.u_fifo0.wclk),
     .enable(dut.u_fifo_ram.u_fifo0.wen_in), .scan_en(scan_en), .checking(checking), .window(window));
-  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo1 write"), .GROUP(2)) u_monitor_write1 (
+  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo1 write"), .GROUP(GROUP_FIFO_WRITE)) u_monitor_write1 (
     .source_clk(dut.u_fifo_ram.u_gate_write1.clk), .macro_clk(dut.u_fifo_ram.u_fifo1.wclk),
     .enable(dut.u_fifo_ram.u_fifo1.wen_in), .scan_en(scan_en), .checking(checking), .window(window));
-  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo2 write"), .GROUP(2)) u_monitor_write2 (
+  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo2 write"), .GROUP(GROUP_FIFO_WRITE)) u_monitor_write2 (
     .source_clk(dut.u_fifo_ram.u_gate_write2.clk), .macro_clk(dut.u_fifo_ram.u_fifo2.wclk),
     .enable(dut.u_fifo_ram.u_fifo2.wen_in), .scan_en(scan_en), .checking(checking), .window(window));
-  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo3 write"), .GROUP(2)) u_monitor_write3 (
+  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo3 write"), .GROUP(GROUP_FIFO_WRITE)) u_monitor_write3 (
     .source_clk(dut.u_fifo_ram.u_gate_write3.clk), .macro_clk(dut.u_fifo_ram.u_fifo3.wclk),
     .enable(dut.u_fifo_ram.u_fifo3.wen_in), .scan_en(scan_en), .checking(checking), .window(window));
-  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo0 read"), .GROUP(3)) u_monitor_read0 (
+  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo0 read"), .GROUP(GROUP_FIFO_READ)) u_monitor_read0 (
     .source_clk(dut.u_fifo_ram.u_gate_read0.clk), .macro_clk(dut.u_fifo_ram.u_fifo0.rclk),
     .enable(dut.u_fifo_ram.u_fifo0.ren_in), .scan_en(scan_en), .checking(checking), .window(window));
-  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo1 read"), .GROUP(3)) u_monitor_read1 (
+  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo1 read"), .GROUP(GROUP_FIFO_READ)) u_monitor_read1 (
     .source_clk(dut.u_fifo_ram.u_gate_read1.clk), .macro_clk(dut.u_fifo_ram.u_fifo1.rclk),
     .enable(dut.u_fifo_ram.u_fifo1.ren_in), .scan_en(scan_en), .checking(checking), .window(window));
-  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo2 read"), .GROUP(3)) u_monitor_read2 (
+  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo2 read"), .GROUP(GROUP_FIFO_READ)) u_monitor_read2 (
     .source_clk(dut.u_fifo_ram.u_gate_read2.clk), .macro_clk(dut.u_fifo_ram.u_fifo2.rclk),
     .enable(dut.u_fifo_ram.u_fifo2.ren_in), .scan_en(scan_en), .checking(checking), .window(window));
-  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo3 read"), .GROUP(3)) u_monitor_read3 (
+  ufp_sram_gate_monitor #(.NAME("u_fifo_ram.u_fifo3 read"), .GROUP(GROUP_FIFO_READ)) u_monitor_read3 (
     .source_clk(dut.u_fifo_ram.u_gate_read3.clk), .macro_clk(dut.u_fifo_ram.u_fifo3.rclk),
     .enable(dut.u_fifo_ram.u_fifo3.ren_in), .scan_en(scan_en), .checking(checking), .window(window));
-  ufp_sram_gate_monitor #(.NAME("u_response_queue.u_header_ram.u_hdr_lo"), .GROUP(4)) u_monitor_hdr_lo (
+  ufp_sram_gate_monitor #(.NAME("u_response_queue.u_header_ram.u_hdr_lo"), .GROUP(GROUP_HEADER)) u_monitor_hdr_lo (
     .source_clk(dut.u_response_queue.u_header_ram.u_gate_lo.clk),
     .macro_clk(dut.u_response_queue.u_header_ram.u_hdr_lo.clk),
     .enable(dut.u_response_queue.u_header_ram.u_hdr_lo.ce_in), .scan_en(scan_en), .checking(checking),
     .window(window));
-  ufp_sram_gate_monitor #(.NAME("u_response_queue.u_header_ram.u_hdr_hi"), .GROUP(4)) u_monitor_hdr_hi (
+  ufp_sram_gate_monitor #(.NAME("u_response_queue.u_header_ram.u_hdr_hi"), .GROUP(GROUP_HEADER)) u_monitor_hdr_hi (
     .source_clk(dut.u_response_queue.u_header_ram.u_gate_hi.clk),
     .macro_clk(dut.u_response_queue.u_header_ram.u_hdr_hi.clk),
     .enable(dut.u_response_queue.u_header_ram.u_hdr_hi.ce_in), .scan_en(scan_en), .checking(checking),
@@ -329,20 +374,25 @@ module ufp_sram_gate_tb;
     end
 
   function automatic void take_counts();
+`ifdef REPLAY_256X256
+    `SRAM_GATE_TAKE(0, u_monitor_rpl0)
+    `SRAM_GATE_TAKE(1, u_monitor_rpl1)
+`else
     `SRAM_GATE_TAKE(0, u_monitor_rpl0)
     `SRAM_GATE_TAKE(1, u_monitor_rpl2)
     `SRAM_GATE_TAKE(2, u_monitor_rpl1)
     `SRAM_GATE_TAKE(3, u_monitor_rpl3)
-    `SRAM_GATE_TAKE(4, u_monitor_write0)
-    `SRAM_GATE_TAKE(5, u_monitor_write1)
-    `SRAM_GATE_TAKE(6, u_monitor_write2)
-    `SRAM_GATE_TAKE(7, u_monitor_write3)
-    `SRAM_GATE_TAKE(8, u_monitor_read0)
-    `SRAM_GATE_TAKE(9, u_monitor_read1)
-    `SRAM_GATE_TAKE(10, u_monitor_read2)
-    `SRAM_GATE_TAKE(11, u_monitor_read3)
-    `SRAM_GATE_TAKE(12, u_monitor_hdr_lo)
-    `SRAM_GATE_TAKE(13, u_monitor_hdr_hi)
+`endif
+    `SRAM_GATE_TAKE(REPLAY_MACROS + 0, u_monitor_write0)
+    `SRAM_GATE_TAKE(REPLAY_MACROS + 1, u_monitor_write1)
+    `SRAM_GATE_TAKE(REPLAY_MACROS + 2, u_monitor_write2)
+    `SRAM_GATE_TAKE(REPLAY_MACROS + 3, u_monitor_write3)
+    `SRAM_GATE_TAKE(REPLAY_MACROS + 4, u_monitor_read0)
+    `SRAM_GATE_TAKE(REPLAY_MACROS + 5, u_monitor_read1)
+    `SRAM_GATE_TAKE(REPLAY_MACROS + 6, u_monitor_read2)
+    `SRAM_GATE_TAKE(REPLAY_MACROS + 7, u_monitor_read3)
+    `SRAM_GATE_TAKE(REPLAY_MACROS + 8, u_monitor_hdr_lo)
+    `SRAM_GATE_TAKE(REPLAY_MACROS + 9, u_monitor_hdr_hi)
   endfunction
 
 `undef SRAM_GATE_TAKE
@@ -725,7 +775,7 @@ module ufp_sram_gate_tb;
         accesses += macro_accesses[m][WINDOW_WORKLOAD];
         source_edges += macro_source_edges[m][WINDOW_WORKLOAD];
         if (macro_accesses[m][WINDOW_WORKLOAD] == 0) fail($sformatf("%s: no access in the workload", macro_name[m]));
-        if (g < 2 && macro_accesses[m][WINDOW_REPLAY] == 0) fail($sformatf("%s: no access in the replay", macro_name[m]));
+        if (g < REPLAY_GROUPS && macro_accesses[m][WINDOW_REPLAY] == 0) fail($sformatf("%s: no access in the replay", macro_name[m]));
       end
       cycles = group_macros * (GROUP_ON_MEM_CLK[g] ? mem_cycles[WINDOW_WORKLOAD] : core_cycles[WINDOW_WORKLOAD]);
       $display("FIGURE sram_gate_%s_edges_per_kcycle %0.1f", GROUP_NAME[g], per_kcycle(edges, cycles));
@@ -733,6 +783,7 @@ module ufp_sram_gate_tb;
       $display("FIGURE sram_gate_%s_gate_input_edges_per_kcycle %0.1f", GROUP_NAME[g], per_kcycle(source_edges, cycles));
     end
     if (idle_edges != 0) fail($sformatf("%0d clock edges reached the macros in the idle stretch", idle_edges));
+    $display("FIGURE sram_gate_macros %0d", MACROS);
     $display("FIGURE sram_gate_idle_edges %0d", idle_edges);
     $display("FIGURE sram_gate_idle_core_cycles %0d", core_cycles[WINDOW_IDLE]);
     $display("FIGURE sram_gate_scan_pins_short %0d", scan_missing);
@@ -741,7 +792,7 @@ module ufp_sram_gate_tb;
         || core_cycles[WINDOW_REPLAY] == 0) begin
       fail("a stretch of the run has no cycles");
     end
-    failures += monitor_failures;
+    failures += monitor_failures + replay_enable_mismatches;
   endtask
 
   initial begin : main
