@@ -2,7 +2,11 @@
 SRAM_GATE_RTL ?= $(RTL_FILES)
 SRAM_GATE_DIR ?= $(BUILD)/sram_gate
 SRAM_GATE_BENCH := tb/ufp_tb_pkg.sv tests/gating/ufp_sram_gate_tb.sv
-SRAM_GATE_GROUPS := replay_beat0 replay_beat1 fifo_write fifo_read header
+# a configuration with the 256x256 replay macros has one replay gate group of two macros, twelve in all
+SRAM_GATE_REPLAY_PAIR := $(filter fakeram7_256x256,$(MACROS))
+SRAM_GATE_DEFINES := $(if $(SRAM_GATE_REPLAY_PAIR),-D REPLAY_256X256)
+SRAM_GATE_MACROS := $(if $(SRAM_GATE_REPLAY_PAIR),12,14)
+SRAM_GATE_GROUPS := $(if $(SRAM_GATE_REPLAY_PAIR),replay,replay_beat0 replay_beat1) fifo_write fifo_read header
 
 .PHONY: sram-gate-sim restart-sim
 
@@ -10,10 +14,12 @@ sram-gate-sim:
 	@rm -rf $(SRAM_GATE_DIR)
 	@mkdir -p $(SRAM_GATE_DIR)
 	printf '%s\n' $(MODEL_FILES) $(SRAM_GATE_RTL) $(SRAM_GATE_BENCH) > $(SRAM_GATE_DIR)/files.f
-	$(SIM) sim -f $(SRAM_GATE_DIR)/files.f --top ufp_sram_gate_tb --seed 1 +period_ns=$(BENCH_PERIOD) \
+	$(SIM) sim -f $(SRAM_GATE_DIR)/files.f $(SRAM_GATE_DEFINES) --top ufp_sram_gate_tb --seed 1 +period_ns=$(BENCH_PERIOD) \
 	  < /dev/null > $(SRAM_GATE_DIR)/run.log 2>&1 || { tail -20 $(SRAM_GATE_DIR)/run.log; exit 1; }
 	@grep -qx "SRAM GATE PASS" $(SRAM_GATE_DIR)/run.log && ! grep -q "SRAM GATE FAIL" $(SRAM_GATE_DIR)/run.log \
 	  || { grep "SRAM GATE FAIL" $(SRAM_GATE_DIR)/run.log | head -10; exit 1; }
+	@grep -x "FIGURE sram_gate_macros $(SRAM_GATE_MACROS)" $(SRAM_GATE_DIR)/run.log \
+	  || { echo "sram-gate-sim: the run did not watch the $(SRAM_GATE_MACROS) macros of $(GRADE)"; exit 1; }
 	@for group in $(SRAM_GATE_GROUPS); do \
 	  for measure in edges accesses; do \
 	    grep -x "FIGURE sram_gate_$${group}_$${measure}_per_kcycle [0-9][0-9.]*" $(SRAM_GATE_DIR)/run.log \
@@ -42,4 +48,29 @@ restart-sim:
 	    || { echo "restart-sim: $$run run failed"; exit 1; }; \
 	  grep -x "FIGURE restart_resets_checked [1-9][0-9]*" $(RESTART_DIR)/$$run.log \
 	    || { echo "restart-sim: no figure restart_resets_checked in the $$run run"; exit 1; }; \
+	done
+
+# the replay wrapper of each configuration, alone, on random sequences that its ports allow
+REPLAY_RAM_WRAPPERS ?= rtl/ufp_replay_ram.sv rtl/ufp_replay_ram_r2.sv
+REPLAY_RAM_DIR ?= $(BUILD)/replay_ram
+REPLAY_RAM_SEEDS ?= 1 2 3
+REPLAY_RAM_BENCH := rtl/ufp_pkg.sv rtl/ufp_clock_gate.sv
+REPLAY_RAM_TB := tests/replay_ram/ufp_replay_ram_tb.sv
+
+.PHONY: replay-ram-sim
+
+replay-ram-sim:
+	@rm -rf $(REPLAY_RAM_DIR)
+	@for wrapper in $(REPLAY_RAM_WRAPPERS); do \
+	  folder=$(REPLAY_RAM_DIR)/$$(basename $$wrapper .sv); \
+	  mkdir -p $$folder; \
+	  printf '%s\n' $(MODEL_FILES) $(REPLAY_RAM_BENCH) $$wrapper $(REPLAY_RAM_TB) > $$folder/files.f; \
+	  for seed in $(REPLAY_RAM_SEEDS); do \
+	    log=$$folder/seed$$seed.log; \
+	    $(SIM) sim -f $$folder/files.f --top ufp_replay_ram_tb --seed $$seed +seed=$$seed < /dev/null > $$log 2>&1 \
+	      || { tail -20 $$log; exit 1; }; \
+	    grep -qx "REPLAY RAM PASS" $$log && ! grep -q "REPLAY RAM FAIL" $$log \
+	      || { grep "REPLAY RAM FAIL" $$log | head -10; echo "replay-ram-sim: $$wrapper failed at seed $$seed"; exit 1; }; \
+	    echo "replay-ram-sim: $$wrapper, seed $$seed:" $$(sed -n 's/^FIGURE replay_ram_//p' $$log); \
+	  done; \
 	done
