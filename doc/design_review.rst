@@ -35,6 +35,13 @@ worked through the grade's layout, the shared footprint and the header
 refill), which found the port budgets, the regional enable paths, power,
 idle power and IR drop of the grade within their targets, and three serious
 faults and one minor.
+Rows R7-1 to R7-8 come from a review of the plan of release 1.7, the
+derivative with two 256x256 replay macros (the requirements, the plan,
+release 1.6's layouts and clock reports and the locked limits, worked
+through the footprint's rows and pins against a wide macro, the bit mapping
+against the pin edges, the SRAM clock pins in the insertion delay, the
+response arm and the power goal), which found six serious faults and two
+minor.
 
 .. list-table::
    :header-rows: 1
@@ -766,4 +773,89 @@ faults and one minor.
      - sign-off's frozen check in both configurations; once failing on a
        layout with one pin moved (``tests/cases/footprint/moved.toml``);
        ``tests/test_footprint.py``
-
+   * - R7-1
+     - The footprint holds the rows that the tap step cut around release
+       1.5's four replay macros and their halos. A derivative that takes
+       die, rows and pins from it stops at the floorplan's row comparison
+       or puts rows under a 33.25 um macro, and about 3,200 um\ :sup:`2`
+       beside the macros gets no rows.
+     - serious
+     - The derivative takes die, core and pins from the footprint and cuts
+       its own rows around its own macros, checked against its own macro
+       plan. Its ``[frozen]`` table keeps ports, pins, pin_order and
+       outline.
+     - the derivative's floorplan and sign-off's frozen check; once failing
+       with one pin moved (``tests/cases/footprint/moved_r2.toml``)
+   * - R7-2
+     - Placing each regional gate on its region's flops (the plan's first
+       wording) lengthens the longest arm, as release 1.3's trunk balance
+       trial showed (23.5 ps spread, 346.6 ps insertion against 8.1 and
+       317.8 ps). The base grade's response arm arrives at 154.9 ps with a
+       22.9 ps spread because the queue stands in the north-west.
+     - serious
+     - The hub-through-gate rule stays, and the response arm is shortened at
+       its cause, with expected arrivals given before the run.
+     - the clock tree report of all three configurations (trunk 120 to 170
+       ps, spread at most 25 ps) and the clock record (run record of the
+       SRAM line)
+   * - R7-3
+     - Counting SRAM clock pins in the insertion delay, release 1.6's base
+       grade passes 350 ps at three groups: header pins 357.5 ps, replay
+       pins 356.3 ps and FIFO read pins 356.1 ps, because each SRAM gate
+       (47 to 61 ps into its pin) hangs below the whole leaf tree.
+     - serious
+     - The insertion budget gets an SRAM line (gate input at most about
+       285 ps late, gate about 60 ps, pin at most about 345 ps), every SRAM
+       gate hangs that high in its branch, and the gate enables are timed
+       again.
+     - the clock tree report with SRAM pins counted and sign-off's timing of
+       the enables, in all three configurations
+   * - R7-4
+     - With wide macros flush with the west and east edges, the spare
+       grid's columns at core x 34.8 and 127.6 um fall into the halos and
+       row places along the macros' inner edges are about 22.7 um from the
+       nearest column, past the reach.
+     - minor
+     - The target is the 25 um reach with every spare unused, and the count
+       is derived for the chosen plan.
+     - the spare check and map of the derivative
+   * - R7-5
+     - With beat 0 in one macro and beat 1 in the other, every twin bit
+       drives a write pin on both macros and every replay capture bit takes
+       one read pin from each; with the pin edges about 92 um apart, 768
+       nets cross the central column over the PHY's output bits.
+     - serious
+     - Only plans whose pin edges face one channel may take the beat
+       mapping; none of the legal plans does, so the derivative maps by bit
+       slice with beat 0 held a cycle (microarchitecture, Replay memory of
+       the derivative).
+     - the trial floorplans' congestion maps and placed timing (run record
+       of the derivative's floorplan trials) and the locked testbench on
+       the slice mapping
+   * - R7-6
+     - The frozen PHY pins stand on the south edge at x 35.3 to 48.9, 71.7
+       to 72.8, 81.5 to 96.9, 112.5 and 118.5 to 127.7 um. A 256x256 macro
+       flush in the south-west corner ends at 35.41 um, over the first PHY
+       pins and with 31 more in its halo.
+     - serious
+     - The frozen pin spans bound the macro plans. A macro flush with the
+       south edge leaves them clear, or stands at least 14 um clear of it.
+     - the floorplan check of the derivative with the frozen pins; once
+       failing on a replay macro in the south-west corner
+   * - R7-7
+     - The constraints derate only ``fakeram_256x128``,
+       ``fakeregfile_64x64`` and ``fakeram7_64x28``, so a 256x256 macro
+       (typical-only view) would get the cells' 5% and the 256x128 pattern
+       matches nothing in the derivative. Synthesis, the floorplan check and
+       the clock tree report also name the old macro.
+     - serious
+     - Every script and constraint that names macros takes the
+       configuration's macro list.
+     - sign-off's constraint check and the floorplan check on the
+       derivative, and the base grade's results unchanged
+   * - R7-8
+     - The power goal of 77.1 mW took only the two replay clock pins off the
+       base budget, while the two removed macros also leak 128.9 uW each.
+     - minor
+     - The goal is 76.9 mW (80.0 less 2 x 1.43 and 2 x 0.13 mW).
+     - sign-off's ``power_mw`` goal on the derivative

@@ -62,7 +62,7 @@ Clocks and regions
      - ring node, register file, ring side of both handshakes
 
 Each SRAM clock pin has a ``ufp_clock_gate`` of its own inside the macro's
-wrapper, fourteen in all. A gate passes its clock edge only in a cycle that
+wrapper, fourteen in all (twelve in the derivative, see below). A gate passes its clock edge only in a cycle that
 accesses its macro, and its enable is the access enable that the macro
 already takes on its own pins, so an SRAM reads and writes in exactly the
 cycles it did before and its read register holds in every other cycle. The
@@ -102,6 +102,50 @@ clock. The gates are transparent in shift through ``scan_en``, like the
 regional gates. The replay and header gates sit behind their regional gate,
 so a macro clock runs only while both its region and its own enable allow
 it.
+
+Replay memory of the derivative
+-------------------------------
+
+The derivative ``ufp_r2`` holds the replay buffer in two 256x256 macros
+instead of four 256x128 ones. Only the wrapper differs
+(``rtl/ufp_replay_ram_r2.sv``, the same module ``ufp_replay_ram`` with the
+same ports), so replay control, the twin register, the CRC tree and the
+replay read path are shared by all three configurations.
+
+Bits are mapped by slice. ``u_rpl0`` holds bits 127:0 of both beats of a
+flit and ``u_rpl1`` bits 255:128, beat 1's half above beat 0's in each word.
+The wrapper holds beat 0 in a 256-bit register (``beat0_held``) until its
+flit's beat 1 arrives, and then writes both macros once. A read of either
+beat reads both macros at the flit's address, and each beat is taken from
+the lower or upper halves of the two outputs, so a read returns its beat in
+the next cycle as in the four-macro wrapper, a stalled read repeats its
+access, and a flit can be read back from the cycle after its beat 1, as
+before. No rule of the interface page changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Clock in
+     - Enable
+     - Macros
+   * - ``u_replay.u_ram.u_gate_rpl0``, ``u_gate_rpl1``
+     - ``clk_replay``
+     - ``access``: beat 1 of a write, or a read of either beat
+     - ``u_rpl0`` (bits 127:0), ``u_rpl1`` (bits 255:128)
+
+With the FIFO and header gates unchanged this gives twelve SRAM gates. The
+mapping follows from the floorplan. A 33.25 by 84 um macro fits the core's
+108.27 um height only flush with the north or the south edge, the PHY pins
+leave the south-west corner 0.07 um short, and the read-data pins bar the
+north edge between x 47.4 and 118.9 um, so a macro can stand only in the
+north-west, north-east or south-east corner, and the two pin edges are
+about 96 um apart or diagonal, never across one channel. With beat 0 in
+one macro and beat 1 in the other, every twin bit would drive a write pin
+on both macros and every replay capture bit would take one read pin from
+each, about 768 nets across the central column. By slice, each pin edge
+meets its own 128 bits of the twin register and of the replay capture. The
+cost is the hold register, 256 flops clocked once per flit.
 
 Beat pipeline
 -------------

@@ -874,9 +874,17 @@ checked as in the testbench. It runs on the RTL only, because the wrappers
 lose their names in a netlist, and a macro enabled while its regional clock
 is stopped is not counted as a missed access.
 
-The figures below are from ``make sram-gate-sim BUILD=build/tb/base`` and
-``make sram-gate-sim BUILD=build/tb/g7200 DESIGN=design_7200.json``. Edges
-and accesses were equal in every group at both grades.
+In the derivative (``ufp_r2``) the bench watches twelve pins. Its one
+replay group is the pair ``u_rpl0`` and ``u_rpl1``, whose access is taken
+from the wrapper's ports (beat 1 of a write, or a read of either beat), and
+both macros' ``ce_in`` must equal it. The make target picks the group list
+from the configuration's macros and fails unless the run reports the
+number of macros that the configuration has (12 or 14).
+
+The figures below are from ``make sram-gate-sim`` with ``BUILD`` set to
+``build/tbv/base``, ``build/tbv/g7200`` (``DESIGN=design_7200.json``) and
+``build/tbv/r2`` (``DESIGN=design_r2.json``). Edges and accesses were equal
+in every group of every configuration.
 
 .. list-table:: Edges per 1000 cycles of the gate's clock, workload (RTL)
    :header-rows: 1
@@ -884,27 +892,89 @@ and accesses were equal in every group at both grades.
    * - Group
      - DDR5-6400
      - DDR5-7200
+     - derivative
    * - replay beat 0 (``u_rpl0``, ``u_rpl2``)
      - 499.7
      - 500.0
+     -
    * - replay beat 1 (``u_rpl1``, ``u_rpl3``)
      - 500.3
      - 500.0
+     -
+   * - replay pair (``u_rpl0``, ``u_rpl1``), one write per flit
+     -
+     -
+     - 500.3
    * - FIFO write (mem_clk)
+     - 1000.0
      - 1000.0
      - 1000.0
    * - FIFO read
      - 752.1
      - 752.2
+     - 752.1
    * - header
+     - 1000.0
      - 1000.0
      - 1000.0
 
 The idle stretch gave no edge at any macro, and no pin missed an edge in
-shift, at either grade. ``tests/cases/sram_gate_faults.py`` shows the checks
+shift, in any configuration. ``tests/cases/sram_gate_faults.py`` shows the checks
 failing on copies of the RTL with the FIFO write gates held on, the FIFO read
 or header gates held off, the beat 1 replay gates held on, the header gates
-without their test enable, and the replay region never idle.
+without their test enable, and the replay region never idle, and on copies
+of the derivative's RTL with its replay gates on the beat 1 enable alone and
+with its macros clocked on a beat 0 write (8 of 8 faults caught, ``python3
+tests/cases/sram_gate_faults.py --build build/tbv/gatefaults``).
+
+The derivative
+--------------
+
+The derivative differs only in its replay wrapper, so every bench runs on
+its RTL unchanged and the figures below come from the runs named. The
+locked testbench passes all its runs (``signoff run signoff/ufp_r2.toml
+--only lock,design,bench,coverage,mutants --out build/tbv/r2_ci``: bench 17
+of 17, 1000 port and 1000 read beats per 1000 cycles), with 100% of lines
+(912 of 912) and branches (403 of 403) covered. Mutants: 29 of 30 caught,
+28 of 30 by the testbench alone, 19 of 20 control mutants; the survivors are
+the two of the base configuration (Mutants). The draw put one mutant in the
+derivative's wrapper (``write`` stuck at 1 in its access term), which the
+``replay`` run caught.
+
+``tests/replay_ram/ufp_replay_ram_tb.sv`` (``make replay-ram-sim``, in CI)
+drives each wrapper alone with 6,000 random operations per seed (seeds 1 to
+3) that its ports allow: a flit's beat 0 and beat 1 written at one address
+with idle cycles between them or none, and reads of beat 0 then beat 1,
+each repeated while the pipeline stalls. Each beat read is checked against
+the data written, the cycle after its access. Both wrappers pass, about
+6,200 reads of each beat per seed, and ``tests/cases/replay_ram_faults.py``
+shows it failing on a derivative wrapper that holds beat 1 in place of beat
+0, one with its halves swapped, one that writes on beat 0, and a base
+wrapper with a gate on the wrong enable (4 of 4). The bench does not probe a
+read of a slot between its two writes, which the replay sequencer never
+issues and which the two wrappers answer differently.
+
+.. list-table:: Other benches on the derivative's RTL
+   :header-rows: 1
+
+   * - Bench
+     - Result
+   * - restart (``make restart-sim``)
+     - 24 memory and 16 core resets, 0 off the predicted return
+   * - latency (``make latency-rtl``)
+     - ``fifo_to_phy_cycles`` 5, ``match_to_bad_cycles`` 1
+   * - status (``make status-sim``)
+     - 1,032 sets at 36 of 36 phases
+   * - phase sweep (``make phase-sweep``)
+     - 300 of 300 runs for the derivative, 900 of 900 for the three
+       configurations (``build/tbv/phase_sweep.log``)
+   * - latency and reset on the synthesized netlist
+     - pass, the same figures (``build/tbv/r2``)
+
+The latency, status and restart fault scripts take the configuration
+(``--design``) and catch 9 of 9 faults on the derivative as on the base
+grade. The gate-level runs on the final netlist are part of ``make
+signoff``.
 
 Fixed latencies
 ---------------
@@ -1524,11 +1594,14 @@ Open points
   ``WINDOW`` 36, two cycles below C, at both grades (The end of the window).
   Before ECO 2 an error 24 cycles late did so at 31, where the specification
   estimated about 33.
-* ``make phase-sweep`` (``scripts/phase_sweep.py``) runs every run at both
-  grades with ``+mem_phase_ns`` from 0 to 1.2 ns in steps of 0.05 ns, 600
-  runs in Verilator, outside sign-off, which runs the default phase only.
-  All 600 pass on the present RTL (``python3 scripts/phase_sweep.py --jobs
-  6 --build build/rq/phase``, 1 min 46 s). On the RTL of release 1.5 four
+* ``make phase-sweep`` (``scripts/phase_sweep.py``) runs every run in each
+  configuration with ``+mem_phase_ns`` from 0 to 1.2 ns in steps of 0.05
+  ns, 300 runs per configuration in Verilator, outside sign-off, which runs
+  the default phase only. All 900 pass on the present RTL (``make
+  phase-sweep BUILD=build/tbv FLOW_THREADS=4``, 4 min 10 s); the two grades
+  share one binary and the derivative has its own. Release 1.6's 600 runs of
+  the two grades also passed (``python3 scripts/phase_sweep.py --jobs 6
+  --build build/rq/phase``, 1 min 46 s). On the RTL of release 1.5 four
   fail (``build/rq/phase_old``): ``headers`` reports ``port idle while
   headers wait`` at 0.95 and 1.0 ns (DDR5-6400) and at 0.6 and 0.65 ns
   (DDR5-7200). At those phases the closing flit of the one read's frame is
