@@ -70,7 +70,7 @@ $(BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) tools/tools.m
 	$(call stamp,$(TRACKED_FLITS) $(SYNTH_VERSION) $(MACROS))
 
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/ufp.v flow/floorplan.tcl $(FOOTPRINT_DEF) $(FLOW_COMMON) $(CONSTRAINTS) FORCE
-	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION) $(MACROS))
+	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION) $(MACROS) $(FLOW_MACRO_PLAN))
 
 $(BUILD)/stamps/scan: $(BUILD)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_THREADS) $(PNR_VERSION))

@@ -23,125 +23,9 @@ initialize_floorplan -site $site_name \
 source $kit_dir/openRoad/make_tracks.tcl
 puts [format "core %.3f x %.3f um" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
 
-# macros
-proc macros_of {master} {
-  set block [ord::get_db_block]
-  set names {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      lappend names [$inst getName]
-    }
-  }
-  set found {}
-  foreach name [lsort -dictionary $names] {
-    lappend found [$block findInst $name]
-  }
-  return $found
-}
-
-proc master_size {master} {
-  set m [[ord::get_db] findMaster $master]
-  return [list [ord::dbu_to_microns [$m getWidth]] [ord::dbu_to_microns [$m getHeight]]]
-}
-
-set core_w [expr {$core_ux - $core_lx}]
-set core_h [expr {$core_uy - $core_ly}]
-set placed {}
-
-# x on the site grid, y on the M4 pitch so that the macros' M4 pins stand on tracks
-set track_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
-
-proc put_macro {inst x y orient} {
-  global core_lx core_ly site_width track_pitch placed
-  set x [expr {$core_lx + floor($x / $site_width + 1e-6) * $site_width}]
-  set y [expr {floor(($core_ly + $y) / $track_pitch + 1e-6) * $track_pitch}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  lappend placed $inst
-}
-
-set replay [macros_of fakeram_256x128]
-set fifo [macros_of fakeregfile_64x64]
-set header [macros_of fakeram7_64x28]
-if {[llength $replay] != 4 || [llength $fifo] != 4 || [llength $header] != 2} {
-  error "expected 4 replay, 4 FIFO and 2 header macros, found [llength $replay], [llength $fifo], [llength $header]"
-}
-
-lassign [master_size fakeram_256x128] replay_w replay_h
-lassign [master_size fakeregfile_64x64] fifo_w fifo_h
-lassign [master_size fakeram7_64x28] header_w header_h
-set fifo_y [expr {$core_h - $fifo_h}]
-
-# replay pairs at the south corners, each pair facing its bay
-set rpl1_x [expr {$replay_w + $replay_bay}]
-set rpl2_x [expr {$core_w - 2 * $replay_w - $replay_bay}]
-put_macro [lindex $replay 0] 0 0 MY
-put_macro [lindex $replay 1] $rpl1_x 0 R0
-put_macro [lindex $replay 2] $rpl2_x 0 MY
-put_macro [lindex $replay 3] [expr {$core_w - $replay_w}] 0 R0
-
-# crossing FIFO, flush with the north edge beside the replay tops, each pair facing its pin channel
-switch $fifo_plan {
-  straddle {
-    # each pair's channel lies over an inner replay macro, its read pins a short way from the column
-    put_macro [lindex $fifo 0] [expr {$rpl1_x - $fifo_gap - $fifo_w}] $fifo_y MY
-    put_macro [lindex $fifo 1] [expr {$rpl1_x + $replay_w + $fifo_gap}] $fifo_y R0
-    put_macro [lindex $fifo 2] [expr {$rpl2_x - $fifo_gap - $fifo_w}] $fifo_y MY
-    put_macro [lindex $fifo 3] [expr {$rpl2_x + $replay_w + $fifo_gap}] $fifo_y R0
-  }
-  column {
-    # both pairs in the central column, one above the other, backs to the inner replay macros
-    set left [expr {$rpl1_x + $replay_w + 2 * $macro_halo}]
-    set right [expr {$rpl2_x - 2 * $macro_halo - $fifo_w}]
-    set lower_y [expr {$fifo_y - 2 * $macro_halo - $fifo_h}]
-    put_macro [lindex $fifo 0] $left $fifo_y MY
-    put_macro [lindex $fifo 1] $right $fifo_y R0
-    put_macro [lindex $fifo 2] $left $lower_y MY
-    put_macro [lindex $fifo 3] $right $lower_y R0
-  }
-  bays {
-    # each pair at the top of a bay, its channel in the middle of the bay
-    foreach {first bay_x} [list 0 $replay_w 2 [expr {$rpl2_x + $replay_w}]] {
-      put_macro [lindex $fifo $first] [expr {$bay_x + $macro_halo + $site_width}] $fifo_y MY
-      put_macro [lindex $fifo [expr {$first + 1}]] [expr {$bay_x + $replay_bay - $macro_halo - $fifo_w}] $fifo_y R0
-    }
-  }
-  default {
-    error "unknown FIFO plan $fifo_plan"
-  }
-}
-
-# response queue beside the west pins, both halves flush with the north edge so that no short rows
-# form above or between them; where the west bay's top holds a FIFO pair, over the inner replay macro
-set header_x [expr {$fifo_plan eq "bays" ? $rpl1_x : 0}]
-foreach inst [lreverse $header] {
-  put_macro $inst $header_x [expr {$core_h - $header_h}] MY
-  set header_x [expr {$header_x + $header_w + 2 * $macro_halo}]
-}
-
-# no macro inside another's halo
-foreach inst $placed {
-  set box [$inst getBBox]
-  foreach other $placed {
-    if {$other eq $inst} continue
-    set near [$other getBBox]
-    set keep [ord::microns_to_dbu $macro_halo]
-    if {[$near xMin] < [$box xMax] + $keep && [$box xMin] < [$near xMax] + $keep &&
-        [$near yMin] < [$box yMax] + $keep && [$box yMin] < [$near yMax] + $keep} {
-      error "[$other getName] stands inside the halo of [$inst getName]"
-    }
-  }
-}
-
-foreach inst $placed {
-  $inst setPlacementStatus FIRM
-}
-
-# rows and taps
-tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# footprint shared by both grades
-# The footprint holds the rows as tapcell cuts them around the macros' halos, so they are compared after it.
+# footprint shared by every configuration
+# Die and pins hold for every configuration, rows and macro places for the two grades alone. The rows
+# are compared after the taps, since the footprint holds them as tapcell cuts them around the halos.
 set footprint [expr {[info exists ::env(FLOW_FOOTPRINT)] ? $::env(FLOW_FOOTPRINT) : $footprint_def}]
 set channel [open $footprint]
 set footprint_text [read $channel]
@@ -206,7 +90,7 @@ foreach {section entries} [list COMPONENTS $footprint_macros PINS $footprint_pin
   }
 }
 
-# die, rows and macros as the footprint's
+# die as the footprint's
 set block [ord::get_db_block]
 if {$footprint_units != [$block getDefUnits]} {
   error "$footprint: $footprint_units units to the micron, the database [$block getDefUnits]"
@@ -217,31 +101,293 @@ if {$built_die ne $footprint_die} {
   error "die $built_die differs from $footprint_die in $footprint"
 }
 
-set built_rows {}
-foreach row [$block getRows] {
-  lassign [$row getOrigin] x y
-  set orient [string map {R0 N MX FS MY FN R180 S} [$row getOrient]]
-  lappend built_rows [list [$row getName] [[$row getSite] getName] $x $y $orient [$row getSiteCount] [$row getSpacing]]
-}
-set extra [lmap row $built_rows {expr {$row in $footprint_rows ? [continue] : $row}}]
-set missing [lmap row $footprint_rows {expr {$row in $built_rows ? [continue] : $row}}]
-if {[llength $extra] || [llength $missing]} {
-  error "rows differ from $footprint: [llength $extra] built and not in it, [llength $missing] in it and not built\
-    ([join [lrange [concat $extra $missing] 0 2] {; }])"
+# macros
+proc macros_of {masters} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      lappend names [$inst getName]
+    }
+  }
+  set found {}
+  foreach name [lsort -dictionary $names] {
+    lappend found [$block findInst $name]
+  }
+  return $found
 }
 
-set moved {}
-foreach inst $placed {
-  set place [list {*}[$inst getLocation] [string map {R0 N MX FS MY FN R180 S} [$inst getOrient]]]
-  if {![dict exists $footprint_macros [$inst getName]] || [dict get $footprint_macros [$inst getName]] ne $place} {
-    lappend moved [$inst getName]
+proc master_size {master} {
+  set m [[ord::get_db] findMaster $master]
+  return [list [ord::dbu_to_microns [$m getWidth]] [ord::dbu_to_microns [$m getHeight]]]
+}
+
+set core_w [expr {$core_ux - $core_lx}]
+set core_h [expr {$core_uy - $core_ly}]
+set placed {}
+
+# x on the site grid, y on the M4 pitch so that the macros' M4 pins stand on tracks
+set track_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+
+proc put_macro {inst x y orient} {
+  global core_lx core_ly site_width track_pitch placed
+  set x [expr {$core_lx + floor($x / $site_width + 1e-6) * $site_width}]
+  set y [expr {floor(($core_ly + $y) / $track_pitch + 1e-6) * $track_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  lappend placed $inst
+}
+
+set replay [macros_of $replay_macro_masters]
+set fifo [macros_of $fifo_macro_masters]
+set header [macros_of $header_macro_masters]
+if {[llength $replay] != $replay_macro_count || [llength $fifo] != $fifo_macro_count ||
+    [llength $header] != $header_macro_count} {
+  error "expected $replay_macro_count replay, $fifo_macro_count FIFO and $header_macro_count header macros,\
+    found [llength $replay], [llength $fifo], [llength $header]"
+}
+
+lassign [master_size [lindex $replay_macro_masters 0]] replay_w replay_h
+lassign [master_size [lindex $fifo_macro_masters 0]] fifo_w fifo_h
+lassign [master_size [lindex $header_macro_masters 0]] header_w header_h
+set fifo_y [expr {$core_h - $fifo_h}]
+
+switch -- $replay_plan {
+  south_pairs {
+    if {[llength $replay] != 4} {
+      error "replay plan south_pairs takes 4 replay macros, $flow_config has [llength $replay]"
+    }
+
+    # replay pairs at the south corners, each pair facing its bay
+    set rpl1_x [expr {$replay_w + $replay_bay}]
+    set rpl2_x [expr {$core_w - 2 * $replay_w - $replay_bay}]
+    put_macro [lindex $replay 0] 0 0 MY
+    put_macro [lindex $replay 1] $rpl1_x 0 R0
+    put_macro [lindex $replay 2] $rpl2_x 0 MY
+    put_macro [lindex $replay 3] [expr {$core_w - $replay_w}] 0 R0
+
+    # crossing FIFO, flush with the north edge beside the replay tops, each pair facing its pin channel
+    switch $fifo_plan {
+      straddle {
+        # each pair's channel lies over an inner replay macro, its read pins a short way from the column
+        put_macro [lindex $fifo 0] [expr {$rpl1_x - $fifo_gap - $fifo_w}] $fifo_y MY
+        put_macro [lindex $fifo 1] [expr {$rpl1_x + $replay_w + $fifo_gap}] $fifo_y R0
+        put_macro [lindex $fifo 2] [expr {$rpl2_x - $fifo_gap - $fifo_w}] $fifo_y MY
+        put_macro [lindex $fifo 3] [expr {$rpl2_x + $replay_w + $fifo_gap}] $fifo_y R0
+      }
+      column {
+        # both pairs in the central column, one above the other, backs to the inner replay macros
+        set left [expr {$rpl1_x + $replay_w + 2 * $macro_halo}]
+        set right [expr {$rpl2_x - 2 * $macro_halo - $fifo_w}]
+        set lower_y [expr {$fifo_y - 2 * $macro_halo - $fifo_h}]
+        put_macro [lindex $fifo 0] $left $fifo_y MY
+        put_macro [lindex $fifo 1] $right $fifo_y R0
+        put_macro [lindex $fifo 2] $left $lower_y MY
+        put_macro [lindex $fifo 3] $right $lower_y R0
+      }
+      bays {
+        # each pair at the top of a bay, its channel in the middle of the bay
+        foreach {first bay_x} [list 0 $replay_w 2 [expr {$rpl2_x + $replay_w}]] {
+          put_macro [lindex $fifo $first] [expr {$bay_x + $macro_halo + $site_width}] $fifo_y MY
+          put_macro [lindex $fifo [expr {$first + 1}]] [expr {$bay_x + $replay_bay - $macro_halo - $fifo_w}] $fifo_y R0
+        }
+      }
+      default {
+        error "unknown FIFO plan $fifo_plan"
+      }
+    }
+
+    # response queue beside the west pins, both halves flush with the north edge so that no short rows
+    # form above or between them; where the west bay's top holds a FIFO pair, over the inner replay macro
+    set header_x [expr {$fifo_plan eq "bays" ? $rpl1_x : 0}]
+    foreach inst [lreverse $header] {
+      put_macro $inst $header_x [expr {$core_h - $header_h}] MY
+      set header_x [expr {$header_x + $header_w + 2 * $macro_halo}]
+    }
+  }
+  north - diagonal - diagonal_column {
+    if {[llength $replay] != 2} {
+      error "replay plan $replay_plan takes 2 replay macros, $flow_config has [llength $replay]"
+    }
+
+    # replay macros in the corners, pin edges facing into the core
+    # Bits 127:0 (u_rpl0) take the west corner, on the side of the PHY pins of the same bits.
+    set north_y [expr {$core_h - $replay_h}]
+    set east_x [expr {$core_w - $replay_w}]
+    put_macro [lindex $replay 0] 0 $north_y MY
+    put_macro [lindex $replay 1] $east_x [expr {$replay_plan eq "north" ? $north_y : 0}] R0
+
+    # crossing FIFO
+    if {$replay_plan eq "diagonal_column"} {
+      # both pairs in the central column, one above the other, each pair back to back on the centre line
+      set lower_y [expr {$fifo_y - 2 * $macro_halo - $fifo_h}]
+      foreach {first y} [list 0 $fifo_y 2 $lower_y] {
+        put_macro [lindex $fifo $first] [expr {$core_w / 2 - $macro_halo - $fifo_w}] $y R0
+        put_macro [lindex $fifo [expr {$first + 1}]] [expr {$core_w / 2 + $macro_halo}] $y MY
+      }
+    } else {
+      # the base grade's places, as the footprint holds them
+      foreach inst $fifo {
+        if {![dict exists $footprint_macros [$inst getName]]} {
+          error "$footprint holds no place for [$inst getName]"
+        }
+        lassign [dict get $footprint_macros [$inst getName]] x y orient
+        set x [expr {double($x) / $footprint_units - $core_lx}]
+        set y [expr {double($y) / $footprint_units - $core_ly}]
+        put_macro $inst $x $y [string map {N R0 FN MY} $orient]
+      }
+    }
+
+    # response queue in the south-west corner, 14 um clear of the south edge under the west replay macro
+    # Flush with the south edge, the pair's halo would reach 2.1 um over the first PHY pins.
+    set header_y [expr {ceil(($core_ly + $edge_clearance) / $track_pitch) * $track_pitch - $core_ly}]
+    set header_x 0
+    foreach inst [lreverse $header] {
+      put_macro $inst $header_x $header_y MY
+      set header_x [expr {$header_x + $header_w + 2 * $macro_halo}]
+    }
+  }
+  default {
+    error "unknown replay plan $replay_plan for $flow_config"
   }
 }
-if {[llength $moved] || [llength $placed] != [dict size $footprint_macros]} {
-  error "macros differ from $footprint: [llength $placed] placed, [dict size $footprint_macros] in it,\
-    [llength $moved] off their place ([join $moved {, }])"
+
+# no macro inside another's halo
+foreach inst $placed {
+  set box [$inst getBBox]
+  foreach other $placed {
+    if {$other eq $inst} continue
+    set near [$other getBBox]
+    set keep [ord::microns_to_dbu $macro_halo]
+    if {[$near xMin] < [$box xMax] + $keep && [$box xMin] < [$near xMax] + $keep &&
+        [$near yMin] < [$box yMax] + $keep && [$box yMin] < [$near yMax] + $keep} {
+      error "[$other getName] stands inside the halo of [$inst getName]"
+    }
+  }
 }
-puts "footprint: die, [llength $built_rows] rows and [llength $placed] macros as in $footprint"
+
+# frozen pins clear of the halos of the macros flush with the south and north edges
+set span_masters [concat {*}[lmap role $pin_span_roles {set ${role}_macro_masters}]]
+set core_ly_dbu [ord::microns_to_dbu $core_ly]
+set core_uy_dbu [ord::microns_to_dbu $core_uy]
+set row_dbu [ord::microns_to_dbu $row_height]
+set keep [ord::microns_to_dbu $macro_halo]
+set covered {}
+foreach inst $placed {
+  if {[[$inst getMaster] getName] ni $span_masters} continue
+  set box [$inst getBBox]
+  set edges {}
+  if {[$box yMin] - $core_ly_dbu < $row_dbu} {
+    lappend edges S
+  }
+  if {$core_uy_dbu - [$box yMax] < $row_dbu} {
+    lappend edges N
+  }
+  foreach edge $edges {
+    dict for {name pin} $footprint_pins {
+      lassign $pin - - pin_lx pin_ly pin_ux pin_uy
+      set side [expr {$pin_uy <= $core_ly_dbu ? "S" : $pin_ly >= $core_uy_dbu ? "N" : ""}]
+      if {$side eq $edge && $pin_lx < [$box xMax] + $keep && $pin_ux > [$box xMin] - $keep} {
+        lappend covered "$name by [$inst getName]"
+      }
+    }
+  }
+}
+if {[llength $covered]} {
+  error "[llength $covered] frozen pins under a macro's halo on its edge ([join [lrange $covered 0 2] {, }])"
+}
+
+foreach inst $placed {
+  $inst setPlacementStatus FIRM
+}
+
+# rows and taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# rows and macros
+if {$replay_plan eq "south_pairs"} {
+  # the grades' rows and macro places are the footprint's
+  set built_rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set orient [string map {R0 N MX FS MY FN R180 S} [$row getOrient]]
+    lappend built_rows [list [$row getName] [[$row getSite] getName] $x $y $orient [$row getSiteCount] [$row getSpacing]]
+  }
+  set extra [lmap row $built_rows {expr {$row in $footprint_rows ? [continue] : $row}}]
+  set missing [lmap row $footprint_rows {expr {$row in $built_rows ? [continue] : $row}}]
+  if {[llength $extra] || [llength $missing]} {
+    error "rows differ from $footprint: [llength $extra] built and not in it, [llength $missing] in it and not built\
+      ([join [lrange [concat $extra $missing] 0 2] {; }])"
+  }
+
+  set moved {}
+  foreach inst $placed {
+    set place [list {*}[$inst getLocation] [string map {R0 N MX FS MY FN R180 S} [$inst getOrient]]]
+    if {![dict exists $footprint_macros [$inst getName]] || [dict get $footprint_macros [$inst getName]] ne $place} {
+      lappend moved [$inst getName]
+    }
+  }
+  if {[llength $moved] || [llength $placed] != [dict size $footprint_macros]} {
+    error "macros differ from $footprint: [llength $placed] placed, [dict size $footprint_macros] in it,\
+      [llength $moved] off their place ([join $moved {, }])"
+  }
+  puts "footprint: die, [llength $built_rows] rows and [llength $placed] macros as in $footprint"
+} else {
+  # the derivative's rows against its own macros: none in a halo, and the rest of every row band filled
+  # Tapcell rounds a row's ends to the site grid and leaves no row in a sliver between two halos that
+  # is too narrow for its endcaps, so each band may fall short by two sites for each halo it crosses.
+  set site_dbu [ord::microns_to_dbu $site_width]
+  set core_lx_dbu [ord::microns_to_dbu $core_lx]
+  set core_ux_dbu [ord::microns_to_dbu $core_ux]
+  set halos {}
+  foreach inst $placed {
+    set box [$inst getBBox]
+    lappend halos [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
+      [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}] [$inst getName]]
+  }
+  set faults {}
+  set filled [dict create]
+  set rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach halo $halos {
+      lassign $halo lx ly ux uy name
+      if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+        lappend faults "[$row getName] in the halo of $name"
+      }
+    }
+    dict incr filled [$box yMin] [$box dx]
+    incr rows
+  }
+  for {set y $core_ly_dbu} {$y + $row_dbu <= $core_uy_dbu} {incr y $row_dbu} {
+    set cuts {}
+    foreach halo $halos {
+      lassign $halo lx ly ux uy
+      if {$ly < $y + $row_dbu && $uy > $y} {
+        lappend cuts [list [expr {max($lx, $core_lx_dbu)}] [expr {min($ux, $core_ux_dbu)}]]
+      }
+    }
+    set free [expr {$core_ux_dbu - $core_lx_dbu}]
+    set end -1
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut lx ux
+      set lx [expr {max($lx, $end)}]
+      if {$ux > $lx} {
+        set free [expr {$free - ($ux - $lx)}]
+        set end $ux
+      }
+    }
+    set built [expr {[dict exists $filled $y] ? [dict get $filled $y] : 0}]
+    if {abs($free - $built) > 2 * ([llength $cuts] + 1) * $site_dbu} {
+      lappend faults [format "band at y %.3f um: %.3f um of rows for %.3f um free" \
+        [ord::dbu_to_microns $y] [ord::dbu_to_microns $built] [ord::dbu_to_microns $free]]
+    }
+  }
+  if {[llength $faults]} {
+    error "rows do not follow the macro plan $replay_plan: [llength $faults] faults ([join [lrange $faults 0 2] {; }])"
+  }
+  puts "rows: $rows rows around [llength $placed] macros of the plan $replay_plan, die as in $footprint"
+}
 
 # spare cells for a metal-only ECO
 # Clusters stand on a grid over the rows, and one more wherever a row place is still out of reach.

@@ -25,7 +25,9 @@ def setting(name):
 
 
 vt_flavors = setting("vt_flavors")
-macro_masters = setting("macro_masters")
+macro_masters = os.environ.get("FLOW_MACROS", "").split()
+if not macro_masters:
+    fail("gds: FLOW_MACROS names no macro masters")
 
 # layer map from the kit, LEF files named in full so that the vias come out wherever the DEF lies
 technology = pya.Technology()

@@ -6,7 +6,6 @@ import pya
 
 gds_file = os.environ["FLOW_IN"]
 lef_file = os.environ["FLOW_LEF"]
-flow_dir = os.path.dirname(os.path.abspath(__file__))
 
 
 # The layout tool exits with 0 on sys.exit with a message, so a fault prints and exits with 1.
@@ -15,8 +14,9 @@ def fail(message):
     sys.exit(1)
 
 
-with open(os.path.join(flow_dir, "settings.tcl")) as file:
-    macro_masters = re.search(r"^set macro_masters \{([^}]*)\}", file.read(), re.M).group(1).split()
+macro_masters = os.environ.get("FLOW_MACROS", "").split()
+if not macro_masters:
+    fail("FLOW_MACROS names no macro masters")
 with open(lef_file) as file:
     size = re.search(r"^MACRO ufp\b.*?^\s*SIZE (\S+) BY (\S+) ;", file.read(), re.M | re.S)
 if not size:

@@ -49,11 +49,13 @@ add_pdn_connect -grid header_macros -layers {M5 M6}
 add_pdn_connect -grid header_macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid header_macros -layers {M7 M8}
 
-# other macros: M5 straps over their M4 supply pins
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
-strap macros M5 $macro_strap_m5
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# replay macros: M5 straps over their M4 supply pins
+# The straps keep their pitch over either replay master, so a 256x256 macro, twice as wide and drawing
+# twice the current of a 256x128 one, takes twice the straps.
+define_pdn_grid -name replay_macros -voltage_domains CORE -macro -cells $replay_macro_masters -halo $macro_halo
+strap replay_macros M5 $macro_strap_m5
+add_pdn_connect -grid replay_macros -layers {M4 M5}
+add_pdn_connect -grid replay_macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -4,10 +4,41 @@ set vt_flavors {R L SL}
 set vt_repair {R L}
 set lib_corner SS
 set fast_lib_corner FF
-set macro_masters {fakeram_256x128 fakeregfile_64x64 fakeram7_64x28}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set layer_rc_upper {M8 8.4e-3 M9 8.9e-3}
 set clock_wire_layer M5
+
+# macros
+# The make flow passes the configuration and its design file's macro masters. Each master must take
+# exactly one role of the configuration, so that the floorplan, grid and checks find every macro.
+foreach name {FLOW_CONFIG FLOW_MACROS} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "$name is not set: make passes the configuration (ufp, ufp_7200 or ufp_r2) and its macro masters"
+  }
+}
+set flow_config $::env(FLOW_CONFIG)
+set macro_masters $::env(FLOW_MACROS)
+switch -- $flow_config {
+  ufp - ufp_7200 {
+    set replay_macro_masters {fakeram_256x128}
+    set replay_macro_count 4
+  }
+  ufp_r2 {
+    set replay_macro_masters {fakeram7_256x256}
+    set replay_macro_count 2
+  }
+  default {
+    error "unknown configuration $flow_config"
+  }
+}
+set fifo_macro_masters {fakeregfile_64x64}
+set fifo_macro_count 4
+set header_macro_masters {fakeram7_64x28}
+set header_macro_count 2
+set role_masters [concat $replay_macro_masters $fifo_macro_masters $header_macro_masters]
+if {[lsort $macro_masters] ne [lsort $role_masters]} {
+  error "$flow_config places $role_masters, its design file names $macro_masters"
+}
 
 # floorplan
 # The rows and sites round the core, so the outline is derived from 65.2% to keep the measured
@@ -28,6 +59,26 @@ set edge_clearance 14.0
 set fifo_plan straddle
 set replay_bay 32.6
 set fifo_gap 3.5
+
+# macro plans
+# Both grades hold their replay pairs at the south corners (south_pairs). The derivative's two replay
+# macros take the north-west corner and either the north-east (north) or the south-east corner
+# (diagonal, diagonal_column), the only places that leave the frozen PHY and read-data pins clear. It
+# takes diagonal_column, whose central FIFO column leaves both replay pin edges an open bay.
+# FLOW_MACRO_PLAN overrides the plan for a trial.
+set replay_plan [dict get {ufp south_pairs ufp_7200 south_pairs ufp_r2 diagonal_column} $flow_config]
+if {[info exists ::env(FLOW_MACRO_PLAN)] && $::env(FLOW_MACRO_PLAN) ne ""} {
+  set replay_plan $::env(FLOW_MACRO_PLAN)
+}
+# edges that each role must be flush with, and the roles whose macros, when flush with the south or
+# north edge, must keep their halo off the footprint's pins there
+if {$replay_plan eq "south_pairs"} {
+  set macro_edges {replay S header N}
+  set pin_span_roles {}
+} else {
+  set macro_edges {replay {N S}}
+  set pin_span_roles {replay header}
+}
 
 # spare cells
 # One cluster: three inverters, three buffers, two NAND2, two NOR2, AOI21, OAI21, AOI22, OAI22, XOR2,
@@ -66,8 +117,6 @@ set strap_m7 {0.544 10.8 2.0}
 set mesh_m8 {1.6 5.4 0.513}
 set mesh_m9 {1.6 10.8 2.0}
 set macro_strap_m5 {0.12 5.4 1.0}
-set fifo_macro_masters {fakeregfile_64x64}
-set header_macro_masters {fakeram7_64x28}
 set small_macro_strap_m5 {0.312 1.08 0.3}
 set header_strap_m7 {0.544 5.4 1.0}
 set cut_pitch_m6_m7 0.078
@@ -111,14 +160,23 @@ set pad_slack 6.0
 # A reach of 90 um between tree buffers gave trees about 20 ps shorter than the default here.
 set tree_reach 90
 set macro_cell BUFx12f_ASAP7_75t_R
+set macro_tap_cell BUFx12f_ASAP7_75t_R
 set macro_reach 90.0
+# an SRAM gate hangs on a tree net with no buffer between only this close to the net's driver
+set macro_tap_reach 20.0
 set macro_stage 30.0
 set macro_lead 10.0
-set macro_tries 6
+set macro_tries 12
+# a ps that an SRAM chain adds to the branch it hangs on weighs as much as this many ps of miss at its pin
+set macro_disturbance_weight 5.0
 # An SRAM clock pin loads 25 fF. Its own gate in ICGx5 and low threshold keeps the pin's transition
 # under 60 ps at the typical corner.
 set sram_gate_cell ICGx5_ASAP7_75t_L
-set sram_gate_stage 30.0
+# the gate's own delay into its pin, 47 to 61 ps at SS
+set sram_gate_stage 55.0
+# SRAM line of the insertion budget: late arrivals at SS at the gate's input and at the macro's pin
+set sram_input_ceiling 285.0
+set sram_pin_ceiling 345.0
 set cts_setup_margin 20.0
 set cts_hold_margin 10.0
 

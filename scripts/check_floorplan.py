@@ -14,15 +14,14 @@ UTILIZATION_GROWTH = 0.06
 HALO_MIN = 2.0
 EDGE_CLEARANCE = 14.0
 ORIENTATIONS = {"N", "FN"}  # R0 and MY
-MACRO_EDGE = {"fakeram_256x128": "S", "fakeram7_64x28": "N"}
-MACRO_COUNT = {"fakeram_256x128": 4, "fakeregfile_64x64": 4, "fakeram7_64x28": 2}
-REPLAY_MASTER = "fakeram_256x128"
+ROLES = ("replay", "fifo", "header")
+BASE_PLAN = "south_pairs"
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 PLAIN_FLOP = re.compile(r"^DFF[HL]QNx\d+_")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_")
 CHAIN_SPREAD = 1
 
-# edge, and whether the pin must stand above the replay band
+# edge, and whether the pin must stand above the replay band of the grades' plan
 PIN_SIDES = [
     ("phy_", "S", False),
     ("core_clk", "S", False),
@@ -41,9 +40,10 @@ CENTRAL_PINS = ("core_clk", "core_rst_n", "mem_clk", "mem_rst_n")
 
 SETTINGS = [
     "kit_dir", "vt_flavors", "macro_masters", "utilization", "aspect_ratio", "core_width", "core_height",
-    "macro_halo", "edge_clearance", "replay_bay", "signal_layers", "clock_layers", "pin_layers_hor", "pin_layers_ver",
-    "scan_chain_count", "scan_in_port", "scan_out_port", "scan_enable_port", "spare_prefix",
-]
+    "macro_halo", "edge_clearance", "replay_bay", "fifo_gap", "signal_layers", "clock_layers", "pin_layers_hor",
+    "pin_layers_ver", "scan_chain_count", "scan_in_port", "scan_out_port", "scan_enable_port", "spare_prefix",
+    "flow_config", "replay_plan", "macro_edges", "pin_span_roles",
+] + [f"{role}_macro_{item}" for role in ROLES for item in ("masters", "count")]
 
 
 class Check:
@@ -57,18 +57,25 @@ class Check:
 
 
 def read_settings(path):
-    script = f"source {{{path}}}\n" + "".join(f"puts \"{name}\\t[set {name}]\"\n" for name in SETTINGS)
+    body = f"source {{{path}}}\n" + "".join(f"puts \"{name}\\t[set {name}]\"\n" for name in SETTINGS)
+    script = f"if {{[catch {{\n{body}}} message]}} {{\nputs stderr $message\nexit 1\n}}\n"
     run = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if run.returncode != 0:
         sys.exit(f"cannot read {path}: {run.stderr.strip()}")
     return dict(line.split("\t", 1) for line in run.stdout.splitlines())
 
 
+def tcl_list(text):
+    """Words of a flat Tcl list, braces removed."""
+    return [a or b for a, b in re.findall(r"\{([^{}]*)\}|(\S+)", text)]
+
+
 def read_lef(paths):
-    """Size of each macro and the direction of each pin."""
-    sizes, pins, pitches = {}, defaultdict(dict), {}
+    """Size of each macro, the direction of each pin and the x of each signal pin's first shape."""
+    sizes, pins, pitches, pin_x = {}, defaultdict(dict), {}, defaultdict(list)
     for path in paths:
         macro = pin = layer = None
+        shaped = False
         for line in open(path):
             words = line.split()
             if not words:
@@ -82,12 +89,17 @@ def read_lef(paths):
             elif macro and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif macro and words[0] == "PIN":
-                pin = words[1]
+                pin, shaped = words[1], False
             elif macro and pin and words[0] == "DIRECTION":
                 pins[macro][pin] = words[1]
+            elif macro and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                shaped = True
+            elif macro and pin and words[0] == "RECT" and not shaped:
+                pin_x[macro].append((float(words[1]) + float(words[3])) / 2)
+                shaped = True
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
-    return sizes, pins, pitches
+    return sizes, pins, pitches, pin_x
 
 
 def unescape(name):
@@ -95,7 +107,7 @@ def unescape(name):
 
 
 def read_def(path):
-    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "routed_layers": set()}
+    design = {"rows": [], "components": {}, "pins": {}, "pin_boxes": {}, "nets": {}, "routed_layers": set()}
     section = None
     statement = []
     for line in open(path):
@@ -139,6 +151,10 @@ def read_def(path):
             special = "SPECIAL" in text
             direction = text[text.index("DIRECTION") + 1] if "DIRECTION" in text else None
             design["pins"][name] = (net, layer, where, special, direction)
+            if layer and where:
+                at = text.index("LAYER") + 2
+                lx, ly, ux, uy = (int(text[at + offset]) for offset in (1, 2, 5, 6))
+                design["pin_boxes"][name] = (where[0] + lx, where[1] + ly, where[0] + ux, where[1] + uy)
         elif section == "NETS":
             name = unescape(text[1])
             connections = []
@@ -170,7 +186,7 @@ def main():
     lefs = [f"{kit}/lef/asap7_tech_1x_201209.lef"]
     lefs += [f"{kit}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in settings["vt_flavors"].split()]
     lefs += [f"{kit}/lef/{master}.lef" for master in settings["macro_masters"].split()]
-    sizes, directions, pitches = read_lef(lefs)
+    sizes, directions, pitches, pin_x = read_lef(lefs)
     design = read_def(args.def_file)
     check = Check()
     dbu = design["dbu"]
@@ -206,18 +222,26 @@ def main():
     clearance = float(settings["edge_clearance"])
     check("halo setting", halo >= HALO_MIN and clearance >= EDGE_CLEARANCE,
           f"halo {halo} um, edge clearance {clearance} um")
+    role_of = {master: role for role in ROLES for master in settings[f"{role}_macro_masters"].split()}
+    expected = {role: int(settings[f"{role}_macro_count"]) for role in ROLES}
+    print(f"     {settings['flow_config']}, replay plan {settings['replay_plan']}")
     macros = {}
     for name, (master, x, y, orient) in design["components"].items():
-        if master in MACRO_COUNT and x is not None:
+        if master in role_of and x is not None:
             w, h = (round(size * dbu) for size in sizes[master])
             macros[name] = (master, x, y, x + w, y + h, orient)
     counts = defaultdict(int)
+    roles = defaultdict(int)
     for master, *_ in macros.values():
         counts[master] += 1
-    check("macro count", dict(counts) == MACRO_COUNT, ", ".join(f"{m} {c}" for m, c in sorted(counts.items())))
+        roles[role_of[master]] += 1
+    check("macro count", dict(roles) == expected, ", ".join(f"{m} {c}" for m, c in sorted(counts.items())))
 
+    edges = tcl_list(settings["macro_edges"])
+    macro_edges = {role: edge.split() for role, edge in zip(edges[::2], edges[1::2])}
     m4_pitch = round(pitches.get("M4", 0.048) * dbu)
     bad_orient, bad_grid, bad_edge = [], [], []
+    flush_edges = {}
     for name, (master, lx, ly, ux, uy, orient) in sorted(macros.items()):
         if orient not in ORIENTATIONS:
             bad_orient.append(f"{name} {orient}")
@@ -225,11 +249,13 @@ def main():
             bad_grid.append(name)
         gaps = {"W": lx - core_lx, "E": core_ux - ux, "S": ly - core_ly, "N": core_uy - uy}
         flush = {edge: 0 <= gap < (site_width if edge in "WE" else row_height) for edge, gap in gaps.items()}
+        flush_edges[name] = {edge for edge, ok in flush.items() if ok}
         for edge, gap in gaps.items():
             if not flush[edge] and um(gap) < clearance:
                 bad_edge.append(f"{name} {um(gap):.3f} um from {edge}")
-        if master in MACRO_EDGE and not flush[MACRO_EDGE[master]]:
-            bad_edge.append(f"{name} not flush with {MACRO_EDGE[master]}")
+        wanted = macro_edges.get(role_of[master], [])
+        if wanted and not any(flush[edge] for edge in wanted):
+            bad_edge.append(f"{name} not flush with {' or '.join(wanted)}")
     check("macro orientation R0 or MY", not bad_orient, ", ".join(bad_orient))
     check("macros on the placement grid", not bad_grid, ", ".join(bad_grid))
     check("macros flush with their edge or 14 um clear", not bad_edge, "; ".join(bad_edge))
@@ -248,7 +274,7 @@ def main():
                 intruders.add(f"row at y {um(row_y):.2f} by {name}")
                 break
     for cell, (master, x, y, _) in design["components"].items():
-        if master in MACRO_COUNT or master not in sizes or x is None:
+        if master in role_of or master not in sizes or x is None:
             continue
         w, h = (round(size * dbu) for size in sizes[master])
         for name, (_, lx, ly, ux, uy, _) in macros.items():
@@ -256,9 +282,90 @@ def main():
                 intruders.add(f"{cell} by {name}")
     check("macro keep-outs", not intruders, "; ".join(sorted(intruders)[:5]))
 
+    # pin edges of the macros, and the room in front of the replay macros' pin edges
+    faces = {}
+    bad_pin_edge = []
+    for name, (master, lx, ly, ux, uy, orient) in sorted(macros.items()):
+        width = sizes[master][0]
+        xs = pin_x.get(master, [])
+        if xs and all(x < 0.5 for x in xs):
+            faces[name] = "W" if orient == "N" else "E"
+        elif xs and all(x > width - 0.5 for x in xs):
+            faces[name] = "E" if orient == "N" else "W"
+        else:
+            bad_pin_edge.append(f"{name} has pins off its vertical edges")
+            continue
+        if role_of[master] == "replay" and faces[name] in flush_edges[name]:
+            bad_pin_edge.append(f"{name} faces the {faces[name]} core edge")
+    check("macro pin edges vertical, replay pin edges facing the core", not bad_pin_edge, "; ".join(bad_pin_edge))
+
+    channel = round((float(settings["fifo_gap"]) - um(site_width)) * dbu)
+    bay = round(float(settings["replay_bay"]) * dbu)
+    narrow, rooms = [], []
+    for name, (master, lx, ly, ux, uy, orient) in sorted(macros.items()):
+        if role_of[master] != "replay" or name not in faces:
+            continue
+        east = faces[name] == "E"
+        edge_x = ux if east else lx
+        least, nearest, open_length = None, "the core edge", 0
+        step = round(dbu)
+        for y in range(ly + step // 2, uy, step):
+            depth, by = (core_ux - edge_x if east else edge_x - core_lx), "the core edge"
+            for other, (_, olx, oly, oux, ouy, _) in macros.items():
+                if other == name or not oly <= y < ouy:
+                    continue
+                gap = olx - edge_x if east else edge_x - oux
+                if 0 <= gap < depth:
+                    depth, by = gap, other
+            if least is None or depth < least:
+                least, nearest = depth, by
+            open_length += step if depth >= bay - site_width else 0
+        rooms.append(f"{name} {faces[name]}: {um(least):.2f} um to {nearest}, "
+                     f"{100 * open_length / (uy - ly):.0f}% of the edge {um(bay):.1f} um clear")
+        if least < channel:
+            narrow.append(f"{name} {um(least):.2f} um from {nearest}")
+    check(f"replay pin edges at least {um(channel):.2f} um from the next macro", not narrow, "; ".join(narrow))
+    for room in rooms:
+        print(f"     {room}")
+
+    # frozen pins on the south and north edges beside the macros flush there
+    span_roles = set(tcl_list(settings["pin_span_roles"]))
+    side_of = {}
+    for pin, (_, _, where, special, _) in design["pins"].items():
+        if not special and where is not None:
+            x, y = where
+            side_of[pin] = "W" if x - die_lx < 500 else "E" if die_ux - x < 500 else "S" if y - die_ly < 500 else "N"
+    if span_roles:
+        reach = round(halo * dbu)
+        covered = []
+        for name, (master, lx, ly, ux, uy, _) in sorted(macros.items()):
+            if role_of[master] not in span_roles:
+                continue
+            for edge in sorted(flush_edges[name] & {"S", "N"}):
+                under = sorted(pin for pin, box in design["pin_boxes"].items() if side_of.get(pin) == edge
+                               and box[0] < ux + reach and box[2] > lx - reach)
+                if under:
+                    covered.append(f"{len(under)} {edge} pins by {name} ({', '.join(under[:3])})")
+        check("frozen pins clear of the halos of the macros flush with their edge", not covered, "; ".join(covered))
+    behind = []
+    for name, (master, lx, ly, ux, uy, _) in sorted(macros.items()):
+        for edge in sorted(flush_edges[name]):
+            groups = defaultdict(int)
+            for pin, side in side_of.items():
+                x, y = design["pins"][pin][2]
+                along = y if edge in "WE" else x
+                if side == edge and (ly if edge in "WE" else lx) <= along <= (uy if edge in "WE" else ux):
+                    groups[pin.partition("[")[0]] += 1
+            if groups:
+                behind.append(f"{name} ({edge}): " + ", ".join(f"{group} {count}" for group, count in sorted(groups.items())))
+    for line in behind:
+        print(f"     pins behind {line}")
+
     # pins
-    replay_h = round(sizes[REPLAY_MASTER][1] * dbu)
-    replay_w = round(sizes[REPLAY_MASTER][0] * dbu)
+    base_plan = settings["replay_plan"] == BASE_PLAN
+    replay_masters = settings["replay_macro_masters"].split()
+    replay_h = round(sizes[replay_masters[0]][1] * dbu)
+    replay_w = round(sizes[replay_masters[0]][0] * dbu)
     band = core_ly + replay_h
     centre = (core_lx + core_ux) / 2
     span = (core_ux - core_lx) / 2 - 2 * replay_w - round(float(settings["replay_bay"]) * dbu)
@@ -272,11 +379,11 @@ def main():
             continue
         x, y = where
         side = "W" if x - die_lx < 500 else "E" if die_ux - x < 500 else "S" if y - die_ly < 500 else "N"
-        if side != rule[1] or (rule[2] and y < band):
+        if side != rule[1] or (base_plan and rule[2] and y < band):
             wrong.append(f"{pin} on {side} at ({um(x):.2f}, {um(y):.2f})")
-        elif pin.startswith("phy_") and not core_lx + replay_w <= x <= core_ux - replay_w:
+        elif base_plan and pin.startswith("phy_") and not core_lx + replay_w <= x <= core_ux - replay_w:
             wrong.append(f"{pin} outside the column and bays")
-        elif pin in CENTRAL_PINS and abs(x - centre) > span:
+        elif base_plan and pin in CENTRAL_PINS and abs(x - centre) > span:
             wrong.append(f"{pin} off the central column")
     check("pin sides by prefix", not wrong, "; ".join(wrong[:5]) + (f" and {len(wrong) - 5} more" if len(wrong) > 5 else ""))
 

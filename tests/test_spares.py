@@ -1,8 +1,11 @@
+import json
+import os
 import pathlib
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
+ENV = dict(os.environ, FLOW_CONFIG="ufp", FLOW_MACROS=" ".join(json.loads((ROOT / "design.json").read_text())["macros"]))
 CASES = ROOT / "tests" / "cases" / "spares"
 SETTINGS = CASES / "settings.tcl"
 FINAL = CASES / "final.def"
@@ -12,7 +15,7 @@ USED = CASES / "eco_used.csv"
 
 def run(script, *arguments):
     command = [sys.executable, str(ROOT / "scripts" / script), *map(str, arguments), "--settings", str(SETTINGS)]
-    return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    return subprocess.run(command, capture_output=True, text=True, cwd=ROOT, env=ENV)
 
 
 def check(layout, *options):
