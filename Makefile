@@ -232,9 +232,11 @@ $(BUILD)/$(GRADE)_routed.png: $(BUILD)/8_final.odb flow/image.tcl
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/$(GRADE).toml --early $(BUILD)/4_place.def -j $(FLOW_THREADS) --out $(BUILD)/signoff/early
 
-# the spare map that a metal-only ECO starts from, written from the final layout and committed
+# the spare map that a metal-only ECO starts from, written from the final layout and committed; the two
+# grades share one floorplan and so one map, and the derivative has its own
+SPARE_MAP := $(if $(filter ufp_r2,$(GRADE)),doc/spare_map_r2.csv,doc/spare_map.csv)
 spare-map: $(BUILD)/8_final.odb
-	$(PYTHON) scripts/spare_map.py $(BUILD)/8_final.def -o doc/spare_map.csv
+	$(PYTHON) scripts/spare_map.py $(BUILD)/8_final.def -o $(SPARE_MAP)
 
 # every bench run at both grades with mem_clk's first edge moved 0 to 1.2 ns, outside CI
 .PHONY: phase-sweep
@@ -287,7 +289,7 @@ targets: $(BUILD)/8_final.odb $(START_DEF) $(CLOCK_REPORT_DB) $(FLOORPLAN_DB)
 	@$(MAKE) --no-print-directory leakage || rm -f $(BUILD)/power/leakage_SS.txt
 	BUILD=$(BUILD) GRADE=$(GRADE) LAYOUT_DEF=$(BUILD)/8_final.def START_DEF=$(START_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	  IDLE_POWER=$(BUILD)/power/idle.txt WORKLOAD_POWER=$(BUILD)/power/workload.txt LEAKAGE_REPORT=$(BUILD)/power/leakage_SS.txt \
-	  CLOCK_REPORT=$(CLOCK_REPORT) SPARES_USED=$(SPARES_USED) PYTHON=$(PYTHON) scripts/check_targets.sh
+	  CLOCK_REPORT=$(CLOCK_REPORT) SPARES_USED=$(SPARES_USED) SPARE_MAP=$(SPARE_MAP) PYTHON=$(PYTHON) scripts/check_targets.sh
 
 # the DDR5-7200 grade's build beside the base grade's
 GRADE_7200 := $(BUILD)_7200

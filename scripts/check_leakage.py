@@ -7,7 +7,7 @@ import os
 from design_files import Report, Unreadable, open_text, run
 
 # standard-cell leakage at SS, by speed grade (specification, Targets and Speed grades)
-LEAKAGE_LIMITS = {"ufp": 75e-6, "ufp_7200": 87e-6}
+LEAKAGE_LIMITS = {"ufp": 75e-6, "ufp_7200": 87e-6, "ufp_r2": 75e-6}
 FLAVOURS = ["R", "L", "SL"]
 TEXT_KEYS = ["script", "layout", "corner"]
 NUMBER_KEYS = [f"{kind}_{flavour}" for flavour in FLAVOURS + ["total"] for kind in ("cells", "leakage")]

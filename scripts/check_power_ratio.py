@@ -9,7 +9,7 @@ from design_files import Report, Unreadable, open_text, run
 
 RATIO_LIMIT = 0.18
 # idle power of the whole block at SS, by speed grade (specification, Targets and Speed grades)
-IDLE_TOTAL_LIMITS = {"ufp": 5.7e-3, "ufp_7200": 6.4e-3}
+IDLE_TOTAL_LIMITS = {"ufp": 5.7e-3, "ufp_7200": 6.4e-3, "ufp_r2": 5.7e-3}
 ANNOTATED_LEAST = 0.99
 SUM_TOLERANCE = 0.005
 TEXT_KEYS = ["layout", "activity", "corner"]

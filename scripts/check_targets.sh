@@ -12,6 +12,7 @@ clock=${CLOCK_REPORT:-$build/reports/$(basename "$layout" .def)_clock.rpt}
 leakage=${LEAKAGE_REPORT:-$build/power/leakage_SS.txt}
 python=${PYTHON:-python3}
 grade=${GRADE:-ufp}
+spare_map=${SPARE_MAP:-doc/spare_map.csv}
 
 failed=()
 
@@ -38,8 +39,8 @@ target gating "$layout" "$python" scripts/check_gating.py "$layout"
 target power "$layout $idle $workload" "$python" scripts/check_power_ratio.py "$idle" "$workload" --layout "$layout" --grade "$grade"
 target clock "$clock" "$python" scripts/check_clock.py "$clock"
 target leakage "$leakage" "$python" scripts/check_leakage.py "$leakage" --grade "$grade"
-target spares "$layout $floorplan doc/spare_map.csv ${SPARES_USED:-}" "$python" scripts/check_spares.py "$layout" --start "$floorplan" \
-  --map doc/spare_map.csv ${SPARES_USED:+--used "$SPARES_USED"}
+target spares "$layout $floorplan $spare_map ${SPARES_USED:-}" "$python" scripts/check_spares.py "$layout" --start "$floorplan" \
+  --map "$spare_map" ${SPARES_USED:+--used "$SPARES_USED"}
 
 if ((${#failed[@]})); then
   echo "target checks: ${#failed[@]} of 7 failed (${failed[*]})"

@@ -54,8 +54,11 @@ def open_text(path):
 
 
 def design_macros():
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        return set(json.load(handle)["macros"])
+    # the configuration's macro masters, as make passes them
+    names = os.environ.get("FLOW_MACROS", "").split()
+    if not names:
+        raise Unreadable("FLOW_MACROS names no macro masters (make passes the configuration's)")
+    return set(names)
 
 
 def read_settings(names, path=SETTINGS):
