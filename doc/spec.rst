@@ -538,6 +538,83 @@ From release 1.5 all 400 spare cells are unused in each grade's layout:
 every data input is on its cluster's tie net and every output is open.
 Release 1.4 had wired six of them for ECO 2 on release 1.3's layout.
 
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative (``ufp_r2``) holds its replay buffer in two fakeram7_256x256
+macros of 33.25 by 84 um, each with its 525 pins on one vertical 84 um edge
+on M4 and obstructions on M1 to M4 (microarchitecture page, Replay memory
+of the derivative). It keeps the base grade's outline and pins. Its
+floorplan takes the die, core and pins from ``floorplan/ufp_footprint.def``
+and cuts its own rows around its own eight macros, because the footprint's
+rows were cut around the four 256x128 macros. Sign-off holds the
+derivative's ports, pins, pin order and outline to the footprint.
+
+The frozen pins decide where a replay macro may stand. It leaves 24.27 um
+of the core's height, less than two 14 um clearances, so it must be flush
+with the north or the south edge.
+On the south edge the PHY pins (x 35.3 to 48.9, 71.7 to 72.8, 81.5 to 96.9,
+112.5 and 118.5 to 127.7 um) leave room for a macro and its halo only in
+the south-east corner, since a macro flush in the south-west corner ends at
+35.41 um. On the north edge the read-data pins (x 47.4 to 118.9 um) leave
+only the two corners. Places in this subsection are die coordinates, like
+the pin spans.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Place
+   * - replay macros
+     - ``u_rpl0`` (bits 127:0) in the north-west corner, flush with the
+       west and north edges, x 2.16 to 35.41 um and y 26.40 to 110.40 um,
+       MY with its pin edge facing east. ``u_rpl1`` (bits 255:128) in the
+       south-east corner, flush with the east and south edges, x 131.33 to
+       164.58 um and y 2.16 to 86.16 um, R0 with its pin edge facing west.
+   * - replay bays
+     - a bay 37.6 um wide in front of each pin edge and open over its full
+       84 um, x 35.41 to 73.01 um beside ``u_rpl0`` and x 93.73 to 131.33
+       um beside ``u_rpl1``, for the write and read registers of that
+       macro's slice
+   * - crossing FIFO
+     - the four 64x64 macros in a column on the core's centre line (x
+       83.38 um), under the read-data pins. Each pair stands back to back
+       with 4 um between, the left macro R0 at x 73.01 um with its pins
+       west and the right one MY at x 85.37 um with its pins east. The
+       upper pair is flush with the north edge (y 82.42 to 110.42 um) and
+       the lower pair stands at y 50.40 to 78.40 um.
+   * - response queue
+     - the two 64x28 macros side by side under ``u_rpl0`` at the base
+       grade's x places (2.16 and 20.79 um, MY), y 16.18 to 22.18 um,
+       14.02 um clear of the south edge. Flush with that edge their halo
+       would reach x 37.42 um, over the first PHY pins. The 0.22 um left
+       between their halo and that of ``u_rpl0`` takes no row.
+   * - central area
+     - the core between the bays and below the FIFO column, with the PHY
+       pins on its south edge: the port and transmit registers by those
+       pins, the assembler, tracker and replay control above them
+   * - ring node
+     - the north-east corner above ``u_rpl1``, beside the east pins
+
+The 81 west pins stand behind ``u_rpl0``, so their nets cross it above M4.
+Orientation, placement grid, halo and edge clearance follow the base
+grade's rules.
+
+Three plans were taken through global route, each with three placement
+seeds (run record of the derivative's floorplan trials). Where the FIFO
+macros keep the base grade's places, one stands 4.2 um in front of the top
+28 um of a replay pin edge, and 10 to 14% of the gcells in front of that
+edge ran over 80% of their routing capacity. The plan above was the only
+one with no such gcell in front of either edge in any seed. It met setup at
+SS after global route by 32.3 to 45.2 ps with 18.0 ps of hold at FF, and
+its trunk spread was 5 to 8 ps. On release 1.6's tree step its core_clk
+insertion read 331.0 to 357.1 ps at global route.
+
+The spare clusters follow the rules of Spare cells. The trial of this plan
+placed 24 clusters (480 cells), with every row place within 16.8 um of one.
+The final count is the one that the floorplan derives on the derivative's
+own layout.
+
 Power
 -----
 

@@ -521,3 +521,34 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers, drc pass
      - 17,587
      - ``release-1.6.rst``
+   * - ``fp_r2/north`` (seeds 2, 3 in ``seed2``, ``seed3``)
+     - ``69b833e``'s floorplan in the work tree, release 1.6's tree step
+     - global route, derivative plan ``north``, three placement seeds
+     - 59.6, 59.4, 25.1
+     - 0
+     - 15.2, 17.7, 18.0
+     - 0
+     -
+     - 17,587
+     - ``r2-floorplan-trials.rst``
+   * - ``fp_r2/diagonal`` (seeds 2, 3 in ``seed2``, ``seed3``)
+     - ``69b833e``'s floorplan in the work tree, release 1.6's tree step
+     - global route, derivative plan ``diagonal``, three placement seeds
+     - 32.4, 37.9, 43.5
+     - 0
+     - 18.0, 18.0, 18.0
+     - 0
+     -
+     - 17,587
+     - ``r2-floorplan-trials.rst``
+   * - ``fp_r2/diagonal_column`` (seeds 2, 3 in ``seed2``, ``seed3``)
+     - ``69b833e``'s floorplan in the work tree, release 1.6's tree step
+     - global route, derivative plan ``diagonal_column`` (chosen), three
+       placement seeds, and sign-off's early checks on the placed DEF
+     - 40.6, 45.2, 32.3
+     - 0
+     - 18.0, 18.0, 18.0
+     - 0
+     -
+     - 17,587
+     - ``r2-floorplan-trials.rst``
