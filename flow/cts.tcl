@@ -417,7 +417,12 @@ proc pad_arm {entries branch aim {ceiling 1e9}} {
   global pad_cells pad_count trunk_cells
   upvar #0 $entries arms
   set net [dict get $arms $branch]
-  set loads [loads_of $net]
+  set loads {}
+  foreach iterm [loads_of $net] {
+    if {![string match clk_sram_tap_* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
   set probe [lindex $loads 0]
   set before [expr {abs([arrival $probe] - $aim)}]
   lassign [centroid $loads] x y
@@ -442,13 +447,28 @@ proc pad_arm {entries branch aim {ceiling 1e9}} {
   return 0
 }
 
-# arms meet at the gates: the hub sized for the first gate, then each arm's last buffer, then pads
-best_size [[driver_of $spine] getInst] [[lindex [dict values $gates] 0] findITerm CLK] $gate_aim 1e9 \
-  [lrange $pad_cells 2 end]
+# arms meet at the gates: the hub sized for the latest gate, then each other arm's last buffer, then pads
+# The hub drives every arm, so it is sized for the longest one, whose buffers keep their full size, and
+# the shorter arms take pads up to it. Sized for a near gate, the hub had slowed the far response arm
+# of the base grade by 10 to 18 ps, and a small last buffer on a long arm grew 8 ps later at global route.
+set latest_gate [lindex [lsort -real -index 1 [lmap gate [dict values $gates] {
+  list $gate [arrival [$gate findITerm CLK]]
+}]] end 0]
+best_size [[driver_of $spine] getInst] [$latest_gate findITerm CLK] $gate_aim 1e9 \
+  [concat [lrange $pad_cells 2 end] $hub_cell]
+set trunk_aim [expr {min($gate_aim, [arrival [$latest_gate findITerm CLK]])}]
+puts [format "hub %s, sized for %s, arms aim at %.1f ps" [[[[driver_of $spine] getInst] getMaster] getName] \
+  [$latest_gate getName] $trunk_aim]
 dict for {region gate} $gates {
   set probe [$gate findITerm CLK]
-  best_size [[driver_of [dict get $arms $region]] getInst] $probe $gate_aim
-  while {[arrival $probe] < $gate_aim - $pad_tolerance && [pad_arm arms $region $gate_aim]} {}
+  if {$gate ne $latest_gate} {
+    set last [[driver_of [dict get $arms $region]] getInst]
+    set ceiling [expr {$trunk_aim + $pad_tolerance}]
+    best_size $last $probe $trunk_aim
+    while {[arrival $probe] < $trunk_aim - $pad_tolerance && [pad_arm arms $region $trunk_aim $ceiling]} {
+      best_size $last $probe $trunk_aim $ceiling
+    }
+  }
   puts [format "gate %-10s trunk arrival %.1f ps" $region [arrival $probe]]
 }
 detailed_placement
@@ -518,13 +538,108 @@ foreach gate [concat [dict values $gates] $local_gates] {
 }
 clock_tree_synthesis -clk_nets $clock_nets -no_gate_clones -distance_between_buffers $tree_reach
 
-# Each SRAM gate takes a short chain of buffers, or none, from the net of its own tree, below any
-# regional gate, whose arrival plus the chain and the gate comes nearest the mean latency of its
-# registers at the macro's pin, less a lead that helps its read paths and the hold of its inputs. The
-# best few estimates are built and timed.
+detailed_placement
+estimate_parasitics -placement
+show_spans "branches after the tree:"
+
+# SRAM taps
+# A gate's output that roots a branch with SRAM gates takes one tap beside it, before the pads, so that
+# the pads count its load and stay below it. The SRAM chains from that root hang on the tap. Chains
+# hung on the regional gate's own output had slowed its branch by 5 ps each.
+set sram_taps [dict create]
+set arm_ends [lmap net [dict values $arms] {$net getName}]
+
+proc sram_tap {net} {
+  global sram_taps block db macro_tap_cell
+  if {![dict exists $sram_taps [$net getName]]} {
+    set inst [odb::dbInst_create $block [$db findMaster $macro_tap_cell] clk_sram_tap_[dict size $sram_taps]]
+    move_to $inst {*}[pin_xy [driver_of $net]]
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $block [$inst getName]_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    dict set sram_taps [$net getName] [$inst findITerm Y]
+  }
+  return [dict get $sram_taps [$net getName]]
+}
+
+# a register or tree buffer on the net, whose delay tells what a chain costs the branch
+proc branch_load {net} {
+  global sram_gates
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {$inst ni $sram_gates && ![regexp {^clk_(macro|sram_tap)_} [$inst getName]]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc branch_root {net} {
+  global arm_ends
+  while {[$net getName] ni $arm_ends} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+foreach entry $macro_pins {
+  set root [branch_root [[lindex [dict get $net_flops [lindex $entry 1]] 0] getNet]]
+  set driver [driver_of $root]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    sram_tap $root
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The earliest branch of each clock that can take one gets a pad at its root, at most up to the latest
+# branch. Gated branches take theirs after the gate, so that the trunk arrivals stay level. A pad may
+# pass its aim by pad_slack only on mem_clk: on core_clk that would set the insertion delay.
+set entries $arms
+dict for {region gate} $gates {
+  dict set entries $region [[$gate findITerm GCLK] getNet]
+}
+set domains [list core_clk [concat free $regions] 0.0 mem_clk [concat mem [lmap gate $local_gates {$gate getName}]] $pad_slack]
+foreach {clock branches slack} $domains {
+  for {set round 0} {$round < 12} {incr round} {
+    set spans [branch_spans]
+    set top [tcl::mathfunc::max {*}[lmap branch $branches {lindex [dict get $spans $branch] 1}]]
+    set padded 0
+    foreach entry [lsort -real -index 1 [lmap branch $branches {list $branch [lindex [dict get $spans $branch] 0]}]] {
+      set branch [lindex $entry 0]
+      set shift [expr {$top - [lindex [dict get $spans $branch] 1]}]
+      if {$shift < $pad_tolerance} continue
+      set probe [branch_load [dict get $entries $branch]]
+      set aim [expr {[arrival $probe] + $shift}]
+      if {[pad_arm entries $branch $aim [expr {$aim + $slack}]]} {
+        set padded 1
+        break
+      }
+    }
+    if {!$padded} break
+  }
+}
+show_spans "branches balanced:"
+
+# SRAM clock pins
+# Each SRAM gate hangs, through a short chain of buffers or none, on a net of its registers' branch
+# between the tap at the branch's root and the leaves, where its pin comes nearest the registers' mean
+# latency less a lead that helps the read paths and the hold of the macro's inputs. The gates hang after
+# the pads, because a pad at a branch's root had carried the gates below it 40 to 50 ps past that aim.
+# The best few estimates are built and timed. One that keeps the SRAM line of the insertion budget
+# wins, then the one whose miss and delay added to the branch weigh least.
 set macro_count 0
 set macro_cells {}
 
+proc late_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+# The first buffer stands beside the driver, so that the branch above takes one input pin and no long
+# wire. Spread along the way, it had slowed a whole regional branch by up to 35 ps.
 proc macro_chain {pin driver count} {
   global block db macro_cell macro_count
   lassign [pin_xy $pin] x y
@@ -534,7 +649,7 @@ proc macro_chain {pin driver count} {
   for {set k 1} {$k <= $count} {incr k} {
     set inst [odb::dbInst_create $block [$db findMaster $macro_cell] clk_macro_[incr macro_count]]
     lappend chain $inst
-    move_to $inst [expr {$from_x + ($x - $from_x) * $k / $count}] [expr {$from_y + ($y - $from_y) * $k / $count}]
+    move_to $inst [expr {$from_x + ($x - $from_x) * ($k - 1) / $count}] [expr {$from_y + ($y - $from_y) * ($k - 1) / $count}]
     [$inst findITerm A] connect $net
     set net [odb::dbNet_create $block clk_macro_${macro_count}_out]
     $net setSigType CLOCK
@@ -561,25 +676,58 @@ proc chain_miss {chain probe aim} {
   return [expr {abs([arrival $probe] - $aim)}]
 }
 
+# late arrivals past the SRAM line, at the gate's input and at the pin
+proc sram_excess {pin probe} {
+  global sram_input_ceiling sram_pin_ceiling
+  return [expr {max(0.0, [late_arrival $pin] - $sram_input_ceiling, [late_arrival $probe] - $sram_pin_ceiling)}]
+}
+
+
+# excess past the SRAM line first, then the weighed miss
+proc ranks_before {rank other} {
+  foreach value $rank value_other $other {
+    if {$value < $value_other - 1e-6} {
+      return 1
+    }
+    if {$value > $value_other + 1e-6} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set macro_aims [dict create]
+foreach entry $macro_pins {
+  set name [lindex $entry 1]
+  set flops [dict get $net_flops $name]
+  dict set macro_aims $name [expr {[tcl::mathop::+ {*}[lmap iterm $flops {arrival $iterm}]] / [llength $flops] - $macro_lead}]
+}
+
 foreach entry $macro_pins {
   lassign $entry pin name
   set probe [macro_clock_pin [[[$pin getInst] findITerm GCLK] getNet]]
+  set aim [dict get $macro_aims $name]
   lassign [pin_xy $pin] x y
+
+  # nets from the leaves up to the root of the branch
   set candidates [dict create]
-  set total 0.0
   foreach iterm [dict get $net_flops $name] {
-    set total [expr {$total + [arrival $iterm]}]
     set net [$iterm getNet]
     while {![dict exists $candidates [$net getName]]} {
       set driver [driver_of $net]
-      set inst [$driver getInst]
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+      if {$driver eq ""} break
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        set tap [sram_tap $net]
+        dict set candidates [[$tap getNet] getName] $tap
+        break
+      }
       dict set candidates [$net getName] $driver
-      if {[string match clk_* [$inst getName]]} break
-      set net [[$inst findITerm A] getNet]
+      if {[$net getName] in $arm_ends || ![regexp {^(BUF|INV|HB)} $master]} break
+      set net [[[$driver getInst] findITerm A] getNet]
     }
   }
-  set aim [expr {$total / [llength [dict get $net_flops $name]] - $macro_lead}]
+
   set estimates {}
   dict for {net_name driver} $candidates {
     lassign [pin_xy $driver] driver_x driver_y
@@ -594,52 +742,41 @@ foreach entry $macro_pins {
   set best ""
   foreach estimate [lrange [lsort -real -index 0 $estimates] 0 [expr {$macro_tries - 1}]] {
     lassign $estimate - driver count
+    set sibling [branch_load [$driver getNet]]
+    set before [expr {$sibling eq "" ? 0.0 : [arrival $sibling]}]
     set chain [macro_chain $pin $driver $count]
     set miss [chain_miss $chain $probe $aim]
+    set slowed [expr {$sibling eq "" ? 0.0 : max(0.0, [arrival $sibling] - $before)}]
+    set rank [list [sram_excess $pin $probe] [expr {$miss + $macro_disturbance_weight * $slowed}]]
     macro_unchain $pin $chain
-    if {$best eq "" || $miss < $best_miss} {
-      lassign [list $driver $count $miss] best best_count best_miss
+    if {$best eq "" || [ranks_before $rank $best_rank]} {
+      lassign [list $driver $count $rank] best best_count best_rank
     }
   }
   set chain [macro_chain $pin $best $best_count]
   chain_miss $chain $probe $aim
   lappend macro_cells {*}$chain
-  puts [format "macro %-48s from %-28s %d buffers and its gate, %6.1f ps against %6.1f" \
-    [[$probe getInst] getName]/[[$probe getMTerm] getName] [[$best getNet] getName] $best_count [arrival $probe] $aim]
+  puts [format "macro %-44s from %-26s %d buffers, gate in %5.1f late, pin %5.1f (%5.1f late) against %5.1f" \
+    [[$probe getInst] getName]/[[$probe getMTerm] getName] [[$best getNet] getName] $best_count \
+    [late_arrival $pin] [arrival $probe] [late_arrival $probe] $aim]
+  if {[sram_excess $pin $probe] > 0.0} {
+    puts "macro [[$probe getInst] getName]: past the SRAM line by [format %.1f [sram_excess $pin $probe]] ps"
+  }
+}
+dict for {name tap} $sram_taps {
+  set inst [$tap getInst]
+  if {[llength [loads_of [$tap getNet]]]} {
+    lappend macro_cells $inst
+  } else {
+    set output [$tap getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
-show_spans "branches after the tree:"
-
-# The earliest branch of each clock that can take one gets a pad at its root, at most up to the latest
-# branch. Gated branches take theirs after the gate, so that the trunk arrivals stay level. A pad may
-# pass its aim by pad_slack only on mem_clk: on core_clk that would set the insertion delay.
-set entries $arms
-dict for {region gate} $gates {
-  dict set entries $region [[$gate findITerm GCLK] getNet]
-}
-set domains [list core_clk [concat free $regions] 0.0 mem_clk [concat mem [lmap gate $local_gates {$gate getName}]] $pad_slack]
-foreach {clock branches slack} $domains {
-  for {set round 0} {$round < 12} {incr round} {
-    set spans [branch_spans]
-    set top [tcl::mathfunc::max {*}[lmap branch $branches {lindex [dict get $spans $branch] 1}]]
-    set padded 0
-    foreach entry [lsort -real -index 1 [lmap branch $branches {list $branch [lindex [dict get $spans $branch] 0]}]] {
-      set branch [lindex $entry 0]
-      set shift [expr {$top - [lindex [dict get $spans $branch] 1]}]
-      if {$shift < $pad_tolerance} continue
-      set probe [lindex [loads_of [dict get $entries $branch]] 0]
-      set aim [expr {[arrival $probe] + $shift}]
-      if {[pad_arm entries $branch $aim [expr {$aim + $slack}]]} {
-        set padded 1
-        break
-      }
-    }
-    if {!$padded} break
-  }
-}
-show_spans "branches balanced:"
+show_spans "branches with the SRAM gates:"
 dict for {region gate} $gates {
   puts [format "gate %-10s trunk arrival %.1f ps" $region [arrival [$gate findITerm CLK]]]
 }

@@ -162,8 +162,6 @@ set tree_reach 90
 set macro_cell BUFx12f_ASAP7_75t_R
 set macro_tap_cell BUFx12f_ASAP7_75t_R
 set macro_reach 90.0
-# an SRAM gate hangs on a tree net with no buffer between only this close to the net's driver
-set macro_tap_reach 20.0
 set macro_stage 30.0
 set macro_lead 10.0
 set macro_tries 12

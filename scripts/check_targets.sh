@@ -37,7 +37,7 @@ target vt "$layout" "$python" scripts/check_vt.py "$layout"
 target size "$layout $start" "$python" scripts/check_size.py "$layout" --start "$start"
 target gating "$layout" "$python" scripts/check_gating.py "$layout"
 target power "$layout $idle $workload" "$python" scripts/check_power_ratio.py "$idle" "$workload" --layout "$layout" --grade "$grade"
-target clock "$clock" "$python" scripts/check_clock.py "$clock"
+target clock "$clock" "$python" scripts/check_clock.py "$clock" --grade "$grade"
 target leakage "$leakage" "$python" scripts/check_leakage.py "$leakage" --grade "$grade"
 target spares "$layout $floorplan $spare_map ${SPARES_USED:-}" "$python" scripts/check_spares.py "$layout" --start "$floorplan" \
   --map "$spare_map" ${SPARES_USED:+--used "$SPARES_USED"}

@@ -74,7 +74,7 @@ proc clock_branch {iterm} {
   return ungated
 }
 
-# register latencies by clock and branch; macros are no sinks of the tree
+# register latencies by clock and branch; SRAM clock pins are taken with the macro table
 set clock_times [dict create]
 set clock_branches [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -174,26 +174,11 @@ foreach key [lsort [dict keys $clock_branches]] {
 }
 puts $clock_file ""
 
-# domains
-puts $clock_file [format "%-10s %6s %10s %10s %8s %8s" clock flops insertion earliest skew "worst"]
-foreach clock [lsort [dict keys $clock_times]] {
-  lassign [clock_summary [dict get $clock_times $clock]] count low high mean spread
-  set worst [expr {$high - $low}]
-  puts $clock_file [format "%-10s %6d %10.1f %10.1f %8.1f %8.1f" $clock $count $high $low $spread $worst]
-  if {$high > [dict get $clock_limits insertion]} {
-    lappend clock_faults [format "%s insertion %.1f ps" $clock $high]
-  }
-  if {$spread > [dict get $clock_limits skew]} {
-    lappend clock_faults [format "%s skew %.1f ps" $clock $spread]
-  }
-}
-puts $clock_file "skew is the spread of the latencies, worst is the latest late less the earliest early"
-puts $clock_file ""
-
 # macros and the gate beside each clock pin
 set macro_clock_pins {}
-puts $clock_file [format "%-48s %-10s %13s %-50s %7s %7s %9s %9s" "macro clock pin" clock arrival gate "gate um" slew \
-  "ENA setup" "ENA hold"]
+set macro_late [dict create]
+puts $clock_file [format "%-48s %-10s %13s %-50s %13s %6s %7s %7s %9s %9s" "macro clock pin" clock arrival gate "gate in" \
+  "gate" "gate um" slew "ENA setup" "ENA hold"]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -210,17 +195,23 @@ foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [ge
     continue
   }
   lassign $edge clock early late
+  dict lappend macro_late $clock [list $late [get_full_name $pin]]
 
   # the pin's own gate drives its net and nothing else
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   set driver [clock_driver $net]
   set gate "-"
+  set gate_in "-"
+  set delay "-"
   set distance "-"
   set setup "-"
   set hold "-"
   if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 2} {
     set gate [[$driver getInst] getName]
+    lassign [clock_edge [get_pins $gate/CLK]] - input_early input_late
+    set gate_in [format "%.1f:%.1f" $input_early $input_late]
+    set delay [format "%.1f" [expr {($early + $late - $input_early - $input_late) / 2.0}]]
     lassign [$driver getAvgXY] - gate_x gate_y
     lassign [$iterm getAvgXY] - pin_x pin_y
     set distance [format "%.1f" [ord::dbu_to_microns [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]]]
@@ -230,9 +221,41 @@ foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [ge
     lappend clock_faults "[get_full_name $pin] has no clock gate of its own"
   }
   set slew [format "%.1f" [get_property $pin slew_max]]
-  puts $clock_file [format "%-48s %-10s %6.1f:%6.1f %-50s %7s %7s %9s %9s" [get_full_name $pin] $clock $early $late \
-    $gate $distance $slew $setup $hold]
+  puts $clock_file [format "%-48s %-10s %6.1f:%6.1f %-50s %13s %6s %7s %7s %9s %9s" [get_full_name $pin] $clock $early $late \
+    $gate $gate_in $delay $distance $slew $setup $hold]
 }
+puts $clock_file "gate in is the arrival at the gate's clock pin, gate its delay between the midpoints"
+puts $clock_file ""
+
+# domains
+# SRAM clock pins are sinks of their clock, so the insertion delay is the later of the latest register
+# and the latest SRAM pin, both at their late arrival.
+puts $clock_file [format "%-10s %6s %10s %10s %10s %10s %8s %8s" clock flops registers sram insertion earliest skew "worst"]
+foreach clock [lsort [dict keys $clock_times]] {
+  lassign [clock_summary [dict get $clock_times $clock]] count low high mean spread
+  set sram "-"
+  set insertion $high
+  set latest_sram ""
+  if {[dict exists $macro_late $clock]} {
+    lassign [lindex [lsort -real -index 0 [dict get $macro_late $clock]] end] sram_late latest_sram
+    set sram [format "%.1f" $sram_late]
+    set insertion [expr {max($high, $sram_late)}]
+  }
+  set worst [expr {$insertion - $low}]
+  puts $clock_file [format "%-10s %6d %10.1f %10s %10.1f %10.1f %8.1f %8.1f" $clock $count $high $sram $insertion $low $spread $worst]
+  if {$insertion > [dict get $clock_limits insertion]} {
+    if {$insertion > $high} {
+      lappend clock_faults [format "%s insertion %.1f ps at SRAM pin %s" $clock $insertion $latest_sram]
+    } else {
+      lappend clock_faults [format "%s insertion %.1f ps" $clock $insertion]
+    }
+  }
+  if {$spread > [dict get $clock_limits skew]} {
+    lappend clock_faults [format "%s skew %.1f ps" $clock $spread]
+  }
+}
+puts $clock_file "registers and sram are the latest late arrivals at each, insertion the later of the two"
+puts $clock_file "skew is the spread of the register latencies, worst is the insertion less the earliest early arrival"
 puts $clock_file ""
 
 # share of core_clk flops behind a regional gate

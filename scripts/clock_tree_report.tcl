@@ -245,6 +245,7 @@ puts $report "a branch starts at its gate, or where the paths to its sinks part"
 puts $report "skew is the spread of the register latencies, each midway between early and late"
 puts $report "leaf is the latest register's late arrival less the late arrival at the start of its branch"
 puts $report "levels count buffers from the start of a branch, and from the port for a domain"
+puts $report "a domain's insertion is its latest late arrival at a register or an SRAM clock pin"
 puts $report ""
 
 set format "%-8s %-9s %-34s %13s %6s %6s %6s %5s %6s %6s %9s %9s %9s %9s %6s"
@@ -273,8 +274,8 @@ if {[llength $trunk_mids]} {
 puts $report ""
 
 # domains, from the port through every gate
-set format "%-8s %5s %6s %5s %6s %9s %9s %9s %9s %6s"
-puts $report [format $format clock regs macros bufs levels "reg first" "reg last" "mac first" "mac last" skew]
+set format "%-8s %5s %6s %5s %6s %9s %9s %9s %9s %9s %6s"
+puts $report [format $format clock regs macros bufs levels "reg first" "reg last" "mac first" "mac last" insertion skew]
 foreach clock $clocks {
   set port [$block findBTerm $clock]
   if {$port eq "NULL"} {
@@ -305,8 +306,10 @@ foreach clock $clocks {
   }
   lassign [span $registers] register_first register_last skew
   lassign [span $macros] macro_first macro_last
+  set insertion [expr {$macro_last eq "-" ? $register_last : max($register_last, $macro_last)}]
   puts $report [format $format $clock [llength $registers] [llength $macros] $buffers \
-    "[tcl::mathfunc::min {*}$levels]-[tcl::mathfunc::max {*}$levels]" $register_first $register_last $macro_first $macro_last $skew]
+    "[tcl::mathfunc::min {*}$levels]-[tcl::mathfunc::max {*}$levels]" $register_first $register_last $macro_first $macro_last \
+    [format %.1f $insertion] $skew]
 }
 close $report
 

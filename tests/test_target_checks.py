@@ -205,22 +205,58 @@ def test_power_on_another_layout_fails():
 def test_clock_bad_report_fails():
     result = run("check_clock.py", CASES / "clock_bad.rpt")
     assert_missed(result, "core_clk skew 95.5 ps", "ring_clk insertion 362.4 ps",
+                  "core_clk insertion 366.7 ps at u_fifo_ram.u_fifo3/rclk",
                   "trunk arrival at u_gate_assembly.u_icg 112.0 ps", "trunk arrival spread 48.1 ps",
                   "gate beside u_fifo_ram.u_fifo0/rclk no gate of its own",
                   "gate beside u_response_queue.u_header_ram.u_hdr_lo/clk u_response_queue.u_header_ram.u_gate_lo.u_icg at 14.2 um")
-    assert len(misses(result)) == 6
+    assert len(misses(result)) == 7
 
 
-def test_clock_passes_within_limits(tmp_path):
+def passing_clock_report():
     text = (CASES / "clock_bad.rpt").read_text()
     text = text.replace("261.2     95.5", "261.2     75.5").replace("362.4", "332.4")
     text = text.replace("105.1:119.0", "121.1:140.9").replace("150.1:170.3", "122.6:142.7")
-    text = text.replace("366.5 -" + " " * 56 + "-", "366.5 u_fifo_ram.u_gate_read0.u_icg" + " " * 27 + "3.1")
+    fifo0 = "%-48s %-10s %6.1f:%6.1f %-50s %13s %6s %7s %7s %9s %9s\n" % (
+        "u_fifo_ram.u_fifo0/rclk", "core_clk", 312.3, 366.5, "u_fifo_ram.u_gate_read0.u_icg", "260.3:308.5", "55.0", "3.1",
+        "24.6", "212.4", "301.7")
+    text = "".join(fifo0 if line.startswith("u_fifo_ram.u_fifo0/rclk") else line for line in text.splitlines(keepends=True))
     text = text.replace("   14.2 ", "    4.2 ")
-    (tmp_path / "clock.rpt").write_text(text)
+    for late, early in (("366.5", "312.3"), ("363.7", "309.8"), ("366.7", "312.4"), ("362.8", "311.9")):
+        text = text.replace(f"{early}: {late}", f"{float(early) - 20:.1f}: {float(late) - 30:.1f}")
+    return text.replace("328.3      366.7      366.7      261.2     75.5    105.5",
+                        "328.3      338.7      338.7      261.2     75.5     77.5")
+
+
+def test_clock_passes_within_limits(tmp_path):
+    (tmp_path / "clock.rpt").write_text(passing_clock_report())
     result = run("check_clock.py", tmp_path / "clock.rpt")
     assert result.returncode == 0, result.stdout
     assert "ok   trunk arrival spread 4.2 ps" in result.stdout
+    assert "ok   core_clk insertion 338.7 ps at u_fifo_ram.u_fifo1/rclk" in result.stdout
+
+
+# Release 1.6's base grade: every register within 350 ps, the header macros' clock pins 7.5 ps past it.
+def test_clock_late_sram_pin_fails():
+    result = run("check_clock.py", CASES / "clock_sram_late.rpt")
+    assert_missed(result, "core_clk insertion 357.5 ps at u_response_queue.u_header_ram.u_hdr_lo/clk")
+    assert len(misses(result)) == 1
+
+
+def test_clock_sram_pin_left_out_of_the_insertion_fails(tmp_path):
+    text = (CASES / "clock_sram_late.rpt").read_text()
+    text = text.replace("346.6      357.5      357.5", "346.6      346.6      346.6")
+    (tmp_path / "clock.rpt").write_text(text)
+    assert_unreadable(run("check_clock.py", tmp_path / "clock.rpt"))
+    text = (CASES / "clock_sram_late.rpt").read_text().replace("346.6      357.5      357.5", "346.6      357.5      346.6")
+    (tmp_path / "clock.rpt").write_text(text)
+    assert_unreadable(run("check_clock.py", tmp_path / "clock.rpt"))
+
+
+def test_clock_pin_count_follows_the_configuration(tmp_path):
+    (tmp_path / "clock.rpt").write_text(passing_clock_report())
+    assert_missed(run("check_clock.py", tmp_path / "clock.rpt", "--grade", "ufp_r2"), "SRAM clock pins 14")
+    result = run("check_clock.py", tmp_path / "clock.rpt", "--grade", "ufp_7200")
+    assert result.returncode == 0, result.stdout
 
 
 def test_clock_missing_gate_fails(tmp_path):
