@@ -1,4 +1,7 @@
-include = ["signoff/ufp_r2.limits.toml", "signoff/ufp_settings.toml", "signoff/ufp_replay_256x256.toml"]
+# The footprint, the frozen check's start, holds the two grades' four 256x128 replay macros, so their
+# views are read too; no instance of them is placed in the derivative.
+include = ["signoff/ufp_r2.limits.toml", "signoff/ufp_settings.toml", "signoff/ufp_replay_256x256.toml",
+  "signoff/ufp_replay_256x128.toml"]
 design = "design_r2.json"
 
 # The derivative with the replay buffer in two 256x256 macros: the base grade's clocks, ports and
