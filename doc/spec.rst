@@ -416,6 +416,12 @@ core_clk flops sit behind a regional gate.
      - 165 ps
    * - total, limit 350 ps
      - 340 ps
+   * - SRAM gate input, late
+     - 285 ps
+   * - SRAM gate (ICGx5, low threshold)
+     - 60 ps
+   * - SRAM clock pin, late, limit 350 ps
+     - 345 ps
 
 Each gate's enable flop is a leaf of the ungated branch, placed beside its
 gate and driving nothing else. Because the gate's clock arrives early, about
@@ -428,14 +434,18 @@ register has a local clock gate on its accept enable.
 
 Each SRAM clock pin has a gate of its own (ICGx5, low threshold), placed in
 the free row place nearest the pin and held there, at most 10 um from it.
-The gate is the last stage above its macro: the tree step hangs the gate's
-clock pin on the leaf tree of the macro's branch, on a chain of buffers or
-none, so that the macro's clock arrives near the mean latency of its
-registers less a lead of 10 ps. The gate's enable is the macro's own access
-enable, which has more than 90 ps to spare at the gate at the slow corner in
-the base grade's layout. The DDR5-7200 grade's core_clk period is shorter
-by more than that margin, so the grade's trial times these enables with
-the other paths.
+The gate is the last stage above its macro. Below a regional gate, one
+buffer beside the gate's output taps the branch for its SRAM gates before
+the branch is padded, and after the pads the tree step hangs each SRAM gate,
+through a chain of buffers or none, on a net of the branch between that tap
+and the leaves, so that the macro's clock arrives near the mean latency of
+its registers less a lead of 10 ps, within the SRAM lines of the insertion
+budget. SRAM clock pins count in their domain's insertion delay at their
+late arrival. Until release 1.6 the gates hung below the whole leaf tree and
+below the pads, and the base grade's header, replay and FIFO read pins
+arrived at 356 to 357.5 ps (design review, R7-3). The gate's enable is the
+macro's own access enable, which the earlier gate clock shortens; the
+timing of the enables at the slow corner is in the clock tree page.
 
 Floorplan
 ---------

@@ -191,7 +191,10 @@ set port_hold_share 0.4
 # The flow's extraction read hold 1.5 to 3 ps better than sign-off's on the same routed layouts, so
 # the hold margin is wider than that.
 set eco_hold_margin 5.0
-set eco_setup_margin 20.0
+# Recovery holds 25 ps of setup and routes again. An end that enters it under 25 ps can lose a little to
+# the new wires with no change of recovery's to blame, which stops that stage (DDR5-7200 at 20.3 ps after
+# this stage), so the repair here reaches past that margin.
+set eco_setup_margin 30.0
 set eco_rounds 3
 
 # recovery
