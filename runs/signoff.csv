@@ -91,3 +91,26 @@ ufp_eco2,setup_slack_ns,0.03607
 ufp_eco2,synth_cells,28631
 ufp_eco2,timed_endpoints,28402
 ufp_eco2,wire_length_um,272175
+ufp_r2,bench_idle_end_ns,3352
+ufp_r2,bench_idle_start_ns,352
+ufp_r2,bench_isolated_mean_cycles,13.9
+ufp_r2,bench_isolated_worst_cycles,14.3
+ufp_r2,bench_peak_unreleased_flits,30
+ufp_r2,bench_port_beats_per_kcycle,1000
+ufp_r2,bench_read_beats_per_kcycle,1000
+ufp_r2,bench_steady_end_ns,11364
+ufp_r2,bench_steady_start_ns,1952
+ufp_r2,cell_area_um2,5421
+ufp_r2,core_area_um2,17586.5
+ufp_r2,core_aspect_ratio,1.50025
+ufp_r2,die_area_um2,18774.6
+ufp_r2,excepted_endpoints,916
+ufp_r2,exceptions,12
+ufp_r2,hold_slack_ns,0.013834
+ufp_r2,max_delays_ns,10.9412
+ufp_r2,period_ns,0.94118
+ufp_r2,power_mw,75.8912
+ufp_r2,setup_slack_ns,0.029727
+ufp_r2,synth_cells,30177
+ufp_r2,timed_endpoints,29830
+ufp_r2,wire_length_um,263466
