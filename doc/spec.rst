@@ -759,7 +759,12 @@ Targets
 
 These are the targets of the base grade's layout. The DDR5-7200 grade has
 the same targets but for its power, idle power and leakage goals (Speed
-grades).
+grades). The derivative has the base grade's targets on its twelve SRAM
+clock pins, but for its power goal. Its two 256x256 replay macros take the
+place of four 256x128 ones, which drops two replay clock pins (1.43 mW each
+at the typical corner with their gates) and the leakage of two macros (0.13
+mW each), so its power on the sustained workload must be at most 76.9 mW.
+Each SRAM clock pin counts in its domain's insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -781,7 +786,7 @@ grades).
      - within 25 um of every row place, none changed after the floorplan
    * - SLVT cells
      - at most 32%
-   * - insertion delay per domain
+   * - insertion delay per domain, SRAM clock pins included
      - at most 350 ps
    * - skew per domain
      - at most 80 ps
@@ -792,7 +797,7 @@ grades).
    * - idle standard-cell power
      - at most 18% of full load
    * - power, typical corner, sustained workload
-     - at most 80.0 mW
+     - at most 80.0 mW (derivative 76.9 mW)
    * - idle power of the whole block, slow corner
      - at most 5.7 mW
    * - standard-cell leakage after recovery, slow corner
