@@ -7,7 +7,7 @@ SRAM_NETLIST ?= $(BUILD)/8_final.v
 SRAM_VIEWS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SIGNOFF_POWER_DIR ?= $(BUILD)/signoff/full
 BREAKDOWN_DEF ?= $(BUILD)/8_final.def
-POWER_LIMITS ?= signoff/ufp.limits.toml
+POWER_LIMITS ?= signoff/$(GRADE).limits.toml
 BREAKDOWN_FILES = $(SIGNOFF_POWER_DIR)/report.json $(SIGNOFF_POWER_DIR)/power/instances.tsv $(BREAKDOWN_DEF)
 
 define named_stamp
