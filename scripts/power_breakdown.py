@@ -70,8 +70,11 @@ def read_instances(path):
                 values = [float(fields[index]) for index in at[2:]]
             except ValueError:
                 raise Unreadable(f"{path}:{number}: not a number: {line.strip()}")
-            if not all(math.isfinite(value) and value >= 0 for value in values):
-                raise Unreadable(f"{path}:{number}: power not finite and positive: {line.strip()}")
+            # Liberty's internal power tables may go below zero on some arcs, so only the other parts
+            # must be positive (an AND2x2 of the DDR5-7200 layout read -5.9e-14 W)
+            if not all(math.isfinite(value) for value in values) or min(values[1:]) < 0:
+                raise Unreadable(f"{path}:{number}: power not finite, or a part other than internal "
+                                 f"below zero: {line.strip()}")
             if not close(sum(values[:3]), values[3]) and values[3] > 1e-15:
                 raise Unreadable(f"{path}:{number}: parts of {instance} add up to {sum(values[:3]):.6g} W, "
                                  f"not to its total {values[3]:.6g} W")

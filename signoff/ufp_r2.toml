@@ -33,7 +33,7 @@ files = ["tb/ufp_tb_pkg.sv", "tests/restart/ufp_restart_tb.sv"]
 plusargs = ["+reset=mem", "+reset=core"]
 
 # power on the sustained workload at the typical corner: the base budget less two replay clock pins and
-# two macros' leakage (specification, Derivative with two replay macros)
+# two macros' leakage (specification, Targets)
 [[goal]]
 figure = "power_mw"
 max = 76.9

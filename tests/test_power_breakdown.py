@@ -103,6 +103,22 @@ def test_breakdown_parts_not_adding_up_fail(tmp_path):
     assert_fails(breakdown(folder), "add up")
 
 
+def test_breakdown_negative_internal_power_is_read(tmp_path):
+    folder = signoff_copy(tmp_path)
+    table = folder / "power" / "instances.tsv"
+    row = "FILLER_1\tFILLER_ASAP7_75t_R\t0.0\t0.0\t0.0\t0.0\n"
+    assert row in table.read_text()
+    table.write_text(table.read_text().replace(row, "FILLER_1\tFILLER_ASAP7_75t_R\t-1.0e-14\t0.0\t1.0e-14\t0.0\n"))
+    assert breakdown(folder).returncode == 0
+
+
+def test_breakdown_negative_leakage_fails(tmp_path):
+    folder = signoff_copy(tmp_path)
+    table = folder / "power" / "instances.tsv"
+    table.write_text(table.read_text().replace("\t3.0e-6\t7.3e-5\n", "\t-3.0e-6\t6.7e-5\n"))
+    assert_fails(breakdown(folder), "below zero")
+
+
 def test_breakdown_row_not_adding_up_fails(tmp_path):
     folder = signoff_copy(tmp_path)
     table = folder / "power" / "instances.tsv"
