@@ -1,47 +1,63 @@
 Portalegre-UFP integration notes
 ================================
 
-``ufp`` is delivered as one hardened block: a flat ASAP7 layout with ten
-SRAM macros, three asynchronous clocks and two modes, functional (``func``)
-and scan shift (``shift``). Behaviour at the ports is defined in the
-interface page, and the plan behind the figures is in the specification.
+``ufp`` is delivered as one hardened block: a flat ASAP7 layout with SRAM
+macros, three asynchronous clocks and two modes, functional (``func``) and
+scan shift (``shift``). Behaviour at the ports is defined in the interface
+page, and the plan behind the figures is in the specification.
 
-The block is built from one RTL for two speed grades, the DDR5-6400 base
-part (``ufp``) and DDR5-7200 (``ufp_7200``), whose core_clk and mem_clk are
-9/8 as fast (Clocks). From release 1.6 on both grades are laid out, on one
-footprint. The die, core, rows, macro places and pins are taken from
-release 1.5's final layout and are the same in both grades, and each
-grade's sign-off proves its ports, pins, pin order and outline against that
-footprint. A chip therefore reserves one place for the block and can take
-either grade's abstract there. The grades differ in their periods and in
-their cells and wires, and so in their constraints, netlists, GDS,
-parasitics, timing models and power.
+From release 1.7 the block comes in three configurations. The DDR5-6400
+base part (``ufp``) and DDR5-7200 (``ufp_7200``) are built from one RTL, and
+in DDR5-7200 core_clk and mem_clk are 9/8 as fast (Clocks). The derivative
+(``ufp_r2``) runs at the base grade's clocks and holds its replay buffer in
+two ``fakeram7_256x256`` macros in place of four ``fakeram_256x128``, so it
+has eight SRAM macros where the grades have ten. Its RTL differs from the
+grades' only in the replay memory wrapper (microarchitecture page, Replay
+memory of the derivative), and no rule of the interface page changes.
 
-Release 1.6 changes the RTL in one place. The response queue has two refill
-entries behind its eight head entries, so it holds up to 10 headers in flops
-(interface page, Response headers and credits, and the run record of the
-header prefetch refill). Both grades are laid out by release 1.3's flow
-with the changes that the DDR5-7200 closure made to it (run record of the
-DDR5-7200 closure), and each layout passed sign-off with its own
-configuration.
+All three are laid out on one footprint (``floorplan/ufp_footprint.def``),
+written from release 1.5's final layout. Each configuration takes its die,
+core and pins from it, and its sign-off proves its ports, pins, pin order
+and outline against it. The grades also take the footprint's rows and
+macro places. The derivative cuts its own rows around its own macro plan,
+because its replay macros have another shape. A chip therefore reserves one
+place for the block and can take any of the three abstracts there, and one
+chip floorplan serves a part of either speed grade or one with the
+derivative's memory. The configurations differ in their cells and wires,
+and so in their netlists, GDS, parasitics, timing models and power. The
+grades also differ in their periods, and the derivative in its macros and
+macro plan.
 
-Figures that name build ``v16`` (DDR5-6400) or ``v16_7200`` (DDR5-7200) are
-release 1.6's and were read from those builds of commit ``3353ae0``.
-Release 1.5 laid out the DDR5-6400 grade alone. Its figures, from build
-``ufp`` of commit ``149a7b6`` (run record of release 1.5), are given beside
-them where the comparison is of use.
+Release 1.7 leaves the grades' RTL as in release 1.6 and changes the clock
+tree of all three. Every SRAM clock gate below a regional gate now hangs
+higher in its branch, within the SRAM lines of the insertion budget
+(specification, Clock plan), and an SRAM clock pin counts in its domain's
+insertion delay at its late arrival. The flow's ECO step now repairs setup
+to 30 ps. All three configurations were laid out by one run of the flow,
+and each passed sign-off with its own configuration. In the first run the
+derivative failed only its record check, which had no recorded figures for
+it yet. Its figures were then recorded, and the release run rebuilt the
+three layouts equal and passed sign-off at the release bars (run record of
+release 1.7).
+
+Figures that name build ``ufp``, ``ufp_7200`` or ``ufp_r2`` are release
+1.7's, from those builds of the release run of ``5f3a759`` (run record of
+release 1.7). Release 1.6's figures, from builds ``v16`` (DDR5-6400) and
+``v16_7200`` (DDR5-7200) of commit ``3353ae0``, are given where the
+comparison is of use.
 
 Views
 -----
 
-``make handoff`` writes the views of the grade that make builds
+``make handoff`` writes the views of the configuration that make builds
 (``DESIGN``) to ``$(BUILD)/handoff/`` and reads each one back before it
-passes. They are views of that grade's final stage (``8_final``): its
-database, GDS and netlist. The functional SDC view and both reports are
-written from that grade's functional constraints. The DDR5-7200 grade's
-constraints (``constraints/ufp_7200_func.sdc``) differ from the base grade's
-only in the periods of core_clk and mem_clk. Both grades' views have the same file
-names, so each grade's set is kept in a folder of its own.
+passes. They are views of that configuration's final stage (``8_final``):
+its database, GDS and netlist. The functional SDC view and both reports
+are written from its functional constraints. The DDR5-7200 grade's
+constraints (``constraints/ufp_7200_func.sdc``) differ from the base
+grade's only in the periods of core_clk and mem_clk, and the derivative
+uses the base grade's. Every configuration's views have the same file
+names, so each set is kept in a folder of its own.
 
 .. list-table::
    :header-rows: 1
@@ -85,20 +101,24 @@ abstract. A functional SDC with ``tests/cases/handoff_bad.sdc`` appended,
 which names a port that the block lacks, fails it with ``handoff_check: a
 constraint matches nothing``.
 
-Every view of both grades was read back. Every loaded net is annotated in
-each SPEF file of both grades.
+Every view of the three configurations was read back, and every loaded net
+is annotated in each of their SPEF files.
 
 .. list-table:: Views read back
    :header-rows: 1
 
    * - Figure
-     - DDR5-6400 (``v16``)
-     - DDR5-7200 (``v16_7200``)
-     - Release 1.5 (``ufp``)
+     - DDR5-6400 (``ufp``)
+     - DDR5-7200 (``ufp_7200``)
+     - Derivative (``ufp_r2``)
    * - netlist instances
-     - 38,033
-     - 37,601
-     - 36,555
+     - 37,636
+     - 37,953
+     - 37,164
+   * - SRAM macros in the netlist
+     - 10
+     - 10
+     - 8
    * - netlist ports, abstract signal pins
      - 757, 757
      - 757, 757
@@ -116,9 +136,16 @@ each SPEF file of both grades.
      - ``ufp``, 166.752 by 112.590 um
      - ``ufp``, 166.752 by 112.590 um
 
-The abstracts of the two grades are equal byte for byte, and equal to the
-abstract written from release 1.5's layout (build ``ho``). The block's
-size, pins and blockages in a chip are therefore the same for either grade.
+The abstracts of the three configurations are equal byte for byte, so the
+block's size, pins and blockages in a chip are the same whichever is
+placed. The other views differ. The derivative's netlist instantiates
+``u_replay.u_ram.u_rpl0`` and ``u_rpl1`` as ``fakeram7_256x256`` where the
+grades have ``u_rpl0`` to ``u_rpl3`` as ``fakeram_256x128``, and its GDS
+holds the 256x256 macros as empty cells. A chip that reads the derivative's
+netlist flat (for gate-level simulation or flat timing) must therefore load
+the kit's ``fakeram7_256x256`` views in place of ``fakeram_256x128``. Its
+timing models, parasitics and resolved constraints are those of its own
+layout.
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -129,12 +156,12 @@ each reset pin, enters its domain through a two-flop synchronizer, a
 (``stages[0]`` and ``stages[1]``).
 ``ufp_sync_resolution.rpt`` gives for each bit the setup slack at the slow
 corner from the first flop's clock pin to the second flop's D, with the
-grade's functional constraints, propagated clocks and the SS parasitics of
-the hand-off. This slack is the time that the first flop has to resolve a
-metastable state beyond its own clock-to-output delay. The report has one
-line for each synchronizer, with its clock, period, bit count and least
-slack, sorted by slack, and a summary line. The kit gives no metastability
-constants, so no failure rate is derived from these times.
+configuration's functional constraints, propagated clocks and the SS
+parasitics of the hand-off. This slack is the time that the first flop has
+to resolve a metastable state beyond its own clock-to-output delay. The
+report has one line for each synchronizer, with its clock, period, bit
+count and least slack, sorted by slack, and a summary line. The kit gives
+no metastability constants, so no failure rate is derived from these times.
 
 The pairs are found by their register names in the final netlist. The
 report fails when it finds no pair, when a first stage has no single
@@ -145,88 +172,124 @@ stages``, and the functional constraints with that synchronizer's second
 stage cut (``tests/cases/sync_unconstrained.sdc``) fail with
 ``u_ring_node.u_sync.meta[0] to u_ring_node.u_sync.q[0]: unconstrained``.
 
-Each grade's report is written from its own layout and periods. In both
-grades all 38 first stages in 13 synchronizers were paired, and every pair
-is constrained. Release 1.5's figures are from its layout (build ``ufp``),
-read into build ``ho`` by ``make handoff BUILD=build/ho
-HANDOFF_DB=build/ufp/8_final.odb HANDOFF_GDS=build/ufp/8_final.gds
-HANDOFF_NETLIST=build/ufp/8_final.v FLOW_THREADS=4``.
+Each configuration's report is written from its own layout and periods. In
+all three, all 38 first stages in 13 synchronizers were paired, and every
+pair is constrained.
 
 .. list-table:: Least synchronizer slack at the slow corner
    :header-rows: 1
 
    * - Clock
      - Synchronizers, bits
-     - DDR5-6400 (``v16``)
-     - DDR5-7200 (``v16_7200``)
-     - Release 1.5 (``ufp``)
+     - DDR5-6400 (``ufp``)
+     - DDR5-7200 (``ufp_7200``)
+     - Derivative (``ufp_r2``)
    * - core_clk
      - 6, 15
-     - 736.8 ps at ``u_ring_reset_core_sync``
-     - 637.5 ps at ``u_config_sync.u_sync``
-     - 742.2 ps at ``u_ingress_core.u_sync_mem_reset``
+     - 736.4 ps at ``u_ring_reset_core_sync``
+     - 636.8 ps at ``u_config_sync.u_sync``
+     - 742.8 ps at ``u_ring_reset_core_sync``
    * - mem_clk
      - 5, 19
-     - 1,003.5 ps at ``u_ingress_mem.u_sync_read``
-     - 901.8 ps at ``u_ingress_mem.u_sync_ready``
-     - 1,058.0 ps at ``u_ingress_mem.u_sync_read``
+     - 1,001.6 ps at ``u_ingress_mem.u_sync_read``
+     - 902.7 ps at ``u_ingress_mem.u_sync_ready``
+     - 1,042.9 ps at ``u_ingress_mem.u_sync_ready``
    * - ring_clk
      - 2, 4
-     - 9,813.4 ps at ``u_ring_node.u_sync``
-     - 9,799.9 ps at ``u_ring_node.u_sync``
-     - 9,810.1 ps at ``u_ring_node.u_sync``
+     - 9,813.2 ps at ``u_ring_node.u_sync``
+     - 9,800.1 ps at ``u_ring_node.u_sync``
+     - 9,816.4 ps at ``u_ring_node.u_sync``
 
-The periods of each grade are in the table of Clocks. The DDR5-7200
+The periods of each configuration are in the table of Clocks. The DDR5-7200
 grade's core_clk period is 104.6 ps shorter than the base grade's, and its
-least core_clk slack is 99.3 ps lower.
+least core_clk slack is 99.6 ps lower.
 
 .. list-table:: Reset synchronizers, slack at the slow corner
    :header-rows: 1
 
    * - Synchronizer
-     - DDR5-6400 (``v16``)
-     - DDR5-7200 (``v16_7200``)
-     - Release 1.5 (``ufp``)
+     - DDR5-6400 (``ufp``)
+     - DDR5-7200 (``ufp_7200``)
+     - Derivative (``ufp_r2``)
    * - ``u_core_reset_sync``
-     - 740.0 ps
-     - 672.4 ps
-     - 769.0 ps
+     - 746.2 ps
+     - 672.7 ps
+     - 753.0 ps
    * - ``u_ring_reset_core_sync``
-     - 736.8 ps
-     - 673.5 ps
-     - 776.6 ps
+     - 736.4 ps
+     - 673.4 ps
+     - 742.8 ps
    * - ``u_mem_reset_sync``
+     - 1,087.3 ps
+     - 946.3 ps
      - 1,087.2 ps
-     - 946.0 ps
-     - 1,079.9 ps
    * - ``u_ring_reset_sync``
      - 9,837.9 ps
      - 9,837.7 ps
-     - 9,834.9 ps
+     - 9,836.8 ps
 
 Outline and pins
 ----------------
 
 The core is 162.43 by 108.27 um inside a 2.16 um margin, which makes the
-block 166.75 by 112.59 um (18,775 um\ :sup:`2`) in both grades, as from
-release 1.3 on (179.01 by 120.69 um in releases 1.0 to 1.2). Its origin is
-the lower left corner of the die. The replay macros lie flush with the
-south edge at the corners, the FIFO macros flush with the north edge in two
-pairs beside the tops of the inner replay macros, and the header macros in
-the north-west corner. The macros stand where they stood in release 1.3.
+block 166.75 by 112.59 um (18,775 um\ :sup:`2`) in every configuration, as
+from release 1.3 on (179.01 by 120.69 um in releases 1.0 to 1.2). Its
+origin is the lower left corner of the die.
 
-Both grades take their die, rows, macro places and pins from the footprint
-(``floorplan/ufp_footprint.def``), which was written from release 1.5's
-final layout. The pins therefore stand at the same places and on the same
-layers in both grades and in release 1.5. The pin section of the final
-layout of ``v16``, of ``v16_7200`` and of release 1.5 (``ufp``) is the same
-byte for byte, supply pins included. Sign-off's frozen check found no
-change of port, pin, pin order or outline against the footprint in either
-grade. Release 1.5 had placed its pins anew along release 1.3's edges, so a
-chip built around release 1.3's abstract must take the pin places from a
-later one. The spans below are the footprint's.
+In both grades the replay macros lie flush with the south edge at the
+corners, the FIFO macros flush with the north edge in two pairs beside the
+tops of the inner replay macros, and the header macros in the north-west
+corner. The macros stand where they stood in release 1.3.
 
-.. list-table:: Pins of both grades
+The derivative's 256x256 replay macros (33.25 by 84 um, each with its pins
+on one 84 um edge) fit the core's height only flush with its north or
+south edge, and the frozen PHY and read-data pins leave room for them only
+in the north-west, north-east and south-east corners (specification,
+Floorplan of the derivative). Its plan (``diagonal_column``) puts them in
+opposite corners, each with its pin edge facing an open bay 37.6 um wide,
+and moves the FIFO macros into a column on the core's centre line (run
+record of the derivative's floorplan trials). Places are die coordinates,
+like the pin spans.
+
+.. list-table:: Macros of the derivative
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - ``u_rpl0`` (bits 127:0)
+     - north-west corner, x 2.16 to 35.41 um, y 26.40 to 110.40 um
+     - MY, pins facing east
+   * - ``u_rpl1`` (bits 255:128)
+     - south-east corner, x 131.33 to 164.58 um, y 2.16 to 86.16 um
+     - R0, pins facing west
+   * - ``u_fifo0``, ``u_fifo1``
+     - back to back on the centre line, flush with the north edge, x 73.01
+       and 85.37 um, y 82.42 to 110.42 um
+     - R0 and MY
+   * - ``u_fifo2``, ``u_fifo3``
+     - back to back below them, x 73.01 and 85.37 um, y 50.40 to 78.40 um
+     - R0 and MY
+   * - ``u_hdr_lo``, ``u_hdr_hi``
+     - side by side under ``u_rpl0``, x 2.16 and 20.79 um, y 16.18 to
+       22.18 um
+     - MY
+
+``u_rpl0`` stands between the 81 west pins and the core, so the nets of
+those pins cross it above M4 inside the block. The pins themselves do not
+move.
+
+All three configurations take their die and pins from the footprint. The
+pins therefore stand at the same places and on the same layers in every
+configuration, and the pin section of the final layout of ``ufp``,
+``ufp_7200`` and ``ufp_r2`` is the same byte for byte, supply pins
+included. Sign-off's frozen check found no change of port, pin, pin order
+or outline against the footprint in any of them. Release 1.5 had placed
+its pins anew along release 1.3's edges, so a chip built around release
+1.3's abstract must take the pin places from a later one. The spans below
+are the footprint's.
+
+.. list-table:: Pins of every configuration
    :header-rows: 1
 
    * - Ports
@@ -273,13 +336,16 @@ later one. The spans below are the footprint's.
 Spare cells
 ~~~~~~~~~~~
 
-Twenty clusters of spare cells stand in the rows for metal-only ECOs, each
-in one row: three INVx2, three BUFx2, two NAND2x1, two NOR2x1, AOI21x1,
-OAI21x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1, two DFFHQNx1, a TIEHIx1 and a
-TIELOx1, all regular threshold. ``doc/spare_map.csv`` gives each cluster's
-centre, row orientation and cells by instance name, and is written from
-each release's final layout (``make spare-map``). Every row place is within
-25 um of a cluster centre. Every data input of a cluster is on its net
+Clusters of spare cells stand in the rows for metal-only ECOs, each in one
+row: three INVx2, three BUFx2, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1,
+AOI22x1, OAI22x1, XOR2x1, XNOR2x1, two DFFHQNx1, a TIEHIx1 and a TIELOx1,
+all regular threshold. Both grades hold 20 clusters and share the map
+``doc/spare_map.csv``. The derivative's rows are cut around other macros,
+so its floorplan derives 24 clusters (480 cells), mapped in
+``doc/spare_map_r2.csv``. A map gives each cluster's centre, row
+orientation and cells by instance name, and is written from each release's
+final layout (``make spare-map``). Every row place is within 25 um of a
+cluster centre. Every data input of a cluster is on its net
 ``spare_NN_tie``, driven by the cluster's TIELOx1, and the outputs are
 open. Each spare flop's clock pin is on the leaf tree of the regional gate
 of the flops around it, so it is clocked and timed like them, and it has no
@@ -287,36 +353,39 @@ scan pin. An ECO that uses a spare cuts its input from the tie net and
 routes its output. The metal above the cells' pins is free to do so,
 because the spares stand in ordinary rows.
 
-In release 1.6 all 400 spare cells are unused in both grades. The spare
-check of the project's targets found in each build 400 spare cells in 20
-clusters, none of them removed, added, resized, swapped, moved or left
-unfixed, every data input on its tie net, every output open and every spare
-clock pin on a driven clock net.
+In release 1.7 every spare cell is unused in all three configurations. The
+spare check of the project's targets found none of them removed, added,
+resized, swapped, moved or left unfixed, every data input on its tie net,
+every output open and every spare clock pin on a driven clock net.
 
 .. list-table:: Spare cells
    :header-rows: 1
 
    * - Figure
-     - DDR5-6400 (``v16``)
-     - DDR5-7200 (``v16_7200``)
-     - Release 1.5 (``ufp``)
+     - DDR5-6400 (``ufp``)
+     - DDR5-7200 (``ufp_7200``)
+     - Derivative (``ufp_r2``)
+   * - clusters
+     - 20
+     - 20
+     - 24
    * - spare cells unused
      - 400 of 400
      - 400 of 400
-     - 400 of 400
+     - 480 of 480
    * - largest distance from a row place to a cluster centre, at most 25 um
      - 19.45 um, at (82.053, 97.335) um
      - 19.45 um, at (82.053, 97.335) um
-     - 19.45 um, at (82.053, 97.335) um
-   * - ``doc/spare_map.csv`` as written from the layout
-     - yes
-     - yes
-     - yes
+     - 16.79 um, at (121.959, 84.645) um
+   * - map as written from the layout
+     - ``doc/spare_map.csv``, yes
+     - ``doc/spare_map.csv``, yes
+     - ``doc/spare_map_r2.csv``, yes
 
 Release 1.4 (ECO 2) used six of these spares on release 1.3's layout, one
 XOR2x1 or XNOR2x1 for each register bit whose reset value changed (run
-record of ECO 2). Release 1.5 resets ``WINDOW`` to 42 in the RTL, so
-neither release 1.5 nor 1.6 needs them.
+record of ECO 2). Release 1.5 resets ``WINDOW`` to 42 in the RTL, so no
+later release needs them.
 
 Routing
 -------
@@ -332,115 +401,165 @@ Clocks
 
 The three clocks are asynchronous to one another. core_clk is the main
 clock, and in the DDR5-7200 grade core_clk and mem_clk are both 9/8 as fast
-as in the base grade, at the same ratio. Every bound that these notes and
-the interface page count in cycles therefore holds in both grades, and the
-table gives each grade's clocks and the times that follow from them.
+as in the base grade, at the same ratio. The derivative runs at the base
+grade's clocks. Every bound that these notes and the interface page count
+in cycles therefore holds in every configuration, and the table gives each
+one's clocks and the times that follow from them.
 
-.. list-table:: Clocks and times of each grade
+.. list-table:: Clocks and times of each configuration
    :header-rows: 1
 
    * - Figure
      - DDR5-6400 (``ufp``)
      - DDR5-7200 (``ufp_7200``)
+     - Derivative (``ufp_r2``)
    * - ``core_clk`` in ``func``
      - 941.18 ps (1.0625 GHz)
      - 836.60 ps (1.1953125 GHz)
+     - 941.18 ps (1.0625 GHz)
    * - ``mem_clk`` in ``func``
      - 1250 ps (800 MHz)
      - 1111.11 ps (900 MHz)
+     - 1250 ps (800 MHz)
    * - ``ring_clk`` in ``func``, and every clock in ``shift``
+     - 10 ns (100 MHz)
      - 10 ns (100 MHz)
      - 10 ns (100 MHz)
    * - upstream link
      - 8 lanes at 32 Gb/s
      - 8 lanes at 36 Gb/s
+     - 8 lanes at 32 Gb/s
    * - late verdict, 2 to 28 mem_clk cycles after the read's second beat
        (Late ECC verdicts)
      - 2.5 to 35 ns
      - 2.2 to 31.1 ns
+     - 2.5 to 35 ns
    * - tag reuse distance at the default ``WINDOW``
      - 44.5 ns
      - 39.6 ns
+     - 44.5 ns
    * - host acknowledgment, within 256 flits at the link rate
        (Acknowledgments)
      - 512 ns
      - 455 ns
+     - 512 ns
 
 Every path between two clocks is a synchronized crossing, bounded inside the
 block by a maximum delay of one core_clk period and cut for hold. The chip
 needs no relation between the three clocks and no exception of its own.
-Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock in both
-grades, with 5% on-chip variation on cells and nets and 10% on the SRAMs.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock in
+every configuration, with 5% on-chip variation on cells and nets and 10% on
+the SRAMs, the 256x256 macros included.
 
 The clock tree inside the block has its own insertion delay, which the
-timing models carry as clock tree arcs. Each grade's tree is built in its
-own layout and judged against the same absolute limits. The table gives the
-figures of each grade's hand-off clock tree report at the slow corner, and
-the clock tree page gives its branches and gates.
+timing models carry as clock tree arcs. Each configuration's tree is built
+in its own layout and judged against the same absolute limits. The table
+gives the figures of each hand-off clock tree report at the slow corner,
+and the clock tree page gives the branches and gates.
+
+From release 1.7 a domain's insertion delay is its latest late arrival at a
+register or at an SRAM clock pin. Release 1.6's reports counted registers
+only. Counted the new way, its base grade reads 357.5 ps at the header
+macro ``u_hdr_lo``, over the limit, and its DDR5-7200 grade 337.6 ps at
+``u_rpl3`` (release 1.6's hand-off reports, 346.6 and 315.1 ps at their
+latest registers). Release 1.7 hangs every SRAM gate higher in its branch,
+so that the gate's input arrives at most 285 ps late and its pin at most
+345 ps late (the SRAM lines of the insertion budget).
 
 .. list-table:: Clock trees at the slow corner, hand-off reports
    :header-rows: 1
 
    * - Figure
      - Limit
-     - DDR5-6400 (``v16``)
-     - DDR5-7200 (``v16_7200``)
-     - Release 1.5 (``ufp``)
-   * - core_clk insertion, latest register
+     - DDR5-6400 (``ufp``)
+     - DDR5-7200 (``ufp_7200``)
+     - Derivative (``ufp_r2``)
+   * - core_clk insertion, registers and SRAM pins
      - at most 350 ps
-     - 346.6 ps
-     - 315.1 ps
-     - 332.7 ps
+     - 341.4 ps at ``u_rpl0``
+     - 337.3 ps at ``u_rpl3``
+     - 343.0 ps at a response register
+   * - core_clk latest register / latest SRAM pin
+     -
+     - 333.3 / 341.4 ps
+     - 317.0 / 337.3 ps
+     - 343.0 / 330.7 ps
+   * - core_clk SRAM gate input, latest late arrival
+     - budget 285 ps
+     - 284.7 ps at ``u_gate_rpl0``
+     - 281.8 ps at ``u_gate_rpl3``
+     - 270.2 ps at ``u_gate_lo``
+   * - SRAM gate delay into its pin, core_clk and mem_clk
+     - budget 60 ps
+     - 47.8 to 55.4 ps
+     - 47.9 to 54.0 ps
+     - 49.1 to 57.8 ps
+   * - SRAM clock pins
+     -
+     - 14
+     - 14
+     - 12
    * - core_clk skew
      - at most 80 ps
-     - 34.7 ps
-     - 19.1 ps
-     - 27.1 ps
+     - 22.0 ps
+     - 23.3 ps
+     - 24.5 ps
    * - mem_clk insertion / skew
      - at most 350 / 80 ps
-     - 153.2 / 6.1 ps
-     - 144.1 / 15.0 ps
-     - 162.4 / 9.6 ps
+     - 149.9 / 3.6 ps
+     - 151.9 / 11.8 ps
+     - 163.1 / 5.3 ps
    * - ring_clk insertion / skew
      - at most 350 / 80 ps
-     - 114.8 / 2.5 ps
-     - 86.2 / 3.4 ps
-     - 76.8 / 1.7 ps
+     - 115.4 / 2.5 ps
+     - 86.2 / 3.2 ps
+     - 105.5 / 3.4 ps
    * - trunk arrival at the regional gates, midpoint
      - 120 to 170 ps
-     - 131.9 to 154.9 ps
-     - 129.2 to 141.4 ps
-     - 130.8 to 144.0 ps
+     - 138.7 to 140.8 ps
+     - 129.4 to 136.7 ps
+     - 131.3 to 142.8 ps
    * - spread of the trunk arrivals
      - at most 25 ps
-     - 22.9 ps
-     - 12.2 ps
-     - 13.2 ps
+     - 2.1 ps
+     - 7.3 ps
+     - 11.6 ps
    * - trunk arrival at the ingress gate, early:late
      -
-     - 121.9:144.3 ps
-     - 118.6:139.7 ps
-     - 120.1:141.4 ps
+     - 129.2:150.7 ps
+     - 123.4:146.3 ps
+     - 124.5:145.4 ps
    * - trunk arrival at the replay gate
      -
-     - 126.5:149.3 ps
-     - 120.5:141.6 ps
-     - 120.9:142.2 ps
+     - 130.3:151.2 ps
+     - 125.2:148.2 ps
+     - 131.4:154.3 ps
    * - trunk arrival at the assembly gate
      -
-     - 120.8:143.0 ps
-     - 124.5:146.1 ps
-     - 124.9:146.5 ps
+     - 128.0:149.6 ps
+     - 121.9:143.4 ps
+     - 121.7:142.4 ps
    * - trunk arrival at the response gate
      -
-     - 142.9:166.8 ps
-     - 130.2:152.6 ps
-     - 132.7:155.3 ps
+     - 128.5:148.9 ps
+     - 119.1:139.8 ps
+     - 121.3:141.2 ps
    * - core_clk registers behind a regional gate
      - at least 85%
      - 5,259 of 5,624 (93.5%)
      - 5,259 of 5,624 (93.5%)
-     - 5,147 of 5,512 (93.4%)
+     - 5,523 of 5,888 (93.8%)
+
+Every configuration keeps every limit of the tree and the SRAM lines. In
+both grades the latest core_clk sink is now a replay macro's clock pin, and
+the base grade's ``u_rpl0`` gate takes its clock at 284.7 ps, 0.3 ps inside
+the 285 ps of its line. Against release 1.6 the base grade's insertion with
+SRAM pins falls from 357.5 to 341.4 ps, its skew from 34.7 to 22.0 ps and
+its trunk spread from 22.9 to 2.1 ps. The DDR5-7200 grade's latest pin
+moves from 337.6 to 337.3 ps. In the derivative every SRAM pin arrives by
+330.7 ps (``u_hdr_lo``), and its insertion is set by a register of the
+response branch at 343.0 ps, 7.0 ps inside the limit. Its mem_clk
+insertion, 163.1 ps, is the highest of the three.
 
 Port budgets
 ------------
@@ -450,16 +569,17 @@ Port delays count from the mean clock arrival at the block's registers
 The chip must deliver each input and take each output within the outside
 time below, with the block's inputs driven as by a ``BUFx4_ASAP7_75t_R``
 and each output loaded with 5 fF. Minimum delays are 0 on every port. The
-shares are the same in both grades, so the times follow each grade's
-periods (specification, Speed grades).
+shares are the same in every configuration, so the times follow each
+one's periods (specification, Speed grades). The derivative has the base
+grade's periods and times.
 
-.. list-table:: Outside and inside times of each grade
+.. list-table:: Outside and inside times of each configuration
    :header-rows: 1
 
    * - Interface
      - Clock
      - Outside share
-     - DDR5-6400, outside / inside
+     - DDR5-6400 and derivative, outside / inside
      - DDR5-7200, outside / inside
    * - ``phy_*``
      - core_clk
@@ -550,14 +670,14 @@ The block marks a read bad when the controller's late ECC verdict
 lasts ``WINDOW`` core cycles from the read's visibility on the core side.
 ``WINDOW`` (ring address 0x04) resets to 42 (0x2A) in the ring node's
 register and in the core's copy, and the reset value covers a verdict up to
-28 mem_clk cycles after the read's second beat in both grades. Reads may
-therefore flow before software writes the register. Release 1.3 reset it
-to 36, sized for verdicts within 24 cycles, and release 1.4 changed the
-value as a metal-only ECO. Software that writes ``WINDOW`` must
+28 mem_clk cycles after the read's second beat in every configuration.
+Reads may therefore flow before software writes the register. Release 1.3
+reset it to 36, sized for verdicts within 24 cycles, and release 1.4
+changed the value as a metal-only ECO. Software that writes ``WINDOW`` must
 write at least 42 to keep that cover.
 
 The controller must keep these rules, which the block does not check. The
-table of Clocks gives their times in each grade.
+table of Clocks gives their times in each configuration.
 
 .. list-table::
    :header-rows: 1
@@ -590,9 +710,9 @@ Power grid
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domain or
 switch. Its supply pins are the M9 straps, 1.6 um wide and 10.8 um apart for
-each net, which run the height of the core (15 for each net in both grades).
-The chip connects to them from its own grid on M9 or above along their whole
-length.
+each net, which run the height of the core (15 for each net in every
+configuration). The chip connects to them from its own grid on M9 or above
+along their whole length.
 
 .. list-table::
    :header-rows: 1
@@ -628,90 +748,139 @@ length.
      - 1.6 um, 10.8 um
      - mesh and supply pins, each strap over an M7 strap of its net
 
+The replay macros of every configuration take one macro grid, chosen by
+their role and not by their master. Its M5 straps keep their pitch over
+either master, so a 256x256 macro of the derivative (33.25 um wide, against
+16.72 um) takes about twice as many straps down to its M4 supply pins.
 
 Power and IR drop
 -----------------
 
 Static drop is analysed at the typical corner (0.7 V) with the activity of
 the testbench's sustained workload on the final netlist, with parasitics
-extracted from the routed layout. Sign-off adds the specification's power to
-each SRAM instance: 5 mW for each of the four 256x128 macros, 2 mW for each
-of the four 64x64 macros and 1 mW for each of the two 64x28 macros, 30 mW in
-all. The DDR5-7200 grade takes 9/8 of each (33.75 mW in all), because its
-macros are clocked 9/8 as fast. Both nets are fed at every M9 strap over
-its whole length. The limit of 2% on each net is the block's own share, and
-the chip's grid adds its drop above the pins.
+extracted from the routed layout. Sign-off adds a fixed power from the
+configuration's limits to each SRAM instance, 30 mW in all in the base
+grade and the derivative. The base grade takes 5 mW for each of the four
+256x128 macros, 2 mW for each of the four 64x64 macros and 1 mW for each of
+the two 64x28 macros. The DDR5-7200 grade takes 9/8 of each (33.75 mW in
+all), because its macros are clocked 9/8 as fast. The derivative takes
+10 mW for each of its two 256x256 macros, since each holds the bits of two
+256x128 macros, and the base grade's figures for the others. Both nets are
+fed at every M9 strap over its whole length. The limit of 2% on each net is
+the block's own share, and the chip's grid adds its drop above the pins.
 
-.. list-table:: Power and drop of each grade
+The derivative's power goal is 76.9 mW, the base grade's 80.0 mW less the
+gated clock power of two replay clock pins (2 x 1.43 mW) and the leakage
+of two macros (2 x 0.13 mW) that it does not have (design review, R7-8). The
+DDR5-7200 grade's goal is 90 mW.
+
+.. list-table:: Power and drop of each configuration
    :header-rows: 1
 
    * - Figure
-     - DDR5-6400 (``v16``)
-     - DDR5-7200 (``v16_7200``)
-     - Release 1.5 (``ufp``)
+     - DDR5-6400 (``ufp``)
+     - DDR5-7200 (``ufp_7200``)
+     - Derivative (``ufp_r2``)
    * - power, sustained workload, typical corner (sign-off)
-     - 79.26 mW, against at most 80 mW
-     - 88.26 mW, against at most 90 mW
-     - 78.46 mW, against at most 80 mW
+     - 79.20 mW, against at most 80 mW
+     - 88.42 mW, against at most 90 mW
+     - 75.89 mW, against at most 76.9 mW
    * - of it in the SRAMs, by their Liberty views and the fixed power
-     - 58.48 mW (28.48 + 30.00)
+     - 58.47 mW (28.47 + 30.00)
      - 65.39 mW (31.64 + 33.75)
-     - 58.41 mW (28.41 + 30.00)
+     - 55.46 mW (25.46 + 30.00)
    * - static drop, VDD / VSS (sign-off)
-     - 1.38% (9.67 mV) / 0.93% (6.49 mV)
+     - 1.04% (7.31 mV) / 0.93% (6.49 mV)
      - 1.09% (7.65 mV) / 1.04% (7.25 mV)
-     - 1.11% (7.78 mV) / 0.93% (6.49 mV)
+     - 0.77% (5.36 mV) / 1.17% (8.21 mV)
    * - standard-cell power, sustained workload / idle, slow corner
        (``make power``)
-     - 17.552 / 1.433 mW
-     - 19.353 / 1.551 mW
-     - 16.900 / 1.386 mW
+     - 17.487 / 1.455 mW
+     - 19.503 / 1.586 mW
+     - 17.191 / 1.376 mW
    * - SRAM power by their Liberty views, sustained workload / idle, slow
        corner (``make power``)
-     - 30.207 / 1.289 mW
+     - 30.206 / 1.289 mW
      - 33.770 / 1.289 mW
-     - 30.136 / 1.289 mW
+     - 27.019 / 1.031 mW
    * - idle power of the whole block, slow corner
-     - 2.72 mW, against at most 5.7 mW
-     - 2.84 mW, against at most 6.4 mW
-     - 2.67 mW, against at most 5.7 mW
+     - 2.74 mW, against at most 5.7 mW
+     - 2.87 mW, against at most 6.4 mW
+     - 2.41 mW, against at most 5.7 mW
    * - idle against full-load standard-cell power
-     - 8.2%, against at most 18%
+     - 8.3%, against at most 18%
+     - 8.1%, against at most 18%
      - 8.0%, against at most 18%
-     - 8.2%, against at most 18%
    * - standard-cell leakage, slow / typical corner (``make leakage``)
-     - 73.5 / 5.9 uW, against at most 75 uW at the slow corner
-     - 76.8 / 6.3 uW, against at most 87 uW at the slow corner
-     - 73.6 / 5.9 uW, against at most 75 uW at the slow corner
+     - 71.4 / 5.7 uW, against at most 75 uW at the slow corner
+     - 81.1 / 6.8 uW, against at most 87 uW at the slow corner
+     - 70.0 / 5.5 uW, against at most 75 uW at the slow corner
+   * - low-threshold cells of the final layout
+     - 1,037 of 37,626 (2.8%)
+     - 2,127 of 37,943 (5.6%)
+     - 741 of 37,156 (2.0%)
 
-The base grade's worst drop on VDD is at a clock leaf buffer near (70.9,
-78.0) um, where release 1.5's was worst too (near (71.1, 79.7) um). The
-DDR5-7200 grade's worst drop on both nets, and the worst on VSS in every
-layout, is at the header macro ``u_hdr_lo``.
+The base grade's worst drop on VDD is at a clock leaf buffer near (97.96,
+94.23) um. Its worst drop on VSS, and the DDR5-7200 grade's on both nets,
+is at the header macro ``u_hdr_lo``. The derivative's worst drop on VDD is
+at the FIFO macro ``u_fifo1`` and on VSS at a macro clock buffer near
+(70.58, 110.16) um, by the north edge.
+
+The derivative takes 3.31 mW less than the base grade, 3.01 mW of it in
+the SRAMs, and stays 1.01 mW inside its goal. Against release 1.6 the base
+grade's power fell from 79.26 to 79.20 mW and the DDR5-7200 grade's rose
+from 88.26 to 88.42 mW. The DDR5-7200 grade's standard-cell leakage at the
+slow corner rose from 76.8 to 81.1 uW, and the base grade's fell from 73.5
+to 71.4 uW.
 
 The idle and full-load figures come from the testbench's ``idle`` run (the
 clocks running, no traffic) and its sustained ``workload`` run at the
-grade's periods, each repeated on the final netlist over the window that
-the run prints on the RTL, with the routed layout's parasitics at the slow
-corner (``make power``, ``scripts/check_power_ratio.py``). The SRAMs are
-reported apart, by their Liberty views. The SRAMs' clock pins each have a
-gate of their own, so at idle the SRAMs take only their leakage.
+configuration's periods, each repeated on the final netlist over the window
+that the run prints on the RTL, with the routed layout's parasitics at the
+slow corner (``make power``, ``scripts/check_power_ratio.py``). The SRAMs
+are reported apart, by their Liberty views. The SRAMs' clock pins each have
+a gate of their own, so at idle the SRAMs take only their leakage.
 
 Scan
 ----
 
 The block holds 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, each in
 one clock domain, so no chain crosses between clocks and no lockup latch is
-needed. Both grades have 6,562 flops on the chains: chains 0 to 12 on
-core_clk (429 flops each, 430 in chain 12), 13 and 14 on mem_clk (375
-each) and 15 on ring_clk (234). Release 1.5 (build ``ufp``) had 6,450, with
-420 or 421 on each core_clk chain. The 112 added are the registers of the
-response queue's two refill entries. The reset synchronizers and the three
-ready registers with an asynchronous clear, 11 flops, are on no chain, and
-the 40 spare flops are plain flops on no chain. The shift simulation of each
-grade's final netlist passed through all 16 chains. The SRAM gates,
-like the regional gates, pass their clocks in shift, so every SRAM is
-clocked on each shift edge.
+needed. Chains 0 to 12 are on core_clk, 13 and 14 on mem_clk and 15 on
+ring_clk.
+
+.. list-table:: Flops on the scan chains
+   :header-rows: 1
+
+   * - Chains
+     - DDR5-6400 (``ufp``)
+     - DDR5-7200 (``ufp_7200``)
+     - Derivative (``ufp_r2``)
+   * - 0 to 12, core_clk
+     - 429 each, 430 in chain 12
+     - 429 each, 430 in chain 12
+     - 449 each, 448 in chains 0, 4 and 8
+   * - 13 and 14, mem_clk
+     - 375 each
+     - 375 each
+     - 375 each
+   * - 15, ring_clk
+     - 234
+     - 234
+     - 234
+   * - all
+     - 6,562
+     - 6,562
+     - 6,818
+
+The derivative's 256 more flops are the replay wrapper's ``beat0_held``
+register, which holds beat 0 of a flit until its beat 1 arrives. In every
+configuration the reset synchronizers and the three ready registers with an
+asynchronous clear, 11 flops, are on no chain, and the spare flops (40 in
+the grades, 48 in the derivative) are plain flops on no chain. The shift
+simulation of each configuration's final netlist passed through all 16
+chains. The SRAM gates, like the regional gates, pass their clocks in
+shift, so every SRAM is clocked on each shift edge.
 
 In ``shift`` ``scan_en`` is high, every clock gate passes its clock through
 its test enable, and each clock has a period of at least 10 ns. Each chain
@@ -724,71 +893,94 @@ Timing at sign-off
 ------------------
 
 Sign-off times both modes at the slow, typical and fast corners on its own
-extraction of the routed layout, with the grade's constraints and
+extraction of the routed layout, with the configuration's constraints and
 propagated clocks. Every path keeps at least 25 ps of setup slack at SS for
-a metal-only ECO (specification, ECO reserve), and both grades keep it.
+a metal-only ECO (specification, ECO reserve), and all three configurations
+keep it.
 
 .. list-table:: Worst slack at sign-off
    :header-rows: 1
 
    * - Figure
-     - DDR5-6400 (``v16``)
-     - DDR5-7200 (``v16_7200``)
-     - Release 1.5 (``ufp``)
+     - DDR5-6400 (``ufp``)
+     - DDR5-7200 (``ufp_7200``)
+     - Derivative (``ufp_r2``)
    * - setup, ``func``, SS / TT / FF
-     - 32.4 / 182.3 / 254.5 ps
-     - 31.0 / 159.0 / 225.2 ps
-     - 35.1 / 182.3 / 254.6 ps
+     - 34.9 / 182.8 / 257.0 ps
+     - 29.7 / 157.2 / 222.8 ps
+     - 29.7 / 184.4 / 263.5 ps
    * - worst setup path, ``func``, SS
-     - transmit CRC register to the port output register
-       (``u_transmit.t_crc[145]`` to ``u_transmit.o_data[241]``)
      - transmit CRC register to the twin data register
-       (``u_transmit.t_crc[231]`` to ``u_transmit.twin_data[241]``)
-     - the input ``phy_ready`` to the transmit skid register
+       (``u_transmit.t_crc[202]`` to ``u_transmit.twin_data[238]``)
+     - header macro read data to the response queue
+       (``u_hdr_hi`` to ``u_response_queue.entry[51]``)
+     - the input ``phy_ready`` to the port output register
+       (``u_transmit.o_data[52]``)
    * - ECO reserve, setup at SS above 25 ps
-     - 7.4 ps
-     - 6.0 ps
-     - 10.1 ps
+     - 9.9 ps
+     - 4.7 ps
+     - 4.7 ps
    * - setup, ``shift``, SS / TT / FF
-     - 4,558 / 4,698 / 4,773 ps
-     - 4,633 / 4,748 / 4,805 ps
-     - 4,561 / 4,703 / 4,778 ps
+     - 4,584 / 4,715 / 4,785 ps
+     - 4,600 / 4,722 / 4,785 ps
+     - 4,504 / 4,665 / 4,750 ps
    * - hold, ``func`` and ``shift``, SS / TT / FF
-     - 39.0 / 27.1 / 14.0 ps
-     - 34.5 / 24.0 / 12.8 ps
-     - 45.4 / 28.9 / 13.2 ps
+     - 39.5 / 27.2 / 12.9 ps
+     - 41.7 / 25.7 / 13.2 ps
+     - 34.7 / 26.3 / 13.8 ps
    * - worst hold paths
      - scan paths at SS and TT, and at FF an ingress input register into
-       a FIFO macro's write data
-     - scan paths at every corner
-     - scan paths at every corner
-   * - core_clk arrival at the registers, SS
-     - 285.2 to 319.4 ps, mean 301.0 ps
-     - 271.3 to 290.1 ps, mean 282.4 ps
-     - 279.1 to 305.9 ps, mean 296.6 ps
-   * - core_clk registers on port paths, largest distance from that mean at
-       SS
-     - 620 within 18.3 ps
-     - 621 within 9.0 ps
-     - 619 within 13.5 ps
+       a FIFO macro's write data (``u_fifo3``)
+     - scan paths at SS and TT, and at FF an ingress input register into
+       a FIFO macro's write data (``u_fifo2``)
+     - scan paths at SS and TT, and at FF the held half of beat 0 into
+       the write data of ``u_rpl0`` (``u_replay.u_ram.beat0_held[98]``)
+   * - core_clk port registers at SS: count, mean arrival, largest distance
+       from the mean
+     - 620, 300.4 ps, 12.6 ps (at most 47.1 ps)
+     - 621, 282.9 ps, 15.3 ps (at most 41.8 ps)
+     - 614, 306.8 ps, 10.2 ps (at most 47.1 ps)
+   * - mem_clk port registers at SS
+     - 287, 135.3 ps, 2.9 ps (at most 62.5 ps)
+     - 287, 133.9 ps, 7.4 ps (at most 55.6 ps)
+     - 287, 148.5 ps, 2.4 ps (at most 62.5 ps)
+   * - ring_clk port registers at SS
+     - 99, 107.0 ps, 1.7 ps (at most 500 ps)
+     - 99, 77.8 ps, 1.7 ps (at most 500 ps)
+     - 99, 97.2 ps, 2.0 ps (at most 500 ps)
 
-The arrivals are those of sign-off's propagated clocks at every core_clk
-register, spare flops included.
+The port registers are those that sign-off's clock check finds on the
+paths of each clock's ports. Each is measured from the mean clock arrival
+at every register of its clock, the reference of the port delays (Port
+budgets), and the limit is 5% of the clock's period.
+
+The DDR5-7200 grade's worst setup path at SS starts at the read data of
+the header macro ``u_hdr_hi``. The derivative's is a port path, and its
+worst hold path at FF is the two-cell path from the replay wrapper's held
+half of beat 0 into the write data of ``u_rpl0``. Against release 1.6 the
+base grade's ECO reserve grew from 7.4 to 9.9 ps, and the DDR5-7200
+grade's fell from 6.0 to 4.7 ps, the same as the derivative's.
 
 What was not checked
 --------------------
 
 * The views were read back by the tools but not used in a chip: no chip
-  floorplan placed either grade's abstract, and no chip-level timing
+  floorplan placed any configuration's abstract, and no chip-level timing
   compared the models with flat timing of the netlist.
 * The timing models cover ``func`` only. They leave out the exceptions with
   ``-to`` (the crossing bounds between clocks), which the tool warns makes a
   model tighter than the block. No model of ``shift`` or of the typical
   corner is written.
 * The SRAM views are typical only and the kit gives them no layout, so the
-  SRAM timing is an estimate and the GDS holds them as empty cells. The
-  base grade's worst hold path at FF ends at a FIFO macro and rests on that
-  estimate.
+  SRAM timing is an estimate and the GDS holds them as empty cells. This
+  holds for the derivative's ``fakeram7_256x256`` as for the other macros.
+  The worst hold path at FF of every configuration ends at an SRAM (a
+  FIFO macro in the grades, ``u_rpl0`` in the derivative), and the DDR5-7200
+  grade's worst setup path at SS starts at a header macro, so these rest on
+  that estimate.
+* The fixed SRAM power comes from the limits, not from the views. The
+  derivative's 10 mW for a 256x256 macro is the limits' figure, twice that
+  of a 256x128 macro, and was not derived from a view of its own.
 * The SPEF files carry one extraction, with no spread between the slow and
   fast corners.
 * The drop figure assumes a feed along every M9 strap. Current density is not

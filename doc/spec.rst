@@ -161,9 +161,11 @@ Both grades are laid out from release 1.6 on one footprint: the same die,
 core, rows, macro places and pins (``floorplan/ufp_footprint.def``, taken
 from release 1.5's final layout), so that a chip takes either grade's
 abstract in the same place. Each grade's sign-off proves the footprint
-against that file in its ``[frozen]`` table. ``make signoff`` lays out and
-signs off both grades, and CI places both and runs sign-off's early checks
-on each placed layout.
+against that file in its ``[frozen]`` table. The derivative of release
+1.7 takes the base grade's clocks and targets on the same footprint
+(Floorplan of the derivative). ``make signoff`` lays out and signs off the
+three configurations, and CI places all three and runs sign-off's early
+checks on each placed layout.
 
 Pipeline and latency
 --------------------
