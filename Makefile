@@ -256,15 +256,25 @@ MODEL_TARGETS :=
 model: $(MODEL_TARGETS)
 	@test -n "$(MODEL_TARGETS)" || { echo "model: model/murphi/model.mk names no model"; exit 1; }
 
-# what CI runs: the three configurations through placement, each proved equal to its RTL and given sign-off's
-# early checks on its placed layout
+# what CI runs: sign-off's early groups and the tests side by side, then the three configurations through
+# placement, each proved equal to its RTL and given sign-off's early checks on its placed layout
 ci:
+	$(MAKE) --no-print-directory -j4 ci-signoff-ufp ci-signoff-ufp_7200 ci-signoff-ufp_r2 ci-tests
+	$(MAKE) --no-print-directory -j3 ci-place-ufp ci-place-ufp_7200 ci-place-ufp_r2
+
+.PHONY: ci-signoff-ufp ci-signoff-ufp_7200 ci-signoff-ufp_r2 ci-tests
+ci-signoff-ufp:
 	$(SIGNOFF) run signoff/ufp.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(BUILD)/signoff/ci
+
+ci-signoff-ufp_7200:
 	$(SIGNOFF) run signoff/ufp_7200.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(GRADE_7200)/signoff/ci
+
+ci-signoff-ufp_r2:
 	$(SIGNOFF) run signoff/ufp_r2.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(GRADE_R2)/signoff/ci
-	$(MAKE) test
-	$(MAKE) replay-ram-sim
-	$(MAKE) -j3 ci-place-ufp ci-place-ufp_7200 ci-place-ufp_r2
+
+ci-tests:
+	$(MAKE) --no-print-directory test
+	$(MAKE) --no-print-directory replay-ram-sim
 
 .PHONY: ci-place-ufp ci-place-ufp_7200 ci-place-ufp_r2
 ci-place-ufp:
