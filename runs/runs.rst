@@ -552,3 +552,37 @@ repair. Area is the core area. Each named build lives under ``build/``.
      -
      - 17,587
      - ``r2-floorplan-trials.rst``
+   * - old tree step: ``ufp``, ``ufp_7200`` (clone of ``8e0a784``),
+       ``ufp_r2`` (clone of ``07fd8de``), scratch
+     - release 1.6's tree step on the placement of release 1.7
+     - tree; placed DEF equal to the release run's
+     - 44.1, 36.5, 40.3
+     - 0
+     - 10.0, 10.0, 10.1
+     -
+     -
+     - 17,587
+     - ``clock-sram-line.rst``
+   * - ``ufp``, ``ufp_7200``, ``ufp_r2`` (release run of ``5f3a759``)
+     - ``5f3a759``, clean clone, empty ``build/``
+     - ``make signoff`` (three configurations to GDS, sign-off and own
+       checks): ``ufp`` and ``ufp_7200`` passed, ``ufp_r2`` failed
+       only the record, which had no row; then ``--record`` on ``ufp_r2``
+     - 34.9, 29.7, 29.7 (sign-off)
+     - 0
+     - 12.9, 13.2, 13.8 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``r2-closure.rst``, ``clock-sram-line.rst``, ``release-1.7.rst``
+   * - ``release`` (1.7)
+     - ``b5e3793``, clean clone, empty ``build/``
+     - ``make signoff SIGNOFF_FLAGS=--release`` (three configurations to
+       GDS, sign-off at the release bars and own checks)
+     - 34.9, 29.7, 29.7 (sign-off)
+     - 0
+     - 12.9, 13.2, 13.8 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``release-1.7.rst``
