@@ -74,3 +74,32 @@ replay-ram-sim:
 	    echo "replay-ram-sim: $$wrapper, seed $$seed:" $$(sed -n 's/^FIGURE replay_ram_//p' $$log); \
 	  done; \
 	done
+
+# response readies at the idle stop and at a zero timeout, phy_valid at a core reset, and core resets of a cycle or less
+REPAIRS_RTL ?= $(RTL_FILES)
+REPAIRS_DIR ?= $(BUILD)/repairs
+REPAIRS_BENCH := tb/ufp_tb_pkg.sv tests/repairs/ufp_repairs_tb.sv
+REPAIRS_RUNS := idle_stop zero_timeout phy_reset short_reset
+
+.PHONY: repairs-sim
+
+repairs-sim:
+	@rm -rf $(REPAIRS_DIR)
+	@mkdir -p $(REPAIRS_DIR)
+	printf '%s\n' $(MODEL_FILES) $(REPAIRS_RTL) $(REPAIRS_BENCH) > $(REPAIRS_DIR)/files.f
+	@failed=; \
+	for run in $(REPAIRS_RUNS); do \
+	  log=$(REPAIRS_DIR)/$$run.log; \
+	  echo "repairs run: $$run"; \
+	  if ! $(SIM) sim -f $(REPAIRS_DIR)/files.f --top ufp_repairs_tb --seed 1 --threads $(FLOW_THREADS) --build-threads $(FLOW_THREADS) \
+	      +case=$$run +period_ns=$(BENCH_PERIOD) \
+	      < /dev/null > $$log 2>&1; then \
+	    tail -20 $$log; echo "repairs-sim: $$run run stopped"; failed="$$failed $$run"; continue; \
+	  fi; \
+	  grep "BENCH FAIL" $$log | head -10; \
+	  grep -x "FIGURE repairs_$${run}_checked [1-9][0-9]*" $$log \
+	    || { echo "repairs-sim: no figure repairs_$${run}_checked in the $$run run"; failed="$$failed $$run"; continue; }; \
+	  test "$$(tail -1 $$log)" = "BENCH PASS" && ! grep -q "BENCH FAIL" $$log \
+	    || { echo "repairs-sim: $$run run failed"; failed="$$failed $$run"; }; \
+	done; \
+	test -z "$$failed" || { echo "repairs-sim: failed runs:$$failed"; exit 1; }
