@@ -141,6 +141,7 @@ include tools/latency.mk
 include tools/tests.mk
 include tools/power.mk
 include tools/trial.mk
+include tools/repairs.mk
 
 # stages
 synth: $(BUILD)/synth/ufp.v
@@ -275,6 +276,9 @@ ci-signoff-ufp_r2:
 ci-tests:
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory replay-ram-sim
+	$(MAKE) --no-print-directory repairs-sim header-gap-sim ring-race-sim
+	$(MAKE_7200) repairs-sim header-gap-sim ring-race-sim
+	$(MAKE_R2) repairs-sim header-gap-sim ring-race-sim
 
 .PHONY: ci-place-ufp ci-place-ufp_7200 ci-place-ufp_r2
 ci-place-ufp:
@@ -340,6 +344,9 @@ signoff-grade: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory status-sim || failed="$$failed status-sim"; \
 	$(MAKE) --no-print-directory sram-gate-sim || failed="$$failed sram-gate-sim"; \
 	$(MAKE) --no-print-directory restart-sim || failed="$$failed restart-sim"; \
+	$(MAKE) --no-print-directory repairs-sim || failed="$$failed repairs-sim"; \
+	$(MAKE) --no-print-directory header-gap-sim || failed="$$failed header-gap-sim"; \
+	$(MAKE) --no-print-directory ring-race-sim || failed="$$failed ring-race-sim"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory trial-paths TRIAL_LAYOUT=$(BUILD)/6_grt.odb TRIAL_SDC=$(FLOW_SDC) TRIAL_DIR=$(BUILD)/paths/grt \
 	  && $(MAKE) --no-print-directory trial-paths TRIAL_LAYOUT=$(BUILD)/7_recover.odb TRIAL_SPEF=$(FINAL_SPEF) TRIAL_SDC=$(FLOW_SDC) \
