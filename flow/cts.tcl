@@ -410,10 +410,11 @@ proc best_size {inst probe aim {ceiling 1e9} {masters ""}} {
   return $best_miss
 }
 
-# a pad buffer ahead of an arm's loads, kept only if it brings the first load nearer the aim
+# a pad buffer ahead of an arm's loads, kept only if it brings the probe (by default the first load)
+# nearer the aim
 set pad_count 0
 
-proc pad_arm {entries branch aim {ceiling 1e9}} {
+proc pad_arm {entries branch aim {ceiling 1e9} {probe ""}} {
   global pad_cells pad_count trunk_cells
   upvar #0 $entries arms
   set net [dict get $arms $branch]
@@ -423,7 +424,9 @@ proc pad_arm {entries branch aim {ceiling 1e9}} {
       lappend loads $iterm
     }
   }
-  set probe [lindex $loads 0]
+  if {$probe eq ""} {
+    set probe [lindex $loads 0]
+  }
   set before [expr {abs([arrival $probe] - $aim)}]
   lassign [centroid $loads] x y
   set output [trunk_buffer clk_pad_[incr pad_count] [lindex $pad_cells 0] $x $y $net]
@@ -507,6 +510,7 @@ proc branch_spans {} {
   }
   set leaf_branch [dict create]
   set times [dict create]
+  set latest [dict create]
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} continue
@@ -514,11 +518,18 @@ proc branch_spans {} {
     if {![dict exists $leaf_branch [$net getName]]} {
       dict set leaf_branch [$net getName] [branch_of $net $roots]
     }
-    dict lappend times [dict get $leaf_branch [$net getName]] [arrival $iterm]
+    set branch [dict get $leaf_branch [$net getName]]
+    set time [arrival $iterm]
+    dict lappend times $branch $time
+    if {![dict exists $latest $branch] || $time > [lindex [dict get $latest $branch] 1]} {
+      dict set latest $branch [list $iterm $time]
+    }
   }
+  # low, high, count and the latest register
   set spans [dict create]
   dict for {branch list} $times {
-    dict set spans $branch [list [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list] [llength $list]]
+    dict set spans $branch [list [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list] [llength $list] \
+      [lindex [dict get $latest $branch] 0]]
   }
   return $spans
 }
@@ -595,9 +606,22 @@ foreach entry $macro_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# Each regional gate takes the size that brings its branch's latest register earliest. In the netlist's
+# size a gate that drove the leaf tree's top buffers and an SRAM tap took 41 ps, against 20 to 27.
+set spans [branch_spans]
+dict for {region gate} $gates {
+  best_size $gate [lindex [dict get $spans $region] 3] 0.0 1e9 $regional_gate_cells
+  puts [format "gate %-10s %s" $region [[$gate getMaster] getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+show_spans "branches with the gates sized:"
+
 # The earliest branch of each clock that can take one gets a pad at its root, at most up to the latest
 # branch. Gated branches take theirs after the gate, so that the trunk arrivals stay level. A pad may
-# pass its aim by pad_slack only on mem_clk: on core_clk that would set the insertion delay.
+# pass its aim by pad_slack only on mem_clk: on core_clk that would set the insertion delay. The aim
+# and ceiling hold at the branch's latest register: held at the first load below the pad, a branch
+# had passed the latest one by 11 ps, its leaves slowed by the pad's slew.
 set entries $arms
 dict for {region gate} $gates {
   dict set entries $region [[$gate findITerm GCLK] getNet]
@@ -612,9 +636,9 @@ foreach {clock branches slack} $domains {
       set branch [lindex $entry 0]
       set shift [expr {$top - [lindex [dict get $spans $branch] 1]}]
       if {$shift < $pad_tolerance} continue
-      set probe [branch_load [dict get $entries $branch]]
+      set probe [lindex [dict get $spans $branch] 3]
       set aim [expr {[arrival $probe] + $shift}]
-      if {[pad_arm entries $branch $aim [expr {$aim + $slack}]]} {
+      if {[pad_arm entries $branch $aim [expr {$aim + $slack}] $probe]} {
         set padded 1
         break
       }
@@ -683,7 +707,46 @@ proc sram_excess {pin probe} {
 }
 
 
-# excess past the SRAM line first, then the weighed miss
+# Each core_clk branch's latest register and the latest register of the clock, after the pads. A gate
+# that carries its branch's latest register past that of the clock raises the insertion delay: three
+# FIFO read gates on the pad of a branch balanced 1 ps below the top had raised it by 21 ps. mem_clk
+# stands far inside its insertion limit, and held to its top there the write gates went to the leaves
+# and missed their aim by 80 ps.
+set branch_tops [dict create]
+set latest_sinks [dict create]
+set branch_roots [dict create]
+dict for {branch net} $arms {
+  dict set branch_roots [$net getName] $branch
+}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set branch [branch_of [$iterm getNet] $branch_roots]
+  if {$branch eq ""} continue
+  set time [arrival $iterm]
+  if {![dict exists $latest_sinks $branch] || $time > [lindex [dict get $latest_sinks $branch] 1]} {
+    dict set latest_sinks $branch [list $iterm $time]
+  }
+}
+foreach {clock branches slack} $domains {
+  if {$clock ne "core_clk"} continue
+  set top [tcl::mathfunc::max {*}[lmap branch $branches {lindex [dict get $latest_sinks $branch] 1}]]
+  foreach branch $branches {
+    dict set branch_tops $branch $top
+  }
+}
+
+proc branch_excess {driver} {
+  global branch_roots branch_tops latest_sinks
+  set branch [branch_of [$driver getNet] $branch_roots]
+  if {$branch eq "" || ![dict exists $branch_tops $branch]} {
+    return 0.0
+  }
+  return [expr {max(0.0, [arrival [lindex [dict get $latest_sinks $branch] 0]] - [dict get $branch_tops $branch])}]
+}
+
+# excess past the SRAM line, at this pin and those placed before, and past the clock's latest register
+# first, then the weighed miss
 proc ranks_before {rank other} {
   foreach value $rank value_other $other {
     if {$value < $value_other - 1e-6} {
@@ -696,6 +759,9 @@ proc ranks_before {rank other} {
   return 0
 }
 
+# Gates already hung count too: two replay gates hung straight on the tap that carried an earlier
+# one's chain had put that one 25 ps past the line.
+set placed_pins {}
 set macro_aims [dict create]
 foreach entry $macro_pins {
   set name [lindex $entry 1]
@@ -747,7 +813,11 @@ foreach entry $macro_pins {
     set chain [macro_chain $pin $driver $count]
     set miss [chain_miss $chain $probe $aim]
     set slowed [expr {$sibling eq "" ? 0.0 : max(0.0, [arrival $sibling] - $before)}]
-    set rank [list [sram_excess $pin $probe] [expr {$miss + $macro_disturbance_weight * $slowed}]]
+    set excess [expr {[sram_excess $pin $probe] + [branch_excess $driver]}]
+    foreach placed $placed_pins {
+      set excess [expr {$excess + [sram_excess {*}$placed]}]
+    }
+    set rank [list $excess [expr {$miss + $macro_disturbance_weight * $slowed}]]
     macro_unchain $pin $chain
     if {$best eq "" || [ranks_before $rank $best_rank]} {
       lassign [list $driver $count $rank] best best_count best_rank
@@ -756,6 +826,7 @@ foreach entry $macro_pins {
   set chain [macro_chain $pin $best $best_count]
   chain_miss $chain $probe $aim
   lappend macro_cells {*}$chain
+  lappend placed_pins [list $pin $probe]
   puts [format "macro %-44s from %-26s %d buffers, gate in %5.1f late, pin %5.1f (%5.1f late) against %5.1f" \
     [[$probe getInst] getName]/[[$probe getMTerm] getName] [[$best getNet] getName] $best_count \
     [late_arrival $pin] [arrival $probe] [late_arrival $probe] $aim]

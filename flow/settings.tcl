@@ -149,6 +149,8 @@ set hub_cell BUFx16f_ASAP7_75t_R
 # The netlist's ICGx1 in RVT gives way to ICGx2 in LVT, which took the gate delay at SS from 26 to 38 ps
 # down to 20 to 25 ps.
 set gate_cell ICGx2_ASAP7_75t_L
+# sizes that a regional gate may take once its leaf tree stands
+set regional_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set gate_search_step 1.0
 set trunk_step 60.0
 set pad_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
