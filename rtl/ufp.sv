@@ -590,17 +590,6 @@ module ufp
     .status_ack                 (status_ack)
   );
 
-  // wake sources on the ungated branch
-  logic response_offered;
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      response_offered <= 1'b0;
-    end else begin
-      response_offered <= rsp_valid | crd_valid;
-    end
-  end
-
   // region idle and wake
   logic work_for_assembly;
 
@@ -624,6 +613,7 @@ module ufp
   assign region_wake[REGION_REPLAY] = assembly_running_next | ~unacked_zero;
 
   assign region_idle[REGION_RESPONSE] = queue_idle & credit_idle;
-  assign region_wake[REGION_RESPONSE] = response_offered;
+  // an offer keeps the region busy in the cycle that it is made
+  assign region_wake[REGION_RESPONSE] = rsp_valid | crd_valid;
 
 endmodule

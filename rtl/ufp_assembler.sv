@@ -268,7 +268,7 @@ module ufp_assembler
   // assertions
   // sampled on advancing edges only, so that the delay counts advancing cycles
   first_beat_three_advances: assert property (@(posedge clk iff advance) disable iff (reset)
-    $past(read_beat && !in_flit, 3) |->
+    !reset && !$past(reset) && !$past(reset, 2) && !$past(reset, 3) && $past(read_beat && !in_flit, 3) |->
       asm_valid && !asm_control && !asm_last && (asm_data == $past(beat_data) || $past(run_filler, 2)));
 
   close_only_when_ready: assert property (@(posedge clk) disable iff (reset)

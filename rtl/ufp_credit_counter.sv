@@ -72,6 +72,6 @@ module ufp_credit_counter
     !sum[CREDIT_BITS]);
 
   no_transfer_quiesced: assert property (@(posedge clk) disable iff (reset)
-    $past(quiesce_next) |-> !accept);
+    !reset && !$past(reset) && $past(quiesce_next) |-> !accept);
 
 endmodule

@@ -107,9 +107,9 @@ module ufp_error_fifo
     push |-> !full);
 
   write_gray_one_step: assert property (@(posedge write_clk) disable iff (write_reset)
-    $past(write_clear) || $onehot0(write_gray ^ $past(write_gray)));
+    write_reset || $past(write_reset) || $past(write_clear) || $onehot0(write_gray ^ $past(write_gray)));
 
   read_gray_one_step: assert property (@(posedge read_clk) disable iff (read_reset)
-    $past(read_clear) || $onehot0(read_gray ^ $past(read_gray)));
+    read_reset || $past(read_reset) || $past(read_clear) || $onehot0(read_gray ^ $past(read_gray)));
 
 endmodule

@@ -15,6 +15,10 @@ module ufp_gate_control
   output logic [REGIONS-1:0]   quiesce_next
 );
 
+  // A region that a wake restarts runs with quiesce low for at least this many
+  // idle cycles, so that its readies are high for two cycles at any timeout.
+  localparam logic [7:0] IDLE_MIN = 8'd2;
+
   logic [7:0]         idle_cycles [REGIONS];
   logic [REGIONS-1:0] busy;
   logic [REGIONS-1:0] expired;
@@ -26,7 +30,7 @@ module ufp_gate_control
   always_comb begin
     for (int r = 0; r < REGIONS; r++) begin
       busy[r] = !idle[r] || wake[r] || cfg_force[r];
-      expired[r] = idle_cycles[r] >= cfg_timeout[8*r +: 8];
+      expired[r] = idle_cycles[r] >= cfg_timeout[8*r +: 8] && idle_cycles[r] >= IDLE_MIN;
       quiesce_next[r] = !busy[r] && (quiesce[r] || expired[r]);
     end
   end
@@ -67,13 +71,13 @@ module ufp_gate_control
   // assertions
   for (genvar r = 0; r < REGIONS; r++) begin : g_check
     quiesce_before_stop: assert property (@(posedge clk) disable iff (reset)
-      $fell(enable[r]) |-> $past(quiesce[r]) && quiesce[r]);
+      !reset && !$past(reset) && $fell(enable[r]) |-> $past(quiesce[r]) && quiesce[r]);
 
     stopped_quiesced: assert property (@(posedge clk) disable iff (reset)
       !enable[r] |-> quiesce[r]);
 
     forced_running: assert property (@(posedge clk) disable iff (reset)
-      $past(cfg_force[r]) |-> enable[r] && !quiesce[r]);
+      !reset && !$past(reset) && $past(cfg_force[r]) |-> enable[r] && !quiesce[r]);
   end
 
 endmodule

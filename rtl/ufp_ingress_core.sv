@@ -237,10 +237,10 @@ module ufp_ingress_core
     crossing_active |-> POINTER_BITS'(write_flits - alloc_pointer) <= POINTER_BITS'(FIFO_FLITS));
 
   read_gray_one_step: assert property (@(posedge clk_free) disable iff (reset)
-    $past(crossing_clear) || $onehot0(rd_flit_gray ^ $past(rd_flit_gray)));
+    reset || $past(reset) || $past(crossing_clear) || $onehot0(rd_flit_gray ^ $past(rd_flit_gray)));
 
   release_gray_one_step: assert property (@(posedge clk_free) disable iff (reset)
-    $past(crossing_clear) || $onehot0(release_gray ^ $past(release_gray)));
+    reset || $past(reset) || $past(crossing_clear) || $onehot0(release_gray ^ $past(release_gray)));
 
   framing_owed_bounded: assert property (@(posedge clk_free) disable iff (reset)
     alloc_event |-> framing_owed <= 3'd5);

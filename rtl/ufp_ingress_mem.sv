@@ -270,6 +270,6 @@ module ufp_ingress_mem
     crossing_open |-> unreleased_flits < COUNT_BITS'(TRACKED_FLITS));
 
   write_gray_one_step: assert property (@(posedge clk) disable iff (reset)
-    $past(crossing_clear) || $onehot0(wr_flit_gray ^ $past(wr_flit_gray)));
+    reset || $past(reset) || $past(crossing_clear) || $onehot0(wr_flit_gray ^ $past(wr_flit_gray)));
 
 endmodule

@@ -238,6 +238,6 @@ module ufp_response_queue
     push |-> count < 4'(SLOTS));
 
   no_transfer_quiesced: assert property (@(posedge clk) disable iff (reset)
-    $past(quiesce_next) |-> !accept);
+    !reset && !$past(reset) && $past(quiesce_next) |-> !accept);
 
 endmodule

@@ -53,6 +53,7 @@ module ufp_ring_node
   logic [REGIONS-1:0] gate_force_next;
   logic [3:0]         frame_policy_next;
 
+  logic               local_reset;
   logic               answer;
   logic               write;
   logic [7:0]         offset;
@@ -70,8 +71,18 @@ module ufp_ring_node
   logic               pending;
   logic               send;
 
+  // The reset is asserted asynchronously, so flops that take it straight from
+  // its synchronizer can take it one edge apart. Only cfg_request and
+  // ring_out_valid do, each alone. The rest take a registered copy, which
+  // every one of them sees at the same edge, and the register file takes a
+  // write over it, so that an access in the first cycle after the reset is
+  // taken normally.
+  always_ff @(posedge clk) begin
+    local_reset <= reset;
+  end
+
   // request decode
-  assign answer = !reset && ring_in_valid && !ring_in_kind[1] && ring_in_addr[15:8] == RING_BASE;
+  assign answer = ring_in_valid && !ring_in_kind[1] && ring_in_addr[15:8] == RING_BASE;
   assign write = answer && ring_in_kind == RING_WRITE_REQUEST;
   assign offset = {ring_in_addr[7:2], 2'b00};
 
@@ -81,23 +92,16 @@ module ufp_ring_node
   assign write_frame_policy = write && offset == REG_FRAME_POLICY;
   assign config_write = write_window || write_idle_timeout || write_gate_force || write_frame_policy;
 
-  assign window_next = write_window ? ring_in_data[5:0] : window;
-  assign idle_timeout_next = write_idle_timeout ? ring_in_data : idle_timeout;
-  assign gate_force_next = write_gate_force ? ring_in_data[REGIONS-1:0] : gate_force;
-  assign frame_policy_next = write_frame_policy ? ring_in_data[3:0] : frame_policy;
+  assign window_next = write_window ? ring_in_data[5:0] : local_reset ? WINDOW_DEFAULT : window;
+  assign idle_timeout_next = write_idle_timeout ? ring_in_data : local_reset ? IDLE_TIMEOUT_DEFAULT : idle_timeout;
+  assign gate_force_next = write_gate_force ? ring_in_data[REGIONS-1:0] : local_reset ? '0 : gate_force;
+  assign frame_policy_next = write_frame_policy ? ring_in_data[3:0] : local_reset ? FRAME_POLICY_DEFAULT : frame_policy;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      window <= WINDOW_DEFAULT;
-      idle_timeout <= IDLE_TIMEOUT_DEFAULT;
-      gate_force <= '0;
-      frame_policy <= FRAME_POLICY_DEFAULT;
-    end else begin
-      window <= window_next;
-      idle_timeout <= idle_timeout_next;
-      gate_force <= gate_force_next;
-      frame_policy <= frame_policy_next;
-    end
+    window <= window_next;
+    idle_timeout <= idle_timeout_next;
+    gate_force <= gate_force_next;
+    frame_policy <= frame_policy_next;
   end
 
   // register value after any write
@@ -137,14 +141,14 @@ module ufp_ring_node
     .WIDTH (3)
   ) u_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (local_reset),
     .d     ({cfg_ack, cfg_loaded, status_request}),
     .q     ({ack_seen, loaded_seen, status_request_seen})
   );
 
   // synchronizer outputs are valid from settle[1]
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       settle <= '0;
     end else begin
       settle <= {settle[0], 1'b1};
@@ -158,11 +162,7 @@ module ufp_ring_node
   assign send = settle[1] && cfg_request == ack_seen && (pending || !loaded_seen);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      pending <= 1'b0;
-    end else begin
-      pending <= (pending && !send) || config_write;
-    end
+    pending <= (pending && !send && !local_reset) || config_write;
   end
 
   always_ff @(posedge clk) begin
@@ -178,7 +178,7 @@ module ufp_ring_node
   // acknowledgment of the one before. The core can then only take a whole set
   // that was sent.
   always_ff @(posedge clk) begin
-    if (send && !reset) begin
+    if (send && !local_reset) begin
       cfg_held_window <= window;
       cfg_held_idle_timeout <= idle_timeout;
       cfg_held_gate_force <= gate_force;
@@ -188,7 +188,7 @@ module ufp_ring_node
 
   // status copies
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       status_ack <= 1'b0;
       replays <= '0;
       ignored <= '0;

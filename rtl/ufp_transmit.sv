@@ -64,6 +64,7 @@ module ufp_transmit
   logic [BEAT_BITS-1:0] o_data;
   logic                 o_last;
   logic                 port_free;
+  logic                 port_live;
   logic                 skid_valid;
   logic                 skid_load;
   logic [BEAT_BITS-1:0] skid_data;
@@ -183,9 +184,22 @@ module ufp_transmit
     end
   end
 
-  assign phy_data = o_data;
-  assign phy_valid = o_valid;
-  assign phy_last = o_last;
+  // A core reset clears port_live at once, which lowers phy_valid and shows
+  // zeros on phy_data and phy_last until the edge after the reset, by when the
+  // output register holds zeros.
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      port_live <= 1'b0;
+    end else begin
+      port_live <= 1'b1;
+    end
+  end
+  // verilator lint_on SYNCASYNCNET
+
+  assign phy_data = o_data & {BEAT_BITS{port_live}};
+  assign phy_valid = o_valid & port_live;
+  assign phy_last = o_last & port_live;
 
   // skid register
   assign skid_load = moving & o_valid & ~phy_ready;
