@@ -11,9 +11,9 @@ Conventions
 * Resets: each domain has one ``ufp_reset_sync`` that turns its reset pin into
   an active-high ``reset``, asserted asynchronously and released after two
   edges of the domain's clock. Functional flops use it as a synchronous reset,
-  so that they map to scan flops. Only the reset synchronizers and the three
-  ready registers (``rd_ready``, ``rsp_ready``, ``crd_ready``) use it as an
-  asynchronous clear.
+  so that they map to scan flops. Only the reset synchronizers, the three
+  ready registers (``rd_ready``, ``rsp_ready``, ``crd_ready``) and the PHY
+  port's ``port_live`` use it as an asynchronous clear.
 * While ``core`` reset is asserted every regional clock gate is enabled, so
   that gated flops see the reset.
 * Clock gates are ``ufp_clock_gate`` (the kit's ICG, test enable on
@@ -280,12 +280,15 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
    ``rsp_ready``. Gives ``hdr_count`` [3:0] (headers in the prefetch buffer
    and the one an SRAM read returns in this cycle, 0 to 10) and ``hdr_head``
    [447:0] (head entry k in bits 56k+55:56k, oldest first); takes ``hdr_pop``
-   and ``hdr_promised`` (a control flit that takes headers is issued and not
-   yet popped, from the assembler's registers). The refill entries never drive
-   ``hdr_head``. An SRAM read may land in them only while ``hdr_promised`` is
-   high, so that reads go on while the pop of a full head is pending, and
-   the pop's shift carries them into the head. Slots are chosen from the
-   registered count alone.
+   and ``hdr_promised`` (from the assembler's registers and ``hdr_count``: a
+   control flit that takes headers is issued and not yet popped and at most
+   eight headers are counted, or a second such flit is issued behind it).
+   The refill entries never drive ``hdr_head``. An SRAM read may land in
+   them only while ``hdr_promised`` is high, so that reads go on while the
+   pop of a full head is pending, and the pop's shift carries them into the
+   head. A refill read takes the macro port before a waiting header unless
+   the last access was a read, so no refill read is put off twice running.
+   Slots are chosen from the registered count alone.
 
 ``ufp_credit_counter`` (clk_response)
    12-bit saturating count, registered ``crd_ready``. Gives ``crd_owed``
@@ -293,7 +296,11 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
    that cycle.
 
 ``ufp_transmit`` (clk_assembly)
-   T and O stages, CRC, skid; drives ``phy_*`` and ``advance``. Takes
+   T and O stages, CRC, skid; drives ``phy_*`` and ``advance``. The O
+   register's outputs pass through ``port_live``, a flop that the core reset
+   clears at once, so ``phy_valid`` falls as the reset asserts and
+   ``phy_data`` and ``phy_last`` show zeros until the edge after the reset,
+   by when the O register holds zeros. Takes
    ``asm_*``, ``close_bad``, the replay beat stream and the marker request
    from replay control. Gives ``close_done``, the twin beat stream
    (``twin_valid``, ``twin_data`` [255:0], ``twin_last``, ``twin_data_left``
@@ -313,14 +320,19 @@ Signals are listed from the driving module. Widths are bits; ``TF`` is
    ``quiesce_next``. The response region's ready registers load from
    ``quiesce_next``, so they are low from the edge where ``quiesce`` rises,
    one cycle before the clock stops. A region stops after it has been
-   idle for its timeout with nothing waking it, and restarts the cycle after a
-   wake. ``GATE_FORCE`` keeps a region running. During reset all enables
+   idle for its timeout, and for at least two cycles, with nothing waking it,
+   and restarts the cycle after a wake, so the response readies are high for
+   two cycles or more after any wake. ``GATE_FORCE`` keeps a region running. During reset all enables
    are high.
 
 ``ufp_ring_node`` (ring_clk)
    Ring forwarding, register file, the ring side of the configuration
    handshake (held copy, request toggle) and of the status handshake. The
    held configuration has no reset and changes only when a set is sent. The
+   ring reset, asserted asynchronously, reaches neither the held copy's load
+   nor the answer decode, so a reset at an edge cannot split a set sent or a
+   packet answered there; ``ring_out_valid`` alone decides whether that
+   packet leaves. The
    five status copies load together, at the ring_clk edge after the
    synchronized status request first differs from ``status_ack``, and that
    edge toggles ``status_ack``. A ring reset clears them.
@@ -378,7 +390,8 @@ Region idle and wake
      - assembly running, or any acknowledgment word
    * - response
      - queue empty, no credits owed
-     - ``rsp_valid`` or ``crd_valid`` seen by an ungated flop
+     - ``rsp_valid`` or ``crd_valid``, in the cycle offered
 
 A stopped region keeps its outputs, which were the idle values when it
-stopped; the wake conditions read only ungated flops or such held outputs.
+stopped; the wake conditions read only ungated flops, such held outputs or
+input ports.

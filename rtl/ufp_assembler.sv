@@ -80,6 +80,8 @@ module ufp_assembler
   logic                a_closes;
   logic [3:0]          a_count;
 
+  logic                headers_pending;
+  logic                headers_issued;
   logic                build_control_end;
   logic [BODY_BITS-1:0] body_mask;
   logic [BODY_BITS-1:0] control_body;
@@ -238,8 +240,14 @@ module ufp_assembler
     control_beat_one[LINK_SEQ_LSB +: SEQ_BITS] = token_i.seq;
   end
 
-  // headers taken by a control flit issued and not yet popped, from registers only
-  assign hdr_promised = (headers_reserved != 4'd0) | (in_flit & flit_token.control & (flit_token.headers != 4'd0));
+  // Refill reads stop at nine headers while one control flit that takes headers
+  // is issued and not yet popped, and go on to ten once the next such flit is
+  // chosen behind it. Filled earlier, both refill entries go to that next flit,
+  // and the boundary after it waits for the pop.
+  assign headers_pending = headers_reserved != 4'd0;
+  assign headers_issued = in_flit & flit_token.control & (flit_token.headers != 4'd0);
+  assign hdr_promised = (headers_pending & headers_issued)
+      | ((headers_pending | headers_issued) & (hdr_count <= 4'(HEADERS_MAX)));
 
   assign build_control_end = advance & token_i.valid & token_i.control & token_i.last;
   assign hdr_pop = build_control_end ? token_i.headers : 4'd0;

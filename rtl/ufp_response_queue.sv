@@ -22,10 +22,12 @@ module ufp_response_queue
   localparam int SLOTS = HEADERS_MAX + REFILL_ENTRIES;
 
   // The macros have one port, so a waiting header and a refill read share it.
-  // The header goes first unless the last access was a write and the prefetch
-  // buffer can take a read, which gives one header every two cycles each way.
-  // The decisions read registers only, never hdr_pop, to keep the macro pins
-  // off the assembler's timing.
+  // The read goes first when the prefetch buffer can take it, unless the last
+  // access was a read. That gives one header every two cycles each way and
+  // never puts a refill read off twice running, so the header for the next
+  // flit boundary is read within the two cycles of a flit. The decisions read
+  // registers only, never hdr_pop, to keep the macro pins off the assembler's
+  // timing.
   function automatic logic bypass_room(
     input logic [3:0] fill,
     input logic [6:0] stored,
@@ -35,9 +37,9 @@ module ufp_response_queue
   endfunction
 
   // Once the eight head entries are full, a read can only land in the refill
-  // entries behind them, which never drive the head. Those reads start with the
-  // registered issue of a control flit that takes headers, so that the refill is
-  // under way while its pop is pending and the part does not run dry after it.
+  // entries behind them, which never drive the head. Those reads go on only
+  // while the assembler gives hdr_promised, so that the refill is under way
+  // while a pop is pending.
   function automatic logic refill_room(
     input logic [3:0] fill,
     input logic [6:0] stored,
@@ -53,12 +55,11 @@ module ufp_response_queue
     input logic [3:0] fill,
     input logic [6:0] stored,
     input logic       reading,
-    input logic       wrote,
     input logic       promised
   );
     logic room;
     room = !bypass_room(fill, stored, reading) && stored < 7'(RAM_DEPTH);
-    return room && (!refill_room(fill, stored, reading, promised) || !wrote);
+    return room && (!refill_room(fill, stored, reading, promised) || reading);
   endfunction
 
   // input register
@@ -79,7 +80,6 @@ module ufp_response_queue
   logic [6:0]             stored;
   logic [6:0]             stored_next;
   logic                   reading;
-  logic                   wrote;
   logic [HEADER_BITS-1:0] ram_header;
 
   logic                   bypass;
@@ -94,7 +94,7 @@ module ufp_response_queue
   logic                   ready_next;
 
   assign bypass = in_valid && bypass_room(count, stored, reading);
-  assign ram_write = in_valid && write_turn(count, stored, reading, wrote, hdr_promised);
+  assign ram_write = in_valid && write_turn(count, stored, reading, hdr_promised);
   assign ram_read = refill_room(count, stored, reading, hdr_promised) && !ram_write;
   assign accept = rsp_valid && rsp_ready;
   assign in_leaves = bypass || ram_write;
@@ -133,13 +133,11 @@ module ufp_response_queue
       read_pointer <= '0;
       stored <= '0;
       reading <= 1'b0;
-      wrote <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 6'(ram_write);
       read_pointer <= read_pointer + 6'(ram_read);
       stored <= stored_next;
       reading <= ram_read;
-      wrote <= ram_write;
     end
   end
 
@@ -193,7 +191,7 @@ module ufp_response_queue
   // header is sure to leave then. The next cycle's hdr_promised is not known
   // yet, so a refill read is taken to be possible then.
   assign leaves_next = bypass_room(count_next, stored_next, ram_read)
-      || write_turn(count_next, stored_next, ram_read, ram_write, 1'b1);
+      || write_turn(count_next, stored_next, ram_read, 1'b1);
   assign ready_next = !quiesce_next && (!in_valid_next || leaves_next);
 
   // verilator lint_off SYNCASYNCNET
