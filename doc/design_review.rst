@@ -42,6 +42,11 @@ through the footprint's rows and pins against a wide macro, the bit mapping
 against the pin edges, the SRAM clock pins in the insertion delay, the
 response arm and the power goal), which found six serious faults and two
 minor.
+Rows F7-1 to F7-6 are faults of release 1.7's RTL at its ports, each
+against a rule of the interface page, the integration notes or the
+requirements. The first five were seen in simulation of the RTL; the sixth
+is a race between a ring reset and a ring_clk edge, which zero-delay
+simulation does not show.
 
 .. list-table::
    :header-rows: 1
@@ -859,3 +864,83 @@ minor.
      - minor
      - The goal is 76.9 mW (80.0 less 2 x 1.43 and 2 x 0.13 mW).
      - sign-off's ``power_mw`` goal on the derivative
+   * - F7-1
+     - With ``IDLE_TIMEOUT`` at its reset value, a header offered in the
+       cycle before the edge at which the response region's idle count
+       reaches its timeout is taken at that edge, and ``rsp_ready`` and
+       ``crd_ready`` fall at the same edge for one cycle, although the
+       logic was not idle.
+     - minor
+     - The region's wake is ``rsp_valid`` or ``crd_valid`` in the cycle
+       offered, not a register of them, so an offer holds the readies high.
+     - ``make repairs-sim``, case ``idle_stop`` (offers two cycles either
+       side of the expiry, headers and credits, three timeouts)
+   * - F7-2
+     - With the response timeout at 0, an offer held for one cycle wakes
+       the region for one cycle in which nothing is queued, so the readies
+       load low at every edge and stay low until the next offer; a source
+       that offers once and waits for the ready hangs.
+     - serious
+     - A region stops only after two idle cycles at least, so a wake gives
+       the readies two cycles high at any timeout.
+     - ``make repairs-sim``, case ``zero_timeout`` (both timeout values,
+       headers and credits, offered for one cycle and again on the ready)
+   * - F7-3
+     - ``phy_valid`` was cleared by the core reset at the next edge, so it
+       stays high after the pin falls and the PHY takes a beat at the next
+       edge, with the logic behind the port in reset.
+     - serious
+     - A flop that the core reset clears at once (``port_live``) gates
+       ``phy_valid``, ``phy_data`` and ``phy_last``, which show zeros until
+       the output register holds zeros.
+     - ``make repairs-sim``, case ``phy_reset`` (port checked just after the
+       fall, before and at the next edge, with ``phy_ready`` high and low)
+   * - F7-4
+     - With headers in the SRAM part, a control flit that takes the eight
+       headers in flops is chosen while a header waits to be written; the
+       write takes the macro port in the next cycle, so the first refill
+       read lands at the next flit boundary and no control flit is chosen
+       there: ``phy_valid`` falls for a cycle with 57 to 59 headers queued.
+     - minor
+     - A refill read takes the macro port before a waiting header unless
+       the last access was a read, and the refill entries fill to nine while
+       one flit that takes headers is pending and to ten once the next is
+       chosen behind it, so every flit boundary with headers in the SRAM part
+       finds one counted. Giving the read the port alone is not enough: with
+       the PHY stalled in the flit's second beat both refill entries fill,
+       the next flit takes them and the boundary after it finds none.
+     - ``make header-gap-sim`` (three seeds in each configuration)
+   * - F7-5
+     - After a core reset across at most one core_clk edge,
+       ``first_beat_three_advances`` looks back three samples across the
+       reset and expects a beat that the reset removed; the simulation
+       stops on a legal input. Two more assertions on ``quiesce_next``, the
+       gray-code steps of the crossings and two in the gate control look
+       back across a reset in the same way.
+     - minor
+     - Every assertion that looks back to an earlier sample holds only when
+       no reset was sampled in between, the current sample included.
+     - ``make repairs-sim``, cases ``short_reset`` (96 pulses of 0.06 to
+       0.96 of a period) and ``phy_reset``
+   * - F7-6
+     - ``ufp_ring_node`` takes its reset straight from the synchronizer,
+       which sets it asynchronously, in the held copy's load enable, the
+       ``cfg_request`` toggle and the answer decode. A ring reset within
+       the setup window of the edge that sends a configuration lets each
+       flop resolve alone: a held ``WINDOW`` of 42 written to 48 can become
+       32, ``cfg_request`` falls either way and the core captures the mix,
+       and the packet taken at that edge can leave valid with its kind and
+       data half answered. Taking the reset out of the enable and the
+       decode alone is not enough: a write taken at that edge then leaves
+       the register file mixed, and a send at the next edge, with the reset
+       firm, loads the mix.
+     - serious
+     - Only ``cfg_request`` and ``ring_out_valid`` take the synchronizer's
+       output, each alone; every other flop of the node takes a registered
+       copy, which they all see at the same edge, and a write wins over it,
+       so that an access in the first cycle after the reset is taken
+       normally. The send edge stays the point where the outcome changes.
+     - ``make ring-race-sim`` (two copies of the node at the race edge and
+       mixed copies run on after it), the locked testbench's ring reset
+       sweep
+

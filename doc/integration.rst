@@ -637,7 +637,9 @@ edge where the logic behind it is in reset.
      - The chip must
    * - ``mem_rst_n``
      - ``rd_ready`` falls at once and returns once the flits still tracked
-       have left. Until then ``err_valid`` is ignored. Flits whose window
+       have left. Until two mem_clk cycles before then ``err_valid`` is
+       ignored, and a verdict in those two cycles is counted in
+       ``LATE_ERRORS``. Flits whose window
        was open are sent marked bad, and a run in progress is completed
        with filler flits marked bad
      - offer reads again when ``rd_ready`` is high, and expect no verdict
@@ -653,8 +655,8 @@ edge where the logic behind it is in reset.
        unverified. The configuration is sent to the core again without
        software
    * - ``ring_rst_n``
-     - the ring registers return to their reset values and the packet in
-       the node is lost. Traffic continues with the configuration that the
+     - the ring registers return to their reset values and packets taken
+       in reset are lost. Traffic continues with the configuration that the
        core holds
      - rewrite every configuration register, which sends the whole set to
        the core
@@ -687,7 +689,8 @@ table of Clocks gives their times in each configuration.
    * - a verdict arrives after the read's second beat
      - 2 to 28 mem_clk cycles
    * - a tag is not reused within ``WINDOW`` core cycles plus 4 mem_clk
-       cycles of the second beat of the read that last carried it
+       cycles of the second beat of the read that last carried it, counted
+       to the second beat of the new read
      - 36 mem_clk cycles at the default window, rounded up
 
 A later verdict may be dropped and counted in ``LATE_ERRORS``, and a tag

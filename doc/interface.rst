@@ -13,7 +13,8 @@ Ports
 
 Every input is captured in a register next to its pins and every output is
 driven from one. A transfer on a valid/ready interface completes at a rising
-clock edge where both are high.
+clock edge where both are high. A source may lower its valid before the
+transfer.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +417,10 @@ Two accepted beats form a data flit. A beat-phase bit, cleared only by
 ``mem_rst_n``, tells the first beat from the second: the block pairs beats by
 this bit, not by ``rd_last``. ``rd_tag`` is taken from the first beat.
 ``rd_last`` must be high on the second beat and low on the first; a mismatch
-is counted in ``FRAMING_ERRORS`` and changes nothing else.
+is counted in ``FRAMING_ERRORS`` when its flit is read from the crossing
+FIFO, so a beat that a reset drops before then is not counted, and the count
+can lag the beat for as long as the port is held. A mismatch changes nothing
+else.
 
 ``rd_ready`` is low when the crossing FIFO holds 62 or more beats counted from
 acceptance, or when ``TRACKED_FLITS`` − 1 or more accepted flits are not yet
@@ -444,7 +448,8 @@ them happens. Release 1.3 reset ``WINDOW`` to 36, and its bound for an error
 that is always carried was 24 mem_clk cycles. The dropped bound is unchanged.
 
 The controller must not reuse a tag within ``WINDOW`` core cycles plus 4
-mem_clk cycles of the second beat of the read that last carried it. That is
+mem_clk cycles of the second beat of the read that last carried it, counted to
+the second beat of the new read. That is
 the dropped bound less the earliest verdict (2 mem_clk cycles), so a verdict
 for the new read always comes after the old read's window has closed, and the
 old read's latest verdict arrives before the new read is visible. At the
@@ -493,14 +498,16 @@ core_clk edges from that acceptance.
 
 The SRAM part is read in order, one header a cycle, or one every two cycles
 while headers are also being written. Reads go on while the flops hold
-fewer than eight headers, and up to ten while a control flit that takes
-headers is chosen and not yet sent, so that a flit that takes all eight
-headers in flops leaves the next ones already on their way. A header counts
+fewer than eight headers, up to nine while a control flit that takes
+headers is chosen and not yet sent, and up to ten once the next such flit
+is chosen behind it, so that a flit that takes all eight headers in flops
+leaves the next ones already on their way. A header counts
 toward a control flit from the cycle after its read, so with headers queued
 and the PHY ready, ``phy_valid`` does not fall between flits for want of a
 header.
 
-Credit returns add ``crd_count`` to a 12-bit count. The next control flit
+Credit returns add ``crd_count`` to a 12-bit count. Credits are owed while
+the count is not zero, so a return of 0 alone sends nothing. The next control flit
 carries the whole count in its credit slot and the count restarts from the
 returns accepted since. ``crd_ready`` is low when the count exceeds 4095 − 126,
 so a return accepted at the edge where it falls still fits.
@@ -518,19 +525,23 @@ time of 256 flits after the block sent it (Speed grades). A later
 acknowledgment loses no data, but new flits wait while 256 are
 unacknowledged (Sending order), and the link idles.
 
-* An ``ack_count`` larger than the number of unacknowledged flits is ignored
-  whole and counted in ``IGNORED``.
+* An ``ack_count`` larger than the number of unacknowledged flits makes the
+  whole word, its replay request included, ignored and counted once in
+  ``IGNORED``.
 * A replay request whose ``ack_seq`` is not among the flits sent and still
   unacknowledged is ignored and counted in ``IGNORED``.
 * A replay request accepted while a replay is in progress restarts the replay
-  from the new ``ack_seq``.
+  from the new ``ack_seq``. Flits of the earlier replay already in the
+  pipeline (at most four after the edge that carries the request) still leave
+  whole, then nine replay start flits.
 * A word that is ignored for either reason counts once. When ``ack_count``
   fits but ``ack_seq`` does not, the flits are freed and only the replay
   request is ignored.
 
 On an accepted replay request the block stops taking new flits, sends every
-flit already issued into its pipeline (at most three, each stored and then
-resent in the replay), sends nine replay start flits, then resends every
+flit already issued into its pipeline (at most four, counted from the edge
+at which ``ack_*`` carries the request, each stored and then resent in the
+replay), sends nine replay start flits, then resends every
 stored flit from ``ack_seq`` up to the newest, each exactly as first sent,
 and then goes on with new flits. An acknowledgment that arrives during a
 replay frees slots as usual, and flits of the replay range that it frees
@@ -540,6 +551,10 @@ are still resent. A replay start flit is a control flit with no headers,
 (0 if ``ack_seq`` is a control flit), ``close`` = 0, ``bad`` = 0, and a CRC over itself alone. Nine of them, one
 more than the longest run, let a receiver that lost count of a run find a
 control flit boundary.
+
+The host acknowledges and names only flits that it has received. The block
+counts a flit as sent once it has stored it, which can be before the PHY has
+taken it.
 
 The block resends only on request and keeps no timer of its own. A host that
 sees no flit for a while after it lost one must repeat its request from its
@@ -613,7 +628,7 @@ nothing.
      - RW
      - 0x10101010
      - idle cycles before a region's clock stops: 7:0 ingress, 15:8
-       replay, 23:16 assembly, 31:24 response
+       replay, 23:16 assembly, 31:24 response (0 and 1 act as 2)
    * - 0x0C
      - ``GATE_FORCE``
      - RW
@@ -672,20 +687,23 @@ logic behind it is in reset.
 ``mem_rst_n`` alone
    ``rd_ready`` falls at once. The crossing FIFO's beats and flits that have
    not been read are dropped, and their tracker entries freed. A run already
-   announced is completed with filler data flits (all zeros) marked bad.
+   announced is completed with filler data flits (all zeros) marked bad. A
+   flit of that run whose first beat was read from the FIFO before the reset
+   and whose second was not is also sent marked bad, with its data free.
    Every tracked flit whose window is still open is marked bad, because its
    verdict can no longer arrive, and from then on counts as past its window,
    as do the fillers. ``rd_ready`` rises again once the tracker holds no flit,
    that is once the closing flits of the frames still open have left; with
-   the port free that is at most about 60 core cycles after the reset, and
-   while the PHY holds ``phy_ready`` low or 256 flits are unacknowledged it
-   waits for them. Until it rises, ``err_valid`` is ignored and not counted,
-   since every verdict still due belongs to a flit already marked bad or
-   dropped.
+   the port free, within 112 core cycles plus 5 mem_clk cycles after the
+   release, and while the PHY holds ``phy_ready`` low or 256 flits are
+   unacknowledged it waits for them. Until two mem_clk cycles before it
+   rises, ``err_valid`` is ignored and not counted, since every verdict still
+   due belongs to a flit already marked bad or dropped; a verdict in those two
+   cycles is counted in ``LATE_ERRORS``.
 
 ``core_rst_n`` alone
-   ``rsp_ready`` and ``crd_ready`` fall at once, ``phy_valid`` falls, and the
-   queue, tracker, assembler, replay buffer pointers, counters and
+   ``rsp_ready``, ``crd_ready`` and ``phy_valid`` fall at once, ``phy_data``
+   and ``phy_last`` show zeros, and the queue, tracker, assembler, replay buffer pointers, counters and
    configuration copies clear (the link must retrain). On the memory side
    ``rd_ready`` falls at the next mem_clk edge that sees the reset through its
    synchronizer, and the crossing FIFO empties. If the reset split a read, so
@@ -706,8 +724,10 @@ logic behind it is in reset.
    unverified.
 
 ``ring_rst_n`` alone
-   The ring node's registers return to their reset values and the packet in
-   the node is lost. Traffic and the core's configuration copies are left as
+   The ring node's registers return to their reset values. The packet already
+   on the ring outputs when the pin falls leaves unchanged, packets taken at
+   ring_clk edges in reset are lost, and the one taken at the edge where the
+   reset arrives either leaves whole or is lost. Traffic and the core's configuration copies are left as
    they were; the core keeps its copies until the next write to any
    configuration register, which sends the whole set, reset values included.
    Software must therefore rewrite every configuration register after a ring

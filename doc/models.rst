@@ -340,8 +340,9 @@ Decisions the specification leaves open
    replay. With four slots and one request, at most three new flits
    completed at the port after replay control took the word (a separate run
    of 5,019,398 states in 214 s on the models before the frame rule, not
-   repeated). The pipeline registers allow one more when more slots are
-   free.
+   repeated). The block's bound, counted from the edge at which the
+   acknowledgment port carries the request, is in the interface page,
+   Acknowledgments and replay.
 2. A request that restarts a replay lets the flit under way finish, whether a
    replay start flit or a resent flit, drops the read already made for the
    next flit and sends nine new replay start flits. The burst of the earlier

@@ -133,12 +133,13 @@ bounds.
      - by the eighth mem_clk edge; beats taken before the first low edge
        from the third one on are dropped
    * - ``rd_ready`` back after a memory reset
-     - 112 core cycles plus 5 mem_clk cycles from the release, 200 core
+     - the interface page's bound (Resets, ``mem_rst_n`` alone), 200 core
        cycles when the FIFO was full and the port stopped
    * - header offered across a core reset
      - taken within 6 cycles of the release
    * - replay start flits after an accepted request
-     - after at most four new flits
+     - after the new flits that the interface page allows
+       (Acknowledgments and replay)
    * - error that matches nothing for sure
      - 60 mem_clk cycles or more after the read, a tag never read, or the
        tag of a read taken while the port was stopped and then dropped by a
@@ -1117,7 +1118,7 @@ from the first mem_clk cycle after the pin rises.
 Besides the scoreboard's checks of the port stream (prefix of the older
 reads, fillers, ``bad`` bits of the verdicts due in the reset and of the
 fillers, closes in order), each reset must bring ``rd_ready`` back within
-112 core cycles plus 5 mem_clk cycles of the release (30 cycles more with
+the interface page's bound (Resets, ``mem_rst_n`` alone; 30 cycles more with
 the port stopped), the read offered at the release must be taken at the
 first two edges with ``rd_ready`` high, and every frame open when
 ``rd_ready`` rose must be closed at the port eight cycles later.
@@ -1559,26 +1560,95 @@ the others (Mutants): the core's copy resetting to 36 or to 30
 (``reset_ring``), and every window eight cycles longer than ``WINDOW``
 (``poison``).
 
+Repair benches
+--------------
+
+Three benches beside the locked testbench hold the RTL to rules that
+release 1.7 broke at its ports (design review, rows F7-1 to F7-6). Each runs
+in every configuration, in CI and among the own checks of ``make
+signoff``, and takes its RTL files as a variable (``REPAIRS_RTL``,
+``GAP_RTL``, ``RACE_RTL``), so that it also runs on an earlier release's
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench (target)
+     - Drives
+     - Checks
+   * - ``tests/repairs/ufp_repairs_tb.sv`` (``make repairs-sim``), cases
+       ``idle_stop``, ``zero_timeout``, ``phy_reset``, ``short_reset``
+     - offers two cycles either side of the response stop at three
+       timeouts; one-cycle offers at ``IDLE_TIMEOUT`` 0 and 0x00101010, then
+       again on the ready; 24 core resets in traffic, held 1 to 3 edges or
+       released before the next, with ``phy_ready`` high or low; 96 core
+       reset pulses of 0.06 to 0.96 of a period
+     - readies not falling within T cycles of an offer and rising within
+       four; every offer carried; ``phy_valid`` low just after the pin
+       falls, before and at the next edge; ``phy_data`` and ``phy_last`` the
+       last beat taken or zero while ``phy_valid`` is low; the port stream
+       (format, CRC, order, reads, headers, credits); no assertion of the
+       design failing
+   * - ``tests/repairs/ufp_header_gap_tb.sv`` (``make header-gap-sim``),
+       seeds 1 to 3
+     - headers offered at 40 to 60% a cycle, bursts of reads, acknowledgments
+       4 to 8 flits behind, a replay every 100 to 200 cycles, 20,000 cycles
+     - no cycle with ``phy_valid`` low and ``phy_ready`` high while the
+       oldest uncarried header was taken 12 or more edges before, outside a
+       core reset, a replay and a full window; headers carried in order
+   * - ``tests/repairs/ufp_ring_race_tb.sv`` (``make ring-race-sim``)
+     - two ring nodes, one seeing a ring reset at an edge and the other not,
+       swept around writes to each register, reads and every configuration
+       send; then copies that take either node's value flop by flop run on
+       with the reset held and released
+     - the held set old or new whole in every mix; a packet valid in either
+       node whole in both; every set that a model of the core side captures
+       from a mixed copy was written or is the reset set
+
+.. list-table:: Repair benches on release 1.7's RTL (the files of ``1191a52``)
+   and on the repaired RTL (``567d340``), runs of the run record of the RTL
+   repairs
+   :header-rows: 1
+
+   * - Bench
+     - Release 1.7
+     - Repaired
+   * - ``repairs-sim``
+     - all four cases fail in the three configurations; 10 to 61 failures
+       of ``first_beat_three_advances`` in ``phy_reset`` and ``short_reset``
+     - pass; 24,510 / 1,997 / 6,661 / 16,801 checks (base grade)
+   * - ``header-gap-sim``, seed 1
+     - 22, 21 and 22 gaps (base, DDR5-7200, derivative), with 9 to 66
+       headers queued
+     - 0 gaps in every seed
+   * - ``ring-race-sim``
+     - 6 held sets and 10 packets mixed in 75 trials; 349 of 4,326 mixed
+       copies fail
+     - pass; 0 of 300 mixed copies fail
+
 Open points
 -----------
 
 * The ``run`` field of a replay start flit is taken to count ``ack_seq``
   itself when it is a data flit (L − i + 1 for flit i of a run of L).
-* ``rsp_ready`` and ``crd_ready`` are held to the response timeout only in
-  the ``idle`` run, where the testbench knows ``IDLE_TIMEOUT`` and keeps the
-  queue and the credit count far from full. Elsewhere they are only checked
-  to take an offered transfer.
+* In the locked testbench ``rsp_ready`` and ``crd_ready`` are held to the
+  response timeout only in the ``idle`` run, where the testbench knows
+  ``IDLE_TIMEOUT`` and keeps the queue and the credit count far from full.
+  Elsewhere they are only checked to take an offered transfer. The repair
+  bench's ``idle_stop`` and ``zero_timeout`` cases hold them to it around
+  the stop (Repair benches).
 * A verdict that arrives after a memory reset ends but before ``rd_ready``
   is back is dropped by the block without a count. The page says that an
   access in the first cycle after a reset ends is taken normally, so this is
-  a question for the interface page. Until it is settled, the testbench
-  allows either count for verdicts from 8 mem_clk cycles before a memory
+  a question for the interface page, which now settles it (Resets,
+  ``mem_rst_n`` alone: a verdict in the two mem_clk cycles before ``rd_ready``
+  rises is counted). The locked testbench still allows either count for verdicts from 8 mem_clk cycles before a memory
   reset to 80 after it (100 ns at the base grade), except
   for the rounds of the ``reset_mem`` run that send them once ``rd_ready``
   is back.
 * A word with both an oversized ``ack_count`` and ``ack_replay`` is never
-  sent, since the page does not say whether it counts once or twice in
-  ``IGNORED``. Framing errors are sent on one beat of a read only, for the
+  sent, since the page did not say whether it counts once or twice in
+  ``IGNORED``; it now says once, and the locked testbench is unchanged. Framing errors are sent on one beat of a read only, for the
   same reason.
 * A replay request for the flit after the newest is sent only while nothing
   is queued, so that no flit is on its way and the request must be ignored.
