@@ -586,3 +586,67 @@ repair. Area is the core area. Each named build lives under ``build/``.
      - 0 router markers, drc pass
      - 17,587
      - ``release-1.7.rst``
+   * - ``pre1/ufp``, ``pre1/ufp_7200``
+     - ``e0a50f7`` with F7-1, F7-2, F7-3, F7-5 and the first F7-6 mend in
+       the work tree
+     - final layout, flow reports; target checks on ``ufp``
+     - 25.4, 25.1
+     - 0
+     - 13.3, 14.3
+     - 0
+     -
+     - 17,587
+     - ``rtl-repairs.rst`` (core_clk insertion 385.2 ps, ``ufp``)
+   * - ``pre2/ufp``, ``pre2/ufp_7200``, ``pre2/ufp_r2``
+     - the same with the ring node's registered reset
+     - final layout, flow reports
+     - 25.0, 25.0, 25.0
+     - 0
+     - 13.5, -, -
+     - 0
+     -
+     - 17,587
+     - ``rtl-repairs.rst`` (core_clk insertion 361.0, 333.9, 343.2 ps)
+   * - ``exp/b17``, ``exp/bnoand`` (scratch clones)
+     - ``1191a52``; ``pre2``'s RTL with ``phy_data`` not gated
+     - final layout, flow reports
+     - -
+     - 0
+     - -
+     - 0
+     -
+     - 17,587
+     - ``rtl-repairs.rst`` (core_clk insertion 341.4 and 347.8 ps)
+   * - ``pre3/ufp``, ``pre3/ufp_7200``, ``pre3/ufp_r2``
+     - ``pre2``'s RTL with the new tree step (before its mem_clk term)
+     - final layout, flow reports
+     - 25.0, 25.0, 25.0
+     - 0
+     - 34.6, 36.7, 44.7 (SS)
+     - 0
+     -
+     - 17,587
+     - ``rtl-repairs.rst`` (core_clk insertion 346.4, 330.9, 329.0 ps)
+   * - ``ufp``, ``ufp_7200``, ``ufp_r2`` (first run of ``567d340``)
+     - ``567d340``, clean clone, empty ``build/``
+     - ``make signoff SIGNOFF_FLAGS=--release``: every own check passed,
+       sign-off failed only the record in each; then ``--record`` with the
+       groups that make its figures
+     - 25.8, 26.3, 33.8 (sign-off)
+     - 0
+     - 16.1, 14.1, 14.1 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``release-1.8.rst``
+   * - ``release`` (1.8)
+     - ``c0d492c``, clean clone, empty ``build/``
+     - ``make signoff SIGNOFF_FLAGS=--release`` (three configurations to
+       GDS, sign-off at the release bars and own checks)
+     - 25.8, 26.3, 33.8 (sign-off)
+     - 0
+     - 16.1, 14.1, 14.1 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 17,587
+     - ``release-1.8.rst``
