@@ -40,11 +40,21 @@ it yet. Its figures were then recorded, and the release run rebuilt the
 three layouts equal and passed sign-off at the release bars (run record of
 release 1.7).
 
-Figures that name build ``ufp``, ``ufp_7200`` or ``ufp_r2`` are release
-1.7's, from those builds of the release run of ``5f3a759`` (run record of
-release 1.7). Release 1.6's figures, from builds ``v16`` (DDR5-6400) and
-``v16_7200`` (DDR5-7200) of commit ``3353ae0``, are given where the
-comparison is of use.
+Release 1.8 repairs six faults of the RTL at its ports in all three
+configurations (design review, rows F7-1 to F7-6) and lays each out again
+with a revised clock tree step (run record of the RTL repairs). The
+interface page gives the repaired behaviour.
+
+The tables of worst slack at sign-off and of power and drop are release
+1.8's, from builds ``ufp``, ``ufp_7200`` and ``ufp_r2`` of the first run of
+``567d340``, whose layouts the release run of ``c0d492c`` rebuilt equal
+(run record of release 1.8). The other figures that name those builds are
+release 1.7's, from its release run of ``5f3a759`` (run record of release
+1.7); release 1.8's clock trees, insertion delays and synchronizer slacks
+are in the README (Targets and results) and in the clock tree page.
+Release 1.6's figures, from builds ``v16`` (DDR5-6400) and ``v16_7200``
+(DDR5-7200) of commit ``3353ae0``, are given where the comparison is of
+use.
 
 Views
 -----
@@ -777,7 +787,7 @@ gated clock power of two replay clock pins (2 x 1.43 mW) and the leakage
 of two macros (2 x 0.13 mW) that it does not have (design review, R7-8). The
 DDR5-7200 grade's goal is 90 mW.
 
-.. list-table:: Power and drop of each configuration
+.. list-table:: Power and drop of each configuration, release 1.8
    :header-rows: 1
 
    * - Figure
@@ -785,56 +795,57 @@ DDR5-7200 grade's goal is 90 mW.
      - DDR5-7200 (``ufp_7200``)
      - Derivative (``ufp_r2``)
    * - power, sustained workload, typical corner (sign-off)
-     - 79.20 mW, against at most 80 mW
-     - 88.42 mW, against at most 90 mW
-     - 75.89 mW, against at most 76.9 mW
+     - 79.07 mW, against at most 80 mW
+     - 88.38 mW, against at most 90 mW
+     - 76.63 mW, against at most 76.9 mW
    * - of it in the SRAMs, by their Liberty views and the fixed power
-     - 58.47 mW (28.47 + 30.00)
-     - 65.39 mW (31.64 + 33.75)
+     - 58.43 mW (28.43 + 30.00)
+     - 65.40 mW (31.65 + 33.75)
      - 55.46 mW (25.46 + 30.00)
    * - static drop, VDD / VSS (sign-off)
-     - 1.04% (7.31 mV) / 0.93% (6.49 mV)
-     - 1.09% (7.65 mV) / 1.04% (7.25 mV)
-     - 0.77% (5.36 mV) / 1.17% (8.21 mV)
+     - 1.20% (8.40 mV) / 0.93% (6.50 mV)
+     - 1.12% (7.86 mV) / 1.04% (7.25 mV)
+     - 0.78% (5.47 mV) / 1.05% (7.37 mV)
    * - standard-cell power, sustained workload / idle, slow corner
        (``make power``)
-     - 17.487 / 1.455 mW
-     - 19.503 / 1.586 mW
-     - 17.191 / 1.376 mW
+     - 17.369 / 1.394 mW
+     - 19.474 / 1.548 mW
+     - 17.804 / 1.421 mW
    * - SRAM power by their Liberty views, sustained workload / idle, slow
        corner (``make power``)
-     - 30.206 / 1.289 mW
-     - 33.770 / 1.289 mW
-     - 27.019 / 1.031 mW
+     - 30.159 / 1.289 mW
+     - 33.780 / 1.289 mW
+     - 27.025 / 1.031 mW
    * - idle power of the whole block, slow corner
-     - 2.74 mW, against at most 5.7 mW
-     - 2.87 mW, against at most 6.4 mW
-     - 2.41 mW, against at most 5.7 mW
+     - 2.68 mW, against at most 5.7 mW
+     - 2.84 mW, against at most 6.4 mW
+     - 2.45 mW, against at most 5.7 mW
    * - idle against full-load standard-cell power
-     - 8.3%, against at most 18%
-     - 8.1%, against at most 18%
+     - 8.0%, against at most 18%
+     - 7.9%, against at most 18%
      - 8.0%, against at most 18%
    * - standard-cell leakage, slow / typical corner (``make leakage``)
-     - 71.4 / 5.7 uW, against at most 75 uW at the slow corner
-     - 81.1 / 6.8 uW, against at most 87 uW at the slow corner
-     - 70.0 / 5.5 uW, against at most 75 uW at the slow corner
+     - 70.7 / 5.5 uW, against at most 75 uW at the slow corner
+     - 81.6 / 6.8 uW, against at most 87 uW at the slow corner
+     - 73.5 / 5.8 uW, against at most 75 uW at the slow corner
    * - low-threshold cells of the final layout
-     - 1,037 of 37,626 (2.8%)
-     - 2,127 of 37,943 (5.6%)
-     - 741 of 37,156 (2.0%)
+     - 784 of 36,948 (2.1%)
+     - 2,040 of 37,122 (5.5%)
+     - 779 of 37,970 (2.1%)
 
-The base grade's worst drop on VDD is at a clock leaf buffer near (97.96,
-94.23) um. Its worst drop on VSS, and the DDR5-7200 grade's on both nets,
-is at the header macro ``u_hdr_lo``. The derivative's worst drop on VDD is
-at the FIFO macro ``u_fifo1`` and on VSS at a macro clock buffer near
-(70.58, 110.16) um, by the north edge.
+The base grade's worst drop on VDD is at a clock pad buffer near (70.52,
+80.19) um, the DDR5-7200 grade's at a buffer near (96.20, 77.49) um and the
+derivative's at a clock leaf buffer near (128.36, 85.05) um. The worst drop
+on VSS is at the header macro ``u_hdr_lo`` in both speed grades, and in the
+derivative at a macro clock buffer near (70.36, 110.16) um, by the north
+edge.
 
-The derivative takes 3.31 mW less than the base grade, 3.01 mW of it in
-the SRAMs, and stays 1.01 mW inside its goal. Against release 1.6 the base
-grade's power fell from 79.26 to 79.20 mW and the DDR5-7200 grade's rose
-from 88.26 to 88.42 mW. The DDR5-7200 grade's standard-cell leakage at the
-slow corner rose from 76.8 to 81.1 uW, and the base grade's fell from 73.5
-to 71.4 uW.
+The derivative takes 2.44 mW less than the base grade, 2.97 mW of it in
+the SRAMs, and stays 0.27 mW inside its goal. Against release 1.7 the base
+grade's power fell from 79.20 to 79.07 mW, the DDR5-7200 grade's from 88.42
+to 88.38 mW, and the derivative's rose from 75.89 to 76.63 mW. The
+derivative's standard-cell leakage at the slow corner rose from 70.0 to
+73.5 uW.
 
 The idle and full-load figures come from the testbench's ``idle`` run (the
 clocks running, no traffic) and its sustained ``workload`` run at the
@@ -901,7 +912,7 @@ propagated clocks. Every path keeps at least 25 ps of setup slack at SS for
 a metal-only ECO (specification, ECO reserve), and all three configurations
 keep it.
 
-.. list-table:: Worst slack at sign-off
+.. list-table:: Worst slack at sign-off, release 1.8
    :header-rows: 1
 
    * - Figure
@@ -909,60 +920,58 @@ keep it.
      - DDR5-7200 (``ufp_7200``)
      - Derivative (``ufp_r2``)
    * - setup, ``func``, SS / TT / FF
-     - 34.9 / 182.8 / 257.0 ps
-     - 29.7 / 157.2 / 222.8 ps
-     - 29.7 / 184.4 / 263.5 ps
+     - 25.8 / 178.7 / 252.3 ps
+     - 26.3 / 154.0 / 221.7 ps
+     - 33.8 / 187.2 / 260.6 ps
    * - worst setup path, ``func``, SS
-     - transmit CRC register to the twin data register
-       (``u_transmit.t_crc[202]`` to ``u_transmit.twin_data[238]``)
-     - header macro read data to the response queue
-       (``u_hdr_hi`` to ``u_response_queue.entry[51]``)
      - the input ``phy_ready`` to the port output register
-       (``u_transmit.o_data[52]``)
+       (``u_transmit.o_data[134]``)
+     - the input ``phy_ready`` to the port output register
+       (``u_transmit.o_data[85]``)
+     - the acknowledged pointer to the ignored-word flag
+       (``u_replay.acked_pointer[0]`` to ``u_replay.ev_ignored``)
    * - ECO reserve, setup at SS above 25 ps
-     - 9.9 ps
-     - 4.7 ps
-     - 4.7 ps
+     - 0.8 ps
+     - 1.3 ps
+     - 8.8 ps
    * - setup, ``shift``, SS / TT / FF
-     - 4,584 / 4,715 / 4,785 ps
-     - 4,600 / 4,722 / 4,785 ps
-     - 4,504 / 4,665 / 4,750 ps
+     - 4,592 / 4,722 / 4,792 ps
+     - 4,656 / 4,764 / 4,820 ps
+     - 4,590 / 4,719 / 4,780 ps
    * - hold, ``func`` and ``shift``, SS / TT / FF
-     - 39.5 / 27.2 / 12.9 ps
-     - 41.7 / 25.7 / 13.2 ps
-     - 34.7 / 26.3 / 13.8 ps
-   * - worst hold paths
-     - scan paths at SS and TT, and at FF an ingress input register into
-       a FIFO macro's write data (``u_fifo3``)
-     - scan paths at SS and TT, and at FF an ingress input register into
-       a FIFO macro's write data (``u_fifo2``)
-     - scan paths at SS and TT, and at FF the held half of beat 0 into
-       the write data of ``u_rpl0`` (``u_replay.u_ram.beat0_held[98]``)
+     - 41.0 / 25.4 / 16.1 ps
+     - 45.4 / 27.4 / 14.1 ps
+     - 41.0 / 22.6 / 14.1 ps
+   * - worst hold path at FF
+     - a scan path, ``u_tracker.alloc_onehot[47]`` to
+       ``u_tracker.entry_unread[9]``
+     - a scan path within the twin data register
+     - a scan path, ``u_transmit.t_crc[145]`` to
+       ``u_response_queue.entry[163]``
    * - core_clk port registers at SS: count, mean arrival, largest distance
        from the mean
-     - 620, 300.4 ps, 12.6 ps (at most 47.1 ps)
-     - 621, 282.9 ps, 15.3 ps (at most 41.8 ps)
-     - 614, 306.8 ps, 10.2 ps (at most 47.1 ps)
+     - 629, 288.9 ps, 11.8 ps (at most 47.1 ps)
+     - 631, 286.0 ps, 12.2 ps (at most 41.8 ps)
+     - 624, 278.2 ps, 13.5 ps (at most 47.1 ps)
    * - mem_clk port registers at SS
-     - 287, 135.3 ps, 2.9 ps (at most 62.5 ps)
-     - 287, 133.9 ps, 7.4 ps (at most 55.6 ps)
-     - 287, 148.5 ps, 2.4 ps (at most 62.5 ps)
+     - 288, 135.7 ps, 4.8 ps (at most 62.5 ps)
+     - 288, 136.3 ps, 7.1 ps (at most 55.6 ps)
+     - 288, 180.7 ps, 7.4 ps (at most 62.5 ps)
    * - ring_clk port registers at SS
-     - 99, 107.0 ps, 1.7 ps (at most 500 ps)
-     - 99, 77.8 ps, 1.7 ps (at most 500 ps)
-     - 99, 97.2 ps, 2.0 ps (at most 500 ps)
+     - 99, 82.8 ps, 2.8 ps (at most 500 ps)
+     - 99, 84.0 ps, 0.7 ps (at most 500 ps)
+     - 99, 91.7 ps, 2.7 ps (at most 500 ps)
 
 The port registers are those that sign-off's clock check finds on the
 paths of each clock's ports. Each is measured from the mean clock arrival
 at every register of its clock, the reference of the port delays (Port
 budgets), and the limit is 5% of the clock's period.
 
-The DDR5-7200 grade's worst setup path at SS starts at the read data of
-the header macro ``u_hdr_hi``. The derivative's is a port path, and its
-worst hold path at FF is the two-cell path from the replay wrapper's held
-half of beat 0 into the write data of ``u_rpl0``. Against release 1.6 the
-base grade's ECO reserve grew from 7.4 to 9.9 ps, and the DDR5-7200
-grade's fell from 6.0 to 4.7 ps, the same as the derivative's.
+In both speed grades the worst setup path at SS runs from the input
+``phy_ready``, through the skid and port-free logic, to the port output
+register, and keeps 0.8 and 1.3 ps above the ECO reserve; an ECO that
+lengthens it has no room. Release 1.7's base grade kept 34.9 ps at SS, with
+its worst path inside the transmit stage.
 
 What was not checked
 --------------------

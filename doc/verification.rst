@@ -1667,9 +1667,18 @@ Open points
 * ``make phase-sweep`` (``scripts/phase_sweep.py``) runs every run in each
   configuration with ``+mem_phase_ns`` from 0 to 1.2 ns in steps of 0.05
   ns, 300 runs per configuration in Verilator, outside sign-off, which runs
-  the default phase only. All 900 pass on the present RTL (``make
-  phase-sweep BUILD=build/tbv FLOW_THREADS=4``, 4 min 10 s); the two grades
-  share one binary and the derivative has its own. Release 1.6's 600 runs of
+  the default phase only. On the RTL of release 1.8 (``make phase-sweep
+  BUILD=build/tbv FLOW_THREADS=4`` on ``567d340``) 899 of 900 pass; the two
+  grades share one binary and the derivative has its own. The miss, kept
+  as a listed miss: DDR5-7200's ``reset_mem`` at 0.60 ns reports
+  ``rd_ready high at an edge in memory reset`` at 2,520.596 ns and then data
+  flits that pair halves of two reads. There the memory reset pin falls at
+  the same simulated instant as a mem_clk edge; the simulator runs the edge
+  first, the block takes the offered beat, and the reset then clears
+  ``rd_ready``, while the testbench counts that edge as in reset. Starts of
+  0.595, 0.599, 0.601 and 0.605 ns pass, and on release 1.7's RTL, whose
+  traffic puts the reset at 2,589.5 ns, 0.60 ns passes. All 900 passed on
+  release 1.7's RTL. Release 1.6's 600 runs of
   the two grades also passed (``python3 scripts/phase_sweep.py --jobs 6
   --build build/rq/phase``, 1 min 46 s). On the RTL of release 1.5 four
   fail (``build/rq/phase_old``): ``headers`` reports ``port idle while
