@@ -142,6 +142,7 @@ include tools/tests.mk
 include tools/power.mk
 include tools/trial.mk
 include tools/repairs.mk
+include tools/replay.mk
 
 # stages
 synth: $(BUILD)/synth/ufp.v
@@ -276,9 +277,9 @@ ci-signoff-ufp_r2:
 ci-tests:
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory replay-ram-sim
-	$(MAKE) --no-print-directory repairs-sim header-gap-sim ring-race-sim
-	$(MAKE_7200) repairs-sim header-gap-sim ring-race-sim
-	$(MAKE_R2) repairs-sim header-gap-sim ring-race-sim
+	$(MAKE) --no-print-directory repairs-sim header-gap-sim ring-race-sim replay-restart-sim
+	$(MAKE_7200) repairs-sim header-gap-sim ring-race-sim replay-restart-sim
+	$(MAKE_R2) repairs-sim header-gap-sim ring-race-sim replay-restart-sim
 
 .PHONY: ci-place-ufp ci-place-ufp_7200 ci-place-ufp_r2
 ci-place-ufp:
@@ -347,6 +348,7 @@ signoff-grade: $(BUILD)/synth/ufp.v $(BUILD)/8_final.gds $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory repairs-sim || failed="$$failed repairs-sim"; \
 	$(MAKE) --no-print-directory header-gap-sim || failed="$$failed header-gap-sim"; \
 	$(MAKE) --no-print-directory ring-race-sim || failed="$$failed ring-race-sim"; \
+	$(MAKE) --no-print-directory replay-restart-sim || failed="$$failed replay-restart-sim"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory trial-paths TRIAL_LAYOUT=$(BUILD)/6_grt.odb TRIAL_SDC=$(FLOW_SDC) TRIAL_DIR=$(BUILD)/paths/grt \
 	  && $(MAKE) --no-print-directory trial-paths TRIAL_LAYOUT=$(BUILD)/7_recover.odb TRIAL_SPEF=$(FINAL_SPEF) TRIAL_SDC=$(FLOW_SDC) \

@@ -1626,6 +1626,50 @@ RTL.
        copies fail
      - pass; 0 of 300 mixed copies fail
 
+Replay restart bench
+--------------------
+
+``tests/replay/ufp_replay_restart_tb.sv`` (``make replay-restart-sim``)
+holds the block to the interface page's rule for a replay request accepted
+while a replay is in progress (Acknowledgments and replay): flits of the
+earlier replay already in the pipeline, at most four after the edge that
+carries the request, still leave whole, then nine replay start flits, then
+the stored flits from the new ``ack_seq``. The locked testbench asks its
+second request only once resent flits are leaving, so it never puts one
+inside the replay start flits.
+
+After a reset and traffic that leaves about thirty flits stored (frames of
+data flits and control flits with headers, none acknowledged), the bench
+sends a first request from flit a and a second from flit b exactly k core
+cycles later, for every k from 1 until the first replay's sixth resent
+flit has started, and for several pairs a and b (a data flit inside a
+frame, a control flit with headers, the oldest flit). It runs the sweep
+with ``phy_ready`` held high and again with ``phy_ready`` low on 30% of
+cycles. Every flit from the first request on must be whole and equal to
+the next flit expected: of the first replay's stream (its replay start
+flits, each ``make_marker`` of a and its run, then the stored flits as
+first sent) for at most four flits whose first beat is taken after the
+second request, then nine replay start flits for b and the stored flits
+from b to the newest, then silence. The bench fails if the sweep does not
+reach past the first replay's last replay start flit.
+
+On the RTL of this release, in all three configurations, the run checks
+648 trials, 256 of them with the second request inside the first replay's
+start flits, and passes (``make replay-restart-sim`` with
+``DESIGN=design.json``, ``design_7200.json`` and ``design_r2.json``).
+``tests/cases/replay_restart_faults.py`` plants one fault, the replay start
+flag's clear inverted (``markers_done`` read as its complement where the
+flag clears): a request that lands inside a replay start flit then ends
+that flit with a stored flit's second beat. The locked testbench, sign-off's
+mutant check and every other test of CI pass with it (a clean clone with
+the fault ran CI's command to the end with exit 0); the bench fails with
+``ready pass, k 2, a 6, b 4: flit with first beat taken 7 edges after the
+first request is not the next flit expected`` (``python3
+tests/cases/replay_restart_faults.py --build build/rrf``). The bench runs
+in CI and among the own checks of ``make signoff`` in every configuration.
+The release run of ``make signoff`` has not been repeated since it was
+added; the RTL and layouts are unchanged.
+
 Open points
 -----------
 
