@@ -1638,12 +1638,12 @@ the stored flits from the new ``ack_seq``. The locked testbench asks its
 second request only once resent flits are leaving, so it never puts one
 inside the replay start flits.
 
-After a reset and traffic that leaves about thirty flits stored (frames of
+After a reset and traffic that leaves 27 flits stored (frames of
 data flits and control flits with headers, none acknowledged), the bench
 sends a first request from flit a and a second from flit b exactly k core
 cycles later, for every k from 1 until the first replay's sixth resent
 flit has started, and for several pairs a and b (a data flit inside a
-frame, a control flit with headers, the oldest flit). It runs the sweep
+frame, a control flit with headers, the oldest flit; six pairs). It runs the sweep
 with ``phy_ready`` held high and again with ``phy_ready`` low on 30% of
 cycles. Every flit from the first request on must be whole and equal to
 the next flit expected: of the first replay's stream (its replay start
